@@ -1,0 +1,29 @@
+package spc_pkg;
+
+  // sizing
+  localparam int TONES = 8;
+  localparam int PAIRS = TONES / 2;
+  localparam int CONTEXTS = 4;
+  localparam int CHAINS = 4;
+
+  // scan chains per level
+  localparam int CHAIN_SCAN = 8;
+  localparam int BASIS_SCAN = 4;
+  localparam int TOP_SCAN = 4;
+  localparam int SCAN_WIDTH_TOP = TOP_SCAN + CHAINS * CHAIN_SCAN + BASIS_SCAN;
+
+  // fixed latencies in core cycles
+  localparam int PIN_TO_CHAIN = 3;
+  localparam int CHAIN_LATENCY = 4;
+  localparam int CHAIN_TO_PIN = 3;
+  localparam int STROBE_TO_SWITCH = 3;
+  localparam int LEAD = 88 + 5 * TONES;
+  localparam int WEIGHT_DELAY = 9;
+
+  // formats
+  localparam int SAMPLE_BITS = 16;
+  localparam int BASIS_BITS = 16;
+  localparam int WEIGHT_BITS = 24;
+  localparam int P_BITS = 24;
+
+endpackage
