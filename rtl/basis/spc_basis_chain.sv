@@ -1,0 +1,158 @@
+module spc_basis_chain #(
+  parameter bit READ_BACK = 1'b0
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  input  logic        switch_now,
+  input  logic        table_loaded,
+  input  logic [63:0] table_data,
+  input  logic [1:0]  ring_load,
+
+  input  logic        wave_write,
+  input  logic        wave_read,
+  input  logic [7:0]  wave_index,
+  input  logic [31:0] wave_wdata,
+  output logic [31:0] wave_rdata,
+
+  output logic        basis_valid,
+  output logic [1:0]  basis_pair,
+  output logic [63:0] basis_data,
+  input  logic        basis_advance,
+  input  logic        basis_restart
+);
+
+  // stages from issue to the port register
+  localparam int DEPTH = 5;
+
+  logic                  stall;
+  logic                  issue;
+  logic [1:0]            pair;
+  logic [19:0]           even_phase;
+  logic [19:0]           odd_phase;
+  logic [31:0]           even_word;
+  logic [31:0]           odd_word;
+  logic [15:0]           even_real;
+  logic [15:0]           even_imag;
+  logic [15:0]           odd_real;
+  logic [15:0]           odd_imag;
+  logic [DEPTH-1:0]      beat_valid;
+  logic [DEPTH-1:0][1:0] beat_pair;
+  logic                  valid_q;
+  logic [1:0]            pair_q;
+  logic [63:0]           data_q;
+
+  // a table write takes one cycle from every chain, a read only from chain 0
+  assign stall = wave_write | (READ_BACK & wave_read);
+
+  spc_basis_transmitter u_transmitter (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .switch_now    (switch_now),
+    .table_loaded  (table_loaded),
+    .stall         (stall),
+    .basis_advance (basis_advance),
+    .basis_restart (basis_restart),
+    .issue         (issue),
+    .pair          (pair)
+  );
+
+  // even tones
+  spc_basis_phase_ring u_even_ring (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .advance   (issue),
+    .load      (ring_load[0]),
+    .load_data (table_data),
+    .phase     (even_phase)
+  );
+
+  spc_basis_wave_table u_even_table (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .issue       (issue),
+    .phase_index (even_phase[17:10]),
+    .access      (stall),
+    .write       (wave_write),
+    .index       (wave_index),
+    .wdata       (wave_wdata),
+    .word        (even_word)
+  );
+
+  spc_basis_amplitude u_even_amplitude (
+    .clk       (clk),
+    .quadrant  (even_phase[19:18]),
+    .fraction  (even_phase[9:0]),
+    .word      (even_word),
+    .real_part (even_real),
+    .imag_part (even_imag)
+  );
+
+  // odd tones
+  spc_basis_phase_ring u_odd_ring (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .advance   (issue),
+    .load      (ring_load[1]),
+    .load_data (table_data),
+    .phase     (odd_phase)
+  );
+
+  spc_basis_wave_table u_odd_table (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .issue       (issue),
+    .phase_index (odd_phase[17:10]),
+    .access      (wave_write),
+    .write       (wave_write),
+    .index       (wave_index),
+    .wdata       (wave_wdata),
+    .word        (odd_word)
+  );
+
+  spc_basis_amplitude u_odd_amplitude (
+    .clk       (clk),
+    .quadrant  (odd_phase[19:18]),
+    .fraction  (odd_phase[9:0]),
+    .word      (odd_word),
+    .real_part (odd_real),
+    .imag_part (odd_imag)
+  );
+
+  assign wave_rdata = READ_BACK ? even_word : '0;
+
+  // beat tags beside the data
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_valid <= '0;
+    end else begin
+      beat_valid <= {beat_valid[DEPTH-2:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_pair <= {beat_pair[DEPTH-2:0], pair};
+  end
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= beat_valid[DEPTH-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid[DEPTH-1]) begin
+      pair_q <= beat_pair[DEPTH-1];
+      data_q <= {odd_imag, odd_real, even_imag, even_real};
+    end
+  end
+
+  assign basis_valid = valid_q;
+  assign basis_pair = pair_q;
+  assign basis_data = data_q;
+
+endmodule
