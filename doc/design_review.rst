@@ -1,0 +1,129 @@
+Design review
+=============
+
+The architecture was checked against concrete cases before design work. R1 to R9
+are the findings of the first round of the design review and S1 to S6 those of a
+second round on the revised architecture. Every fix is part of the specification and
+the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With cfg_clk made by an internal toggle register, a master on the other phase
+       left -25 ps of input setup slack while the timer, seeing one phase, reported
+       789 ps.
+     - high
+     - cfg_clk is a top input from the outside divider, and the AXI4-Lite delays are
+       constrained to it.
+     - sign-off timing of spc_top with cfg_clk on its port, ``+test=workload`` with
+       both clocks driven aligned
+   * - R2
+     - No reset of the internal divider worked, since rst_n stopped or sped up
+       cfg_clk, cfg_rst_n stopped its own synchronizer's clock and no reset left it
+       unknown.
+     - high
+     - The divider is gone, and each reset is synchronized on its own clock.
+     - ``+test=resets``, four-state simulation with no unknown control output after
+       reset
+   * - R3
+     - A request held for one cfg_clk cycle was seen on two core_clk edges, so a
+       read-to-clear or CMD acted twice, and a one-cycle answer could be missed.
+     - medium
+     - Every transfer between the clocks uses a toggle handshake.
+     - ``+test=handshake``
+   * - R4
+     - A strobe 30 cycles into an update let the update write context A's new weights
+       into context B at cycle 53.
+     - high
+     - A chain finishes an update that has its sample before it saves and restores,
+       and the sequencer holds one pending strobe.
+     - ``+test=strobes``
+   * - R5
+     - The first burst samples were matched to sets and a replica built from the old
+       context's phases, and at K = 10 the delay never shrank.
+     - high
+     - Sets and replica are dropped at the switch, the strobe lead LEAD = 88 + 5K is
+       derived, and earlier samples leave unchanged with ``early_sample``.
+     - ``+test=lead`` at LEAD and one cycle under it
+   * - R6
+     - Tones 15.36 MHz apart looked alike at updates 16 samples apart, so P grew along
+       the unseen direction until the denominator crossed zero.
+     - high
+     - Intervals alternate 15 and 16 (S5), P scaling stops at the diagonal ceiling and
+       the denominator guard re-initializes P (S6).
+     - ``+test=alias``
+   * - R7
+     - Two replicas held ahead with old weights put the first sample with new weights
+       60 to 68 cycles after the pin, and the weight step and the P update both
+       claimed the lanes at cycle 44.
+     - high
+     - P times x starts when the set is buffered, one replica is held ahead, weights
+       issue before the P update, and new weights apply from sample u + 9 (55
+       cycles).
+     - ``+test=workload`` figure ``update_latency_cycles`` against the goal of 60,
+       lane assertion in every run
+   * - R8
+     - Four 28 um banks needed 112 um along a 91 um edge, and a second column faced
+       the back of the first.
+     - medium
+     - A 2 x 2 block at the outer edge with both columns mirrored so that the pins
+       face east.
+     - placed spc_chain with pin access at global route, floorplan check in CI,
+       layout picture
+   * - R9
+     - A read of 218 ps at TT derated by 10% gave 240 ps, where the kit's 1.45 from TT
+       to SS gives about 330 ps, so a stage was about 90 ps short.
+     - medium
+     - The constraints scale the macro arcs by the kit's TT-to-SS and TT-to-FF ratios,
+       every read is registered, and the figures are marked as estimates.
+     - sign-off timing at SS and FF of spc_chain, spc_basis and spc_top
+   * - S1
+     - An update started ahead of its sample never finished when the burst ended
+       before the sample came.
+     - high
+     - At a switch, an update whose sample has not come is abandoned with
+       ``update_abandoned``, and only one that has its error finishes.
+     - ``+test=strobes`` with a strobe between the start of P times x and the update
+       sample
+   * - S2
+     - A chain could drop the new context's sets so that their credits were lost, or
+       count an old set or credit in flight in the new context.
+     - high
+     - A per-chain switch handshake on ``basis_restart``, with credits set to 3 only
+       after both the reload and the restart.
+     - ``+test=strobes`` and ``+test=lead``, which check every burst sample against
+       the model
+   * - S3
+     - A reset of one clock domain alone cleared its toggle after an odd number of
+       accesses, and the other side took that as a request.
+     - high
+     - Each domain's reset state reaches the other side, both toggles are held at 0
+       while either is in reset, and no request starts until both are out.
+     - ``+test=handshake`` with each reset alone in each cycle of a transfer
+   * - S4
+     - Paths between clk and cfg_clk were signed off with no skew between the two
+       pins.
+     - medium
+     - A pin skew of at most 20 ps either way, added to the uncertainty between the
+       clocks (setup 45 ps, hold 28 ps).
+     - sign-off timing of spc_top, flat timing across both levels
+   * - S5
+     - Converter harmonics 15.36 MHz apart, which the block must cancel, were banned
+       from one context.
+     - medium
+     - Updates alternate 15 and 16 samples apart, and the ban is lifted.
+     - ``+test=alias`` with harmonics 1 and 5 of 3.84 MHz in one context
+   * - S6
+     - Once the denominator guard fired, it could go on skipping every update of that
+       context for good.
+     - high
+     - The guard re-initializes P of the chain's current context, keeps the weights
+       and sets ``den_guard``.
+     - ``+test=guard``, in which adaptation resumes after the guard

@@ -1,0 +1,531 @@
+polybasite-spc interface
+========================
+
+``spc_top`` takes four streams of DFE samples at the south edge and returns the
+cancelled streams at the north edge. It is configured and read over an AXI4-Lite
+slave on cfg_clk, and a TDD strobe on the west edge selects the context of the next
+burst. Everything else runs on core_clk. The function and the arithmetic behind the
+outputs are given in *polybasite-spc specification*.
+
+K is the number of tones per chain (8 here). All times are in core_clk cycles unless
+cfg_clk cycles are named.
+
+
+spc_top ports
+-------------
+
+============================== ===== ======= ========= ====== ===============================
+port                           dir   width   clock     edge   function
+============================== ===== ======= ========= ====== ===============================
+``clk``                        in    1                 west   core clock, 1.2288 GHz
+``cfg_clk``                    in    1                 west   configuration clock, clk / 2
+``rst_n``                      in    1       async     west   core-domain reset, active low
+``cfg_rst_n``                  in    1       async     west   configuration reset, active low
+``dfeH_valid``                 in    1       clk       south  sample of chain H (H = 0 to 3)
+``dfeH_i``, ``dfeH_q``         in    16      clk       south  signed I and Q
+``outH_valid``                 out   1       clk       north  cancelled sample of chain H
+``outH_i``, ``outH_q``         out   16      clk       north  signed I and Q
+``tdd_strobe``                 in    1       clk       west   burst strobe, one-cycle pulse
+``tdd_context``                in    2       clk       west   context of the strobe
+``s_axi_awaddr``               in    16      cfg_clk   west   write address
+``s_axi_awprot``               in    3       cfg_clk   west   ignored
+``s_axi_awvalid``              in    1       cfg_clk   west
+``s_axi_awready``              out   1       cfg_clk   west
+``s_axi_wdata``                in    32      cfg_clk   west
+``s_axi_wstrb``                in    4       cfg_clk   west   must be 4'hF
+``s_axi_wvalid``               in    1       cfg_clk   west
+``s_axi_wready``               out   1       cfg_clk   west
+``s_axi_bresp``                out   2       cfg_clk   west
+``s_axi_bvalid``               out   1       cfg_clk   west
+``s_axi_bready``               in    1       cfg_clk   west
+``s_axi_araddr``               in    16      cfg_clk   west   read address
+``s_axi_arprot``               in    3       cfg_clk   west   ignored
+``s_axi_arvalid``              in    1       cfg_clk   west
+``s_axi_arready``              out   1       cfg_clk   west
+``s_axi_rdata``                out   32      cfg_clk   west
+``s_axi_rresp``                out   2       cfg_clk   west
+``s_axi_rvalid``               out   1       cfg_clk   west
+``s_axi_rready``               in    1       cfg_clk   west
+``scan_en``                    in    1       shift     west   scan shift enable
+``scan_in``                    in    40      shift     west   scan chain inputs
+``scan_out``                   out   40      shift     west   scan chain outputs
+============================== ===== ======= ========= ====== ===============================
+
+cfg_clk rises with every second rising edge of clk, within 20 ps of it either way.
+``scan_en`` is 0 in functional mode. In the RTL, ``scan_out`` is 0.
+
+
+Samples
+-------
+
+Chain H takes a sample on every rising clk edge on which ``dfeH_valid`` is 1. Two
+samples of one chain must be at least 5 cycles apart. The four chains are independent
+and may take their samples in any phase to each other.
+
+Every sample leaves exactly 10 cycles later. A sample taken on edge t drives
+``outH_valid`` high for the one cycle in which the receiver takes it on edge t + 10.
+``outH_i`` and ``outH_q`` carry meaning only while ``outH_valid`` is 1.
+
+A sample is cancelled when ``run``, ``cancel_en`` and the chain's context are all in
+place and its replica exists. Otherwise it leaves unchanged, bit for bit. In
+particular, samples pass unchanged while ``run`` is 0, before the first strobe after
+``run`` is set and while ``cancel_en`` is 0. A sample that reaches the pins fewer than
+LEAD cycles after its chain's switch also leaves unchanged and sets ``early_sample``.
+
+
+TDD strobe
+----------
+
+``tdd_strobe`` is a one-cycle pulse, and ``tdd_context`` is taken with it. A strobe
+is acted on only while ``run`` is 1 at the sequencer, and ignored otherwise without
+status.
+
+Samples taken on or before the edge that takes the strobe belong to the old context
+and are cancelled with it. From the next edge on, samples are numbered from 0 as the
+burst of the new context. The first sample that is cancelled in the new context must
+reach the pins at least LEAD = 88 + 5K cycles after the strobe. A sample taken fewer
+than LEAD edges after the strobe leaves unchanged and sets ``early_sample``, and one
+taken LEAD or more edges after it is cancelled. Early samples still take their
+numbers and their sets.
+
+===== ====== ====== ====== ======
+K     4      6      8      10
+===== ====== ====== ====== ======
+LEAD  108    118    128    138
+===== ====== ====== ====== ======
+
+A switch takes between 4K + 9 and 4K + 55 cycles from the strobe to its completion,
+depending on whether an update and a P initialization were in flight. A strobe that
+comes during a switch is held pending and is issued in the cycle after the switch
+completes. A further strobe during the same switch replaces the pending one and sets
+``strobe_replaced``. The pending strobe's LEAD and its burst numbering count from
+the cycle in which it is issued, which is 3 cycles later at the chain than at the
+pins. ``CONTEXT`` shows a switch in progress and a pending strobe.
+
+The new context's update samples are burst samples 15, 30, 46, 61, 77 and so on, and
+new weights apply from update sample u + 9.
+
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers. Reset values are those after
+``rst_n`` for core-domain registers and after ``cfg_rst_n`` for the configuration
+domain.
+
+======== =============== ======== ======= ============ =========================================
+address  name            access   domain  reset        content
+======== =============== ======== ======= ============ =========================================
+0x0000   ID              RO       cfg     0x5350C008   0x5350C000 + K
+0x0004   CTRL            RW       core    0x00000000   [0] run
+0x0008   STATUS          RW1C     core    0x00000000   [0] strobe_replaced
+0x000C   CONTEXT         RO       core    0x00000000   [1:0] current context, [4] switch in
+                                                       progress, [5] strobe pending
+0x0010   SCRATCH         RW       cfg     0x00000000   any 32 bits
+0x0014   CMD             WO       core                 [H] initialize P of chain H's current
+                                                       context, once per write, reads as 0
+0x0020   POWER_0         RC       core    0x00000000   power of chain 0 since the last read
+0x0024   POWER_1         RC       core    0x00000000   chain 1
+0x0028   POWER_2         RC       core    0x00000000   chain 2
+0x002C   POWER_3         RC       core    0x00000000   chain 3
+0x1000   chain 0         window   core                 chain registers, below
+0x1400   chain 1         window   core
+0x1800   chain 2         window   core
+0x1C00   chain 3         window   core
+0x2000   context table   window   core    SRAM         0x2000 to 0x23FF, below
+0x2800   quarter-wave    window   core    SRAM         0x2800 to 0x2BFF, below
+======== =============== ======== ======= ============ =========================================
+
+RC is read to clear. ``POWER_H`` is the sum over every sample that leaves chain H,
+cancelled or not, of ``(out_i^2 + out_q^2) >> 8``, saturating at 0xFFFFFFFF. A read
+returns the sum and starts a new one.
+
+Chain registers lie at the window base of chain H plus the offset below.
+
+======== =============== ======== ============ =====================================================
+offset   name            access   reset        content
+======== =============== ======== ============ =====================================================
+0x000    CHAIN_CTRL      RW       0x00000603   [0] cancel_en, [1] adapt_en, [11:8] forget_m
+0x004    P_INIT          RW       0x00100000   [23:0] delta
+0x008    CHAIN_STATUS    RW1C     0x00000000   [0] early_sample, [1] ceiling_hit, [2] den_guard,
+                                               [3] update_abandoned
+0x00C    UPDATES         RO       0x00000000   [15:0] completed updates, wrapping
+0x010    CMD             WO                    [0] initialize P of the current context, reads as 0
+0x100    WEIGHT_k.re     RO       0x00000000   at 0x100 + 8k, k < K, weight k real part,
+                                               sign-extended from 24 bits
+0x104    WEIGHT_k.im     RO       0x00000000   at 0x104 + 8k, imaginary part
+======== =============== ======== ============ =====================================================
+
+``forget_m`` takes the values 2 to 12 and ``delta`` the values 1 to 0x400000. A write
+that puts either outside its range is answered with SLVERR and not written. Unused
+bits read as 0 and are ignored on writes.
+
+The context table word of context c, chain H and tone k (k < 8) lies at
+``0x2000 + 8*(c*32 + H*8 + k)``. Offset +0 is F and +4 is S. A write to +0 only
+stages F in one register that all words share, and a write to +4 writes ``{S, staged
+F}`` to the SRAM, so the two halves of a word are written in that order with no other
++0 write between them. Reads of +0 and +4 return the SRAM's F and S. While ``run`` is
+1, a write to either half of a word of the current context, or of the context of a
+switch in progress, is answered with SLVERR and not written. The table keeps its
+contents through both resets.
+
+Quarter-wave entry idx (0 to 255) lies at ``0x2800 + 4*idx`` and holds ``{sin_a, cos_a}``
+in bits 31 to 16 and 15 to 0. A write goes to all eight tables, and a read returns
+table 0. While ``run`` is 1, every write is answered with SLVERR and not written.
+
+
+AXI4-Lite
+---------
+
+The slave runs on cfg_clk and serves one transaction at a time. It holds one write
+address, one write data beat and one read address. Each ready is high while its
+holder is empty and falls once the holder is filled, and the holders empty when the
+transaction's response is taken. AW and W may come in either order or together. A
+write starts once both its address and its data are held. When a write and a read
+are both ready to start in the same cycle, the write goes first. A read never waits
+for a write whose data has not come.
+
+Responses are OKAY (0), SLVERR (2) and DECERR (3), decided in this order of
+precedence.
+
+1. DECERR for an address outside the map, including a chain weight k >= K and the
+   gaps between windows. Nothing is written and read data is 0.
+2. SLVERR for a write whose ``wstrb`` is not 4'hF, and for a write to a read-only
+   register. Nothing is written.
+3. SLVERR for a core-domain target while the core is in reset, while any chain has not
+   raised ``p_ready`` after ``rst_n``, or when ``rst_n`` comes while the access is
+   outstanding.
+4. SLVERR for the table and range rules above.
+5. OKAY otherwise.
+
+ID and SCRATCH are answered within 6 cfg_clk cycles of the transaction starting and
+never return SLVERR for the core's state. Every core-domain access is answered within
+32 cfg_clk cycles. A write's response is sent after the write has taken effect in the
+core domain, so a following read sees it, and a CTRL write is answered after the new
+``run`` has reached every partition. Read data with an error response is 0. A write
+to CMD with several bits set initializes each named chain once.
+
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition. The partitions run on
+core_clk alone, and their ``rst_n`` is already synchronous.
+
+spc_chain
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 7 12 14 33
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - east
+     - clock, synchronous reset
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 8
+     - east
+     - scan
+   * - ``scan_out``
+     - out
+     - 8
+     - east
+     - scan
+   * - ``in_valid``, ``in_i``, ``in_q``
+     - in
+     - 1, 16, 16
+     - south
+     - samples
+   * - ``out_valid``, ``out_i``, ``out_q``
+     - out
+     - 1, 16, 16
+     - north
+     - cancelled samples, 4 cycles later
+   * - ``basis_valid``, ``basis_pair``, ``basis_data``
+     - in
+     - 1, 2, 64
+     - east
+     - basis bus
+   * - ``basis_advance``
+     - out
+     - 1
+     - east
+     - credit, one pulse per retired set
+   * - ``basis_restart``
+     - out
+     - 1
+     - east
+     - switch handshake
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - east
+     - configuration request
+   * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
+     - out
+     - 1, 1, 32
+     - east
+     - configuration answer
+   * - ``run``
+     - in
+     - 1
+     - east
+     - level, from CTRL
+   * - ``ctx_switch``, ``ctx_id``
+     - in
+     - 1, 2
+     - east
+     - switch request
+   * - ``ctx_done``
+     - out
+     - 1
+     - east
+     - switch complete
+   * - ``p_ready``
+     - out
+     - 1
+     - east
+     - P initialized after reset
+
+East is the edge of the chain's own outline. The right-hand placements are mirrored,
+so there it faces west, toward u_basis.
+
+spc_basis
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 7 12 14 33
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - south
+     - clock, synchronous reset
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 4
+     - south
+     - scan
+   * - ``scan_out``
+     - out
+     - 4
+     - south
+     - scan
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - south
+     - configuration request
+   * - ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
+     - out
+     - 1, 1, 32
+     - south
+     - configuration answer
+   * - ``run``
+     - in
+     - 1
+     - south
+     - level, from CTRL
+   * - ``ctx_switch``, ``ctx_id``
+     - in
+     - 1, 2
+     - south
+     - switch request
+   * - ``ctx_done``
+     - out
+     - 1
+     - south
+     - reload complete
+   * - ``basisH_valid``, ``basisH_pair``, ``basisH_data``
+     - out
+     - 1, 2, 64
+     - west for H = 0, 1, east for H = 2, 3
+     - basis bus to chain H
+   * - ``basisH_advance``, ``basisH_restart``
+     - in
+     - 1, 1
+     - as above
+     - credit and restart from chain H
+
+
+Configuration bus
+-----------------
+
+The fabric in ``spc_top`` reaches each partition over its own configuration bus on
+core_clk. ``cfg_req`` is a one-cycle pulse with ``cfg_we``, ``cfg_addr`` (a byte
+address with bits 1 and 0 at 0) and ``cfg_wdata``. The partition answers every
+request with exactly one ``cfg_ack`` pulse within 16 cycles, with ``cfg_err`` and
+``cfg_rdata`` valid in that cycle. One request is outstanding on a bus at a time.
+``cfg_err`` becomes SLVERR at the AXI4-Lite port.
+
+A chain's ``cfg_addr`` is the offset within its window. The basis generator's
+``cfg_addr`` is the AXI4-Lite address less 0x2000, so the context table lies at 0x000
+to 0x3FF and the quarter-wave tables at 0x800 to 0xBFF.
+
+
+Basis bus and credits
+---------------------
+
+A beat is a cycle with ``basis_valid`` at 1. It carries tones a = 2p and b = 2p + 1 of
+one set, where p is ``basis_pair``, as ``basis_data = {b_im, b_re, a_im, a_re}`` with
+16 bits each. The K/2 beats of a set come in pair order 0 to K/2 - 1, and sets come
+in sample order with no beat of another set between.
+
+After a restart the generator may send 3 sets ahead of the chain. The chain pulses
+``basis_advance`` for one cycle for every set that it retires, used or dropped, and
+each pulse returns one credit. The generator sends the next set only while it holds
+a credit.
+
+
+Switch handshake
+----------------
+
+The sequencer pulses ``ctx_switch`` with ``ctx_id`` at u_basis and all four chains in
+the same cycle. It issues no other switch until all five have pulsed ``ctx_done``.
+
+==== ============================================== =============================================
+step u_basis                                        each chain
+==== ============================================== =============================================
+1    stops sending to every chain                   abandons an update whose sample has not come,
+                                                    finishes one whose sample has come, then a
+                                                    queued P initialization
+2    reads the 4K words of the new context into     saves the old weights, restores the new ones
+     its accumulators and pulses ``ctx_done``
+3    ignores ``basis_advance`` from a chain until   drops its sets, its held replica and every
+     that chain's ``basis_restart``                 beat, and at least 8 cycles after
+                                                    ``ctx_switch`` pulses ``basis_restart``
+4    once the reload is done and the chain's        restarts its sample index at 0 and pulses
+     ``basis_restart`` has come, sets its credits   ``ctx_done``
+     to 3 and sends set 0
+==== ============================================== =============================================
+
+A beat launched before u_basis saw ``ctx_switch`` reaches the chain within 8 cycles
+of the chain seeing it, so the chain drops it. A ``basis_advance`` that reaches
+u_basis between ``ctx_switch`` and ``basis_restart`` returns no credit.
+
+
+Resets
+------
+
+``rst_n`` must be low for at least 32 clk cycles and ``cfg_rst_n`` for at least 16
+cfg_clk cycles, with both clocks running. Either may come alone, both may overlap in
+any way, and either may end first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - seen at the ports
+   * - ``rst_n`` alone
+     - ``outH_valid`` stays 0 and samples are dropped. Strobes are ignored, and
+       ``run`` is 0 afterwards. AXI4-Lite accesses to ID and SCRATCH are answered
+       OKAY, accesses to core-domain targets SLVERR, and an outstanding core-domain
+       access SLVERR. A table write outstanding when the reset comes may or may not
+       have been written. Every core-domain register takes its reset value. The
+       tables keep their contents. After the reset, P of every context is delta times
+       I and every weight 0, and core-domain accesses answer SLVERR until every chain
+       raises ``p_ready``, at most 256 cycles after ``rst_n`` rises.
+   * - ``cfg_rst_n`` alone
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` are 0, and an outstanding transaction gets no response.
+       SCRATCH is 0 afterwards. The core domain runs on, with ``run`` and every chain
+       register unchanged. A core-domain operation that had already been passed on
+       completes (a write is written, a POWER read clears the meter, a CMD acts) and
+       its answer is dropped.
+   * - both
+     - both of the above. The core-domain outcome is that of ``rst_n``.
+
+The first cycle after a reset behaves as follows.
+
+* Samples taken in the first 8 cycles after ``rst_n`` rises may be dropped. From the
+  8th edge on every sample is taken and, with no context loaded, leaves unchanged.
+* An AXI4-Lite request that is valid in the first cycle after ``cfg_rst_n`` rises is
+  held by the slave, whose readies rise at most 6 cfg_clk cycles after the pin, and
+  is then served normally.
+* A core-domain access in the first cycle after ``rst_n`` rises is answered SLVERR.
+* A strobe in the first cycle after ``rst_n`` rises is ignored, because ``run`` is 0.
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - case
+     - outcome
+   * - AXI4-Lite read and write ready to start in one cycle
+     - The write goes first and the read returns the written value.
+   * - AXI4-Lite write address held, data not yet come, read pending
+     - The read is served first.
+   * - Context table write to the current context, or to the context of a switch in
+       progress, while ``run`` is 1
+     - SLVERR, not written.
+   * - Context table write to another context while a switch reloads
+     - Written. The reload is delayed by one cycle and the burst is not affected.
+   * - Context table write to the context of a pending strobe
+     - Written, and the pending switch loads the new value when it is issued.
+   * - Configuration write and ``ctx_switch`` at u_basis in the same cycle
+     - The switch is taken first, and the write is checked against the new context.
+   * - Table read while u_basis uses the table
+     - Served with OKAY. The generator waits one cycle, which no output shows.
+   * - POWER read in the cycle in which a sample's power is added
+     - The read returns the sum without that sample, and the new sum starts with it.
+       No sample is lost or counted twice.
+   * - CMD during an update
+     - The update completes and writes its weights and P, and then P of the current
+       context is initialized. The weights are kept.
+   * - CMD during a switch
+     - The initialization applies to the new context after its weights are restored.
+   * - CMD while an initialization of the same context runs
+     - Both act, with the same result as one.
+   * - CHAIN_CTRL or P_INIT written during an update
+     - The update keeps the values with which it started. New values apply from the
+       next sample for ``cancel_en`` and from the next update sample otherwise.
+   * - WEIGHT read during an update or a switch
+     - The old or the new value, each read on its own. A real and an imaginary part
+       read across an update can come from different updates.
+   * - RW1C clear in the cycle in which the same status bit is set
+     - The bit stays set.
+   * - Strobe while a switch is in progress
+     - Held pending. A further strobe replaces it and sets ``strobe_replaced``.
+   * - Strobe in the cycle in which a switch completes
+     - Issued at once. A strobe that was pending is dropped and ``strobe_replaced``
+       set.
+   * - Strobe and sample on the same edge
+     - The sample belongs to the old context.
+   * - Switch while an update's sample has not come
+     - The update is abandoned, P and weights untouched, ``update_abandoned`` set.
+   * - Switch while an update that has its sample runs
+     - The update finishes and writes to the old context before the weights are saved.
+   * - CTRL write that clears ``run`` during a switch
+     - The switch completes, and the chains then pass samples unchanged.
+   * - Strobe near a CTRL write that sets ``run``
+     - A strobe before the write starts is ignored, one after its response is acted
+       on, and one between may be either.
+   * - ``basis_advance`` and ``ctx_switch`` at u_basis in the same cycle
+     - The credit is ignored.
+   * - A chain's ``basis_restart`` and the end of the reload in the same cycle
+     - Set 0 is sent to that chain without delay.
+   * - Sample n before set n
+     - The sample leaves unchanged, and set n is dropped when it comes.
+   * - Either reset during a handshake between the two clocks
+     - Both toggles are held at 0 until both domains are out of reset, and no request
+       acts twice or is lost without an answer, apart from the dropped answer of
+       ``cfg_rst_n``.

@@ -1,0 +1,742 @@
+polybasite-spc specification
+============================
+
+polybasite-spc cancels clock spurs and DC-DC harmonics in the four receive chains of a
+TDD handset modem. Each chain subtracts a replica built from K complex tones whose
+weights an exponentially weighted RLS update adapts while the burst runs. K is the
+sizing parameter (``TONES`` in ``spc_pkg``), even and between 4 and 10, and is 8 in
+this implementation. The block runs at 1.2288 GHz in ASAP7 and is built as the top
+level ``spc_top`` holding four placements of the hardened chain partition
+``spc_chain``, one hardened basis generator partition ``spc_basis`` and its own logic.
+
+What is seen at the ports and registers is specified in *polybasite-spc interface*.
+
+
+Function
+--------
+
+Each chain takes 16-bit I/Q samples at 245.76 Msps, one every five core cycles, and
+returns the cancelled stream. At full rate every chain cancels K tones jointly on every
+sample and runs an RLS update every 15 or 16 samples. P, the inverse correlation
+matrix of the update, is kept for each of four TDD contexts in the chain's own SRAM,
+so every burst starts from the state in which the last burst of its context ended.
+
+========================== ===================================
+figure                     value
+========================== ===================================
+samples per chain          one every 5 cycles (245.76 Msps)
+tones per chain            K = 8, even, 4 to 10
+contexts                   4
+longest update interval    16 samples, 80 cycles
+mean update interval       15.5 samples, 77.5 cycles
+========================== ===================================
+
+
+Data flow
+---------
+
+Samples travel south to north through the die. A chain's sample enters the top at
+the south edge, passes two retiming stages to the chain's south edge, is cancelled
+inside the chain and leaves at the chain's north edge, from where two more stages
+take it to the top's north edge.
+
+A TDD strobe with its context number is taken at the west pins. The sequencer in
+``spc_top`` sends ``ctx_switch`` with the context to ``u_basis`` and the four chains
+at once. ``u_basis`` reloads its phase accumulators from the context table, while
+each chain finishes or abandons its RLS update, saves the old context's weights,
+restores the new context's weights and drops every basis set that it holds. When a
+chain has done that, it says so on ``basis_restart``, and ``u_basis`` starts sending
+that chain the sets of the new burst.
+
+``u_basis`` runs up to three sample sets ahead of each chain. Two phase-to-amplitude
+units per chain turn the accumulator phases into complex basis values, and the basis
+bus carries two tones per cycle, so a set takes K/2 cycles. The chain returns a credit
+on ``basis_advance`` for every set that it retires.
+
+The chain computes the replica of each sample from its buffered set and the current
+weights in the cycles just before the sample arrives, and holds one replica ahead.
+When the sample arrives, the replica is subtracted and the result saturated to 16
+bits. The cancelled value of an update sample is the a priori error of the update.
+The gain does not depend on the error, so the RLS engine starts P times x, the
+denominator, its reciprocal and the gain as soon as the update sample's set is
+buffered. The weight step is issued on the MAC lanes ahead of the P update.
+
+The residual power meters in ``spc_top`` sum the power of each chain's output stream
+for readout over AXI4-Lite.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - level
+     - unit
+     - function
+   * - spc_chain
+     - port registers
+     - samples in (south), samples out (north), basis bus, configuration, switch and
+       reset (east edge of the chain's own outline)
+   * - spc_chain
+     - basis buffer
+     - three sets of K complex 16-bit values, credit and restart return
+   * - spc_chain
+     - replica engine
+     - two complex multiply-accumulates per cycle (16-bit basis by 24-bit weight), one
+       replica held ahead
+   * - spc_chain
+     - canceller
+     - subtract and saturate
+   * - spc_chain
+     - RLS engine
+     - K/2 P banks, K/2 complex MAC lanes, a priori error, Newton-Raphson reciprocal,
+       gain, weight step, P update with forgetting, upper triangle only, guards
+   * - spc_chain
+     - controller
+     - update schedule, context save and restore, P initialization, registers, status
+   * - spc_basis
+     - context table
+     - frequency word and start phase for each context, chain and tone
+   * - spc_basis
+     - phase accumulators
+     - 4K accumulators of 32 bits, loaded at each switch
+   * - spc_basis
+     - phase-to-amplitude units
+     - 8 units, 2 for each chain, quarter-wave lookup with quadrant folding and a
+       first-order correction
+   * - spc_basis
+     - basis transmitters
+     - one per chain, with its credit counter and restart handshake
+   * - spc_top
+     - AXI4-Lite slave and register file
+     - on cfg_clk, with a register slice at the west pins
+   * - spc_top
+     - configuration fabric
+     - core_clk configuration bus to u_basis and the four chains, core-domain
+       registers, toggle handshakes to the register file
+   * - spc_top
+     - TDD context sequencer
+     - strobe pin registers, one switch in progress and one pending strobe
+   * - spc_top
+     - retiming stations
+     - one input and one output station per chain, of equal depth for all four
+   * - spc_top
+     - residual power meters
+     - one per chain
+   * - spc_top
+     - reset synchronizers
+     - one per clock domain, behind wrappers, with distribution registers
+
+
+Number formats
+--------------
+
+Every value is a two's complement integer with an implied scale. ``sat_N(v)`` clamps v
+to [-2^(N-1), 2^(N-1)-1], ``>>>`` is an arithmetic shift right (floor), ``>>`` a
+logical one, and ``rnd(v, s)`` is ``(v + 2^(s-1)) >>> s``. Sums written as exact are
+formed without rounding or saturation.
+
+=================== ====== =========== ============================================
+quantity            bits   scale       note
+=================== ====== =========== ============================================
+sample d, out       16     1           I and Q
+basis x_k           16     2^14        cos + j sin, amplitude 2^14
+weight w_k          24     2^8         sample units
+P entry             24     2^22        diagonal imaginary parts are 0
+g, k, den           24     2^19
+frequency word F    32     2^32        phase step per sample, full turn 2^32
+start phase S       32     2^32
+forget_m            4                  lambda = 1 - 2^-m, m from 2 to 12
+delta (P_INIT)      24     2^22        default 0x100000 (0.25)
+=================== ====== =========== ============================================
+
+
+Basis generation
+----------------
+
+For each context c, chain h and tone k the context table holds a frequency word F and
+a start phase S in the 64-bit word ``{S, F}`` at word address ``c*32 + h*8 + k``. At
+a switch to context c the accumulator of (h, k) is loaded with S. Set n of chain h
+(n = 0, 1, 2 and so on since the switch) uses the phase ``A = S + n*F`` modulo 2^32.
+
+Each phase is turned into a basis value as follows.
+
+1. ``q = A[31:30]``, ``idx = A[29:22]``, ``f = A[21:12]``.
+2. The quarter-wave table word ``T[idx] = {sin_a[31:16], cos_a[15:0]}`` is read. The
+   table holds ``round(16384*sin(idx*pi/512))`` and ``round(16384*cos(idx*pi/512))``.
+3. ``d = (f * 25736) >> 10``, unsigned. 25736 is pi/512 at a scale of 2^22, so d is
+   the residual angle at that scale.
+4. ``s1 = sat16(sin_a + ((cos_a * d) >>> 22))`` and
+   ``c1 = sat16(cos_a - ((sin_a * d) >>> 22))``, with 17-bit intermediates.
+5. The quadrant folds the result. ``sat16(-v)`` is used for every negation.
+
+=== =========== ===========
+q   re          im
+=== =========== ===========
+0   c1          s1
+1   -s1         c1
+2   -c1         -s1
+3   s1          -c1
+=== =========== ===========
+
+One beat of the basis bus carries tones ``2p`` and ``2p+1`` of one set. The beats of a
+set come in pair order 0 to K/2-1 and the sets in sample order.
+
+
+Cancellation
+------------
+
+The replica of a sample is ``y = sum_k conj(w_k) * x_k`` over its set.
+
+* ``acc_re = sum_k (w_re*x_re + w_im*x_im)`` and ``acc_im = sum_k (w_re*x_im - w_im*x_re)``, exact.
+* ``y_re = rnd(acc_re, 22)`` and ``y_im = rnd(acc_im, 22)``.
+* ``out = sat16(d - y)`` for each component.
+
+A sample is cancelled when ``cancel_en`` is 1, the chain is ready and a replica for it
+exists. Otherwise it leaves unchanged. The sample index n counts the samples at the
+chain since its last switch, from 0, and every sample retires exactly one set (set
+n). If set n has not arrived when sample n comes, the sample leaves unchanged and the
+set is dropped when it arrives.
+
+
+RLS update
+----------
+
+Update schedule
+~~~~~~~~~~~~~~~
+
+The update samples are ``n = 15, 30, 46, 61, 77, 92, 108`` and so on, that is
+``u_j = 15 + floor(31*j/2)``. The intervals alternate between 15 and 16 samples,
+starting with 15, so the longest is 16 samples (80 cycles at full rate) and the mean
+15.5. Because the intervals differ by one sample, two tones whose frequencies differ
+by a multiple of 245.76/16 = 15.36 MHz (harmonics 1 and 5 of a 3.84 MHz converter)
+show different phase steps between successive updates. The update can then tell
+apart any two tones whose frequencies are not equal modulo the sample rate, and no
+frequency plan is excluded.
+
+An update takes place at update sample u only while ``adapt_en``, ``cancel_en`` and
+``run`` are 1 and sample u was cancelled with a replica. An update sample that left
+unchanged is skipped, and the schedule goes on by sample index.
+
+Arithmetic
+~~~~~~~~~~
+
+The update at sample u uses the set ``x = x[u]``, the a priori error ``e = out[u]``
+(the saturated cancelled value), the stored P of the current context, the weights w
+in use for sample u and ``m = forget_m``. P is stored as its upper triangle, and
+``P_ij = conj(P_ji)`` for i > j.
+
+1. ``G_i = sum_j P_ij * x_j``, an exact complex sum, and ``g_i = sat24(rnd(G_i, 17))``.
+2. ``D = sum_i (x_re_i*g_re_i + x_im_i*g_im_i)``, exact, and
+   ``den = sat24(rnd(D, 14) + 2^19 - 2^(19-m))``.
+3. Denominator guard. If ``den < 2^19 - 2^(19-m)``, x^H P x is negative and P is no
+   longer positive definite. The weights are kept, P of the current context is set to
+   delta times I, ``den_guard`` is set and the update ends here.
+4. Reciprocal. s is the number of leading zeros of den as a 24-bit unsigned value and
+   ``N = den << s``, so bit 23 of N is set. ``y = 11842741 - ((N*7895161) >> 24)``,
+   followed by two iterations of ``t = (N*y) >> 24`` and ``y = (y*(2^23 - t)) >> 22``,
+   all unsigned, with y of 24 bits. The two constants are 48/17 and 32/17 at a scale
+   of 2^22. Since den is at least 3 * 2^17, s is never more than 5.
+5. Gain. ``k_i = sat24((g_i*y) >>> (27 - s))`` for each component.
+6. Weights. ``w_re += rnd(kr*er + ki*ei, 11)`` and ``w_im += rnd(ki*er - kr*ei, 11)``,
+   each then saturated with sat24.
+7. P. For every i <= j, ``t_ij = P_ij - rnd(k_i * conj(g_j), 16)`` (complex, with
+   ``k*conj(g) = (kr*gr + ki*gi) + j(ki*gr - kr*gi)``). Then, unless some stored
+   diagonal ``P_ii.re`` of the P before this update is at least 2^22,
+   ``t_ij = t_ij + (t_ij >>> m) + (t_ij >>> 2m)`` for each component, which is the
+   forgetting scaling 1/lambda to second order. ``P_ij = sat24(t_ij)``. On the
+   diagonal the imaginary part is forced to 0 and the real part clamped to at most
+   2^22. When the scaling is skipped, ``ceiling_hit`` is set.
+
+An update that completes step 7 increments ``UPDATES``. One ended by the guard does
+not.
+
+New weights apply from sample u + 9 of the same context. Samples u + 1 to u + 8 are
+cancelled with the weights that sample u used.
+
+P initialization
+~~~~~~~~~~~~~~~~
+
+After ``rst_n`` each chain sets P of all four contexts to delta times I and every
+weight to 0, which takes fewer than 200 cycles, and then raises ``p_ready``. A CMD
+write or the denominator guard sets P of one context to delta times I and keeps its
+weights. delta is the value of ``P_INIT`` when the initialization starts.
+
+MAC lanes and P banks
+~~~~~~~~~~~~~~~~~~~~~
+
+The K/2 complex MAC lanes serve steps 1, 2, 5, 6 and 7, and no two operations issue on
+one lane in a cycle. Each lane reads its P entry from its own bank, so every cycle of
+steps 1 and 7 reads K/2 distinct banks (four at K = 8). The K(K+1)/2 upper-triangle
+entries of a context (36 at K = 8) are spread over the K/2 banks with K + 1 entries in
+each (nine at K = 8). An entry is the word ``{im[23:0], re[23:0]}`` in bits 47 to 0.
+Each bank also keeps 8 words of saved weights, two for each of the four contexts,
+which hold a context's weights while it is idle. The sum is 4(K+1) + 8 words of the
+64 (44 at K = 8, 52 at K = 10).
+
+The assignment of entries to banks and the issue schedule of the lanes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - bank
+     - entries (i, j) of each context
+     - saved weights
+   * - 0
+     -
+     -
+   * - 1
+     -
+     -
+   * - 2
+     -
+     -
+   * - 3
+     -
+     -
+
+
+Context switch
+--------------
+
+At ``ctx_switch`` each chain does the following, in order.
+
+1. An update whose sample has not yet arrived is abandoned, its P and weights are
+   untouched and ``update_abandoned`` is set. An update whose sample has arrived
+   finishes and writes its weights and P to the old context.
+2. A P initialization queued by CMD completes.
+3. The old context's weights are saved into its bank words and the new context's
+   weights restored.
+4. Every set, the held replica and every basis beat is dropped until the chain pulses
+   ``basis_restart``, which comes at least 8 cycles after ``ctx_switch`` so that every
+   beat sent before ``u_basis`` saw the switch has arrived.
+5. The sample index restarts at 0 and the chain pulses ``ctx_done``.
+
+``u_basis`` stops sending to every chain, reads the 4K table words of the new context
+into its accumulators and pulses ``ctx_done``. It ignores ``basis_advance`` from a
+chain until that chain's ``basis_restart``. When both the reload is done and the
+chain's restart has come, it sets that chain's credits to 3 and sends set 0.
+
+The chains count cycles from ``ctx_switch`` and decide early samples by that count
+alone, so the outcome does not depend on how long the switch took. A burst's first
+sample must reach the top pins at least LEAD = 88 + 5K cycles after the strobe. The
+allotments that add up to LEAD follow, in cycles from the edge on which the strobe is
+taken at the pins. The worst case is a switch that meets an update whose sample
+arrived in the same cycle, with a CMD initialization queued behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 8 8 8 8
+
+   * - part
+     - cycles
+     - K = 4
+     - K = 6
+     - K = 8
+     - K = 10
+   * - strobe at the pins to ``ctx_switch`` in the partitions' port registers
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - update in flight completes (P times x 2K, gain and weights 4, P update K + 1,
+       reciprocal and pipelines 35)
+     - 3K + 40
+     - 52
+     - 58
+     - 64
+     - 70
+   * - queued P initialization (K + 1 bank writes and 3)
+     - K + 4
+     - 8
+     - 10
+     - 12
+     - 14
+   * - weights saved and restored
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+   * - ``basis_restart`` through the chain's and u_basis's port registers
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+   * - set 0 through the phase-to-amplitude pipeline and K/2 beats
+     - K/2 + 8
+     - 10
+     - 11
+     - 12
+     - 13
+   * - set 0 into the chain's buffer
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+   * - replica of sample 0 (K/2 MAC cycles and 7)
+     - K/2 + 7
+     - 9
+     - 10
+     - 11
+     - 12
+   * - margin
+     - 20
+     - 20
+     - 20
+     - 20
+     - 20
+   * - less sample 0's own path from the pins to the subtract stage
+     - -4
+     - -4
+     - -4
+     - -4
+     - -4
+   * - LEAD
+     - 88 + 5K
+     - 108
+     - 118
+     - 128
+     - 138
+
+The reload in ``u_basis`` runs beside the chain's parts and takes 4K reads and 4
+cycles, which is always shorter than the chain's 4K + 52 cycles up to its restart. A
+configuration access to the context table takes precedence over the reload and delays
+it by one cycle. A switch is complete, with all five ``ctx_done`` at the sequencer,
+between 4K + 9 and 4K + 55 cycles after the strobe, depending on the work in flight.
+
+A strobe that comes while a switch is in progress is held pending. A later one
+replaces it and sets ``strobe_replaced``. The pending strobe is issued in the cycle
+after the last ``ctx_done``, and its LEAD counts from that issue.
+
+
+Latencies
+---------
+
+A latency in cycles counts the registers on the path, so a sample taken at the input
+pins on edge t is taken from the output pins on edge t + 10.
+
+======================================= ========================================= ======
+segment                                 registers                                 cycles
+======================================= ========================================= ======
+dfe pins to chain input port            pin register, two station stages          3
+chain input port to chain output port   port register, replica subtract,          4
+                                        saturate, port register
+chain output port to out pins           two station stages, pin register          3
+pin to pin                                                                        10
+======================================= ========================================= ======
+
+The update latency is the time from an update sample at the input pins to the first
+sample cancelled with the new weights at the output pins. New weights apply from
+sample u + 9, which reaches the chain 9 * 5 = 45 cycles after sample u at full rate,
+so the latency is 3 + 45 + 4 + 3 = 55 cycles against a limit of 60. P of an update
+must be written before the next update's P times x reads it. At full rate the next
+update sample comes 15 or 16 samples later (75 or 80 cycles), and P times x starts as
+soon as that sample's set is buffered.
+
+=============================== ============ =========
+figure                          value        limit
+=============================== ============ =========
+``cycles_per_sample``           5            5
+``cycles_per_update``           80           80
+``sample_latency_cycles``       10           16
+``update_latency_cycles``       55           60
+=============================== ============ =========
+
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper with a behavioral model of its macro. A read of the
+address written in the same cycle returns the old data, and the read output holds
+its value when not read.
+
+========================= ================== ============== ===== ========== ========
+memory                    macro              size (um)      count level      read
+========================= ================== ============== ===== ========== ========
+P bank, 1R1W              fakeregfile_64x64  8.36 x 28.0    4 x 4 spc_chain  next cycle
+context table, 1RW        fakeram7_128x64    16.72 x 21.6   1     spc_basis  next cycle
+quarter-wave table, 1RW   fakeram7_256x32    8.36 x 42.0    8     spc_basis  next cycle
+========================= ================== ============== ===== ========== ========
+
+The P bank wrapper ``spc_pbank_ram`` has separate read and write ports and a write
+mask tied to all ones. The read data is registered before any logic. At K = 10 the
+context table needs 160 words, so a second 128x64 macro is added and the table's
+address map widens.
+
+The kit gives the macros a typical view only, with a read of 218 ps. Sign-off derates
+instances with only a typical view by 10%, but the kit's own flops slow by more from
+TT to SS. Over the clock-to-output tables of DFFHQNx1 in RVT the median ratio is 1.48
+from TT to SS and 0.71 from TT to FF. The constraints take these as 1.50 and 0.70 and
+scale the macro arcs by them, on top of the 5% OCV, at the slow and fast corners. A
+read then takes 218 * 1.50 * 1.05 = 343 ps, and the first register after the macro
+keeps 813.8 - 343 - 25 - 20 = 426 ps after uncertainty and setup. Every timing and power
+figure that rests on the macros is an estimate. Their power for IR drop is taken as
+2.0 mW for each P bank and 1.5 mW for the context table and each quarter-wave table.
+
+
+Clocking
+--------
+
+========== ============ ============ ==================================================
+clock      port         period       domain
+========== ============ ============ ==================================================
+core_clk   ``clk``      813.8 ps     partitions, sequencer, stations, meters, fabric
+cfg_clk    ``cfg_clk``  1627.6 ps    AXI4-Lite slave and register file, spc_top only
+========== ============ ============ ==================================================
+
+cfg_clk is clk divided by two outside the block and delivered on its own west pin,
+rising with every second rising edge of clk. Both clocks are created on their ports,
+so the timer relates them. The two pins may be skewed by at most 20 ps either way.
+The constraints add that skew to the uncertainty between the two clocks, which is
+45 ps for setup (25 + 20) and 28 ps for hold (8 + 20).
+
+The partitions see core_clk alone, and their configuration ports run on it. Every
+transfer between the register file and the core-clock fabric uses a toggle handshake.
+The requesting side toggles its request register, the other side acts once on the
+change and answers with its own toggle. The crossing paths are timed as single core
+cycles with no exception, which leaves 813.8 - 45 = 769 ps.
+
+In shift mode both clock pins carry the 100 MHz test clock.
+
+
+Resets
+------
+
+``rst_n`` (core domain) and ``cfg_rst_n`` (configuration domain) are active low and
+asynchronous at the pins. ``spc_top`` synchronizes each on its own clock through two
+flops behind the wrapper ``spc_reset_sync`` and distributes it as a synchronous reset
+through a root register and a distribution register. Each partition registers its
+``rst_n`` once more at its port. No flop has an asynchronous reset, because the kit's
+scan flops have none. Clocks run during reset.
+
+Each domain passes its reset state to the other side through a register. While either
+side is in reset, both hold their handshake toggles at 0 without acting, the
+configuration side answers an outstanding AXI4-Lite access with SLVERR, and no new
+request starts until both are out of reset. Clearing a toggle therefore never looks
+like a request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_n`` alone
+     - every partition, sequencer, stations, meters, core-domain registers (CTRL,
+       STATUS, CONTEXT and every chain register) and the core side of the handshakes
+     - SRAM contents (the tables and the bank words), SCRATCH, the AXI4-Lite slave.
+       P of all four contexts is initialized after the reset, and core-domain targets
+       answer SLVERR until every chain raises ``p_ready``
+   * - ``cfg_rst_n`` alone
+     - AXI4-Lite slave, register file, SCRATCH and the configuration side of the
+       handshakes
+     - everything in the core domain. A core-side operation already started completes
+       and its answer is dropped
+   * - both
+     - all of the above
+     - SRAM contents
+
+The minimum lengths cover the synchronizer, the distribution and the passage of the
+reset state to the other domain, where the other side must take it on two of its own
+edges.
+
+================================================== ============= =============
+part                                               rst_n (clk)   cfg_rst_n (clk)
+================================================== ============= =============
+synchronizer                                       2             4
+root and distribution registers                    2             4
+partition port register                            1
+reset state taken by the other side on two edges   4             2
+sum                                                9             10
+minimum length                                     32            32
+================================================== ============= =============
+
+``rst_n`` must be low for at least 32 clk cycles and ``cfg_rst_n`` for at least 16
+cfg_clk cycles. The margin over the sum covers a reset that begins or ends at any
+phase of the other clock and a pulse that misses one synchronizer edge.
+
+
+Floorplan
+---------
+
+The first outlines are derived from the estimates of 60,000 cells for a chain, 35,000
+for u_basis and 20,000 for the top's own logic, at 0.12 um2 a cell and 66%
+utilization of the core with the macros counted in. Trial synthesis replaces the cell
+counts, and the outlines follow from the same rules.
+
+=========== ======================================================= ========= ========== ==============
+level       core area at 66% (um2)                                  area      aspect     core (um)
+=========== ======================================================= ========= ========== ==============
+spc_chain   (60,000 x 0.12 + 4 x 8.36 x 28.0) / 0.66                12,330    1.5 : 1    135.9 x 90.7
+spc_basis   (35,000 x 0.12 + 16.72 x 21.6 + 8 x 8.36 x 42.0) / 0.66 11,170    1 : 2.5    66.9 x 166.9
+=========== ======================================================= ========= ========== ==============
+
+The chain's core height is sqrt(12,330 / 1.5) = 90.7 um, rounded to an even number of
+0.27 um rows (336), and its width 12,330 / 90.7 = 135.9 um on the 0.054 um site grid.
+The core of u_basis is sqrt(11,170 x 2.5) = 166.9 um tall (618 rows) and 66.9 um
+wide. A margin of 1.08 um (four rows) surrounds each core, so the outlines are
+138.0 x 92.9 um for a chain and 69.1 x 169.0 um for u_basis.
+
+``spc_top`` places the chains in two columns with u_basis between them. The width is
+two side strips of 6.5 um, two chains, two 10 um channels and u_basis, that is
+2 x 6.5 + 2 x 138.0 + 2 x 10 + 69.1 = 378 um. The height is a south and a north strip
+of 8 um, two chains and one 10 um channel, that is 2 x 8 + 2 x 92.9 + 10 = 212 um.
+The partitions take 4 x 138.0 x 92.9 + 69.1 x 169.0 = 63,000 um2 of the 80,100 um2,
+and the top's own 2,400 um2 of cells sit in the remaining 17,100 um2. u_basis is
+centred on the stack of chains, which leaves 13.4 um below and above it.
+
+========== ============ ================ ================
+instance   orientation  origin (um)      outline (um)
+========== ============ ================ ================
+u_chain0   R0           (6.5, 8.0)       138.0 x 92.9
+u_chain1   R0           (6.5, 110.9)     138.0 x 92.9
+u_basis    R0           (154.5, 21.4)    69.1 x 169.0
+u_chain2   MY           (233.6, 8.0)     138.0 x 92.9
+u_chain3   MY           (233.6, 110.9)   138.0 x 92.9
+========== ============ ================ ================
+
+The chain's own outline has its basis and configuration pins on the east edge, so the
+right-hand pair is mirrored about the vertical axis to face u_basis. One chain
+database and one set of chain constraints serve all four placements. Each chain's
+basis pins are centred on its east edge, which puts u_basis's pins for the lower
+chains at 0.2 and those for the upper chains at 0.8 of its height, since
+0.5 - (92.9 + 10) / (2 x 169.0) = 0.2.
+
+The strip under u_basis holds the register file, the configuration fabric and the
+sequencer, next to the configuration pins that u_basis and the chains have toward
+the south. The AXI4-Lite register slice, the TDD pin registers and the reset
+synchronizers sit in the west strip. The south strip holds the input stations and
+the north strip the output stations and the power meters. M7 runs vertically over
+the partitions, so the upper chains' inputs and the lower chains' outputs cross the
+other chain on M7 into the channel between the two rows, where the second station
+stage of those chains sits. Horizontal top routes use the channels and strips.
+
+============ ================================================== ==================
+level        pins                                               edge
+============ ================================================== ==================
+spc_top      dfe0 to dfe3                                       south
+spc_top      out0 to out3                                       north
+spc_top      AXI4-Lite, TDD, clocks, resets, scan               west
+spc_chain    in_valid, in_i, in_q                               south
+spc_chain    out_valid, out_i, out_q                            north
+spc_chain    basis bus, configuration, switch, clock, reset,    east (faces u_basis)
+             scan
+spc_basis    basis0 and basis1                                  west
+spc_basis    basis2 and basis3                                  east
+spc_basis    configuration, switch, clock, reset, scan          south
+============ ================================================== ==================
+
+In spc_chain the four P banks form a 2 x 2 block of about 29 x 60 um with its halos
+and a 6 um channel between the columns, centred on the west edge, away from
+u_basis. Every pin of the macro lies on its west edge on M4, so both columns are
+mirrored (MY) and their pins face east, the outer column's into the channel and the
+inner column's toward the MAC lanes. The replica engine and the canceller lie
+between the south and north sample pins on the east side. In spc_basis each chain's
+two quarter-wave tables sit side by side at the edge that faces the chain, level
+with its pins, and are oriented so that their pins face the phase-to-amplitude units
+in the middle. The context table sits at the south edge.
+
+
+Power grid and layers
+---------------------
+
+=========== ================ ============== ===============
+level       signal layers    supply pins    grid
+=========== ================ ============== ===============
+spc_chain   M1 to M6         M6             M1 rails to M6
+spc_basis   M1 to M6         M6             M1 rails to M6
+spc_top     M1 to M7         bumps on M9    M8 and M9 mesh
+=========== ================ ============== ===============
+
+The top's mesh on M8 and M9 is joined to the partitions' M6 straps through via stacks,
+and the top is fed at bump sites on M9, which the sign-off configuration names as
+sources. The static IR drop limit of 3% per rail, 18.9 mV at 0.63 V, is split as 1.0%
+(6.3 mV) inside each partition and 2.0% (12.6 mV) in spc_top, because the drops of
+the two levels add. ASAP7 gives M8 and M9 no resistance, so the top's share is spent
+in its via stacks and lower straps. The macros count as 8.0 mW in each chain and
+13.5 mW in u_basis, 45.5 mW in all, as estimates.
+
+SLVT cells are at most 32% of the cells at every level. LVT is unrestricted.
+
+
+Scan
+----
+
+The design has full scan with clock gating, and no scan chain holds more than 1,500
+flops. Flops are swapped to scan flops after the floorplan and stitched by location
+after global placement. Every clock gate is the wrapped ``ICGx1_ASAP7_75t_R`` with
+``scan_en`` on its test enable, and ``scan_en`` gets a buffer tree.
+
+=========== ======= ============== ============ ====================
+level       chains  capacity       estimate     top scan bits
+=========== ======= ============== ============ ====================
+spc_top     4       6,000 flops    20,000 cells 3 to 0
+u_chain0    8       12,000 flops   60,000 cells 11 to 4
+u_chain1    8       12,000 flops   60,000 cells 19 to 12
+u_chain2    8       12,000 flops   60,000 cells 27 to 20
+u_chain3    8       12,000 flops   60,000 cells 35 to 28
+u_basis     4       6,000 flops    35,000 cells 39 to 36
+=========== ======= ============== ============ ====================
+
+The chain counts are set at trial synthesis. In shift mode both clocks carry the
+100 MHz test clock, and the top keeps the chains of its two domains apart or joins
+them through lockup latches.
+
+
+Budgets
+-------
+
+Top pins
+~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. The tables
+below take 300 ps of clock insertion, so 5% OCV on the clock costs 15 ps, a setup of
+20 ps and a clock to output of 95 ps at SS. The path left inside the block is given
+at nominal delay, that is divided by 1.05 for the late derate.
+
+=================== ======== ======== ============= ===================== ===========
+path                period   outside  uncertainty   after clock OCV and   path at
+                                                    setup or clock to     nominal
+                                                    output
+=================== ======== ======== ============= ===================== ===========
+dfe pins in         813.8    366      25            387.8                 369
+tdd pins in         813.8    448      25            305.8                 291
+AXI4-Lite in        1627.6   814      25            753.6                 718
+out pins out        813.8    326      25            352.8                 336
+AXI4-Lite out       1627.6   814      25            678.6                 646
+=================== ======== ======== ============= ===================== ===========
+
+The TDD inputs, from a distant timing controller, have the smallest budget. Their pin
+registers sit in the west strip beside the pins.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and the other end is a
+register of the top or of the other partition, so each budget splits one
+flop-to-flop path of 813.8 - 25 = 788.8 ps. The first budget gives the launching
+partition 250 ps (clock to output, buffer and route to its pin), the top 250 ps
+(channel wire, repeaters and the clock offset between the partitions) and the
+capturing partition 288.8 ps (route from its pin and setup).
+
+============================ ========================= ==================
+partition port               external delay            inside
+============================ ========================= ==================
+input                        250 + 250 = 500 ps        288.8 ps
+output                       250 + 288.8 = 538.8 ps    250 ps
+============================ ========================= ==================
+
+The same delays hold in shift mode, and the minimum delays are 0.
+
+After flat timing with extracted parasitics over both levels and all four
+placements, the ports are budgeted once more from the measured slack, and the
+partitions close on that second set. The run record gives each port's slack in every
+placement before and after.
