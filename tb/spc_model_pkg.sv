@@ -1,0 +1,771 @@
+package spc_model_pkg;
+
+  import spc_pkg::*;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_SLVERR = 2;
+  localparam int RESP_DECERR = 3;
+
+  // okay or slverr, where the specification leaves the response open
+  localparam int RESP_EITHER = -1;
+
+  localparam int STATUS_EARLY = 0;
+  localparam int STATUS_CEILING = 1;
+  localparam int STATUS_GUARD = 2;
+  localparam int STATUS_ABANDONED = 3;
+
+  localparam longint P_ONE = longint'(1) <<< 22;
+  localparam longint P_INIT_RESET = longint'(1) <<< 20;
+  localparam int FORGET_RESET = 6;
+
+  typedef struct {
+    longint re;
+    longint im;
+  } cplx_t;
+
+  typedef cplx_t tone_vector_t[TONES];
+
+  function automatic longint sat(longint value, int bits);
+    longint high;
+    longint low;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    low = -(longint'(1) <<< (bits - 1));
+    if (value > high) begin
+      return high;
+    end
+    if (value < low) begin
+      return low;
+    end
+    return value;
+  endfunction
+
+  function automatic longint rnd(longint value, int shift);
+    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint signed16(bit [15:0] value);
+    return longint'($signed(value));
+  endfunction
+
+  function automatic longint signed24(bit [23:0] value);
+    return longint'($signed(value));
+  endfunction
+
+  function automatic int leading_zeros24(longint value);
+    int count;
+    count = 0;
+    for (int bit_index = 23; bit_index >= 0; bit_index--) begin
+      if (value[bit_index]) begin
+        break;
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  // quarter-wave table contents as software writes them
+  function automatic bit [31:0] quarter_wave_entry(int index);
+    real angle;
+    int sine;
+    int cosine;
+    angle = index * 3.14159265358979323846 / 512.0;
+    sine = $rtoi($floor(16384.0 * $sin(angle) + 0.5));
+    cosine = $rtoi($floor(16384.0 * $cos(angle) + 0.5));
+    return {sine[15:0], cosine[15:0]};
+  endfunction
+
+  // residual power meter: one term per sample, 32-bit saturating sum
+  function automatic longint power_add(longint total, longint value_re, longint value_im);
+    longint sum;
+    sum = total + ((value_re * value_re + value_im * value_im) >> 8);
+    if (sum > 64'hFFFF_FFFF) begin
+      sum = 64'hFFFF_FFFF;
+    end
+    return sum;
+  endfunction
+
+  function automatic bit [6:0] table_word(int context_id, int chain, int tone);
+    return 7'(context_id * 32 + chain * 8 + tone);
+  endfunction
+
+  // basis generator: context table, accumulators, phase to amplitude
+  class spc_basis_model;
+
+    bit [31:0] quarter_wave[256];
+    bit [63:0] context_table[128];
+
+    function new();
+      foreach (quarter_wave[index]) begin
+        quarter_wave[index] = 0;
+      end
+      foreach (context_table[index]) begin
+        context_table[index] = 0;
+      end
+    endfunction
+
+    function cplx_t amplitude(bit [31:0] phase);
+      int quadrant;
+      int index;
+      longint fraction;
+      longint step;
+      longint sin_a;
+      longint cos_a;
+      longint s1;
+      longint c1;
+      cplx_t value;
+
+      quadrant = int'(phase[31:30]);
+      index = int'(phase[29:22]);
+      fraction = longint'(phase[21:12]);
+      step = (fraction * 25736) >> 10;
+      sin_a = signed16(quarter_wave[index][31:16]);
+      cos_a = signed16(quarter_wave[index][15:0]);
+
+      // first-order correction between table points
+      s1 = sat(sin_a + ((cos_a * step) >>> 22), 16);
+      c1 = sat(cos_a - ((sin_a * step) >>> 22), 16);
+
+      case (quadrant)
+        0: begin
+          value.re = c1;
+          value.im = s1;
+        end
+        1: begin
+          value.re = sat(-s1, 16);
+          value.im = c1;
+        end
+        2: begin
+          value.re = sat(-c1, 16);
+          value.im = sat(-s1, 16);
+        end
+        default: begin
+          value.re = s1;
+          value.im = sat(-c1, 16);
+        end
+      endcase
+      return value;
+    endfunction
+
+    function bit [31:0] phase(int context_id, int chain, int tone, int index);
+      bit [63:0] word;
+      bit [31:0] frequency;
+      bit [31:0] start;
+      bit [31:0] count;
+      bit [31:0] advance;
+      word = context_table[table_word(context_id, chain, tone)];
+      frequency = word[31:0];
+      start = word[63:32];
+      count = 32'(index);
+      advance = frequency * count;
+      return start + advance;
+    endfunction
+
+    function void basis_set(int context_id, int chain, int index, output tone_vector_t x);
+      for (int tone = 0; tone < TONES; tone++) begin
+        x[tone] = amplitude(phase(context_id, chain, tone, index));
+      end
+    endfunction
+
+  endclass
+
+  // one chain: replica, cancellation, rls update, contexts, status
+  class spc_chain_model;
+
+    int chain;
+    spc_basis_model basis;
+
+    // configuration
+    bit cancel_en;
+    bit adapt_en;
+    int forget_m;
+    longint p_init;
+
+    // per context state (upper triangle of p used)
+    cplx_t p[CONTEXTS][TONES][TONES];
+    cplx_t weights[CONTEXTS][TONES];
+
+    // weights computed and not yet in use
+    tone_vector_t pending;
+    bit pending_valid;
+    int pending_from;
+
+    // weights before the last update, for the latency figure
+    tone_vector_t before_update;
+    int update_tag;
+
+    // burst state
+    int context_id;
+    bit active;
+    int index;
+    int next_update;
+    int next_gap;
+    bit last_cancelled;
+
+    bit [3:0] status;
+    bit [3:0] status_known;
+    int updates;
+
+    function new(int chain_number, spc_basis_model basis_model);
+      chain = chain_number;
+      basis = basis_model;
+      reset();
+    endfunction
+
+    function void reset();
+      cancel_en = 1;
+      adapt_en = 1;
+      forget_m = FORGET_RESET;
+      p_init = P_INIT_RESET;
+      for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+        init_p(context_index);
+        for (int tone = 0; tone < TONES; tone++) begin
+          weights[context_index][tone] = '{0, 0};
+        end
+      end
+      pending_valid = 0;
+      pending_from = 0;
+      update_tag = -1;
+      context_id = 0;
+      active = 0;
+      index = 0;
+      next_update = 15;
+      next_gap = 15;
+      last_cancelled = 0;
+      status = 0;
+      status_known = 4'hF;
+      updates = 0;
+    endfunction
+
+    function void init_p(int context_index);
+      for (int row = 0; row < TONES; row++) begin
+        for (int column = 0; column < TONES; column++) begin
+          p[context_index][row][column] = '{0, 0};
+        end
+        p[context_index][row][row].re = p_init;
+      end
+    endfunction
+
+    function void set_status(int bit_index);
+      status[bit_index] = 1;
+    endfunction
+
+    function void unsure_status(int bit_index);
+      status_known[bit_index] = 0;
+    endfunction
+
+    function void commit_pending();
+      if (pending_valid) begin
+        weights[context_id] = pending;
+        pending_valid = 0;
+      end
+    endfunction
+
+    // context switch at the chain
+    function void switch_to(int new_context, bit run);
+      int distance;
+      if (active) begin
+        if (run && adapt_en && cancel_en) begin
+          distance = next_update - index;
+          if (distance == 0 && last_cancelled) begin
+            set_status(STATUS_ABANDONED);
+          end else if (distance < 4) begin
+            // the update may already have started on its buffered set
+            unsure_status(STATUS_ABANDONED);
+          end
+        end
+        commit_pending();
+      end
+      context_id = new_context;
+      active = 1;
+      index = 0;
+      next_update = 15;
+      next_gap = 15;
+      last_cancelled = 0;
+      update_tag = -1;
+    endfunction
+
+    function cplx_t replica(const ref tone_vector_t w, const ref tone_vector_t x);
+      longint acc_re;
+      longint acc_im;
+      cplx_t y;
+      acc_re = 0;
+      acc_im = 0;
+      for (int tone = 0; tone < TONES; tone++) begin
+        acc_re += w[tone].re * x[tone].re + w[tone].im * x[tone].im;
+        acc_im += w[tone].re * x[tone].im - w[tone].im * x[tone].re;
+      end
+      y.re = rnd(acc_re, 22);
+      y.im = rnd(acc_im, 22);
+      return y;
+    endfunction
+
+    function cplx_t cancel(cplx_t d, const ref tone_vector_t w, const ref tone_vector_t x);
+      cplx_t y;
+      cplx_t result;
+      y = replica(w, x);
+      result.re = sat(d.re - y.re, 16);
+      result.im = sat(d.im - y.im, 16);
+      return result;
+    endfunction
+
+    // one sample at the chain; ready is false for an early sample
+    function cplx_t sample(cplx_t d, bit ready, bit run, bit run_known,
+                           output cplx_t out_old, output cplx_t out_new, output int tag);
+      tone_vector_t x;
+      tone_vector_t in_use;
+      cplx_t result;
+      bit cancelled;
+
+      tag = -1;
+      out_old = d;
+      out_new = d;
+      if (!active) begin
+        if (run || !run_known) begin
+          unsure_status(STATUS_EARLY);
+        end
+        return d;
+      end
+
+      basis.basis_set(context_id, chain, index, x);
+      if (pending_valid && index >= pending_from) begin
+        commit_pending();
+      end
+      in_use = weights[context_id];
+
+      cancelled = cancel_en && ready;
+      if (cancelled) begin
+        result = cancel(d, in_use, x);
+        if (update_tag >= 0) begin
+          tag = update_tag;
+          out_old = cancel(d, before_update, x);
+          if (pending_valid) begin
+            out_new = cancel(d, pending, x);
+          end else begin
+            out_new = result;
+          end
+        end
+      end else begin
+        result = d;
+        if (!ready && (run || !run_known)) begin
+          if (cancel_en && run_known) begin
+            set_status(STATUS_EARLY);
+          end else begin
+            unsure_status(STATUS_EARLY);
+          end
+        end
+      end
+
+      if (index == next_update) begin
+        if (adapt_en && cancel_en && run && cancelled) begin
+          update(x, result);
+        end
+        next_update += next_gap;
+        next_gap = (next_gap == 15) ? 16 : 15;
+      end
+
+      last_cancelled = cancelled;
+      index++;
+      return result;
+    endfunction
+
+    // rls update on sample index with set x and a priori error e
+    function void update(const ref tone_vector_t x, cplx_t e);
+      cplx_t g[TONES];
+      cplx_t gain[TONES];
+      tone_vector_t w;
+      longint lambda;
+      longint sum_re;
+      longint sum_im;
+      longint d_sum;
+      longint den;
+      int shift;
+      longint normalized;
+      longint y;
+      longint t;
+      bit ceiling;
+
+      // step 1: g = P x
+      for (int row = 0; row < TONES; row++) begin
+        sum_re = 0;
+        sum_im = 0;
+        for (int column = 0; column < TONES; column++) begin
+          cplx_t entry;
+          if (row <= column) begin
+            entry = p[context_id][row][column];
+          end else begin
+            entry.re = p[context_id][column][row].re;
+            entry.im = -p[context_id][column][row].im;
+          end
+          sum_re += entry.re * x[column].re - entry.im * x[column].im;
+          sum_im += entry.re * x[column].im + entry.im * x[column].re;
+        end
+        g[row].re = sat(rnd(sum_re, 17), 24);
+        g[row].im = sat(rnd(sum_im, 17), 24);
+      end
+
+      // step 2: denominator
+      lambda = (longint'(1) <<< 19) - (longint'(1) <<< (19 - forget_m));
+      d_sum = 0;
+      for (int row = 0; row < TONES; row++) begin
+        d_sum += x[row].re * g[row].re + x[row].im * g[row].im;
+      end
+      den = sat(rnd(d_sum, 14) + lambda, 24);
+
+      // step 3: guard
+      if (den < lambda) begin
+        init_p(context_id);
+        set_status(STATUS_GUARD);
+        return;
+      end
+
+      // step 4: reciprocal
+      shift = leading_zeros24(den);
+      normalized = (den <<< shift) & 64'hFF_FFFF;
+      y = 11842741 - ((normalized * 7895161) >> 24);
+      for (int iteration = 0; iteration < 2; iteration++) begin
+        t = (normalized * y) >> 24;
+        y = ((y * ((longint'(1) <<< 23) - t)) >> 22) & 64'hFF_FFFF;
+      end
+
+      // step 5: gain
+      for (int row = 0; row < TONES; row++) begin
+        gain[row].re = sat((g[row].re * y) >>> (27 - shift), 24);
+        gain[row].im = sat((g[row].im * y) >>> (27 - shift), 24);
+      end
+
+      // step 6: weights
+      w = weights[context_id];
+      before_update = w;
+      for (int tone = 0; tone < TONES; tone++) begin
+        longint kr;
+        longint ki;
+        kr = gain[tone].re;
+        ki = gain[tone].im;
+        w[tone].re = sat(w[tone].re + rnd(kr * e.re + ki * e.im, 11), 24);
+        w[tone].im = sat(w[tone].im + rnd(ki * e.re - kr * e.im, 11), 24);
+      end
+      pending = w;
+      pending_valid = 1;
+      pending_from = index + WEIGHT_DELAY;
+      update_tag++;
+
+      // step 7: p
+      ceiling = 0;
+      for (int row = 0; row < TONES; row++) begin
+        if (p[context_id][row][row].re >= P_ONE) begin
+          ceiling = 1;
+        end
+      end
+      if (ceiling) begin
+        set_status(STATUS_CEILING);
+      end
+      for (int row = 0; row < TONES; row++) begin
+        for (int column = row; column < TONES; column++) begin
+          longint product_re;
+          longint product_im;
+          cplx_t entry;
+          product_re = gain[row].re * g[column].re + gain[row].im * g[column].im;
+          product_im = gain[row].im * g[column].re - gain[row].re * g[column].im;
+          entry.re = p[context_id][row][column].re - rnd(product_re, 16);
+          entry.im = p[context_id][row][column].im - rnd(product_im, 16);
+          if (!ceiling) begin
+            entry.re = entry.re + (entry.re >>> forget_m) + (entry.re >>> (2 * forget_m));
+            entry.im = entry.im + (entry.im >>> forget_m) + (entry.im >>> (2 * forget_m));
+          end
+          entry.re = sat(entry.re, 24);
+          entry.im = sat(entry.im, 24);
+          if (row == column) begin
+            entry.im = 0;
+            if (entry.re > P_ONE) begin
+              entry.re = P_ONE;
+            end
+          end
+          p[context_id][row][column] = entry;
+        end
+      end
+
+      updates = (updates + 1) & 16'hFFFF;
+    endfunction
+
+    // chain registers
+    function void read(int offset, output bit [31:0] data, output int response);
+      int tone;
+      data = 0;
+      response = RESP_OKAY;
+      if (offset == 'h000) begin
+        data[0] = cancel_en;
+        data[1] = adapt_en;
+        data[11:8] = 4'(forget_m);
+      end else if (offset == 'h004) begin
+        data[23:0] = p_init[23:0];
+      end else if (offset == 'h008) begin
+        data[3:0] = status;
+      end else if (offset == 'h00C) begin
+        data[15:0] = 16'(updates);
+      end else if (offset == 'h010) begin
+        response = RESP_EITHER;
+      end else if (offset >= 'h100 && offset < 'h100 + 8 * TONES) begin
+        tone = (offset - 'h100) / 8;
+        if (offset[2]) begin
+          data = 32'(weights[context_id][tone].im);
+        end else begin
+          data = 32'(weights[context_id][tone].re);
+        end
+      end else begin
+        response = RESP_DECERR;
+      end
+    endfunction
+
+    function void write(int offset, bit [31:0] data, output int response);
+      response = RESP_OKAY;
+      if (offset == 'h000) begin
+        cancel_en = data[0];
+        adapt_en = data[1];
+        forget_m = int'(data[11:8]);
+      end else if (offset == 'h004) begin
+        p_init = signed24(data[23:0]);
+      end else if (offset == 'h008) begin
+        status = status & ~data[3:0];
+        status_known = status_known | data[3:0];
+      end else if (offset == 'h00C) begin
+        response = RESP_EITHER;
+      end else if (offset == 'h010) begin
+        if (data[0]) begin
+          init_p(context_id);
+        end
+      end else if (offset >= 'h100 && offset < 'h100 + 8 * TONES) begin
+        response = RESP_EITHER;
+      end else begin
+        response = RESP_DECERR;
+      end
+    endfunction
+
+  endclass
+
+  // spc_top at its pins: sequencer, chains, meters and register map
+  class spc_model;
+
+    spc_basis_model basis;
+    spc_chain_model chains[CHAINS];
+
+    // register file (configuration clock domain)
+    bit run_register;
+    bit [31:0] scratch;
+    bit strobe_replaced;
+    bit strobe_replaced_known;
+    bit [31:0] staged_frequency;
+
+    // run as the core domain holds it
+    bit run;
+    bit run_known;
+
+    // sequencer, in top pin cycles
+    int switches;
+    int current_context;
+    bit switched;
+    int switch_cycle;
+    int burst_cycle;
+    bit pending_valid;
+    int pending_context;
+
+    // residual power meters, fed by the testbench with what left the pins
+    longint power[CHAINS];
+    bit power_known[CHAINS];
+
+    function new();
+      basis = new();
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        chains[chain] = new(chain, basis);
+      end
+      cfg_reset();
+      core_reset();
+    endfunction
+
+    function void cfg_reset();
+      run_register = 0;
+      scratch = 0;
+      strobe_replaced = 0;
+      strobe_replaced_known = 1;
+      staged_frequency = 0;
+    endfunction
+
+    function void core_reset();
+      foreach (chains[chain]) begin
+        chains[chain].reset();
+        power[chain] = 0;
+        power_known[chain] = 1;
+      end
+      run = 0;
+      run_known = 1;
+      switches = 0;
+      current_context = 0;
+      switched = 0;
+      switch_cycle = 0;
+      burst_cycle = 0;
+      pending_valid = 0;
+      pending_context = 0;
+    endfunction
+
+    function void apply_switch(int context_id, int cycle);
+      foreach (chains[chain]) begin
+        chains[chain].switch_to(context_id, run);
+      end
+      current_context = context_id;
+      switches++;
+      switched = 1;
+      switch_cycle = cycle;
+      burst_cycle = cycle;
+    endfunction
+
+    // a strobe at the top pins; returns 0 where the timing leaves the outcome open
+    function bit strobe(int cycle, int context_id);
+      int since;
+      void'(settle(cycle));
+      if (!run) begin
+        return run_known;
+      end
+      since = cycle - switch_cycle;
+      if (pending_valid) begin
+        if (since > 8) begin
+          return 0;
+        end
+        strobe_replaced = 1;
+        pending_context = context_id;
+        return 1;
+      end
+      if (switched && since <= 8) begin
+        pending_valid = 1;
+        pending_context = context_id;
+        return 1;
+      end
+      if (switched && since < LEAD) begin
+        return 0;
+      end
+      apply_switch(context_id, cycle);
+      return 1;
+    endfunction
+
+    // a pending switch is done once twice the lead has passed
+    function bit settle(int cycle);
+      if (!pending_valid) begin
+        return 1;
+      end
+      if (cycle - switch_cycle < 2 * LEAD) begin
+        return 0;
+      end
+      apply_switch(pending_context, switch_cycle + LEAD);
+      switch_cycle = cycle - LEAD;
+      pending_valid = 0;
+      return 1;
+    endfunction
+
+    // a sample at the top input pin of a chain
+    function cplx_t sample(int chain, int cycle, cplx_t d,
+                           output cplx_t out_old, output cplx_t out_new, output int tag);
+      bit ready;
+      cplx_t result;
+      ready = switched && (cycle - burst_cycle >= LEAD);
+      result = chains[chain].sample(d, ready, run, run_known, out_old, out_new, tag);
+      return result;
+    endfunction
+
+    function void read(int address, output bit [31:0] data, output int response);
+      int chain;
+      int word;
+      data = 0;
+      response = RESP_OKAY;
+      if (address == 'h0000) begin
+        data = 32'h5350_C000 + TONES;
+      end else if (address == 'h0004) begin
+        data[0] = run_register;
+      end else if (address == 'h0008) begin
+        data[0] = strobe_replaced;
+      end else if (address == 'h000C) begin
+        data[1:0] = 2'(current_context);
+        data[5] = pending_valid;
+      end else if (address == 'h0010) begin
+        data = scratch;
+      end else if (address == 'h0014) begin
+        response = RESP_EITHER;
+      end else if (address >= 'h0020 && address < 'h0020 + 4 * CHAINS) begin
+        chain = (address - 'h0020) / 4;
+        data = 32'(power[chain]);
+        power[chain] = 0;
+        power_known[chain] = 1;
+      end else if (address >= 'h1000 && address < 'h1000 + 'h400 * CHAINS) begin
+        chain = (address - 'h1000) / 'h400;
+        chains[chain].read((address - 'h1000) % 'h400, data, response);
+      end else if (address >= 'h2000 && address < 'h2400) begin
+        word = (address - 'h2000) / 8;
+        if (address[2]) begin
+          data = basis.context_table[word][63:32];
+        end else begin
+          data = basis.context_table[word][31:0];
+        end
+      end else if (address >= 'h2800 && address < 'h2C00) begin
+        data = basis.quarter_wave[(address - 'h2800) / 4];
+      end else begin
+        response = RESP_DECERR;
+      end
+    endfunction
+
+    function void write(int address, bit [31:0] data, bit [3:0] strobes, output int response);
+      int chain;
+      int word;
+      response = RESP_OKAY;
+      if (!(address == 'h0000 || address == 'h0004 || address == 'h0008 || address == 'h000C
+            || address == 'h0010 || address == 'h0014
+            || (address >= 'h0020 && address < 'h0020 + 4 * CHAINS)
+            || (address >= 'h1000 && address < 'h1000 + 'h400 * CHAINS)
+            || (address >= 'h2000 && address < 'h2400)
+            || (address >= 'h2800 && address < 'h2C00))) begin
+        response = RESP_DECERR;
+        return;
+      end
+      if (strobes != 4'hF) begin
+        response = RESP_SLVERR;
+        return;
+      end
+      if (address == 'h0000 || address == 'h000C) begin
+        response = RESP_EITHER;
+      end else if (address == 'h0004) begin
+        run_register = data[0];
+      end else if (address == 'h0008) begin
+        if (data[0]) begin
+          strobe_replaced = 0;
+          strobe_replaced_known = 1;
+        end
+      end else if (address == 'h0010) begin
+        scratch = data;
+      end else if (address == 'h0014) begin
+        for (int index = 0; index < CHAINS; index++) begin
+          if (data[index]) begin
+            chains[index].init_p(chains[index].context_id);
+          end
+        end
+      end else if (address >= 'h0020 && address < 'h0020 + 4 * CHAINS) begin
+        response = RESP_EITHER;
+      end else if (address >= 'h1000 && address < 'h1000 + 'h400 * CHAINS) begin
+        chain = (address - 'h1000) / 'h400;
+        chains[chain].write((address - 'h1000) % 'h400, data, response);
+      end else if (address >= 'h2000 && address < 'h2400) begin
+        word = (address - 'h2000) / 8;
+        if (run_register && word / 32 == current_context) begin
+          response = RESP_SLVERR;
+        end else if (address[2]) begin
+          basis.context_table[word] = {data, staged_frequency};
+        end else begin
+          staged_frequency = data;
+        end
+      end else begin
+        if (run_register) begin
+          response = RESP_SLVERR;
+        end else begin
+          basis.quarter_wave[(address - 'h2800) / 4] = data;
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,160 @@
+module spc_out_monitor #(
+  parameter int CHAIN = 0
+) (
+  input logic        clk,
+  input logic        valid,
+  input logic [15:0] sample_i,
+  input logic [15:0] sample_q,
+  input int          cycle
+);
+
+  import spc_pkg::*;
+  import spc_model_pkg::*;
+  import spc_bench_pkg::*;
+
+  localparam int MISSING_AFTER = 40;
+
+  string run_name = "";
+  expected_t queue[$];
+
+  // figures
+  bit rate_on = 0;
+  int outputs = 0;
+  int first_output = -1;
+  int last_output = -1;
+  int latency_max = 0;
+  int update_latency_max = 0;
+  int update_in_cycle[int];
+  int update_index[int];
+  bit update_seen[int];
+  int old_index[int];
+  int pinned_updates = 0;
+  int mismatches = 0;
+
+  // residual power of what left the pins, as the meter must see it
+  longint power = 0;
+
+  // depth window
+  real spur_sum = 0.0;
+  real residual_sum = 0.0;
+  int measured = 0;
+
+  function automatic void push(expected_t item);
+    queue.push_back(item);
+  endfunction
+
+  function automatic void note_update(int tag, int in_cycle, int index);
+    update_in_cycle[tag] = in_cycle;
+    update_index[tag] = index;
+  endfunction
+
+  function automatic int required_left();
+    int count;
+    count = 0;
+    foreach (queue[position]) begin
+      if (!queue[position].optional) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void clear_depth();
+    spur_sum = 0.0;
+    residual_sum = 0.0;
+    measured = 0;
+  endfunction
+
+  function automatic real depth_db();
+    if (residual_sum <= 0.0) begin
+      return 200.0;
+    end
+    return 10.0 * $log10(spur_sum / residual_sum);
+  endfunction
+
+  function automatic void report(string what, expected_t item, longint got_re, longint got_im);
+    mismatches++;
+    if (mismatches <= 20) begin
+      fail($sformatf("%s run %s chain %0d sample %0d (in at cycle %0d, out at %0d): expected %0d %0d got %0d %0d",
+                     what, run_name, CHAIN, item.index, item.in_cycle, cycle, item.re, item.im, got_re, got_im));
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    longint got_re;
+    longint got_im;
+    expected_t item;
+    bit matched;
+
+    if (valid === 1'b1) begin
+      got_re = signed16(sample_i);
+      got_im = signed16(sample_q);
+      matched = 0;
+      while (queue.size() > 0 && queue[0].optional
+             && !(queue[0].re == got_re && queue[0].im == got_im)) begin
+        void'(queue.pop_front());
+      end
+      if (queue.size() == 0) begin
+        mismatches++;
+        if (mismatches <= 20) begin
+          fail($sformatf("unexpected output run %s chain %0d at cycle %0d: %0d %0d",
+                         run_name, CHAIN, cycle, got_re, got_im));
+        end else begin
+          errors++;
+        end
+      end else begin
+        power = power_add(power, got_re, got_im);
+        item = queue.pop_front();
+        if (item.re != got_re || item.im != got_im) begin
+          report("mismatch", item, got_re, got_im);
+        end
+        if (cycle - item.in_cycle > latency_max) begin
+          latency_max = cycle - item.in_cycle;
+        end
+        if (rate_on) begin
+          if (first_output < 0) begin
+            first_output = cycle;
+          end
+          last_output = cycle;
+          outputs++;
+        end
+
+        // first sample cancelled with new weights, seen at the pins: counted
+        // where the sample before it still showed the old weights and the
+        // stream ran at full rate since the update sample
+        if (item.tag >= 0 && update_in_cycle.exists(item.tag) && !update_seen.exists(item.tag)
+            && (item.new_re != item.old_re || item.new_im != item.old_im)) begin
+          if (got_re == item.old_re && got_im == item.old_im) begin
+            old_index[item.tag] = item.index;
+          end else if (got_re == item.new_re && got_im == item.new_im) begin
+            update_seen[item.tag] = 1;
+            if (old_index.exists(item.tag) && old_index[item.tag] == item.index - 1
+                && item.in_cycle - update_in_cycle[item.tag] == 5 * (item.index - update_index[item.tag])) begin
+              pinned_updates++;
+              if (cycle - update_in_cycle[item.tag] > update_latency_max) begin
+                update_latency_max = cycle - update_in_cycle[item.tag];
+              end
+            end
+          end
+        end
+
+        if (item.measure) begin
+          spur_sum += item.spur_power;
+          residual_sum += real'(got_re * got_re + got_im * got_im);
+          measured++;
+        end
+      end
+    end
+
+    while (queue.size() > 0 && queue[0].optional && cycle - queue[0].in_cycle > MISSING_AFTER) begin
+      void'(queue.pop_front());
+    end
+    if (queue.size() > 0 && cycle - queue[0].in_cycle > MISSING_AFTER) begin
+      item = queue.pop_front();
+      report("missing output", item, 0, 0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,1412 @@
+`timescale 1ns / 1ps
+
+module spc_tb;
+
+  import spc_pkg::*;
+  import spc_model_pkg::*;
+  import spc_bench_pkg::*;
+
+  localparam int CTRL = 'h0004;
+  localparam int STATUS = 'h0008;
+  localparam int CONTEXT = 'h000C;
+  localparam int SCRATCH = 'h0010;
+  localparam int CMD = 'h0014;
+  localparam int POWER = 'h0020;
+  localparam int CHAIN_BASE = 'h1000;
+  localparam int CHAIN_CTRL = 'h000;
+  localparam int P_INIT = 'h004;
+  localparam int CHAIN_STATUS = 'h008;
+  localparam int UPDATES = 'h00C;
+  localparam int CHAIN_CMD = 'h010;
+  localparam int WEIGHT = 'h100;
+  localparam int TABLE_BASE = 'h2000;
+  localparam int WAVE_BASE = 'h2800;
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int CFG_RESET_CYCLES = 16;
+  localparam int READY_LIMIT = 600;
+
+  real period_ns = 0.8138;
+  string test = "workload";
+  string kind = "core";
+  int seed = 1;
+  int watchdog_cycles = 400000;
+
+  logic clk = 0;
+  logic cfg_clk = 0;
+  int cycle = 0;
+
+  // pins
+  logic rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic scan_en = 0;
+  logic [SCAN_WIDTH_TOP-1:0] scan_in = '0;
+  logic [SCAN_WIDTH_TOP-1:0] scan_out;
+  logic tdd_strobe = 0;
+  logic [1:0] tdd_context = 0;
+  logic dfe_valid[CHAINS];
+  logic [15:0] dfe_i[CHAINS];
+  logic [15:0] dfe_q[CHAINS];
+  logic out_valid[CHAINS];
+  logic [15:0] out_i[CHAINS];
+  logic [15:0] out_q[CHAINS];
+  logic awvalid;
+  logic awready;
+  logic [15:0] awaddr;
+  logic [2:0] awprot;
+  logic wvalid;
+  logic wready;
+  logic [31:0] wdata;
+  logic [3:0] wstrb;
+  logic bvalid;
+  logic bready;
+  logic [1:0] bresp;
+  logic arvalid;
+  logic arready;
+  logic [15:0] araddr;
+  logic [2:0] arprot;
+  logic rvalid;
+  logic rready;
+  logic [31:0] rdata;
+  logic [1:0] rresp;
+
+  spc_model model;
+  spc_spur_source source;
+
+  // requests that the pin process applies at the next falling edge
+  bit rst_target = 0;
+  bit cfg_rst_target = 0;
+  bit strobe_request = 0;
+  int strobe_request_context = 0;
+  int last_strobe_cycle = 0;
+
+  // sample streams
+  bit stream_on[CHAINS];
+  int stream_next[CHAINS];
+  int stream_period[CHAINS];
+  int stream_stop_index[CHAINS];
+  bit measure[CHAINS];
+  int last_update_cycle[CHAINS];
+  int last_update_switch[CHAINS];
+  int update_interval_max = 0;
+
+  // core reset windows at the pins
+  int core_reset_start = -1000000;
+  int core_reset_end = -1000000;
+  bit core_in_reset = 0;
+  bit core_unsure = 0;
+
+  // clocks: cfg_clk rises with every second clk rising edge
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      cycle = cycle + 1;
+      clk = 1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  spc_top dut (
+    .clk          (clk),
+    .cfg_clk      (cfg_clk),
+    .rst_n        (rst_n),
+    .cfg_rst_n    (cfg_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .tdd_strobe   (tdd_strobe),
+    .tdd_context  (tdd_context),
+    .dfe0_valid   (dfe_valid[0]),
+    .dfe0_i       (dfe_i[0]),
+    .dfe0_q       (dfe_q[0]),
+    .dfe1_valid   (dfe_valid[1]),
+    .dfe1_i       (dfe_i[1]),
+    .dfe1_q       (dfe_q[1]),
+    .dfe2_valid   (dfe_valid[2]),
+    .dfe2_i       (dfe_i[2]),
+    .dfe2_q       (dfe_q[2]),
+    .dfe3_valid   (dfe_valid[3]),
+    .dfe3_i       (dfe_i[3]),
+    .dfe3_q       (dfe_q[3]),
+    .out0_valid   (out_valid[0]),
+    .out0_i       (out_i[0]),
+    .out0_q       (out_q[0]),
+    .out1_valid   (out_valid[1]),
+    .out1_i       (out_i[1]),
+    .out1_q       (out_q[1]),
+    .out2_valid   (out_valid[2]),
+    .out2_i       (out_i[2]),
+    .out2_q       (out_q[2]),
+    .out3_valid   (out_valid[3]),
+    .out3_i       (out_i[3]),
+    .out3_q       (out_q[3]),
+    .s_axi_awvalid(awvalid),
+    .s_axi_awready(awready),
+    .s_axi_awaddr (awaddr),
+    .s_axi_awprot (awprot),
+    .s_axi_wvalid (wvalid),
+    .s_axi_wready (wready),
+    .s_axi_wdata  (wdata),
+    .s_axi_wstrb  (wstrb),
+    .s_axi_bvalid (bvalid),
+    .s_axi_bready (bready),
+    .s_axi_bresp  (bresp),
+    .s_axi_arvalid(arvalid),
+    .s_axi_arready(arready),
+    .s_axi_araddr (araddr),
+    .s_axi_arprot (arprot),
+    .s_axi_rvalid (rvalid),
+    .s_axi_rready (rready),
+    .s_axi_rdata  (rdata),
+    .s_axi_rresp  (rresp)
+  );
+
+  spc_axi_master u_axi (
+    .clk     (clk),
+    .cfg_clk (cfg_clk),
+    .reset_n (cfg_rst_n),
+    .awvalid (awvalid),
+    .awready (awready),
+    .awaddr  (awaddr),
+    .awprot  (awprot),
+    .wvalid  (wvalid),
+    .wready  (wready),
+    .wdata   (wdata),
+    .wstrb   (wstrb),
+    .bvalid  (bvalid),
+    .bready  (bready),
+    .bresp   (bresp),
+    .arvalid (arvalid),
+    .arready (arready),
+    .araddr  (araddr),
+    .arprot  (arprot),
+    .rvalid  (rvalid),
+    .rready  (rready),
+    .rdata   (rdata),
+    .rresp   (rresp)
+  );
+
+  spc_dfe_driver u_dfe0 (.valid(dfe_valid[0]), .sample_i(dfe_i[0]), .sample_q(dfe_q[0]));
+  spc_dfe_driver u_dfe1 (.valid(dfe_valid[1]), .sample_i(dfe_i[1]), .sample_q(dfe_q[1]));
+  spc_dfe_driver u_dfe2 (.valid(dfe_valid[2]), .sample_i(dfe_i[2]), .sample_q(dfe_q[2]));
+  spc_dfe_driver u_dfe3 (.valid(dfe_valid[3]), .sample_i(dfe_i[3]), .sample_q(dfe_q[3]));
+
+  spc_out_monitor #(.CHAIN(0)) u_out0 (.clk(clk), .valid(out_valid[0]), .sample_i(out_i[0]), .sample_q(out_q[0]), .cycle(cycle));
+  spc_out_monitor #(.CHAIN(1)) u_out1 (.clk(clk), .valid(out_valid[1]), .sample_i(out_i[1]), .sample_q(out_q[1]), .cycle(cycle));
+  spc_out_monitor #(.CHAIN(2)) u_out2 (.clk(clk), .valid(out_valid[2]), .sample_i(out_i[2]), .sample_q(out_q[2]), .cycle(cycle));
+  spc_out_monitor #(.CHAIN(3)) u_out3 (.clk(clk), .valid(out_valid[3]), .sample_i(out_i[3]), .sample_q(out_q[3]), .cycle(cycle));
+
+  // per chain helpers
+  function automatic void driver_send(int chain, longint value_i, longint value_q);
+    case (chain)
+      0: u_dfe0.send(value_i, value_q);
+      1: u_dfe1.send(value_i, value_q);
+      2: u_dfe2.send(value_i, value_q);
+      default: u_dfe3.send(value_i, value_q);
+    endcase
+  endfunction
+
+  function automatic void driver_idle(int chain);
+    case (chain)
+      0: u_dfe0.idle();
+      1: u_dfe1.idle();
+      2: u_dfe2.idle();
+      default: u_dfe3.idle();
+    endcase
+  endfunction
+
+  function automatic void monitor_push(int chain, expected_t item);
+    case (chain)
+      0: u_out0.push(item);
+      1: u_out1.push(item);
+      2: u_out2.push(item);
+      default: u_out3.push(item);
+    endcase
+  endfunction
+
+  function automatic void monitor_note_update(int chain, int tag, int in_cycle, int index);
+    case (chain)
+      0: u_out0.note_update(tag, in_cycle, index);
+      1: u_out1.note_update(tag, in_cycle, index);
+      2: u_out2.note_update(tag, in_cycle, index);
+      default: u_out3.note_update(tag, in_cycle, index);
+    endcase
+  endfunction
+
+  // samples already sent may be dropped by a core reset
+  function automatic void monitor_optional_from(int chain, int in_cycle);
+    case (chain)
+      0: foreach (u_out0.queue[position]) if (u_out0.queue[position].in_cycle >= in_cycle) u_out0.queue[position].optional = 1;
+      1: foreach (u_out1.queue[position]) if (u_out1.queue[position].in_cycle >= in_cycle) u_out1.queue[position].optional = 1;
+      2: foreach (u_out2.queue[position]) if (u_out2.queue[position].in_cycle >= in_cycle) u_out2.queue[position].optional = 1;
+      default: foreach (u_out3.queue[position]) if (u_out3.queue[position].in_cycle >= in_cycle) u_out3.queue[position].optional = 1;
+    endcase
+  endfunction
+
+  function automatic int monitor_required_left(int chain);
+    case (chain)
+      0: return u_out0.required_left();
+      1: return u_out1.required_left();
+      2: return u_out2.required_left();
+      default: return u_out3.required_left();
+    endcase
+  endfunction
+
+  function automatic real monitor_depth(int chain);
+    case (chain)
+      0: return u_out0.depth_db();
+      1: return u_out1.depth_db();
+      2: return u_out2.depth_db();
+      default: return u_out3.depth_db();
+    endcase
+  endfunction
+
+  function automatic int monitor_measured(int chain);
+    case (chain)
+      0: return u_out0.measured;
+      1: return u_out1.measured;
+      2: return u_out2.measured;
+      default: return u_out3.measured;
+    endcase
+  endfunction
+
+  // the meters' expected values come from the samples seen at the pins
+  function automatic void take_power(int chain);
+    case (chain)
+      0: begin model.power[0] = u_out0.power; u_out0.power = 0; end
+      1: begin model.power[1] = u_out1.power; u_out1.power = 0; end
+      2: begin model.power[2] = u_out2.power; u_out2.power = 0; end
+      default: begin model.power[3] = u_out3.power; u_out3.power = 0; end
+    endcase
+  endfunction
+
+  function automatic void monitor_clear_depth(int chain);
+    case (chain)
+      0: u_out0.clear_depth();
+      1: u_out1.clear_depth();
+      2: u_out2.clear_depth();
+      default: u_out3.clear_depth();
+    endcase
+  endfunction
+
+  // one sample at the pins, with its expected output
+  function automatic void make_sample(int chain, int pin_cycle);
+    cplx_t d;
+    cplx_t result;
+    cplx_t out_old;
+    cplx_t out_new;
+    int tag;
+    int tag_before;
+    int switches_before;
+    expected_t item;
+    spc_chain_model chain_model;
+
+    chain_model = model.chains[chain];
+    if (!model.settle(pin_cycle)) begin
+      fail($sformatf("bench: chain %0d sample at cycle %0d comes while a pending switch is open", chain, pin_cycle));
+    end
+    d = source.next(model.basis, chain, chain_model.active, chain_model.context_id, chain_model.index);
+    driver_send(chain, d.re, d.im);
+
+    // refused while the core is in reset
+    if (pin_cycle >= core_reset_start + 4 && (core_in_reset || pin_cycle < core_reset_end + 2)) begin
+      return;
+    end
+
+    item.index = chain_model.active ? chain_model.index : -1;
+    tag_before = chain_model.update_tag;
+    switches_before = model.switches;
+    result = model.sample(chain, pin_cycle, d, out_old, out_new, tag);
+    item.in_cycle = pin_cycle;
+    item.re = result.re;
+    item.im = result.im;
+    item.optional = pin_cycle < core_reset_end + 16 || core_in_reset;
+    item.tag = tag >= 0 ? switches_before * 100000 + tag : -1;
+    item.old_re = out_old.re;
+    item.old_im = out_old.im;
+    item.new_re = out_new.re;
+    item.new_im = out_new.im;
+    item.measure = measure[chain];
+    item.spur_power = source.last_power;
+    monitor_push(chain, item);
+
+    if (chain_model.update_tag != tag_before && chain_model.update_tag >= 0) begin
+      monitor_note_update(chain, switches_before * 100000 + chain_model.update_tag, pin_cycle, item.index);
+      if (last_update_switch[chain] == switches_before) begin
+        if (pin_cycle - last_update_cycle[chain] > update_interval_max) begin
+          update_interval_max = pin_cycle - last_update_cycle[chain];
+        end
+      end
+      last_update_cycle[chain] = pin_cycle;
+      last_update_switch[chain] = switches_before;
+    end
+
+    if (stream_stop_index[chain] >= 0 && item.index == stream_stop_index[chain]) begin
+      stream_on[chain] = 0;
+      stream_stop_index[chain] = -1;
+    end
+  endfunction
+
+  // pin process: resets, strobe and samples change at the falling edge
+  always @(negedge clk) begin
+    int pin_cycle;
+    pin_cycle = cycle + 1;
+
+    if (rst_n && !rst_target) begin
+      core_reset_start = pin_cycle;
+      core_in_reset = 1;
+      core_unsure = 1;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        monitor_optional_from(chain, pin_cycle - 16);
+      end
+      model.core_reset();
+      model.run_known = !cfg_rst_target;
+    end
+    if (!rst_n && rst_target) begin
+      core_reset_end = pin_cycle;
+      core_in_reset = 0;
+    end
+    rst_n = rst_target;
+
+    if (cfg_rst_n && !cfg_rst_target) begin
+      model.cfg_reset();
+    end
+    cfg_rst_n = cfg_rst_target;
+
+    if (strobe_request) begin
+      tdd_strobe = 1;
+      tdd_context = 2'(strobe_request_context);
+      if (!model.strobe(pin_cycle, strobe_request_context)) begin
+        fail($sformatf("bench: strobe at cycle %0d has no defined outcome", pin_cycle));
+      end
+      last_strobe_cycle = pin_cycle;
+      strobe_request = 0;
+    end else begin
+      tdd_strobe = 0;
+      tdd_context = 2'($urandom);
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (stream_on[chain] && pin_cycle >= stream_next[chain]) begin
+        make_sample(chain, pin_cycle);
+        stream_next[chain] = pin_cycle + stream_period[chain];
+      end else begin
+        driver_idle(chain);
+      end
+    end
+  end
+
+  // test steps act at a rising edge, so the pin process sees them next
+  task automatic step(int count = 1);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic strobe(int context_id);
+    @(posedge clk);
+    strobe_request = 1;
+    strobe_request_context = context_id;
+    @(posedge clk);
+  endtask
+
+  // start a stream so that its first sample reaches the pins at pin_cycle
+  function automatic void start_stream(int chain, int pin_cycle);
+    stream_on[chain] = 1;
+    stream_next[chain] = pin_cycle;
+    stream_period[chain] = 5;
+    stream_stop_index[chain] = -1;
+  endfunction
+
+  function automatic void stop_streams();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      stream_on[chain] = 0;
+      stream_stop_index[chain] = -1;
+    end
+  endfunction
+
+  function automatic bit streams_idle();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (stream_on[chain]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // stop each stream 10 samples after its next update sample, so that the
+  // new weights are in use and the following update set is not buffered yet
+  task automatic pause_quiet();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (stream_on[chain]) begin
+        stream_stop_index[chain] = model.chains[chain].next_update + 10;
+        if (model.chains[chain].next_update - model.chains[chain].index < 2) begin
+          stream_stop_index[chain] += 15;
+        end
+      end
+    end
+    while (!streams_idle()) begin
+      step();
+    end
+    step(120);
+  endtask
+
+  // stop streams at sample index last, counted from the next update sample
+  task automatic stop_at(int offset_from_update);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (stream_on[chain]) begin
+        stream_stop_index[chain] = model.chains[chain].next_update + offset_from_update;
+        if (stream_stop_index[chain] < model.chains[chain].index + 2) begin
+          stream_stop_index[chain] += 31;
+        end
+      end
+    end
+    while (!streams_idle()) begin
+      step();
+    end
+  endtask
+
+  function automatic void resume_streams(int pin_cycle);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      start_stream(chain, pin_cycle + chain);
+    end
+  endfunction
+
+  task automatic wait_index(int chain, int index);
+    while (model.chains[chain].index < index) begin
+      step();
+    end
+  endtask
+
+  task automatic wait_cycle(int pin_cycle);
+    while (cycle < pin_cycle) begin
+      step();
+    end
+  endtask
+
+  // register access against the model
+  function automatic bit core_target(int address);
+    return address >= CHAIN_BASE && address < WAVE_BASE + 'h400;
+  endfunction
+
+  function automatic bit response_ok(int got, int expected);
+    if (expected == RESP_EITHER) begin
+      return got == RESP_OKAY || got == RESP_SLVERR;
+    end
+    return got == expected;
+  endfunction
+
+  task automatic reg_write(int address, bit [31:0] data, bit [3:0] strobes = 4'hF);
+    int response;
+    int expected;
+    bit ok;
+    u_axi.write(address, data, strobes, response, ok);
+    if (!ok) begin
+      return;
+    end
+    if (core_unsure && core_target(address) && response == RESP_SLVERR) begin
+      return;
+    end
+    model.write(address, data, strobes, expected);
+    if (!response_ok(response, expected)) begin
+      fail($sformatf("write %h data %h strobes %h: response %0d, expected %0d", address, data, strobes, response, expected));
+    end
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] data);
+    int response;
+    int expected;
+    bit [31:0] expected_data;
+    bit [31:0] mask;
+    bit ok;
+    u_axi.read(address, data, response, ok);
+    if (!ok) begin
+      return;
+    end
+    if (core_unsure && core_target(address) && response == RESP_SLVERR) begin
+      return;
+    end
+    if (address >= POWER && address < POWER + 4 * CHAINS) begin
+      take_power((address - POWER) / 4);
+    end
+    model.read(address, expected_data, expected);
+    mask = 32'hFFFF_FFFF;
+    if (address >= CHAIN_BASE && address < TABLE_BASE && (address & 'h3FF) == CHAIN_STATUS) begin
+      mask = {28'h0, model.chains[(address - CHAIN_BASE) / 'h400].status_known};
+    end
+    if (address >= POWER && address < POWER + 4 * CHAINS && !model.power_known[(address - POWER) / 4]) begin
+      mask = 0;
+      model.power_known[(address - POWER) / 4] = 1;
+    end
+    if (address == STATUS && !model.strobe_replaced_known) begin
+      mask = 0;
+    end
+    if (!response_ok(response, expected)) begin
+      fail($sformatf("read %h: response %0d, expected %0d", address, response, expected));
+    end else if (expected == RESP_OKAY && ((data ^ expected_data) & mask) != 0) begin
+      fail($sformatf("read %h: data %h, expected %h (mask %h)", address, data, expected_data, mask));
+    end
+  endtask
+
+  task automatic check_read(int address, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] data;
+    int response;
+    bit ok;
+    u_axi.read(address, data, response, ok);
+    if (!ok || response != RESP_OKAY || ((data ^ expected) & mask) != 0) begin
+      fail($sformatf("read %h: response %0d data %h, expected okay %h", address, response, data, expected));
+    end
+  endtask
+
+  task automatic expect_response(bit write, int address, int expected, bit [31:0] data = 0, bit [3:0] strobes = 4'hF);
+    int response;
+    bit [31:0] read_data;
+    bit ok;
+    if (write) begin
+      u_axi.write(address, data, strobes, response, ok);
+    end else begin
+      u_axi.read(address, read_data, response, ok);
+    end
+    if (!ok || !response_ok(response, expected)) begin
+      fail($sformatf("%s %h: response %0d, expected %0d", write ? "write" : "read", address, response, expected));
+    end
+  endtask
+
+  // core targets answer slverr until every chain has initialized p
+  task automatic wait_core_ready();
+    bit [31:0] data;
+    int response;
+    bit ok;
+    int start;
+    start = cycle;
+    forever begin
+      u_axi.read(CHAIN_BASE + CHAIN_CTRL, data, response, ok);
+      if (ok && response == RESP_OKAY) begin
+        break;
+      end
+      if (ok && response != RESP_SLVERR) begin
+        fail($sformatf("core target answered %0d while coming out of reset", response));
+      end
+      if (cycle - start > READY_LIMIT) begin
+        fail("core did not become ready after reset");
+        break;
+      end
+    end
+    core_unsure = 0;
+  endtask
+
+  task automatic set_run(bit value);
+    model.run_known = 0;
+    reg_write(CTRL, value);
+    step(24);
+    model.run = value;
+    model.run_known = 1;
+  endtask
+
+  // software's quarter-wave table, written to all eight tables at once
+  task automatic write_quarter_wave();
+    for (int index = 0; index < 256; index++) begin
+      reg_write(WAVE_BASE + 4 * index, quarter_wave_entry(index));
+    end
+  endtask
+
+  // distinct tones, no two of one chain a multiple of 15.36 MHz apart
+  function automatic bit [31:0] distinct_frequency(bit [31:0] taken[$]);
+    bit [31:0] candidate;
+    bit clash;
+    do begin
+      candidate = $urandom;
+      clash = 0;
+      foreach (taken[position]) begin
+        bit [27:0] distance;
+        distance = 28'(candidate - taken[position]);
+        if (distance < 28'h080_0000 || distance > 28'hF80_0000) begin
+          clash = 1;
+        end
+      end
+    end while (clash);
+    return candidate;
+  endfunction
+
+  task automatic write_tone(int context_id, int chain, int tone, bit [31:0] frequency, bit [31:0] start);
+    int address;
+    address = TABLE_BASE + 8 * int'(table_word(context_id, chain, tone));
+    reg_write(address, frequency);
+    reg_write(address + 4, start);
+  endtask
+
+  task automatic write_context(int context_id);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      bit [31:0] taken[$];
+      for (int tone = 0; tone < TONES; tone++) begin
+        bit [31:0] frequency;
+        frequency = distinct_frequency(taken);
+        taken.push_back(frequency);
+        write_tone(context_id, chain, tone, frequency, $urandom);
+      end
+      source.randomize_amplitudes(chain, context_id, 900.0);
+    end
+  endtask
+
+  task automatic boot(int contexts);
+    rst_target = 0;
+    cfg_rst_target = 0;
+    step(40);
+    rst_target = 1;
+    cfg_rst_target = 1;
+    step(2);
+    wait_core_ready();
+    write_quarter_wave();
+    for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+      if (contexts[context_id]) begin
+        write_context(context_id);
+      end
+    end
+  endtask
+
+  task automatic check_chain_state(int chain);
+    bit [31:0] data;
+    reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
+    reg_read(CHAIN_BASE + 'h400 * chain + UPDATES, data);
+    for (int tone = 0; tone < TONES; tone++) begin
+      reg_read(CHAIN_BASE + 'h400 * chain + WEIGHT + 8 * tone, data);
+      reg_read(CHAIN_BASE + 'h400 * chain + WEIGHT + 8 * tone + 4, data);
+    end
+  endtask
+
+  task automatic check_power(int chain);
+    bit [31:0] data;
+    reg_read(POWER + 4 * chain, data);
+  endtask
+
+  task automatic check_depth(int chain, real least);
+    real depth;
+    depth = monitor_depth(chain);
+    if (monitor_measured(chain) < 50) begin
+      fail($sformatf("chain %0d: only %0d samples measured for depth", chain, monitor_measured(chain)));
+    end else if (depth < least) begin
+      fail($sformatf("chain %0d: cancellation depth %0.1f dB, below %0.1f dB", chain, depth, least));
+    end else begin
+      $display("chain %0d: cancellation depth %0.1f dB over %0d samples", chain, depth, monitor_measured(chain));
+    end
+  endtask
+
+  task automatic measure_depth(int samples);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      monitor_clear_depth(chain);
+      measure[chain] = 1;
+    end
+    step(5 * samples);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      measure[chain] = 0;
+    end
+  endtask
+
+  task automatic drain();
+    step(60);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (monitor_required_left(chain) != 0) begin
+        fail($sformatf("chain %0d: %0d expected samples never left", chain, monitor_required_left(chain)));
+      end
+    end
+  endtask
+
+  // sustained workload: all chains at full rate with updates running
+  task automatic test_workload();
+    int first_pin;
+    real per_sample;
+    int latency;
+    int update_latency;
+
+    boot(4'b0011);
+    reg_write(CHAIN_BASE + 'h400 * 1 + CHAIN_CTRL, 32'h0000_0403);
+    reg_write(CHAIN_BASE + 'h400 * 2 + CHAIN_CTRL, 32'h0000_0503);
+    reg_write(CHAIN_BASE + 'h400 * 3 + CHAIN_CTRL, 32'h0000_0503);
+    set_run(1);
+    strobe(1);
+    first_pin = last_strobe_cycle + LEAD;
+    resume_streams(first_pin);
+    u_out0.rate_on = 1;
+    u_out1.rate_on = 1;
+    u_out2.rate_on = 1;
+    u_out3.rate_on = 1;
+    wait_index(3, 2500);
+    measure_depth(300);
+    u_out0.rate_on = 0;
+    u_out1.rate_on = 0;
+    u_out2.rate_on = 0;
+    u_out3.rate_on = 0;
+    pause_quiet();
+    drain();
+
+    // figures of the sustained part, printed before the register checks
+    per_sample = real'(u_out0.last_output - u_out0.first_output) / real'(u_out0.outputs - 1);
+    per_sample = max_real(per_sample, real'(u_out1.last_output - u_out1.first_output) / real'(u_out1.outputs - 1));
+    per_sample = max_real(per_sample, real'(u_out2.last_output - u_out2.first_output) / real'(u_out2.outputs - 1));
+    per_sample = max_real(per_sample, real'(u_out3.last_output - u_out3.first_output) / real'(u_out3.outputs - 1));
+    latency = max_int(max_int(u_out0.latency_max, u_out1.latency_max), max_int(u_out2.latency_max, u_out3.latency_max));
+    update_latency = max_int(max_int(u_out0.update_latency_max, u_out1.update_latency_max),
+                             max_int(u_out2.update_latency_max, u_out3.update_latency_max));
+    $display("FIGURE cycles_per_sample %0.2f", per_sample);
+    $display("FIGURE cycles_per_update %0d", update_interval_max);
+    $display("FIGURE sample_latency_cycles %0d", latency);
+    $display("FIGURE update_latency_cycles %0d", update_latency);
+    $display("updates pinned at the output pins: %0d %0d %0d %0d", u_out0.pinned_updates,
+             u_out1.pinned_updates, u_out2.pinned_updates, u_out3.pinned_updates);
+    if (u_out0.pinned_updates + u_out1.pinned_updates + u_out2.pinned_updates + u_out3.pinned_updates < 20) begin
+      fail("too few updates were seen taking effect at the output pins");
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_depth(chain, 30.0);
+      check_chain_state(chain);
+      check_power(chain);
+    end
+
+    // second burst on the other context, from warm weights of the first
+    strobe(0);
+    resume_streams(last_strobe_cycle + LEAD);
+    wait_index(3, 300);
+    pause_quiet();
+    strobe(1);
+    resume_streams(last_strobe_cycle + LEAD);
+    wait_index(3, 200);
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+      check_power(chain);
+    end
+  endtask
+
+  function automatic real max_real(real a, real b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic int max_int(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // register map and axi4-lite responses
+  task automatic test_registers();
+    bit [31:0] data;
+    int write_response;
+    int read_response;
+    bit read_first;
+    int unmapped[$];
+    longint power_sum[CHAINS];
+    int response;
+    bit ok;
+
+    boot(4'b0011);
+
+    // identity, reset values, scratch
+    check_read('h0000, 32'h5350_C000 + TONES);
+    check_read(CTRL, 0);
+    check_read(STATUS, 0);
+    check_read(CONTEXT, 0);
+    check_read(SCRATCH, 0);
+    foreach (model.chains[chain]) begin
+      check_read(CHAIN_BASE + 'h400 * chain + CHAIN_CTRL, 32'h0000_0603);
+      check_read(CHAIN_BASE + 'h400 * chain + P_INIT, 32'h0010_0000);
+      check_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 0);
+      check_read(CHAIN_BASE + 'h400 * chain + UPDATES, 0);
+      check_chain_state(chain);
+    end
+    for (int order = 0; order < 3; order++) begin
+      u_axi.order = order;
+      u_axi.ready_delay = order;
+      reg_write(SCRATCH, 32'hA5A5_5A5A ^ order);
+      reg_read(SCRATCH, data);
+      reg_write(CHAIN_BASE + 'h400 * order + P_INIT, 32'h0012_3450 + order);
+      reg_read(CHAIN_BASE + 'h400 * order + P_INIT, data);
+    end
+    u_axi.order = 0;
+    u_axi.ready_delay = 0;
+    reg_write(SCRATCH, 32'hFFFF_FFFF);
+    reg_read(SCRATCH, data);
+    reg_write(SCRATCH, 32'h0000_0000);
+    reg_read(SCRATCH, data);
+
+    // partial strobes are refused and write nothing
+    reg_write(SCRATCH, 32'h1234_5678);
+    reg_write(SCRATCH, 32'hFFFF_FFFF, 4'h1);
+    reg_write(SCRATCH, 32'hFFFF_FFFF, 4'h7);
+    reg_write(SCRATCH, 32'hFFFF_FFFF, 4'h0);
+    reg_write(CHAIN_BASE + P_INIT, 32'h0000_0001, 4'hE);
+    reg_write(TABLE_BASE + 4, 32'h0000_0001, 4'h3);
+    reg_read(SCRATCH, data);
+    reg_read(CHAIN_BASE + P_INIT, data);
+    reg_read(TABLE_BASE + 4, data);
+
+    // unmapped addresses
+    unmapped = '{'h0018, 'h001C, 'h0030, 'h0100, 'h0FFC, 'h1014, 'h10FC, 'h1100 + 8 * TONES, 'h13FC,
+                 'h1814, 'h1FFC, 'h2400, 'h27FC, 'h2C00, 'h3000, 'h8000, 'hFFFC};
+    foreach (unmapped[position]) begin
+      expect_response(0, unmapped[position], RESP_DECERR);
+      expect_response(1, unmapped[position], RESP_DECERR, 32'hFFFF_FFFF);
+    end
+
+    // read-only registers keep their value
+    reg_write('h0000, 32'h0);
+    reg_write(CONTEXT, 32'h3);
+    reg_write(CHAIN_BASE + 'h400 + UPDATES, 32'hFFFF);
+    reg_write(CHAIN_BASE + 'h800 + WEIGHT, 32'h7FFF);
+    reg_write(POWER + 4, 32'h1);
+    check_read('h0000, 32'h5350_C000 + TONES);
+    reg_read(CONTEXT, data);
+    reg_read(CHAIN_BASE + 'h400 + UPDATES, data);
+    reg_read(CHAIN_BASE + 'h800 + WEIGHT, data);
+
+    // a write and a read pending together: the write goes first
+    u_axi.write_read(SCRATCH, 32'hCAFE_0001, SCRATCH, write_response, data, read_response, read_first);
+    if (write_response != RESP_OKAY || read_response != RESP_OKAY || data != 32'hCAFE_0001 || read_first) begin
+      fail($sformatf("scratch write and read together: %0d %0d %h read first %0b", write_response, read_response, data, read_first));
+    end
+    model.scratch = 32'hCAFE_0001;
+    u_axi.write_read(CHAIN_BASE + 'h400 * 3 + P_INIT, 32'h0000_4321, CHAIN_BASE + 'h400 * 3 + P_INIT,
+                     write_response, data, read_response, read_first);
+    if (write_response != RESP_OKAY || read_response != RESP_OKAY || data != 32'h0000_4321 || read_first) begin
+      fail($sformatf("p_init write and read together: %0d %0d %h read first %0b", write_response, read_response, data, read_first));
+    end
+    model.chains[3].p_init = 'h4321;
+    foreach (model.chains[chain]) begin
+      reg_write(CHAIN_BASE + 'h400 * chain + P_INIT, 32'h0010_0000);
+    end
+
+    // tables read back
+    for (int index = 0; index < 256; index += 51) begin
+      reg_read(WAVE_BASE + 4 * index, data);
+    end
+    reg_read(WAVE_BASE + 4 * 255, data);
+    for (int word = 0; word < 64; word += 7) begin
+      reg_read(TABLE_BASE + 8 * word, data);
+      reg_read(TABLE_BASE + 8 * word + 4, data);
+    end
+
+    // table writes while running: quarter-wave and current context refused
+    set_run(1);
+    reg_write(WAVE_BASE + 4 * 3, 32'h0);
+    reg_write(TABLE_BASE + 8 * 5, 32'h0101_0101);
+    reg_write(TABLE_BASE + 8 * 5 + 4, 32'h0202_0202);
+    reg_read(TABLE_BASE + 8 * 5, data);
+    reg_read(TABLE_BASE + 8 * 5 + 4, data);
+    write_tone(3, 1, 2, 32'h0303_0303, 32'h0404_0404);
+    reg_read(TABLE_BASE + 8 * int'(table_word(3, 1, 2)), data);
+    reg_read(TABLE_BASE + 8 * int'(table_word(3, 1, 2)) + 4, data);
+
+    // early samples set early_sample; rw1c
+    strobe(0);
+    resume_streams(last_strobe_cycle + 20);
+    wait_index(3, 60);
+    reg_read(CHAIN_BASE + CHAIN_STATUS, data);
+    if (data[STATUS_EARLY] !== 1'b1) begin
+      fail("early_sample not set by samples ahead of the lead");
+    end
+    reg_write(CHAIN_BASE + CHAIN_STATUS, 32'h0);
+    reg_read(CHAIN_BASE + CHAIN_STATUS, data);
+    reg_write(CHAIN_BASE + CHAIN_STATUS, 32'hF);
+    reg_read(CHAIN_BASE + CHAIN_STATUS, data);
+
+    // a table write during a burst
+    reg_write(TABLE_BASE + 8 * int'(table_word(0, 2, 1)), 32'h0);
+    reg_write(TABLE_BASE + 8 * int'(table_word(0, 2, 1)) + 4, 32'h0);
+    reg_write(WAVE_BASE + 4 * 100, 32'h0);
+
+    // read-to-clear power at every phase, while samples flow: nothing lost or counted twice
+    pause_quiet();
+    drain();
+    foreach (model.chains[chain]) begin
+      check_power(chain);
+      power_sum[chain] = 0;
+    end
+    resume_streams(cycle + 3);
+    for (int access = 0; access < 24; access++) begin
+      step(access % 10);
+      u_axi.read(POWER + 4 * (access % CHAINS), data, response, ok);
+      if (!ok || response != RESP_OKAY) begin
+        fail($sformatf("power read answered %0d", response));
+      end
+      power_sum[access % CHAINS] += data;
+    end
+    pause_quiet();
+    drain();
+    foreach (model.chains[chain]) begin
+      u_axi.read(POWER + 4 * chain, data, response, ok);
+      power_sum[chain] += data;
+      take_power(chain);
+      if (power_sum[chain] != model.power[chain]) begin
+        fail($sformatf("chain %0d: power read in pieces sums to %0d, expected %0d", chain, power_sum[chain], model.power[chain]));
+      end
+      model.power[chain] = 0;
+      check_power(chain);
+    end
+
+    // commands act once, issued at varied phases
+    for (int trial = 0; trial < 6; trial++) begin
+      step(trial);
+      if (trial % 2 == 0) begin
+        reg_write(CMD, 32'h1 << (trial % CHAINS) | 32'h4 >> (trial % 3));
+      end else begin
+        reg_write(CHAIN_BASE + 'h400 * (trial % CHAINS) + CHAIN_CMD, 32'h1);
+      end
+      if (trial == 2) begin
+        reg_write(CHAIN_BASE + P_INIT, 32'h0004_0000);
+        reg_write(CHAIN_BASE + CHAIN_CMD, 32'h1);
+        reg_write(CHAIN_BASE + 'h400 + CHAIN_CTRL, 32'h0000_0301);
+        reg_write(CHAIN_BASE + 'h800 + CHAIN_CTRL, 32'h0000_0C02);
+      end
+      if (trial == 4) begin
+        reg_write(CHAIN_BASE + 'h400 + CHAIN_CTRL, 32'h0000_0603);
+        reg_write(CHAIN_BASE + 'h800 + CHAIN_CTRL, 32'h0000_0203);
+      end
+      resume_streams(cycle + 3);
+      wait_index(0, model.chains[0].index + 40);
+      pause_quiet();
+    end
+    drain();
+    foreach (model.chains[chain]) begin
+      check_chain_state(chain);
+      check_power(chain);
+    end
+
+    // back-to-back strobes: pending, then replaced
+    strobe(1);
+    strobe(0);
+    strobe(1);
+    step(2 * LEAD);
+    check_read(CONTEXT, 1, 32'h33);
+    reg_read(STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail("strobe_replaced not set by back-to-back strobes");
+    end
+    reg_write(STATUS, 32'h0);
+    reg_read(STATUS, data);
+    reg_write(STATUS, 32'h1);
+    reg_read(STATUS, data);
+    resume_streams(cycle + 3);
+    wait_index(0, 80);
+    pause_quiet();
+    drain();
+
+    // tables may be written again once stopped
+    set_run(0);
+    reg_read(WAVE_BASE + 4 * 100, data);
+    reg_read(WAVE_BASE + 4 * 3, data);
+    reg_write(WAVE_BASE + 4 * 3, quarter_wave_entry(3));
+    reg_read(WAVE_BASE + 4 * 3, data);
+    reg_read(TABLE_BASE + 8 * 5 + 4, data);
+  endtask
+
+  // strobes at every cycle offset of an update, burst ends, back-to-back strobes
+  task automatic test_switch();
+    int context_id;
+    int target;
+    int target_cycle;
+    bit [31:0] data;
+
+    boot(4'b0111);
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + LEAD);
+    wait_index(0, 70);
+
+    // chain h sees the strobe h cycles earlier relative to its own samples
+    context_id = 1;
+    for (int offset = -8; offset <= 88; offset += 4) begin
+      target = model.chains[0].next_update;
+      if (target - model.chains[0].index < 3) begin
+        target = model.chains[0].next_update + model.chains[0].next_gap;
+      end
+      target_cycle = stream_next[0] + 5 * (target - model.chains[0].index);
+      wait_cycle(target_cycle + offset - 2);
+      strobe(context_id);
+      context_id = (context_id + 1) % 3;
+      wait_index(0, 47);
+    end
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+      reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'hF);
+    end
+    resume_streams(cycle + 3);
+
+    // a burst that ends just before an update sample abandons the update
+    wait_index(0, 50);
+    stop_at(-1);
+    step(20);
+    strobe(1);
+    step(20);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
+      if (data[STATUS_ABANDONED] !== 1'b1) begin
+        fail($sformatf("chain %0d: update_abandoned not set by a burst ending before its update sample", chain));
+      end
+      reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'hF);
+    end
+    resume_streams(last_strobe_cycle + LEAD);
+    wait_index(0, 61);
+
+    // a burst that ends on its update sample finishes the update
+    stop_at(0);
+    step(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + LEAD);
+    wait_index(0, 50);
+    pause_quiet();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+
+    // back-to-back strobes, one cycle apart and a few apart
+    strobe(2);
+    strobe(1);
+    strobe(0);
+    step(2 * LEAD);
+    check_read(CONTEXT, 0, 32'h33);
+    reg_read(STATUS, data);
+    resume_streams(cycle + 3);
+    wait_index(0, 50);
+    pause_quiet();
+    strobe(1);
+    step(4);
+    strobe(2);
+    step(2 * LEAD);
+    check_read(CONTEXT, 2, 32'h33);
+    reg_read(STATUS, data);
+    resume_streams(cycle + 3);
+    wait_index(0, 80);
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+      check_power(chain);
+    end
+  endtask
+
+  // bursts at the minimum lead and one cycle under it
+  task automatic test_lead();
+    bit [31:0] data;
+    boot(4'b0011);
+    set_run(1);
+    for (int trial = 0; trial < 4; trial++) begin
+      strobe(trial % 2);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        start_stream(chain, last_strobe_cycle + LEAD - ((chain + trial) % 2));
+      end
+      wait_index(0, 62);
+      pause_quiet();
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
+        if (data[STATUS_EARLY] !== 1'((chain + trial) % 2)) begin
+          fail($sformatf("chain %0d: early_sample %0b with first sample %0d cycles after the strobe",
+                         chain, data[STATUS_EARLY], LEAD - ((chain + trial) % 2)));
+        end
+        reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'hF);
+      end
+    end
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+  endtask
+
+  // tones 15.36 MHz apart, which the 15/16 update schedule tells apart
+  task automatic test_spaced();
+    boot(4'b0000);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      bit [31:0] taken[$];
+      for (int tone = 0; tone < TONES; tone += 2) begin
+        bit [31:0] frequency;
+        frequency = distinct_frequency(taken);
+        taken.push_back(frequency);
+        write_tone(0, chain, tone, frequency, $urandom);
+        write_tone(0, chain, tone + 1, frequency + 32'h1000_0000 * (1 + tone / 2), $urandom);
+      end
+      source.randomize_amplitudes(chain, 0, 900.0);
+    end
+    reg_write(CHAIN_BASE + 'h000 + CHAIN_CTRL, 32'h0000_0403);
+    reg_write(CHAIN_BASE + 'h400 + CHAIN_CTRL, 32'h0000_0403);
+    reg_write(CHAIN_BASE + 'h800 + CHAIN_CTRL, 32'h0000_0503);
+    reg_write(CHAIN_BASE + 'hC00 + CHAIN_CTRL, 32'h0000_0603);
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + LEAD);
+    wait_index(3, 2700);
+    measure_depth(300);
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_depth(chain, 30.0);
+      check_chain_state(chain);
+      if (model.chains[chain].status[STATUS_CEILING] || model.chains[chain].status[STATUS_GUARD]) begin
+        fail($sformatf("chain %0d: guards acted on tones that the schedule separates", chain));
+      end
+    end
+  endtask
+
+  // numerical guards: negative p_init, identical tones, p at its ceiling
+  task automatic test_guards();
+    bit [31:0] data;
+    bit [31:0] frequency;
+    boot(4'b0001);
+    frequency = 32'h0765_4321;
+    write_tone(0, 1, 1, frequency, 32'h1111_0000);
+    write_tone(0, 1, 2, frequency, 32'h7777_0000);
+    reg_write(CHAIN_BASE + 'h000 + P_INIT, 32'h00F0_0000);
+    reg_write(CHAIN_BASE + 'h000 + CHAIN_CMD, 32'h1);
+    reg_write(CHAIN_BASE + 'h800 + P_INIT, 32'h0040_0000);
+    reg_write(CMD, 32'h4);
+    reg_write(CHAIN_BASE + 'h000 + CHAIN_CTRL, 32'h0000_0403);
+    reg_write(CHAIN_BASE + 'h400 + CHAIN_CTRL, 32'h0000_0403);
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + LEAD);
+    wait_index(0, 400);
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+    reg_read(CHAIN_BASE + CHAIN_STATUS, data);
+    if (data[STATUS_GUARD] !== 1'b1) begin
+      fail("den_guard not set with a negative p");
+    end
+    reg_read(CHAIN_BASE + 'h800 + CHAIN_STATUS, data);
+    if (data[STATUS_CEILING] !== 1'b1) begin
+      fail("ceiling_hit not set with p at its ceiling");
+    end
+
+    // recovery with a positive p_init
+    reg_write(CHAIN_BASE + 'h000 + P_INIT, 32'h0010_0000);
+    reg_write(CMD, 32'h1);
+    reg_write(CHAIN_BASE + CHAIN_STATUS, 32'hF);
+    resume_streams(cycle + 3);
+    wait_index(0, model.chains[0].index + 1200);
+    measure_depth(300);
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_depth(chain, 30.0);
+      check_chain_state(chain);
+      check_power(chain);
+    end
+    reg_read(CHAIN_BASE + CHAIN_STATUS, data);
+    if (data[STATUS_GUARD] !== 1'b0) begin
+      fail("den_guard set again after p was made positive");
+    end
+  endtask
+
+  // resets in mid-traffic, at their minimum length, in every cycle of an access
+  task automatic reset_pulse(bit core, bit configuration);
+    int length;
+    length = CORE_RESET_CYCLES;
+    if (configuration) begin
+      length = 2 * CFG_RESET_CYCLES;
+    end
+    @(posedge clk);
+    if (core) begin
+      rst_target = 0;
+    end
+    if (configuration) begin
+      cfg_rst_target = 0;
+    end
+    step(length);
+    if (core) begin
+      rst_target = 1;
+    end
+    if (configuration) begin
+      cfg_rst_target = 1;
+    end
+  endtask
+
+  // accesses in the first configuration cycle after a reset ends
+  task automatic after_reset(bit core, bit configuration);
+    bit [31:0] data;
+    int response;
+    bit ok;
+    if (core) begin
+      u_axi.read(CHAIN_BASE + 'h400 + CHAIN_CTRL, data, response, ok);
+      if (!ok || response != RESP_SLVERR) begin
+        fail($sformatf("core target read right after rst_n answered %0d, expected slverr", response));
+      end
+    end
+    u_axi.read(SCRATCH, data, response, ok);
+    if (!ok || response != RESP_OKAY || data != model.scratch) begin
+      fail($sformatf("scratch read right after reset: %0d %h, expected okay %h", response, data, model.scratch));
+    end
+    if (core) begin
+      wait_core_ready();
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        check_read(CHAIN_BASE + 'h400 * chain + CHAIN_CTRL, 32'h0000_0603);
+        check_read(CHAIN_BASE + 'h400 * chain + UPDATES, 0);
+      end
+    end else begin
+      check_read(CHAIN_BASE + 'h400 + CHAIN_CTRL, 32'h0000_0603);
+    end
+    if (configuration) begin
+      check_read(CTRL, 0);
+      check_read(SCRATCH, 0);
+    end
+  endtask
+
+  task automatic restart_bursts();
+    set_run(0);
+    set_run(1);
+    strobe($urandom % 2);
+    resume_streams(last_strobe_cycle + LEAD);
+  endtask
+
+  task automatic test_resets();
+    bit core;
+    bit configuration;
+    int access_cycles;
+    int start;
+    bit [31:0] data;
+    int response;
+    bit ok;
+
+    core = (kind == "core" || kind == "both");
+    configuration = (kind == "cfg" || kind == "both");
+    boot(4'b0011);
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + LEAD);
+    wait_index(0, 40 + $urandom % 60);
+
+    // length of one core-target access
+    start = cycle;
+    check_read(CHAIN_BASE + CHAIN_CTRL, 32'h0000_0603);
+    access_cycles = cycle - start;
+    $display("core-target read takes %0d cycles", access_cycles);
+
+    for (int offset = 0; offset <= access_cycles + 2; offset++) begin
+      reg_write(SCRATCH, $urandom);
+      step($urandom % 7);
+      fork
+        begin
+          if (offset % 2 == 0) begin
+            u_axi.read(CHAIN_BASE + 'h400 * (offset % CHAINS) + CHAIN_CTRL, data, response, ok);
+            if (ok && !(response == RESP_SLVERR || (response == RESP_OKAY && data == 32'h0000_0603))) begin
+              fail($sformatf("read across a reset at offset %0d: %0d %h", offset, response, data));
+            end
+          end else begin
+            u_axi.write(CHAIN_BASE + 'h400 * (offset % CHAINS) + CHAIN_CTRL, 32'h0000_0603, 4'hF, response, ok);
+            if (ok && !(response == RESP_SLVERR || response == RESP_OKAY)) begin
+              fail($sformatf("write across a reset at offset %0d: %0d", offset, response));
+            end
+          end
+        end
+        begin
+          while (!(arvalid || awvalid)) begin
+            @(posedge clk);
+          end
+          step(offset);
+          reset_pulse(core, configuration);
+        end
+      join
+      if (!core) begin
+        u_axi.wait_reset_free();
+      end
+      after_reset(core, configuration);
+      if (core) begin
+        restart_bursts();
+      end else begin
+        set_run(1);
+      end
+      wait_index(0, model.chains[0].index + 30 + $urandom % 40);
+    end
+
+    // one-domain reset after an odd and after an even number of accesses:
+    // no request is replayed when the toggles are cleared
+    for (int accesses = 1; accesses <= 2; accesses++) begin
+      if (core && !configuration) begin
+        pause_quiet();
+        drain();
+        for (int access = 0; access < accesses; access++) begin
+          reg_write(CHAIN_BASE + CHAIN_CTRL, 32'h0000_0303);
+        end
+        resume_streams(cycle + 3);
+        wait_index(0, model.chains[0].index + 10);
+        reset_pulse(1, 0);
+        after_reset(1, 0);
+        restart_bursts();
+        wait_index(0, 80);
+      end
+      if (configuration && !core) begin
+        pause_quiet();
+        drain();
+        for (int access = 0; access < accesses; access++) begin
+          check_power(0);
+        end
+        resume_streams(cycle + 3);
+        wait_index(0, model.chains[0].index + 20);
+        reset_pulse(0, 1);
+        after_reset(0, 1);
+        set_run(1);
+        wait_index(0, model.chains[0].index + 20);
+        pause_quiet();
+        drain();
+        check_power(0);
+      end
+    end
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("kind=%s", kind));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    source = new();
+    u_out0.run_name = test;
+    u_out1.run_name = test;
+    u_out2.run_name = test;
+    u_out3.run_name = test;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      stream_on[chain] = 0;
+      stream_next[chain] = 0;
+      stream_period[chain] = 5;
+      stream_stop_index[chain] = -1;
+      measure[chain] = 0;
+      last_update_cycle[chain] = 0;
+      last_update_switch[chain] = -1;
+    end
+
+    case (test)
+      "workload": test_workload();
+      "registers": test_registers();
+      "switch": test_switch();
+      "lead": test_lead();
+      "spaced": test_spaced();
+      "guards": test_guards();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_cycles));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    $display("run %s: %0d cycles, %0d errors", test, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+endmodule
