@@ -26,4 +26,18 @@ package spc_pkg;
   localparam int WEIGHT_BITS = 24;
   localparam int P_BITS = 24;
 
+  // p banks
+  localparam int ENTRIES = TONES * (TONES + 1) / 2;
+  localparam int BANK_SLOTS = ENTRIES / PAIRS;
+  localparam int WEIGHT_WORDS = CONTEXTS * BANK_SLOTS;
+  localparam int BANK_WORDS = WEIGHT_WORDS + 2 * CONTEXTS;
+  localparam int PX_STEPS = TONES * TONES / PAIRS;
+
+  // operations on the mac lanes
+  localparam logic [2:0] OP_PX = 3'd0;
+  localparam logic [2:0] OP_DEN = 3'd1;
+  localparam logic [2:0] OP_GAIN = 3'd2;
+  localparam logic [2:0] OP_WEIGHT = 3'd3;
+  localparam logic [2:0] OP_PUPDATE = 3'd4;
+
 endpackage

@@ -1,0 +1,427 @@
+module spc_chain_control
+  import spc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // configuration bus
+  input  logic        cfg_req,
+  input  logic        cfg_we,
+  input  logic [11:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic        cfg_err,
+  output logic [31:0] cfg_rdata,
+
+  input  logic        ctx_switch,
+  input  logic [1:0]  ctx_id,
+  output logic        ctx_done,
+  output logic        basis_restart,
+  output logic        p_ready,
+
+  // switch steps for the other units
+  output logic        flush,
+  output logic        drop,
+  output logic        block,
+  output logic        switch_cut,
+
+  // schedules of samples and sets
+  input  logic        sample_valid,
+  output logic        sample_early,
+  output logic        sample_update,
+  input  logic        set_done,
+  output logic        set_update,
+
+  output logic        cancel_en,
+  output logic        adapt_en,
+  output logic [3:0]  forget_m,
+  output logic [1:0]  context_id,
+
+  // status events
+  input  logic        early_sample,
+  input  logic        ceiling_hit,
+  input  logic        den_guard,
+  input  logic        update_abandoned,
+  input  logic        update_done,
+  input  logic        init_request,
+
+  input  logic        rls_busy,
+  input  logic        rls_committed,
+  output logic        control_busy,
+  output logic        control_hold,
+
+  // p banks
+  output logic        bank_owned,
+  output logic        bank_read,
+  output logic [5:0]  bank_read_address,
+  output logic        bank_write,
+  output logic [5:0]  bank_write_address,
+  output logic [47:0] bank_write_data [4],
+  input  logic [47:0] bank_read_data [4],
+
+  // weights
+  input  logic [47:0] weight_in_use [TONES],
+  input  logic [47:0] weight_next [TONES],
+  input  logic        next_pending,
+  output logic [TONES-1:0] restore_write,
+  output logic [47:0] restore_data [TONES],
+  output logic        restore_clear
+);
+
+  typedef enum logic [2:0] {
+    INIT_ALL,
+    IDLE,
+    INIT_CONTEXT,
+    SAVE,
+    RESTORE,
+    DONE
+  } state_t;
+
+  state_t      state;
+  logic [5:0]  address;
+  logic [3:0]  slot;
+  logic [23:0] p_init;
+  logic        init_pending;
+  logic        switching;
+  logic        cut_seen;
+  logic [1:0]  new_context;
+  logic [3:0]  restart_count;
+  logic        switch_delay;
+
+  // switch steps: samples in flight finish first, then the rls engine is cut
+  logic switch_now;
+
+  assign switch_now = ctx_switch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      switch_delay <= 1'b0;
+      flush <= 1'b0;
+      switch_cut <= 1'b0;
+    end else begin
+      switch_delay <= switch_now;
+      flush <= switch_now;
+      switch_cut <= switch_delay;
+    end
+  end
+
+  // beats are dropped for 8 cycles, the longest that one launched before the
+  // generator saw the switch can take to arrive
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop <= 1'b0;
+      restart_count <= '0;
+      basis_restart <= 1'b0;
+    end else begin
+      basis_restart <= 1'b0;
+      if (switch_now) begin
+        drop <= 1'b1;
+        restart_count <= 4'd1;
+      end else if (drop) begin
+        restart_count <= restart_count + 4'd1;
+        if (restart_count == 4'd8) begin
+          drop <= 1'b0;
+          basis_restart <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign block = switching || switch_now;
+
+  // lead rule: a sample fewer than LEAD cycles after the switch is not cancelled
+  logic [7:0] lead_count;
+  logic       ever_switched;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_count <= '0;
+      ever_switched <= 1'b0;
+    end else if (switch_now) begin
+      lead_count <= 8'd1;
+      ever_switched <= 1'b1;
+    end else if (lead_count < 8'(LEAD)) begin
+      lead_count <= lead_count + 8'd1;
+    end
+  end
+
+  assign sample_early = switch_now || !ever_switched || lead_count < 8'(LEAD);
+
+  // update schedule: samples 15, 30, 46, 61, 77 and so on after a switch
+  logic [3:0] sample_count;
+  logic       sample_long;
+  logic [3:0] set_count;
+  logic       set_long;
+
+  assign sample_update = !switch_now && sample_count == 4'd0;
+  assign set_update = set_count == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_count <= 4'd15;
+      sample_long <= 1'b0;
+    end else if (switch_now) begin
+      sample_count <= sample_valid ? 4'd14 : 4'd15;
+      sample_long <= 1'b0;
+    end else if (sample_valid) begin
+      if (sample_count == 4'd0) begin
+        sample_count <= sample_long ? 4'd15 : 4'd14;
+        sample_long <= !sample_long;
+      end else begin
+        sample_count <= sample_count - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      set_count <= 4'd15;
+      set_long <= 1'b0;
+    end else if (set_done) begin
+      if (set_count == 4'd0) begin
+        set_count <= set_long ? 4'd15 : 4'd14;
+        set_long <= !set_long;
+      end else begin
+        set_count <= set_count - 4'd1;
+      end
+    end
+  end
+
+  // configuration registers
+  logic [3:0]  status;
+  logic [15:0] updates;
+  logic        request_write;
+  logic        m_legal;
+
+  assign request_write = cfg_req && cfg_we;
+  assign m_legal = cfg_wdata[11:8] >= 4'd2 && cfg_wdata[11:8] <= 4'd12;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cancel_en <= 1'b1;
+      adapt_en <= 1'b1;
+      forget_m <= 4'd6;
+      p_init <= 24'h100000;
+      status <= '0;
+      updates <= '0;
+      init_pending <= 1'b0;
+    end else begin
+      if (request_write && cfg_addr == 12'h000 && m_legal) begin
+        cancel_en <= cfg_wdata[0];
+        adapt_en <= cfg_wdata[1];
+        forget_m <= cfg_wdata[11:8];
+      end
+      if (request_write && cfg_addr == 12'h004) begin
+        p_init <= cfg_wdata[23:0];
+      end
+
+      status <= (status & ~((request_write && cfg_addr == 12'h008) ? cfg_wdata[3:0] : 4'd0))
+              | {update_abandoned, den_guard, ceiling_hit, early_sample};
+
+      if (update_done) begin
+        updates <= updates + 16'd1;
+      end
+
+      if ((request_write && cfg_addr == 12'h010 && cfg_wdata[0]) || init_request) begin
+        init_pending <= 1'b1;
+      end else if (state == IDLE && init_pending && !rls_busy && !rls_committed) begin
+        init_pending <= 1'b0;
+      end
+    end
+  end
+
+  // answer in the cycle after the request
+  logic [31:0] read_value;
+  logic        read_error;
+  logic [2:0]  weight_tone;
+  logic [47:0] weight_word;
+
+  assign weight_tone = cfg_addr[5:3];
+  assign weight_word = weight_in_use[weight_tone];
+
+  always_comb begin
+    read_value = '0;
+    read_error = 1'b0;
+    if (cfg_addr[11:8] == 4'h1 && cfg_addr[7:6] == 2'b00 && cfg_addr[1:0] == 2'b00) begin
+      read_value = cfg_addr[2] ? 32'($signed(weight_word[47:24])) : 32'($signed(weight_word[23:0]));
+      read_error = cfg_we;
+    end else begin
+      case (cfg_addr)
+        12'h000: begin
+          read_value = {20'd0, forget_m, 6'd0, adapt_en, cancel_en};
+          read_error = cfg_we && !m_legal;
+        end
+        12'h004: read_value = {8'd0, p_init};
+        12'h008: read_value = {28'd0, status};
+        12'h00c: begin
+          read_value = {16'd0, updates};
+          read_error = cfg_we;
+        end
+        12'h010: read_value = '0;
+        default: read_error = 1'b1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_err <= read_error;
+    cfg_rdata <= cfg_we ? 32'd0 : read_value;
+  end
+
+  // initialization values: delta on the diagonal slots of each bank
+  logic [3:0] unused_step_slot [4];
+  logic [2:0] unused_step_row [4];
+  logic [2:0] unused_step_column [4];
+  logic [1:0] unused_step_pair;
+  logic [2:0] entry_row [4];
+  logic [2:0] entry_column [4];
+
+  spc_chain_schedule u_schedule (
+    .step         (4'd0),
+    .slot         (slot),
+    .step_slot    (unused_step_slot),
+    .step_row     (unused_step_row),
+    .step_column  (unused_step_column),
+    .step_pair    (unused_step_pair),
+    .entry_row    (entry_row),
+    .entry_column (entry_column)
+  );
+
+  // sequences on the p banks
+  logic rls_free;
+
+  assign rls_free = !rls_busy && !rls_committed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= INIT_ALL;
+      address <= '0;
+      slot <= '0;
+      switching <= 1'b0;
+      cut_seen <= 1'b0;
+      context_id <= '0;
+      p_ready <= 1'b0;
+      ctx_done <= 1'b0;
+    end else begin
+      ctx_done <= 1'b0;
+      if (switch_now) begin
+        switching <= 1'b1;
+        cut_seen <= 1'b0;
+        new_context <= ctx_id;
+      end
+      if (switch_cut) begin
+        cut_seen <= 1'b1;
+      end
+
+      case (state)
+        INIT_ALL: begin
+          slot <= (slot == 4'(BANK_SLOTS - 1)) ? 4'd0 : slot + 4'd1;
+          address <= address + 6'd1;
+          if (address == 6'(BANK_WORDS - 1)) begin
+            state <= IDLE;
+            p_ready <= 1'b1;
+          end
+        end
+        IDLE: begin
+          address <= '0;
+          slot <= '0;
+          if (init_pending && rls_free) begin
+            state <= INIT_CONTEXT;
+            address <= 6'(context_id) * 6'(BANK_SLOTS);
+          end else if (switching && cut_seen && rls_free) begin
+            state <= SAVE;
+          end
+        end
+        INIT_CONTEXT: begin
+          slot <= slot + 4'd1;
+          address <= address + 6'd1;
+          if (slot == 4'(BANK_SLOTS - 1)) begin
+            state <= IDLE;
+          end
+        end
+        SAVE: begin
+          address <= address + 6'd1;
+          if (address == 6'd1) begin
+            state <= RESTORE;
+            address <= '0;
+          end
+        end
+        RESTORE: begin
+          address <= address + 6'd1;
+          if (address == 6'd3) begin
+            state <= DONE;
+          end
+        end
+        DONE: begin
+          if (!drop) begin
+            state <= IDLE;
+            switching <= 1'b0;
+            context_id <= new_context;
+            ctx_done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign control_busy = bank_owned;
+  assign control_hold = state != IDLE || init_pending || block;
+
+  // bank port: init writes, weight save and restore
+  logic [47:0] saved [TONES];
+  logic        diagonal [4];
+
+  always_comb begin
+    for (int tone = 0; tone < TONES; tone++) begin
+      saved[tone] = next_pending ? weight_next[tone] : weight_in_use[tone];
+    end
+  end
+
+  always_comb begin
+    bank_owned = state != IDLE && state != DONE;
+    bank_read = state == RESTORE && address <= 6'd1;
+    bank_read_address = 6'(WEIGHT_WORDS) + {3'd0, new_context, address[0]};
+    bank_write = state == INIT_ALL || state == INIT_CONTEXT || state == SAVE;
+    bank_write_address = state == SAVE ? 6'(WEIGHT_WORDS) + {3'd0, context_id, address[0]} : address;
+    for (int bank = 0; bank < 4; bank++) begin
+      diagonal[bank] = entry_row[bank] == entry_column[bank] && address < 6'(WEIGHT_WORDS);
+      if (state == SAVE) begin
+        bank_write_data[bank] = saved[address[0] ? bank + 4 : bank];
+      end else begin
+        bank_write_data[bank] = diagonal[bank] ? {24'd0, p_init} : 48'd0;
+      end
+    end
+  end
+
+  // restored weights come two cycles after their read
+  always_comb begin
+    for (int tone = 0; tone < TONES; tone++) begin
+      restore_write[tone] = 1'b0;
+      restore_data[tone] = bank_read_data[tone % 4];
+    end
+    if (state == RESTORE && address == 6'd2) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        restore_write[bank] = 1'b1;
+      end
+    end
+    if (state == RESTORE && address == 6'd3) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        restore_write[bank + 4] = 1'b1;
+      end
+    end
+  end
+
+  assign restore_clear = state == RESTORE && address == 6'd3;
+
+endmodule
