@@ -1,0 +1,15 @@
+# tools of the flow and their options; the rest of the build names only
+# these variables
+
+THREADS ?= 4
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# synthesis: TOP OUT_DIR SDC THREADS BLACKBOXES FILES..
+SYNTH = $(GATESYN) tools/synth.tcl
+
+# layout stages: one laypnr session a script, from the repository root
+PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
