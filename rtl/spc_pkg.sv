@@ -7,7 +7,7 @@ package spc_pkg;
   localparam int CHAINS = 4;
 
   // scan chains per level
-  localparam int CHAIN_SCAN = 8;
+  localparam int CHAIN_SCAN = 9;
   localparam int BASIS_SCAN = 4;
   localparam int TOP_SCAN = 4;
   localparam int SCAN_WIDTH_TOP = TOP_SCAN + CHAINS * CHAIN_SCAN + BASIS_SCAN;
