@@ -1,0 +1,61 @@
+# outline: 66% of the core, 1:2.5 tall
+set core_utilization 0.66
+set core_aspect 2.5
+set core_margin 1.08
+
+# layers: signals up to M6, supply pins on M6
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_sides M4
+set pin_layer_ends M5
+
+# Quarter-wave tables: each chain's two tables side by side at its edge,
+# level with its pins, both mirrored to face the phase-to-amplitude units
+# in the middle. The halo keeps rows away, covers the channel between the
+# columns and the strip along the edge through which the side pins escape.
+set macro_halo_x 2.0
+set macro_halo_y 1.5
+set table_channel 4.0
+set edge_channel 2.0
+
+# taps and grid
+set tap_distance 25
+set strap_pitch 5.4
+
+# Pins, in the order of the data flow: edge, layer, span along the edge
+# (fractions from south or west), port patterns. With chains of the planned
+# height (about 91 um) stacked 10 um apart beside this block (about
+# 167 um), each chain's basis pins, centred on its own east edge, lie at
+# 0.5 -/+ (91 + 10) / (2 x 167) = 0.2 and 0.8 of this block's height.
+# Configuration comes from the fabric of spc_top under this block.
+set pin_plan {
+  {west M4 0.11 0.29 {basis0_valid basis0_pair* basis0_data* basis0_advance basis0_restart}}
+  {west M4 0.71 0.89 {basis1_valid basis1_pair* basis1_data* basis1_advance basis1_restart}}
+  {east M4 0.11 0.29 {basis2_valid basis2_pair* basis2_data* basis2_advance basis2_restart}}
+  {east M4 0.71 0.89 {basis3_valid basis3_pair* basis3_data* basis3_advance basis3_restart}}
+  {south M5 0.04 0.22 {scan_en scan_in* scan_out*}}
+  {south M5 0.25 0.40 {rst_n run ctx_switch ctx_id* ctx_done}}
+  {south M5 0.45 0.45 {clk}}
+  {south M5 0.50 0.96 {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_err cfg_rdata*}}
+}
+set band_centres {0.20 0.80}
+
+# table pairs by chain: side, band, outer and inner table
+set table_pairs {
+  {west 0 *u_west.u_lower.u_even_table.* *u_west.u_lower.u_odd_table.*}
+  {west 1 *u_west.u_upper.u_even_table.* *u_west.u_upper.u_odd_table.*}
+  {east 0 *u_east.u_lower.u_even_table.* *u_east.u_lower.u_odd_table.*}
+  {east 1 *u_east.u_upper.u_even_table.* *u_east.u_upper.u_odd_table.*}
+}
+
+# scan: chains, longest chain, flops that may not end a chain
+set scan_chains 4
+set scan_max_flops 1500
+set scan_end_barred {*stage1*}
+
+# placement
+set place_density_margin 0.08
+
+# SLVT under the specification's 32% of cells, with a margin for the
+# repairs of later stages
+set slvt_max_share 0.29

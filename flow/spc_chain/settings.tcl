@@ -1,0 +1,49 @@
+# outline: 66% of the core, 1.5:1 wide
+set core_utilization 0.66
+set core_aspect [expr {1.0 / 1.5}]
+set core_margin 1.08
+
+# layers: signals up to M6, supply pins on M6
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_sides M4
+set pin_layer_ends M5
+
+# P banks: a 2 x 2 block at the west edge. The halo keeps rows away, and
+# across it covers the channel between the columns, through which the outer
+# column's 208 pins escape.
+set macro_halo_x 3.0
+set macro_halo_y 2.0
+set bank_channel 6.0
+
+# taps and grid
+set tap_distance 25
+set strap_pitch 5.4
+
+# Pins, in the order of the data flow: edge, layer, span along the edge
+# (fractions from south or west), port patterns. The basis bus is centred
+# on the edge, where the basis generator's pins for this chain lie when
+# the chains stack beside it. Configuration comes from the south, where the
+# fabric of spc_top sits under the basis generator. Sample pins sit on the
+# basis side of the south and north edges, above and below the replica
+# engine and canceller.
+set pin_plan {
+  {east M4 0.04 0.30 {rst_n run ctx_switch ctx_id* ctx_done p_ready cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_err cfg_rdata*}}
+  {east M4 0.33 0.33 {clk}}
+  {east M4 0.36 0.70 {basis_valid basis_pair* basis_data* basis_advance basis_restart}}
+  {east M4 0.76 0.96 {scan_en scan_in* scan_out*}}
+  {south M5 0.55 0.95 {in_valid in_i* in_q*}}
+  {north M5 0.55 0.95 {out_valid out_i* out_q*}}
+}
+
+# scan: chains, longest chain, flops that may not end a chain
+set scan_chains 9
+set scan_max_flops 1500
+set scan_end_barred {*stage1*}
+
+# placement
+set place_density_margin 0.08
+
+# SLVT under the specification's 32% of cells, with a margin for the
+# repairs of later stages
+set slvt_max_share 0.29
