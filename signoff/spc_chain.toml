@@ -9,3 +9,26 @@ gds = "build/spc_chain/final/final.gds"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spc_chain/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spc_chain/shift.sdc"]
+
+# the partition's own port budgets, derived in the specification
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5388]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in layout"

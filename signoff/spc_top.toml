@@ -17,3 +17,27 @@ model = ["models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spc_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spc_top/shift.sdc"]
+
+# ports that the specification gives no budget (scan, resets): half a
+# core cycle each way, and one driver and load for every port
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4069]
+output_ns = [0.0, 0.4069]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in layout"
