@@ -29,7 +29,6 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5388]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
-against = "mean"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -34,7 +34,6 @@ input_ns = [0.0, 0.4069]
 output_ns = [0.0, 0.4069]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-against = "mean"
 
 [[inserted]]
 hold = { scan_en = 0 }
