@@ -13,3 +13,6 @@ SYNTH = $(GATESYN) tools/synth.tcl
 
 # layout stages: one laypnr session a script, from the repository root
 PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+
+# four-state simulation of the reset, from a file list
+XCHECK_SIMULATOR = $(POPPY) sim --top xcheck_tb --timescale 1ns/1ps --threads 4 --seed 1 -f
