@@ -13,15 +13,28 @@ BLACKBOXES_spc_basis :=
 BLACKBOXES_spc_top := spc_chain spc_basis
 
 FLOW_COMMON := flow/common/load.tcl
+ROUTE_COMMON := $(FLOW_COMMON) flow/common/timing.tcl flow/common/stage_timing.tcl flow/common/report.tcl
 
-.PHONY: all synth place check-floorplan test-check-floorplan clean $(LEVELS) $(addprefix synth-,$(LEVELS) spc_top)
+# kit views for the GDS merge; the macros have none, and stay empty cells
+PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+MACROS := fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+.PHONY: all synth place final views check-floorplan test-check-floorplan clean $(LEVELS) $(addprefix synth-,$(LEVELS) spc_top) \
+  $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: place
+all: final views
 
 synth: $(addprefix synth-,$(LEVELS) spc_top)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+final: $(addprefix final-,$(LEVELS))
+views: $(addprefix views-,$(LEVELS))
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/check_floorplan.log)
 
 $(LEVELS): %: $(BUILD)/%/placed.def $(BUILD)/%/check_floorplan.log
@@ -31,6 +44,10 @@ $(addprefix synth-,$(LEVELS) spc_top): synth-%: $(BUILD)/%/synth/synth.v
 	@cat $(BUILD)/$*/synth/thresholds.txt
 
 .SECONDEXPANSION:
+
+# routed partition and its views for spc_top
+$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final/final.def $(BUILD)/%/final/final.gds
+$(addprefix views-,$(LEVELS)): views-%: $$(addprefix $(BUILD)/$$*/views/$$*,.lef _slow.lib _fast.lib)
 $(BUILD)/%/synth/synth.v: $$(RTL_$$*) constraints/$$*/func.sdc constraints/$$*/ports.sdc constraints/common/derates.sdc tools/synth.tcl
 	@mkdir -p $(@D)
 	$(SYNTH) $* $(@D) constraints/$*/func.sdc $(THREADS) "$(BLACKBOXES_$*)" $(RTL_$*) > $(@D)/synth.log 2>&1
@@ -48,6 +65,44 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/grid.odb flow/common/scan.tcl flow/%/settings.tc
 
 $(BUILD)/%/placed.def: $(BUILD)/%/scan.odb flow/common/place.tcl flow/%/settings.tcl $(FLOW_COMMON)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/place.log flow/common/place.tcl
+
+# clock tree, global and detailed routing, fill, each from the database of
+# the one before
+$(BUILD)/%/cts.odb: $(BUILD)/%/placed.def flow/common/cts.tcl flow/common/clock_procs.tcl flow/%/settings.tcl $(ROUTE_COMMON) constraints/%/func.sdc
+	LEVEL=$* $(PNR) -log $(BUILD)/$*/cts.log flow/common/cts.tcl
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb flow/common/global_route.tcl flow/%/settings.tcl $(ROUTE_COMMON)
+	LEVEL=$* $(PNR) -log $(BUILD)/$*/global_route.log flow/common/global_route.tcl
+
+$(BUILD)/%/routed.odb: $(BUILD)/%/global_route.odb flow/common/detail_route.tcl flow/%/settings.tcl $(ROUTE_COMMON)
+	LEVEL=$* $(PNR) -log $(BUILD)/$*/detail_route.log flow/common/detail_route.tcl
+
+$(BUILD)/%/final/final.odb $(BUILD)/%/final/final.def $(BUILD)/%/final/final.v $(BUILD)/%/final/final.spef: $(BUILD)/%/routed.odb flow/common/finish.tcl flow/%/settings.tcl $(ROUTE_COMMON)
+	LEVEL=$* $(PNR) -log $(BUILD)/$*/finish.log flow/common/finish.tcl
+
+# GDS: the DEF with the kit's cell layouts
+$(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd def_file=$< -rd top=$* -rd out=$@ -rd platform=$(PLATFORM) \
+	  -rd "lefs=$(GDS_LEFS)" -rd "cells=$(GDS_CELLS)" -rd "allow_empty=$(GDS_ALLOW_EMPTY)" > $(BUILD)/$*/gds.log 2>&1 \
+	  || { tail $(BUILD)/$*/gds.log; exit 1; }
+
+# Views of the partition, each in a session of its own. The timing views
+# take the partition's constraints without set_driving_cell.
+$(BUILD)/%/views/func.sdc: constraints/%/func.sdc constraints/%/ports.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' constraints/$*/ports.sdc > $(@D)/ports.sdc
+	sed 's|constraints/$*/ports.sdc|$(@D)/ports.sdc|' constraints/$*/func.sdc > $@
+	grep -q '^source $(@D)/ports.sdc' $@
+	! grep -q set_driving_cell $@ $(@D)/ports.sdc
+
+define view_rules
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final/final.odb flow/common/abstract.tcl $(FLOW_COMMON)
+	LEVEL=$(1) $$(PNR) -log $(BUILD)/$(1)/views/abstract.log flow/common/abstract.tcl
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.spef $(BUILD)/$(1)/views/func.sdc flow/common/timing_model.tcl constraints/common/derates.sdc $(FLOW_COMMON)
+	LEVEL=$(1) CORNER=$$* $$(PNR) -log $(BUILD)/$(1)/views/timing_model_$$*.log flow/common/timing_model.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # floorplan and scan targets held against the placed database
 $(BUILD)/%/check_floorplan.log: $(BUILD)/%/placed.def scripts/check_floorplan.tcl flow/%/settings.tcl
@@ -71,3 +126,8 @@ signoff-early-%: $(BUILD)/%/placed.def
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) spc_top signoff_early tests)
+
+# no control output unknown after reset, in a four-state simulation
+.PHONY: xcheck
+xcheck:
+	XCHECK_SIMULATOR="$(XCHECK_SIMULATOR)" bash scripts/xcheck.sh $(XCHECK_ARGS)

@@ -80,9 +80,10 @@ TDD strobe
 is acted on only while ``run`` is 1 at the sequencer, and ignored otherwise without
 status.
 
-Samples taken on or before the edge that takes the strobe belong to the old context
-and are cancelled with it. From the next edge on, samples are numbered from 0 as the
-burst of the new context. The first sample that is cancelled in the new context must
+Samples taken before the edge that takes the strobe belong to the old context and
+are cancelled with it. From that edge on, samples are numbered from 0 as the burst of
+the new context, so a sample taken on the strobe's own edge is sample 0 of the new
+burst, and it is early. The first sample that is cancelled in the new context must
 reach the pins at least LEAD = 88 + 5K cycles after the strobe. A sample taken fewer
 than LEAD edges after the strobe leaves unchanged and sets ``early_sample``, and one
 taken LEAD or more edges after it is cancelled. Early samples still take their
@@ -156,9 +157,12 @@ offset   name            access   reset        content
 0x104    WEIGHT_k.im     RO       0x00000000   at 0x104 + 8k, imaginary part
 ======== =============== ======== ============ =====================================================
 
-``forget_m`` takes the values 2 to 12 and ``delta`` the values 1 to 0x400000. A write
-that puts either outside its range is answered with SLVERR and not written. Unused
-bits read as 0 and are ignored on writes.
+``forget_m`` takes the values 2 to 12, and a write that puts it outside that range is
+answered with SLVERR and not written. ``delta`` is a signed 24-bit value and every
+value is accepted. A delta of 0 or below gives a P that is not positive definite, so
+every update of that context is then refused by the denominator guard, which
+re-initializes P with the delta in force at that time. Unused bits read as 0 and are
+ignored on writes.
 
 The context table word of context c, chain H and tone k (k < 8) lies at
 ``0x2000 + 8*(c*32 + H*8 + k)``. Offset +0 is F and +4 is S. A write to +0 only
@@ -509,7 +513,7 @@ Requests that meet
      - Issued at once. A strobe that was pending is dropped and ``strobe_replaced``
        set.
    * - Strobe and sample on the same edge
-     - The sample belongs to the old context.
+     - The sample is sample 0 of the new burst, and early.
    * - Switch while an update's sample has not come
      - The update is abandoned, P and weights untouched, ``update_abandoned`` set.
    * - Switch while an update that has its sample runs

@@ -32,8 +32,14 @@ module spc_axi_master (
   int order = 0;
   int ready_delay = 0;
 
-  // configuration cycles since reset_n fell, and whether the master was reset
+  // the slave's readies follow the pin within 6 cfg_clk cycles, as they
+  // must rise after it (interface, resets)
+  localparam int RESET_ALLOWANCE = 6;
+
+  // configuration cycles since reset_n fell or rose, and whether the master was reset
   int reset_cycles = 0;
+  int free_cycles = 0;
+  bit [2:0] ready_seen = 0;
   bit aborted = 0;
   int write_outstanding = 0;
   int read_outstanding = 0;
@@ -82,16 +88,35 @@ module spc_axi_master (
   always @(posedge cfg_clk) begin
     if (!reset_n) begin
       reset_cycles = reset_cycles + 1;
+      free_cycles = 0;
     end else begin
       reset_cycles = 0;
+      free_cycles = free_cycles + 1;
     end
   end
 
-  // no transfer accepted and no response given while the slave is in reset;
-  // its synchronizer and distribution take up to half the minimum reset length
+  // no transfer accepted and no response given while the slave is in reset,
+  // and every holder empty and ready once it is out with nothing outstanding
   always begin
     sample_point();
-    if (!reset_n && reset_cycles > 8) begin
+    if (!reset_n) begin
+      ready_seen = 0;
+    end else begin
+      ready_seen |= {arready === 1'b1, wready === 1'b1, awready === 1'b1};
+      if (free_cycles == RESET_ALLOWANCE && ready_seen != 3'b111) begin
+        fail($sformatf("axi readies not all up %0d cycles after cfg_rst_n (ar w aw seen %b)", RESET_ALLOWANCE, ready_seen));
+      end
+    end
+    if (reset_n && free_cycles >= RESET_ALLOWANCE && write_outstanding == 0 && read_outstanding == 0
+        && !awvalid && !wvalid && !arvalid) begin
+      if (awready !== 1'b1 || wready !== 1'b1 || arready !== 1'b1) begin
+        fail($sformatf("axi ready low with nothing outstanding (aw %b w %b ar %b)", awready, wready, arready));
+      end
+    end
+    if (rvalid === 1'b1 && rresp !== 2'b00 && rdata !== 32'h0) begin
+      fail($sformatf("axi read data %h with error response %0d", rdata, rresp));
+    end
+    if (!reset_n && reset_cycles >= RESET_ALLOWANCE) begin
       if (awready === 1'b1 || wready === 1'b1 || arready === 1'b1) begin
         fail($sformatf("axi ready high during cfg_rst_n (aw %b w %b ar %b)", awready, wready, arready));
       end

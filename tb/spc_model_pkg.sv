@@ -265,11 +265,13 @@ package spc_model_pkg;
       int distance;
       if (active) begin
         if (run && adapt_en && cancel_en) begin
+          // the burst's last sample came distance + 1 samples before the
+          // update sample; the engine takes the update sample's set once it is
+          // buffered, which the specification leaves open up to 6 samples ahead
           distance = next_update - index;
           if (distance == 0 && last_cancelled) begin
             set_status(STATUS_ABANDONED);
-          end else if (distance < 4) begin
-            // the update may already have started on its buffered set
+          end else if (distance < 6) begin
             unsure_status(STATUS_ABANDONED);
           end
         end
@@ -503,7 +505,7 @@ package spc_model_pkg;
       end else if (offset == 'h00C) begin
         data[15:0] = 16'(updates);
       end else if (offset == 'h010) begin
-        response = RESP_EITHER;
+        data = 0;
       end else if (offset >= 'h100 && offset < 'h100 + 8 * TONES) begin
         tone = (offset - 'h100) / 8;
         if (offset[2]) begin
@@ -519,6 +521,10 @@ package spc_model_pkg;
     function void write(int offset, bit [31:0] data, output int response);
       response = RESP_OKAY;
       if (offset == 'h000) begin
+        if (data[11:8] < 2 || data[11:8] > 12) begin
+          response = RESP_SLVERR;
+          return;
+        end
         cancel_en = data[0];
         adapt_en = data[1];
         forget_m = int'(data[11:8]);
@@ -528,13 +534,13 @@ package spc_model_pkg;
         status = status & ~data[3:0];
         status_known = status_known | data[3:0];
       end else if (offset == 'h00C) begin
-        response = RESP_EITHER;
+        response = RESP_SLVERR;
       end else if (offset == 'h010) begin
         if (data[0]) begin
           init_p(context_id);
         end
       end else if (offset >= 'h100 && offset < 'h100 + 8 * TONES) begin
-        response = RESP_EITHER;
+        response = RESP_SLVERR;
       end else begin
         response = RESP_DECERR;
       end
@@ -581,15 +587,16 @@ package spc_model_pkg;
       core_reset();
     endfunction
 
+    // ctrl, status and the staged frequency word are core-domain registers
     function void cfg_reset();
-      run_register = 0;
       scratch = 0;
-      strobe_replaced = 0;
-      strobe_replaced_known = 1;
-      staged_frequency = 0;
     endfunction
 
     function void core_reset();
+      run_register = 0;
+      strobe_replaced = 0;
+      strobe_replaced_known = 1;
+      staged_frequency = 0;
       foreach (chains[chain]) begin
         chains[chain].reset();
         power[chain] = 0;
@@ -686,7 +693,7 @@ package spc_model_pkg;
       end else if (address == 'h0010) begin
         data = scratch;
       end else if (address == 'h0014) begin
-        response = RESP_EITHER;
+        data = 0;
       end else if (address >= 'h0020 && address < 'h0020 + 4 * CHAINS) begin
         chain = (address - 'h0020) / 4;
         data = 32'(power[chain]);
@@ -727,7 +734,7 @@ package spc_model_pkg;
         return;
       end
       if (address == 'h0000 || address == 'h000C) begin
-        response = RESP_EITHER;
+        response = RESP_SLVERR;
       end else if (address == 'h0004) begin
         run_register = data[0];
       end else if (address == 'h0008) begin
@@ -744,7 +751,7 @@ package spc_model_pkg;
           end
         end
       end else if (address >= 'h0020 && address < 'h0020 + 4 * CHAINS) begin
-        response = RESP_EITHER;
+        response = RESP_SLVERR;
       end else if (address >= 'h1000 && address < 'h1000 + 'h400 * CHAINS) begin
         chain = (address - 'h1000) / 'h400;
         chains[chain].write((address - 'h1000) % 'h400, data, response);

@@ -13,6 +13,7 @@ module spc_out_monitor #(
   import spc_bench_pkg::*;
 
   localparam int MISSING_AFTER = 40;
+  localparam int SAMPLE_LATENCY = PIN_TO_CHAIN + CHAIN_LATENCY + CHAIN_TO_PIN;
 
   string run_name = "";
   expected_t queue[$];
@@ -87,6 +88,7 @@ module spc_out_monitor #(
     longint got_im;
     expected_t item;
     bit matched;
+    int latency;
 
     if (valid === 1'b1) begin
       got_re = signed16(sample_i);
@@ -110,8 +112,14 @@ module spc_out_monitor #(
         if (item.re != got_re || item.im != got_im) begin
           report("mismatch", item, got_re, got_im);
         end
-        if (cycle - item.in_cycle > latency_max) begin
-          latency_max = cycle - item.in_cycle;
+
+        // seen half a cycle before the receiving edge, which counts in the latency
+        latency = cycle + 1 - item.in_cycle;
+        if (!item.optional && latency != SAMPLE_LATENCY) begin
+          report($sformatf("latency %0d", latency), item, got_re, got_im);
+        end
+        if (latency > latency_max) begin
+          latency_max = latency;
         end
         if (rate_on) begin
           if (first_output < 0) begin
@@ -133,8 +141,8 @@ module spc_out_monitor #(
             if (old_index.exists(item.tag) && old_index[item.tag] == item.index - 1
                 && item.in_cycle - update_in_cycle[item.tag] == 5 * (item.index - update_index[item.tag])) begin
               pinned_updates++;
-              if (cycle - update_in_cycle[item.tag] > update_latency_max) begin
-                update_latency_max = cycle - update_in_cycle[item.tag];
+              if (cycle + 1 - update_in_cycle[item.tag] > update_latency_max) begin
+                update_latency_max = cycle + 1 - update_in_cycle[item.tag];
               end
             end
           end

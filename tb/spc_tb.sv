@@ -362,7 +362,6 @@ module spc_tb;
         monitor_optional_from(chain, pin_cycle - 16);
       end
       model.core_reset();
-      model.run_known = !cfg_rst_target;
     end
     if (!rst_n && rst_target) begin
       core_reset_end = pin_cycle;
@@ -388,6 +387,7 @@ module spc_tb;
       tdd_context = 2'($urandom);
     end
 
+    // a sample on the strobe's edge is the new burst's first
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (stream_on[chain] && pin_cycle >= stream_next[chain]) begin
         make_sample(chain, pin_cycle);
@@ -486,6 +486,12 @@ module spc_tb;
 
   // register access against the model
   function automatic bit core_target(int address);
+    if (address == CTRL || address == STATUS || address == CONTEXT || address == CMD) begin
+      return 1;
+    end
+    if (address >= POWER && address < POWER + 4 * CHAINS) begin
+      return 1;
+    end
     return address >= CHAIN_BASE && address < WAVE_BASE + 'h400;
   endfunction
 
@@ -1031,6 +1037,20 @@ module spc_tb;
     end
     resume_streams(cycle + 3);
 
+    // a burst that ends 7 samples before an update sample leaves it untaken
+    wait_index(0, 50);
+    stop_at(-7);
+    step(20);
+    strobe(2);
+    step(20);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
+      if (data[STATUS_ABANDONED] !== 1'b0) begin
+        fail($sformatf("chain %0d: update_abandoned set by a burst ending 7 samples before its update sample", chain));
+      end
+    end
+    resume_streams(last_strobe_cycle + LEAD);
+
     // a burst that ends just before an update sample abandons the update
     wait_index(0, 50);
     stop_at(-1);
@@ -1088,6 +1108,10 @@ module spc_tb;
   task automatic test_lead();
     bit [31:0] data;
     boot(4'b0011);
+
+    // two table entries whose first-order correction saturates either way
+    reg_write(WAVE_BASE + 4 * 17, 32'h7FFF_7FFF);
+    reg_write(WAVE_BASE + 4 * 99, 32'h8000_8000);
     set_run(1);
     for (int trial = 0; trial < 4; trial++) begin
       strobe(trial % 2);
@@ -1108,6 +1132,24 @@ module spc_tb;
     drain();
     for (int chain = 0; chain < CHAINS; chain++) begin
       check_chain_state(chain);
+    end
+
+    // full-scale samples, passed unchanged, saturate the meters
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_CTRL, 32'h0000_0602);
+      check_power(chain);
+      source.randomize_amplitudes(chain, 0, 100000.0);
+      source.randomize_amplitudes(chain, 1, 100000.0);
+    end
+    resume_streams(cycle + 3);
+    wait_index(0, model.chains[0].index + 600);
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      reg_read(POWER + 4 * chain, data);
+      if (data != 32'hFFFF_FFFF) begin
+        fail($sformatf("chain %0d: power meter %h after full-scale samples, expected saturated", chain, data));
+      end
     end
   endtask
 
@@ -1244,15 +1286,22 @@ module spc_tb;
     end else begin
       check_read(CHAIN_BASE + 'h400 + CHAIN_CTRL, 32'h0000_0603);
     end
-    if (configuration) begin
+    // run is a core-domain register: cfg_rst_n alone keeps it
+    if (core) begin
       check_read(CTRL, 0);
+    end else begin
+      check_read(CTRL, model.run_register);
+    end
+    if (configuration) begin
       check_read(SCRATCH, 0);
     end
   endtask
 
+  // the streams pause over the strobe, whose edge no sample shares here
   task automatic restart_bursts();
     set_run(0);
     set_run(1);
+    stop_streams();
     strobe($urandom % 2);
     resume_streams(last_strobe_cycle + LEAD);
   endtask
