@@ -85,9 +85,12 @@ are cancelled with it. From that edge on, samples are numbered from 0 as the bur
 the new context, so a sample taken on the strobe's own edge is sample 0 of the new
 burst, and it is early. The first sample that is cancelled in the new context must
 reach the pins at least LEAD = 88 + 5K cycles after the strobe. A sample taken fewer
-than LEAD edges after the strobe leaves unchanged and sets ``early_sample``, and one
-taken LEAD or more edges after it is cancelled. Early samples still take their
-numbers and their sets.
+than LEAD edges after the strobe leaves unchanged and sets ``early_sample``. When no
+sample of the burst comes before LEAD, every sample from the first on is cancelled.
+Early samples still take their numbers and their sets, so a burst that starts early
+uses up sets that the basis generator has not yet sent. Its later samples then leave
+unchanged until the sets catch up with the samples, which depends on the generator's
+timing and is not fixed at the pins, and an update sample among them is not used.
 
 ===== ====== ====== ====== ======
 K     4      6      8      10
@@ -493,15 +496,18 @@ Requests that meet
      - The read returns the sum without that sample, and the new sum starts with it.
        No sample is lost or counted twice.
    * - CMD during an update
-     - The update completes and writes its weights and P, and then P of the current
-       context is initialized. The weights are kept.
+     - An update whose P times x has started completes and writes its weights and
+       P, and then P of the current context is initialized. The weights are kept.
+       P times x of an update starts when its basis set is taken, which can be up to
+       five samples before the update sample.
    * - CMD during a switch
      - The initialization applies to the new context after its weights are restored.
    * - CMD while an initialization of the same context runs
      - Both act, with the same result as one.
    * - CHAIN_CTRL or P_INIT written during an update
-     - The update keeps the values with which it started. New values apply from the
-       next sample for ``cancel_en`` and from the next update sample otherwise.
+     - The update keeps the values with which its P times x started. New values
+       apply from the next sample for ``cancel_en`` and otherwise from the first
+       update whose P times x starts after the write.
    * - WEIGHT read during an update or a switch
      - The old or the new value, each read on its own. A real and an imaginary part
        read across an update can come from different updates.
