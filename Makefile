@@ -71,7 +71,7 @@ $(BUILD)/%/placed.def: $(BUILD)/%/scan.odb flow/common/place.tcl flow/%/settings
 $(BUILD)/%/cts.odb: $(BUILD)/%/placed.def flow/common/cts.tcl flow/common/clock_procs.tcl flow/%/settings.tcl $(ROUTE_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/cts.log flow/common/cts.tcl
 
-$(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb flow/common/global_route.tcl flow/%/settings.tcl $(ROUTE_COMMON)
+$(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb flow/common/global_route.tcl flow/common/route_procs.tcl flow/%/settings.tcl $(ROUTE_COMMON)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/global_route.log flow/common/global_route.tcl
 
 $(BUILD)/%/routed.odb: $(BUILD)/%/global_route.odb flow/common/detail_route.tcl flow/%/settings.tcl $(ROUTE_COMMON)
@@ -131,3 +131,6 @@ clean:
 .PHONY: xcheck
 xcheck:
 	XCHECK_SIMULATOR="$(XCHECK_SIMULATOR)" bash scripts/xcheck.sh $(XCHECK_ARGS)
+
+# spc_top layout and flat timing
+include flow/spc_top/top.mk

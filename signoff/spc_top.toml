@@ -1,4 +1,4 @@
-include = "signoff/spc_top.limits.toml"
+include = ["signoff/spc_top.limits.toml", "signoff/spc_top.sources.toml"]
 design = "designs/spc_top.json"
 
 [files]
@@ -27,7 +27,16 @@ name = "shift"
 sdc = ["constraints/spc_top/shift.sdc"]
 
 # ports that the specification gives no budget (scan, resets): half a
-# core cycle each way, and one driver and load for every port
+# core cycle each way, and one driver and load for every port. In shift
+# mode the functional ports keep their functional delays.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.326]
+output_ns = [0.0, 0.326]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.4069]
@@ -40,3 +49,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in layout"
+
+[[macro]]
+name = "spc_chain"
+lef = "build/spc_top/partitions/spc_chain.lef"
+gds = "build/spc_chain/final/final.gds"
+lib = { slow = "build/spc_top/partitions/spc_chain_slow.lib", typical = "build/spc_top/partitions/spc_chain_typical.lib", fast = "build/spc_top/partitions/spc_chain_fast.lib" }
+
+[[macro]]
+name = "spc_basis"
+lef = "build/spc_top/partitions/spc_basis.lef"
+gds = "build/spc_basis/final/final.gds"
+lib = { slow = "build/spc_top/partitions/spc_basis_slow.lib", typical = "build/spc_top/partitions/spc_basis_typical.lib", fast = "build/spc_top/partitions/spc_basis_fast.lib" }

@@ -24,3 +24,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 source constraints/spc_top/ports.sdc
+
+# scan_in and scan_out carry data only while scan_en is 1, and this mode
+# holds it at 0, so their setup is timed in shift mode alone. Hold stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

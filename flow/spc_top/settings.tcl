@@ -1,0 +1,76 @@
+# partitions: their abstracts, netlists and timing views, written from the
+# placed partition databases into one folder, so that every stage of the
+# top sees the same copy
+set partitions {spc_chain spc_basis}
+set partition_dir build/spc_top/partitions
+
+# Outline. The partition sizes are read from their abstracts; with the
+# current ones (chain 174.312 x 117.18, basis 66.15 x 162):
+#   width  = 2 margins + west strip + 2 chains + 2 channels + basis
+#          = 2 x 1.08 + 10.8 + 2 x 174.312 + 2 x 10 + 66.15 = 447.7 um
+#   height = 2 margins + south strip + 2 chains + channel + north strip
+#          = 2 x 1.08 + 10.8 + 2 x 117.18 + 10 + 10.8 = 268.1 um
+# The core then rounds up to whole sites and row pairs. Partitions snap
+# down onto the pin grid, so channels come out at most 10 um, and the
+# snapping is left over at the east and north edges.
+set core_margin 1.08
+set west_strip 10.8
+set south_strip 10.8
+set north_strip 10.8
+set channel_max 10.0
+
+# Keep-out around each partition: one M4 and M5 via's reach for its pins
+# and no cell against its edge.
+set partition_halo 1.08
+
+# Placement groups, by instance name, each held to an area that the
+# floorplan derives from the partitions: the AXI4-Lite slave and the TDD
+# strobe registers in the west strip at their pins; the register file,
+# the crossing to the core clock, the configuration fabric and the
+# sequencer below u_basis, next to its configuration pins. An instance
+# joins the first group that matches it.
+set placement_groups {
+  {west_pins {u_axi.* u_sequencer.strobe_*}}
+  {below_basis {u_register_file.* u_handshake.* u_fabric.* u_sequencer.*}}
+}
+
+# layers: signals up to M7, which is vertical and crosses the partitions;
+# mesh on M8 and M9
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# taps
+set tap_distance 25
+
+# Power grid. Top rows: rails on M1 and M2 and M5 straps, which stack up to
+# the mesh. Over each partition, M7 straps join its M6 supply straps and
+# the mesh. The mesh: M8 across, M9 up and down. Cut pitches keep the via
+# arrays above M6 within the kit's spacing rules. The M5 straps are dense
+# because the short rows of the channels beside u_basis reach the mesh
+# through them alone: at a pitch of 5.4 um a static estimate (partitions
+# at 1.6 W/mm2, the top's cells at default activity) dropped 2.8% there,
+# at 2.7 um 1.3%.
+set rail_strap_pitch 2.7
+set partition_strap_width 0.544
+set partition_strap_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 12.0
+set cut_pitch_m6_m7 0.08
+set cut_pitch_m8_m9 0.114
+
+# Bumps: one feed point pattern per rail every 50 um each way, the two
+# rails staggered by half of that. A bump stands for a pad of 16 um, so
+# each feeds the M9 straps under its pad.
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# scan: the top's own chains, core_clk ones and one cfg_clk chain, flops
+# that may not end a chain
+set scan_chains 4
+set scan_cfg_chains 1
+set scan_max_flops 1500
+set scan_end_barred {*stage1*}
+
+# placement
+set place_density_margin 0.08
+set slvt_max_share 0.29
