@@ -134,3 +134,10 @@ xcheck:
 
 # spc_top layout and flat timing
 include flow/spc_top/top.mk
+
+# layout picture for the documents, from the placed top
+.PHONY: picture
+picture: $(BUILD)/spc_top/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/spc_top/placed.def PICTURE_PNG=doc/figures/spc_top_placed.png \
+	  PICTURE_LEFS="$(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef" \
+	  openroad -exit -no_splash scripts/picture.tcl
