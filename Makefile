@@ -141,3 +141,8 @@ picture: $(BUILD)/spc_top/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/spc_top/placed.def PICTURE_PNG=doc/figures/spc_top_placed.png \
 	  PICTURE_LEFS="$(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef" \
 	  openroad -exit -no_splash scripts/picture.tcl
+
+# every check of a landing; the last line counts them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
