@@ -63,7 +63,9 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeram7_128x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "spc_chain",
+    "spc_basis"
   ],
   "platform": "asap7",
   "flow": {

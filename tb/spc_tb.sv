@@ -84,6 +84,7 @@ module spc_tb;
   int stream_next[CHAINS];
   int stream_period[CHAINS];
   int stream_stop_index[CHAINS];
+  bit stream_uneven = 0;
   bit measure[CHAINS];
   int last_update_cycle[CHAINS];
   int last_update_switch[CHAINS];
@@ -382,6 +383,15 @@ module spc_tb;
       end
       last_strobe_cycle = pin_cycle;
       strobe_request = 0;
+
+      // streams that run across a strobe pause at its edge and resume at
+      // the lead, because a burst that begins early is cancelled again only
+      // once the basis generator catches up, which is not fixed at the pins
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (stream_on[chain] && stream_next[chain] < pin_cycle + LEAD + chain) begin
+          stream_next[chain] = pin_cycle + LEAD + chain;
+        end
+      end
     end else begin
       tdd_strobe = 0;
       tdd_context = 2'($urandom);
@@ -392,6 +402,9 @@ module spc_tb;
       if (stream_on[chain] && pin_cycle >= stream_next[chain]) begin
         make_sample(chain, pin_cycle);
         stream_next[chain] = pin_cycle + stream_period[chain];
+        if (stream_uneven) begin
+          stream_next[chain] += $urandom % 8;
+        end
       end else begin
         driver_idle(chain);
       end
@@ -434,14 +447,15 @@ module spc_tb;
     return 1;
   endfunction
 
-  // stop each stream 10 samples after its next update sample, so that the
-  // new weights are in use and the following update set is not buffered yet
+  // stop each stream 9 samples after its next update sample, so that the
+  // new weights are in use, and 6 or more samples before the following
+  // update sample, whose set the chain may take up to 5 samples ahead
   task automatic pause_quiet();
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (stream_on[chain]) begin
-        stream_stop_index[chain] = model.chains[chain].next_update + 10;
+        stream_stop_index[chain] = model.chains[chain].next_update + 9;
         if (model.chains[chain].next_update - model.chains[chain].index < 2) begin
-          stream_stop_index[chain] += 15;
+          stream_stop_index[chain] += 16;
         end
       end
     end
@@ -900,10 +914,16 @@ module spc_tb;
     reg_read(TABLE_BASE + 8 * int'(table_word(3, 1, 2)), data);
     reg_read(TABLE_BASE + 8 * int'(table_word(3, 1, 2)) + 4, data);
 
-    // early samples set early_sample; rw1c
+    // early samples set early_sample; rw1c. the burst ends before the lead,
+    // because the later samples of a burst that began early are not fixed
     strobe(0);
     resume_streams(last_strobe_cycle + 20);
-    wait_index(3, 60);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      stream_stop_index[chain] = (LEAD - 20 - CHAINS) / 5;
+    end
+    while (!streams_idle()) begin
+      step();
+    end
     reg_read(CHAIN_BASE + CHAIN_STATUS, data);
     if (data[STATUS_EARLY] !== 1'b1) begin
       fail("early_sample not set by samples ahead of the lead");
@@ -912,6 +932,10 @@ module spc_tb;
     reg_read(CHAIN_BASE + CHAIN_STATUS, data);
     reg_write(CHAIN_BASE + CHAIN_STATUS, 32'hF);
     reg_read(CHAIN_BASE + CHAIN_STATUS, data);
+    wait_cycle(last_strobe_cycle + LEAD);
+    strobe(0);
+    resume_streams(last_strobe_cycle + LEAD);
+    wait_index(3, 60);
 
     // a table write during a burst
     reg_write(TABLE_BASE + 8 * int'(table_word(0, 2, 1)), 32'h0);
@@ -947,8 +971,9 @@ module spc_tb;
       check_power(chain);
     end
 
-    // commands act once, issued at varied phases
-    for (int trial = 0; trial < 6; trial++) begin
+    // commands act once, issued at varied phases; the last two trials run
+    // with gaps between samples, first without adaptation
+    for (int trial = 0; trial < 8; trial++) begin
       step(trial);
       if (trial % 2 == 0) begin
         reg_write(CMD, 32'h1 << (trial % CHAINS) | 32'h4 >> (trial % 3));
@@ -965,10 +990,25 @@ module spc_tb;
         reg_write(CHAIN_BASE + 'h400 + CHAIN_CTRL, 32'h0000_0603);
         reg_write(CHAIN_BASE + 'h800 + CHAIN_CTRL, 32'h0000_0203);
       end
+      if (trial >= 6) begin
+        foreach (model.chains[chain]) begin
+          reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_CTRL, trial == 6 ? 32'h0000_0601 : 32'h0000_0603);
+        end
+        stream_uneven = 1;
+      end
       resume_streams(cycle + 3);
+
+      // new weights that are ready before the replica of update sample + 8
+      // starts still wait for sample + 9
+      if (trial == 7) begin
+        stop_at(5);
+        step(100);
+        resume_streams(cycle + 3);
+      end
       wait_index(0, model.chains[0].index + 40);
       pause_quiet();
     end
+    stream_uneven = 0;
     drain();
     foreach (model.chains[chain]) begin
       check_chain_state(chain);
