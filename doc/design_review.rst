@@ -37,14 +37,14 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
        read-to-clear or CMD acted twice, and a one-cycle answer could be missed.
      - medium
      - Every transfer between the clocks uses a toggle handshake.
-     - ``+test=handshake``
+     - ``+test=registers`` and ``+test=resets``
    * - R4
      - A strobe 30 cycles into an update let the update write context A's new weights
        into context B at cycle 53.
      - high
      - A chain finishes an update that has its sample before it saves and restores,
        and the sequencer holds one pending strobe.
-     - ``+test=strobes``
+     - ``+test=switch``
    * - R5
      - The first burst samples were matched to sets and a replica built from the old
        context's phases, and at K = 10 the delay never shrank.
@@ -58,7 +58,7 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - high
      - Intervals alternate 15 and 16 (S5), P scaling stops at the diagonal ceiling and
        the denominator guard re-initializes P (S6).
-     - ``+test=alias``
+     - ``+test=spaced``
    * - R7
      - Two replicas held ahead with old weights put the first sample with new weights
        60 to 68 cycles after the pin, and the weight step and the P update both
@@ -90,7 +90,7 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - high
      - At a switch, an update whose sample has not come is abandoned with
        ``update_abandoned``, and only one that has its error finishes.
-     - ``+test=strobes`` with a strobe between the start of P times x and the update
+     - ``+test=switch`` with a strobe between the start of P times x and the update
        sample
    * - S2
      - A chain could drop the new context's sets so that their credits were lost, or
@@ -98,7 +98,7 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - high
      - A per-chain switch handshake on ``basis_restart``, with credits set to 3 only
        after both the reload and the restart.
-     - ``+test=strobes`` and ``+test=lead``, which check every burst sample against
+     - ``+test=switch`` and ``+test=lead``, which check every burst sample against
        the model
    * - S3
      - A reset of one clock domain alone cleared its toggle after an odd number of
@@ -106,7 +106,7 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - high
      - Each domain's reset state reaches the other side, both toggles are held at 0
        while either is in reset, and no request starts until both are out.
-     - ``+test=handshake`` with each reset alone in each cycle of a transfer
+     - ``+test=registers`` and ``+test=resets`` with each reset alone in each cycle of a transfer
    * - S4
      - Paths between clk and cfg_clk were signed off with no skew between the two
        pins.
@@ -119,11 +119,11 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
        from one context.
      - medium
      - Updates alternate 15 and 16 samples apart, and the ban is lifted.
-     - ``+test=alias`` with harmonics 1 and 5 of 3.84 MHz in one context
+     - ``+test=spaced`` with harmonics 1 and 5 of 3.84 MHz in one context
    * - S6
      - Once the denominator guard fired, it could go on skipping every update of that
        context for good.
      - high
      - The guard re-initializes P of the chain's current context, keeps the weights
        and sets ``den_guard``.
-     - ``+test=guard``, in which adaptation resumes after the guard
+     - ``+test=guards``, in which adaptation resumes after the guard

@@ -286,17 +286,55 @@ The assignment of entries to banks and the issue schedule of the lanes follow.
      - entries (i, j) of each context
      - saved weights
    * - 0
-     -
-     -
+     - (0, 0), (0, 7), (1, 3), (1, 6), (2, 5), (3, 4), (4, 4), (4, 7), (5, 6)
+     - tones 0 and 4, words 36 + 2c and 37 + 2c
    * - 1
-     -
-     -
+     - (0, 1), (0, 4), (1, 1), (1, 7), (2, 3), (2, 6), (3, 5), (5, 5), (5, 7)
+     - tones 1 and 5, words 36 + 2c and 37 + 2c
    * - 2
-     -
-     -
+     - (0, 2), (0, 5), (1, 4), (2, 2), (2, 7), (3, 6), (4, 5), (6, 6), (6, 7)
+     - tones 2 and 6, words 36 + 2c and 37 + 2c
    * - 3
-     -
-     -
+     - (0, 3), (0, 6), (1, 2), (1, 5), (2, 4), (3, 3), (3, 7), (4, 6), (7, 7)
+     - tones 3 and 7, words 36 + 2c and 37 + 2c
+
+Entry (i, i) is in bank i mod 4, and entry (i, j) with i < j in bank
+(i + j + floor(j/4)) mod 4. Within a bank the entries are kept in the order of the
+table as slots 0 to 8, and slot s of context c is word 9c + s. Words 0 to 43 are
+written at the initialization after reset.
+
+P times x takes 16 steps. In each step lane b reads one slot of bank b and adds one
+complex product to the accumulator of one row, and the four rows of a step always
+differ. (r, c) is P[r][c] as stored, and (r, c)* means conj(P[c][r]) from the
+stored entry (c, r), used for row r. Steps 0 to 2 use only the tones of the first
+two beats of the set, so the reads start with the set's first beat.
+
+::
+
+  step  lane 0        lane 1        lane 2        lane 3
+   0    (7,0)* s1     (4,0)* s1     (2,0)* s0     (3,0)* s0
+   1    (4,3)* s5     (7,1)* s3     (0,2)  s0     (5,1)* s3
+   2    (3,4)  s5     (2,3)  s4     (5,0)* s1     (0,3)  s0
+   3    (5,6)  s8     (3,5)  s6     (6,6)  s7     (2,4)  s4
+   4    (1,6)  s3     (5,5)  s7     (0,5)  s1     (4,2)* s4
+   5    (0,7)  s1     (1,7)  s3     (2,7)  s4     (7,3)* s6
+   6    (1,3)  s2     (0,1)  s0     (6,7)  s8     (2,1)* s2
+   7    (4,4)  s6     (6,2)* s5     (5,4)* s6     (1,5)  s3
+   8    (7,4)* s7     (5,7)  s8     (6,3)* s5     (4,6)  s7
+   9    (2,5)  s4     (1,1)  s2     (4,1)* s2     (6,0)* s1
+  10    (5,2)* s4     (3,2)* s4     (7,6)* s8     (0,6)  s1
+  11    (3,1)* s2     (0,4)  s1     (2,2)  s3     (6,4)* s7
+  12    (0,0)  s0     (2,6)  s5     (4,5)  s6     (3,7)  s6
+  13    (6,5)* s8     (7,5)* s8     (3,6)  s5     (1,2)  s2
+  14    (6,1)* s3     (5,3)* s6     (1,4)  s2     (7,7)  s8
+  15    (4,7)  s7     (1,0)* s0     (7,2)* s4     (3,3)  s5
+
+The denominator takes one operation (lane b forms x^H g for rows b and b + 4), the
+gain one (lane b for rows b and b + 4), the weights two (tone b, then tone b + 4),
+and the P update nine, in which lane b reads and writes slots 0 to 8 of its own bank
+only. The last P times x read comes 15 cycles after the set's first beat, the
+denominator at 28, the reciprocal at 39 and the gain at 43; the next weights are
+ready at 47 and 48, and the last P write at 59.
 
 
 Context switch
