@@ -19,14 +19,38 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-# slow corner only; the macros have typical views, derated in the SDC
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Liberty files of one corner, slow or fast, three thresholds, then the
+# macros, whose views are typical only and are derated in the SDC
+proc corner_liberty_files {lib_dir corner macro_masters} {
+  set letter [dict get {slow SS fast FF} $corner]
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${letter}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${letter}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${letter}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${letter}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${letter}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+
+# The slow corner alone, unless the stage set corners before: the first of
+# them is the one that the steps name first
+if {![info exists corners]} {
+  set corners {slow}
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_liberty_files $lib_dir $corner $macro_masters] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [corner_liberty_files $lib_dir [lindex $corners 0] $macro_masters] {
+    read_liberty $file
+  }
 }

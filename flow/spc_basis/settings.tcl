@@ -3,9 +3,9 @@ set core_utilization 0.66
 set core_aspect 2.5
 set core_margin 1.08
 
-# layers: signals up to M6, supply pins on M6
+# layers: signals up to M6, clock trunks on M5 and M6, supply pins on M6
 set signal_layers M2-M6
-set clock_layers M4-M6
+set clock_layers M5-M6
 set pin_layer_sides M4
 set pin_layer_ends M5
 
@@ -59,3 +59,27 @@ set place_density_margin 0.08
 # SLVT under the specification's 32% of cells, with a margin for the
 # repairs of later stages
 set slvt_max_share 0.29
+
+# Clock tree: LVT buffers, skew bound and sink slew at the slow corner,
+# which keeps the typical slew under the kit's 60 ps; setup margin for
+# routing, hold margin for the flat timing of the top
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_sink_slew 60
+set setup_margin 10
+set hold_margin 8
+
+# global routing capacity kept back, by layer; cells within the reach (um)
+# of a gcell that overflows get free sites on both sides, for some rounds
+set routing_adjustments {M2 0.3 M3-M6 0.2}
+set congestion_spread_rounds 4
+set congestion_spread_reach 4.0
+set congestion_spread_sites 4
+
+# fillers of the finished rows, of each threshold, since a gap takes the
+# implant of its neighbours
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
