@@ -26,9 +26,9 @@ step() {
   fi
 }
 
-# function: lock, design and bench at every level
+# function: lock, design, bench and mutants at every level
 for level in spc_top spc_chain spc_basis; do
-  step "bench-$level" signoff run "signoff/$level.toml" --only lock,design,bench -j "$threads" --out "$out/signoff-$level"
+  step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$threads" --out "$out/signoff-$level"
 done
 
 # the four-state simulation after reset
@@ -38,6 +38,11 @@ step xcheck make xcheck
 step layout-spc_basis make THREADS="$threads" spc_basis
 step layout-spc_chain make THREADS="$threads" spc_chain
 step layout-spc_top make THREADS="$threads" spc_top
+
+# the partitions on through clock tree, routing and GDS; the top is not
+# routed yet
+step route-spc_basis make THREADS="$threads" final-spc_basis
+step route-spc_chain make THREADS="$threads" final-spc_chain
 
 # floorplan and scan targets, and the check's own failure on a bad input
 step check-floorplan make check-floorplan

@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. Times are at the slow corner
+(SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, from the
+flow's own timer with 5% OCV, 25 ps setup and 8 ps hold uncertainty and the
+SRAM derates. Area is standard-cell area. A record of each run is beside
+this file.
+
+=====  ==========  ==============  ========  =========  ========  ========  ======  ==========
+run    level       stage reached   WNS (ps)  TNS (ps)   hold (ps) overflow  DRC     area (um2)
+=====  ==========  ==============  ========  =========  ========  ========  ======  ==========
+r01    spc_chain   placement       -134      n/a        n/a       n/a       n/a     n/a
+r02    spc_chain   placement       -45.9     -16,100    n/a       n/a       n/a     13,550
+r02    spc_basis   placement       -8.0      -8.5       n/a       n/a       n/a     n/a
+r03    spc_top     placement       +16.1     0          +45       n/a       n/a     n/a
+r04    spc_basis   detailed route  +10.6     0          +7.4      0         0       7,111
+r04    spc_chain   global route    -23.8     -7,922     +2.8      0         n/a     14,367
+r04    spc_chain   detailed route  -18.8     -3,495     +7.2      0         0       14,422
+=====  ==========  ==============  ========  =========  ========  ========  ======  ==========
+
+``n/a`` marks a figure that the stage does not give. The top's figures
+rest on the partitions' placed views, and the hold figures of r03 on ideal
+clocks.
