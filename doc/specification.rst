@@ -641,6 +641,27 @@ u_chain2   MY           (233.6, 8.0)     138.0 x 92.9
 u_chain3   MY           (233.6, 110.9)   138.0 x 92.9
 ========== ============ ================ ================
 
+Trial synthesis at K = 8 gave the counts below, and the outlines now follow from them
+by the same rules, with flops counted at their scan-flop size. The chain is 29% above
+its estimate and u_basis 38% below it. K = 6 would bring the chain near its estimate
+but take u_basis further from its own, and the chain's lane schedule and bank map are
+written for K = 8, so K stays at 8. With 117 um chains the stack is taller than
+u_basis, which leaves about 40 um above and below u_basis for the top's own logic.
+
+=========== ======== ======= ========================= ====================
+level       estimate cells   outline (um)              placement in spc_top
+=========== ======== ======= ========================= ====================
+spc_chain   60,000   77,742  174.3 x 117.2             x = 12.1 (R0), 272.2 (MY)
+spc_basis   35,000   21,591  66.2 x 162.0              (196.1, 51.8)
+spc_top     20,000   9,015   447.8 x 268.4 (die)
+=========== ======== ======= ========================= ====================
+
+The channels are 9.72 um between the west chains and u_basis, 9.88 um between u_basis
+and the east chains and 8.10 um between the lower and upper chains. The basis pin
+bands at 0.2 and 0.8 of u_basis's height were derived for the estimated chains; the
+chain buses now meet u_basis's edges at about 0.25 and 0.86, and the bands will move
+there.
+
 The chain's own outline has its basis and configuration pins on the east edge, so the
 right-hand pair is mirrored about the vertical axis to face u_basis. One chain
 database and one set of chain constraints serve all four placements. Each chain's
