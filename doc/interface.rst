@@ -91,6 +91,9 @@ Early samples still take their numbers and their sets, so a burst that starts ea
 uses up sets that the basis generator has not yet sent. Its later samples then leave
 unchanged until the sets catch up with the samples, which depends on the generator's
 timing and is not fixed at the pins, and an update sample among them is not used.
+A burst whose early samples all come on or after the strobe's edge and whose next
+sample comes at least 2 x LEAD cycles after the strobe is cancelled from that sample
+on, because by then the switch has finished and three sets wait in the chain.
 
 ===== ====== ====== ====== ======
 K     4      6      8      10

@@ -78,6 +78,7 @@ module spc_tb;
   bit strobe_request = 0;
   int strobe_request_context = 0;
   int last_strobe_cycle = 0;
+  bit edge_sample[CHAINS];
 
   // sample streams
   bit stream_on[CHAINS];
@@ -353,7 +354,11 @@ module spc_tb;
   // pin process: resets, strobe and samples change at the falling edge
   always @(negedge clk) begin
     int pin_cycle;
+    bit edge_now[CHAINS];
     pin_cycle = cycle + 1;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      edge_now[chain] = 0;
+    end
 
     if (rst_n && !rst_target) begin
       core_reset_start = pin_cycle;
@@ -383,6 +388,10 @@ module spc_tb;
       end
       last_strobe_cycle = pin_cycle;
       strobe_request = 0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        edge_now[chain] = edge_sample[chain];
+        edge_sample[chain] = 0;
+      end
 
       // streams that run across a strobe pause at its edge and resume at
       // the lead, because a burst that begins early is cancelled again only
@@ -399,7 +408,9 @@ module spc_tb;
 
     // a sample on the strobe's edge is the new burst's first
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (stream_on[chain] && pin_cycle >= stream_next[chain]) begin
+      if (edge_now[chain]) begin
+        make_sample(chain, pin_cycle);
+      end else if (stream_on[chain] && pin_cycle >= stream_next[chain]) begin
         make_sample(chain, pin_cycle);
         stream_next[chain] = pin_cycle + stream_period[chain];
         if (stream_uneven) begin
@@ -1169,6 +1180,25 @@ module spc_tb;
         reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'hF);
       end
     end
+
+    // a lone sample on the strobe's edge is early and uses up set 0 alone,
+    // so the switch has sent the sets of the samples that come after the lead
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      edge_sample[chain] = 1;
+    end
+    strobe(0);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      start_stream(chain, last_strobe_cycle + 2 * LEAD + chain);
+    end
+    wait_index(0, 40);
+    pause_quiet();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
+      if (data[STATUS_EARLY] !== 1'b1) begin
+        fail($sformatf("chain %0d: early_sample not set by a sample on the strobe's edge", chain));
+      end
+      reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'hF);
+    end
     drain();
     for (int chain = 0; chain < CHAINS; chain++) begin
       check_chain_state(chain);
@@ -1182,7 +1212,7 @@ module spc_tb;
       source.randomize_amplitudes(chain, 1, 100000.0);
     end
     resume_streams(cycle + 3);
-    wait_index(0, model.chains[0].index + 600);
+    wait_index(0, model.chains[0].index + 1000);
     pause_quiet();
     drain();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -1462,6 +1492,7 @@ module spc_tb;
       stream_next[chain] = 0;
       stream_period[chain] = 5;
       stream_stop_index[chain] = -1;
+      edge_sample[chain] = 0;
       measure[chain] = 0;
       last_update_cycle[chain] = 0;
       last_update_switch[chain] = -1;

@@ -2,6 +2,7 @@
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 set build build/$level
+file mkdir $build/reports
 
 set platform /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(FLOW_HOME)]} {
