@@ -32,13 +32,30 @@ set axi_outputs [get_ports -filter "direction == output" {s_axi_*}]
 set_output_delay -max 814 {*}$cfg_outside $axi_outputs
 set_output_delay -min 0 {*}$cfg_outside $axi_outputs
 
-# scan, west edge: the tester gets half a core period either way
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# scan, west edge: the tester gets half a core period either way. The
+# top's last own chain (bit 3) holds the cfg_clk flops, so its pins are
+# timed against cfg_clk and no scan path crosses between the clocks.
+set cfg_scan_pins {scan_in[3] scan_out[3]}
+set scan_inputs [get_ports scan_en]
+set scan_outputs {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  if {[get_full_name $port] in $cfg_scan_pins} {
+    continue
+  }
+  if {[string match scan_in* [get_full_name $port]]} {
+    lappend scan_inputs $port
+  } else {
+    lappend scan_outputs $port
+  }
+}
 set_input_delay -max 406.9 {*}$core_outside $scan_inputs
 set_input_delay -min 0 {*}$core_outside $scan_inputs
-set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay -max 406.9 {*}$core_outside $scan_outputs
 set_output_delay -min 0 {*}$core_outside $scan_outputs
+set_input_delay -max 406.9 {*}$cfg_outside [get_ports {scan_in[3]}]
+set_input_delay -min 0 {*}$cfg_outside [get_ports {scan_in[3]}]
+set_output_delay -max 406.9 {*}$cfg_outside [get_ports {scan_out[3]}]
+set_output_delay -min 0 {*}$cfg_outside [get_ports {scan_out[3]}]
 
 # rst_n and cfg_rst_n are asynchronous at the pins and enter two-flop
 # synchronizers on their own clocks. The bound keeps each pin's wire to the
