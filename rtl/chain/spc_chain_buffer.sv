@@ -113,8 +113,18 @@ module spc_chain_buffer
     endcase
   end
 
+  // The checks wait for a first reset: until the synchronized reset has
+  // been low once, it and the registers hold their random start values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(last_beat && count == 2'(SLOTS) && !set_retire))
         else $error("basis set beyond the three credits");
     end

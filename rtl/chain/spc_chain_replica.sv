@@ -301,8 +301,18 @@ module spc_chain_replica
   assign replica_re = entry_re[0];
   assign replica_im = entry_im[0];
 
+  // The checks wait for a first reset: until the synchronized reset has
+  // been low once, it and the registers hold their random start values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && entry_valid[2] && !replica_pop))
         else $error("replica results overflow");
     end

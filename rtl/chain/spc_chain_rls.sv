@@ -707,9 +707,19 @@ module spc_chain_rls
   assign abandoned = cut_now;
   assign update_done = update[UPDATE_LENGTH-1];
 
+  // The checks wait for a first reset: until the synchronized reset has
+  // been low once, it and the registers hold their random start values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one operation per lane and cycle, one lane per row accumulator
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ($onehot0({px_valid[1], calc[6], calc[23], update_go, update[0], update_load}))
         else $error("two operations issued on the mac lanes in one cycle");
       for (int row = 0; row < TONES; row++) begin
