@@ -23,6 +23,7 @@ GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
+GDS_BLOCKS :=
 
 .PHONY: all synth place final views check-floorplan test-check-floorplan clean $(LEVELS) $(addprefix synth-,$(LEVELS) spc_top) \
   $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
@@ -47,7 +48,7 @@ $(addprefix synth-,$(LEVELS) spc_top): synth-%: $(BUILD)/%/synth/synth.v
 
 # routed partition and its views for spc_top
 $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final/final.def $(BUILD)/%/final/final.gds
-$(addprefix views-,$(LEVELS)): views-%: $$(addprefix $(BUILD)/$$*/views/$$*,.lef _slow.lib _fast.lib)
+$(addprefix views-,$(LEVELS)): views-%: $$(addprefix $(BUILD)/$$*/views/$$*,.lef _slow.lib _typical.lib _fast.lib)
 $(BUILD)/%/synth/synth.v: $$(RTL_$$*) constraints/$$*/func.sdc constraints/$$*/ports.sdc constraints/common/derates.sdc tools/synth.tcl
 	@mkdir -p $(@D)
 	$(SYNTH) $* $(@D) constraints/$*/func.sdc $(THREADS) "$(BLACKBOXES_$*)" $(RTL_$*) > $(@D)/synth.log 2>&1
@@ -77,13 +78,17 @@ $(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb flow/common/global_route.tcl flo
 $(BUILD)/%/routed.odb: $(BUILD)/%/global_route.odb flow/common/detail_route.tcl flow/%/settings.tcl $(ROUTE_COMMON)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/detail_route.log flow/common/detail_route.tcl
 
-$(BUILD)/%/final/final.odb $(BUILD)/%/final/final.def $(BUILD)/%/final/final.v $(BUILD)/%/final/final.spef: $(BUILD)/%/routed.odb flow/common/finish.tcl flow/%/settings.tcl $(ROUTE_COMMON)
+# threshold swaps on the routed database for the last setup misses
+$(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb flow/common/eco.tcl flow/common/threshold.tcl flow/%/settings.tcl $(ROUTE_COMMON)
+	LEVEL=$* $(PNR) -log $(BUILD)/$*/eco.log flow/common/eco.tcl
+
+$(BUILD)/%/final/final.odb $(BUILD)/%/final/final.def $(BUILD)/%/final/final.v $(BUILD)/%/final/final.spef: $(BUILD)/%/eco.odb flow/common/finish.tcl flow/%/settings.tcl $(ROUTE_COMMON)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/finish.log flow/common/finish.tcl
 
 # GDS: the DEF with the kit's cell layouts
 $(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def flow/common/gds.py
 	klayout -zz -r flow/common/gds.py -rd def_file=$< -rd top=$* -rd out=$@ -rd platform=$(PLATFORM) \
-	  -rd "lefs=$(GDS_LEFS)" -rd "cells=$(GDS_CELLS)" -rd "allow_empty=$(GDS_ALLOW_EMPTY)" > $(BUILD)/$*/gds.log 2>&1 \
+	  -rd "lefs=$(GDS_LEFS)" -rd "cells=$(GDS_CELLS)" -rd "blocks=$(GDS_BLOCKS)" -rd "allow_empty=$(GDS_ALLOW_EMPTY)" > $(BUILD)/$*/gds.log 2>&1 \
 	  || { tail $(BUILD)/$*/gds.log; exit 1; }
 
 # Views of the partition, each in a session of its own. The timing views
@@ -134,6 +139,9 @@ xcheck:
 
 # spc_top layout and flat timing
 include flow/spc_top/top.mk
+
+# own checks of the targets that sign-off does not measure
+include scripts/checks.mk
 
 # layout picture for the documents, from the placed top
 .PHONY: picture

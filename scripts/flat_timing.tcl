@@ -2,11 +2,11 @@
 # own netlist and parasitics, in one mode (MODE = func or shift) at one
 # corner (CORNER = slow, typical or fast). Reports go to build/flat/MODE_CORNER.
 #
-# Inputs default to the placed netlists with placement wire estimates and
-# ideal clocks. For routed levels set FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
-# FLAT_CHAIN_NETLIST, FLAT_CHAIN_SPEF, FLAT_BASIS_NETLIST, FLAT_BASIS_SPEF
-# (CORNER in a SPEF path is replaced by the corner) and FLAT_CLOCKS =
-# propagated.
+# Inputs default to the finished netlists and their extracted parasitics,
+# with propagated clocks. FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
+# FLAT_CHAIN_NETLIST, FLAT_CHAIN_SPEF, FLAT_BASIS_NETLIST and
+# FLAT_BASIS_SPEF name others (CORNER in a path is replaced by the corner),
+# and FLAT_CLOCKS = ideal leaves the clocks ideal.
 source flow/spc_top/corners.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -25,10 +25,10 @@ proc input {name default} {
 }
 
 set levels [list \
-  spc_top [input FLAT_TOP_NETLIST build/spc_top/placed.v] [input FLAT_TOP_SPEF build/spc_top/placed.spef] \
-  spc_chain [input FLAT_CHAIN_NETLIST build/spc_top/partitions/spc_chain.v] [input FLAT_CHAIN_SPEF build/spc_top/partitions/spc_chain_placed.spef] \
-  spc_basis [input FLAT_BASIS_NETLIST build/spc_top/partitions/spc_basis.v] [input FLAT_BASIS_SPEF build/spc_top/partitions/spc_basis_placed.spef]]
-set clocks [input FLAT_CLOCKS ideal]
+  spc_top [input FLAT_TOP_NETLIST build/spc_top/final/final.v] [input FLAT_TOP_SPEF build/spc_top/final/final.spef] \
+  spc_chain [input FLAT_CHAIN_NETLIST build/spc_top/partitions/spc_chain.v] [input FLAT_CHAIN_SPEF build/spc_top/partitions/spc_chain.spef] \
+  spc_basis [input FLAT_BASIS_NETLIST build/spc_top/partitions/spc_basis.v] [input FLAT_BASIS_SPEF build/spc_top/partitions/spc_basis.spef]]
+set clocks [input FLAT_CLOCKS propagated]
 set out build/flat/${mode}_$corner
 file mkdir $out
 

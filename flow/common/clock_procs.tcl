@@ -1,9 +1,11 @@
-# Macro clock pins, taken off their nets so that the tree builder leaves
-# them out of the register tree. Returns {instance pin net} triples.
+# SRAM clock pins, taken off their nets so that the tree builder leaves
+# them out of the register tree. A top's partitions stay on it as sinks.
+# Returns {instance pin net} triples.
 proc detach_macro_clocks {} {
+  global macro_masters
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
       continue
     }
     foreach iterm [$inst getITerms] {

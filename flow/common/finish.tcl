@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/common/load.tcl
 source flow/common/report.tcl
-read_db $build/routed.odb
+read_db $build/eco.odb
 source flow/common/timing.tcl
 source flow/common/stage_timing.tcl
 

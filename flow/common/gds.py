@@ -6,8 +6,10 @@ import pya
 
 # klayout -zz -r flow/common/gds.py -rd def_file=DEF -rd top=TOP -rd out=GDS
 #   -rd platform=DIR -rd lefs="LEF ..." -rd cells="GDS ..." -rd allow_empty=REGEX
+#   -rd blocks="NAME=GDS ..."
 # Macros whose pattern is allow_empty have no layout in the kit and stay
-# empty cells, which sign-off takes as black boxes.
+# empty cells, which sign-off takes as black boxes. Blocks are hardened
+# partitions, each taken from its own GDS.
 
 tech = pya.Technology()
 tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -33,6 +35,27 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cells.split():
     layout.read(path)
+
+# A block's cells other than the LEF masters are renamed after the block,
+# so that its vias cannot merge with the top's; the masters and the
+# block's emptied cell are then overwritten by its copies.
+for entry in blocks.split():
+    name, path = entry.split("=", 1)
+    block = pya.Layout()
+    block.read(path)
+    block_top = block.top_cell()
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index():
+            continue
+        if cell.name not in masters:
+            cell.name = f"{name}_{cell.name}"
+    block_top.name = name
+    renamed = f"{out}.{name}.gds"
+    block.write(renamed)
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(renamed, block_options)
+    os.remove(renamed)
 
 result = pya.Layout()
 result.dbu = layout.dbu

@@ -18,8 +18,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# macros: their M4 supply pins join the M5 straps that cross them
+# Macros: their M4 supply pins join the M5 straps that cross them. Where
+# the settings give a width, the macros get M5 straps of their own, tied
+# to the M6 straps above with more cuts than the core's narrow straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default
+if {[info exists macro_strap_width]} {
+  add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $strap_pitch -offset 0.3
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

@@ -20,10 +20,18 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-# Liberty files of one corner, slow or fast, three thresholds, then the
-# macros, whose views are typical only and are derated in the SDC
+# hardened partitions of a top, by their abstracts
+if {[info exists partitions]} {
+  foreach partition $partitions {
+    read_lef $partition_dir/$partition.lef
+  }
+}
+
+# Liberty files of one corner (slow, typical or fast), three thresholds,
+# then the macros, whose views are typical only and are derated in the
+# SDC, then a top's partitions by their views of that corner
 proc corner_liberty_files {lib_dir corner macro_masters} {
-  set letter [dict get {slow SS fast FF} $corner]
+  set letter [dict get {slow SS typical TT fast FF} $corner]
   set files {}
   foreach vt {LVT RVT SLVT} {
     lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${letter}_nldm_220122.lib.gz
@@ -34,6 +42,11 @@ proc corner_liberty_files {lib_dir corner macro_masters} {
   }
   foreach macro $macro_masters {
     lappend files $lib_dir/$macro.lib
+  }
+  if {[info exists ::partitions]} {
+    foreach partition $::partitions {
+      lappend files $::partition_dir/${partition}_$corner.lib
+    }
   }
   return $files
 }

@@ -16,9 +16,15 @@ set macro_halo_x 3.0
 set macro_halo_y 2.0
 set bank_channel 6.0
 
-# taps and grid
+# Taps and grid. Each P bank draws 2.0 mW, about 8.5 W/mm2, through the
+# cuts where M5 straps cross its M4 rails and the M6 straps. Over the banks
+# the M5 straps are 0.312 um wide, which takes that current through
+# several cuts at each crossing. Straps of the core's width at a third of
+# its pitch drop less, but they crowd M5 over the banks so that global
+# routing overflowed beside them.
 set tap_distance 25
 set strap_pitch 5.4
+set macro_strap_width 0.312
 
 # Pins, in the order of the data flow: edge, layer, span along the edge
 # (fractions from south or west), port patterns. The basis bus is centred

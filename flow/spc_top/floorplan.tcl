@@ -1,5 +1,5 @@
 set ::env(LEVEL) spc_top
-source flow/spc_top/load.tcl
+source flow/common/load.tcl
 source flow/common/floorplan_procs.tcl
 
 read_verilog $build/synth/synth.v
@@ -136,24 +136,6 @@ dict for {name width} $channels {
   }
 }
 puts [format "floorplan: die %.3f x %.3f um" [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]]
-
-# areas of the placement groups; their members join after the scan swap
-set areas [dict create \
-  west_pins [list $core_x0 $core_y0 [expr {$west_x - $partition_halo}] $core_y1] \
-  below_basis [list [expr {$west_x + $chain_width + $partition_halo}] $core_y0 \
-    [expr {$east_x - $partition_halo}] [expr {$basis_y - $partition_halo}]]]
-foreach group $placement_groups {
-  lassign $group name patterns
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign [dict get $areas $name] x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  odb::dbGroup_create $region $name
-}
-dict for {name area} $areas {
-  puts "floorplan: group $name in $area"
-}
 
 # taps, rows cut around the partitions
 tapcell -distance $tap_distance \

@@ -1,5 +1,5 @@
 set ::env(LEVEL) spc_top
-source flow/spc_top/load.tcl
+source flow/common/load.tcl
 read_db $build/floorplan.odb
 
 # supplies of the cells and of the partitions
@@ -8,15 +8,21 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The partitions' abstracts block M1 to M6 only where their own wires
-# run, and the core grid does not stop at them: an M5 blockage over each
-# keeps the top's M5 straps off, and the router's M5 wires too.
+# The core grid does not stop at the partitions by itself. An M5 blockage
+# over each, as wide as its halo beyond its edges, keeps the top's M5
+# straps off it and clear of its M5 sample pins. The blockages go once the
+# grid stands, since the abstracts block the partitions' layers anyway and
+# the router needs M5 in the halo to reach those pins.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($partition_halo * $dbu)}]
 set m5 [[[ord::get_db] getTech] findLayer M5]
+set grid_blockages {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $partitions} {
     set box [$inst getBBox]
-    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lappend grid_blockages [odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $halo}] \
+      [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
 
@@ -41,11 +47,13 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
+foreach blockage $grid_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # Bumps. Each rail's bumps stand on a 50 um array, the other rail's half a
 # step along x from them. A bump feeds, as a pad of 16 um, the M9 straps
 # of its net under the pad, at three points along each.
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]

@@ -1,5 +1,5 @@
 set ::env(LEVEL) spc_top
-source flow/spc_top/load.tcl
+source flow/common/load.tcl
 source flow/common/density.tcl
 source flow/common/threshold.tcl
 read_db $build/scan.odb

@@ -1,7 +1,6 @@
 set ::env(LEVEL) spc_top
-source flow/spc_top/load.tcl
+source flow/common/load.tcl
 source flow/common/density.tcl
-source flow/spc_top/groups.tcl
 read_db $build/grid.odb
 source flow/common/timing.tcl
 
@@ -48,7 +47,6 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
 }
 global_connect
-puts "scan: placement groups [join_placement_groups]"
 
 # Clock of a flop: its clock net traced back through buffers, inverters
 # and clock gates to a port.

@@ -1,6 +1,6 @@
-# partitions: their abstracts, netlists and timing views, written from the
-# placed partition databases into one folder, so that every stage of the
-# top sees the same copy
+# partitions: abstracts, netlists and a timing view per corner of the
+# finished partitions, copied into one folder so that every stage of the
+# top sees the same views
 set partitions {spc_chain spc_basis}
 set partition_dir build/spc_top/partitions
 
@@ -9,30 +9,23 @@ set partition_dir build/spc_top/partitions
 #   width  = 2 margins + west strip + 2 chains + 2 channels + basis
 #          = 2 x 1.08 + 10.8 + 2 x 174.312 + 2 x 10 + 66.15 = 447.7 um
 #   height = 2 margins + south strip + 2 chains + channel + north strip
-#          = 2 x 1.08 + 10.8 + 2 x 117.18 + 10 + 10.8 = 268.1 um
+#          = 2 x 1.08 + 21.6 + 2 x 117.18 + 10 + 10.8 = 278.9 um
 # The core then rounds up to whole sites and row pairs. Partitions snap
 # down onto the pin grid, so channels come out at most 10 um, and the
-# snapping is left over at the east and north edges.
+# snapping is left over at the east and north edges. The south strip
+# carries the AXI4-Lite requests from the west strip to the logic below
+# u_basis, beside the samples into the lower chains. At 10.8 um its
+# corners under the chains overflowed in global routing, since the
+# abstracts leave the top no layer below M7 over a partition.
 set core_margin 1.08
 set west_strip 10.8
-set south_strip 10.8
+set south_strip 21.6
 set north_strip 10.8
 set channel_max 10.0
 
 # Keep-out around each partition: one M4 and M5 via's reach for its pins
 # and no cell against its edge.
 set partition_halo 1.08
-
-# Placement groups, by instance name, each held to an area that the
-# floorplan derives from the partitions: the AXI4-Lite slave and the TDD
-# strobe registers in the west strip at their pins; the register file,
-# the crossing to the core clock, the configuration fabric and the
-# sequencer below u_basis, next to its configuration pins. An instance
-# joins the first group that matches it.
-set placement_groups {
-  {west_pins {u_axi.* u_sequencer.strobe_*}}
-  {below_basis {u_register_file.* u_handshake.* u_fabric.* u_sequencer.*}}
-}
 
 # layers: signals up to M7, which is vertical and crosses the partitions;
 # mesh on M8 and M9
@@ -74,3 +67,26 @@ set scan_end_barred {*stage1*}
 # placement
 set place_density_margin 0.08
 set slvt_max_share 0.29
+
+# Clock tree: LVT buffers as in the partitions. The tree builder balances
+# each partition's clock pin by the insertion delay in its timing view, so
+# that the partition's registers are clocked with the top's.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_sink_slew 60
+set setup_margin 10
+set hold_margin 8
+
+# Global routing capacity kept back, by layer. M5 to M7 over the partitions
+# carry the top's nets across them, M2 to M4 serve the strips and channels.
+set routing_adjustments {M2 0.3 M3-M7 0.2}
+set congestion_spread_rounds 4
+set congestion_spread_reach 4.0
+set congestion_spread_sites 4
+
+# fillers of each threshold
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

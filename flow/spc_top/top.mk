@@ -4,35 +4,38 @@
 TOP := $(BUILD)/spc_top
 TOP_PARTITIONS := spc_chain spc_basis
 TOP_PARTITION_DIR := $(TOP)/partitions
-TOP_VIEWS := $(foreach partition,$(TOP_PARTITIONS),$(addprefix $(TOP_PARTITION_DIR)/$(partition),.lef .v _slow.lib _typical.lib _fast.lib))
-TOP_FLOW := flow/spc_top/settings.tcl flow/spc_top/load.tcl flow/spc_top/corners.tcl flow/common/load.tcl
+TOP_VIEWS := $(foreach partition,$(TOP_PARTITIONS),$(addprefix $(TOP_PARTITION_DIR)/$(partition),.lef .v .spef _slow.lib _typical.lib _fast.lib))
+TOP_FLOW := flow/spc_top/settings.tcl flow/spc_top/corners.tcl flow/common/load.tcl
 
-.PHONY: spc_top top-views top-place flat-timing budget-table signoff-early-spc_top
+.PHONY: spc_top final-spc_top top-views top-place flat-timing budget-table signoff-early-spc_top
 
 spc_top: $(TOP)/placed.def
+final-spc_top: $(TOP)/final/final.def $(TOP)/final/final.gds
 top-views: $(TOP_VIEWS)
 top-place: $(TOP)/placed.def
 
-# Partitions: a copy of each placed database, then its abstract, netlist
-# and a timing view per corner, each corner in a session of its own.
-# TOP_PARTITION_SOURCE= takes the copies as they are, without making the
-# partitions first.
-TOP_PARTITION_SOURCE ?= $(BUILD)/%/placed.def
-$(TOP_PARTITION_DIR)/%.odb: $(TOP_PARTITION_SOURCE)
+# Partitions: the abstract, netlist, parasitics and a timing view per
+# corner of each finished partition, copied so that every stage of the top
+# reads the same files
+$(TOP_PARTITION_DIR)/%.lef: $(BUILD)/$$*/views/$$*.lef
 	@mkdir -p $(@D)
-	cp $(BUILD)/$*/placed.odb $@
+	cp $< $@
 
-$(TOP_PARTITION_DIR)/%.lef $(TOP_PARTITION_DIR)/%.v $(TOP_PARTITION_DIR)/%_placed.spef: $(TOP_PARTITION_DIR)/%.odb flow/spc_top/abstract.tcl flow/spc_top/corners.tcl
-	PARTITION=$* $(PNR) -log $(TOP_PARTITION_DIR)/$*_abstract.log flow/spc_top/abstract.tcl
+$(TOP_PARTITION_DIR)/%.v: $(BUILD)/%/final/final.v
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(TOP_PARTITION_DIR)/%_slow.lib: $(TOP_PARTITION_DIR)/%.odb flow/spc_top/partition_view.tcl flow/spc_top/corners.tcl constraints/%/func.sdc
-	PARTITION=$* CORNER=slow $(PNR) -log $(TOP_PARTITION_DIR)/$*_slow.log flow/spc_top/partition_view.tcl
+$(TOP_PARTITION_DIR)/%.spef: $(BUILD)/%/final/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(TOP_PARTITION_DIR)/%_typical.lib: $(TOP_PARTITION_DIR)/%.odb flow/spc_top/partition_view.tcl flow/spc_top/corners.tcl constraints/%/func.sdc
-	PARTITION=$* CORNER=typical $(PNR) -log $(TOP_PARTITION_DIR)/$*_typical.log flow/spc_top/partition_view.tcl
+$(TOP_PARTITION_DIR)/spc_chain_%.lib: $(BUILD)/spc_chain/views/spc_chain_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(TOP_PARTITION_DIR)/%_fast.lib: $(TOP_PARTITION_DIR)/%.odb flow/spc_top/partition_view.tcl flow/spc_top/corners.tcl constraints/%/func.sdc
-	PARTITION=$* CORNER=fast $(PNR) -log $(TOP_PARTITION_DIR)/$*_fast.log flow/spc_top/partition_view.tcl
+$(TOP_PARTITION_DIR)/spc_basis_%.lib: $(BUILD)/spc_basis/views/spc_basis_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
 
 # layout stages
 $(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(TOP_VIEWS) flow/spc_top/floorplan.tcl flow/common/floorplan_procs.tcl $(TOP_FLOW) constraints/spc_top/func.sdc
@@ -41,19 +44,25 @@ $(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(TOP_VIEWS) flow/spc_top/floorplan.t
 $(TOP)/grid.odb: $(TOP)/floorplan.odb flow/spc_top/grid.tcl $(TOP_FLOW)
 	$(PNR) -log $(TOP)/grid.log flow/spc_top/grid.tcl
 
-$(TOP)/scan.odb: $(TOP)/grid.odb flow/spc_top/scan.tcl flow/spc_top/groups.tcl $(TOP_FLOW)
+$(TOP)/scan.odb: $(TOP)/grid.odb flow/spc_top/scan.tcl $(TOP_FLOW)
 	$(PNR) -log $(TOP)/scan.log flow/spc_top/scan.tcl
 
 $(TOP)/placed.def: $(TOP)/scan.odb flow/spc_top/place.tcl $(TOP_FLOW)
 	$(PNR) -log $(TOP)/place.log flow/spc_top/place.tcl
 
-# Flat timing of both levels, each mode and corner in a session of its
-# own, on the placed netlists until routed ones exist; then the budget
-# table from the functional mode, setup at SS and hold at FF
+# clock tree, routing, threshold swaps and fill by the common stages,
+# against the partitions' views; the GDS takes in the partitions' own
+$(TOP)/cts.odb: $(TOP_VIEWS) $(TOP_FLOW)
+$(TOP)/final/final.gds: GDS_LEFS += $(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef
+$(TOP)/final/final.gds: GDS_BLOCKS = spc_chain=$(BUILD)/spc_chain/final/final.gds spc_basis=$(BUILD)/spc_basis/final/final.gds
+$(TOP)/final/final.gds: $(BUILD)/spc_chain/final/final.gds $(BUILD)/spc_basis/final/final.gds
+
+# Flat timing of both levels from their finished netlists and parasitics,
+# each mode and corner in a session of its own; then the budget table from
+# the functional mode, setup at SS and hold at FF
 FLAT := $(BUILD)/flat
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
-FLAT_INPUTS := $(TOP)/placed.def $(TOP_PARTITION_DIR)/spc_chain_placed.spef $(TOP_PARTITION_DIR)/spc_basis_placed.spef \
-  $(TOP_PARTITION_DIR)/spc_chain.v $(TOP_PARTITION_DIR)/spc_basis.v
+FLAT_INPUTS := $(TOP)/final/final.v $(TOP)/final/final.spef $(TOP_VIEWS)
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.txt)
 budget-table: $(FLAT)/budget_table.rst

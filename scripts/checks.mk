@@ -1,0 +1,110 @@
+# The project's own checks of the targets that sign-off does not measure,
+# each with its failure on a bad input. Included by the Makefile after
+# tools/tools.mk, with BUILD set.
+
+CHECKS := $(BUILD)/checks
+CHECK_LEVELS := spc_chain spc_basis spc_top
+
+.PHONY: check-levels test-check-levels scan-shift test-scan-shift test-xcheck check-final test-check-final
+
+# Floorplan, threshold and scan targets of every level, on its placed
+# database and on its final one where that exists. These targets never
+# start the layout, which CI runs before them, and they take seconds, so
+# they run at every call on what the build holds.
+CHECK_RUNS := $(foreach level,$(CHECK_LEVELS),$(level)/placed \
+  $(if $(wildcard $(BUILD)/$(level)/final/final.odb),$(level)/final))
+
+check-levels: $(foreach run,$(CHECK_RUNS),$(CHECKS)/levels/$(run).log)
+
+$(CHECKS)/levels/%/placed.log: FORCE
+	@mkdir -p $(@D)
+	LEVEL=$* CHECK_DB=$(BUILD)/$*/placed.odb $(PNR) scripts/check_floorplan.tcl > $@.tmp 2>&1 \
+	  || { grep -v '^PASS' $@.tmp | tail -n 20; exit 1; }
+	mv $@.tmp $@
+
+$(CHECKS)/levels/%/final.log: FORCE
+	@mkdir -p $(@D)
+	LEVEL=$* CHECK_DB=$(BUILD)/$*/final/final.odb $(PNR) scripts/check_floorplan.tcl > $@.tmp 2>&1 \
+	  || { grep -v '^PASS' $@.tmp | tail -n 20; exit 1; }
+	mv $@.tmp $@
+
+# Each bad database, a placed one with the defect that its name gives,
+# must fail the check with the line expected of that defect.
+CHECK_DEFECTS := spc_chain/core spc_chain/slvt spc_basis/scan spc_top/channel spc_top/mirror spc_top/slvt \
+  spc_top/scan spc_top/pin
+defect_failure_core := FAIL (utilization|aspect)
+defect_failure_slvt := FAIL slvt share
+defect_failure_scan := FAIL scan chain 0: [0-9]+ flops
+defect_failure_channel := FAIL channel
+defect_failure_mirror := FAIL partition u_chain3
+defect_failure_pin := FAIL pin dfe0_valid
+
+test-check-levels: $(foreach defect,$(CHECK_DEFECTS),$(CHECKS)/bad_levels/$(defect).log)
+
+$(CHECKS)/bad_levels/%.log: FORCE
+	@mkdir -p $(@D)
+	LEVEL=$(*D) DEFECT=$(*F) SOURCE_DB=$(BUILD)/$(*D)/placed.odb OUT_DB=$(@D)/$(*F).odb $(PNR) tests/cases/check_floorplan/bad_level.tcl > $(@D)/$(*F)_generator.log 2>&1 \
+	  || { tail -n 5 $(@D)/$(*F)_generator.log; exit 1; }
+	if LEVEL=$(*D) CHECK_DB=$(@D)/$(*F).odb $(PNR) scripts/check_floorplan.tcl > $@.tmp 2>&1; \
+	then echo "check_floorplan passed $(*D) with the defect $(*F)"; exit 1; fi
+	grep -E "^$(defect_failure_$(*F))" $@.tmp
+	mv $@.tmp $@
+
+# Scan shift through every chain of each level's last stitched netlist,
+# at spc_top with the partitions' netlists
+scan-shift: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/scan_shift/$(level)/summary.txt)
+
+$(CHECKS)/scan_shift/%/summary.txt: FORCE
+	BUILD=$(BUILD) SCAN_SIMULATOR="$(SCAN_SIMULATOR)" bash scripts/scan_shift.sh $* $(@D)
+
+# The same on a copy of each netlist with one scan input reconnected,
+# which must fail
+test-scan-shift: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/broken_chain/$(level)/verdict.log)
+
+$(CHECKS)/broken_chain/%/verdict.log: FORCE
+	@mkdir -p $(@D)
+	set -- $$(BUILD=$(BUILD) bash scripts/scan_shift.sh --netlists $*); \
+	python3 tests/cases/scan_shift/broken_chain.py $$1 $(@D)/broken.v; \
+	shift; \
+	if BUILD=$(BUILD) SCAN_SIMULATOR="$(SCAN_SIMULATOR)" bash scripts/scan_shift.sh $* $(@D) $(@D)/broken.v "$$@" > $@.tmp 2>&1; \
+	then echo "scan shift passed a broken chain of $*"; exit 1; fi
+	grep '^SCAN FAIL' $(@D)/scan_shift.log
+	mv $@.tmp $@
+
+# The four-state reset check on a copy of the RTL without the reset of the
+# AXI4-Lite write response, which must fail
+test-xcheck: $(CHECKS)/lost_reset/verdict.log
+
+$(CHECKS)/lost_reset/verdict.log: FORCE
+	@mkdir -p $(@D)
+	python3 tests/cases/xcheck/lost_reset.py rtl $(@D)/rtl
+	if XCHECK_SIMULATOR="$(XCHECK_SIMULATOR)" bash scripts/xcheck.sh $(@D)/rtl $(@D)/run > $@.tmp 2>&1; \
+	then echo "xcheck passed the RTL without a reset branch"; exit 1; fi
+	grep '^XCHECK FAIL' $(@D)/run/xcheck.log
+	mv $@.tmp $@
+
+.PHONY: FORCE
+FORCE:
+
+# The finished database of each level: router and antenna violations,
+# legal placement, supplies, unrouted nets, unconstrained endpoints and
+# negative slack that the pending list doesn't name
+check-final: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/final/$(level).log)
+
+$(CHECKS)/final/%.log: $(BUILD)/%/final/final.odb $(BUILD)/%/final/final.spef scripts/check_final.tcl signoff/pending
+	@mkdir -p $(@D)
+	LEVEL=$* $(PNR) scripts/check_final.tcl > $@.tmp 2>&1 || { grep -v '^PASS' $@.tmp | tail -n 20; exit 1; }
+	mv $@.tmp $@
+
+# a copy of the basis with an unrouted net and a loose supply pin must fail
+test-check-final: $(CHECKS)/bad_final/spc_basis.log
+
+$(CHECKS)/bad_final/%.log: $(BUILD)/%/final/final.odb scripts/check_final.tcl tests/cases/check_final/damage.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* OUT_DB=$(@D)/$*.odb $(PNR) tests/cases/check_final/damage.tcl > $(@D)/$*_generator.log 2>&1 \
+	  || { tail -n 5 $(@D)/$*_generator.log; exit 1; }
+	if LEVEL=$* CHECK_DB=$(@D)/$*.odb $(PNR) scripts/check_final.tcl > $@.tmp 2>&1; \
+	then echo "check_final passed a damaged $*"; exit 1; fi
+	grep '^FAIL routed' $@.tmp
+	grep '^FAIL supplies' $@.tmp
+	mv $@.tmp $@

@@ -1,0 +1,110 @@
+#!/bin/bash
+# scan shift simulation of one level's stitched netlist: every chain must
+# return its own input after exactly the flops that the stitching reported
+# usage: scan_shift.sh LEVEL OUT_DIR [NETLIST..], from make scan-shift;
+#        scan_shift.sh --netlists LEVEL prints the netlists that it takes
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+build=${BUILD:-build}
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+partitions=$build/spc_top/partitions
+
+# the newest of the level's final, placed and scan netlists; at spc_top
+# with the partition netlists that its views came from
+netlists() {
+  local level=$1
+  local newest
+  newest=$(ls -t $build/$level/final/final.v $build/$level/placed.v $build/$level/scan.v 2>/dev/null | head -n 1 || true)
+  if [ -z "$newest" ]; then
+    echo "no stitched netlist of $level" >&2
+    return 1
+  fi
+  echo "$newest"
+  if [ "$level" = spc_top ]; then
+    echo $partitions/spc_chain.v $partitions/spc_basis.v
+  fi
+}
+
+if [ "${1:-}" = --netlists ]; then
+  netlists "$2"
+  exit 0
+fi
+
+level=$1
+out=$2
+shift 2
+simulator=${SCAN_SIMULATOR:?run it from make scan-shift, which names the simulator}
+mkdir -p "$out"
+if [ $# -eq 0 ]; then
+  set -- $(netlists "$level")
+fi
+echo "scan shift of $level: $*"
+
+# Expected lengths, chain by chain, from the stitching reports. The top's
+# scan bits are its own chains, then those of u_chain0 to u_chain3, then
+# those of u_basis.
+reports=($build/$level/reports/scan_chains.txt)
+if [ "$level" = spc_top ]; then
+  chain_report=$build/spc_chain/reports/scan_chains.txt
+  reports+=($chain_report $chain_report $chain_report $chain_report $build/spc_basis/reports/scan_chains.txt)
+fi
+awk '{ for (i = 1; i < NF; i++) if ($i == "flops") printf "%x\n", $(i + 1) }' "${reports[@]}" > "$out/expected.hex"
+width=$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;/\1/p' "$1" | head -n 1)
+if [ -z "$width" ]; then
+  echo "no scan_in vector in $1"
+  exit 1
+fi
+chains=$((width + 1))
+stitched=0
+for length in $(cat "$out/expected.hex"); do
+  stitched=$((stitched + 16#$length))
+done
+
+# scan flops in the netlists, each partition counted once a placement
+flops=$(grep -c '^ *SDFH' "$1" || true)
+if [ "$level" = spc_top ]; then
+  for partition in spc_chain spc_basis; do
+    placements=$(grep -c "^ *$partition " "$1" || true)
+    own=$(grep -c '^ *SDFH' $partitions/$partition.v || true)
+    flops=$((flops + placements * own))
+  done
+fi
+echo "scan shift of $level: $chains chains, $stitched flops stitched, $flops scan flops in the netlist"
+
+# The kit models cells of the regular threshold only, so the copy takes
+# every LVT and SLVT cell as its RVT twin, which has the same function.
+sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$@" > "$out/netlist.v"
+
+{
+  echo "\`define SCAN_DUT $level"
+  echo "\`define SCAN_CHAINS $chains"
+  echo "\`define SCAN_EXPECTED \"$out/expected.hex\""
+  if [ "$level" = spc_top ]; then
+    echo "\`define SCAN_TWO_CLOCKS"
+  fi
+} > "$out/level.svh"
+
+ls "$platform"/verilog/stdcell/empty.v "$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v \
+   models/fakeram7_128x64.sv models/fakeram7_256x32.sv models/fakeregfile_64x64.sv > "$out/files.f"
+echo "$out/level.svh" >> "$out/files.f"
+echo "$out/netlist.v" >> "$out/files.f"
+echo tb/scan_shift_tb.sv >> "$out/files.f"
+
+log="$out/scan_shift.log"
+status=0
+$simulator "$out/files.f" > "$log" 2>&1 || status=$?
+grep '^scan' "$log" > "$out/summary.txt" || true
+tail -n 6 "$log"
+
+# a run that stops before its verdict fails, and so does a chain list that
+# leaves out scan flops
+if [ "$status" -ne 0 ] || ! grep -q '^SCAN PASS' "$log"; then
+  echo "scan shift of $level failed, see $log"
+  exit 1
+fi
+if [ "$stitched" -ne "$flops" ]; then
+  echo "scan shift of $level: the reports stitch $stitched flops, the netlist has $flops"
+  exit 1
+fi
+echo "scan shift of $level passed"
