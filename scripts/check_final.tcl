@@ -69,10 +69,37 @@ verdict routed [expr {![llength $unrouted]}] "[llength $unrouted] nets without w
 source flow/common/timing.tcl
 source flow/common/stage_timing.tcl
 read_spef $build/final/final.spef
+# The timer lists unread input ports, and a synchronizer's first stage that
+# only a set_max_delay bounds, among the unconstrained endpoints: those
+# two kinds are let through, every other one fails.
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
-set unconstrained 0
-regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> unconstrained
-verdict constrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+set unconstrained {}
+set bounded 0
+set unread 0
+set listing 0
+foreach line [split $text \n] {
+  if {[string match "*unconstrained endpoint*" $line]} {
+    set listing 1
+    continue
+  }
+  if {!$listing || ![regexp {^\s+(\S+)$} $line -> name]} {
+    set listing 0
+    continue
+  }
+  set port [get_ports -quiet $name]
+  if {[llength $port] && [get_property $port direction] eq "input"} {
+    incr unread
+    continue
+  }
+  set path [find_timing_paths -path_delay max -to [get_pins $name]]
+  if {[llength $path] && [get_property [lindex $path 0] slack] < 1e6} {
+    incr bounded
+    continue
+  }
+  lappend unconstrained $name
+}
+verdict constrained [expr {![llength $unconstrained]}] \
+  "[llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 4] ($unread unread inputs, $bounded bounded by set_max_delay)"
 
 set pending [open signoff/pending]
 set listed [regexp -line "^$level:slack" [read $pending]]

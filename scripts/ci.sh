@@ -26,27 +26,35 @@ step() {
   fi
 }
 
-# function: lock, design, bench and mutants at every level
+# function: lock, design, bench, mutants and coverage at every level
 for level in spc_top spc_chain spc_basis; do
-  step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$threads" --out "$out/signoff-$level"
+  step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j "$threads" --out "$out/signoff-$level"
 done
 
-# the four-state simulation after reset
+# the four-state simulation after reset, and its failure without a reset
 step xcheck make xcheck
+step xcheck-bad-input make test-xcheck
 
-# layout at full size, as far as the flow goes
-step layout-spc_basis make THREADS="$threads" spc_basis
-step layout-spc_chain make THREADS="$threads" spc_chain
-step layout-spc_top make THREADS="$threads" spc_top
+# layout at full size through detailed routing, fill and GDS: the
+# partitions first, then their views, then the top on them
+step route-spc_basis make THREADS="$threads" final-spc_basis views-spc_basis
+step route-spc_chain make THREADS="$threads" final-spc_chain views-spc_chain
+step route-spc_top make THREADS="$threads" final-spc_top
 
-# the partitions on through clock tree, routing and GDS; the top is not
-# routed yet
-step route-spc_basis make THREADS="$threads" final-spc_basis
-step route-spc_chain make THREADS="$threads" final-spc_chain
+# the finished databases: router and antenna violations, legality,
+# supplies, unrouted nets, unconstrained endpoints, unlisted negative slack
+step check-final make check-final
+step check-final-bad-input make test-check-final
 
-# floorplan and scan targets, and the check's own failure on a bad input
+# floorplan, threshold and scan targets of every level
 step check-floorplan make check-floorplan
 step check-floorplan-bad-input make test-check-floorplan
+step check-levels make check-levels
+step check-levels-bad-input make test-check-levels
+
+# a scan pattern through every chain of every level
+step scan-shift make scan-shift
+step scan-shift-bad-input make test-scan-shift
 
 # constraints and taps on each placed level
 for level in spc_chain spc_basis spc_top; do

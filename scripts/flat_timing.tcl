@@ -51,14 +51,6 @@ foreach partition {spc_chain spc_basis} {
 }
 puts "flat: placements $placements"
 
-# the constraints as sign-off reads them in this mode and corner
-set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_ROLE) $corner
-read_sdc constraints/spc_top/$mode.sdc
-if {$clocks eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
-
 # parasitics, each level's own, the partitions' once for each placement
 foreach {level netlist spef} $levels {
   if {$level eq "spc_top"} {
@@ -72,6 +64,19 @@ foreach {level netlist spef} $levels {
   }
 }
 report_parasitic_annotation > $out/annotation.txt
+
+# The constraints as sign-off reads them in this mode and corner. With the
+# tree built, the port delays count from the mean clock arrival at the
+# registers, which needs the parasitics read first.
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_ROLE) $corner
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/spc_top/$mode.sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 
 # Summary by clock, setup and hold, then the same over the paths that
 # cross a partition's port.
