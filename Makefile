@@ -143,10 +143,11 @@ include flow/spc_top/top.mk
 # own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
-# layout picture for the documents, from the placed top
+# layout picture for the documents, from the finished top
 .PHONY: picture
-picture: $(BUILD)/spc_top/placed.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/spc_top/placed.def PICTURE_PNG=doc/figures/spc_top_placed.png \
+picture: $(BUILD)/spc_top/final/final.def
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/spc_top/final/final.def PICTURE_PNG=doc/figures/spc_top.png \
 	  PICTURE_LEFS="$(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef" \
 	  openroad -exit -no_splash scripts/picture.tcl
 
