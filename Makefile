@@ -143,6 +143,9 @@ include flow/spc_top/top.mk
 # own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
+# equivalence of each level's last netlist with its RTL
+include tools/equiv.mk
+
 # layout picture for the documents, from the finished top
 .PHONY: picture
 picture: $(BUILD)/spc_top/final/final.def
@@ -155,3 +158,8 @@ picture: $(BUILD)/spc_top/final/final.def
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# every level from the checkout to GDS, its sign-off and the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

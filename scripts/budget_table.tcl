@@ -81,6 +81,9 @@ proc table {rows} {
 }
 
 set output [open $out_file w]
+puts $output ".. Written by scripts/budget_table.tcl (make budget-table) from the flat"
+puts $output ".. timing reports in [file dirname $setup_dir]; not edited by hand."
+puts $output ""
 if {$kind eq "estimate"} {
   set title "Port slack per placement (ps), estimate from placed netlists with placement wire estimates and ideal clocks"
 } else {

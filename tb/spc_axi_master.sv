@@ -38,6 +38,9 @@ module spc_axi_master (
 
   // configuration cycles since reset_n fell or rose, and whether the master was reset
   int reset_cycles = 0;
+
+  // set once a reset has acted: a gate-level run starts from a random state
+  bit reset_acted = 0;
   int free_cycles = 0;
   bit [2:0] ready_seen = 0;
   bit aborted = 0;
@@ -113,7 +116,10 @@ module spc_axi_master (
         fail($sformatf("axi ready low with nothing outstanding (aw %b w %b ar %b)", awready, wready, arready));
       end
     end
-    if (rvalid === 1'b1 && rresp !== 2'b00 && rdata !== 32'h0) begin
+    if (!reset_n && reset_cycles >= RESET_ALLOWANCE) begin
+      reset_acted = 1;
+    end
+    if (reset_acted && rvalid === 1'b1 && rresp !== 2'b00 && rdata !== 32'h0) begin
       fail($sformatf("axi read data %h with error response %0d", rdata, rresp));
     end
     if (!reset_n && reset_cycles >= RESET_ALLOWANCE) begin

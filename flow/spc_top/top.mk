@@ -75,6 +75,11 @@ $(FLAT)/%/summary.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl flow/spc_top/corne
 $(FLAT)/budget_table.rst: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt scripts/budget_table.tcl
 	tclsh scripts/budget_table.tcl $(FLAT)/func_slow $(FLAT)/func_fast $@
 
+# the first table of the budget record, kept in the documents
+.PHONY: budget-before
+budget-before: $(FLAT)/budget_table.rst
+	cp $< doc/budget_before.rst
+
 # constraints and taps of the placed top, against the partitions' views
 signoff-early-spc_top: $(TOP)/placed.def $(TOP_VIEWS)
 	signoff run signoff/spc_top.toml --early $(TOP)/placed.def --out $(BUILD)/signoff_early/spc_top
