@@ -1,6 +1,10 @@
 include = ["signoff/spc_top.limits.toml", "signoff/spc_top.sources.toml"]
 design = "designs/spc_top.json"
 
+# cfg_clk is core_clk divided by two in the clock source, with a fixed
+# phase, and the constraints time the two together
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/spc_top/synth/synth.v"
 def = "build/spc_top/final/final.def"
@@ -61,3 +65,26 @@ name = "spc_basis"
 lef = "build/spc_top/partitions/spc_basis.lef"
 gds = "build/spc_basis/final/final.gds"
 lib = { slow = "build/spc_top/partitions/spc_basis_slow.lib", typical = "build/spc_top/partitions/spc_basis_typical.lib", fast = "build/spc_top/partitions/spc_basis_fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]"]
+reason = "the interface ignores the AXI4-Lite protection type; every access is treated alike"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.u_sync.stage1"]
+reason = "rst_n is asynchronous at the pin and enters a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset.u_cfg_sync.u_sync.stage1"]
+reason = "cfg_rst_n is asynchronous at the pin and enters a two-flop synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_basis.scan_in", "u_chain*.scan_in"]
+reason = "scan data moves only in shift mode, where scan_en is 1; the functional mode holds scan_en at 0, so no flop of a partition takes it"

@@ -42,13 +42,19 @@ set tap_distance 25
 # because the short rows of the channels beside u_basis reach the mesh
 # through them alone: at a pitch of 5.4 um a static estimate (partitions
 # at 1.6 W/mm2, the top's cells at default activity) dropped 2.8% there,
-# at 2.7 um 1.3%.
+# at 2.7 um 1.3%. The chains draw about 3.4 W/mm2 with their banks, and with
+# M7 straps every 10.8 um and a mesh pitch of 12 um sign-off read 5.8% of
+# drop inside u_chain0: the M7 straps now cross every M6 strap pair of a
+# partition, and the mesh, which carries no signal, is twice as dense, its
+# two rails spaced evenly, since the deck wants wide spacing between wide
+# straps.
 set rail_strap_pitch 2.7
 set partition_strap_width 0.544
-set partition_strap_pitch 10.8
+set partition_strap_pitch 5.4
 set mesh_width 1.6
-set mesh_pitch 12.0
-set cut_pitch_m6_m7 0.08
+set mesh_pitch 6.0
+set mesh_spacing 1.4
+set cut_pitch_m6_m7 0.1
 set cut_pitch_m8_m9 0.114
 
 # Bumps: one feed point pattern per rail every 50 um each way, the two
