@@ -648,19 +648,20 @@ but take u_basis further from its own, and the chain's lane schedule and bank ma
 written for K = 8, so K stays at 8. With 117 um chains the stack is taller than
 u_basis, which leaves about 40 um above and below u_basis for the top's own logic.
 
-=========== ======== ======= ========================= ====================
+=========== ======== ======= ========================= ===========================
 level       estimate cells   outline (um)              placement in spc_top
-=========== ======== ======= ========================= ====================
-spc_chain   60,000   77,742  174.3 x 117.2             x = 12.1 (R0), 272.2 (MY)
-spc_basis   35,000   21,591  66.2 x 162.0              (196.1, 51.8)
-spc_top     20,000   9,015   447.8 x 268.4 (die)
-=========== ======== ======= ========================= ====================
+=========== ======== ======= ========================= ===========================
+spc_chain   60,000   77,742  174.3 x 117.2             x = 12.1 (R0), 272.2 (MY);
+                                                       y = 23.8, 149.0
+spc_basis   35,000   21,591  66.2 x 162.0              (196.1, 62.6)
+spc_top     20,000   9,015   447.8 x 279.2 (die)
+=========== ======== ======= ========================= ===========================
 
 The channels are 9.72 um between the west chains and u_basis, 9.88 um between u_basis
-and the east chains and 8.10 um between the lower and upper chains. The basis pin
-bands at 0.2 and 0.8 of u_basis's height were derived for the estimated chains; the
-chain buses now meet u_basis's edges at about 0.25 and 0.86, and the bands will move
-there.
+and the east chains and 8.10 um between the lower and upper chains. The south strip
+is 21.6 um and the west and north strips 10.8 um. The basis pin bands at 0.2 and 0.8
+of u_basis's height were derived for the estimated chains; the chain buses meet
+u_basis's edges at about 0.25 and 0.86.
 
 The chain's own outline has its basis and configuration pins on the east edge, so the
 right-hand pair is mirrored about the vertical axis to face u_basis. One chain
@@ -669,14 +670,18 @@ basis pins are centred on its east edge, which puts u_basis's pins for the lower
 chains at 0.2 and those for the upper chains at 0.8 of its height, since
 0.5 - (92.9 + 10) / (2 x 169.0) = 0.2.
 
-The strip under u_basis holds the register file, the configuration fabric and the
-sequencer, next to the configuration pins that u_basis and the chains have toward
-the south. The AXI4-Lite register slice, the TDD pin registers and the reset
-synchronizers sit in the west strip. The south strip holds the input stations and
-the north strip the output stations and the power meters. M7 runs vertically over
-the partitions, so the upper chains' inputs and the lower chains' outputs cross the
-other chain on M7 into the channel between the two rows, where the second station
-stage of those chains sits. Horizontal top routes use the channels and strips.
+The AXI4-Lite slave and the register file sit in the west strip and at the west
+end of the south strip, beside the AXI4-Lite pins. The configuration fabric and the
+sequencer lie below u_basis and in the channels beside it, next to the
+configuration pins of u_basis and the chains, and the register file's requests run
+east to them along the south strip. No placement group holds the top's logic: a
+group can hold only the registers, whose names synthesis keeps, and their gates
+then crowded its edge. The south strip holds the input stations, the north strip
+the output stations, and the channel between the chain rows the power meters and
+the second station stage of the upper chains' inputs and the lower chains'
+outputs. The partitions' abstracts block M1 to M6 over each partition, so the top
+crosses a partition on M7 alone (vertically), and horizontal top routes use the
+channels and strips.
 
 ============ ================================================== ==================
 level        pins                                               edge
@@ -723,7 +728,15 @@ the two levels add. ASAP7 gives M8 and M9 no resistance, so the top's share is s
 in its via stacks and lower straps. The macros count as 8.0 mW in each chain and
 13.5 mW in u_basis, 45.5 mW in all, as estimates.
 
-SLVT cells are at most 32% of the cells at every level. LVT is unrestricted.
+In spc_chain each P bank draws its 2.0 mW through the cuts where M5 straps cross
+its M4 rails and meet the M6 straps. Over the banks the M5 straps are 0.312 um
+wide at the core's pitch of 5.4 um, so that each crossing has several cuts. The
+top's M5 straps stop 1.08 um short of each partition, clear of its M5 sample pins.
+
+SLVT cells are at most 32% of the cells at every level. LVT is unrestricted. After
+routing, the cells of paths within 10 ps of setup at SS are swapped for their SLVT
+twins, which share the footprint, and swaps that bring a hold path under 8 ps at
+FF are taken back.
 
 
 Scan
@@ -734,20 +747,21 @@ flops. Flops are swapped to scan flops after the floorplan and stitched by locat
 after global placement. Every clock gate is the wrapped ``ICGx1_ASAP7_75t_R`` with
 ``scan_en`` on its test enable, and ``scan_en`` gets a buffer tree.
 
-=========== ======= ============== ============ ====================
-level       chains  capacity       estimate     top scan bits
-=========== ======= ============== ============ ====================
-spc_top     4       6,000 flops    20,000 cells 3 to 0
-u_chain0    8       12,000 flops   60,000 cells 11 to 4
-u_chain1    8       12,000 flops   60,000 cells 19 to 12
-u_chain2    8       12,000 flops   60,000 cells 27 to 20
-u_chain3    8       12,000 flops   60,000 cells 35 to 28
-u_basis     4       6,000 flops    35,000 cells 39 to 36
-=========== ======= ============== ============ ====================
+=========== ======= ============== ============== ====================
+level       chains  capacity       scan flops     top scan bits
+=========== ======= ============== ============== ====================
+spc_top     4       6,000 flops    2,617          3 to 0
+u_chain0    9       13,500 flops   12,283         12 to 4
+u_chain1    9       13,500 flops   12,283         21 to 13
+u_chain2    9       13,500 flops   12,283         30 to 22
+u_chain3    9       13,500 flops   12,283         39 to 31
+u_basis     4       6,000 flops    4,978          43 to 40
+=========== ======= ============== ============== ====================
 
-The chain counts are set at trial synthesis. In shift mode both clocks carry the
-100 MHz test clock, and the top keeps the chains of its two domains apart or joins
-them through lockup latches.
+The longest chains hold 1,365 flops in spc_chain, 1,245 in spc_basis and 780
+in spc_top, whose bit 3 is its cfg_clk chain of 278 flops. The chain counts
+were set at trial synthesis. In shift mode both clocks carry the 100 MHz test
+clock, and the top keeps the chains of its two domains apart.
 
 
 Budgets
@@ -774,7 +788,7 @@ AXI4-Lite out       1627.6   814      25            678.6                 646
 =================== ======== ======== ============= ===================== ===========
 
 The TDD inputs, from a distant timing controller, have the smallest budget. Their pin
-registers sit in the west strip beside the pins.
+registers are placed by timing, and lie below u_basis next to the sequencer.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -797,5 +811,21 @@ The same delays hold in shift mode, and the minimum delays are 0.
 
 After flat timing with extracted parasitics over both levels and all four
 placements, the ports are budgeted once more from the measured slack, and the
-partitions close on that second set. The run record gives each port's slack in every
-placement before and after.
+partitions close on that second set. The budget record gives each port's slack in
+every placement before and after.
+
+
+RTL freeze
+----------
+
+The RTL is frozen from run r07 on. A later change to it needs a reason from a
+report, a review finding or a failing test, and its run record gives that reason.
+The frozen outlines are below; each core lies 1.08 um inside its die.
+
+=========== =================== ========== =================== ==========
+level       die (um)            die (um2)  core (um)           core (um2)
+=========== =================== ========== =================== ==========
+spc_chain   174.312 x 117.180   20,426     172.152 x 115.020   19,801
+spc_basis   66.150 x 162.000    10,716     63.990 x 159.840    10,228
+spc_top     447.768 x 279.180   125,008    445.608 x 277.020   123,442
+=========== =================== ========== =================== ==========

@@ -17,8 +17,14 @@ r03    spc_top     placement       +16.1     0          +45       n/a       n/a 
 r04    spc_basis   detailed route  +10.6     0          +7.4      0         0       7,111
 r04    spc_chain   global route    -23.8     -7,922     +2.8      0         n/a     14,367
 r04    spc_chain   detailed route  -18.8     -3,495     +7.2      0         0       14,422
+r05    spc_chain   global route    -2.6      -7.5       +8.2      0         n/a     14,463
+r05    spc_chain   threshold swap  +10.0     0          +8.5      0         0       14,521
+r06    spc_top     global route    +12.4     0          +8.1      0         n/a     2,144
+r06    spc_top     threshold swap  +27.2     0          +7.4      0         0       2,144
 =====  ==========  ==============  ========  =========  ========  ========  ======  ==========
 
-``n/a`` marks a figure that the stage does not give. The top's figures
-rest on the partitions' placed views, and the hold figures of r03 on ideal
-clocks.
+``n/a`` marks a figure that the stage does not give. The top's figures up
+to r03 rest on the partitions' placed views, and the hold figures of r03 on
+ideal clocks; from r06 on they rest on the finished partitions' views, and
+the top's area is that of its own cells. r07 is the sign-off of all three
+levels and the flat timing, in ``r07-signoff.rst``.
