@@ -21,18 +21,18 @@ constraints as sign-off reads them. Slack is in ps.
 ====================== ========== ========== ========== ==========
 paths                  func SS    func FF    shift SS   shift FF
 ====================== ========== ========== ========== ==========
-core_clk setup         +10.0      +176.2     +8742.4    +9161.1
+core_clk setup         +10.0      +190.3     +8808.2    +9188.9
 core_clk hold          +19.7      +7.4       +19.7      +7.4
-cfg_clk setup          +121.5     +415.4     +8857.6    +9013.6
-cfg_clk hold           +35.7      +7.8       +35.7      +7.8
-partition ports setup  +159.1     +492.4     +8742.4    +9161.1
-partition ports hold   +60.7      +32.5      +60.7      +32.5
+cfg_clk setup          +112.0     +412.0     +8854.3    +9008.5
+cfg_clk hold           +31.4      +8.8       +31.4      +8.8
+partition ports setup  +174.9     +488.7     +8808.2    +9188.9
+partition ports hold   +62.6      +34.1      +62.6      +34.1
 ====================== ========== ========== ========== ==========
 
 No path fails. The worst setup path (+10.0 ps) lies inside each chain, in
 the first stage of a lane multiplier, and the worst hold path (+7.4 ps)
 inside u_basis, both as in the partitions' own flow. The ports keep at least
-159 ps of setup and 32 ps of hold, so the second budget can move time from
+174 ps of setup and 34 ps of hold, so the second budget can move time from
 the ports into the partitions.
 
 Before the rebudget

@@ -12,34 +12,34 @@ spc_chain
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
 port           direction  setup u_chain0  setup u_chain1  setup u_chain2  setup u_chain3  hold u_chain0  hold u_chain1  hold u_chain2  hold u_chain3
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
-basis_advance  output     469.9           414.6           437.5           416.5           69.5           88.7           89.4           96.0
-basis_data     input      375.7           360.7           357.1           359.2           78.8           85.4           74.1           79.3
-basis_pair     input      415.9           420.8           423.1           424.1           90.5           84.0           81.4           80.6
-basis_restart  output     438.6           380.0           403.0           385.9           80.4           96.8           101.6          103.6
-basis_valid    input      413.1           392.2           410.7           388.4           89.9           96.9           87.8           93.3
-cfg_ack        output     499.2           387.2           492.8           362.4           68.8           114.1          75.1           132.4
-cfg_addr       input      436.0           313.4           392.6           212.5           61.8           97.6           55.4           66.1
-cfg_err        output     522.3           435.4           517.7           407.4           65.5           94.6           61.0           106.4
-cfg_rdata      output     497.6           376.2           486.7           348.4           50.9           59.7           49.1           64.8
-cfg_req        input      431.0           313.4           399.0           267.3           76.3           122.5          81.3           133.0
-cfg_wdata      input      379.1           295.6           421.6           218.8           61.3           89.5           58.1           66.6
-cfg_we         input      431.8           326.4           450.1           428.9           73.2           110.6          63.5           75.1
+basis_advance  output     471.7           416.7           441.1           419.2           68.2           87.6           87.0           93.7
+basis_data     input      377.2           356.2           352.1           352.9           81.5           87.6           75.9           81.9
+basis_pair     input      408.1           416.8           420.1           416.6           94.5           86.7           82.9           84.3
+basis_restart  output     440.5           386.6           407.1           389.9           78.9           93.2           98.9           101.0
+basis_valid    input      414.7           391.3           405.3           386.3           89.9           97.9           90.6           94.7
+cfg_ack        output     502.7           387.7           495.6           372.3           66.5           110.2          73.0           125.9
+cfg_addr       input      431.9           296.2           386.5           199.3           64.1           98.2           55.5           67.0
+cfg_err        output     525.5           433.9           531.1           402.7           63.4           94.9           54.4           109.7
+cfg_rdata      output     487.5           384.2           486.9           358.0           51.8           65.2           51.2           52.7
+cfg_req        input      424.7           301.5           394.7           264.7           78.9           129.7          83.6           132.7
+cfg_wdata      input      375.7           278.8           421.2           237.2           63.6           92.2           58.4           67.2
+cfg_we         input      429.4           325.5           449.7           428.6           74.5           111.3          63.7           75.3
 clk            input      -               -               -               -               -              -              -              -
-ctx_done       output     504.4           397.8           475.9           405.6           66.4           109.6          85.1           99.9
-ctx_id         input      367.6           321.1           440.4           387.0           76.6           95.6           64.8           78.1
-ctx_switch     input      440.0           380.5           398.1           402.9           75.2           93.7           89.6           91.0
-in_i           input      431.0           346.8           434.2           159.1           59.4           72.8           57.5           107.9
-in_q           input      452.5           250.2           407.3           175.4           60.7           66.4           68.0           132.3
-in_valid       input      438.5           296.8           424.6           341.7           69.2           131.4          74.0           116.3
-out_i          output     451.2           502.2           386.6           489.5           49.6           50.6           49.4           53.2
-out_q          output     452.1           489.6           450.1           498.5           49.7           50.9           51.6           53.9
-out_valid      output     481.3           395.9           306.1           380.3           83.8           128.0          176.5          136.2
-p_ready        output     509.1           394.9           502.3           400.1           65.4           116.7          77.7           111.4
-rst_n          input      474.5           384.8           490.5           432.8           66.8           94.1           57.4           82.8
-run            input      433.8           350.4           452.7           388.1           71.1           99.4           61.1           90.7
+ctx_done       output     508.9           400.0           477.4           397.9           63.8           107.0          84.1           100.2
+ctx_id         input      363.7           307.9           439.9           380.2           79.2           98.2           64.6           78.8
+ctx_switch     input      436.6           366.4           394.0           400.7           76.8           100.0          91.9           91.5
+in_i           input      427.7           346.8           434.3           185.7           61.7           74.1           57.4           110.9
+in_q           input      446.7           249.3           405.2           174.9           62.8           68.6           67.7           132.5
+in_valid       input      433.6           282.6           420.4           336.6           71.8           139.1          75.4           119.2
+out_i          output     464.9           491.3           390.4           504.9           48.4           49.3           55.7           52.4
+out_q          output     462.4           490.2           481.2           502.5           50.3           51.6           56.6           52.6
+out_valid      output     482.9           389.6           279.1           385.9           83.1           124.9          176.5          132.2
+p_ready        output     512.8           398.3           506.7           414.0           63.3           115.7          75.0           102.0
+rst_n          input      471.4           372.0           490.7           427.4           68.6           99.9           57.4           84.6
+run            input      434.0           347.3           452.3           388.0           71.6           102.6          61.4           90.7
 scan_en        input      -               -               -               -               -              -              -              -
-scan_in        input      -               -               -               -               121.4          130.1          226.3          146.1
-scan_out       output     -               -               -               -               171.5          146.3          215.8          157.4
+scan_in        input      -               -               -               -               106.0          133.1          198.2          137.3
+scan_out       output     -               -               -               -               160.9          154.4          200.0          166.3
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
 
 spc_basis
@@ -48,40 +48,40 @@ spc_basis
 ==============  =========  =============  ============
 port            direction  setup u_basis  hold u_basis
 ==============  =========  =============  ============
-basis0_advance  input      469.9          69.5
-basis0_data     output     375.7          78.8
-basis0_pair     output     415.9          90.5
-basis0_restart  input      438.6          80.4
-basis0_valid    output     413.1          89.9
-basis1_advance  input      414.6          88.7
-basis1_data     output     360.7          85.4
-basis1_pair     output     420.8          84.0
-basis1_restart  input      380.0          96.8
-basis1_valid    output     392.2          96.9
-basis2_advance  input      437.5          89.4
-basis2_data     output     357.1          74.1
-basis2_pair     output     423.1          81.4
-basis2_restart  input      403.0          101.6
-basis2_valid    output     410.7          87.8
-basis3_advance  input      416.5          96.0
-basis3_data     output     359.2          79.3
-basis3_pair     output     424.1          80.6
-basis3_restart  input      385.9          103.6
-basis3_valid    output     388.4          93.3
-cfg_ack         output     533.4          53.6
-cfg_addr        input      445.6          51.4
-cfg_err         output     554.0          45.9
-cfg_rdata       output     509.5          32.5
-cfg_req         input      461.8          65.4
-cfg_wdata       input      459.1          54.0
-cfg_we          input      479.4          59.5
+basis0_advance  input      471.7          68.2
+basis0_data     output     377.2          81.5
+basis0_pair     output     408.1          94.5
+basis0_restart  input      440.5          78.9
+basis0_valid    output     414.7          89.9
+basis1_advance  input      416.7          87.6
+basis1_data     output     356.2          87.6
+basis1_pair     output     416.8          86.7
+basis1_restart  input      386.6          93.2
+basis1_valid    output     391.3          97.9
+basis2_advance  input      441.1          87.0
+basis2_data     output     352.1          75.9
+basis2_pair     output     420.1          82.9
+basis2_restart  input      407.1          98.9
+basis2_valid    output     405.3          90.6
+basis3_advance  input      419.2          93.7
+basis3_data     output     352.9          81.9
+basis3_pair     output     416.6          84.3
+basis3_restart  input      389.9          101.0
+basis3_valid    output     386.3          94.7
+cfg_ack         output     535.9          52.6
+cfg_addr        input      443.5          51.3
+cfg_err         output     559.3          44.1
+cfg_rdata       output     507.5          34.1
+cfg_req         input      462.7          64.8
+cfg_wdata       input      456.6          54.8
+cfg_we          input      478.9          59.4
 clk             input      -              -
-ctx_done        output     545.8          55.7
-ctx_id          input      475.0          57.9
-ctx_switch      input      481.5          60.5
-rst_n           input      498.2          56.5
-run             input      487.0          60.2
+ctx_done        output     546.6          55.3
+ctx_id          input      472.9          58.7
+ctx_switch      input      478.9          61.3
+rst_n           input      497.0          56.8
+run             input      485.2          60.6
 scan_en         input      -              -
-scan_in         input      -              142.7
-scan_out        output     -              223.9
+scan_in         input      -              132.1
+scan_out        output     -              224.0
 ==============  =========  =============  ============
