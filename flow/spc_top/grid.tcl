@@ -9,13 +9,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The core grid does not stop at the partitions by itself. An M5 blockage
-# over each, as wide as its halo beyond its edges, keeps the top's M5
-# straps off it and clear of its M5 sample pins. The blockages go once the
-# grid stands, since the abstracts block the partitions' layers anyway and
-# the router needs M5 in the halo to reach those pins.
+# over each, half its halo beyond its edges, keeps the top's M5 straps off
+# it and clear of its M5 sample pins, and lets the straps still reach the
+# rails of the last rows before the halo, which a blockage of the whole
+# halo left fed only along the rows (6.4% of drop on VSS in the channel
+# between the east chains). The blockages go once the grid stands, since
+# the abstracts block the partitions' layers anyway and the router needs M5
+# in the halo to reach those pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($partition_halo * $dbu)}]
+set halo [expr {round($partition_halo / 2 * $dbu)}]
 set m5 [[[ord::get_db] getTech] findLayer M5]
 set grid_blockages {}
 foreach inst [$block getInsts] {
@@ -36,10 +39,11 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stack from M5 to M8 keeps its M6 and M7 pads at the minimum width,
-# since the deck limits M6's width across its direction to 640 nm, and its
-# cuts at the V6 spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -min_width_layers {M6 M7}
+# The stack from M5 to M8 keeps its M6 pads at the minimum width, since the
+# deck limits M6's width across its direction to 640 nm, and its cuts at
+# the V6 spacing. Its M7 pads keep their own width, which the enclosure of
+# V7 needs.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -min_width_layers {M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Partitions: M7 straps across each one join its M6 supply straps and the
