@@ -107,7 +107,12 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final/final.odb flow/common/abstract
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.spef $(BUILD)/$(1)/views/func.sdc flow/common/timing_model.tcl constraints/common/derates.sdc $(FLOW_COMMON)
 	LEVEL=$(1) CORNER=$$* $$(PNR) -log $(BUILD)/$(1)/views/timing_model_$$*.log flow/common/timing_model.tcl
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS) spc_top,$(eval $(call view_rules,$(level))))
+
+# the views that chip integration takes, from the finished levels
+.PHONY: handoff views-spc_top
+views-spc_top: $(addprefix $(BUILD)/spc_top/views/spc_top,.lef _slow.lib _typical.lib _fast.lib)
+handoff: final-spc_top views-spc_chain views-spc_basis views-spc_top budget-table
 
 # floorplan and scan targets held against the placed database
 $(BUILD)/%/check_floorplan.log: $(BUILD)/%/placed.def scripts/check_floorplan.tcl flow/%/settings.tcl

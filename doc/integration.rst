@@ -90,12 +90,12 @@ signals do not cross it.
 Scan
 ----
 
-The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, none longer
-than 1,500 flops. Bits 3 to 0 belong to the top's own logic, bits 11 to 4, 19 to 12,
-27 to 20 and 35 to 28 to u_chain0 to u_chain3, and bits 39 to 36 to u_basis.
-``scan_en`` drives the test enable of every clock gate. In shift mode both clock pins
-carry the test clock, and the chains of the two clock domains are kept apart or
-joined through lockup latches.
+The block has 44 scan chains on ``scan_in[43:0]`` and ``scan_out[43:0]``, none longer
+than 1,500 flops. Bits 3 to 0 belong to the top's own logic (bit 3 on cfg_clk), bits
+12 to 4, 21 to 13, 30 to 22 and 39 to 31 to u_chain0 to u_chain3, and bits 43 to 40
+to u_basis. ``scan_en`` drives the test enable of every clock gate. In shift mode
+both clock pins carry the test clock, and the chains of the two clock domains are
+kept apart.
 
 
 Hand-off views
@@ -110,7 +110,7 @@ GDS                                 spc_top with both partitions merged
 LEF                                 spc_top abstract, and the abstracts of spc_chain
                                     and spc_basis
 Liberty                             timing models of spc_top and both partitions at SS
-                                    0.63 V 100 C and FF
+                                    0.63 V 100 C, TT and FF, each written alone
 netlist                             routed Verilog of every level
 SPEF                                extracted parasitics of every level
 SDC                                 functional and shift constraints of every level
