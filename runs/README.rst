@@ -21,10 +21,15 @@ r05    spc_chain   global route    -2.6      -7.5       +8.2      0         n/a 
 r05    spc_chain   threshold swap  +10.0     0          +8.5      0         0       14,521
 r06    spc_top     global route    +12.4     0          +8.1      0         n/a     2,144
 r06    spc_top     threshold swap  +27.2     0          +7.4      0         0       2,144
+r07    spc_chain   sign-off        +14.2     0          +8.4      0         0       13,526
+r07    spc_basis   sign-off        +17.5     0          +7.3      0         0       3,896
+r07    spc_top     sign-off        +43.8     0          +6.3      0         469     1,971
 =====  ==========  ==============  ========  =========  ========  ========  ======  ==========
 
 ``n/a`` marks a figure that the stage does not give. The top's figures up
 to r03 rest on the partitions' placed views, and the hold figures of r03 on
 ideal clocks; from r06 on they rest on the finished partitions' views, and
 the top's area is that of its own cells. r07 is the sign-off of all three
-levels and the flat timing, in ``r07-signoff.rst``.
+levels and the flat timing, in ``r07-signoff.rst``; its DRC column counts
+the kit deck's errors in the merged GDS, and its area is the cell area that
+sign-off reports.

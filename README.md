@@ -11,39 +11,48 @@ chain partition (`spc_chain`, the right-hand pair mirrored), one hardened
 basis generator partition (`spc_basis`) and its own AXI4-Lite register file,
 TDD context sequencer, retiming stations and residual power meters.
 
-![spc_top placed, chains left and right of the basis generator](doc/figures/spc_top_placed.png)
+![spc_top after routing: u_basis between the four chains, the right-hand pair mirrored](doc/figures/spc_top.png)
 
-The picture is the placed top of run r03 (`make picture`), with the mesh
-on M8 and M9 drawn over the partitions.
+The picture is the routed top of run r07 (`make picture`), with the
+partitions drawn as their abstracts under the top's supply mesh.
 
 ## Status
 
-**Not signed off.** The RTL, the testbench, the constraints of both modes
-and the flow of every level through placement land here, and the two
-partitions also run through clock tree, routing and GDS. No level has had
-a whole sign-off run yet. The open items, each with its figure, are in
-`signoff/pending`.
+**Not signed off.** Every level runs from RTL through routing, fill and GDS,
+and each has had a whole sign-off run (r07). `spc_basis` gives SIGNOFF PASS.
+`spc_chain` passes every check but one: its netlists fail the gate-level
+runs that start from random states. `spc_top` meets timing but misses IR
+drop and DRC (VDD 2.86% against 2.0%, and two DRC rules in its supply
+stacks and over the chains' P banks). Every open item stands with its
+figure in `signoff/pending`. The RTL is frozen (see the specification, RTL
+freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 813.8 ps (1.2288 GHz) at SS, 5% OCV | spc_chain routed -12.9 ps (sign-off, 295 endpoints); spc_basis routed +17.5 ps (sign-off); spc_top placed +16.1 ps | r04, r03 |
-| hold at FF | no negative slack | spc_chain +6.7 ps, spc_basis +7.3 ps (sign-off) | r04 |
+| core clock at SS, 5% OCV | 813.8 ps (1.2288 GHz) | setup slack at sign-off: spc_chain +14.2 ps, spc_basis +17.5 ps, spc_top +43.8 ps; flat, both levels: +10.0 ps | r07 |
+| hold at FF | no negative slack | spc_chain +8.4 ps, spc_basis +7.3 ps, spc_top +6.3 ps; flat +7.4 ps | r07 |
+| flat timing, both modes, SS and FF | no negative slack | worst +10.0 ps setup, +7.4 ps hold; across partition ports +174.9 ps and +34.1 ps | r07 |
 | cycles per sample | at most 5 | 5 | bench, workload |
 | longest update interval | at most 80 cycles | 80 | bench, workload |
 | pin-to-pin sample latency | at most 16 cycles | 10 | bench, workload |
 | update sample to new weights in use | at most 60 cycles | 55 | bench, workload |
-| chain partition size | 60,000 cells planned | 77,742 synthesized, 93,275 routed | r04 |
-| basis generator size | 35,000 cells planned | 21,591 synthesized, 26,634 routed | r04 |
-| top's own logic | 20,000 cells planned | 9,015 synthesized | r03 |
-| utilization | 66% | 66% at the floorplan; chain 73%, basis 70% after routing | r02, r04 |
-| aspect ratio | chain 1.5:1, basis 1:2.5 | 1.50:1 and 1:2.45 | r02 |
-| channels between partitions | at most 10 um | 8.1 to 9.9 um | r03 |
-| SLVT share | at most 32% | chain 17.4%, basis 12.6%, top 3.0% | r02, r03 |
-| scan chain length | at most 1,500 flops | chain 1,365 (9 chains), basis 1,245, top 780 | r02, r03 |
-| static IR drop | 1.0% per partition, 2.0% at the top | spc_basis 0.49%; spc_chain 1.36% (miss, at the P banks); top not run | r04 |
+| chain partition size | 60,000 cells planned | 77,738 synthesized, 94,290 routed | r07 |
+| basis generator size | 35,000 cells planned | 21,582 synthesized, 26,634 routed | r07 |
+| top's own logic | 20,000 cells planned | 9,041 synthesized, about 19,900 routed | r07 |
+| utilization | 66% | 66% at the floorplan; chain 73%, basis 70% after routing | r07 |
+| aspect ratio | chain 1.5:1, basis 1:2.5 | 1.50:1 and 1:2.50 (cores) | r07 |
+| channels between partitions | at most 10 um | 8.1 to 9.9 um | r07 |
+| SLVT share | at most 32% | chain 6.0%, basis 5.0%, top own cells 2.3% after routing | r07 |
+| scan chain length | at most 1,500 flops | chain 1,365 (9 chains), basis 1,245, top 780 | r07 |
+| static IR drop | 1.0% per partition, 2.0% at the top | spc_chain 0.92%, spc_basis 0.49%; spc_top 2.86% on VDD (miss), 1.46% on VSS | r07 |
+| DRC and LVS | no error beyond a stock block's | partitions clean; spc_top 279 V7 enclosure and 190 M4 width errors (misses), LVS clean | r07 |
+| gate-level runs | pass from random starts | spc_basis and spc_top pass; spc_chain misses (chain 1 at 12.6 dB from 3 of 4 starts) | r07 |
+| equivalence | last netlist equal to RTL | sign-off's check passes at every level; the equivalence checker proves spc_basis and spc_top, and leaves spc_chain undecided | r07 |
 
 Run numbers refer to `runs/README.rst`. The SRAM views are typical only,
-so every figure on a path through an SRAM is an estimate.
+so every figure on a path through an SRAM is an estimate, and so are the
+SRAM powers (2.0 mW for each 64x64 bank, 1.5 mW for each 128x64 and 256x32
+macro) that the IR drop rests on.
 
 ## Layout of the repository
 
@@ -57,7 +66,7 @@ so every figure on a path through an SRAM is an estimate.
 | `flow/` | layout scripts, one per stage, and each level's floorplan and settings |
 | `scripts/` | the project's own checks: floorplan and scan targets, four-state reset, flat timing, budget table, picture |
 | `signoff/` | sign-off configurations, the specification's limits and `pending` |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and the budget record |
 | `runs/` | run table and records |
 | `tools/` | the tools of the flow, their versions and options |
 
@@ -67,15 +76,23 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at
-every level, the four-state reset check, the flow of every level at full
-size through placement and of both partitions on through routing and GDS,
-the floorplan and scan check (and its failure on a bad input), and the
-early sign-off of every placed level, and ends with a line of counts. It
-took 19.5 minutes at 8 threads on a clean clone. Other targets: `make synth`, `make spc_chain`,
-`make spc_basis`, `make spc_top`, `make flat-timing`, `make budget-table`,
-`make picture`. `THREADS` sets the thread count of the layout tools
-(default 4).
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks at every level, the four-state reset check, the flow of every level
+at full size through routing, fill and GDS (the partitions, their views,
+then the top), the equivalence checker on each level's last netlist, the
+checks of the finished databases, of the floorplan, threshold and scan
+targets and the scan shift simulation (each also on a damaged input, which
+it must reject), and the early sign-off of every placed level, and ends
+with a line of counts. A step whose miss `signoff/pending` lists under its
+own key is reported as that miss. It took 38 minutes at 8 threads on a
+clean clone.
+
+`make signoff` builds every level to GDS, runs the whole sign-off of
+`spc_chain`, `spc_basis` and then `spc_top`, and the project's own checks.
+Other targets: `make synth`, `make final-spc_chain`, `make final-spc_basis`,
+`make final-spc_top`, `make views`, `make flat-timing`, `make budget-table`,
+`make equiv`, `make scan-shift`, `make check-final`, `make picture`.
+`THREADS` sets the thread count of the layout tools (default 4).
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS counts as signed off), OpenROAD and KLayout for pictures and
