@@ -70,7 +70,7 @@ step top-sources make check-top-sources
 # on a bad input; the chain's budget is cut to ten minutes while its proof
 # is listed as undecided
 step equiv-spc_basis make EQUIV_THREADS="$threads" equiv-spc_basis
-listed_step equiv-spc_chain eqcheck-spc_chain make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 equiv-spc_chain
+listed_step equiv-spc_chain equiv-spc_chain make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 equiv-spc_chain
 step equiv-spc_top make EQUIV_THREADS="$threads" equiv-spc_top
 step equiv-bad-input make test-equiv-bad-input
 
