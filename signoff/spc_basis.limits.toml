@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"          # die 66.150 x 162.000 um: 66% utilization at 1:2.5, frozen with the RTL
+max = 10720

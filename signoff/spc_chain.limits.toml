@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"          # die 174.312 x 117.180 um: 66% utilization at 1.5:1, frozen with the RTL
+max = 20430

@@ -63,3 +63,7 @@ max = 16
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 60
+
+[[goal]]
+figure = "die_area_um2"          # die 447.768 x 279.180 um: four chains, u_basis, channels of at most 10 um and the strips, frozen with the RTL
+max = 125010
