@@ -49,13 +49,28 @@ foreach box $blackboxes {
   read_rtl -blackbox $box
 }
 read_rtl -top $top -include rtl $rtl_files
+
+# units that the layout places by region keep their instance path on every
+# cell, in a netlist that is still written flat
+set keep_modules {}
+if {[info exists ::env(SYNTH_KEEP_MODULES)]} {
+  set keep_modules $::env(SYNTH_KEEP_MODULES)
+}
+if {[llength $keep_modules]} {
+  set_keep_hierarchy {*}$keep_modules
+}
+
 # the helper of sign-off is sourced by the constraints
 read_sdc -read_dir /opt/signoff /opt/signoff/sdc.tcl
 read_sdc -read_dir [pwd]/constraints $sdc
 
 synthesize -effort high -stages $out_dir/stages
 
-write_netlist $out_dir/synth.v
+if {[llength $keep_modules]} {
+  write_netlist -flat -paths $out_dir/synth.v
+} else {
+  write_netlist $out_dir/synth.v
+}
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
