@@ -12,6 +12,9 @@ BLACKBOXES_spc_chain :=
 BLACKBOXES_spc_basis :=
 BLACKBOXES_spc_top := spc_chain spc_basis
 
+# units of the top that are placed by region, so their cells keep their names
+KEEP_MODULES_spc_top := spc_axi_slave spc_register_file spc_tdd_sequencer spc_input_station spc_output_station spc_power_meter
+
 FLOW_COMMON := flow/common/load.tcl
 ROUTE_COMMON := $(FLOW_COMMON) flow/common/timing.tcl flow/common/stage_timing.tcl flow/common/report.tcl
 
@@ -51,14 +54,14 @@ $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final/final.def $(BUILD)/%/fi
 $(addprefix views-,$(LEVELS)): views-%: $$(addprefix $(BUILD)/$$*/views/$$*,.lef _slow.lib _typical.lib _fast.lib)
 $(BUILD)/%/synth/synth.v: $$(RTL_$$*) constraints/$$*/func.sdc constraints/$$*/ports.sdc constraints/common/derates.sdc tools/synth.tcl
 	@mkdir -p $(@D)
-	$(SYNTH) $* $(@D) constraints/$*/func.sdc $(THREADS) "$(BLACKBOXES_$*)" $(RTL_$*) > $(@D)/synth.log 2>&1
+	SYNTH_KEEP_MODULES="$(KEEP_MODULES_$*)" $(SYNTH) $* $(@D) constraints/$*/func.sdc $(THREADS) "$(BLACKBOXES_$*)" $(RTL_$*) > $(@D)/synth.log 2>&1
 
 # layout stages, each from the database of the one before
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v flow/%/floorplan.tcl flow/%/settings.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	@mkdir -p $(BUILD)/$*/reports
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/floorplan.log flow/$*/floorplan.tcl
 
-$(BUILD)/%/grid.odb: $(BUILD)/%/floorplan.odb flow/common/grid.tcl flow/%/settings.tcl $(FLOW_COMMON)
+$(BUILD)/%/grid.odb: $(BUILD)/%/floorplan.odb flow/common/grid.tcl flow/common/via_procs.tcl flow/%/settings.tcl $(FLOW_COMMON)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/grid.log flow/common/grid.tcl
 
 $(BUILD)/%/scan.odb: $(BUILD)/%/grid.odb flow/common/scan.tcl flow/%/settings.tcl $(FLOW_COMMON)

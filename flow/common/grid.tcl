@@ -29,4 +29,8 @@ if {[info exists macro_strap_width]} {
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+source flow/common/via_procs.tcl
+fix_m4_pad_heights [ord::get_db_block]
+
 write_db $build/grid.odb

@@ -58,6 +58,9 @@ foreach blockage $grid_blockages {
   odb::dbObstruction_destroy $blockage
 }
 
+source flow/common/via_procs.tcl
+fix_m7_enclosure $block
+
 # Bumps. Each rail's bumps stand on a 50 um array, the other rail's half a
 # step along x from them. A bump feeds, as a pad of 16 um, the M9 straps
 # of its net under the pad, at three points along each.

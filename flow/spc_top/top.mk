@@ -41,7 +41,7 @@ $(TOP_PARTITION_DIR)/spc_basis_%.lib: $(BUILD)/spc_basis/views/spc_basis_%.lib
 $(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(TOP_VIEWS) flow/spc_top/floorplan.tcl flow/common/floorplan_procs.tcl $(TOP_FLOW) constraints/spc_top/func.sdc
 	$(PNR) -log $(TOP)/floorplan.log flow/spc_top/floorplan.tcl
 
-$(TOP)/grid.odb: $(TOP)/floorplan.odb flow/spc_top/grid.tcl $(TOP_FLOW)
+$(TOP)/grid.odb: $(TOP)/floorplan.odb flow/spc_top/grid.tcl flow/common/via_procs.tcl $(TOP_FLOW)
 	$(PNR) -log $(TOP)/grid.log flow/spc_top/grid.tcl
 
 $(TOP)/scan.odb: $(TOP)/grid.odb flow/spc_top/scan.tcl $(TOP_FLOW)
