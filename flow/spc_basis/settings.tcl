@@ -23,22 +23,24 @@ set tap_distance 25
 set strap_pitch 5.4
 
 # Pins, in the order of the data flow: edge, layer, span along the edge
-# (fractions from south or west), port patterns. With chains of the planned
-# height (about 91 um) stacked 10 um apart beside this block (about
-# 167 um), each chain's basis pins, centred on its own east edge, lie at
-# 0.5 -/+ (91 + 10) / (2 x 167) = 0.2 and 0.8 of this block's height.
+# (fractions from south or west), port patterns. Each chain's basis pins
+# span 42.2 to 82.0 um above its own south edge. At the top, with the
+# chain rows at 12.96 and 138.24 um and this block at 51.84 um (162 um
+# high), the lower chains' pins face 0.02 to 0.27 of this block's height
+# and the upper chains' 0.79 to 1.04. Each bus band (0.18 of the height)
+# lies inside that span, so every bus crosses the channel straight.
 # Configuration comes from the fabric of spc_top under this block.
 set pin_plan {
-  {west M4 0.11 0.29 {basis0_valid basis0_pair* basis0_data* basis0_advance basis0_restart}}
-  {west M4 0.71 0.89 {basis1_valid basis1_pair* basis1_data* basis1_advance basis1_restart}}
-  {east M4 0.11 0.29 {basis2_valid basis2_pair* basis2_data* basis2_advance basis2_restart}}
-  {east M4 0.71 0.89 {basis3_valid basis3_pair* basis3_data* basis3_advance basis3_restart}}
+  {west M4 0.08 0.26 {basis0_valid basis0_pair* basis0_data* basis0_advance basis0_restart}}
+  {west M4 0.80 0.98 {basis1_valid basis1_pair* basis1_data* basis1_advance basis1_restart}}
+  {east M4 0.08 0.26 {basis2_valid basis2_pair* basis2_data* basis2_advance basis2_restart}}
+  {east M4 0.80 0.98 {basis3_valid basis3_pair* basis3_data* basis3_advance basis3_restart}}
   {south M5 0.04 0.22 {scan_en scan_in* scan_out*}}
   {south M5 0.25 0.40 {rst_n run ctx_switch ctx_id* ctx_done}}
   {south M5 0.45 0.45 {clk}}
   {south M5 0.50 0.96 {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_err cfg_rdata*}}
 }
-set band_centres {0.20 0.80}
+set band_centres {0.17 0.89}
 
 # table pairs by chain: side, band, outer and inner table
 set table_pairs {

@@ -9,17 +9,20 @@ set partition_dir build/spc_top/partitions
 #   width  = 2 margins + west strip + 2 chains + 2 channels + basis
 #          = 2 x 1.08 + 10.8 + 2 x 174.312 + 2 x 10 + 66.15 = 447.7 um
 #   height = 2 margins + south strip + 2 chains + channel + north strip
-#          = 2 x 1.08 + 21.6 + 2 x 117.18 + 10 + 10.8 = 278.9 um
+#          = 2 x 1.08 + 10.8 + 2 x 117.18 + 10 + 10.8 = 268.1 um
 # The core then rounds up to whole sites and row pairs. Partitions snap
 # down onto the pin grid, so channels come out at most 10 um, and the
-# snapping is left over at the east and north edges. The south strip
-# carries the AXI4-Lite requests from the west strip to the logic below
-# u_basis, beside the samples into the lower chains. At 10.8 um its
-# corners under the chains overflowed in global routing, since the
-# abstracts leave the top no layer below M7 over a partition.
+# snapping is left over at the east and north edges. Each strip holds
+# the units whose pins face it: the west strip the AXI4-Lite slave and
+# register file (about 120 um2 of cells) and the TDD sequencer, the south
+# strip the input stations (about 35 um2 each), the north strip the output
+# stations and power meters (about 215 um2 each). A strip of 10.8 um, 40
+# rows, gives each unit under 45% of its region and leaves the M2 to M4
+# tracks for the sample wires; the south strip was 21.6 um while the
+# configuration requests ran along it to the register file under u_basis.
 set core_margin 1.08
 set west_strip 10.8
-set south_strip 21.6
+set south_strip 10.8
 set north_strip 10.8
 set channel_max 10.0
 
@@ -70,8 +73,10 @@ set scan_cfg_chains 1
 set scan_max_flops 1500
 set scan_end_barred {*stage1*}
 
-# placement
+# placement; the sequencer's region reaches this far (um) beyond the TDD
+# pins along the west edge
 set place_density_margin 0.08
+set sequencer_reach 8.0
 set slvt_max_share 0.29
 
 # Clock tree: LVT buffers as in the partitions. The tree builder balances
