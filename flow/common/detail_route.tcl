@@ -5,7 +5,7 @@ read_db $build/global_route.odb
 source flow/common/timing.tcl
 source flow/common/stage_timing.tcl
 
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+detailed_route -or_seed $routing_seed -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # the database before each extraction, which drops the router's patches
 write_db $build/routed.odb
@@ -15,7 +15,7 @@ extract_parasitics -for_timing
 # router then runs once more over its own patches.
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] min] < 0} {
   repair_routed_timing -hold_margin $hold_margin
-  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+  detailed_route -or_seed $routing_seed -output_drc $build/reports/route_drc.rpt -verbose 1
   write_db $build/routed.odb
   extract_parasitics -for_timing
 }

@@ -5,7 +5,7 @@ read_db $build/scan.odb
 source flow/common/timing.tcl
 
 # timing-driven global placement of the stitched netlist
-global_placement -timing_driven -routability_driven -density [placement_density $place_density_margin]
+global_placement -random_seed $placement_seed -timing_driven -routability_driven -density [placement_density $place_density_margin]
 
 # slew, load and fanout, which builds the scan_en tree too
 estimate_parasitics -placement

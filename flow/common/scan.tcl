@@ -52,7 +52,7 @@ puts "scan: $swapped flops swapped"
 global_connect
 
 # a first placement, to stitch the chains by location
-global_placement -density [placement_density $place_density_margin]
+global_placement -random_seed $placement_seed -density [placement_density $place_density_margin]
 
 # Chains: the flops are cut into horizontal bands of equal count, one a
 # chain, and each band is walked in rows of 5 um, alternately from east

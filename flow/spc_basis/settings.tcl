@@ -62,6 +62,12 @@ set place_density_margin 0.08
 # repairs of later stages
 set slvt_max_share 0.29
 
+# Seeds of the placer's and the router's random choices, the defaults
+# written out. With the thread count of the build (THREADS), each stage
+# gives the same database on every run.
+set placement_seed 1
+set routing_seed 0
+
 # Clock tree: LVT buffers, skew bound and sink slew at the slow corner,
 # which keeps the typical slew under the kit's 60 ps; setup margin for
 # routing, hold margin for the flat timing of the top

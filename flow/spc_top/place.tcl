@@ -122,7 +122,7 @@ place_in_region sequencer {u_sequencer.} {} [$core xMin] [expr {$y_min - $reach}
 
 # timing-driven global placement of the stitched netlist; the partitions
 # are timed through their slow views
-global_placement -timing_driven -routability_driven -density [placement_density $place_density_margin]
+global_placement -random_seed $placement_seed -timing_driven -routability_driven -density [placement_density $place_density_margin]
 
 # slew, load and fanout, which builds the scan_en tree too
 estimate_parasitics -placement

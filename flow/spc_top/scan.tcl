@@ -82,7 +82,7 @@ proc clock_port {inst} {
 }
 
 # a first placement, to stitch the chains by location
-global_placement -density [placement_density $place_density_margin]
+global_placement -random_seed $placement_seed -density [placement_density $place_density_margin]
 
 # Chains: the core_clk flops in scan_chains - scan_cfg_chains chains, the
 # cfg_clk flops in the last ones, so that no chain crosses between the

@@ -79,6 +79,12 @@ set place_density_margin 0.08
 set sequencer_reach 8.0
 set slvt_max_share 0.29
 
+# Seeds of the placer's and the router's random choices, the defaults
+# written out. With the thread count of the build (THREADS), each stage
+# gives the same database on every run.
+set placement_seed 1
+set routing_seed 0
+
 # Clock tree: LVT buffers as in the partitions. The tree builder balances
 # each partition's clock pin by the insertion delay in its timing view, so
 # that the partition's registers are clocked with the top's.
