@@ -1,7 +1,9 @@
 # tools of the flow and their options; the rest of the build names only
 # these variables
 
-THREADS ?= 4
+# The layout repeats exactly at one thread count only, since the placer and
+# the router split their work by threads. Every recorded run uses 8.
+THREADS ?= 8
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
