@@ -820,6 +820,14 @@ RTL freeze
 
 The RTL is frozen from run r07 on. A later change to it needs a reason from a
 report, a review finding or a failing test, and its run record gives that reason.
+
+Two reads by index in spc_chain changed after the freeze, because the
+reference netlist of the equivalence check reported each as a read that can
+pass the end of an array. They are the saved weights on the P bank port of
+spc_chain_control and the weight addend of spc_chain_rls, and each chose word
+``lane + 4`` or ``lane`` of an eight-word array at run time. The index never
+left the array, since the lane is a loop constant from 0 to 3. Each read is now
+a choice between two reads at constant indexes, with the same function.
 The frozen outlines are below; each core lies 1.08 um inside its die.
 
 =========== =================== ========== =================== ==========

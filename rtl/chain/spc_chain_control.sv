@@ -397,7 +397,7 @@ module spc_chain_control
     for (int bank = 0; bank < 4; bank++) begin
       diagonal[bank] = entry_row[bank] == entry_column[bank] && address < 6'(WEIGHT_WORDS);
       if (state == SAVE) begin
-        bank_write_data[bank] = saved[address[0] ? bank + 4 : bank];
+        bank_write_data[bank] = address[0] ? saved[bank + 4] : saved[bank];
       end else begin
         bank_write_data[bank] = diagonal[bank] ? {24'd0, p_init} : 48'd0;
       end

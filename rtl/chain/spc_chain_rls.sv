@@ -480,7 +480,7 @@ module spc_chain_rls
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [47:0] weight;
-      weight = weight_in_use[weight_partial_high ? lane + 4 : lane];
+      weight = weight_partial_high ? weight_in_use[lane + 4] : weight_in_use[lane];
       addend_re[lane] = '0;
       addend_im[lane] = '0;
       if (weight_partial) begin
