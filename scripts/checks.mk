@@ -5,7 +5,8 @@
 CHECKS := $(BUILD)/checks
 CHECK_LEVELS := spc_chain spc_basis spc_top
 
-.PHONY: check-levels test-check-levels scan-shift test-scan-shift test-xcheck check-final test-check-final
+.PHONY: check-levels test-check-levels scan-shift test-scan-shift test-xcheck check-final test-check-final \
+  repeat-check test-repeat-check
 
 # Floorplan, threshold and scan targets of every level, on its placed
 # database and on its final one where that exists. These targets never
@@ -108,3 +109,15 @@ $(CHECKS)/bad_final/%.log: $(BUILD)/%/final/final.odb scripts/check_final.tcl te
 	grep '^FAIL routed' $@.tmp
 	grep '^FAIL supplies' $@.tmp
 	mv $@.tmp $@
+
+# Repeatability: the chain's placement and its detailed routing, each run
+# twice from the same database, write the same files, the routing also at
+# 8 and at 4 threads. A second placement from the database before scan
+# insertion must differ.
+repeat-check:
+	scripts/repeat_stage.sh "$(PNR)" spc_chain flow/common/place.tcl scan.odb placed.odb placed.def placed.v
+	FIRST_THREADS=8 SECOND_THREADS=4 scripts/repeat_stage.sh "$(PNR)" spc_chain flow/common/detail_route.tcl global_route.odb routed.odb
+
+test-repeat-check:
+	if SECOND_INPUT=$(BUILD)/spc_chain/grid.odb scripts/repeat_stage.sh "$(PNR)" spc_chain flow/common/place.tcl scan.odb placed.def; \
+	then echo "repeat_stage passed two placements from different databases"; exit 1; fi

@@ -2,6 +2,9 @@
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 set build build/$level
+if {[info exists ::env(STAGE_BUILD)]} {
+  set build $::env(STAGE_BUILD)
+}
 file mkdir $build/reports
 
 set platform /opt/orfs/flow/platforms/asap7

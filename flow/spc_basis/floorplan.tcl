@@ -53,6 +53,9 @@ foreach pair $table_pairs {
     set low [expr {max($low, $context_top + 2 * $macro_halo_y)}]
   }
   set low [expr {$core_y0 + 0.27 * ceil(($low - $core_y0) / 0.27)}]
+  if {$low + $table_height > $core_y1} {
+    set low [expr {$low - 0.27}]
+  }
 
   foreach x $columns pattern [list $outer_pattern $inner_pattern] {
     set table [lsearch -all -inline $tables $pattern]
