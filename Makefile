@@ -112,6 +112,18 @@ $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/fina
 endef
 $(foreach level,$(LEVELS) spc_top,$(eval $(call view_rules,$(level))))
 
+# Port slack of each finished partition against its own budgets, each mode
+# and corner in a session of its own
+PORT_RUNS := func_slow func_fast shift_fast
+.PHONY: port-timing
+port-timing: $(foreach level,$(LEVELS),$(foreach run,$(PORT_RUNS),$(BUILD)/ports/$(level)/$(run)/ports.tsv))
+
+$(BUILD)/ports/%/ports.tsv: $(BUILD)/$$(*D)/final/final.odb $(BUILD)/$$(*D)/final/final.spef scripts/port_timing.tcl \
+  constraints/$$(*D)/$$(firstword $$(subst _, ,$$(*F))).sdc constraints/$$(*D)/ports.sdc constraints/common/derates.sdc $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	LEVEL=$(*D) MODE=$(firstword $(subst _, ,$(*F))) CORNER=$(lastword $(subst _, ,$(*F))) \
+	  $(PNR) -log $(@D)/port_timing.log scripts/port_timing.tcl
+
 # the views that chip integration takes, from the finished levels
 .PHONY: handoff views-spc_top
 views-spc_top: $(addprefix $(BUILD)/spc_top/views/spc_top,.lef _slow.lib _typical.lib _fast.lib)
