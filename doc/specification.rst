@@ -811,8 +811,11 @@ The same delays hold in shift mode, and the minimum delays are 0.
 
 After flat timing with extracted parasitics over both levels and all four
 placements, the ports are budgeted once more from the measured slack, and the
-partitions close on that second set. The budget record gives each port's slack in
-every placement before and after.
+partitions close on that second set. The second set, derived in the budget record,
+is never easier than the first. It raises the maximum delay of the chain's sample
+inputs and takes the minimum delay of the outputs that spc_top's own registers take
+below 0. The budget record gives each port's slack in every placement before and
+after.
 
 
 RTL freeze
