@@ -152,3 +152,12 @@ Before the rebudget
 -------------------
 
 .. include:: budget_before.rst
+
+After the rebudget
+------------------
+
+The table below is written by ``make budget-after`` (scripts/budget_table.tcl)
+from the flat timing of the layouts closed on the second budget, in the same
+form as the one before, and is not edited by hand.
+
+.. include:: budget_after.rst

@@ -1,8 +1,8 @@
-.. Written by scripts/budget_table.tcl (make budget-table) from the flat
+.. Written by scripts/budget_table.tcl (make budget-before) from the flat
 .. timing reports in build/flat; not edited by hand.
 
-Port slack per placement (ps), routed netlists with extracted parasitics
-========================================================================
+Port slack per placement on the first budget (ps), routed netlists with extracted parasitics
+============================================================================================
 
 Functional mode, setup at SS and hold at FF, the worst bit of each bus. A dash marks a port that no constrained path passes.
 

@@ -1,9 +1,12 @@
 # Budget table from flat timing: each partition port's worst slack per
 # placement, functional mode, setup at SS and hold at FF, a bus as one row.
-#   tclsh scripts/budget_table.tcl SETUP_DIR HOLD_DIR OUT.rst
+#   tclsh scripts/budget_table.tcl SETUP_DIR HOLD_DIR OUT.rst [SET]
 # SETUP_DIR and HOLD_DIR are flat timing report folders (build/flat/func_slow
-# and build/flat/func_fast); their ports.tsv and summary.txt are read.
-lassign $argv setup_dir hold_dir out_file
+# and build/flat/func_fast); their ports.tsv and summary.txt are read. SET
+# (first or second) names the port budgets that the partitions were closed
+# on, for the record's tables before and after the rebudget.
+lassign $argv setup_dir hold_dir out_file budget_set
+set target [dict get {"" budget-table first budget-before second budget-after} $budget_set]
 
 proc read_ports {file column} {
   set slacks [dict create]
@@ -81,13 +84,17 @@ proc table {rows} {
 }
 
 set output [open $out_file w]
-puts $output ".. Written by scripts/budget_table.tcl (make budget-table) from the flat"
+puts $output ".. Written by scripts/budget_table.tcl (make $target) from the flat"
 puts $output ".. timing reports in [file dirname $setup_dir]; not edited by hand."
 puts $output ""
+set subject "Port slack per placement (ps)"
+if {$budget_set ne ""} {
+  set subject "Port slack per placement on the $budget_set budget (ps)"
+}
 if {$kind eq "estimate"} {
-  set title "Port slack per placement (ps), estimate from placed netlists with placement wire estimates and ideal clocks"
+  set title "$subject, estimate from placed netlists with placement wire estimates and ideal clocks"
 } else {
-  set title "Port slack per placement (ps), routed netlists with extracted parasitics"
+  set title "$subject, routed netlists with extracted parasitics"
 }
 puts $output $title
 puts $output [string repeat = [string length $title]]

@@ -75,10 +75,16 @@ $(FLAT)/%/summary.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl flow/spc_top/corne
 $(FLAT)/budget_table.rst: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt scripts/budget_table.tcl
 	tclsh scripts/budget_table.tcl $(FLAT)/func_slow $(FLAT)/func_fast $@
 
-# the first table of the budget record, kept in the documents
-.PHONY: budget-before
-budget-before: $(FLAT)/budget_table.rst
-	cp $< doc/budget_before.rst
+# The budget record's tables before and after the rebudget, kept in the
+# documents. budget-before was taken from run r07, whose partitions were
+# closed on the first budget, and budget-after is taken from the run that
+# closes them on the second.
+.PHONY: budget-before budget-after
+budget-before: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt scripts/budget_table.tcl
+	tclsh scripts/budget_table.tcl $(FLAT)/func_slow $(FLAT)/func_fast doc/budget_before.rst first
+
+budget-after: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt scripts/budget_table.tcl
+	tclsh scripts/budget_table.tcl $(FLAT)/func_slow $(FLAT)/func_fast doc/budget_after.rst second
 
 # constraints and taps of the placed top, against the partitions' views
 signoff-early-spc_top: $(TOP)/placed.def $(TOP_VIEWS)

@@ -90,7 +90,8 @@ clean clone.
 `spc_chain`, `spc_basis` and then `spc_top`, and the project's own checks.
 Other targets: `make synth`, `make final-spc_chain`, `make final-spc_basis`,
 `make final-spc_top`, `make views`, `make flat-timing`, `make budget-table`,
-`make equiv`, `make scan-shift`, `make check-final`, `make picture`.
+`make port-timing`, `make budget-after`, `make equiv`, `make scan-shift`,
+`make check-final`, `make picture`.
 `THREADS` sets the thread count of the layout tools (default 4).
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
