@@ -115,6 +115,13 @@ the launch clock. Their outside minimum delay is therefore slightly negative,
 and the minimum output delay goes below 0 by the margin. spc_top's constraints give the partition
 pins no budget of their own, so they are unchanged.
 
+The top was routed once more after run r07's flat timing. Flat timing of
+that database, with the same partitions, moves the worst outside delay of an
+interface by up to 25.0 ps at the maximum (samples out) and 2.3 ps at the
+minimum (samples out). The second budget still leaves at least 91.7 ps at
+the maximum (samples in at u_chain3) and 7.9 ps at the minimum (samples out
+at u_chain1).
+
 Partitions on the second budget
 -------------------------------
 
