@@ -111,9 +111,12 @@ margin they take 510 ps. The outputs that the top's own registers take
 (samples out and configuration outputs) reach them next to the pins, and
 those registers can be clocked later than the partitions' own. On the worst
 hold path, from cfg_rdata of u_basis, the capture clock arrives 24.9 ps after
-the launch clock. Their outside minimum delay is therefore slightly negative,
-and the minimum output delay goes below 0 by the margin. spc_top's constraints give the partition
-pins no budget of their own, so they are unchanged.
+the launch clock. Their outside minimum delay is therefore slightly
+negative, and their minimum output delay is that delay less the margin.
+spc_top's constraints give the partition pins no budget of their own, so
+they are unchanged. The partitions' timing views do not depend on the port
+delays either: the FF view of spc_basis, written from r07's database, is the
+same file under both sets.
 
 The top was routed once more after run r07's flat timing. Flat timing of
 that database, with the same partitions, moves the worst outside delay of an
