@@ -652,36 +652,48 @@ u_basis, which leaves about 40 um above and below u_basis for the top's own logi
 level       estimate cells   outline (um)              placement in spc_top
 =========== ======== ======= ========================= ===========================
 spc_chain   60,000   77,742  174.3 x 117.2             x = 12.1 (R0), 272.2 (MY);
-                                                       y = 23.8, 149.0
-spc_basis   35,000   21,591  66.2 x 162.0              (196.1, 62.6)
-spc_top     20,000   9,015   447.8 x 279.2 (die)
+                                                       y = 13.0, 138.2
+spc_basis   35,000   21,591  66.2 x 162.0              (196.1, 51.8)
+spc_top     20,000   9,015   447.8 x 268.4 (die)
 =========== ======== ======= ========================= ===========================
 
 The channels are 9.72 um between the west chains and u_basis, 9.88 um between u_basis
-and the east chains and 8.10 um between the lower and upper chains. The south strip
-is 21.6 um and the west and north strips 10.8 um. The basis pin bands at 0.2 and 0.8
-of u_basis's height were derived for the estimated chains; the chain buses meet
-u_basis's edges at about 0.25 and 0.86.
+and the east chains and 8.10 um between the lower and upper chains. The strips take
+their width from what they hold. The west strip holds the AXI4-Lite slave and the
+register file beside the bus pins (about 120 um2 of cells, 0.06 to 0.44 of the
+height) and the TDD sequencer beside the strobe and context pins. The south strip
+holds the four input stations, each under its own sample pins (about 35 um2 each),
+and the north strip the four output stations and power meters, each over its
+sample pins (about 215 um2 each). At 10.8 um (40 rows) each strip leaves every unit
+under half of its region, and the sample wires keep M2 to M4 in it. The south strip
+was 21.6 um while the register file's requests ran along it to the logic under
+u_basis; with the register file at the west pins nothing in it needs more, so the
+die is 447.8 x 268.4 um (120,170 um2).
 
 The chain's own outline has its basis and configuration pins on the east edge, so the
 right-hand pair is mirrored about the vertical axis to face u_basis. One chain
 database and one set of chain constraints serve all four placements. Each chain's
-basis pins are centred on its east edge, which puts u_basis's pins for the lower
-chains at 0.2 and those for the upper chains at 0.8 of its height, since
-0.5 - (92.9 + 10) / (2 x 169.0) = 0.2.
+basis pins span 42.2 to 82.0 um above its south edge. With the chain rows at 13.0
+and 138.2 um and u_basis at 51.8 um, the lower chains' buses face 0.02 to 0.27 of
+u_basis's height and the upper chains' 0.79 to 1.04. u_basis's pin bands therefore
+lie at 0.08 to 0.26 and 0.80 to 0.98 of its height, and every bus crosses its
+channel straight. The bands at 0.11 to 0.29 and 0.71 to 0.89, derived for the
+estimated chains, made the upper chains' buses run about 25 um along the channel.
 
-The AXI4-Lite slave and the register file sit in the west strip and at the west
-end of the south strip, beside the AXI4-Lite pins. The configuration fabric and the
-sequencer lie below u_basis and in the channels beside it, next to the
-configuration pins of u_basis and the chains, and the register file's requests run
-east to them along the south strip. No placement group holds the top's logic: a
-group can hold only the registers, whose names synthesis keeps, and their gates
-then crowded its edge. The south strip holds the input stations, the north strip
-the output stations, and the channel between the chain rows the power meters and
-the second station stage of the upper chains' inputs and the lower chains'
-outputs. The partitions' abstracts block M1 to M6 over each partition, so the top
-crosses a partition on M7 alone (vertically), and horizontal top routes use the
-channels and strips.
+The top's units are placed in regions of their strips by data flow. Synthesis keeps
+the hierarchy of the AXI4-Lite slave, the register file, the sequencer, the stations
+and the power meters, and writes the netlist flat with each cell named after its
+unit, so the flow finds each unit by its instance path. The input stations lie in
+the south strip under their sample pins and the output stations and power meters
+in the north strip over theirs. A station's stage that faces a chain across the
+other chain of its column (the chain port stage of the upper chains' inputs and the
+lower chains' outputs) is left free, so it sits at that chain's pins in the channel
+between the chain rows. The AXI4-Lite slave and the register file lie along the west
+edge beside the bus pins, and the sequencer, whose first stage registers the TDD
+strobe and context, lies at those pins. The configuration fabric and the handshake
+are not held to a region. The partitions' abstracts block M1 to M6 over each
+partition, so the top crosses a partition on M7 alone (vertically), and horizontal
+top routes use the channels and strips.
 
 ============ ================================================== ==================
 level        pins                                               edge
