@@ -64,7 +64,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v flow/%/floorplan.tcl flow/%/s
 $(BUILD)/%/grid.odb: $(BUILD)/%/floorplan.odb flow/common/grid.tcl flow/common/via_procs.tcl flow/%/settings.tcl $(FLOW_COMMON)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/grid.log flow/common/grid.tcl
 
-$(BUILD)/%/scan.odb: $(BUILD)/%/grid.odb flow/common/scan.tcl flow/%/settings.tcl $(FLOW_COMMON)
+$(BUILD)/%/scan.odb: $(BUILD)/%/grid.odb flow/common/scan.tcl flow/common/scan_procs.tcl flow/%/settings.tcl $(FLOW_COMMON)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/scan.log flow/common/scan.tcl
 
 $(BUILD)/%/placed.def: $(BUILD)/%/scan.odb flow/common/place.tcl flow/%/settings.tcl $(FLOW_COMMON)

@@ -44,7 +44,7 @@ $(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(TOP_VIEWS) flow/spc_top/floorplan.t
 $(TOP)/grid.odb: $(TOP)/floorplan.odb flow/spc_top/grid.tcl flow/common/via_procs.tcl $(TOP_FLOW)
 	$(PNR) -log $(TOP)/grid.log flow/spc_top/grid.tcl
 
-$(TOP)/scan.odb: $(TOP)/grid.odb flow/spc_top/scan.tcl $(TOP_FLOW)
+$(TOP)/scan.odb: $(TOP)/grid.odb flow/spc_top/scan.tcl flow/common/scan_procs.tcl $(TOP_FLOW)
 	$(PNR) -log $(TOP)/scan.log flow/spc_top/scan.tcl
 
 $(TOP)/placed.def: $(TOP)/scan.odb flow/spc_top/place.tcl $(TOP_FLOW)
