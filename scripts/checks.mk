@@ -51,12 +51,17 @@ $(CHECKS)/bad_levels/%.log: FORCE
 	grep -E "^$(defect_failure_$(*F))" $@.tmp
 	mv $@.tmp $@
 
-# Scan shift through every chain of each level's last stitched netlist,
-# at spc_top with the partitions' netlists
+# Scan shift through every chain of each level's finished netlist, at
+# spc_top with the partitions' netlists that its views came from. A level
+# that has not yet routed takes SCAN_NETLIST=placed.v or scan.v.
+SCAN_NETLIST ?= final/final.v
+scan_netlists = $(BUILD)/$(1)/$(SCAN_NETLIST) \
+  $(if $(filter spc_top,$(1)),$(TOP_PARTITION_DIR)/spc_chain.v $(TOP_PARTITION_DIR)/spc_basis.v)
+
 scan-shift: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/scan_shift/$(level)/summary.txt)
 
 $(CHECKS)/scan_shift/%/summary.txt: FORCE
-	BUILD=$(BUILD) SCAN_SIMULATOR="$(SCAN_SIMULATOR)" bash scripts/scan_shift.sh $* $(@D)
+	BUILD=$(BUILD) SCAN_SIMULATOR="$(SCAN_SIMULATOR)" bash scripts/scan_shift.sh $* $(@D) $(call scan_netlists,$*)
 
 # The same on a copy of each netlist with one scan input reconnected,
 # which must fail
@@ -64,10 +69,9 @@ test-scan-shift: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/broken_chain/$(level)
 
 $(CHECKS)/broken_chain/%/verdict.log: FORCE
 	@mkdir -p $(@D)
-	set -- $$(BUILD=$(BUILD) bash scripts/scan_shift.sh --netlists $*); \
-	python3 tests/cases/scan_shift/broken_chain.py $$1 $(@D)/broken.v; \
-	shift; \
-	if BUILD=$(BUILD) SCAN_SIMULATOR="$(SCAN_SIMULATOR)" bash scripts/scan_shift.sh $* $(@D) $(@D)/broken.v "$$@" > $@.tmp 2>&1; \
+	python3 tests/cases/scan_shift/broken_chain.py $(firstword $(call scan_netlists,$*)) $(@D)/broken.v
+	if BUILD=$(BUILD) SCAN_SIMULATOR="$(SCAN_SIMULATOR)" bash scripts/scan_shift.sh $* $(@D) $(@D)/broken.v \
+	  $(wordlist 2,3,$(call scan_netlists,$*)) > $@.tmp 2>&1; \
 	then echo "scan shift passed a broken chain of $*"; exit 1; fi
 	grep '^SCAN FAIL' $(@D)/scan_shift.log
 	mv $@.tmp $@

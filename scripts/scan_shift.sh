@@ -1,43 +1,32 @@
 #!/bin/bash
 # scan shift simulation of one level's stitched netlist: every chain must
 # return its own input after exactly the flops that the stitching reported
-# usage: scan_shift.sh LEVEL OUT_DIR [NETLIST..], from make scan-shift;
-#        scan_shift.sh --netlists LEVEL prints the netlists that it takes
+# usage: scan_shift.sh LEVEL OUT_DIR NETLIST [PARTITION_NETLIST..], from
+#        make scan-shift; at spc_top the partitions' netlists follow the top's
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-partitions=$build/spc_top/partitions
 
-# the newest of the level's final, placed and scan netlists; at spc_top
-# with the partition netlists that its views came from
-netlists() {
-  local level=$1
-  local newest
-  newest=$(ls -t $build/$level/final/final.v $build/$level/placed.v $build/$level/scan.v 2>/dev/null | head -n 1 || true)
-  if [ -z "$newest" ]; then
-    echo "no stitched netlist of $level" >&2
-    return 1
-  fi
-  echo "$newest"
-  if [ "$level" = spc_top ]; then
-    echo $partitions/spc_chain.v $partitions/spc_basis.v
-  fi
-}
-
-if [ "${1:-}" = --netlists ]; then
-  netlists "$2"
-  exit 0
+if [ $# -lt 3 ]; then
+  echo "usage: scan_shift.sh LEVEL OUT_DIR NETLIST [PARTITION_NETLIST..]" >&2
+  exit 2
 fi
-
 level=$1
 out=$2
 shift 2
 simulator=${SCAN_SIMULATOR:?run it from make scan-shift, which names the simulator}
 mkdir -p "$out"
-if [ $# -eq 0 ]; then
-  set -- $(netlists "$level")
+for netlist in "$@"; do
+  if [ ! -s "$netlist" ]; then
+    echo "scan shift of $level: no netlist $netlist"
+    exit 1
+  fi
+done
+if [ "$level" = spc_top ] && [ $# -ne 3 ]; then
+  echo "scan shift of spc_top: name the top's, spc_chain's and spc_basis's netlists"
+  exit 1
 fi
 echo "scan shift of $level: $*"
 
@@ -64,9 +53,9 @@ done
 # scan flops in the netlists, each partition counted once a placement
 flops=$(grep -c '^ *SDFH' "$1" || true)
 if [ "$level" = spc_top ]; then
-  for partition in spc_chain spc_basis; do
-    placements=$(grep -c "^ *$partition " "$1" || true)
-    own=$(grep -c '^ *SDFH' $partitions/$partition.v || true)
+  for partition in spc_chain:$2 spc_basis:$3; do
+    placements=$(grep -c "^ *${partition%%:*} " "$1" || true)
+    own=$(grep -c '^ *SDFH' "${partition#*:}" || true)
     flops=$((flops + placements * own))
   done
 fi
