@@ -28,6 +28,40 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 GDS_ALLOW_EMPTY := fake.*
 GDS_BLOCKS :=
 
+# Content stamps: a stage depends on the stamp of the repository files that
+# it reads, besides the build files of the stages before it. scripts/stamp.sh
+# rewrites a stamp only when the hash of its files changes, so that a build
+# folder is reused after a fresh checkout or a touch. stamp_inputs_LEVEL/NAME
+# lists the files of the stamp LEVEL/NAME. The stamps are written while make
+# reads the prerequisites, also under make -n, because a stamp made by a rule
+# of its own counts as new to every later target of a pattern rule with
+# several targets.
+STAMPS := $(BUILD)/stamps
+stamp = $(shell sh scripts/stamp.sh $(STAMPS)/$(1).sum $(stamp_inputs_$(1)))$(STAMPS)/$(1).sum
+
+define level_stamps
+stamp_inputs_$(1)/synth = $$(RTL_$(1)) constraints/$(1)/func.sdc constraints/$(1)/ports.sdc constraints/common/derates.sdc tools/synth.tcl
+stamp_inputs_$(1)/floorplan = flow/$(1)/floorplan.tcl flow/common/floorplan_procs.tcl flow/common/timing.tcl flow/$(1)/settings.tcl \
+  $$(FLOW_COMMON) constraints/$(1)/func.sdc
+stamp_inputs_$(1)/grid = flow/common/grid.tcl flow/common/via_procs.tcl flow/$(1)/settings.tcl $$(FLOW_COMMON)
+stamp_inputs_$(1)/scan = flow/common/scan.tcl flow/common/scan_procs.tcl flow/common/density.tcl flow/common/timing.tcl \
+  flow/$(1)/settings.tcl $$(FLOW_COMMON)
+stamp_inputs_$(1)/place = flow/common/place.tcl flow/common/threshold.tcl flow/common/density.tcl flow/common/timing.tcl \
+  flow/$(1)/settings.tcl $$(FLOW_COMMON)
+stamp_inputs_$(1)/cts = flow/common/cts.tcl flow/common/clock_procs.tcl flow/$(1)/settings.tcl $$(ROUTE_COMMON) constraints/$(1)/func.sdc
+stamp_inputs_$(1)/global_route = flow/common/global_route.tcl flow/common/route_procs.tcl flow/$(1)/settings.tcl $$(ROUTE_COMMON)
+stamp_inputs_$(1)/detail_route = flow/common/detail_route.tcl flow/$(1)/settings.tcl $$(ROUTE_COMMON)
+stamp_inputs_$(1)/eco = flow/common/eco.tcl flow/common/threshold.tcl flow/$(1)/settings.tcl $$(ROUTE_COMMON)
+stamp_inputs_$(1)/finish = flow/common/finish.tcl flow/$(1)/settings.tcl $$(ROUTE_COMMON)
+stamp_inputs_$(1)/gds = flow/common/gds.py
+stamp_inputs_$(1)/view_sdc = constraints/$(1)/func.sdc constraints/$(1)/ports.sdc
+stamp_inputs_$(1)/abstract = flow/common/abstract.tcl $$(FLOW_COMMON)
+stamp_inputs_$(1)/timing_model = flow/common/timing_model.tcl constraints/common/derates.sdc $$(FLOW_COMMON)
+stamp_inputs_$(1)/check_floorplan = scripts/check_floorplan.tcl flow/$(1)/settings.tcl
+stamp_inputs_$(1)/moved_pin = scripts/check_floorplan.tcl tests/cases/check_floorplan/moved_pin.tcl
+endef
+$(foreach level,$(LEVELS) spc_top,$(eval $(call level_stamps,$(level))))
+
 .PHONY: all synth place final views check-floorplan test-check-floorplan clean $(LEVELS) $(addprefix synth-,$(LEVELS) spc_top) \
   $(addprefix final-,$(LEVELS)) $(addprefix views-,$(LEVELS))
 .DELETE_ON_ERROR:
@@ -52,51 +86,51 @@ $(addprefix synth-,$(LEVELS) spc_top): synth-%: $(BUILD)/%/synth/synth.v
 # routed partition and its views for spc_top
 $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final/final.def $(BUILD)/%/final/final.gds
 $(addprefix views-,$(LEVELS)): views-%: $$(addprefix $(BUILD)/$$*/views/$$*,.lef _slow.lib _typical.lib _fast.lib)
-$(BUILD)/%/synth/synth.v: $$(RTL_$$*) constraints/$$*/func.sdc constraints/$$*/ports.sdc constraints/common/derates.sdc tools/synth.tcl
+$(BUILD)/%/synth/synth.v: $$(call stamp,$$*/synth)
 	@mkdir -p $(@D)
 	SYNTH_KEEP_MODULES="$(KEEP_MODULES_$*)" $(SYNTH) $* $(@D) constraints/$*/func.sdc $(THREADS) "$(BLACKBOXES_$*)" $(RTL_$*) > $(@D)/synth.log 2>&1
 
 # layout stages, each from the database of the one before
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v flow/%/floorplan.tcl flow/%/settings.tcl $(FLOW_COMMON) constraints/%/func.sdc
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v $$(call stamp,$$*/floorplan)
 	@mkdir -p $(BUILD)/$*/reports
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/floorplan.log flow/$*/floorplan.tcl
 
-$(BUILD)/%/grid.odb: $(BUILD)/%/floorplan.odb flow/common/grid.tcl flow/common/via_procs.tcl flow/%/settings.tcl $(FLOW_COMMON)
+$(BUILD)/%/grid.odb: $(BUILD)/%/floorplan.odb $$(call stamp,$$*/grid)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/grid.log flow/common/grid.tcl
 
-$(BUILD)/%/scan.odb: $(BUILD)/%/grid.odb flow/common/scan.tcl flow/common/scan_procs.tcl flow/%/settings.tcl $(FLOW_COMMON)
+$(BUILD)/%/scan.odb: $(BUILD)/%/grid.odb $$(call stamp,$$*/scan)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/scan.log flow/common/scan.tcl
 
-$(BUILD)/%/placed.def: $(BUILD)/%/scan.odb flow/common/place.tcl flow/%/settings.tcl $(FLOW_COMMON)
+$(BUILD)/%/placed.def: $(BUILD)/%/scan.odb $$(call stamp,$$*/place)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/place.log flow/common/place.tcl
 
 # clock tree, global and detailed routing, fill, each from the database of
 # the one before
-$(BUILD)/%/cts.odb: $(BUILD)/%/placed.def flow/common/cts.tcl flow/common/clock_procs.tcl flow/%/settings.tcl $(ROUTE_COMMON) constraints/%/func.sdc
+$(BUILD)/%/cts.odb: $(BUILD)/%/placed.def $$(call stamp,$$*/cts)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/cts.log flow/common/cts.tcl
 
-$(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb flow/common/global_route.tcl flow/common/route_procs.tcl flow/%/settings.tcl $(ROUTE_COMMON)
+$(BUILD)/%/global_route.odb: $(BUILD)/%/cts.odb $$(call stamp,$$*/global_route)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/global_route.log flow/common/global_route.tcl
 
-$(BUILD)/%/routed.odb: $(BUILD)/%/global_route.odb flow/common/detail_route.tcl flow/%/settings.tcl $(ROUTE_COMMON)
+$(BUILD)/%/routed.odb: $(BUILD)/%/global_route.odb $$(call stamp,$$*/detail_route)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/detail_route.log flow/common/detail_route.tcl
 
 # threshold swaps on the routed database for the last setup misses
-$(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb flow/common/eco.tcl flow/common/threshold.tcl flow/%/settings.tcl $(ROUTE_COMMON)
+$(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb $$(call stamp,$$*/eco)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/eco.log flow/common/eco.tcl
 
-$(BUILD)/%/final/final.odb $(BUILD)/%/final/final.def $(BUILD)/%/final/final.v $(BUILD)/%/final/final.spef: $(BUILD)/%/eco.odb flow/common/finish.tcl flow/%/settings.tcl $(ROUTE_COMMON)
+$(BUILD)/%/final/final.odb $(BUILD)/%/final/final.def $(BUILD)/%/final/final.v $(BUILD)/%/final/final.spef: $(BUILD)/%/eco.odb $$(call stamp,$$*/finish)
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/finish.log flow/common/finish.tcl
 
 # GDS: the DEF with the kit's cell layouts
-$(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def flow/common/gds.py
+$(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def $$(call stamp,$$*/gds)
 	klayout -zz -r flow/common/gds.py -rd def_file=$< -rd top=$* -rd out=$@ -rd platform=$(PLATFORM) \
 	  -rd "lefs=$(GDS_LEFS)" -rd "cells=$(GDS_CELLS)" -rd "blocks=$(GDS_BLOCKS)" -rd "allow_empty=$(GDS_ALLOW_EMPTY)" > $(BUILD)/$*/gds.log 2>&1 \
 	  || { tail $(BUILD)/$*/gds.log; exit 1; }
 
 # Views of the partition, each in a session of its own. The timing views
 # take the partition's constraints without set_driving_cell.
-$(BUILD)/%/views/func.sdc: constraints/%/func.sdc constraints/%/ports.sdc
+$(BUILD)/%/views/func.sdc: $$(call stamp,$$*/view_sdc)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' constraints/$*/ports.sdc > $(@D)/ports.sdc
 	sed 's|constraints/$*/ports.sdc|$(@D)/ports.sdc|' constraints/$*/func.sdc > $@
@@ -104,10 +138,10 @@ $(BUILD)/%/views/func.sdc: constraints/%/func.sdc constraints/%/ports.sdc
 	! grep -q set_driving_cell $@ $(@D)/ports.sdc
 
 define view_rules
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final/final.odb flow/common/abstract.tcl $(FLOW_COMMON)
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final/final.odb $$$$(call stamp,$(1)/abstract)
 	LEVEL=$(1) $$(PNR) -log $(BUILD)/$(1)/views/abstract.log flow/common/abstract.tcl
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.spef $(BUILD)/$(1)/views/func.sdc flow/common/timing_model.tcl constraints/common/derates.sdc $(FLOW_COMMON)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.spef $(BUILD)/$(1)/views/func.sdc $$$$(call stamp,$(1)/timing_model)
 	LEVEL=$(1) CORNER=$$* $$(PNR) -log $(BUILD)/$(1)/views/timing_model_$$*.log flow/common/timing_model.tcl
 endef
 $(foreach level,$(LEVELS) spc_top,$(eval $(call view_rules,$(level))))
@@ -130,14 +164,14 @@ views-spc_top: $(addprefix $(BUILD)/spc_top/views/spc_top,.lef _slow.lib _typica
 handoff: final-spc_top views-spc_chain views-spc_basis views-spc_top budget-table
 
 # floorplan and scan targets held against the placed database
-$(BUILD)/%/check_floorplan.log: $(BUILD)/%/placed.def scripts/check_floorplan.tcl flow/%/settings.tcl
+$(BUILD)/%/check_floorplan.log: $(BUILD)/%/placed.def $$(call stamp,$$*/check_floorplan)
 	LEVEL=$* $(PNR) scripts/check_floorplan.tcl > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 # the check must fail on a partition with a pin moved off its edge
 test-check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/tests/$(level)/moved_pin.log)
 
-$(BUILD)/tests/%/moved_pin.log: $(BUILD)/%/placed.def scripts/check_floorplan.tcl tests/cases/check_floorplan/moved_pin.tcl
+$(BUILD)/tests/%/moved_pin.log: $(BUILD)/%/placed.def $$(call stamp,$$*/moved_pin)
 	@mkdir -p $(@D)
 	LEVEL=$* $(PNR) tests/cases/check_floorplan/moved_pin.tcl > $(@D)/moved_pin_generator.log 2>&1
 	if LEVEL=$* CHECK_DB=$(BUILD)/tests/$*/moved_pin.odb $(PNR) scripts/check_floorplan.tcl > $@.tmp 2>&1; \
@@ -150,7 +184,7 @@ signoff-early-%: $(BUILD)/%/placed.def
 	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def --out $(BUILD)/signoff_early/$*
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) spc_top signoff_early tests)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) spc_top signoff_early tests stamps)
 
 # no control output unknown after reset, in a four-state simulation
 .PHONY: xcheck

@@ -96,7 +96,12 @@ FORCE:
 # negative slack that the pending list doesn't name
 check-final: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/final/$(level).log)
 
-$(CHECKS)/final/%.log: $(BUILD)/%/final/final.odb $(BUILD)/%/final/final.spef scripts/check_final.tcl signoff/pending
+stamp_inputs_spc_chain/check_final = scripts/check_final.tcl signoff/pending
+stamp_inputs_spc_basis/check_final = $(stamp_inputs_spc_chain/check_final)
+stamp_inputs_spc_top/check_final = $(stamp_inputs_spc_chain/check_final)
+stamp_inputs_spc_basis/damage = scripts/check_final.tcl tests/cases/check_final/damage.tcl
+
+$(CHECKS)/final/%.log: $(BUILD)/%/final/final.odb $(BUILD)/%/final/final.spef $$(call stamp,$$*/check_final)
 	@mkdir -p $(@D)
 	LEVEL=$* $(PNR) scripts/check_final.tcl > $@.tmp 2>&1 || { grep -v '^PASS' $@.tmp | tail -n 20; exit 1; }
 	mv $@.tmp $@
@@ -104,7 +109,7 @@ $(CHECKS)/final/%.log: $(BUILD)/%/final/final.odb $(BUILD)/%/final/final.spef sc
 # a copy of the basis with an unrouted net and a loose supply pin must fail
 test-check-final: $(CHECKS)/bad_final/spc_basis.log
 
-$(CHECKS)/bad_final/%.log: $(BUILD)/%/final/final.odb scripts/check_final.tcl tests/cases/check_final/damage.tcl
+$(CHECKS)/bad_final/%.log: $(BUILD)/%/final/final.odb $$(call stamp,$$*/damage)
 	@mkdir -p $(@D)
 	LEVEL=$* OUT_DB=$(@D)/$*.odb $(PNR) tests/cases/check_final/damage.tcl > $(@D)/$*_generator.log 2>&1 \
 	  || { tail -n 5 $(@D)/$*_generator.log; exit 1; }

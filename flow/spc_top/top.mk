@@ -37,22 +37,29 @@ $(TOP_PARTITION_DIR)/spc_basis_%.lib: $(BUILD)/spc_basis/views/spc_basis_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# layout stages
-$(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(TOP_VIEWS) flow/spc_top/floorplan.tcl flow/common/floorplan_procs.tcl $(TOP_FLOW) constraints/spc_top/func.sdc
+# layout stages, with the stamps of the top's own scripts
+stamp_inputs_spc_top/floorplan = flow/spc_top/floorplan.tcl flow/common/floorplan_procs.tcl flow/common/timing.tcl $(TOP_FLOW) \
+  constraints/spc_top/func.sdc
+stamp_inputs_spc_top/grid = flow/spc_top/grid.tcl flow/common/via_procs.tcl $(TOP_FLOW)
+stamp_inputs_spc_top/scan = flow/spc_top/scan.tcl flow/common/scan_procs.tcl flow/common/density.tcl flow/common/timing.tcl $(TOP_FLOW)
+stamp_inputs_spc_top/place = flow/spc_top/place.tcl flow/common/threshold.tcl flow/common/density.tcl flow/common/timing.tcl $(TOP_FLOW)
+
+$(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(TOP_VIEWS) $$(call stamp,spc_top/floorplan)
 	$(PNR) -log $(TOP)/floorplan.log flow/spc_top/floorplan.tcl
 
-$(TOP)/grid.odb: $(TOP)/floorplan.odb flow/spc_top/grid.tcl flow/common/via_procs.tcl $(TOP_FLOW)
+$(TOP)/grid.odb: $(TOP)/floorplan.odb $$(call stamp,spc_top/grid)
 	$(PNR) -log $(TOP)/grid.log flow/spc_top/grid.tcl
 
-$(TOP)/scan.odb: $(TOP)/grid.odb flow/spc_top/scan.tcl flow/common/scan_procs.tcl $(TOP_FLOW)
+$(TOP)/scan.odb: $(TOP)/grid.odb $$(call stamp,spc_top/scan)
 	$(PNR) -log $(TOP)/scan.log flow/spc_top/scan.tcl
 
-$(TOP)/placed.def: $(TOP)/scan.odb flow/spc_top/place.tcl $(TOP_FLOW)
+$(TOP)/placed.def: $(TOP)/scan.odb $$(call stamp,spc_top/place)
 	$(PNR) -log $(TOP)/place.log flow/spc_top/place.tcl
 
 # clock tree, routing, threshold swaps and fill by the common stages,
 # against the partitions' views; the GDS takes in the partitions' own
-$(TOP)/cts.odb: $(TOP_VIEWS) $(TOP_FLOW)
+$(TOP)/cts.odb: $(TOP_VIEWS)
+stamp_inputs_spc_top/cts += $(TOP_FLOW)
 $(TOP)/final/final.gds: GDS_LEFS += $(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef
 $(TOP)/final/final.gds: GDS_BLOCKS = spc_chain=$(BUILD)/spc_chain/final/final.gds spc_basis=$(BUILD)/spc_basis/final/final.gds
 $(TOP)/final/final.gds: $(BUILD)/spc_chain/final/final.gds $(BUILD)/spc_basis/final/final.gds
@@ -67,12 +74,16 @@ FLAT_INPUTS := $(TOP)/final/final.v $(TOP)/final/final.spef $(TOP_VIEWS)
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.txt)
 budget-table: $(FLAT)/budget_table.rst
 
-$(FLAT)/%/summary.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl flow/spc_top/corners.tcl constraints/spc_top/func.sdc constraints/spc_top/shift.sdc
+stamp_inputs_flat/timing = scripts/flat_timing.tcl flow/spc_top/corners.tcl constraints/spc_top/func.sdc constraints/spc_top/shift.sdc \
+  constraints/spc_top/ports.sdc constraints/common/derates.sdc
+stamp_inputs_flat/budget_table = scripts/budget_table.tcl
+
+$(FLAT)/%/summary.txt: $(FLAT_INPUTS) $$(call stamp,flat/timing)
 	@mkdir -p $(@D)
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	  $(PNR) -log $(FLAT)/$*.log scripts/flat_timing.tcl
 
-$(FLAT)/budget_table.rst: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt scripts/budget_table.tcl
+$(FLAT)/budget_table.rst: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt $$(call stamp,flat/budget_table)
 	tclsh scripts/budget_table.tcl $(FLAT)/func_slow $(FLAT)/func_fast $@
 
 # The budget record's tables before and after the rebudget, kept in the
