@@ -60,8 +60,8 @@ $(TOP)/placed.def: $(TOP)/scan.odb $$(call stamp,spc_top/place)
 # against the partitions' views; the GDS takes in the partitions' own
 $(TOP)/cts.odb: $(TOP_VIEWS)
 stamp_inputs_spc_top/cts += $(TOP_FLOW)
-$(TOP)/final/final.gds: GDS_LEFS += $(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef
-$(TOP)/final/final.gds: GDS_BLOCKS = spc_chain=$(BUILD)/spc_chain/final/final.gds spc_basis=$(BUILD)/spc_basis/final/final.gds
+$(TOP)/final/final.gds: private GDS_LEFS += $(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef
+$(TOP)/final/final.gds: private GDS_BLOCKS = spc_chain=$(BUILD)/spc_chain/final/final.gds spc_basis=$(BUILD)/spc_basis/final/final.gds
 $(TOP)/final/final.gds: $(BUILD)/spc_chain/final/final.gds $(BUILD)/spc_basis/final/final.gds
 
 # Flat timing of both levels from their finished netlists and parasitics,
