@@ -22,20 +22,26 @@ equiv_comma := ,
 equiv_space := $() $()
 EQUIV_LIBERTY := $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
 
+# content stamps of the repository files that each step reads
+$(foreach level,$(EQUIV_LEVELS),$(eval stamp_inputs_$(level)/equiv_ref = $$(RTL_$(level)) tools/equiv.mk))
+$(foreach level,$(EQUIV_LEVELS),$(eval stamp_inputs_$(level)/equiv_job = tools/equiv.yaml tools/equiv_$(level).yaml tools/equiv.mk))
+stamp_inputs_equiv/drop_outputs = scripts/drop_outputs.tcl
+stamp_inputs_equiv/change_gate = tests/cases/equiv/change_gate.tcl
+
 # Reference: the RTL as one flat module of word-level cells, with the scan
 # outputs taken off, since the RTL ties them to 0 and layout stitches them.
-$(BUILD)/%/equiv/in/ref.v: $$(RTL_$$*) tools/equiv.mk
+$(BUILD)/%/equiv/in/ref.v: $$(call stamp,$$*/equiv_ref)
 	@mkdir -p $(@D)
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
 	  --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_$*) > $(@D)/ref.log 2>&1 \
 	  || { tail $(@D)/ref.log; exit 1; }
 
 # candidate: a copy of the netlist with its scan outputs turned into wires
-$(BUILD)/%/equiv/in/net.v: $$(EQUIV_NETLIST_$$*) scripts/drop_outputs.tcl
+$(BUILD)/%/equiv/in/net.v: $$(EQUIV_NETLIST_$$*) $$(call stamp,equiv/drop_outputs)
 	@mkdir -p $(@D)
 	tclsh scripts/drop_outputs.tcl $< $@ scan_out
 
-$(BUILD)/%/equiv/job.yaml: tools/equiv.yaml tools/equiv_%.yaml tools/equiv.mk $(BUILD)/%/synth/synth.v
+$(BUILD)/%/equiv/job.yaml: $(BUILD)/%/synth/synth.v $$(call stamp,$$*/equiv_job)
 	@mkdir -p $(@D)
 	sed -e "s|@TOP@|$*|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|$(realpath $(BUILD))/$*/synth/stages|" \
 	  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv.yaml > $@.tmp
@@ -66,7 +72,7 @@ EQUIV_BAD := $(BUILD)/tests/equiv/$(EQUIV_BAD_LEVEL)
 
 test-equiv-bad-input: $(EQUIV_BAD)/rejected.log
 
-$(EQUIV_BAD)/in/net.v: $(BUILD)/$(EQUIV_BAD_LEVEL)/equiv/in/net.v tests/cases/equiv/change_gate.tcl
+$(EQUIV_BAD)/in/net.v: $(BUILD)/$(EQUIV_BAD_LEVEL)/equiv/in/net.v $$(call stamp,equiv/change_gate)
 	@mkdir -p $(@D)
 	tclsh tests/cases/equiv/change_gate.tcl $< $@
 
