@@ -158,10 +158,9 @@ $(BUILD)/ports/%/ports.tsv: $(BUILD)/$$(*D)/final/final.odb $(BUILD)/$$(*D)/fina
 	LEVEL=$(*D) MODE=$(firstword $(subst _, ,$(*F))) CORNER=$(lastword $(subst _, ,$(*F))) \
 	  $(PNR) -log $(@D)/port_timing.log scripts/port_timing.tcl
 
-# the views that chip integration takes, from the finished levels
-.PHONY: handoff views-spc_top
+# spc_top's own abstract and timing views
+.PHONY: views-spc_top
 views-spc_top: $(addprefix $(BUILD)/spc_top/views/spc_top,.lef _slow.lib _typical.lib _fast.lib)
-handoff: final-spc_top views-spc_chain views-spc_basis views-spc_top budget-table
 
 # floorplan and scan targets held against the placed database
 $(BUILD)/%/check_floorplan.log: $(BUILD)/%/placed.def $$(call stamp,$$*/check_floorplan)
@@ -184,7 +183,7 @@ signoff-early-%: $(BUILD)/%/placed.def
 	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def --out $(BUILD)/signoff_early/$*
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) spc_top signoff_early tests stamps)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) spc_top signoff_early tests stamps handoff)
 
 # no control output unknown after reset, in a four-state simulation
 .PHONY: xcheck
@@ -199,6 +198,9 @@ include scripts/checks.mk
 
 # equivalence of each level's last netlist with its RTL
 include tools/equiv.mk
+
+# the hand-off views for chip integration, and their check
+include scripts/handoff.mk
 
 # layout picture for the documents, from the finished top
 .PHONY: picture
