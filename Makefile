@@ -202,13 +202,23 @@ include tools/equiv.mk
 # the hand-off views for chip integration, and their check
 include scripts/handoff.mk
 
-# layout picture for the documents, from the finished top
+# Layout pictures for the documents, from the finished DEFs: the top with
+# its partitions and macros, and a routed chain. Both are committed.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+PICTURE_PARTITIONS := spc_chain=$(BUILD)/spc_chain/final/final.def spc_basis=$(BUILD)/spc_basis/final/final.def
+
 .PHONY: picture
-picture: $(BUILD)/spc_top/final/final.def
-	@mkdir -p doc/figures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/spc_top/final/final.def PICTURE_PNG=doc/figures/spc_top.png \
-	  PICTURE_LEFS="$(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef" \
-	  openroad -exit -no_splash scripts/picture.tcl
+picture: doc/figures/spc_top.png doc/figures/spc_chain.png
+
+doc/figures/spc_top.png: $(BUILD)/spc_top/final/final.def $(BUILD)/spc_chain/final/final.def $(BUILD)/spc_basis/final/final.def \
+  $(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef scripts/picture.py
+	$(PYTHON) scripts/picture.py --level spc_top --def $< --out $@ \
+	  --lef $(PICTURE_LEFS) $(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef --partition $(PICTURE_PARTITIONS)
+
+doc/figures/spc_chain.png: $(BUILD)/spc_chain/final/final.def scripts/picture.py
+	$(PYTHON) scripts/picture.py --level spc_chain --def $< --out $@ --lef $(PICTURE_LEFS)
 
 # every check of a landing; the last line counts them
 .PHONY: ci
