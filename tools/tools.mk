@@ -22,3 +22,6 @@ XCHECK_SIMULATOR = $(POPPY) sim --top xcheck_tb --timescale 1ns/1ps --threads 4 
 # scan shift simulation of a netlist with the kit's cell models, from a
 # file list
 SCAN_SIMULATOR = $(POPPY) sim --top scan_shift_tb --timescale 1ns/1ps --threads 4 --seed 1 -nospecify -f
+
+# the testbench at RTL, from a file list and the plusargs of one run
+BENCH_SIMULATOR = $(POPPY) sim --top spc_tb --timescale 1ns/1ps --threads 1 --seed 1 -f
