@@ -88,6 +88,20 @@ $(CHECKS)/lost_reset/verdict.log: FORCE
 	grep '^XCHECK FAIL' $(@D)/run/xcheck.log
 	mv $@.tmp $@
 
+# The testbench's runs at RTL at other values of the sizing parameter, on a
+# copy of the RTL with TONES changed. Outside CI: the RTL is written for
+# K = 8, where the lane schedule and bank map hold.
+TONES_VALUES ?= 6 8 10
+
+.PHONY: bench-tones
+bench-tones: $(foreach tones,$(TONES_VALUES),$(CHECKS)/tones/$(tones).log)
+
+$(CHECKS)/tones/%.log: FORCE
+	@mkdir -p $(@D)
+	BENCH_SIMULATOR="$(BENCH_SIMULATOR)" bash scripts/bench_tones.sh $* $(CHECKS)/tones/$* > $@.tmp 2>&1 \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 .PHONY: FORCE
 FORCE:
 
