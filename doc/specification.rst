@@ -31,6 +31,24 @@ longest update interval    16 samples, 80 cycles
 mean update interval       15.5 samples, 77.5 cycles
 ========================== ===================================
 
+The RTL is built and simulated at K = 8. It has been synthesized, laid out and run
+through sign-off at that value alone. The lane schedule and the bank map below are
+written for K = 8, and the context table holds one macro, so the RTL does not work at
+other values. The testbench's nine runs were run on the RTL at K = 6, 8 and 10 in the
+simulator (``make bench-tones``), with these results.
+
+===== ========== =================================================================
+K     runs pass  failure
+===== ========== =================================================================
+6     0 of 9     every sample leaves the chains as 0, so each run reports
+                 mismatches from sample 0 on and a cancellation depth of 0 dB
+8     8 of 9     ``spaced`` at the simulator's seed 1: the guards act on chain 1,
+                 whose tones the schedule separates. Seeds 2 to 8 pass, and so does
+                 the run in sign-off's bench (r07)
+10    0 of 9     as at K = 6, and reads of the weights of tones 8 and 9 (from
+                 0x1140 in chain 0's window) answer SLVERR
+===== ========== =================================================================
+
 
 Data flow
 ---------
@@ -656,6 +674,23 @@ spc_chain   60,000   77,742  174.3 x 117.2             x = 12.1 (R0), 272.2 (MY)
 spc_basis   35,000   21,591  66.2 x 162.0              (196.1, 51.8)
 spc_top     20,000   9,015   447.8 x 268.4 (die)
 =========== ======== ======= ========================= ===========================
+
+The size estimates are therefore exceeded, and the planned size of the design is
+corrected here at K = 8. K is held there by the 25 SRAM macros of the requirements,
+because the macro count is 4 x K/2 P banks, eight quarter-wave tables and one
+context table for every 128 of the 16K table words. That gives 25 at K = 8 only (21
+at K = 6 and 30 at K = 10). The requirements plan about 300,000 placed cells. At
+K = 8 the design has 341,173 cells from synthesis over both levels and 407,320
+placed cells after routing, not counting fill and tap cells (r07).
+
+=========== ============== ================= ===================== ===============
+level       planned cells  placements        synthesized (r07)     placed (r07)
+=========== ============== ================= ===================== ===============
+spc_chain   60,000         4                 77,640 each           92,263 each
+spc_basis   35,000         1                 21,577                25,095
+spc_top     20,000         1 (own logic)     9,036                 13,173
+all         about 300,000                    341,173               407,320
+=========== ============== ================= ===================== ===============
 
 The channels are 9.72 um between the west chains and u_basis, 9.88 um between u_basis
 and the east chains and 8.10 um between the lower and upper chains. The strips take
