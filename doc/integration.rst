@@ -269,15 +269,15 @@ every corner holds the same parasitics. The SPEF is the flow's own extraction, f
 which the timing models were written. Sign-off extracts again with its own via
 resistances, and its slack can differ by a few ps. On spc_basis at SS the hand-off
 netlist, SPEF and SDC give +11.1 ps in a plain timer, and sign-off +17.5 ps (r07).
-Each SDC stands
-alone. It is the level's own constraints read on its routed database with
-propagated clocks and written back with every port delay resolved to its value and
-to the register clock pin nearest the mean clock arrival at that corner. The
-committed constraints instead source a helper of the sign-off install that finds
-that pin while the constraints are read. The functional SDCs hold ``scan_en`` at 0,
-and the SRAM derates of each corner are written out. The timing models were
-written from constraints without a driving cell on the ports, so the chip's own
-drivers count in their place.
+
+Each SDC stands alone. It is the level's own constraints read on its routed database
+with propagated clocks and written back with every port delay resolved to its value
+and to the register clock pin nearest the mean clock arrival at that corner. The
+committed constraints instead source a Tcl file of the sign-off install
+(``sdc.tcl``), which finds that pin while the constraints are read. The functional
+SDCs hold ``scan_en`` at 0, and the SRAM derates of each corner are written out. The
+timing models were written from constraints without a driving cell on the ports, so
+the chip's own drivers count in their place.
 
 Manifest
 ~~~~~~~~
@@ -328,7 +328,7 @@ file                                 content                                    
 ``sdc/spc_basis_shift_slow.sdc``     spc_basis, shift mode, slow corner                handoff-sdc      r07
 ``sdc/spc_basis_shift_typical.sdc``  spc_basis, shift mode, typical corner             handoff-sdc      r07
 ``sdc/spc_basis_shift_fast.sdc``     spc_basis, shift mode, fast corner                handoff-sdc      r07
-``budget/budget.rst``                budget record, flat timing of both levels         budget-table     r07
+``budget/budget.rst``                budget record, flat timing of both levels         flat-timing      r07
 ``budget/budget_before.rst``         port slack per placement, first budget            budget-before    r07
 ``budget/budget_after.rst``          port slack per placement, second budget           budget-after     r07
 ``power/sram_power.csv``             SRAM powers for IR drop, estimates                handoff          r07

@@ -47,8 +47,8 @@ port                           dir   width   clock     edge   function
 ``s_axi_rvalid``               out   1       cfg_clk   west
 ``s_axi_rready``               in    1       cfg_clk   west
 ``scan_en``                    in    1       shift     west   scan shift enable
-``scan_in``                    in    40      shift     west   scan chain inputs
-``scan_out``                   out   40      shift     west   scan chain outputs
+``scan_in``                    in    44      shift     west   scan chain inputs
+``scan_out``                   out   44      shift     west   scan chain outputs
 ============================== ===== ======= ========= ====== ===============================
 
 cfg_clk rises with every second rising edge of clk, within 20 ps of it either way.
