@@ -680,16 +680,17 @@ corrected here at K = 8. K is held there by the 25 SRAM macros of the requiremen
 because the macro count is 4 x K/2 P banks, eight quarter-wave tables and one
 context table for every 128 of the 16K table words. That gives 25 at K = 8 only (21
 at K = 6 and 30 at K = 10). The requirements plan about 300,000 placed cells. At
-K = 8 the design has 341,173 cells from synthesis over both levels and 407,320
-placed cells after routing, not counting fill and tap cells (r07).
+K = 8 the design has 341,575 cells from synthesis over both levels and 407,320
+placed cells after routing, not counting fill and tap cells (r07). The planned size
+is therefore about 410,000 placed cells.
 
 =========== ============== ================= ===================== ===============
 level       planned cells  placements        synthesized (r07)     placed (r07)
 =========== ============== ================= ===================== ===============
-spc_chain   60,000         4                 77,640 each           92,263 each
-spc_basis   35,000         1                 21,577                25,095
-spc_top     20,000         1 (own logic)     9,036                 13,173
-all         about 300,000                    341,173               407,320
+spc_chain   60,000         4                 77,738 each           92,263 each
+spc_basis   35,000         1                 21,582                25,095
+spc_top     20,000         1 (own logic)     9,041                 13,173
+all         about 300,000                    341,575               407,320
 =========== ============== ================= ===================== ===============
 
 The channels are 9.72 um between the west chains and u_basis, 9.88 um between u_basis
