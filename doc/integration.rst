@@ -250,8 +250,9 @@ The block is not signed off. These items stand open, each with its figure.
   been run whole again (r07).
 * The equivalence checker gives no answer on spc_chain after 2,357 s, also on its
   synthesized netlist. Sign-off's own equivalence check passes on every level (r07).
-* The second port budget has not been written, so the budget record holds only the
-  table before the rebudget.
+* The partitions' constraints carry the second port budget, but no layout closed on
+  it has been timed flat yet, so the budget record's table after the rebudget has
+  no rows. The views of r07 were closed on the first budget.
 
 
 Hand-off views

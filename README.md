@@ -40,8 +40,9 @@ open in `signoff/pending`, each with its figure:
 - The equivalence checker gives no answer on `spc_chain` after 2,357 s,
   while sign-off's own equivalence check passes.
 
-The second port budget has not been written yet, so the budget record holds
-only the table before the rebudget, and `make handoff` fails until it exists.
+The partitions' constraints carry the second port budget, but no layout
+closed on it has been timed flat yet, so the budget record's table after the
+rebudget (r07 holds the one before) has no rows.
 
 | target | specification | measured | run |
 |---|---|---|---|
