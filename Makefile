@@ -39,6 +39,11 @@ GDS_BLOCKS :=
 STAMPS := $(BUILD)/stamps
 stamp = $(shell sh scripts/stamp.sh $(STAMPS)/$(1).sum $(stamp_inputs_$(1)))$(STAMPS)/$(1).sum
 
+# A stamp has no recipe of its own. Without this rule make would search its
+# implicit rules for one, which can reach a stage's targets through
+# intermediate files.
+$(STAMPS)/%.sum: ;
+
 define level_stamps
 stamp_inputs_$(1)/synth = $$(RTL_$(1)) constraints/$(1)/func.sdc constraints/$(1)/ports.sdc constraints/common/derates.sdc tools/synth.tcl
 stamp_inputs_$(1)/floorplan = flow/$(1)/floorplan.tcl flow/common/floorplan_procs.tcl flow/common/timing.tcl flow/$(1)/settings.tcl \
