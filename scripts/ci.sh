@@ -79,6 +79,11 @@ step equiv-bad-input make test-equiv-bad-input
 step check-final make check-final
 step check-final-bad-input make test-check-final
 
+# the hand-off views against the manifest of the integration notes, and
+# the check's failure on a folder with a file missing and one empty
+step handoff make THREADS="$threads" views-spc_top handoff
+step handoff-bad-input make test-check-handoff
+
 # floorplan, threshold and scan targets of every level
 step check-floorplan make check-floorplan
 step check-floorplan-bad-input make test-check-floorplan

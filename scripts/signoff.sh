@@ -46,6 +46,10 @@ step scan-shift make scan-shift
 step xcheck make xcheck
 step flat-timing make THREADS="$threads" flat-timing budget-table
 
+# the views for chip integration, held to the manifest of the integration
+# notes
+step handoff make THREADS="$threads" views-spc_top handoff
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
