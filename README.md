@@ -104,9 +104,9 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at every level, the four-state reset check, the flow of every level
 at full size through routing, fill and GDS (the partitions, their views,
 then the top), the equivalence checker on each level's last netlist, the
-checks of the finished databases, of the floorplan, threshold and scan
-targets and the scan shift simulation (each also on a damaged input, which
-it must reject), and the early sign-off of every placed level, and ends
+checks of the finished databases, of the hand-off views against their
+manifest, of the floorplan, threshold and scan targets and the scan shift
+simulation (each also on a damaged input, which it must reject), and the early sign-off of every placed level, and ends
 with a line of counts. A step whose miss `signoff/pending` lists under its
 own key is reported as that miss. It took 38 minutes at 8 threads on a
 clean clone.
