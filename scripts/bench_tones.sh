@@ -1,7 +1,4 @@
 #!/bin/bash
-# The testbench's runs at RTL on a copy of the RTL with TONES = K, as
-# sign-off lists them for spc_top. Writes one line for each run into
-# OUT_DIR/results.txt and fails when any run fails.
 # usage: bench_tones.sh K OUT_DIR, from make bench-tones
 set -uo pipefail
 
@@ -21,7 +18,7 @@ ls models/fakeram7_128x64.sv models/fakeram7_256x32.sv models/fakeregfile_64x64.
    tb/spc_model_pkg.sv tb/spc_bench_pkg.sv tb/spc_axi_master.sv tb/spc_dfe_driver.sv tb/spc_out_monitor.sv \
    tb/spc_tb.sv > "$out/files.f"
 
-# the runs, each a line of plusargs
+# the runs that sign-off lists for spc_top, each a line of plusargs
 python3 -c 'import json; [print(run) for run in json.load(open("designs/spc_top.json"))["bench"]["plusargs"]]' > "$out/runs.txt"
 
 number=0

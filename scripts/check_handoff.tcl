@@ -1,7 +1,4 @@
 # usage: tclsh scripts/check_handoff.tcl HANDOFF_DIR MANIFEST
-# Every file that the manifest of the integration notes lists must exist in
-# the hand-off folder and not be empty, and the folder may hold no file that
-# the manifest leaves out.
 lassign $argv folder manifest
 
 # manifest rows: a file name in literal quotes, first in its table row,
@@ -28,6 +25,7 @@ if {[llength $listed] == 0} {
   exit 1
 }
 
+# each listed file, present and not empty
 set failures 0
 foreach name $listed {
   set path [file join $folder $name]

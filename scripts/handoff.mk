@@ -25,7 +25,7 @@ handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), 
 
 # Stand-alone constraints of each level, mode and corner: the level's SDC
 # read on its routed database and written with the port delays resolved,
-# since the committed ones source a helper of the sign-off install
+# since the committed ones source a Tcl file of the sign-off install
 define resolved_sdc_rules
 stamp_inputs_$(1)/resolved_sdc = flow/common/resolved_sdc.tcl flow/$(1)/settings.tcl $$(FLOW_COMMON) \
   constraints/$(1)/func.sdc constraints/$(1)/shift.sdc constraints/$(1)/ports.sdc constraints/common/derates.sdc

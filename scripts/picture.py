@@ -1,11 +1,3 @@
-# Layout pictures for the documents, drawn from the finished DEFs with the
-# kit's and the partitions' LEF sizes. The level's own cells are coloured by
-# the unit that their instance name gives. Synthesis keeps only the
-# registers' names, so a gate without one takes the unit that most of its
-# signal nets lead to, from the registers outward. A top's partitions are
-# drawn with their cells in one tone and their SRAM macros. Supply straps
-# and the mesh are not drawn.
-#
 # usage: python3 picture.py --level LEVEL --def DEF --out PNG --lef LEF..
 #          [--partition NAME=DEF..] [--width PIXELS]
 
@@ -115,6 +107,8 @@ def unit_of(name, units):
     return None
 
 
+# Synthesis keeps only the registers' names, so a gate without one takes the
+# unit that most of its signal nets lead to, from the registers outward.
 def assign_units(components, nets, units):
     unit = {}
     for name, master, *_ in components:

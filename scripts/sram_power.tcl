@@ -1,6 +1,4 @@
 # usage: tclsh scripts/sram_power.tcl OUT
-# The SRAM powers that the IR drop rests on, for the hand-off: the figure of
-# each macro from the partitions' limits, counted over the finished DEFs.
 # The macros have typical views only, so every figure is an estimate.
 set out [lindex $argv 0]
 

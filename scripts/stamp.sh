@@ -1,11 +1,8 @@
 #!/bin/sh
 # usage: stamp.sh STAMP FILE..
-# Writes the hash of the files into STAMP only when it differs from the one
-# there, so that a stage that depends on STAMP is rebuilt for a change of
-# content and not for a new file date. A stamp that does not exist yet takes
-# the date of the newest file, which judges an older build folder by file
-# dates once, as before. A file that can't be read removes the stamp, so
-# that make stops for want of it.
+# A new stamp takes the date of the newest file, so that a build folder from
+# before the stamps is judged by file dates once. A file that can't be read
+# removes the stamp, and make then stops for want of it.
 stamp=$1
 shift
 if ! sums=$(sha256sum "$@"); then

@@ -1,7 +1,3 @@
-# Stand-alone constraints of a finished level in one mode and at one
-# corner, for the hand-off: the level's SDC read on its routed database with
-# propagated clocks, then written out with every port delay resolved to its
-# value and reference pin, so that it no longer sources anything.
 set corners [list $::env(CORNER)]
 source flow/common/load.tcl
 read_db $build/final/final.odb
