@@ -147,8 +147,9 @@ reset         minimum length   effect
 
 Either reset may be applied alone, and the two may be asserted and released in any
 order. No port accepts a transfer while the logic behind it is in reset. The tables
-written at boot and the P banks survive both resets, so software writes the tables
-again only after power-up.
+written at boot survive both resets, so software writes them again only after
+power-up, while P and the weights of every context start again from their initial
+values after ``rst_n``.
 
 
 TDD strobe
