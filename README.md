@@ -39,10 +39,13 @@ open in `signoff/pending`, each with its figure:
   whole again and passed, but the top was not run again.
 - The equivalence checker gives no answer on `spc_chain` after 2,357 s,
   while sign-off's own equivalence check passes.
+- The testbench's `spaced` run at RTL fails in the simulator at its seed 1
+  (`make bench-tones`), where the guards act on chain 1, whose tones the
+  update schedule separates. Seeds 2 to 8 and sign-off's bench pass.
 
-The partitions' constraints carry the second port budget, but no layout
-closed on it has been timed flat yet, so the budget record's table after the
-rebudget (r07 holds the one before) has no rows.
+The budget record holds the port slack of r07 on the first budget. The
+partitions' constraints now carry the second budget, but no layout closed on
+it has been timed flat yet, so the table after the rebudget has no rows.
 
 | target | specification | measured | run |
 |---|---|---|---|
