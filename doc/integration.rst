@@ -252,8 +252,9 @@ The block is not signed off. These items stand open, each with its figure.
 * The equivalence checker gives no answer on spc_chain after 2,357 s, also on its
   synthesized netlist. Sign-off's own equivalence check passes on every level (r07).
 * The testbench's ``spaced`` run at RTL fails in the simulator at its seed 1, where
-  the guards act on chain 1, whose tones the update schedule separates. Seeds 2 to 8
-  and sign-off's bench pass. The cause is not found.
+  the reference model sets a guard status of chain 1 on tones that the update
+  schedule separates. The RTL's outputs match the model's, and seeds 2 to 8 and
+  sign-off's bench pass. The cause is not found.
 * The partitions' constraints carry the second port budget, but no layout closed on
   it has been timed flat yet, so the budget record's table after the rebudget has
   no rows. The views of r07 were closed on the first budget.

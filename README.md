@@ -40,8 +40,9 @@ open in `signoff/pending`, each with its figure:
 - The equivalence checker gives no answer on `spc_chain` after 2,357 s,
   while sign-off's own equivalence check passes.
 - The testbench's `spaced` run at RTL fails in the simulator at its seed 1
-  (`make bench-tones`), where the guards act on chain 1, whose tones the
-  update schedule separates. Seeds 2 to 8 and sign-off's bench pass.
+  (`make bench-tones`), where the reference model sets a guard status of
+  chain 1 on tones that the update schedule separates. The RTL's outputs
+  match the model's, and seeds 2 to 8 and sign-off's bench pass.
 
 The budget record holds the port slack of r07 on the first budget. The
 partitions' constraints now carry the second budget, but no layout closed on
