@@ -42,9 +42,10 @@ K     runs pass  failure
 ===== ========== =================================================================
 6     0 of 9     every sample leaves the chains as 0, so each run reports
                  mismatches from sample 0 on and a cancellation depth of 0 dB
-8     8 of 9     ``spaced`` at the simulator's seed 1: the guards act on chain 1,
-                 whose tones the schedule separates. Seeds 2 to 8 pass, and so does
-                 the run in sign-off's bench (r07)
+8     8 of 9     ``spaced`` at the simulator's seed 1: the reference model sets a
+                 guard status of chain 1 on tones that the schedule separates, and
+                 the RTL's outputs match the model's. Seeds 2 to 8 pass, and so
+                 does the run in sign-off's bench (r07)
 10    0 of 9     as at K = 6, and reads of the weights of tones 8 and 9 (from
                  0x1140 in chain 0's window) answer SLVERR
 ===== ========== =================================================================
