@@ -90,12 +90,16 @@ check-handoff:
 	tail -n 1 $(HANDOFF).log
 
 # The check must fail on a copy of the folder with one listed file taken
-# out and another emptied. The copy links to the other files.
+# out and another emptied. The copy links to the other files. Like the
+# check itself, this target reads the folder that make handoff left and
+# never starts the layout.
 HANDOFF_BAD := $(BUILD)/tests/handoff
 HANDOFF_DROPPED := lib/spc_chain_fast.lib
 HANDOFF_EMPTIED := sdc/spc_top_func_slow.sdc
 
-test-check-handoff: $(HANDOFF)/$(HANDOFF_DROPPED) $(HANDOFF)/$(HANDOFF_EMPTIED)
+test-check-handoff:
+	test -s $(HANDOFF)/$(HANDOFF_DROPPED) && test -s $(HANDOFF)/$(HANDOFF_EMPTIED) \
+	  || { echo "test-check-handoff: make handoff first"; exit 1; }
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	cd $(HANDOFF) && find . -type f | while read name; do \
