@@ -25,9 +25,16 @@ proc core_rows_sites {utilization aspect} {
 
 # Die and core of that size, the core margin from the die's edge all round,
 # with the kit's routing tracks. Returns the core box {x0 y0 x1 y1} in um.
+# An outline frozen in the settings (core_rows, core_sites) is kept as it
+# stands, whatever the netlist's area; the derived one is still reported.
 proc make_outline {utilization aspect margin} {
-  global platform
+  global platform core_rows core_sites
   lassign [core_rows_sites $utilization $aspect] rows sites
+  if {[info exists core_rows]} {
+    set rows $core_rows
+    set sites $core_sites
+    puts [format "outline: frozen at %d rows of %d sites" $rows $sites]
+  }
   set width [expr {$sites * 0.054}]
   set height [expr {$rows * 0.270}]
   set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

@@ -1,7 +1,11 @@
-# outline: 66% of the core, 1:2.5 tall
+# Outline: 66% of the core at the synthesized area, 1:2.5 tall. It was
+# frozen with the RTL at 592 rows of 1185 sites (core 63.990 x 159.840 um),
+# so later netlists keep it and the top's floorplan stands.
 set core_utilization 0.66
 set core_aspect 2.5
 set core_margin 1.08
+set core_rows 592
+set core_sites 1185
 
 # layers: signals up to M6, clock trunks on M5 and M6, supply pins on M6
 set signal_layers M2-M6

@@ -1,7 +1,11 @@
-# outline: 66% of the core, 1.5:1 wide
+# Outline: 66% of the core at the synthesized area, 1.5:1 wide. It was
+# frozen with the RTL at 426 rows of 3188 sites (core 172.152 x 115.020 um),
+# so later netlists keep it and the top's floorplan stands.
 set core_utilization 0.66
 set core_aspect [expr {1.0 / 1.5}]
 set core_margin 1.08
+set core_rows 426
+set core_sites 3188
 
 # layers: signals up to M6, clock trunks on M5 and M6, supply pins on M6
 set signal_layers M2-M6
