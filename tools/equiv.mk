@@ -22,11 +22,9 @@ equiv_comma := ,
 equiv_space := $() $()
 EQUIV_LIBERTY := $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
 
-# content stamps of the repository files that each step reads
-$(foreach level,$(EQUIV_LEVELS),$(eval stamp_inputs_$(level)/equiv_ref = $$(RTL_$(level)) tools/equiv.mk))
-$(foreach level,$(EQUIV_LEVELS),$(eval stamp_inputs_$(level)/equiv_job = tools/equiv.yaml tools/equiv_$(level).yaml tools/equiv.mk))
-stamp_inputs_equiv/drop_outputs = scripts/drop_outputs.tcl
-stamp_inputs_equiv/change_gate = tests/cases/equiv/change_gate.tcl
+# A read that can pass the end of an array (x Index in the findings) is an
+# x in simulation and a don't-care to the proof, so the reference refuses it.
+EQUIV_READ_CHECK = if grep -H '^x Index' $(1); then echo "a read can pass the end of an array"; exit 1; fi
 
 # Reference: the RTL as one flat module of word-level cells, with the scan
 # outputs taken off, since the RTL ties them to 0 and layout stitches them.
@@ -35,6 +33,7 @@ $(BUILD)/%/equiv/in/ref.v: $$(call stamp,$$*/equiv_ref)
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
 	  --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_$*) > $(@D)/ref.log 2>&1 \
 	  || { tail $(@D)/ref.log; exit 1; }
+	$(call EQUIV_READ_CHECK,$(@D)/findings.txt)
 
 # candidate: a copy of the netlist with its scan outputs turned into wires
 $(BUILD)/%/equiv/in/net.v: $$(EQUIV_NETLIST_$$*) $$(call stamp,equiv/drop_outputs)
@@ -60,7 +59,7 @@ $(BUILD)/%/equiv/equiv.log: $(BUILD)/%/equiv/job.yaml $(BUILD)/%/equiv/in/ref.v 
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status, see $(@D)/run.log"; exit 1; fi
 	cp $(@D)/run.log $@
 
-.PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) test-equiv-bad-input
+.PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) test-equiv-bad-input test-equiv-read-past-end
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: $(BUILD)/%/equiv/equiv.log
 
@@ -83,3 +82,16 @@ $(EQUIV_BAD)/rejected.log: $(EQUIV_BAD)/in/net.v $(BUILD)/$(EQUIV_BAD_LEVEL)/equ
 	$(EQUIV_RUN); status=$$?; grep -h Verdict $(@D)/run.log; \
 	  if [ $$status -ne 1 ]; then echo "eqcheck exit $$status on a changed gate, not 1"; exit 1; fi
 	cp $(@D)/run.log $@
+
+# The reference must refuse a read that can pass the end of an array.
+EQUIV_READ_CASE := $(BUILD)/tests/equiv/read_past_end
+
+test-equiv-read-past-end: $(EQUIV_READ_CASE)/refused.log
+
+$(EQUIV_READ_CASE)/refused.log: tests/cases/equiv/read_past_end.sv tools/equiv.mk
+	@mkdir -p $(@D)
+	rm -f $@
+	$(GATESYN) ref --top read_past_end --findings $(@D)/findings.txt -o $(@D)/ref.v $< > $(@D)/ref.log 2>&1
+	if ( $(call EQUIV_READ_CHECK,$(@D)/findings.txt) ) > $@.tmp; then echo "a read past the end was not refused"; exit 1; fi
+	cat $@.tmp
+	mv $@.tmp $@
