@@ -73,6 +73,7 @@ step equiv-spc_basis make EQUIV_THREADS="$threads" equiv-spc_basis
 listed_step equiv-spc_chain equiv-spc_chain make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 equiv-spc_chain
 step equiv-spc_top make EQUIV_THREADS="$threads" equiv-spc_top
 step equiv-bad-input make test-equiv-bad-input
+step equiv-read-past-end make test-equiv-read-past-end
 
 # the finished databases: router and antenna violations, legality,
 # supplies, unrouted nets, unconstrained endpoints, unlisted negative slack
