@@ -60,16 +60,30 @@ if {[llength $keep_modules]} {
   set_keep_hierarchy {*}$keep_modules
 }
 
+# Modules that the equivalence check proves apart keep the ports of the text
+# in every place (-in_place), so that each place can stand as a black box of
+# the reference. They are also written into a hierarchical netlist.
+set apart_modules {}
+if {[info exists ::env(SYNTH_APART_MODULES)]} {
+  set apart_modules $::env(SYNTH_APART_MODULES)
+}
+if {[llength $apart_modules]} {
+  set_keep_hierarchy -in_place {*}$apart_modules
+}
+
 # the helper of sign-off is sourced by the constraints
 read_sdc -read_dir /opt/signoff /opt/signoff/sdc.tcl
 read_sdc -read_dir [pwd]/constraints $sdc
 
 synthesize -effort high -stages $out_dir/stages
 
-if {[llength $keep_modules]} {
+if {[llength $keep_modules] || [llength $apart_modules]} {
   write_netlist -flat -paths $out_dir/synth.v
 } else {
   write_netlist $out_dir/synth.v
+}
+if {[llength $apart_modules]} {
+  write_netlist $out_dir/synth_hier.v
 }
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
