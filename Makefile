@@ -15,6 +15,9 @@ BLACKBOXES_spc_top := spc_chain spc_basis
 # units of the top that are placed by region, so their cells keep their names
 KEEP_MODULES_spc_top := spc_axi_slave spc_register_file spc_tdd_sequencer spc_input_station spc_output_station spc_power_meter
 
+# modules that the equivalence check proves apart from their level
+APART_MODULES_spc_chain := spc_chain_multiplier
+
 FLOW_COMMON := flow/common/load.tcl
 ROUTE_COMMON := $(FLOW_COMMON) flow/common/timing.tcl flow/common/stage_timing.tcl flow/common/report.tcl
 
@@ -93,7 +96,7 @@ $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final/final.def $(BUILD)/%/fi
 $(addprefix views-,$(LEVELS)): views-%: $$(addprefix $(BUILD)/$$*/views/$$*,.lef _slow.lib _typical.lib _fast.lib)
 $(BUILD)/%/synth/synth.v: $$(call stamp,$$*/synth)
 	@mkdir -p $(@D)
-	SYNTH_KEEP_MODULES="$(KEEP_MODULES_$*)" $(SYNTH) $* $(@D) constraints/$*/func.sdc $(THREADS) "$(BLACKBOXES_$*)" $(RTL_$*) > $(@D)/synth.log 2>&1
+	SYNTH_KEEP_MODULES="$(KEEP_MODULES_$*)" SYNTH_APART_MODULES="$(APART_MODULES_$*)" $(SYNTH) $* $(@D) constraints/$*/func.sdc $(THREADS) "$(BLACKBOXES_$*)" $(RTL_$*) > $(@D)/synth.log 2>&1
 
 # layout stages, each from the database of the one before
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v $$(call stamp,$$*/floorplan)
