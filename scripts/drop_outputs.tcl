@@ -1,4 +1,5 @@
-# Copy of a flat netlist with some output ports turned into inner wires.
+# Copy of a netlist with some output ports of its top turned into inner
+# wires. The top is the module whose header names every port given.
 # usage: tclsh scripts/drop_outputs.tcl IN OUT PORT..
 lassign $argv in out
 set ports [lrange $argv 2 end]
@@ -8,8 +9,26 @@ set text [read $file]
 close $file
 
 # port list of the module header
-if {![regexp -indices {module\s+[^\s(]+\s*\(([^;]*)\);} $text -> list]} {
-  error "drop_outputs: no module header in $in"
+set list {}
+foreach {header group} [regexp -all -inline -indices {module\s+[^\s(]+\s*\(([^;]*)\);} $text] {
+  lassign $group first last
+  set names {}
+  foreach name [split [string range $text $first $last] ,] {
+    lappend names [string trim $name]
+  }
+  set missing 0
+  foreach port $ports {
+    if {$port ni $names} {
+      set missing 1
+    }
+  }
+  if {!$missing} {
+    set list $group
+    break
+  }
+}
+if {![llength $list]} {
+  error "drop_outputs: no module header in $in names $ports"
 }
 lassign $list first last
 set kept {}
