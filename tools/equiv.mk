@@ -5,9 +5,17 @@
 EQUIV_LEVELS := spc_chain spc_basis spc_top
 
 # last netlist of each level's flow
-EQUIV_NETLIST_spc_chain ?= $(BUILD)/spc_chain/final/final.v
+EQUIV_LAST_spc_chain ?= $(BUILD)/spc_chain/final/final.v
 EQUIV_NETLIST_spc_basis ?= $(BUILD)/spc_basis/final/final.v
 EQUIV_NETLIST_spc_top ?= $(BUILD)/spc_top/final/final.v
+
+# A level with modules of its own that are proved apart (APART_MODULES_LEVEL
+# of the Makefile) is proved in three jobs. The level's own job takes the
+# hierarchical netlist of synthesis with those modules as black boxes of the
+# reference, every such module of that netlist is proved alone against its
+# RTL, and the last netlist of layout is proved against the hierarchical
+# netlist, in which only the SRAM macros are boxes.
+EQUIV_NETLIST_spc_chain ?= $(if $(APART_MODULES_spc_chain),$(BUILD)/spc_chain/equiv/boxed/net.v,$(EQUIV_LAST_spc_chain))
 
 EQUIV_BUDGET_S ?= 1800
 EQUIV_THREADS ?= 4
@@ -30,7 +38,8 @@ EQUIV_READ_CHECK = if grep -H '^x Index' $(1); then echo "a read can pass the en
 # outputs taken off, since the RTL ties them to 0 and layout stitches them.
 $(BUILD)/%/equiv/in/ref.v: $$(call stamp,$$*/equiv_ref)
 	@mkdir -p $(@D)
-	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
+	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES_$*) $(APART_MODULES_$*)) \
+	  $(if $(APART_MODULES_$*),--boxes-by-parameters) \
 	  --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_$*) > $(@D)/ref.log 2>&1 \
 	  || { tail $(@D)/ref.log; exit 1; }
 	$(call EQUIV_READ_CHECK,$(@D)/findings.txt)
@@ -40,7 +49,14 @@ $(BUILD)/%/equiv/in/net.v: $$(EQUIV_NETLIST_$$*) $$(call stamp,equiv/drop_output
 	@mkdir -p $(@D)
 	tclsh scripts/drop_outputs.tcl $< $@ scan_out
 
-$(BUILD)/%/equiv/job.yaml: $(BUILD)/%/synth/synth.v $$(call stamp,$$*/equiv_job)
+# the hierarchical netlist of synthesis with the modules proved apart as
+# boxes of the reference, and the list of those modules
+$(BUILD)/%/equiv/boxed/net.v $(BUILD)/%/equiv/boxed/modules.txt: $(BUILD)/%/synth/synth.v $(BUILD)/%/equiv/in/ref.v scripts/box_modules.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/box_modules.tcl $(BUILD)/$*/synth/synth_hier.v $(BUILD)/$*/equiv/in/ref.v.boxes \
+	  "$(foreach module,$(APART_MODULES_$*),$(module) $(module)__*)" $(@D)/net.v $(@D)/modules.txt
+
+$(BUILD)/%/equiv/job.yaml: tools/equiv.yaml tools/equiv_%.yaml tools/equiv.mk $(BUILD)/%/synth/synth.v
 	@mkdir -p $(@D)
 	sed -e "s|@TOP@|$*|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|$(realpath $(BUILD))/$*/synth/stages|" \
 	  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv.yaml > $@.tmp
@@ -59,9 +75,42 @@ $(BUILD)/%/equiv/equiv.log: $(BUILD)/%/equiv/job.yaml $(BUILD)/%/equiv/in/ref.v 
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status, see $(@D)/run.log"; exit 1; fi
 	cp $(@D)/run.log $@
 
-.PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) test-equiv-bad-input test-equiv-read-past-end
+# every module proved apart, alone against its RTL
+EQUIV_APART_ENV = GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_LIBERTY="$(EQUIV_LIBERTY)" \
+  EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) RTL="$(RTL_$(1))"
+
+$(BUILD)/%/equiv/apart/apart.log: $(BUILD)/%/equiv/boxed/modules.txt tools/equiv_apart.sh tools/equiv_apart.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp $(BUILD)/$*/synth/synth_hier.v $(@D)/in/net.v
+	$(call EQUIV_APART_ENV,$*) bash tools/equiv_apart.sh $(@D) $< > $(@D)/summary.txt 2>&1; status=$$?; cat $(@D)/summary.txt; \
+	  if [ $$status -ne 0 ]; then echo "a module proof failed, see $(@D)"; exit 1; fi
+	cp $(@D)/summary.txt $@
+
+# the last netlist of layout against the hierarchical netlist of synthesis
+$(BUILD)/%/equiv/layout/in/gold.v: $(BUILD)/%/synth/synth.v scripts/drop_outputs.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/drop_outputs.tcl $(BUILD)/$*/synth/synth_hier.v $@ scan_out
+
+$(BUILD)/%/equiv/layout/in/net.v: $$(EQUIV_LAST_$$*) scripts/drop_outputs.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/drop_outputs.tcl $< $@ scan_out
+
+$(BUILD)/%/equiv/layout/job.yaml: tools/equiv_layout.yaml tools/equiv.mk
+	@mkdir -p $(@D)
+	sed -e "s|@TOP@|$*|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv_layout.yaml > $@
+
+$(BUILD)/%/equiv/layout/equiv.log: $(BUILD)/%/equiv/layout/job.yaml $(BUILD)/%/equiv/layout/in/gold.v $(BUILD)/%/equiv/layout/in/net.v
+	rm -f $@
+	$(EQUIV_RUN); status=$$?; grep -h Verdict $(@D)/run.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status, see $(@D)/run.log"; exit 1; fi
+	cp $(@D)/run.log $@
+
+.PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) test-equiv-bad-input test-equiv-read-past-end test-equiv-bad-multiplier
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
-$(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: $(BUILD)/%/equiv/equiv.log
+$(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: $(BUILD)/%/equiv/equiv.log \
+  $$(if $$(APART_MODULES_$$*),$(BUILD)/$$*/equiv/apart/apart.log $(BUILD)/$$*/equiv/layout/equiv.log)
 
 # The check must reject a copy of a netlist with one gate changed. It
 # reuses the level's reference and job, and must end in exit 1 (not
@@ -95,3 +144,21 @@ $(EQUIV_READ_CASE)/refused.log: tests/cases/equiv/read_past_end.sv tools/equiv.m
 	if ( $(call EQUIV_READ_CHECK,$(@D)/findings.txt) ) > $@.tmp; then echo "a read past the end was not refused"; exit 1; fi
 	cat $@.tmp
 	mv $@.tmp $@
+
+# The module proofs must find a gate changed inside a multiplier: the first
+# XOR2 cell of the chain's hierarchical netlist, which lies in the first
+# module that is proved apart. A job must end in exit 1, and none may end
+# without an answer.
+EQUIV_BAD_APART := $(BUILD)/tests/equiv/apart
+
+test-equiv-bad-multiplier: $(EQUIV_BAD_APART)/rejected.log
+
+$(EQUIV_BAD_APART)/rejected.log: $(BUILD)/spc_chain/equiv/apart/apart.log tests/cases/equiv/change_gate.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp $(BUILD)/spc_chain/equiv/apart/in/spc_chain_multiplier__* $(@D)/in/
+	tclsh tests/cases/equiv/change_gate.tcl $(BUILD)/spc_chain/equiv/apart/in/net.v $(@D)/in/net.v
+	$(call EQUIV_APART_ENV,spc_chain) bash tools/equiv_apart.sh $(@D) $(BUILD)/spc_chain/equiv/boxed/modules.txt difference > $(@D)/summary.txt 2>&1; \
+	  status=$$?; cat $(@D)/summary.txt; \
+	  if [ $$status -ne 0 ]; then echo "the module proofs did not reject exactly a changed gate"; exit 1; fi
+	cp $(@D)/summary.txt $@
