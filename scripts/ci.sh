@@ -67,12 +67,12 @@ step route-spc_top make THREADS="$threads" final-spc_top
 step top-sources make check-top-sources
 
 # each level's last netlist against its RTL, and the check's own failure
-# on a bad input; the chain's budget is cut to ten minutes while its proof
-# is listed as undecided
+# on a bad input; each job of the chain gets ten minutes at most
 step equiv-spc_basis make EQUIV_THREADS="$threads" equiv-spc_basis
-listed_step equiv-spc_chain equiv-spc_chain make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 equiv-spc_chain
+step equiv-spc_chain make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 equiv-spc_chain
 step equiv-spc_top make EQUIV_THREADS="$threads" equiv-spc_top
 step equiv-bad-input make test-equiv-bad-input
+step equiv-bad-multiplier make EQUIV_THREADS="$threads" test-equiv-bad-multiplier
 step equiv-read-past-end make test-equiv-read-past-end
 
 # the finished databases: router and antenna violations, legality,
