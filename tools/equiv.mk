@@ -30,6 +30,12 @@ equiv_comma := ,
 equiv_space := $() $()
 EQUIV_LIBERTY := $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
 
+# content stamps of the repository files that each step reads
+$(foreach level,$(EQUIV_LEVELS),$(eval stamp_inputs_$(level)/equiv_ref = $$(RTL_$(level)) tools/equiv.mk))
+$(foreach level,$(EQUIV_LEVELS),$(eval stamp_inputs_$(level)/equiv_job = tools/equiv.yaml tools/equiv_$(level).yaml tools/equiv.mk))
+stamp_inputs_equiv/drop_outputs = scripts/drop_outputs.tcl
+stamp_inputs_equiv/change_gate = tests/cases/equiv/change_gate.tcl
+
 # A read that can pass the end of an array (x Index in the findings) is an
 # x in simulation and a don't-care to the proof, so the reference refuses it.
 EQUIV_READ_CHECK = if grep -H '^x Index' $(1); then echo "a read can pass the end of an array"; exit 1; fi
