@@ -771,9 +771,10 @@ spc_top     M1 to M7         bumps on M9    M8 and M9 mesh
 
 The top's mesh on M8 and M9 is joined to the partitions' M6 straps through via stacks,
 and the top is fed at bump sites on M9, which the sign-off configuration names as
-sources. The static IR drop limit of 3% per rail, 18.9 mV at 0.63 V, is split as 1.0%
-(6.3 mV) inside each partition and 2.0% (12.6 mV) in spc_top, because the drops of
-the two levels add. ASAP7 gives M8 and M9 no resistance, so the top's share is spent
+sources. The static IR drop limit of 3% per rail is split as 1.0% inside each
+partition and 2.0% in spc_top, because the drops of the two levels add. Sign-off
+reads the drop at the typical corner's 0.70 V, so the shares are 7.0 mV and 14.0 mV
+(21.0 mV in all). ASAP7 gives M8 and M9 no resistance, so the top's share is spent
 in its via stacks and lower straps. The macros count as 8.0 mW in each chain and
 13.5 mW in u_basis, 45.5 mW in all, as estimates.
 
