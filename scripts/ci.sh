@@ -95,6 +95,9 @@ step check-levels-bad-input make test-check-levels
 step scan-shift make scan-shift
 step scan-shift-bad-input make test-scan-shift
 
+# the flat timing check's failure on a summary with failing ends
+step check-flat-bad-input make test-check-flat
+
 # constraints and taps on each placed level
 for level in spc_chain spc_basis spc_top; do
   step "early-$level" signoff run "signoff/$level.toml" --early "build/$level/placed.def" -j "$threads" --out "$out/early-$level"

@@ -33,10 +33,26 @@ step build make THREADS="$threads" final-spc_basis views-spc_basis final-spc_cha
 
 # One whole run at a time, since a run of a partition takes most of the
 # memory. The top's check of its levels reads the partitions' runs in
-# build/signoff.
+# build/signoff. Only SIGNOFF PASS counts, so an open or partial verdict
+# fails the step. Each run's figures go to runs/signoff.csv.
+signed_off() {
+  signoff run "signoff/$1.toml" -j "$threads" --record | tee "$out/verdict-$1.log"
+  grep -q '^SIGNOFF PASS' "$out/verdict-$1.log"
+}
 for level in spc_chain spc_basis spc_top; do
-  step "signoff-$level" signoff run "signoff/$level.toml" -j "$threads"
+  step "signoff-$level" signed_off "$level"
   grep '^SIGNOFF' "$out/signoff-$level.log"
+done
+
+# The deck runs on a seeded draw of windows, so every level's DRC runs
+# again on another draw.
+drc_again() {
+  signoff run "signoff/$1.toml" --only drc --seed "$2" -j "$threads" --out "build/signoff_seed$2/$1" \
+    | tee "$out/verdict-drc-seed$2-$1.log"
+  grep -q '^PASS  drc' "$out/verdict-drc-seed$2-$1.log"
+}
+for level in spc_chain spc_basis spc_top; do
+  step "drc-seed2-$level" drc_again "$level" 2
 done
 
 # the project's own checks
@@ -44,7 +60,8 @@ step check-final make check-final
 step check-levels make check-levels
 step scan-shift make scan-shift
 step xcheck make xcheck
-step flat-timing make THREADS="$threads" flat-timing budget-table
+step flat-timing make THREADS="$threads" check-flat budget-after
+step repeat make THREADS="$threads" repeat-check
 
 # the views for chip integration, held to the manifest of the integration
 # notes

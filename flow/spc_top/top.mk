@@ -72,6 +72,15 @@ FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 FLAT_INPUTS := $(TOP)/final/final.v $(TOP)/final/final.spef $(TOP_VIEWS)
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.txt)
+
+# every group of every mode and corner met, with constrained ends
+.PHONY: check-flat test-check-flat
+check-flat: flat-timing
+	tclsh scripts/check_flat.tcl $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.txt)
+
+test-check-flat:
+	if tclsh scripts/check_flat.tcl tests/cases/check_flat/failing_hold.txt; \
+	then echo "check_flat passed a failing summary"; exit 1; fi
 budget-table: $(FLAT)/budget_table.rst
 
 stamp_inputs_flat/timing = scripts/flat_timing.tcl flow/spc_top/corners.tcl constraints/spc_top/func.sdc constraints/spc_top/shift.sdc \
