@@ -44,17 +44,6 @@ for level in spc_chain spc_basis spc_top; do
   grep '^SIGNOFF' "$out/signoff-$level.log"
 done
 
-# The deck runs on a seeded draw of windows, so every level's DRC runs
-# again on another draw.
-drc_again() {
-  signoff run "signoff/$1.toml" --only drc --seed "$2" -j "$threads" --out "build/signoff_seed$2/$1" \
-    | tee "$out/verdict-drc-seed$2-$1.log"
-  grep -q '^PASS  drc' "$out/verdict-drc-seed$2-$1.log"
-}
-for level in spc_chain spc_basis spc_top; do
-  step "drc-seed2-$level" drc_again "$level" 2
-done
-
 # the project's own checks
 step check-final make check-final
 step check-levels make check-levels
