@@ -6,7 +6,7 @@ CHECKS := $(BUILD)/checks
 CHECK_LEVELS := spc_chain spc_basis spc_top
 
 .PHONY: check-levels test-check-levels scan-shift test-scan-shift test-xcheck check-final test-check-final \
-  repeat-check test-repeat-check
+  repeat-check test-repeat-check check-partition-ir test-check-partition-ir
 
 # Floorplan, threshold and scan targets of every level, on its placed
 # database and on its final one where that exists. These targets never
@@ -144,3 +144,35 @@ repeat-check:
 test-repeat-check:
 	if SECOND_INPUT=$(BUILD)/spc_chain/grid.odb scripts/repeat_stage.sh "$(PNR)" spc_chain flow/common/place.tcl scan.odb placed.def; \
 	then echo "repeat_stage passed two placements from different databases"; exit 1; fi
+
+# Static drop of spc_top with each partition's current drawn at the cuts
+# onto its M6 pins, as its own grid draws it. Sign-off's analysis draws a
+# partition's whole current at the middle of its pin straps (see
+# signoff/pending). It reads the last whole sign-off runs of the top (power)
+# and of the partitions (power and currents), so it runs after them.
+PARTITION_IR_SIGNOFF ?= $(BUILD)/signoff/spc_top
+PARTITION_IR = openroad -no_splash -no_init -threads $(THREADS) -exit scripts/partition_ir.tcl
+
+check-partition-ir: $(CHECKS)/partition_ir/VDD.log $(CHECKS)/partition_ir/VSS.log
+
+$(CHECKS)/partition_ir/%.log: FORCE
+	@mkdir -p $(@D)
+	NET=$* IR_SIGNOFF=$(PARTITION_IR_SIGNOFF) IR_OUT=$(@D) $(PARTITION_IR) > $@.tmp 2>&1 \
+	  || { grep '^FAIL' $@.tmp; exit 1; }
+	grep '^PASS' $@.tmp
+	mv $@.tmp $@
+
+# the same on a copy of the top whose partitions keep only the M7 straps
+# next to their middle, which must fail at the chains
+test-check-partition-ir: $(CHECKS)/bad_partition_ir/VDD.log $(CHECKS)/bad_partition_ir/VSS.log
+
+$(CHECKS)/bad_partition_ir/thin_straps.def: $(BUILD)/spc_top/final/final.odb tests/cases/partition_ir/thin_straps.tcl
+	@mkdir -p $(@D)
+	OUT_DEF=$@ $(PNR) tests/cases/partition_ir/thin_straps.tcl > $(@D)/generator.log 2>&1 \
+	  || { tail -n 5 $(@D)/generator.log; exit 1; }
+
+$(CHECKS)/bad_partition_ir/%.log: $(CHECKS)/bad_partition_ir/thin_straps.def FORCE
+	if NET=$* IR_DEF=$< IR_SIGNOFF=$(PARTITION_IR_SIGNOFF) IR_OUT=$(@D)/$* $(PARTITION_IR) > $@.tmp 2>&1; \
+	then echo "partition_ir passed thin partition straps on $*"; exit 1; fi
+	grep -E '^FAIL ir $* u_chain[0-3]: [0-9.]+ mV' $@.tmp
+	mv $@.tmp $@

@@ -50,6 +50,8 @@ step check-levels make check-levels
 step scan-shift make scan-shift
 step xcheck make xcheck
 step flat-timing make THREADS="$threads" check-flat budget-after
+step partition-ir make THREADS="$threads" check-partition-ir
+step partition-ir-bad-input make THREADS="$threads" test-check-partition-ir
 step repeat make THREADS="$threads" repeat-check
 
 # the views for chip integration, held to the manifest of the integration
