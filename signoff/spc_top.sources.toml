@@ -1,5 +1,5 @@
 # bump feed points of spc_top on M9, written by flow/spc_top/grid.tcl
 # (build/spc_top/power_sources.toml) and copied here by make top-sources
 [power]
-sources.VDD = [["M9", 29.580, 8.590], ["M9", 29.580, 14.590], ["M9", 29.580, 20.590], ["M9", 23.580, 8.590], ["M9", 23.580, 14.590], ["M9", 23.580, 20.590], ["M9", 17.580, 8.590], ["M9", 17.580, 14.590], ["M9", 17.580, 20.590], ["M9", 77.580, 8.590], ["M9", 77.580, 14.590], ["M9", 77.580, 20.590], ["M9", 71.580, 8.590], ["M9", 71.580, 14.590], ["M9", 71.580, 20.590], ["M9", 131.580, 8.590], ["M9", 131.580, 14.590], ["M9", 131.580, 20.590], ["M9", 125.580, 8.590], ["M9", 125.580, 14.590], ["M9", 125.580, 20.590], ["M9", 119.580, 8.590], ["M9", 119.580, 14.590], ["M9", 119.580, 20.590], ["M9", 179.580, 8.590], ["M9", 179.580, 14.590], ["M9", 179.580, 20.590], ["M9", 173.580, 8.590], ["M9", 173.580, 14.590], ["M9", 173.580, 20.590], ["M9", 167.580, 8.590], ["M9", 167.580, 14.590], ["M9", 167.580, 20.590], ["M9", 227.580, 8.590], ["M9", 227.580, 14.590], ["M9", 227.580, 20.590], ["M9", 221.580, 8.590], ["M9", 221.580, 14.590], ["M9", 221.580, 20.590], ["M9", 281.580, 8.590], ["M9", 281.580, 14.590], ["M9", 281.580, 20.590], ["M9", 275.580, 8.590], ["M9", 275.580, 14.590], ["M9", 275.580, 20.590], ["M9", 269.580, 8.590], ["M9", 269.580, 14.590], ["M9", 269.580, 20.590], ["M9", 329.580, 8.590], ["M9", 329.580, 14.590], ["M9", 329.580, 20.590], ["M9", 323.580, 8.590], ["M9", 323.580, 14.590], ["M9", 323.580, 20.590], ["M9", 317.580, 8.590], ["M9", 317.580, 14.590], ["M9", 317.580, 20.590], ["M9", 377.580, 8.590], ["M9", 377.580, 14.590], ["M9", 377.580, 20.590], ["M9", 371.580, 8.590], ["M9", 371.580, 14.590], ["M9", 371.580, 20.590], ["M9", 431.580, 8.590], ["M9", 431.580, 14.590], ["M9", 431.580, 20.590], ["M9", 425.580, 8.590], ["M9", 425.580, 14.590], ["M9", 425.580, 20.590], ["M9", 419.580, 8.590], ["M9", 419.580, 14.590], ["M9", 419.580, 20.590], ["M9", 29.580, 58.590], ["M9", 29.580, 64.590], ["M9", 29.580, 70.590], ["M9", 23.580, 58.590], ["M9", 23.580, 64.590], ["M9", 23.580, 70.590], ["M9", 17.580, 58.590], ["M9", 17.580, 64.590], ["M9", 17.580, 70.590], ["M9", 77.580, 58.590], ["M9", 77.580, 64.590], ["M9", 77.580, 70.590], ["M9", 71.580, 58.590], ["M9", 71.580, 64.590], ["M9", 71.580, 70.590], ["M9", 131.580, 58.590], ["M9", 131.580, 64.590], ["M9", 131.580, 70.590], ["M9", 125.580, 58.590], ["M9", 125.580, 64.590], ["M9", 125.580, 70.590], ["M9", 119.580, 58.590], ["M9", 119.580, 64.590], ["M9", 119.580, 70.590], ["M9", 179.580, 58.590], ["M9", 179.580, 64.590], ["M9", 179.580, 70.590], ["M9", 173.580, 58.590], ["M9", 173.580, 64.590], ["M9", 173.580, 70.590], ["M9", 167.580, 58.590], ["M9", 167.580, 64.590], ["M9", 167.580, 70.590], ["M9", 227.580, 58.590], ["M9", 227.580, 64.590], ["M9", 227.580, 70.590], ["M9", 221.580, 58.590], ["M9", 221.580, 64.590], ["M9", 221.580, 70.590], ["M9", 281.580, 58.590], ["M9", 281.580, 64.590], ["M9", 281.580, 70.590], ["M9", 275.580, 58.590], ["M9", 275.580, 64.590], ["M9", 275.580, 70.590], ["M9", 269.580, 58.590], ["M9", 269.580, 64.590], ["M9", 269.580, 70.590], ["M9", 329.580, 58.590], ["M9", 329.580, 64.590], ["M9", 329.580, 70.590], ["M9", 323.580, 58.590], ["M9", 323.580, 64.590], ["M9", 323.580, 70.590], ["M9", 317.580, 58.590], ["M9", 317.580, 64.590], ["M9", 317.580, 70.590], ["M9", 377.580, 58.590], ["M9", 377.580, 64.590], ["M9", 377.580, 70.590], ["M9", 371.580, 58.590], ["M9", 371.580, 64.590], ["M9", 371.580, 70.590], ["M9", 431.580, 58.590], ["M9", 431.580, 64.590], ["M9", 431.580, 70.590], ["M9", 425.580, 58.590], ["M9", 425.580, 64.590], ["M9", 425.580, 70.590], ["M9", 419.580, 58.590], ["M9", 419.580, 64.590], ["M9", 419.580, 70.590], ["M9", 29.580, 108.590], ["M9", 29.580, 114.590], ["M9", 29.580, 120.590], ["M9", 23.580, 108.590], ["M9", 23.580, 114.590], ["M9", 23.580, 120.590], ["M9", 17.580, 108.590], ["M9", 17.580, 114.590], ["M9", 17.580, 120.590], ["M9", 77.580, 108.590], ["M9", 77.580, 114.590], ["M9", 77.580, 120.590], ["M9", 71.580, 108.590], ["M9", 71.580, 114.590], ["M9", 71.580, 120.590], ["M9", 131.580, 108.590], ["M9", 131.580, 114.590], ["M9", 131.580, 120.590], ["M9", 125.580, 108.590], ["M9", 125.580, 114.590], ["M9", 125.580, 120.590], ["M9", 119.580, 108.590], ["M9", 119.580, 114.590], ["M9", 119.580, 120.590], ["M9", 179.580, 108.590], ["M9", 179.580, 114.590], ["M9", 179.580, 120.590], ["M9", 173.580, 108.590], ["M9", 173.580, 114.590], ["M9", 173.580, 120.590], ["M9", 167.580, 108.590], ["M9", 167.580, 114.590], ["M9", 167.580, 120.590], ["M9", 227.580, 108.590], ["M9", 227.580, 114.590], ["M9", 227.580, 120.590], ["M9", 221.580, 108.590], ["M9", 221.580, 114.590], ["M9", 221.580, 120.590], ["M9", 281.580, 108.590], ["M9", 281.580, 114.590], ["M9", 281.580, 120.590], ["M9", 275.580, 108.590], ["M9", 275.580, 114.590], ["M9", 275.580, 120.590], ["M9", 269.580, 108.590], ["M9", 269.580, 114.590], ["M9", 269.580, 120.590], ["M9", 329.580, 108.590], ["M9", 329.580, 114.590], ["M9", 329.580, 120.590], ["M9", 323.580, 108.590], ["M9", 323.580, 114.590], ["M9", 323.580, 120.590], ["M9", 317.580, 108.590], ["M9", 317.580, 114.590], ["M9", 317.580, 120.590], ["M9", 377.580, 108.590], ["M9", 377.580, 114.590], ["M9", 377.580, 120.590], ["M9", 371.580, 108.590], ["M9", 371.580, 114.590], ["M9", 371.580, 120.590], ["M9", 431.580, 108.590], ["M9", 431.580, 114.590], ["M9", 431.580, 120.590], ["M9", 425.580, 108.590], ["M9", 425.580, 114.590], ["M9", 425.580, 120.590], ["M9", 419.580, 108.590], ["M9", 419.580, 114.590], ["M9", 419.580, 120.590], ["M9", 29.580, 158.590], ["M9", 29.580, 164.590], ["M9", 29.580, 170.590], ["M9", 23.580, 158.590], ["M9", 23.580, 164.590], ["M9", 23.580, 170.590], ["M9", 17.580, 158.590], ["M9", 17.580, 164.590], ["M9", 17.580, 170.590], ["M9", 77.580, 158.590], ["M9", 77.580, 164.590], ["M9", 77.580, 170.590], ["M9", 71.580, 158.590], ["M9", 71.580, 164.590], ["M9", 71.580, 170.590], ["M9", 131.580, 158.590], ["M9", 131.580, 164.590], ["M9", 131.580, 170.590], ["M9", 125.580, 158.590], ["M9", 125.580, 164.590], ["M9", 125.580, 170.590], ["M9", 119.580, 158.590], ["M9", 119.580, 164.590], ["M9", 119.580, 170.590], ["M9", 179.580, 158.590], ["M9", 179.580, 164.590], ["M9", 179.580, 170.590], ["M9", 173.580, 158.590], ["M9", 173.580, 164.590], ["M9", 173.580, 170.590], ["M9", 167.580, 158.590], ["M9", 167.580, 164.590], ["M9", 167.580, 170.590], ["M9", 227.580, 158.590], ["M9", 227.580, 164.590], ["M9", 227.580, 170.590], ["M9", 221.580, 158.590], ["M9", 221.580, 164.590], ["M9", 221.580, 170.590], ["M9", 281.580, 158.590], ["M9", 281.580, 164.590], ["M9", 281.580, 170.590], ["M9", 275.580, 158.590], ["M9", 275.580, 164.590], ["M9", 275.580, 170.590], ["M9", 269.580, 158.590], ["M9", 269.580, 164.590], ["M9", 269.580, 170.590], ["M9", 329.580, 158.590], ["M9", 329.580, 164.590], ["M9", 329.580, 170.590], ["M9", 323.580, 158.590], ["M9", 323.580, 164.590], ["M9", 323.580, 170.590], ["M9", 317.580, 158.590], ["M9", 317.580, 164.590], ["M9", 317.580, 170.590], ["M9", 377.580, 158.590], ["M9", 377.580, 164.590], ["M9", 377.580, 170.590], ["M9", 371.580, 158.590], ["M9", 371.580, 164.590], ["M9", 371.580, 170.590], ["M9", 431.580, 158.590], ["M9", 431.580, 164.590], ["M9", 431.580, 170.590], ["M9", 425.580, 158.590], ["M9", 425.580, 164.590], ["M9", 425.580, 170.590], ["M9", 419.580, 158.590], ["M9", 419.580, 164.590], ["M9", 419.580, 170.590], ["M9", 29.580, 208.590], ["M9", 29.580, 214.590], ["M9", 29.580, 220.590], ["M9", 23.580, 208.590], ["M9", 23.580, 214.590], ["M9", 23.580, 220.590], ["M9", 17.580, 208.590], ["M9", 17.580, 214.590], ["M9", 17.580, 220.590], ["M9", 77.580, 208.590], ["M9", 77.580, 214.590], ["M9", 77.580, 220.590], ["M9", 71.580, 208.590], ["M9", 71.580, 214.590], ["M9", 71.580, 220.590], ["M9", 131.580, 208.590], ["M9", 131.580, 214.590], ["M9", 131.580, 220.590], ["M9", 125.580, 208.590], ["M9", 125.580, 214.590], ["M9", 125.580, 220.590], ["M9", 119.580, 208.590], ["M9", 119.580, 214.590], ["M9", 119.580, 220.590], ["M9", 179.580, 208.590], ["M9", 179.580, 214.590], ["M9", 179.580, 220.590], ["M9", 173.580, 208.590], ["M9", 173.580, 214.590], ["M9", 173.580, 220.590], ["M9", 167.580, 208.590], ["M9", 167.580, 214.590], ["M9", 167.580, 220.590], ["M9", 227.580, 208.590], ["M9", 227.580, 214.590], ["M9", 227.580, 220.590], ["M9", 221.580, 208.590], ["M9", 221.580, 214.590], ["M9", 221.580, 220.590], ["M9", 281.580, 208.590], ["M9", 281.580, 214.590], ["M9", 281.580, 220.590], ["M9", 275.580, 208.590], ["M9", 275.580, 214.590], ["M9", 275.580, 220.590], ["M9", 269.580, 208.590], ["M9", 269.580, 214.590], ["M9", 269.580, 220.590], ["M9", 329.580, 208.590], ["M9", 329.580, 214.590], ["M9", 329.580, 220.590], ["M9", 323.580, 208.590], ["M9", 323.580, 214.590], ["M9", 323.580, 220.590], ["M9", 317.580, 208.590], ["M9", 317.580, 214.590], ["M9", 317.580, 220.590], ["M9", 377.580, 208.590], ["M9", 377.580, 214.590], ["M9", 377.580, 220.590], ["M9", 371.580, 208.590], ["M9", 371.580, 214.590], ["M9", 371.580, 220.590], ["M9", 431.580, 208.590], ["M9", 431.580, 214.590], ["M9", 431.580, 220.590], ["M9", 425.580, 208.590], ["M9", 425.580, 214.590], ["M9", 425.580, 220.590], ["M9", 419.580, 208.590], ["M9", 419.580, 214.590], ["M9", 419.580, 220.590], ["M9", 29.580, 258.590], ["M9", 29.580, 264.590], ["M9", 29.580, 270.590], ["M9", 23.580, 258.590], ["M9", 23.580, 264.590], ["M9", 23.580, 270.590], ["M9", 17.580, 258.590], ["M9", 17.580, 264.590], ["M9", 17.580, 270.590], ["M9", 77.580, 258.590], ["M9", 77.580, 264.590], ["M9", 77.580, 270.590], ["M9", 71.580, 258.590], ["M9", 71.580, 264.590], ["M9", 71.580, 270.590], ["M9", 131.580, 258.590], ["M9", 131.580, 264.590], ["M9", 131.580, 270.590], ["M9", 125.580, 258.590], ["M9", 125.580, 264.590], ["M9", 125.580, 270.590], ["M9", 119.580, 258.590], ["M9", 119.580, 264.590], ["M9", 119.580, 270.590], ["M9", 179.580, 258.590], ["M9", 179.580, 264.590], ["M9", 179.580, 270.590], ["M9", 173.580, 258.590], ["M9", 173.580, 264.590], ["M9", 173.580, 270.590], ["M9", 167.580, 258.590], ["M9", 167.580, 264.590], ["M9", 167.580, 270.590], ["M9", 227.580, 258.590], ["M9", 227.580, 264.590], ["M9", 227.580, 270.590], ["M9", 221.580, 258.590], ["M9", 221.580, 264.590], ["M9", 221.580, 270.590], ["M9", 281.580, 258.590], ["M9", 281.580, 264.590], ["M9", 281.580, 270.590], ["M9", 275.580, 258.590], ["M9", 275.580, 264.590], ["M9", 275.580, 270.590], ["M9", 269.580, 258.590], ["M9", 269.580, 264.590], ["M9", 269.580, 270.590], ["M9", 329.580, 258.590], ["M9", 329.580, 264.590], ["M9", 329.580, 270.590], ["M9", 323.580, 258.590], ["M9", 323.580, 264.590], ["M9", 323.580, 270.590], ["M9", 317.580, 258.590], ["M9", 317.580, 264.590], ["M9", 317.580, 270.590], ["M9", 377.580, 258.590], ["M9", 377.580, 264.590], ["M9", 377.580, 270.590], ["M9", 371.580, 258.590], ["M9", 371.580, 264.590], ["M9", 371.580, 270.590], ["M9", 431.580, 258.590], ["M9", 431.580, 264.590], ["M9", 431.580, 270.590], ["M9", 425.580, 258.590], ["M9", 425.580, 264.590], ["M9", 425.580, 270.590], ["M9", 419.580, 258.590], ["M9", 419.580, 264.590], ["M9", 419.580, 270.590]]
-sources.VSS = [["M9", 56.580, 8.590], ["M9", 56.580, 14.590], ["M9", 56.580, 20.590], ["M9", 50.580, 8.590], ["M9", 50.580, 14.590], ["M9", 50.580, 20.590], ["M9", 44.580, 8.590], ["M9", 44.580, 14.590], ["M9", 44.580, 20.590], ["M9", 104.580, 8.590], ["M9", 104.580, 14.590], ["M9", 104.580, 20.590], ["M9", 98.580, 8.590], ["M9", 98.580, 14.590], ["M9", 98.580, 20.590], ["M9", 92.580, 8.590], ["M9", 92.580, 14.590], ["M9", 92.580, 20.590], ["M9", 152.580, 8.590], ["M9", 152.580, 14.590], ["M9", 152.580, 20.590], ["M9", 146.580, 8.590], ["M9", 146.580, 14.590], ["M9", 146.580, 20.590], ["M9", 206.580, 8.590], ["M9", 206.580, 14.590], ["M9", 206.580, 20.590], ["M9", 200.580, 8.590], ["M9", 200.580, 14.590], ["M9", 200.580, 20.590], ["M9", 194.580, 8.590], ["M9", 194.580, 14.590], ["M9", 194.580, 20.590], ["M9", 254.580, 8.590], ["M9", 254.580, 14.590], ["M9", 254.580, 20.590], ["M9", 248.580, 8.590], ["M9", 248.580, 14.590], ["M9", 248.580, 20.590], ["M9", 242.580, 8.590], ["M9", 242.580, 14.590], ["M9", 242.580, 20.590], ["M9", 302.580, 8.590], ["M9", 302.580, 14.590], ["M9", 302.580, 20.590], ["M9", 296.580, 8.590], ["M9", 296.580, 14.590], ["M9", 296.580, 20.590], ["M9", 356.580, 8.590], ["M9", 356.580, 14.590], ["M9", 356.580, 20.590], ["M9", 350.580, 8.590], ["M9", 350.580, 14.590], ["M9", 350.580, 20.590], ["M9", 344.580, 8.590], ["M9", 344.580, 14.590], ["M9", 344.580, 20.590], ["M9", 404.580, 8.590], ["M9", 404.580, 14.590], ["M9", 404.580, 20.590], ["M9", 398.580, 8.590], ["M9", 398.580, 14.590], ["M9", 398.580, 20.590], ["M9", 392.580, 8.590], ["M9", 392.580, 14.590], ["M9", 392.580, 20.590], ["M9", 56.580, 58.590], ["M9", 56.580, 64.590], ["M9", 56.580, 70.590], ["M9", 50.580, 58.590], ["M9", 50.580, 64.590], ["M9", 50.580, 70.590], ["M9", 44.580, 58.590], ["M9", 44.580, 64.590], ["M9", 44.580, 70.590], ["M9", 104.580, 58.590], ["M9", 104.580, 64.590], ["M9", 104.580, 70.590], ["M9", 98.580, 58.590], ["M9", 98.580, 64.590], ["M9", 98.580, 70.590], ["M9", 92.580, 58.590], ["M9", 92.580, 64.590], ["M9", 92.580, 70.590], ["M9", 152.580, 58.590], ["M9", 152.580, 64.590], ["M9", 152.580, 70.590], ["M9", 146.580, 58.590], ["M9", 146.580, 64.590], ["M9", 146.580, 70.590], ["M9", 206.580, 58.590], ["M9", 206.580, 64.590], ["M9", 206.580, 70.590], ["M9", 200.580, 58.590], ["M9", 200.580, 64.590], ["M9", 200.580, 70.590], ["M9", 194.580, 58.590], ["M9", 194.580, 64.590], ["M9", 194.580, 70.590], ["M9", 254.580, 58.590], ["M9", 254.580, 64.590], ["M9", 254.580, 70.590], ["M9", 248.580, 58.590], ["M9", 248.580, 64.590], ["M9", 248.580, 70.590], ["M9", 242.580, 58.590], ["M9", 242.580, 64.590], ["M9", 242.580, 70.590], ["M9", 302.580, 58.590], ["M9", 302.580, 64.590], ["M9", 302.580, 70.590], ["M9", 296.580, 58.590], ["M9", 296.580, 64.590], ["M9", 296.580, 70.590], ["M9", 356.580, 58.590], ["M9", 356.580, 64.590], ["M9", 356.580, 70.590], ["M9", 350.580, 58.590], ["M9", 350.580, 64.590], ["M9", 350.580, 70.590], ["M9", 344.580, 58.590], ["M9", 344.580, 64.590], ["M9", 344.580, 70.590], ["M9", 404.580, 58.590], ["M9", 404.580, 64.590], ["M9", 404.580, 70.590], ["M9", 398.580, 58.590], ["M9", 398.580, 64.590], ["M9", 398.580, 70.590], ["M9", 392.580, 58.590], ["M9", 392.580, 64.590], ["M9", 392.580, 70.590], ["M9", 56.580, 108.590], ["M9", 56.580, 114.590], ["M9", 56.580, 120.590], ["M9", 50.580, 108.590], ["M9", 50.580, 114.590], ["M9", 50.580, 120.590], ["M9", 44.580, 108.590], ["M9", 44.580, 114.590], ["M9", 44.580, 120.590], ["M9", 104.580, 108.590], ["M9", 104.580, 114.590], ["M9", 104.580, 120.590], ["M9", 98.580, 108.590], ["M9", 98.580, 114.590], ["M9", 98.580, 120.590], ["M9", 92.580, 108.590], ["M9", 92.580, 114.590], ["M9", 92.580, 120.590], ["M9", 152.580, 108.590], ["M9", 152.580, 114.590], ["M9", 152.580, 120.590], ["M9", 146.580, 108.590], ["M9", 146.580, 114.590], ["M9", 146.580, 120.590], ["M9", 206.580, 108.590], ["M9", 206.580, 114.590], ["M9", 206.580, 120.590], ["M9", 200.580, 108.590], ["M9", 200.580, 114.590], ["M9", 200.580, 120.590], ["M9", 194.580, 108.590], ["M9", 194.580, 114.590], ["M9", 194.580, 120.590], ["M9", 254.580, 108.590], ["M9", 254.580, 114.590], ["M9", 254.580, 120.590], ["M9", 248.580, 108.590], ["M9", 248.580, 114.590], ["M9", 248.580, 120.590], ["M9", 242.580, 108.590], ["M9", 242.580, 114.590], ["M9", 242.580, 120.590], ["M9", 302.580, 108.590], ["M9", 302.580, 114.590], ["M9", 302.580, 120.590], ["M9", 296.580, 108.590], ["M9", 296.580, 114.590], ["M9", 296.580, 120.590], ["M9", 356.580, 108.590], ["M9", 356.580, 114.590], ["M9", 356.580, 120.590], ["M9", 350.580, 108.590], ["M9", 350.580, 114.590], ["M9", 350.580, 120.590], ["M9", 344.580, 108.590], ["M9", 344.580, 114.590], ["M9", 344.580, 120.590], ["M9", 404.580, 108.590], ["M9", 404.580, 114.590], ["M9", 404.580, 120.590], ["M9", 398.580, 108.590], ["M9", 398.580, 114.590], ["M9", 398.580, 120.590], ["M9", 392.580, 108.590], ["M9", 392.580, 114.590], ["M9", 392.580, 120.590], ["M9", 56.580, 158.590], ["M9", 56.580, 164.590], ["M9", 56.580, 170.590], ["M9", 50.580, 158.590], ["M9", 50.580, 164.590], ["M9", 50.580, 170.590], ["M9", 44.580, 158.590], ["M9", 44.580, 164.590], ["M9", 44.580, 170.590], ["M9", 104.580, 158.590], ["M9", 104.580, 164.590], ["M9", 104.580, 170.590], ["M9", 98.580, 158.590], ["M9", 98.580, 164.590], ["M9", 98.580, 170.590], ["M9", 92.580, 158.590], ["M9", 92.580, 164.590], ["M9", 92.580, 170.590], ["M9", 152.580, 158.590], ["M9", 152.580, 164.590], ["M9", 152.580, 170.590], ["M9", 146.580, 158.590], ["M9", 146.580, 164.590], ["M9", 146.580, 170.590], ["M9", 206.580, 158.590], ["M9", 206.580, 164.590], ["M9", 206.580, 170.590], ["M9", 200.580, 158.590], ["M9", 200.580, 164.590], ["M9", 200.580, 170.590], ["M9", 194.580, 158.590], ["M9", 194.580, 164.590], ["M9", 194.580, 170.590], ["M9", 254.580, 158.590], ["M9", 254.580, 164.590], ["M9", 254.580, 170.590], ["M9", 248.580, 158.590], ["M9", 248.580, 164.590], ["M9", 248.580, 170.590], ["M9", 242.580, 158.590], ["M9", 242.580, 164.590], ["M9", 242.580, 170.590], ["M9", 302.580, 158.590], ["M9", 302.580, 164.590], ["M9", 302.580, 170.590], ["M9", 296.580, 158.590], ["M9", 296.580, 164.590], ["M9", 296.580, 170.590], ["M9", 356.580, 158.590], ["M9", 356.580, 164.590], ["M9", 356.580, 170.590], ["M9", 350.580, 158.590], ["M9", 350.580, 164.590], ["M9", 350.580, 170.590], ["M9", 344.580, 158.590], ["M9", 344.580, 164.590], ["M9", 344.580, 170.590], ["M9", 404.580, 158.590], ["M9", 404.580, 164.590], ["M9", 404.580, 170.590], ["M9", 398.580, 158.590], ["M9", 398.580, 164.590], ["M9", 398.580, 170.590], ["M9", 392.580, 158.590], ["M9", 392.580, 164.590], ["M9", 392.580, 170.590], ["M9", 56.580, 208.590], ["M9", 56.580, 214.590], ["M9", 56.580, 220.590], ["M9", 50.580, 208.590], ["M9", 50.580, 214.590], ["M9", 50.580, 220.590], ["M9", 44.580, 208.590], ["M9", 44.580, 214.590], ["M9", 44.580, 220.590], ["M9", 104.580, 208.590], ["M9", 104.580, 214.590], ["M9", 104.580, 220.590], ["M9", 98.580, 208.590], ["M9", 98.580, 214.590], ["M9", 98.580, 220.590], ["M9", 92.580, 208.590], ["M9", 92.580, 214.590], ["M9", 92.580, 220.590], ["M9", 152.580, 208.590], ["M9", 152.580, 214.590], ["M9", 152.580, 220.590], ["M9", 146.580, 208.590], ["M9", 146.580, 214.590], ["M9", 146.580, 220.590], ["M9", 206.580, 208.590], ["M9", 206.580, 214.590], ["M9", 206.580, 220.590], ["M9", 200.580, 208.590], ["M9", 200.580, 214.590], ["M9", 200.580, 220.590], ["M9", 194.580, 208.590], ["M9", 194.580, 214.590], ["M9", 194.580, 220.590], ["M9", 254.580, 208.590], ["M9", 254.580, 214.590], ["M9", 254.580, 220.590], ["M9", 248.580, 208.590], ["M9", 248.580, 214.590], ["M9", 248.580, 220.590], ["M9", 242.580, 208.590], ["M9", 242.580, 214.590], ["M9", 242.580, 220.590], ["M9", 302.580, 208.590], ["M9", 302.580, 214.590], ["M9", 302.580, 220.590], ["M9", 296.580, 208.590], ["M9", 296.580, 214.590], ["M9", 296.580, 220.590], ["M9", 356.580, 208.590], ["M9", 356.580, 214.590], ["M9", 356.580, 220.590], ["M9", 350.580, 208.590], ["M9", 350.580, 214.590], ["M9", 350.580, 220.590], ["M9", 344.580, 208.590], ["M9", 344.580, 214.590], ["M9", 344.580, 220.590], ["M9", 404.580, 208.590], ["M9", 404.580, 214.590], ["M9", 404.580, 220.590], ["M9", 398.580, 208.590], ["M9", 398.580, 214.590], ["M9", 398.580, 220.590], ["M9", 392.580, 208.590], ["M9", 392.580, 214.590], ["M9", 392.580, 220.590], ["M9", 56.580, 258.590], ["M9", 56.580, 264.590], ["M9", 56.580, 270.590], ["M9", 50.580, 258.590], ["M9", 50.580, 264.590], ["M9", 50.580, 270.590], ["M9", 44.580, 258.590], ["M9", 44.580, 264.590], ["M9", 44.580, 270.590], ["M9", 104.580, 258.590], ["M9", 104.580, 264.590], ["M9", 104.580, 270.590], ["M9", 98.580, 258.590], ["M9", 98.580, 264.590], ["M9", 98.580, 270.590], ["M9", 92.580, 258.590], ["M9", 92.580, 264.590], ["M9", 92.580, 270.590], ["M9", 152.580, 258.590], ["M9", 152.580, 264.590], ["M9", 152.580, 270.590], ["M9", 146.580, 258.590], ["M9", 146.580, 264.590], ["M9", 146.580, 270.590], ["M9", 206.580, 258.590], ["M9", 206.580, 264.590], ["M9", 206.580, 270.590], ["M9", 200.580, 258.590], ["M9", 200.580, 264.590], ["M9", 200.580, 270.590], ["M9", 194.580, 258.590], ["M9", 194.580, 264.590], ["M9", 194.580, 270.590], ["M9", 254.580, 258.590], ["M9", 254.580, 264.590], ["M9", 254.580, 270.590], ["M9", 248.580, 258.590], ["M9", 248.580, 264.590], ["M9", 248.580, 270.590], ["M9", 242.580, 258.590], ["M9", 242.580, 264.590], ["M9", 242.580, 270.590], ["M9", 302.580, 258.590], ["M9", 302.580, 264.590], ["M9", 302.580, 270.590], ["M9", 296.580, 258.590], ["M9", 296.580, 264.590], ["M9", 296.580, 270.590], ["M9", 356.580, 258.590], ["M9", 356.580, 264.590], ["M9", 356.580, 270.590], ["M9", 350.580, 258.590], ["M9", 350.580, 264.590], ["M9", 350.580, 270.590], ["M9", 344.580, 258.590], ["M9", 344.580, 264.590], ["M9", 344.580, 270.590], ["M9", 404.580, 258.590], ["M9", 404.580, 264.590], ["M9", 404.580, 270.590], ["M9", 398.580, 258.590], ["M9", 398.580, 264.590], ["M9", 398.580, 270.590], ["M9", 392.580, 258.590], ["M9", 392.580, 264.590], ["M9", 392.580, 270.590]]
+sources.VDD = [["M9", 17.580, 9.830], ["M9", 17.580, 15.830], ["M9", 17.580, 21.830], ["M9", 11.580, 9.830], ["M9", 11.580, 15.830], ["M9", 11.580, 21.830], ["M9", 5.580, 9.830], ["M9", 5.580, 15.830], ["M9", 5.580, 21.830], ["M9", 89.580, 9.830], ["M9", 89.580, 15.830], ["M9", 89.580, 21.830], ["M9", 83.580, 9.830], ["M9", 83.580, 15.830], ["M9", 83.580, 21.830], ["M9", 77.580, 9.830], ["M9", 77.580, 15.830], ["M9", 77.580, 21.830], ["M9", 155.580, 9.830], ["M9", 155.580, 15.830], ["M9", 155.580, 21.830], ["M9", 149.580, 9.830], ["M9", 149.580, 15.830], ["M9", 149.580, 21.830], ["M9", 227.580, 9.830], ["M9", 227.580, 15.830], ["M9", 227.580, 21.830], ["M9", 221.580, 9.830], ["M9", 221.580, 15.830], ["M9", 221.580, 21.830], ["M9", 299.580, 9.830], ["M9", 299.580, 15.830], ["M9", 299.580, 21.830], ["M9", 293.580, 9.830], ["M9", 293.580, 15.830], ["M9", 293.580, 21.830], ["M9", 287.580, 9.830], ["M9", 287.580, 15.830], ["M9", 287.580, 21.830], ["M9", 371.580, 9.830], ["M9", 371.580, 15.830], ["M9", 371.580, 21.830], ["M9", 365.580, 9.830], ["M9", 365.580, 15.830], ["M9", 365.580, 21.830], ["M9", 359.580, 9.830], ["M9", 359.580, 15.830], ["M9", 359.580, 21.830], ["M9", 443.580, 9.830], ["M9", 443.580, 15.830], ["M9", 443.580, 21.830], ["M9", 437.580, 9.830], ["M9", 437.580, 15.830], ["M9", 437.580, 21.830], ["M9", 431.580, 9.830], ["M9", 431.580, 15.830], ["M9", 431.580, 21.830], ["M9", 53.580, 45.190], ["M9", 53.580, 51.190], ["M9", 53.580, 57.190], ["M9", 47.580, 45.190], ["M9", 47.580, 51.190], ["M9", 47.580, 57.190], ["M9", 41.580, 45.190], ["M9", 41.580, 51.190], ["M9", 41.580, 57.190], ["M9", 125.580, 45.190], ["M9", 125.580, 51.190], ["M9", 125.580, 57.190], ["M9", 119.580, 45.190], ["M9", 119.580, 51.190], ["M9", 119.580, 57.190], ["M9", 113.580, 45.190], ["M9", 113.580, 51.190], ["M9", 113.580, 57.190], ["M9", 191.580, 45.190], ["M9", 191.580, 51.190], ["M9", 191.580, 57.190], ["M9", 185.580, 45.190], ["M9", 185.580, 51.190], ["M9", 185.580, 57.190], ["M9", 263.580, 45.190], ["M9", 263.580, 51.190], ["M9", 263.580, 57.190], ["M9", 257.580, 45.190], ["M9", 257.580, 51.190], ["M9", 257.580, 57.190], ["M9", 251.580, 45.190], ["M9", 251.580, 51.190], ["M9", 251.580, 57.190], ["M9", 335.580, 45.190], ["M9", 335.580, 51.190], ["M9", 335.580, 57.190], ["M9", 329.580, 45.190], ["M9", 329.580, 51.190], ["M9", 329.580, 57.190], ["M9", 323.580, 45.190], ["M9", 323.580, 51.190], ["M9", 323.580, 57.190], ["M9", 407.580, 45.190], ["M9", 407.580, 51.190], ["M9", 407.580, 57.190], ["M9", 401.580, 45.190], ["M9", 401.580, 51.190], ["M9", 401.580, 57.190], ["M9", 395.580, 45.190], ["M9", 395.580, 51.190], ["M9", 395.580, 57.190], ["M9", 17.580, 80.550], ["M9", 17.580, 86.550], ["M9", 17.580, 92.550], ["M9", 11.580, 80.550], ["M9", 11.580, 86.550], ["M9", 11.580, 92.550], ["M9", 5.580, 80.550], ["M9", 5.580, 86.550], ["M9", 5.580, 92.550], ["M9", 89.580, 80.550], ["M9", 89.580, 86.550], ["M9", 89.580, 92.550], ["M9", 83.580, 80.550], ["M9", 83.580, 86.550], ["M9", 83.580, 92.550], ["M9", 77.580, 80.550], ["M9", 77.580, 86.550], ["M9", 77.580, 92.550], ["M9", 155.580, 80.550], ["M9", 155.580, 86.550], ["M9", 155.580, 92.550], ["M9", 149.580, 80.550], ["M9", 149.580, 86.550], ["M9", 149.580, 92.550], ["M9", 227.580, 80.550], ["M9", 227.580, 86.550], ["M9", 227.580, 92.550], ["M9", 221.580, 80.550], ["M9", 221.580, 86.550], ["M9", 221.580, 92.550], ["M9", 299.580, 80.550], ["M9", 299.580, 86.550], ["M9", 299.580, 92.550], ["M9", 293.580, 80.550], ["M9", 293.580, 86.550], ["M9", 293.580, 92.550], ["M9", 287.580, 80.550], ["M9", 287.580, 86.550], ["M9", 287.580, 92.550], ["M9", 371.580, 80.550], ["M9", 371.580, 86.550], ["M9", 371.580, 92.550], ["M9", 365.580, 80.550], ["M9", 365.580, 86.550], ["M9", 365.580, 92.550], ["M9", 359.580, 80.550], ["M9", 359.580, 86.550], ["M9", 359.580, 92.550], ["M9", 443.580, 80.550], ["M9", 443.580, 86.550], ["M9", 443.580, 92.550], ["M9", 437.580, 80.550], ["M9", 437.580, 86.550], ["M9", 437.580, 92.550], ["M9", 431.580, 80.550], ["M9", 431.580, 86.550], ["M9", 431.580, 92.550], ["M9", 53.580, 115.910], ["M9", 53.580, 121.910], ["M9", 53.580, 127.910], ["M9", 47.580, 115.910], ["M9", 47.580, 121.910], ["M9", 47.580, 127.910], ["M9", 41.580, 115.910], ["M9", 41.580, 121.910], ["M9", 41.580, 127.910], ["M9", 125.580, 115.910], ["M9", 125.580, 121.910], ["M9", 125.580, 127.910], ["M9", 119.580, 115.910], ["M9", 119.580, 121.910], ["M9", 119.580, 127.910], ["M9", 113.580, 115.910], ["M9", 113.580, 121.910], ["M9", 113.580, 127.910], ["M9", 191.580, 115.910], ["M9", 191.580, 121.910], ["M9", 191.580, 127.910], ["M9", 185.580, 115.910], ["M9", 185.580, 121.910], ["M9", 185.580, 127.910], ["M9", 263.580, 115.910], ["M9", 263.580, 121.910], ["M9", 263.580, 127.910], ["M9", 257.580, 115.910], ["M9", 257.580, 121.910], ["M9", 257.580, 127.910], ["M9", 251.580, 115.910], ["M9", 251.580, 121.910], ["M9", 251.580, 127.910], ["M9", 335.580, 115.910], ["M9", 335.580, 121.910], ["M9", 335.580, 127.910], ["M9", 329.580, 115.910], ["M9", 329.580, 121.910], ["M9", 329.580, 127.910], ["M9", 323.580, 115.910], ["M9", 323.580, 121.910], ["M9", 323.580, 127.910], ["M9", 407.580, 115.910], ["M9", 407.580, 121.910], ["M9", 407.580, 127.910], ["M9", 401.580, 115.910], ["M9", 401.580, 121.910], ["M9", 401.580, 127.910], ["M9", 395.580, 115.910], ["M9", 395.580, 121.910], ["M9", 395.580, 127.910], ["M9", 17.580, 151.270], ["M9", 17.580, 157.270], ["M9", 17.580, 163.270], ["M9", 11.580, 151.270], ["M9", 11.580, 157.270], ["M9", 11.580, 163.270], ["M9", 5.580, 151.270], ["M9", 5.580, 157.270], ["M9", 5.580, 163.270], ["M9", 89.580, 151.270], ["M9", 89.580, 157.270], ["M9", 89.580, 163.270], ["M9", 83.580, 151.270], ["M9", 83.580, 157.270], ["M9", 83.580, 163.270], ["M9", 77.580, 151.270], ["M9", 77.580, 157.270], ["M9", 77.580, 163.270], ["M9", 155.580, 151.270], ["M9", 155.580, 157.270], ["M9", 155.580, 163.270], ["M9", 149.580, 151.270], ["M9", 149.580, 157.270], ["M9", 149.580, 163.270], ["M9", 227.580, 151.270], ["M9", 227.580, 157.270], ["M9", 227.580, 163.270], ["M9", 221.580, 151.270], ["M9", 221.580, 157.270], ["M9", 221.580, 163.270], ["M9", 299.580, 151.270], ["M9", 299.580, 157.270], ["M9", 299.580, 163.270], ["M9", 293.580, 151.270], ["M9", 293.580, 157.270], ["M9", 293.580, 163.270], ["M9", 287.580, 151.270], ["M9", 287.580, 157.270], ["M9", 287.580, 163.270], ["M9", 371.580, 151.270], ["M9", 371.580, 157.270], ["M9", 371.580, 163.270], ["M9", 365.580, 151.270], ["M9", 365.580, 157.270], ["M9", 365.580, 163.270], ["M9", 359.580, 151.270], ["M9", 359.580, 157.270], ["M9", 359.580, 163.270], ["M9", 443.580, 151.270], ["M9", 443.580, 157.270], ["M9", 443.580, 163.270], ["M9", 437.580, 151.270], ["M9", 437.580, 157.270], ["M9", 437.580, 163.270], ["M9", 431.580, 151.270], ["M9", 431.580, 157.270], ["M9", 431.580, 163.270], ["M9", 53.580, 186.630], ["M9", 53.580, 192.630], ["M9", 53.580, 198.630], ["M9", 47.580, 186.630], ["M9", 47.580, 192.630], ["M9", 47.580, 198.630], ["M9", 41.580, 186.630], ["M9", 41.580, 192.630], ["M9", 41.580, 198.630], ["M9", 125.580, 186.630], ["M9", 125.580, 192.630], ["M9", 125.580, 198.630], ["M9", 119.580, 186.630], ["M9", 119.580, 192.630], ["M9", 119.580, 198.630], ["M9", 113.580, 186.630], ["M9", 113.580, 192.630], ["M9", 113.580, 198.630], ["M9", 191.580, 186.630], ["M9", 191.580, 192.630], ["M9", 191.580, 198.630], ["M9", 185.580, 186.630], ["M9", 185.580, 192.630], ["M9", 185.580, 198.630], ["M9", 263.580, 186.630], ["M9", 263.580, 192.630], ["M9", 263.580, 198.630], ["M9", 257.580, 186.630], ["M9", 257.580, 192.630], ["M9", 257.580, 198.630], ["M9", 251.580, 186.630], ["M9", 251.580, 192.630], ["M9", 251.580, 198.630], ["M9", 335.580, 186.630], ["M9", 335.580, 192.630], ["M9", 335.580, 198.630], ["M9", 329.580, 186.630], ["M9", 329.580, 192.630], ["M9", 329.580, 198.630], ["M9", 323.580, 186.630], ["M9", 323.580, 192.630], ["M9", 323.580, 198.630], ["M9", 407.580, 186.630], ["M9", 407.580, 192.630], ["M9", 407.580, 198.630], ["M9", 401.580, 186.630], ["M9", 401.580, 192.630], ["M9", 401.580, 198.630], ["M9", 395.580, 186.630], ["M9", 395.580, 192.630], ["M9", 395.580, 198.630], ["M9", 17.580, 221.990], ["M9", 17.580, 227.990], ["M9", 17.580, 233.990], ["M9", 11.580, 221.990], ["M9", 11.580, 227.990], ["M9", 11.580, 233.990], ["M9", 5.580, 221.990], ["M9", 5.580, 227.990], ["M9", 5.580, 233.990], ["M9", 89.580, 221.990], ["M9", 89.580, 227.990], ["M9", 89.580, 233.990], ["M9", 83.580, 221.990], ["M9", 83.580, 227.990], ["M9", 83.580, 233.990], ["M9", 77.580, 221.990], ["M9", 77.580, 227.990], ["M9", 77.580, 233.990], ["M9", 155.580, 221.990], ["M9", 155.580, 227.990], ["M9", 155.580, 233.990], ["M9", 149.580, 221.990], ["M9", 149.580, 227.990], ["M9", 149.580, 233.990], ["M9", 227.580, 221.990], ["M9", 227.580, 227.990], ["M9", 227.580, 233.990], ["M9", 221.580, 221.990], ["M9", 221.580, 227.990], ["M9", 221.580, 233.990], ["M9", 299.580, 221.990], ["M9", 299.580, 227.990], ["M9", 299.580, 233.990], ["M9", 293.580, 221.990], ["M9", 293.580, 227.990], ["M9", 293.580, 233.990], ["M9", 287.580, 221.990], ["M9", 287.580, 227.990], ["M9", 287.580, 233.990], ["M9", 371.580, 221.990], ["M9", 371.580, 227.990], ["M9", 371.580, 233.990], ["M9", 365.580, 221.990], ["M9", 365.580, 227.990], ["M9", 365.580, 233.990], ["M9", 359.580, 221.990], ["M9", 359.580, 227.990], ["M9", 359.580, 233.990], ["M9", 443.580, 221.990], ["M9", 443.580, 227.990], ["M9", 443.580, 233.990], ["M9", 437.580, 221.990], ["M9", 437.580, 227.990], ["M9", 437.580, 233.990], ["M9", 431.580, 221.990], ["M9", 431.580, 227.990], ["M9", 431.580, 233.990], ["M9", 53.580, 257.350], ["M9", 53.580, 263.350], ["M9", 53.580, 269.350], ["M9", 47.580, 257.350], ["M9", 47.580, 263.350], ["M9", 47.580, 269.350], ["M9", 41.580, 257.350], ["M9", 41.580, 263.350], ["M9", 41.580, 269.350], ["M9", 125.580, 257.350], ["M9", 125.580, 263.350], ["M9", 125.580, 269.350], ["M9", 119.580, 257.350], ["M9", 119.580, 263.350], ["M9", 119.580, 269.350], ["M9", 113.580, 257.350], ["M9", 113.580, 263.350], ["M9", 113.580, 269.350], ["M9", 191.580, 257.350], ["M9", 191.580, 263.350], ["M9", 191.580, 269.350], ["M9", 185.580, 257.350], ["M9", 185.580, 263.350], ["M9", 185.580, 269.350], ["M9", 263.580, 257.350], ["M9", 263.580, 263.350], ["M9", 263.580, 269.350], ["M9", 257.580, 257.350], ["M9", 257.580, 263.350], ["M9", 257.580, 269.350], ["M9", 251.580, 257.350], ["M9", 251.580, 263.350], ["M9", 251.580, 269.350], ["M9", 335.580, 257.350], ["M9", 335.580, 263.350], ["M9", 335.580, 269.350], ["M9", 329.580, 257.350], ["M9", 329.580, 263.350], ["M9", 329.580, 269.350], ["M9", 323.580, 257.350], ["M9", 323.580, 263.350], ["M9", 323.580, 269.350], ["M9", 407.580, 257.350], ["M9", 407.580, 263.350], ["M9", 407.580, 269.350], ["M9", 401.580, 257.350], ["M9", 401.580, 263.350], ["M9", 401.580, 269.350], ["M9", 395.580, 257.350], ["M9", 395.580, 263.350], ["M9", 395.580, 269.350]]
+sources.VSS = [["M9", 50.580, 9.830], ["M9", 50.580, 15.830], ["M9", 50.580, 21.830], ["M9", 44.580, 9.830], ["M9", 44.580, 15.830], ["M9", 44.580, 21.830], ["M9", 122.580, 9.830], ["M9", 122.580, 15.830], ["M9", 122.580, 21.830], ["M9", 116.580, 9.830], ["M9", 116.580, 15.830], ["M9", 116.580, 21.830], ["M9", 110.580, 9.830], ["M9", 110.580, 15.830], ["M9", 110.580, 21.830], ["M9", 194.580, 9.830], ["M9", 194.580, 15.830], ["M9", 194.580, 21.830], ["M9", 188.580, 9.830], ["M9", 188.580, 15.830], ["M9", 188.580, 21.830], ["M9", 182.580, 9.830], ["M9", 182.580, 15.830], ["M9", 182.580, 21.830], ["M9", 266.580, 9.830], ["M9", 266.580, 15.830], ["M9", 266.580, 21.830], ["M9", 260.580, 9.830], ["M9", 260.580, 15.830], ["M9", 260.580, 21.830], ["M9", 254.580, 9.830], ["M9", 254.580, 15.830], ["M9", 254.580, 21.830], ["M9", 332.580, 9.830], ["M9", 332.580, 15.830], ["M9", 332.580, 21.830], ["M9", 326.580, 9.830], ["M9", 326.580, 15.830], ["M9", 326.580, 21.830], ["M9", 404.580, 9.830], ["M9", 404.580, 15.830], ["M9", 404.580, 21.830], ["M9", 398.580, 9.830], ["M9", 398.580, 15.830], ["M9", 398.580, 21.830], ["M9", 14.580, 45.190], ["M9", 14.580, 51.190], ["M9", 14.580, 57.190], ["M9", 8.580, 45.190], ["M9", 8.580, 51.190], ["M9", 8.580, 57.190], ["M9", 86.580, 45.190], ["M9", 86.580, 51.190], ["M9", 86.580, 57.190], ["M9", 80.580, 45.190], ["M9", 80.580, 51.190], ["M9", 80.580, 57.190], ["M9", 74.580, 45.190], ["M9", 74.580, 51.190], ["M9", 74.580, 57.190], ["M9", 158.580, 45.190], ["M9", 158.580, 51.190], ["M9", 158.580, 57.190], ["M9", 152.580, 45.190], ["M9", 152.580, 51.190], ["M9", 152.580, 57.190], ["M9", 146.580, 45.190], ["M9", 146.580, 51.190], ["M9", 146.580, 57.190], ["M9", 230.580, 45.190], ["M9", 230.580, 51.190], ["M9", 230.580, 57.190], ["M9", 224.580, 45.190], ["M9", 224.580, 51.190], ["M9", 224.580, 57.190], ["M9", 218.580, 45.190], ["M9", 218.580, 51.190], ["M9", 218.580, 57.190], ["M9", 302.580, 45.190], ["M9", 302.580, 51.190], ["M9", 302.580, 57.190], ["M9", 296.580, 45.190], ["M9", 296.580, 51.190], ["M9", 296.580, 57.190], ["M9", 290.580, 45.190], ["M9", 290.580, 51.190], ["M9", 290.580, 57.190], ["M9", 368.580, 45.190], ["M9", 368.580, 51.190], ["M9", 368.580, 57.190], ["M9", 362.580, 45.190], ["M9", 362.580, 51.190], ["M9", 362.580, 57.190], ["M9", 440.580, 45.190], ["M9", 440.580, 51.190], ["M9", 440.580, 57.190], ["M9", 434.580, 45.190], ["M9", 434.580, 51.190], ["M9", 434.580, 57.190], ["M9", 428.580, 45.190], ["M9", 428.580, 51.190], ["M9", 428.580, 57.190], ["M9", 50.580, 80.550], ["M9", 50.580, 86.550], ["M9", 50.580, 92.550], ["M9", 44.580, 80.550], ["M9", 44.580, 86.550], ["M9", 44.580, 92.550], ["M9", 122.580, 80.550], ["M9", 122.580, 86.550], ["M9", 122.580, 92.550], ["M9", 116.580, 80.550], ["M9", 116.580, 86.550], ["M9", 116.580, 92.550], ["M9", 110.580, 80.550], ["M9", 110.580, 86.550], ["M9", 110.580, 92.550], ["M9", 194.580, 80.550], ["M9", 194.580, 86.550], ["M9", 194.580, 92.550], ["M9", 188.580, 80.550], ["M9", 188.580, 86.550], ["M9", 188.580, 92.550], ["M9", 182.580, 80.550], ["M9", 182.580, 86.550], ["M9", 182.580, 92.550], ["M9", 266.580, 80.550], ["M9", 266.580, 86.550], ["M9", 266.580, 92.550], ["M9", 260.580, 80.550], ["M9", 260.580, 86.550], ["M9", 260.580, 92.550], ["M9", 254.580, 80.550], ["M9", 254.580, 86.550], ["M9", 254.580, 92.550], ["M9", 332.580, 80.550], ["M9", 332.580, 86.550], ["M9", 332.580, 92.550], ["M9", 326.580, 80.550], ["M9", 326.580, 86.550], ["M9", 326.580, 92.550], ["M9", 404.580, 80.550], ["M9", 404.580, 86.550], ["M9", 404.580, 92.550], ["M9", 398.580, 80.550], ["M9", 398.580, 86.550], ["M9", 398.580, 92.550], ["M9", 14.580, 115.910], ["M9", 14.580, 121.910], ["M9", 14.580, 127.910], ["M9", 8.580, 115.910], ["M9", 8.580, 121.910], ["M9", 8.580, 127.910], ["M9", 86.580, 115.910], ["M9", 86.580, 121.910], ["M9", 86.580, 127.910], ["M9", 80.580, 115.910], ["M9", 80.580, 121.910], ["M9", 80.580, 127.910], ["M9", 74.580, 115.910], ["M9", 74.580, 121.910], ["M9", 74.580, 127.910], ["M9", 158.580, 115.910], ["M9", 158.580, 121.910], ["M9", 158.580, 127.910], ["M9", 152.580, 115.910], ["M9", 152.580, 121.910], ["M9", 152.580, 127.910], ["M9", 146.580, 115.910], ["M9", 146.580, 121.910], ["M9", 146.580, 127.910], ["M9", 230.580, 115.910], ["M9", 230.580, 121.910], ["M9", 230.580, 127.910], ["M9", 224.580, 115.910], ["M9", 224.580, 121.910], ["M9", 224.580, 127.910], ["M9", 218.580, 115.910], ["M9", 218.580, 121.910], ["M9", 218.580, 127.910], ["M9", 302.580, 115.910], ["M9", 302.580, 121.910], ["M9", 302.580, 127.910], ["M9", 296.580, 115.910], ["M9", 296.580, 121.910], ["M9", 296.580, 127.910], ["M9", 290.580, 115.910], ["M9", 290.580, 121.910], ["M9", 290.580, 127.910], ["M9", 368.580, 115.910], ["M9", 368.580, 121.910], ["M9", 368.580, 127.910], ["M9", 362.580, 115.910], ["M9", 362.580, 121.910], ["M9", 362.580, 127.910], ["M9", 440.580, 115.910], ["M9", 440.580, 121.910], ["M9", 440.580, 127.910], ["M9", 434.580, 115.910], ["M9", 434.580, 121.910], ["M9", 434.580, 127.910], ["M9", 428.580, 115.910], ["M9", 428.580, 121.910], ["M9", 428.580, 127.910], ["M9", 50.580, 151.270], ["M9", 50.580, 157.270], ["M9", 50.580, 163.270], ["M9", 44.580, 151.270], ["M9", 44.580, 157.270], ["M9", 44.580, 163.270], ["M9", 122.580, 151.270], ["M9", 122.580, 157.270], ["M9", 122.580, 163.270], ["M9", 116.580, 151.270], ["M9", 116.580, 157.270], ["M9", 116.580, 163.270], ["M9", 110.580, 151.270], ["M9", 110.580, 157.270], ["M9", 110.580, 163.270], ["M9", 194.580, 151.270], ["M9", 194.580, 157.270], ["M9", 194.580, 163.270], ["M9", 188.580, 151.270], ["M9", 188.580, 157.270], ["M9", 188.580, 163.270], ["M9", 182.580, 151.270], ["M9", 182.580, 157.270], ["M9", 182.580, 163.270], ["M9", 266.580, 151.270], ["M9", 266.580, 157.270], ["M9", 266.580, 163.270], ["M9", 260.580, 151.270], ["M9", 260.580, 157.270], ["M9", 260.580, 163.270], ["M9", 254.580, 151.270], ["M9", 254.580, 157.270], ["M9", 254.580, 163.270], ["M9", 332.580, 151.270], ["M9", 332.580, 157.270], ["M9", 332.580, 163.270], ["M9", 326.580, 151.270], ["M9", 326.580, 157.270], ["M9", 326.580, 163.270], ["M9", 404.580, 151.270], ["M9", 404.580, 157.270], ["M9", 404.580, 163.270], ["M9", 398.580, 151.270], ["M9", 398.580, 157.270], ["M9", 398.580, 163.270], ["M9", 14.580, 186.630], ["M9", 14.580, 192.630], ["M9", 14.580, 198.630], ["M9", 8.580, 186.630], ["M9", 8.580, 192.630], ["M9", 8.580, 198.630], ["M9", 86.580, 186.630], ["M9", 86.580, 192.630], ["M9", 86.580, 198.630], ["M9", 80.580, 186.630], ["M9", 80.580, 192.630], ["M9", 80.580, 198.630], ["M9", 74.580, 186.630], ["M9", 74.580, 192.630], ["M9", 74.580, 198.630], ["M9", 158.580, 186.630], ["M9", 158.580, 192.630], ["M9", 158.580, 198.630], ["M9", 152.580, 186.630], ["M9", 152.580, 192.630], ["M9", 152.580, 198.630], ["M9", 146.580, 186.630], ["M9", 146.580, 192.630], ["M9", 146.580, 198.630], ["M9", 230.580, 186.630], ["M9", 230.580, 192.630], ["M9", 230.580, 198.630], ["M9", 224.580, 186.630], ["M9", 224.580, 192.630], ["M9", 224.580, 198.630], ["M9", 218.580, 186.630], ["M9", 218.580, 192.630], ["M9", 218.580, 198.630], ["M9", 302.580, 186.630], ["M9", 302.580, 192.630], ["M9", 302.580, 198.630], ["M9", 296.580, 186.630], ["M9", 296.580, 192.630], ["M9", 296.580, 198.630], ["M9", 290.580, 186.630], ["M9", 290.580, 192.630], ["M9", 290.580, 198.630], ["M9", 368.580, 186.630], ["M9", 368.580, 192.630], ["M9", 368.580, 198.630], ["M9", 362.580, 186.630], ["M9", 362.580, 192.630], ["M9", 362.580, 198.630], ["M9", 440.580, 186.630], ["M9", 440.580, 192.630], ["M9", 440.580, 198.630], ["M9", 434.580, 186.630], ["M9", 434.580, 192.630], ["M9", 434.580, 198.630], ["M9", 428.580, 186.630], ["M9", 428.580, 192.630], ["M9", 428.580, 198.630], ["M9", 50.580, 221.990], ["M9", 50.580, 227.990], ["M9", 50.580, 233.990], ["M9", 44.580, 221.990], ["M9", 44.580, 227.990], ["M9", 44.580, 233.990], ["M9", 122.580, 221.990], ["M9", 122.580, 227.990], ["M9", 122.580, 233.990], ["M9", 116.580, 221.990], ["M9", 116.580, 227.990], ["M9", 116.580, 233.990], ["M9", 110.580, 221.990], ["M9", 110.580, 227.990], ["M9", 110.580, 233.990], ["M9", 194.580, 221.990], ["M9", 194.580, 227.990], ["M9", 194.580, 233.990], ["M9", 188.580, 221.990], ["M9", 188.580, 227.990], ["M9", 188.580, 233.990], ["M9", 182.580, 221.990], ["M9", 182.580, 227.990], ["M9", 182.580, 233.990], ["M9", 266.580, 221.990], ["M9", 266.580, 227.990], ["M9", 266.580, 233.990], ["M9", 260.580, 221.990], ["M9", 260.580, 227.990], ["M9", 260.580, 233.990], ["M9", 254.580, 221.990], ["M9", 254.580, 227.990], ["M9", 254.580, 233.990], ["M9", 332.580, 221.990], ["M9", 332.580, 227.990], ["M9", 332.580, 233.990], ["M9", 326.580, 221.990], ["M9", 326.580, 227.990], ["M9", 326.580, 233.990], ["M9", 404.580, 221.990], ["M9", 404.580, 227.990], ["M9", 404.580, 233.990], ["M9", 398.580, 221.990], ["M9", 398.580, 227.990], ["M9", 398.580, 233.990], ["M9", 14.580, 257.350], ["M9", 14.580, 263.350], ["M9", 14.580, 269.350], ["M9", 8.580, 257.350], ["M9", 8.580, 263.350], ["M9", 8.580, 269.350], ["M9", 86.580, 257.350], ["M9", 86.580, 263.350], ["M9", 86.580, 269.350], ["M9", 80.580, 257.350], ["M9", 80.580, 263.350], ["M9", 80.580, 269.350], ["M9", 74.580, 257.350], ["M9", 74.580, 263.350], ["M9", 74.580, 269.350], ["M9", 158.580, 257.350], ["M9", 158.580, 263.350], ["M9", 158.580, 269.350], ["M9", 152.580, 257.350], ["M9", 152.580, 263.350], ["M9", 152.580, 269.350], ["M9", 146.580, 257.350], ["M9", 146.580, 263.350], ["M9", 146.580, 269.350], ["M9", 230.580, 257.350], ["M9", 230.580, 263.350], ["M9", 230.580, 269.350], ["M9", 224.580, 257.350], ["M9", 224.580, 263.350], ["M9", 224.580, 269.350], ["M9", 218.580, 257.350], ["M9", 218.580, 263.350], ["M9", 218.580, 269.350], ["M9", 302.580, 257.350], ["M9", 302.580, 263.350], ["M9", 302.580, 269.350], ["M9", 296.580, 257.350], ["M9", 296.580, 263.350], ["M9", 296.580, 269.350], ["M9", 290.580, 257.350], ["M9", 290.580, 263.350], ["M9", 290.580, 269.350], ["M9", 368.580, 257.350], ["M9", 368.580, 263.350], ["M9", 368.580, 269.350], ["M9", 362.580, 257.350], ["M9", 362.580, 263.350], ["M9", 362.580, 269.350], ["M9", 440.580, 257.350], ["M9", 440.580, 263.350], ["M9", 440.580, 269.350], ["M9", 434.580, 257.350], ["M9", 434.580, 263.350], ["M9", 434.580, 269.350], ["M9", 428.580, 257.350], ["M9", 428.580, 263.350], ["M9", 428.580, 269.350]]

@@ -61,15 +61,15 @@ foreach blockage $grid_blockages {
 source flow/common/via_procs.tcl
 fix_m7_enclosure $block
 
-# Bumps. Each rail's bumps stand on a 50 um array, the other rail's half a
-# step along x from them. A bump feeds, as a pad of 16 um, the M9 straps
-# of its net under the pad, at three points along each.
+# Bumps stand on a square array, VDD and VSS alternating along every row
+# and column. A bump feeds, as a pad of 16 um, the M9 straps of its net
+# under the pad, at three points along each.
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
-set columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch))}]
+set columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
 set rows [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
-set first_x [expr {($die_width - $columns * $bump_pitch) / 2}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 
 proc strap_centres {net_name layer_name} {
@@ -89,16 +89,16 @@ proc strap_centres {net_name layer_name} {
 
 set sources [open $build/power_sources.toml w]
 puts $sources "\[power\]"
-foreach net {VDD VSS} shift {0.0 0.5} {
+foreach net {VDD VSS} parity {0 1} {
   set straps [strap_centres $net M9]
   set points {}
   for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column <= $columns} {incr column} {
-      set x [expr {$first_x + ($column + $shift) * $bump_pitch}]
-      set y [expr {$first_y + $row * $bump_pitch}]
-      if {$x > $die_width - $bump_pad / 2} {
+    for {set column 0} {$column < $columns} {incr column} {
+      if {($row + $column) % 2 != $parity} {
         continue
       }
+      set x [expr {$first_x + $column * $bump_pitch}]
+      set y [expr {$first_y + $row * $bump_pitch}]
       foreach strap $straps {
         lassign $strap strap_x strap_low strap_high
         if {abs($strap_x - $x) > $bump_pad / 2} {

@@ -60,10 +60,13 @@ set mesh_spacing 1.4
 set cut_pitch_m6_m7 0.1
 set cut_pitch_m8_m9 0.114
 
-# Bumps: one feed point pattern per rail every 50 um each way, the two
-# rails staggered by half of that. A bump stands for a pad of 16 um, so
-# each feeds the M9 straps under its pad.
-set bump_pitch 50.0
+# Bumps: a square array of 35.36 um, VDD and VSS alternating along every
+# row and column, so that each rail has a bump every 50 um on the
+# diagonals and both rails reach the east and west edges, where the
+# chains' P banks lie. Columns of one rail each, VSS half a step from VDD,
+# left those edges 45 um from the nearest VSS bump. A bump stands for a
+# pad of 16 um, so each feeds the M9 straps under its pad.
+set bump_pitch 35.36
 set bump_pad 16.0
 
 # scan: the top's own chains, core_clk ones and one cfg_clk chain, flops
