@@ -48,10 +48,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Partitions: M7 straps across each one join its M6 supply straps and the
 # mesh above.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {spc_chain spc_basis}
-add_pdn_stripe -grid partitions -layer M7 -width $partition_strap_width -pitch $partition_strap_pitch -offset 1.0
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {spc_chain spc_basis} -orient R0
+add_pdn_stripe -grid partitions -layer M7 -width $partition_strap_width -pitch $partition_strap_pitch -offset $partition_strap_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid partitions -layers {M7 M8}
+
+# The straps are placed from the west edge of an instance's outline, so the
+# mirrored chains take the mirror image of that pattern. The same offset
+# there left their outer edge, where the P banks draw half of the chain's
+# current, 5.9 um from the nearest VSS strap instead of 1.0 um.
+set chain_width [expr {double([[[ord::get_db] findMaster spc_chain] getWidth]) / $dbu}]
+set mirrored_offset [expr {fmod($chain_width - $partition_strap_offset, $partition_strap_pitch)}]
+define_pdn_grid -name mirrored_partitions -voltage_domains CORE -macro -cells {spc_chain} -orient MY
+add_pdn_stripe -grid mirrored_partitions -layer M7 -width $partition_strap_width -pitch $partition_strap_pitch -offset $mirrored_offset
+add_pdn_connect -grid mirrored_partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid mirrored_partitions -layers {M7 M8}
 
 pdngen
 foreach blockage $grid_blockages {

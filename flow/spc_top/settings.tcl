@@ -54,6 +54,7 @@ set tap_distance 25
 set rail_strap_pitch 2.7
 set partition_strap_width 0.544
 set partition_strap_pitch 5.4
+set partition_strap_offset 1.0
 set mesh_width 1.6
 set mesh_pitch 6.0
 set mesh_spacing 1.4
