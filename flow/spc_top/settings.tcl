@@ -50,14 +50,15 @@ set tap_distance 25
 # drop inside u_chain0: the M7 straps now cross every M6 strap pair of a
 # partition, and the mesh, which carries no signal, is twice as dense, its
 # two rails spaced evenly, since the deck wants wide spacing between wide
-# straps.
+# straps. Its straps are 2.0 um, the widest that the deck allows, and 1.0
+# um apart, the spacing it asks between straps of that width.
 set rail_strap_pitch 2.7
 set partition_strap_width 0.544
 set partition_strap_pitch 5.4
 set partition_strap_offset 1.0
-set mesh_width 1.6
+set mesh_width 2.0
 set mesh_pitch 6.0
-set mesh_spacing 1.4
+set mesh_spacing 1.0
 set cut_pitch_m6_m7 0.1
 set cut_pitch_m8_m9 0.114
 
