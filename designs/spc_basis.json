@@ -36,6 +36,7 @@
     "seconds": 5,
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=3",
       "+test=registers",
       "+test=switch",
       "+test=lead",

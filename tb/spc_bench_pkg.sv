@@ -28,6 +28,88 @@ package spc_bench_pkg;
     $error("%s", message);
   endfunction
 
+  // A random tone plan is kept only if the P that its update sets give in the
+  // steady state stays below the ceiling (1.0) at forget_m 4. Plans beyond it
+  // drive P into the ceiling and the denominator guard, as only the guards test
+  // intends, and lose depth.
+  localparam int PLAN_FORGET_M = 4;
+  localparam real PLAN_P_LIMIT = 1.0;
+
+  // largest diagonal of the inverse of the weighted correlation of the update sets
+  function automatic real plan_peak(bit [31:0] plan[$]);
+    int size;
+    real lambda;
+    real x_re[TONES];
+    real x_im[TONES];
+    real matrix[2*TONES][2*TONES];
+    real inverse[2*TONES][2*TONES];
+    real peak;
+
+    size = plan.size();
+    lambda = 1.0 - 1.0 / real'(1 << PLAN_FORGET_M);
+    for (int row = 0; row < 2 * size; row++) begin
+      for (int column = 0; column < 2 * size; column++) begin
+        matrix[row][column] = 0.0;
+        inverse[row][column] = (row == column) ? 1.0 : 0.0;
+      end
+    end
+
+    // correlation over the update samples, as the real form [re -im; im re]
+    for (int update = 0; update < (16 << PLAN_FORGET_M); update++) begin
+      longint index;
+      index = 15 + (31 * update) / 2;
+      for (int tone = 0; tone < size; tone++) begin
+        real angle;
+        angle = TWO_PI * real'((longint'(plan[tone]) * index) & 64'hFFFF_FFFF) / 4294967296.0;
+        x_re[tone] = $cos(angle);
+        x_im[tone] = $sin(angle);
+      end
+      for (int row = 0; row < size; row++) begin
+        for (int column = 0; column < size; column++) begin
+          real product_re;
+          real product_im;
+          product_re = x_re[row] * x_re[column] + x_im[row] * x_im[column];
+          product_im = x_im[row] * x_re[column] - x_re[row] * x_im[column];
+          matrix[row][column] = lambda * matrix[row][column] + product_re;
+          matrix[row + size][column + size] = lambda * matrix[row + size][column + size] + product_re;
+          matrix[row + size][column] = lambda * matrix[row + size][column] + product_im;
+          matrix[row][column + size] = lambda * matrix[row][column + size] - product_im;
+        end
+      end
+    end
+
+    // gauss-jordan, without pivoting since the matrix is positive semidefinite
+    for (int pivot = 0; pivot < 2 * size; pivot++) begin
+      real scale;
+      scale = matrix[pivot][pivot];
+      if (scale < 1.0e-9) begin
+        return 1.0e9;
+      end
+      for (int column = 0; column < 2 * size; column++) begin
+        matrix[pivot][column] = matrix[pivot][column] / scale;
+        inverse[pivot][column] = inverse[pivot][column] / scale;
+      end
+      for (int row = 0; row < 2 * size; row++) begin
+        real factor;
+        factor = matrix[row][pivot];
+        if (row != pivot && factor != 0.0) begin
+          for (int column = 0; column < 2 * size; column++) begin
+            matrix[row][column] = matrix[row][column] - factor * matrix[pivot][column];
+            inverse[row][column] = inverse[row][column] - factor * inverse[pivot][column];
+          end
+        end
+      end
+    end
+
+    peak = 0.0;
+    for (int tone = 0; tone < size; tone++) begin
+      if (inverse[tone][tone] > peak) begin
+        peak = inverse[tone][tone];
+      end
+    end
+    return peak;
+  endfunction
+
   // spurs on the context's tone frequencies, plus small noise
   class spc_spur_source;
 

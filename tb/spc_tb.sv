@@ -641,12 +641,21 @@ module spc_tb;
     end
   endtask
 
-  // distinct tones, no two of one chain a multiple of 15.36 MHz apart
-  function automatic bit [31:0] distinct_frequency(bit [31:0] taken[$]);
+  // distinct tones, no two of one chain within 1/32 turn per 16 samples, in a
+  // plan that keeps P below its ceiling; partner is the offset of a tone drawn
+  // with the candidate, or 0. found falls when the plan so far leaves no room,
+  // and the caller then draws the chain's plan again.
+  localparam int PLAN_TRIES = 64;
+
+  function automatic bit [31:0] distinct_frequency(bit [31:0] taken[$], bit [31:0] plan[$],
+                                                   bit [31:0] partner, output bit found);
     bit [31:0] candidate;
     bit clash;
+    int tries;
+    tries = 0;
     do begin
       candidate = $urandom;
+      tries++;
       clash = 0;
       foreach (taken[position]) begin
         bit [27:0] distance;
@@ -655,7 +664,17 @@ module spc_tb;
           clash = 1;
         end
       end
-    end while (clash);
+      if (!clash) begin
+        bit [31:0] trial[$];
+        trial = plan;
+        trial.push_back(candidate);
+        if (partner != 0) begin
+          trial.push_back(candidate + partner);
+        end
+        clash = plan_peak(trial) >= PLAN_P_LIMIT;
+      end
+    end while (clash && tries < PLAN_TRIES);
+    found = !clash;
     return candidate;
   endfunction
 
@@ -669,12 +688,17 @@ module spc_tb;
   task automatic write_context(int context_id);
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit [31:0] taken[$];
-      for (int tone = 0; tone < TONES; tone++) begin
-        bit [31:0] frequency;
-        frequency = distinct_frequency(taken);
-        taken.push_back(frequency);
-        write_tone(context_id, chain, tone, frequency, $urandom);
-      end
+      bit found;
+      do begin
+        taken.delete();
+        found = 1;
+        for (int tone = 0; tone < TONES && found; tone++) begin
+          bit [31:0] frequency;
+          frequency = distinct_frequency(taken, taken, 0, found);
+          taken.push_back(frequency);
+          write_tone(context_id, chain, tone, frequency, $urandom);
+        end
+      end while (!found);
       source.randomize_amplitudes(chain, context_id, 900.0);
     end
   endtask
@@ -1232,13 +1256,24 @@ module spc_tb;
     boot(4'b0000);
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit [31:0] taken[$];
-      for (int tone = 0; tone < TONES; tone += 2) begin
-        bit [31:0] frequency;
-        frequency = distinct_frequency(taken);
-        taken.push_back(frequency);
-        write_tone(0, chain, tone, frequency, $urandom);
-        write_tone(0, chain, tone + 1, frequency + 32'h1000_0000 * (1 + tone / 2), $urandom);
-      end
+      bit [31:0] plan[$];
+      bit found;
+      do begin
+        taken.delete();
+        plan.delete();
+        found = 1;
+        for (int tone = 0; tone < TONES && found; tone += 2) begin
+          bit [31:0] frequency;
+          bit [31:0] partner;
+          partner = 32'h1000_0000 * (1 + tone / 2);
+          frequency = distinct_frequency(taken, plan, partner, found);
+          taken.push_back(frequency);
+          plan.push_back(frequency);
+          plan.push_back(frequency + partner);
+          write_tone(0, chain, tone, frequency, $urandom);
+          write_tone(0, chain, tone + 1, frequency + partner, $urandom);
+        end
+      end while (!found);
       source.randomize_amplitudes(chain, 0, 900.0);
     end
     reg_write(CHAIN_BASE + 'h000 + CHAIN_CTRL, 32'h0000_0403);
