@@ -1,8 +1,8 @@
 # tools of the flow and their options; the rest of the build names only
 # these variables
 
-# The layout repeats exactly at one thread count only, since the placer and
-# the router split their work by threads. Every recorded run uses 8.
+# Every recorded run uses 8 threads. The chain's placement and routing gave
+# the same databases at 8 and at 4 (make repeat-check).
 THREADS ?= 8
 
 GATESYN ?= gatesyn
