@@ -769,14 +769,25 @@ spc_basis   M1 to M6         M6             M1 rails to M6
 spc_top     M1 to M7         bumps on M9    M8 and M9 mesh
 =========== ================ ============== ===============
 
-The top's mesh on M8 and M9 is joined to the partitions' M6 straps through via stacks,
-and the top is fed at bump sites on M9, which the sign-off configuration names as
-sources. The static IR drop limit of 3% per rail is split as 1.0% inside each
-partition and 2.0% in spc_top, because the drops of the two levels add. Sign-off
-reads the drop at the typical corner's 0.70 V, so the shares are 7.0 mV and 14.0 mV
-(21.0 mV in all). ASAP7 gives M8 and M9 no resistance, so the top's share is spent
-in its via stacks and lower straps. The macros count as 8.0 mW in each chain and
-13.5 mW in u_basis, 45.5 mW in all, as estimates.
+The top's mesh on M8 and M9, of 2.0 um straps at a pitch of 6.0 um for each rail, is
+joined to the partitions' M6 straps by M7 straps across each partition. The mirrored
+chains take the mirror image of the M7 strap pattern, so that every chain placement
+meets the same straps over its own pins. The top is fed at bump sites on M9, which
+the sign-off configuration names as sources. The bumps stand on a square array of
+35.36 um with VDD and VSS alternating along every row and column, so that both rails
+reach the east and west edges, where the chains' P banks lie and about half of each
+chain's current is drawn. The static IR drop limit of 3% per rail is split as 1.0%
+inside each partition and 2.0% in spc_top, because the drops of the two levels add.
+Sign-off reads the drop at the typical corner's 0.70 V, so the shares are 7.0 mV and
+14.0 mV (21.0 mV in all). ASAP7 gives M8 and M9 no resistance, and the
+analysis takes M7's (0.401 ohm per square) for them. The macros count as 8.0 mW in
+each chain and 13.5 mW in u_basis, 45.5 mW in all, as estimates.
+
+Sign-off's analysis ties the supply pin shapes of a partition to one node and draws
+the partition's whole current there, which puts it at the middle of each M6 pin
+strap. The top's share is therefore also judged with each partition's current drawn
+at the cuts from its M5 straps onto its pins, in the shares that its own analysis
+finds there (``make check-partition-ir``).
 
 In spc_chain each P bank draws its 2.0 mW through the cuts where M5 straps cross
 its M4 rails and meet the M6 straps. Over the banks the M5 straps are 0.312 um
