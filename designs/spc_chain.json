@@ -42,6 +42,7 @@
       "+test=lead",
       "+test=spaced",
       "+test=guards",
+      "+test=ceiling",
       "+test=resets +kind=core +seed=3",
       "+test=resets +kind=cfg +seed=5",
       "+test=resets +kind=both +seed=7"

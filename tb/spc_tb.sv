@@ -1348,6 +1348,39 @@ module spc_tb;
     end
   endtask
 
+  // Two equal tones half a turn apart leave one direction unexcited, so P
+  // grows along it until a diagonal reaches the ceiling. The clamp then leaves
+  // the pair's off-diagonal entry above the ceiling while every diagonal is
+  // below it, which ceiling_hit must not count. The pairs lie in the four
+  // banks in turn.
+  task automatic test_ceiling();
+    int first[CHAINS] = '{1, 4, 0, 0};
+    int second[CHAINS] = '{2, 5, 1, 7};
+    boot(4'b0001);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      bit [31:0] frequency;
+      bit [31:0] start;
+      frequency = 32'h0765_4321 + 32'h1234_5678 * chain;
+      start = $urandom;
+      write_tone(0, chain, first[chain], frequency, start);
+      write_tone(0, chain, second[chain], frequency, start + 32'h8000_0000);
+      reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_CTRL, 32'h0000_0003 + 32'h100 * (2 + chain % 2));
+    end
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + LEAD);
+    wait_index(0, 1500);
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+      check_power(chain);
+      if (!model.chains[chain].status[STATUS_CEILING]) begin
+        fail($sformatf("chain %0d: p did not reach its ceiling with equal tones", chain));
+      end
+    end
+  endtask
+
   // resets in mid-traffic, at their minimum length, in every cycle of an access
   task automatic reset_pulse(bit core, bit configuration);
     int length;
@@ -1544,6 +1577,7 @@ module spc_tb;
       "lead": test_lead();
       "spaced": test_spaced();
       "guards": test_guards();
+      "ceiling": test_ceiling();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test));
     endcase
