@@ -75,6 +75,11 @@ step equiv-bad-input make test-equiv-bad-input
 step equiv-bad-multiplier make EQUIV_THREADS="$threads" test-equiv-bad-multiplier
 step equiv-read-past-end make test-equiv-read-past-end
 
+# mutants that the bench cannot reach, proved equal to the RTL, and the
+# proof's own failure on a patch that changes the design
+step equiv-mutants make EQUIV_THREADS="$threads" equiv-mutants
+step equiv-mutant-bad-input make EQUIV_THREADS="$threads" test-equiv-mutant-bad-input
+
 # the finished databases: router and antenna violations, legality,
 # supplies, unrouted nets, unconstrained endpoints, unlisted negative slack
 step check-final make check-final
