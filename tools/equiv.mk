@@ -168,3 +168,44 @@ $(EQUIV_BAD_APART)/rejected.log: $(BUILD)/spc_chain/equiv/apart/apart.log tests/
 	  status=$$?; cat $(@D)/summary.txt; \
 	  if [ $$status -ne 0 ]; then echo "the module proofs did not reject exactly a changed gate"; exit 1; fi
 	cp $(@D)/summary.txt $@
+
+# Mutants of sign-off's mutant check that change no output: the module's
+# RTL against a synthesis of the same RTL with the mutant's patch from
+# tests/cases/mutants applied, from a reset. The multipliers are boxes
+# compared at their pins, so a mutant may only change logic around them.
+MUTANT_PROOFS := spc_chain_26
+MUTANT_TOP_spc_chain_26 := spc_chain_rls
+MUTANT_TOP_bad_saturation := spc_chain_rls
+MUTANT_BOXES := spc_chain_multiplier
+MUTANT_OPTIONS = $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MUTANT_BOXES)) --boxes-by-parameters
+
+$(BUILD)/mutants/%/job.yaml: tools/equiv_mutant.yaml tests/cases/mutants/%.patch $(RTL_spc_chain) tools/equiv.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < tests/cases/mutants/$*.patch
+	$(GATESYN) ref --top $(MUTANT_TOP_$*) $(MUTANT_OPTIONS) -o $(@D)/in/ref.v $(RTL_spc_chain) > $(@D)/ref.log 2>&1 \
+	  || { tail $(@D)/ref.log; exit 1; }
+	$(GATESYN) --top $(MUTANT_TOP_$*) $(MUTANT_OPTIONS) --registers keep --same-polarity --threads $(EQUIV_THREADS) \
+	  --stages $(@D)/stages -o $(@D)/in/net.v $(addprefix $(@D)/,$(RTL_spc_chain)) > $(@D)/synth.log 2>&1 \
+	  || { tail $(@D)/synth.log; exit 1; }
+	sed -e "s|@TOP@|$(MUTANT_TOP_$*)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv_mutant.yaml > $@
+
+$(BUILD)/mutants/%/equiv.log: $(BUILD)/mutants/%/job.yaml
+	rm -f $@
+	$(EQUIV_RUN); status=$$?; grep -h Verdict $(@D)/run.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status, see $(@D)/run.log"; exit 1; fi
+	cp $(@D)/run.log $@
+
+.PHONY: equiv-mutants test-equiv-mutant-bad-input
+equiv-mutants: $(foreach mutant,$(MUTANT_PROOFS),$(BUILD)/mutants/$(mutant)/equiv.log)
+
+# The same proof must reject a mutant that changes the saturation, and end
+# in exit 1 (not equivalent), not in 2.
+test-equiv-mutant-bad-input: $(BUILD)/mutants/bad_saturation/job.yaml
+	rm -f $(<D)/rejected.log
+	(cd "$$(realpath $(<D))" && $(EQCHECK) --config job.yaml > run.log 2>&1); status=$$?; \
+	  grep -h Verdict $(<D)/run.log; \
+	  if [ $$status -ne 1 ]; then echo "eqcheck exit $$status on a changed saturation, not 1"; exit 1; fi
+	cp $(<D)/run.log $(<D)/rejected.log
