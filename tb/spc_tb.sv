@@ -24,6 +24,9 @@ module spc_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int CFG_RESET_CYCLES = 16;
   localparam int READY_LIMIT = 600;
+  localparam int STALL_AHEAD = 5;
+  localparam int STALL_DELAYS = 6;
+  localparam int STALL_TRIALS = 2 * STALL_DELAYS;
 
   real period_ns = 0.8138;
   string test = "workload";
@@ -1080,6 +1083,59 @@ module spc_tb;
     reg_write(WAVE_BASE + 4 * 3, quarter_wave_entry(3));
     reg_read(WAVE_BASE + 4 * 3, data);
     reg_read(TABLE_BASE + 8 * 5 + 4, data);
+
+    table_stalls();
+  endtask
+
+  // A table write takes one cycle from every basis transmitter, which can
+  // fall between two beats of a set. Chain 1 is stopped short of an update
+  // sample, the sample that releases the update set is sent with run low
+  // while the write goes in at a swept delay, and the update then completes
+  // with run high, so one of the trials splits the set before its last beat.
+  task automatic table_stalls();
+    for (int trial = 0; trial < STALL_TRIALS; trial++) begin
+      int update;
+      int release_index;
+      update = model.chains[1].next_update;
+      if (update - model.chains[1].index < STALL_AHEAD + 3) begin
+        update = update + ((model.chains[1].next_gap == 15) ? 15 : 16);
+      end
+      release_index = update - STALL_AHEAD - trial / STALL_DELAYS;
+
+      // chain 1 up to the sample before the release, with run high
+      set_run(1);
+      start_stream(1, cycle + 3);
+      stream_stop_index[1] = release_index - 1;
+      while (!streams_idle()) begin
+        step();
+      end
+      step(60);
+      set_run(0);
+
+      // the releasing sample and a table write, at the trial's delay
+      fork
+        reg_write(WAVE_BASE + 4 * 7, quarter_wave_entry(7));
+        begin
+          step(trial % STALL_DELAYS);
+          start_stream(1, cycle + 1);
+          stream_stop_index[1] = release_index;
+        end
+      join
+      while (!streams_idle()) begin
+        step();
+      end
+      step(40);
+
+      // the update sample and the samples that show its weights
+      set_run(1);
+      start_stream(1, cycle + 3);
+      stream_stop_index[1] = update + 10;
+      while (!streams_idle()) begin
+        step();
+      end
+      step(60);
+    end
+    set_run(0);
   endtask
 
   // strobes at every cycle offset of an update, burst ends, back-to-back strobes
