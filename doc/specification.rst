@@ -901,3 +901,154 @@ spc_chain   174.312 x 117.180   20,426     172.152 x 115.020   19,801
 spc_basis   66.150 x 162.000    10,716     63.990 x 159.840    10,228
 spc_top     447.768 x 279.180   125,008    445.608 x 277.020   123,442
 =========== =================== ========== =================== ==========
+
+
+Verification
+------------
+
+The self-checking testbench of ``spc_top`` compares every cancelled sample, register
+read, AXI4-Lite response and status bit with the reference model, bit for bit. Sign-off
+runs it in Verilator on the RTL and on the netlists of every level, and uses it for
+coverage and mutants. Each run below is one ``+test=NAME`` of the bench.
+
+=================================== ==========================================================
+run                                 checks
+=================================== ==========================================================
+``workload``                        all chains at full rate with updates, the four figures
+``workload`` at ``+seed=3``         the same with other tone plans
+``registers``                       register map, responses, table rules, table-write stalls
+``switch``                          strobes at every cycle offset of an update, burst ends
+``lead``                            bursts at the minimum lead and one cycle under it
+``spaced``                          tone pairs 15.36 MHz apart
+``guards``                          negative delta, equal tones, P at its ceiling
+``ceiling``                         equal tones half a turn apart, off-diagonal P above ceiling
+``resets``                          each reset alone and both, in mid-traffic and in transfers
+=================================== ==========================================================
+
+Tone plans
+~~~~~~~~~~
+
+Random tone plans are drawn so that the update can hold them. For a plan with basis
+vectors x_j at the update samples u_j, P tends to the inverse of
+``sum_j lambda^(N-j) x_j x_j^H``. Where the largest diagonal of that inverse at
+``forget_m`` = 4 is 1.0 (the P ceiling, 2^22) or more, P reaches the ceiling and the
+denominator guard re-initializes P periodically, as specified, and the depth over the
+measured window falls. The workload at bench seed 3 drew such a plan for chain 1
+(7.4 times the ceiling), on which the guard acted every 682 samples and the depth read
+12.6 dB. The bench therefore keeps a plan only if that diagonal stays below 1.0 at
+``forget_m`` = 4, in addition to keeping the tones of one chain at least 1/32 turn
+apart per 16 samples. The runs ``guards`` and ``ceiling`` set ill-conditioned plans on
+purpose and judge no depth on them, apart from the recovery in ``guards``.
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level. The
+draws below are those of the default seed (no ``--seed``) on the frozen RTL. Each
+survivor of the run before these tests is listed with its outcome. A killed mutant
+was run once on the mutated RTL with the test that now catches it. A proved mutant is
+shown equal to the RTL by the equivalence checker (``make equiv-mutants``). The others
+are argued, and their argument is not a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 28 9 47
+
+   * - mutant
+     - seed
+     - change
+     - outcome
+     - how
+   * - spc_chain 0
+     - default
+     - replica buffer: at a pop, entry 1 takes the index of entry 0 instead of entry 2
+     - not proved
+     - Differs only when three replicas are held at a pop. The replica of sample n
+       starts once sample n - 2 has arrived and lands at least 7 cycles later, when
+       sample n - 2 has been held and has left, so only the replicas of samples n - 1
+       and n can be held with it. A probe in 31 runs saw no third replica. The
+       equivalence checker cannot take the input's rule that samples are 5 cycles
+       apart, on which this rests.
+   * - spc_chain 4
+     - default
+     - canceller: bit 2 of the held index stuck at 1 in the pop test
+     - not proved
+     - Differs only when a sample is held while a replica for a later sample is first.
+       Replicas are made, landed and dropped in sample order, and the one for sample
+       n + 1 starts after sample n - 1 arrives, so it never lands before sample n is
+       held without its own replica. Not seen in the same 31 runs.
+   * - spc_chain 26
+     - default
+     - RLS gain: bit 2 inverted in the lower saturation test of k
+     - proved
+     - The bound -2^23 is a multiple of 8, so inverting bit 2 never moves a value
+       across it. ``spc_chain_rls`` with the patch is equivalent to its RTL (18 s).
+   * - spc_chain 28
+     - default
+     - RLS: ``px_valid[0]`` loses its reset
+     - not proved
+     - A stale ``px_valid[0]`` after reset issues one P times x operation, whose sum
+       goes only to the row accumulators and the ceiling flag, and both are preset by
+       the next P times x before they are read. The checker finds a difference on
+       ``spc_chain_rls`` alone, whose inputs may start an update right after reset,
+       and gives no answer within 300 s on ``spc_chain``.
+   * - spc_chain 90
+     - default
+     - RLS: ``g_im`` loads in every cycle but ``calc[6]``
+     - not proved
+     - The accumulators hold still from the last P times x sum to the end of the
+       update, and ``g_im`` is read only at the gain and in the P update, after
+       ``calc[6]``. The checker gives no answer on ``spc_chain_rls`` within 286 s.
+   * - spc_chain 102
+     - default
+     - RLS: the ceiling test counts off-diagonal entries
+     - killed
+     - ``+test=ceiling`` (mismatch on chain 2 at sample 194).
+   * - spc_top 1
+     - default
+     - ``u_chain2`` decode: address bit 6 stuck at 0 in the test for offset 0x000
+     - not proved
+     - Changes ``cfg_err`` of chain 2 only for offset 0x040. The register file answers
+       that offset with DECERR and does not forward it, and the fabric reads a chain's
+       ``cfg_err`` only with that chain's acknowledge.
+   * - spc_top 21
+     - default
+     - ``u_chain1`` schedule: step 3 waits for pair 2 instead of pair 3
+     - killed
+     - ``+test=registers``, by a table-write stall before the last beat of an update
+       set (mismatch on chain 1 at sample 194).
+   * - spc_top 24
+     - default
+     - ``u_basis`` transmitter of chain 1: a set's credit is taken at beat 2, not 0
+     - not proved
+     - Differs only when an advance comes in the first two beats of a set while the
+       credits are full, which is the first set after a restart only, before which the
+       chain holds no set to retire.
+   * - spc_top 27
+     - default
+     - ``u_chain2`` basis buffer: the clock of one slot's clock gate inverted
+     - not proved
+     - The word is written half a cycle early from a port register that holds it for
+       the whole cycle, and it is read only after the set's last beat and before the
+       slot is written again. No output changes in a simulation without delays.
+   * - spc_top 92
+     - default
+     - ``u_chain0`` controller: ``switch_delay`` loses its reset
+     - not proved
+     - Gives at most one ``switch_cut`` in the first cycle after reset. The RLS engine
+       acts on a cut only with an armed update, which a reset clears, and the
+       controller's ``cut_seen`` is cleared by the next switch, or lets a save in that
+       very cycle start two cycles early, still inside the 8-cycle drop window.
+   * - spc_top 95
+     - default
+     - ``u_chain1`` replica buffer: entry 2 never becomes valid
+     - not proved
+     - The same three-replica condition as spc_chain 0.
+   * - spc_top 104
+     - default
+     - ``u_chain3`` RLS: reset and abandon no longer clear the event shift registers
+     - not proved
+     - A reset of at least 32 cycles shifts them empty. After an abandon, the events
+       left reload g, the denominator, the guard and k and take two lane operations,
+       all of which the next update writes again before use, and no P times x can
+       start within their 27 cycles.
