@@ -948,7 +948,10 @@ draws below are those of the default seed (no ``--seed``) on the frozen RTL. Eac
 survivor of the run before these tests is listed with its outcome. A killed mutant
 was run once on the mutated RTL with the test that now catches it. A proved mutant is
 shown equal to the RTL by the equivalence checker (``make equiv-mutants``). The others
-are argued, and their argument is not a proof.
+are argued, and their argument is not a proof. With the runs above, the default draws
+catch 26 of 30 and 19 of 20 at ``spc_chain`` (before, 26 and 18), and 27 of 30 and 17
+of 20 at ``spc_top`` (before, 26 and 17). Sign-off still counts the proved mutant as a
+survivor.
 
 .. list-table::
    :header-rows: 1
