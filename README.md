@@ -125,8 +125,9 @@ and checks them against the manifest in the integration notes
 `make budget-after`, `make equiv`, `make scan-shift`, `make check-final`,
 `make picture`, and `make bench-tones`, which runs the testbench at RTL at
 other values of K. `THREADS` sets the thread count of the layout tools
-(default 8, at which every recorded run was made, because the placer and
-the router repeat exactly at one thread count only).
+(default 8, at which every recorded run was made). The chain's placement
+and detailed routing give the same databases run twice and at 4 threads
+(`make repeat-check`).
 
 A stage is rebuilt when the content of the repository files that it reads
 changes, not their dates, because it depends on a content stamp of them in
