@@ -25,3 +25,11 @@ SCAN_SIMULATOR = $(POPPY) sim --top scan_shift_tb --timescale 1ns/1ps --threads 
 
 # the testbench at RTL, from a file list and the plusargs of one run
 BENCH_SIMULATOR = $(POPPY) sim --top spc_tb --timescale 1ns/1ps --threads 1 --seed 1 -f
+
+# the same with the assertion modules of tb/reach bound in; a run takes
+# about two threads whatever these options say
+REACH_SIMULATOR = $(POPPY) sim --top spc_tb --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1 -f
+
+# the simulator's report of an $error or a failed assertion, at the start
+# of a line
+REACH_ERROR = ^(ERROR|FATAL)
