@@ -176,3 +176,23 @@ $(CHECKS)/bad_partition_ir/%.log: $(CHECKS)/bad_partition_ir/thin_straps.def FOR
 	then echo "partition_ir passed thin partition straps on $*"; exit 1; fi
 	grep -E '^FAIL ir $* u_chain[0-3]: [0-9.]+ mV' $@.tmp
 	mv $@.tmp $@
+
+# Every run of spc_top's bench at RTL with the assertion modules of tb/reach
+# bound into the design. Each module rules out the state in which a mutant
+# survivor of sign-off would differ. A run fails on a failed assertion, an
+# error or a missing BENCH PASS. Each run takes about two threads, so
+# make -j 2 keeps to four.
+REACH_RUNS := $(shell python3 -c 'import json; print(len(json.load(open("designs/spc_top.json"))["bench"]["plusargs"]))')
+REACH_LOGS := $(foreach run,$(shell seq 1 $(or $(REACH_RUNS),0)),$(CHECKS)/reach/run$(run).log)
+REACH_ENV = REACH_SIMULATOR="$(REACH_SIMULATOR)" REACH_ERROR="$(REACH_ERROR)"
+
+.PHONY: reach-assertions
+reach-assertions: $(REACH_LOGS)
+	@test -n "$(REACH_LOGS)" || { echo "no bench runs read from designs/spc_top.json"; exit 1; }
+	@cat $(REACH_LOGS)
+
+$(CHECKS)/reach/run%.log: FORCE
+	@mkdir -p $(@D)
+	$(REACH_ENV) bash scripts/reach_run.sh rtl $(CHECKS)/reach/run$* $* > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
