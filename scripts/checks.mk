@@ -186,7 +186,7 @@ REACH_RUNS := $(shell python3 -c 'import json; print(len(json.load(open("designs
 REACH_LOGS := $(foreach run,$(shell seq 1 $(or $(REACH_RUNS),0)),$(CHECKS)/reach/run$(run).log)
 REACH_ENV = REACH_SIMULATOR="$(REACH_SIMULATOR)" REACH_ERROR="$(REACH_ERROR)"
 
-.PHONY: reach-assertions
+.PHONY: reach-assertions test-reach-assertions
 reach-assertions: $(REACH_LOGS)
 	@test -n "$(REACH_LOGS)" || { echo "no bench runs read from designs/spc_top.json"; exit 1; }
 	@cat $(REACH_LOGS)
@@ -196,3 +196,22 @@ $(CHECKS)/reach/run%.log: FORCE
 	$(REACH_ENV) bash scripts/reach_run.sh rtl $(CHECKS)/reach/run$* $* > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# Each assertion on a copy of the RTL with the patch of its own name from
+# tests/cases/reach, which reaches the state that it rules out. The run
+# must fail, and on that assertion.
+REACH_CASES := $(patsubst tb/reach/%.sv,%,$(wildcard tb/reach/*.sv))
+REACH_CASE_RUN ?= +test=lead
+
+test-reach-assertions: $(foreach case,$(REACH_CASES),$(CHECKS)/bad_reach/$(case).log)
+	@test -n "$(REACH_CASES)" || { echo "no assertion modules in tb/reach"; exit 1; }
+
+$(CHECKS)/bad_reach/%.log: FORCE
+	rm -rf $(CHECKS)/bad_reach/$*
+	mkdir -p $(CHECKS)/bad_reach/$*
+	cp -r rtl $(CHECKS)/bad_reach/$*/rtl
+	patch -s -p1 -d $(CHECKS)/bad_reach/$* < tests/cases/reach/$*.patch
+	if $(REACH_ENV) bash scripts/reach_run.sh $(CHECKS)/bad_reach/$*/rtl $(CHECKS)/bad_reach/$*/run $(REACH_CASE_RUN) > $@.tmp 2>&1; \
+	then echo "the run passed with tests/cases/reach/$*.patch"; exit 1; fi
+	grep -m 1 -E '$(REACH_ERROR).*: $*: ' $(CHECKS)/bad_reach/$*/run/run.log >> $@.tmp \
+	  || { echo "the run with tests/cases/reach/$*.patch failed, but not on $*"; cat $@.tmp; exit 1; }
+	mv $@.tmp $@
