@@ -80,6 +80,12 @@ step equiv-read-past-end make test-equiv-read-past-end
 step equiv-mutants make EQUIV_THREADS="$threads" equiv-mutants
 step equiv-mutant-bad-input make EQUIV_THREADS="$threads" test-equiv-mutant-bad-input
 
+# mutants whose differing state assertions rule out in every bench run, and
+# each assertion's failure on a copy of the RTL that reaches its state; a
+# run takes about two threads
+step reach-assertions make -j 2 reach-assertions
+step reach-assertions-bad-input make -j 2 test-reach-assertions
+
 # the finished databases: router and antenna violations, legality,
 # supplies, unrouted nets, unconstrained endpoints, unlisted negative slack
 step check-final make check-final

@@ -88,7 +88,7 @@ the IR drop rests on.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `chain/`, `basis/`, `top/`, wrappers in `common/` |
 | `models/` | behavioral models of the SRAM macros and the clock-gate cell, for simulation |
-| `tb/` | the reference model and the self-checking testbench of `spc_top` |
+| `tb/` | the reference model and the self-checking testbench of `spc_top`, and in `tb/reach` the assertion modules for argued mutant survivors |
 | `designs/` | design descriptions of the three levels for sign-off |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts, one per stage, and each level's floorplan and settings |
@@ -108,6 +108,7 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at every level, the four-state reset check, the flow of every level
 at full size through routing, fill and GDS (the partitions, their views,
 then the top), the equivalence checker on each level's last netlist, the
+bench runs with the assertions for argued mutant survivors, the
 checks of the finished databases, of the hand-off views against their
 manifest, of the floorplan, threshold and scan targets and the scan shift
 simulation (each also on a damaged input, which it must reject), and the early sign-off of every placed level, and ends
@@ -124,10 +125,14 @@ and checks them against the manifest in the integration notes
 `make flat-timing`, `make budget-table`, `make port-timing`,
 `make budget-after`, `make equiv`, `make scan-shift`, `make check-final`,
 `make picture`, and `make bench-tones`, which runs the testbench at RTL at
-other values of K. `THREADS` sets the thread count of the layout tools
-(default 8, at which every recorded run was made). The chain's placement
-and detailed routing give the same databases run twice and at 4 threads
-(`make repeat-check`).
+other values of K. `make reach-assertions` runs every run of the testbench
+at RTL with the assertion modules of `tb/reach` bound in, which rule out the
+states in which argued mutant survivors would differ, and
+`make test-reach-assertions` shows each of them failing on a patched copy
+of the RTL (about 11 s each at `make -j 2`). `THREADS` sets the thread
+count of the layout tools (default 8, at which every recorded run was
+made). The chain's placement and detailed routing give the same databases
+run twice and at 4 threads (`make repeat-check`).
 
 A stage is rebuilt when the content of the repository files that it reads
 changes, not their dates, because it depends on a content stamp of them in
