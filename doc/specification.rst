@@ -947,11 +947,27 @@ Sign-off draws 30 mutants over all modules and 20 in control logic at each level
 draws below are those of the default seed (no ``--seed``) on the frozen RTL. Each
 survivor of the run before these tests is listed with its outcome. A killed mutant
 was run once on the mutated RTL with the test that now catches it. A proved mutant is
-shown equal to the RTL by the equivalence checker (``make equiv-mutants``). The others
-are argued, and their argument is not a proof. With the runs above, the default draws
-catch 26 of 30 and 19 of 20 at ``spc_chain`` (before, 26 and 18), and 27 of 30 and 17
-of 20 at ``spc_top`` (before, 26 and 17). Sign-off still counts the proved mutant as a
-survivor.
+shown equal to the RTL by the equivalence checker (``make equiv-mutants``).
+
+An unreachable mutant differs from the RTL only in a state that an assertion module
+of ``tb/reach``, bound into the RTL, rules out. Each module is as narrow as its
+mutant's difference. Where the mutant keeps a register's start value through a reset,
+the module takes that value as 1, because sign-off's mutant runs start from ones.
+``make reach-assertions`` runs the eleven runs of the bench with every module bound,
+and no assertion fails (11 s at ``make -j 2``). ``make test-reach-assertions`` runs
+the ``lead`` run on copies of the RTL with the patches of ``tests/cases/reach``, one
+small change for each module that reaches the state it rules out, and each run fails
+on its own module's assertion (11 s). The simulator of these runs draws other random
+values than sign-off's runs in Verilator. The same modules, compiled with the bench in
+Verilator and run with sign-off's seed and start of ones (``+verilator+seed+1
++verilator+rand+reset+1``), failed in none of the eleven runs either. That run is not
+a target of its own. An unreachable mutant is shown only for these runs, and like the
+argued one it is not proved.
+
+A run of sign-off's bench and mutant checks on this RTL gave the survivors below
+again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
+``spc_chain`` (before, 26 and 18), and 27 of 30 and 17 of 20 at ``spc_top`` (before,
+26 and 17). Sign-off still counts the proved and the unreachable mutants as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -965,21 +981,20 @@ survivor.
    * - spc_chain 0
      - default
      - replica buffer: at a pop, entry 1 takes the index of entry 0 instead of entry 2
-     - not proved
+     - unreachable
      - Differs only when three replicas are held at a pop. The replica of sample n
        starts once sample n - 2 has arrived and lands at least 7 cycles later, when
-       sample n - 2 has been held and has left, so only the replicas of samples n - 1
-       and n can be held with it. A probe in 31 runs saw no third replica. The
-       equivalence checker cannot take the input's rule that samples are 5 cycles
-       apart, on which this rests.
+       sample n - 2 has left, so only the replicas of samples n - 1 and n can be held
+       with it. ``replica_pop_depth`` holds in every run.
    * - spc_chain 4
      - default
      - canceller: bit 2 of the held index stuck at 1 in the pop test
-     - not proved
-     - Differs only when a sample is held while a replica for a later sample is first.
-       Replicas are made, landed and dropped in sample order, and the one for sample
-       n + 1 starts after sample n - 1 arrives, so it never lands before sample n is
-       held without its own replica. Not seen in the same 31 runs.
+     - unreachable
+     - Differs only when a sample is held with bit 2 of its index at 0 and the replica
+       at the head is for one of the four samples after it (or about 2^15 samples
+       behind it). Replicas are made, landed and dropped in sample order, and the one
+       for sample n + 1 starts after sample n - 1 arrives, so it never lands before
+       sample n is held without its own replica. ``pop_distance`` holds in every run.
    * - spc_chain 26
      - default
      - RLS gain: bit 2 inverted in the lower saturation test of k
@@ -989,19 +1004,19 @@ survivor.
    * - spc_chain 28
      - default
      - RLS: ``px_valid[0]`` loses its reset
-     - not proved
-     - A stale ``px_valid[0]`` after reset issues one P times x operation, whose sum
-       goes only to the row accumulators and the ceiling flag, and both are preset by
-       the next P times x before they are read. The checker finds a difference on
-       ``spc_chain_rls`` alone, whose inputs may start an update right after reset,
-       and gives no answer within 300 s on ``spc_chain``.
+     - unreachable
+     - ``px_valid[0]`` then keeps through a reset the issue of the cycle before it, or
+       its start value, and issues one P times x operation after the reset. Its sum
+       goes only to the row accumulators and the ceiling flag. ``stale_issue`` holds
+       in every run. It requires both to be preset by the next P times x, no earlier
+       than the sum lands, and read by nothing before.
    * - spc_chain 90
      - default
      - RLS: ``g_im`` loads in every cycle but ``calc[6]``
-     - not proved
-     - The accumulators hold still from the last P times x sum to the end of the
-       update, and ``g_im`` is read only at the gain and in the P update, after
-       ``calc[6]``. The checker gives no answer on ``spc_chain_rls`` within 286 s.
+     - unreachable
+     - Differs only if the accumulators move between the cycle before ``calc[6]`` and
+       a read of ``g_im``, at ``calc[23]`` and in the P update. ``gain_hold`` holds in
+       every run.
    * - spc_chain 102
      - default
      - RLS: the ceiling test counts off-diagonal entries
@@ -1010,10 +1025,11 @@ survivor.
    * - spc_top 1
      - default
      - ``u_chain2`` decode: address bit 6 stuck at 0 in the test for offset 0x000
-     - not proved
-     - Changes ``cfg_err`` of chain 2 only for offset 0x040. The register file answers
-       that offset with DECERR and does not forward it, and the fabric reads a chain's
-       ``cfg_err`` only with that chain's acknowledge.
+     - unreachable
+     - Changes ``cfg_err`` of chain 2 only for a request at offset 0x040. The register
+       file answers that offset with DECERR and does not forward it, and the fabric
+       reads a chain's ``cfg_err`` only with that chain's acknowledge.
+       ``chain_offset`` sees no request at that offset in any run.
    * - spc_top 21
      - default
      - ``u_chain1`` schedule: step 3 waits for pair 2 instead of pair 3
@@ -1023,35 +1039,39 @@ survivor.
    * - spc_top 24
      - default
      - ``u_basis`` transmitter of chain 1: a set's credit is taken at beat 2, not 0
-     - not proved
-     - Differs only when an advance comes in the first two beats of a set while the
-       credits are full, which is the first set after a restart only, before which the
-       chain holds no set to retire.
+     - unreachable
+     - Differs only when an advance comes between the first beat of a set and the
+       issue of its third while the credits, with that set's own still counted, are
+       full. That is the first set after a restart only, before which the chain holds
+       no set to retire. ``set_credit`` holds in every run.
    * - spc_top 27
      - default
      - ``u_chain2`` basis buffer: the clock of one slot's clock gate inverted
      - not proved
      - The word is written half a cycle early from a port register that holds it for
        the whole cycle, and it is read only after the set's last beat and before the
-       slot is written again. No output changes in a simulation without delays.
+       slot is written again. No output changes in a simulation without delays, and an
+       assertion at RTL cannot see the half cycle, so the argument stands alone.
    * - spc_top 92
      - default
      - ``u_chain0`` controller: ``switch_delay`` loses its reset
-     - not proved
-     - Gives at most one ``switch_cut`` in the first cycle after reset. The RLS engine
-       acts on a cut only with an armed update, which a reset clears, and the
-       controller's ``cut_seen`` is cleared by the next switch, or lets a save in that
-       very cycle start two cycles early, still inside the 8-cycle drop window.
+     - unreachable
+     - ``switch_delay`` then takes a switch during a reset, which becomes a
+       ``switch_cut`` only from the last cycle of the reset. The chain's port register
+       clears ``ctx_switch`` in every cycle of a reset after its first, and a reset
+       lasts at least 32 cycles. ``switch_reset`` holds in every run.
    * - spc_top 95
      - default
      - ``u_chain1`` replica buffer: entry 2 never becomes valid
-     - not proved
-     - The same three-replica condition as spc_chain 0.
+     - unreachable
+     - Differs only when three replicas are held, which the argument of spc_chain 0
+       rules out. ``replica_depth`` holds in every run.
    * - spc_top 104
      - default
-     - ``u_chain3`` RLS: reset and abandon no longer clear the event shift registers
-     - not proved
-     - A reset of at least 32 cycles shifts them empty. After an abandon, the events
-       left reload g, the denominator, the guard and k and take two lane operations,
-       all of which the next update writes again before use, and no P times x can
-       start within their 27 cycles.
+     - ``u_chain3`` RLS: reset and abandon no longer clear ``calc``
+     - unreachable
+     - Events left in ``calc`` after an abandon or a reset reload g, the denominator,
+       the guard and k and take two lane operations. The next update writes all of
+       them again before use, provided that no P times x starts while they are left,
+       and a reset of at least 32 cycles shifts them out. ``calc_events`` holds in
+       every run.
