@@ -949,10 +949,15 @@ survivor of the run before these tests is listed with its outcome. A killed muta
 was run once on the mutated RTL with the test that now catches it. A proved mutant is
 shown equal to the RTL by the equivalence checker (``make equiv-mutants``).
 
-An unreachable mutant differs from the RTL only in a state that an assertion module
-of ``tb/reach``, bound into the RTL, rules out. Each module is as narrow as its
-mutant's difference. Where the mutant keeps a register's start value through a reset,
-the module takes that value as 1, because sign-off's mutant runs start from ones.
+An unreachable mutant can change an output only from a state that an assertion
+module of ``tb/reach``, bound into the RTL, rules out. Each module states the premise
+of its mutant's argument, no wider than that mutant needs. Where the mutant keeps a
+register's start value through a reset, the module takes that value as 1, because
+sign-off's mutant runs start from ones. The extra work of spc_chain 28 and spc_top 104
+does occur in the runs, as a P times x operation kept through a reset that falls
+inside P times x (``resets``) and as events left by an abandon (``registers``,
+``switch`` and ``lead``). Their modules check that nothing reads what that work
+writes before the next update writes it again.
 ``make reach-assertions`` runs the eleven runs of the bench with every module bound,
 and no assertion fails (11 s at ``make -j 2``). ``make test-reach-assertions`` runs
 the ``lead`` run on copies of the RTL with the patches of ``tests/cases/reach``, one
