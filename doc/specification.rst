@@ -34,19 +34,19 @@ mean update interval       15.5 samples, 77.5 cycles
 The RTL is built and simulated at K = 8. It has been synthesized, laid out and run
 through sign-off at that value alone. The lane schedule and the bank map below are
 written for K = 8, and the context table holds one macro, so the RTL does not work at
-other values. The testbench's ten runs were run on the RTL at K = 6, 8 and 10 in the
+other values. The testbench's eleven runs were run on the RTL at K = 6, 8 and 10 in the
 simulator (``make bench-tones``), with these results.
 
 ===== ========== =================================================================
 K     runs pass  failure
 ===== ========== =================================================================
-6     0 of 10    every sample leaves the chains as 0, so each run reports
+6     0 of 11    every sample leaves the chains as 0, so each run reports
                  mismatches from sample 0 on and a cancellation depth of 0 dB
-8     10 of 10   none. The ``spaced`` run had failed at the simulator's seed 1 on a
+8     11 of 11   none. The ``spaced`` run had failed at the simulator's seed 1 on a
                  random tone plan whose steady-state P lay above the P ceiling, so
                  the reference model and the RTL alike set a guard status. The
                  bench now draws only plans whose P stays below the ceiling.
-10    0 of 10    as at K = 6, and reads of the weights of tones 8 and 9 (from
+10    0 of 11    as at K = 6, and reads of the weights of tones 8 and 9 (from
                  0x1140 in chain 0's window) answer SLVERR
 ===== ========== =================================================================
 
