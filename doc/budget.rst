@@ -167,7 +167,10 @@ After the rebudget
 ------------------
 
 The table below is written by ``make budget-after`` (scripts/budget_table.tcl)
-from the flat timing of the layouts closed on the second budget, in the same
-form as the one before, and is not edited by hand.
+from the flat timing of run r08, the closing run, whose partitions were closed
+on the second budget. It has the same form as the one before and is not edited
+by hand. In that run the worst slack across the partition ports is +138.9 ps
+at setup (SS) and +39.6 ps at hold (FF) in functional mode, against +174.9 ps
+and +34.1 ps in r07, and no path of either mode fails at SS or FF.
 
 .. include:: budget_after.rst

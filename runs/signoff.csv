@@ -3,48 +3,48 @@ spc_basis,bench_cycles_per_sample,5
 spc_basis,bench_cycles_per_update,80
 spc_basis,bench_sample_latency_cycles,10
 spc_basis,bench_update_latency_cycles,55
-spc_basis,cell_area_um2,3895.88
+spc_basis,cell_area_um2,3815.72
 spc_basis,core_area_um2,10228.2
 spc_basis,die_area_um2,10716.3
 spc_basis,excepted_endpoints,0
 spc_basis,exceptions,2
-spc_basis,hold_slack_ns,0.007311
+spc_basis,hold_slack_ns,0.007738
 spc_basis,period_ns,0.8138
-spc_basis,power_mw,59.1821
-spc_basis,setup_slack_ns,0.017481
+spc_basis,power_mw,59.2923
+spc_basis,setup_slack_ns,0.022683
 spc_basis,synth_cells,21582
 spc_basis,timed_endpoints,21360
-spc_basis,wire_length_um,118431
+spc_basis,wire_length_um,115918
 spc_chain,bench_cycles_per_sample,5
 spc_chain,bench_cycles_per_update,80
 spc_chain,bench_sample_latency_cycles,10
 spc_chain,bench_update_latency_cycles,55
-spc_chain,cell_area_um2,13525.7
+spc_chain,cell_area_um2,13461.9
 spc_chain,core_area_um2,19800.9
 spc_chain,die_area_um2,20425.9
 spc_chain,excepted_endpoints,0
 spc_chain,exceptions,2
-spc_chain,hold_slack_ns,0.008419
+spc_chain,hold_slack_ns,0.006941
 spc_chain,period_ns,0.8138
-spc_chain,power_mw,70.8567
-spc_chain,setup_slack_ns,0.014245
-spc_chain,synth_cells,77738
-spc_chain,timed_endpoints,49754
-spc_chain,wire_length_um,529969
+spc_chain,power_mw,70.7643
+spc_chain,setup_slack_ns,0.021419
+spc_chain,synth_cells,84338
+spc_chain,timed_endpoints,49878
+spc_chain,wire_length_um,549796
 spc_top,bench_cycles_per_sample,5
 spc_top,bench_cycles_per_update,80
 spc_top,bench_sample_latency_cycles,10
 spc_top,bench_update_latency_cycles,55
-spc_top,cell_area_um2,1971.3
-spc_top,core_area_um2,123442
-spc_top,die_area_um2,125008
+spc_top,cell_area_um2,2001.06
+spc_top,core_area_um2,118630
+spc_top,die_area_um2,120172
 spc_top,excepted_endpoints,96
 spc_top,exceptions,6
-spc_top,hold_slack_ns,0.006312
+spc_top,hold_slack_ns,0.008243
 spc_top,max_delays_ns,0.8138
 spc_top,period_ns,0.8138
-spc_top,power_mw,355.009
-spc_top,setup_slack_ns,0.043805
-spc_top,synth_cells,9041
+spc_top,power_mw,354.66
+spc_top,setup_slack_ns,0.058833
+spc_top,synth_cells,8994
 spc_top,timed_endpoints,12104
-spc_top,wire_length_um,256071
+spc_top,wire_length_um,271125
