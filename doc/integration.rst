@@ -236,7 +236,7 @@ FF (r08). The partitions are closed on the second port budget of the budget reco
 Flat timing of both levels, in which every chain placement and u_basis read their own
 routed netlists and extracted parasitics, passes in both modes at SS and FF. In the
 functional mode its worst setup slack is +15.8 ps and its worst hold slack +6.8 ps,
-and the paths across partition ports keep at least +129.6 ps for setup and +38.1 ps
+and the paths across partition ports keep at least +138.9 ps for setup and +39.6 ps
 for hold (r08).
 
 Estimates
@@ -270,11 +270,9 @@ The block is not signed off. These items stand open, each with its figure.
   middle of its pin straps, 2.5 um of M6 from the nearest VDD M7 strap. This is listed
   as a fault of the tool. ``make check-partition-ir`` stands in for it and reads VDD
   1.70% and VSS 1.25% at worst (r08).
-* The testbench's ``spaced`` run at RTL fails in the simulator at its seed 1 at K = 8,
-  where the reference model sets a guard status of chain 1 on a tone plan that the
-  update schedule separates. The RTL's outputs match the model's, and seeds 2 to 8
-  and sign-off's bench pass. At K = 6 and K = 10 no run passes, since the RTL is
-  written for K = 8. The cause is not found.
+* The RTL works at K = 8 alone. At K = 6 and K = 10 none of the testbench's eleven
+  runs passes at RTL, because the lane schedule, the bank map and the context table
+  are written for K = 8. All eleven pass at K = 8.
 
 
 Hand-off views
