@@ -24,6 +24,9 @@ r06    spc_top     threshold swap  +27.2     0          +7.4      0         0   
 r07    spc_chain   sign-off        +14.2     0          +8.4      0         0       13,526
 r07    spc_basis   sign-off        +17.5     0          +7.3      0         0       3,896
 r07    spc_top     sign-off        +43.8     0          +6.3      0         469     1,971
+r08    spc_chain   sign-off        +21.4     0          +6.9      0         0       13,462
+r08    spc_basis   sign-off        +22.7     0          +7.7      0         0       3,816
+r08    spc_top     sign-off        +58.8     0          +8.2      0         0       2,001
 =====  ==========  ==============  ========  =========  ========  ========  ======  ==========
 
 ``n/a`` marks a figure that the stage does not give. The top's figures up
@@ -32,4 +35,7 @@ ideal clocks; from r06 on they rest on the finished partitions' views, and
 the top's area is that of its own cells. r07 is the sign-off of all three
 levels and the flat timing, in ``r07-signoff.rst``; its DRC column counts
 the kit deck's errors in the merged GDS, and its area is the cell area that
-sign-off reports.
+sign-off reports. r08 is the closing run,
+``make signoff`` from a clean clone at commit 3cf066a, in
+``r08-closure.rst``. Its DRC column counts the deck's errors under every
+seed that was run.
