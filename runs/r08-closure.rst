@@ -155,9 +155,10 @@ chain, and writes the flat netlist for layout and a hierarchical copy for the pr
 The proof takes three jobs, each of which must end in exit 0: the chain with the
 multipliers as black boxes against a reference that boxes them too, each of the ten
 multiplier modules alone against its RTL, and the routed netlist against the
-hierarchical synthesis. The method is in tools/README.rst. In CI the three took
-77 s for spc_chain at 8 threads in the CI run at the final commit (15 s for spc_basis and 9 s for spc_top). The kept hierarchy cost 4.1% of cell area at synthesis and no timing,
-since the chain closes as below. A netlist with one gate of a multiplier changed is
+hierarchical synthesis. The method is in tools/README.rst. In the CI run at commit
+f96c19e the chain's three jobs took 63 s at 8 threads (spc_basis 16 s, spc_top 8 s).
+The kept hierarchy cost 4.1% of cell area at synthesis and no timing, since the
+chain closes as below. A netlist with one gate of a multiplier changed is
 rejected (``make test-equiv-bad-multiplier``).
 
 Function questions
@@ -278,7 +279,7 @@ spc_top drop, sign-off VDD / VSS   2.86% / 1.46%           2.33% / 1.41%
 spc_top drop, own check VDD / VSS  1.64% / 4.16%           1.70% / 1.25%
 spc_top DRC errors                 469                     0 (three seeds)
 flat timing setup / hold           +10.0 / +7.4 ps         +15.8 / +6.8 ps
-spc_chain equivalence              no answer, 2,357 s      proved, 77 s
+spc_chain equivalence              no answer, 2,357 s      proved, 63 s
 spc_chain synthesized cells        77,738                  84,338
 spc_top die                        447.768 x 279.180 um    447.768 x 268.380 um
 =================================  ======================  ======================

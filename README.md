@@ -65,7 +65,7 @@ checks all passed in that run. Two items stay open:
 | static IR drop | 1.0% per partition, 2.0% at the top, 3% per rail | spc_chain VDD 0.92% and VSS 0.84%, spc_basis 0.49% and 0.65%; spc_top by sign-off VDD 2.33% (open, tool) and VSS 1.41%, by the own check 1.70% and 1.25% | r08, 3cf066a |
 | DRC and LVS | no error beyond a stock block's | no error at any level under the default draw and seeds 2 and 3 (top: default draw; seeds 2 and 3 in the record), LVS clean | r08, 3cf066a |
 | gate-level runs | pass from random starts | pass at every level | r08, 3cf066a |
-| equivalence | last netlist equal to RTL | sign-off's check passes at every level, and the equivalence checker proves every level (spc_chain in 77 s) | r08, 3cf066a; CI at 4c78d3b |
+| equivalence | last netlist equal to RTL | sign-off's check passes at every level, and the equivalence checker proves every level (spc_chain in 63 s) | r08, 3cf066a; CI at f96c19e |
 | mutants | 26 of 30 and 14 of 20 caught | spc_chain 26 and 19, spc_basis 28 and 14, spc_top 27 and 17 | r08, 3cf066a |
 
 Run numbers refer to `runs/README.rst`, where each run has its record. The
@@ -111,8 +111,9 @@ checks of the finished databases, of the hand-off views against their
 manifest, of the floorplan, threshold and scan targets and the scan shift
 simulation (each also on a damaged input, which it must reject), and the early sign-off of every placed level, and ends
 with a line of counts. A step whose miss `signoff/pending` lists under its
-own key is reported as that miss. It took 38 minutes at 8 threads on a
-clean clone.
+own key is reported as that miss. From a clean clone at commit f96c19e,
+through `.ci/run` with an empty HOME, it passed all 33 steps in 48 minutes
+at 8 threads, while other runs took 7 of the machine's 15 cores.
 
 `make signoff` builds every level to GDS, runs the whole sign-off of
 `spc_chain`, `spc_basis` and then `spc_top`, and the project's own checks.
