@@ -44,14 +44,17 @@ being spc_top, whose verdict is OPEN and not PASS. From the top's run::
 
 and from the partitions' runs::
 
-    SIGNOFF PASS spc_chain: 28 passed
-    figures: synth_cells=84338 setup_slack_ns=0.021419 hold_slack_ns=0.006941
-             power_mw=70.764, drop VDD 0.922 %, VSS 0.835 %
-    SIGNOFF PASS spc_basis: 28 passed
-    figures: synth_cells=21582 setup_slack_ns=0.022683 hold_slack_ns=0.007738
-             power_mw=59.292, drop VDD 0.486 %, VSS 0.650 %
+    figures: ... synth_cells=84338 ... power_mw=70.764 period_ns=0.8138
+             setup_slack_ns=0.021419 hold_slack_ns=0.006941 ...
+    SIGNOFF PASS spc_chain: 28 passed; not applicable: frozen, antenna,
+             rebuilt, levels, faults, record
+    figures: ... synth_cells=21582 ... power_mw=59.292 period_ns=0.8138
+             setup_slack_ns=0.022683 hold_slack_ns=0.007738 ...
+    SIGNOFF PASS spc_basis: 28 passed; not applicable: frozen, antenna,
+             rebuilt, levels, faults, record
 
-The same chain GDS, LEF, timing views and SDC serve all four placements.
+The partitions' own drops are VDD 0.922% and VSS 0.835% in spc_chain, VDD
+0.486% and VSS 0.650% in spc_basis. The same chain GDS, LEF, timing views and SDC serve all four placements.
 
 Static IR drop of spc_top
 -------------------------
