@@ -136,7 +136,7 @@ level       seeds of the closing GDS   result
 ==========  =========================  ===========================
 spc_chain   default, 2, 3               no error under any seed
 spc_basis   default, 2, 3               no error under any seed
-spc_top     default draw: no error; seeds 2 and 3 running when this was written
+spc_top     default, 2, 3               no error under any seed
 ==========  =========================  ===========================
 
 The default draw ran inside the closing run's whole sign-off, the others with

@@ -63,7 +63,7 @@ checks all passed in that run. Two items stay open:
 | SLVT share | at most 32% | chain 17.7%, basis 7.0%, top own cells 10.9% after routing | r08, 3cf066a |
 | scan chain length | at most 1,500 flops | chain 1,369 (9 chains), basis 1,245, top 780 | r08, 3cf066a |
 | static IR drop | 1.0% per partition, 2.0% at the top, 3% per rail | spc_chain VDD 0.92% and VSS 0.84%, spc_basis 0.49% and 0.65%; spc_top by sign-off VDD 2.33% (open, tool) and VSS 1.41%, by the own check 1.70% and 1.25% | r08, 3cf066a |
-| DRC and LVS | no error beyond a stock block's | no error at any level under the default draw and seeds 2 and 3 (top: default draw; seeds 2 and 3 in the record), LVS clean | r08, 3cf066a |
+| DRC and LVS | no error beyond a stock block's | no error at any level under the default draw and seeds 2 and 3, LVS clean | r08, 3cf066a |
 | gate-level runs | pass from random starts | pass at every level | r08, 3cf066a |
 | equivalence | last netlist equal to RTL | sign-off's check passes at every level, and the equivalence checker proves every level (spc_chain in 63 s) | r08, 3cf066a; CI at f96c19e |
 | mutants | 26 of 30 and 14 of 20 caught | spc_chain 26 and 19, spc_basis 28 and 14, spc_top 27 and 17 | r08, 3cf066a |
@@ -79,6 +79,28 @@ The RTL is built and simulated at K = 8 only (specification, Function). The
 SRAM views are typical only, so every figure on a path through an SRAM is an
 estimate, and so are the SRAM powers (2.0 mW for each 64x64 bank, 1.5 mW
 for each 128x64 and 256x32 macro) that the IR drop rests on.
+
+## Release 1.0
+
+Release 1.0 is the design at commit 3cf066a, whose figures all come from the
+closing run r08 (`make signoff` and `make handoff` from a clean clone). Later
+commits change only documents, records and the project's own tests, which
+touch neither the layout nor sign-off's inputs. `signoff run --release` was
+run on each level on the closing run's build:
+
+| level | release verdict |
+|---|---|
+| spc_chain | SIGNOFF PASS, 29 passed |
+| spc_basis | still running at hand-in; its whole run in r08 gave SIGNOFF PASS |
+| spc_top | SIGNOFF FAIL on ir: the release bars refuse the open `spc_top:ir` row |
+
+Closed in this release: timing at SS and FF in both modes at every level and
+flat, DRC under three seeds and LVS at every level, the level check, the
+chain's equivalence proof, both function questions of the first pass, the
+second budget with its table after the rebudget, the floorplan corrections,
+repeatable layout runs, and the hand-off views with their manifest. Open:
+the top's IR row (a fault of the tool's model, with the own check passing)
+and K other than 8. The block is therefore not signed off at spc_top.
 
 ## Layout of the repository
 
