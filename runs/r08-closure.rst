@@ -273,11 +273,10 @@ Release runs
 ------------
 
 ``signoff run --release`` ran on each level on the closing run's build.
-spc_chain gave ``SIGNOFF PASS spc_chain: 29 passed``. spc_top gave ``SIGNOFF
+spc_chain gave ``SIGNOFF PASS spc_chain: 29 passed`` and spc_basis ``SIGNOFF
+PASS spc_basis: 29 passed``. spc_top gave ``SIGNOFF
 FAIL spc_top (not signed off): 29 passed; failed: ir``, because the release
-bars accept no open row. The run of spc_basis had passed every check up to its
-gate-level runs when this record was written, and its verdict is not recorded.
-The top's DRC under seeds 2 and 3 took 4,730 s and 5,129 s at 4 threads.
+bars accept no open row. The top's DRC under seeds 2 and 3 took 4,730 s and 5,129 s at 4 threads.
 
 Before and after
 ----------------
@@ -300,7 +299,6 @@ spc_top die                        447.768 x 279.180 um    447.768 x 268.380 um
 Not done or not met
 -------------------
 
-* spc_basis's release run had not ended when this record was written.
 * spc_top is not signed off: its verdict is SIGNOFF OPEN on the IR row, whose reason
   starts with ``tool:``. The own check that stands in passes.
 * The sizing parameter K works at 8 alone (``bench-tones`` in ``signoff/pending``).

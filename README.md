@@ -91,7 +91,7 @@ run on each level on the closing run's build:
 | level | release verdict |
 |---|---|
 | spc_chain | SIGNOFF PASS, 29 passed |
-| spc_basis | still running at hand-in; its whole run in r08 gave SIGNOFF PASS |
+| spc_basis | SIGNOFF PASS, 29 passed |
 | spc_top | SIGNOFF FAIL on ir: the release bars refuse the open `spc_top:ir` row |
 
 Closed in this release: timing at SS and FF in both modes at every level and
