@@ -25,6 +25,8 @@ set edge_channel 2.0
 # taps and grid
 set tap_distance 25
 set strap_pitch 5.4
+set pin_strap_width 0.288
+set pin_strap_offset 0.513
 
 # Pins, in the order of the data flow: edge, layer, span along the edge
 # (fractions from south or west), port patterns. Each chain's basis pins

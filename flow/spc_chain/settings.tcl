@@ -30,6 +30,15 @@ set tap_distance 25
 set strap_pitch 5.4
 set macro_strap_width 0.312
 
+# M6 supply straps, which are also the supply pins. spc_top draws the
+# chain's whole current at one node of its VDD pin, so the stretch of pin
+# between that node and the top's nearest M7 cut carries about 100 mA.
+# They are 0.544 um wide, the widest M6 of the kit's width table, and the
+# pair keeps the middle of the 0.288 um pair of release 1.0, so that each
+# strap covers the one it replaces.
+set pin_strap_width 0.544
+set pin_strap_offset 0.385
+
 # Pins, in the order of the data flow: edge, layer, span along the edge
 # (fractions from south or west), port patterns. The basis bus is centred
 # on the edge, where the basis generator's pins for this chain lie when
@@ -74,9 +83,12 @@ set clock_max_sink_slew 60
 set setup_margin 10
 set hold_margin 8
 
-# global routing capacity kept back, by layer; cells within the reach (um)
-# of a gcell that overflows get free sites on both sides, for some rounds
-set routing_adjustments {M2 0.3 M3-M6 0.2}
+# Global routing capacity kept back, by layer. The 0.544 um supply pins
+# take 12% of M6's tracks themselves, so M6 keeps back half the share of
+# the layers below, and the middle of the chain no longer overflows on M2
+# and M4. Cells within the reach (um) of a gcell that overflows get free
+# sites on both sides, for some rounds.
+set routing_adjustments {M2 0.3 M3-M5 0.2 M6 0.1}
 set congestion_spread_rounds 4
 set congestion_spread_reach 4.0
 set congestion_spread_sites 4
