@@ -3,7 +3,9 @@ Design review
 
 The architecture was checked against concrete cases before design work. R1 to R9
 are the findings of the first round of the design review and S1 to S6 those of a
-second round on the revised architecture. Every fix is part of the specification and
+second round on the revised architecture. T1 to T4 are the findings of the review of
+the IR plan of release 1.1, whose first draft re-split the 3% of drop as 0.55% in each
+partition and 2.45% at spc_top. Every fix is part of the specification and
 the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
 
 .. list-table::
@@ -127,3 +129,41 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - The guard re-initializes P of the chain's current context, keeps the weights
        and sets ``den_guard``.
      - ``+test=guards``, in which adaptation resumes after the guard
+   * - T1
+     - At 2.45%, spc_top's share is 17.15 mV against the 16.3 mV read in release 1.0.
+       About 3 mV/um lies along the chain's M6 pin at the current node, so a shift of
+       the node by 0.28 um, or a rise of 5% in every chain's current (an ECO of the one
+       chain database raises all four), fails the top.
+     - high
+     - The split stays 1.0% in each partition and 2.0% at the top, and every partition
+       node of the top must read at least 0.15% under 2.0% in all four placements and on
+       both nets.
+     - sign-off's ir of spc_top in r09, with the reading at each partition node in the
+       run record
+   * - T2
+     - A partition's own run feeds it at its M6 pins, so its voltage file shows no drop
+       along M6, yet 7.4 mV of the top's 16.3 mV lay on 2.46 um of the chain's 0.288 um
+       M6 VDD pin. Denser M5 straps lower the partition's figure and leave the top's
+       2.33% as it is.
+     - high
+     - The chain's M6 supply pins are 0.544 um wide. The node is not moved onto an M7
+       cut, where it would read about 1.27%, below the 1.70% of the distributed
+       analysis.
+     - sign-off's ir of spc_top and ``make check-partition-ir``, before (r08) and after
+       (r09)
+   * - T3
+     - With 0.55% per partition, spc_chain VDD (0.92%), spc_chain VSS (0.84%) and
+       spc_basis VSS (0.65%) all fail, though VSS fits 3% today (1.41 + 0.84 = 2.25%).
+     - medium
+     - Removed with the re-split. The partitions keep 1.0% and must stay within it with
+       the new pins.
+     - sign-off's ir of spc_chain and spc_basis in r09
+   * - T4
+     - Half of a chain's 101 mA is drawn in its outer 30 um (14.4 uA/um2 against 3.0
+       elsewhere), where the P banks' M4 pins fan out and routing is tightest. Denser M5
+       straps there would need 1.3 to 1.7 times the M2 to M5 via stacks.
+     - medium
+     - No partition grid change. The wider M6 pins are judged at the chain's global
+       route for overflow on M6 and every other layer and for the slack of the P bank
+       read paths, before detailed routing.
+     - the chain's global route and sign-off timing in r09

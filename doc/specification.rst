@@ -761,13 +761,13 @@ in the middle. The context table sits at the south edge.
 Power grid and layers
 ---------------------
 
-=========== ================ ============== ===============
-level       signal layers    supply pins    grid
-=========== ================ ============== ===============
-spc_chain   M1 to M6         M6             M1 rails to M6
-spc_basis   M1 to M6         M6             M1 rails to M6
-spc_top     M1 to M7         bumps on M9    M8 and M9 mesh
-=========== ================ ============== ===============
+=========== ================ ===================== ===============
+level       signal layers    supply pins           grid
+=========== ================ ===================== ===============
+spc_chain   M1 to M6         M6, 0.544 um straps   M1 rails to M6
+spc_basis   M1 to M6         M6, 0.288 um straps   M1 rails to M6
+spc_top     M1 to M7         bumps on M9           M8 and M9 mesh
+=========== ================ ===================== ===============
 
 The top's mesh on M8 and M9, of 2.0 um straps at a pitch of 6.0 um for each rail, is
 joined to the partitions' M6 straps by M7 straps across each partition. The mirrored
@@ -788,6 +788,30 @@ the partition's whole current there, which puts it at the middle of each M6 pin
 strap. The top's share is therefore also judged with each partition's current drawn
 at the cuts from its M5 straps onto its pins, in the shares that its own analysis
 finds there (``make check-partition-ir``).
+
+With one node, the stretch of M6 pin between the node and the top's nearest M7 cut
+carries the whole current of the partition, about 100 mA for a chain. The chain's
+M6 supply pins are sized for that path. With 0.288 um pins, sign-off read 16.3 mV
+(2.33%) at u_chain0, and about 7.4 mV of it lay on the 2.46 um of VDD pin between
+the node and the nearest VDD cut. That drop goes with the inverse of the width, and
+every partition node must read at least 0.15% (1.05 mV) under the top's 2.0%, because
+an ECO of the one chain database raises the current of all four chains at once. The
+requirement is therefore 12.95 mV, and the stretch may keep at most about 4.05 mV,
+which needs a width of at least 0.288 x 7.4 / 4.05 = 0.53 um. The pins are 0.544 um,
+the widest M6 of the kit's width table and an odd multiple of the 32 nm minimum width,
+as the deck's rule M6.W.3 asks (0.576 um is an even multiple). That estimate is 12.8
+mV (1.83%). The wider pins also give each crossing of a top M7 strap 25 V6 cuts
+instead of 15, and sign-off read 11.4 mV (1.63%) at u_chain0 in r09. The pair of
+straps keeps the middle of the 0.288 um pair, so each new strap covers the one that
+it replaces. The node stays where the pins put it. Moved onto an M7 cut, or with the
+top's straps aligned to it, it would read about 1.27%, less than the 1.70% of the
+distributed analysis, and sign-off's figure would no longer bound the drop. spc_basis
+keeps 0.288 um pins, since sign-off reads at most 1.33% at u_basis.
+
+The wider pins take 11% more of M6's routing resources in the chain's global route
+(414,820 against 468,148 gcell tracks). Global routing keeps back 0.1 of M6 instead of
+the 0.2 of M3 to M5, so that the chain keeps the routing capacity of the 0.288 um pins
+(363,407 against 360,172 tracks) and its global route ends with no overflow.
 
 In spc_chain each P bank draws its 2.0 mW through the cuts where M5 straps cross
 its M4 rails and meet the M6 straps. Over the banks the M5 straps are 0.312 um
