@@ -983,15 +983,15 @@ inside P times x (``resets``) and as events left by an abandon (``registers``,
 ``switch`` and ``lead``). Their modules check that nothing reads what that work
 writes before the next update writes it again.
 ``make reach-assertions`` runs the eleven runs of the bench with every module bound,
-and no assertion fails (11 s at ``make -j 2``). ``make test-reach-assertions`` runs
+and no assertion fails (12 s at ``make -j 2``). ``make test-reach-assertions`` runs
 the ``lead`` run on copies of the RTL with the patches of ``tests/cases/reach``, one
 small change for each module that reaches the state it rules out, and each run fails
-on its own module's assertion (11 s). The simulator of these runs draws other random
+on its own module's assertion (10 s). The simulator of these runs draws other random
 values than sign-off's runs in Verilator. The same modules, compiled with the bench in
 Verilator and run with sign-off's seed and start of ones (``+verilator+seed+1
 +verilator+rand+reset+1``), failed in none of the eleven runs either. That run is not
-a target of its own. An unreachable mutant is shown only for these runs, and like the
-argued one it is not proved.
+a target of its own. An unreachable mutant is shown only for these runs, and it is not
+proved.
 
 A run of sign-off's bench and mutant checks on this RTL gave the survivors below
 again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
@@ -1075,12 +1075,14 @@ again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
        no set to retire. ``set_credit`` holds in every run.
    * - spc_top 27
      - default
-     - ``u_chain2`` basis buffer: the clock of one slot's clock gate inverted
-     - not proved
-     - The word is written half a cycle early from a port register that holds it for
-       the whole cycle, and it is read only after the set's last beat and before the
-       slot is written again. No output changes in a simulation without delays, and an
-       assertion at RTL cannot see the half cycle, so the argument stands alone.
+     - ``u_chain2`` basis buffer: the clock of the gate of slot 1, pair 1 inverted
+     - unreachable
+     - The word then takes its data at the falling edge of the cycle in which it is
+       written instead of at the next rising edge. The data comes from a port register
+       that holds it for the whole cycle, so the word differs only in that half cycle,
+       and only the replica engine's operand registers can see it, at its end.
+       ``basis_word_read`` sees no word taken as an operand in a cycle in which it is
+       written, for any slot and pair, in every run.
    * - spc_top 92
      - default
      - ``u_chain0`` controller: ``switch_delay`` loses its reset
