@@ -210,6 +210,9 @@ include tools/equiv.mk
 # the hand-off views for chip integration, and their check
 include scripts/handoff.mk
 
+# functional ECOs on the release
+include eco/eco.mk
+
 # Layout pictures for the documents, from the finished DEFs: the top with
 # its partitions and macros, and a routed chain. Both are committed.
 PYTHON ?= $(or $(PYTHON_EXE),python3)
