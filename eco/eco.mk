@@ -16,10 +16,12 @@ ECO1_BENCH_PATCHES := eco/eco1/bench.patch eco/eco1/model.patch
 eco1-source: $(ECO1_SOURCE)/applied.txt
 
 $(ECO1_SOURCE)/applied.txt: $(wildcard eco/eco1/*.patch) $(ECO_SOURCES)
+	@mkdir -p $(ECO_BUILD)
 	bash scripts/eco_source.sh eco1 $(@D) > $(ECO_BUILD)/eco1-source.log
 	mv $(ECO_BUILD)/eco1-source.log $@
 
 $(ECO1_RELEASE_SOURCE)/applied.txt: $(ECO1_BENCH_PATCHES) $(ECO_SOURCES)
+	@mkdir -p $(ECO_BUILD)
 	bash scripts/eco_source.sh eco1 $(@D) $(ECO1_BENCH_PATCHES) > $(ECO_BUILD)/eco1-release-source.log
 	mv $(ECO_BUILD)/eco1-release-source.log $@
 
