@@ -86,6 +86,11 @@ step equiv-mutant-bad-input make EQUIV_THREADS="$threads" test-equiv-mutant-bad-
 step reach-assertions make -j 2 reach-assertions
 step reach-assertions-bad-input make -j 2 test-reach-assertions
 
+# eco1's read-back case on the patched copy, and its failure on the
+# release's RTL
+step eco1-pairs make eco1-pairs
+step eco1-pairs-bad-input make test-eco1-pairs
+
 # the finished databases: router and antenna violations, legality,
 # supplies, unrouted nets, unconstrained endpoints, unlisted negative slack
 step check-final make check-final
