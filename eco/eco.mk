@@ -37,3 +37,33 @@ test-eco1-pairs: $(ECO1_RELEASE_SOURCE)/applied.txt
 	then cat $(ECO_BUILD)/eco1/release_pairs.txt; echo "weight_pairs passed on the release's RTL"; exit 1; fi
 	cat $(ECO_BUILD)/eco1/release_pairs.txt
 	grep -q "not the halves of one weight value" $(ECO_BUILD)/eco1/release_pairs.txt
+
+# The eco1 stage on the release's finished chain: the patched chain
+# synthesized whole, the cones of the changed registers copied from it into
+# the release database, then placed, stitched, repaired and routed.
+ECO1_BUILD := $(ECO_BUILD)/eco1
+ECO1_START := $(BUILD)/spc_chain/final/final.odb
+ECO1_REGISTERS := u_control.cfg_rdata* u_control.captured_imaginary* u_control.last_read_*
+
+.PHONY: eco eco1
+eco eco1: $(ECO1_BUILD)/spc_chain/final/final.gds
+
+$(ECO1_BUILD)/synth/synth.v: $(ECO1_SOURCE)/applied.txt tools/synth.tcl constraints/spc_chain/func.sdc
+	@mkdir -p $(@D)
+	SYNTH_APART_MODULES="$(APART_MODULES_spc_chain)" $(SYNTH) spc_chain $(@D) constraints/spc_chain/func.sdc $(THREADS) "" \
+	  $(addprefix $(ECO1_SOURCE)/,$(RTL_spc_chain)) > $(@D)/synth.log 2>&1
+
+$(ECO1_BUILD)/cells.tcl: $(ECO1_BUILD)/synth/synth.v $(ECO1_START) scripts/eco_cones.tcl
+	LEVEL=spc_chain STAGE_BUILD=$(ECO1_BUILD)/spc_chain ECO=eco1 ECO_NETLIST=$< ECO_REGISTERS="$(ECO1_REGISTERS)" \
+	  ECO_START=$(ECO1_START) ECO_CELLS=$@ $(PNR) -log $(ECO1_BUILD)/cells.log scripts/eco_cones.tcl
+
+$(ECO1_BUILD)/spc_chain/final/final.odb $(ECO1_BUILD)/spc_chain/final/final.def: $(ECO1_BUILD)/cells.tcl $(ECO1_START) \
+  flow/eco/eco1.tcl flow/common/scan_procs.tcl flow/spc_chain/settings.tcl $(ROUTE_COMMON)
+	@mkdir -p $(ECO1_BUILD)/spc_chain
+	LEVEL=spc_chain STAGE_BUILD=$(ECO1_BUILD)/spc_chain ECO_START=$(ECO1_START) ECO_CELLS=$< \
+	  $(PNR) -log $(ECO1_BUILD)/spc_chain/eco1.log flow/eco/eco1.tcl
+
+$(ECO1_BUILD)/spc_chain/final/final.gds: $(ECO1_BUILD)/spc_chain/final/final.def flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd def_file=$< -rd top=spc_chain -rd out=$@ -rd platform=$(PLATFORM) \
+	  -rd "lefs=$(GDS_LEFS)" -rd "cells=$(GDS_CELLS)" -rd "blocks=" -rd "allow_empty=$(GDS_ALLOW_EMPTY)" > $(ECO1_BUILD)/spc_chain/gds.log 2>&1 \
+	  || { tail $(ECO1_BUILD)/spc_chain/gds.log; exit 1; }
