@@ -45,8 +45,8 @@ ECO1_BUILD := $(ECO_BUILD)/eco1
 ECO1_START := $(BUILD)/spc_chain/final/final.odb
 ECO1_REGISTERS := u_control.cfg_rdata* u_control.captured_imaginary* u_control.last_read_*
 
-.PHONY: eco eco1
-eco eco1: $(ECO1_BUILD)/spc_chain/final/final.gds
+.PHONY: eco eco1 eco1-signoff-inputs
+eco eco1: $(ECO1_BUILD)/spc_chain/final/final.gds eco1-signoff-inputs
 
 $(ECO1_BUILD)/synth/synth.v: $(ECO1_SOURCE)/applied.txt tools/synth.tcl constraints/spc_chain/func.sdc
 	@mkdir -p $(@D)
@@ -67,3 +67,36 @@ $(ECO1_BUILD)/spc_chain/final/final.gds: $(ECO1_BUILD)/spc_chain/final/final.def
 	klayout -zz -r flow/common/gds.py -rd def_file=$< -rd top=spc_chain -rd out=$@ -rd platform=$(PLATFORM) \
 	  -rd "lefs=$(GDS_LEFS)" -rd "cells=$(GDS_CELLS)" -rd "blocks=" -rd "allow_empty=$(GDS_ALLOW_EMPTY)" > $(ECO1_BUILD)/spc_chain/gds.log 2>&1 \
 	  || { tail $(ECO1_BUILD)/spc_chain/gds.log; exit 1; }
+
+# Sign-off's inputs for the ECO: the start layouts for the frozen checks,
+# the gates that the stage removed, the ECO chain's timing views (one
+# corner a session, from the release's view constraints) and the top's GDS
+# with the ECO chain merged in.
+eco1-signoff-inputs: $(ECO1_BUILD)/start.def $(ECO1_BUILD)/frozen_except.toml \
+  $(foreach corner,slow typical fast,$(ECO1_BUILD)/spc_chain/views/spc_chain_$(corner).lib) \
+  $(ECO1_BUILD)/spc_top/start.def $(ECO1_BUILD)/spc_top/final.gds
+
+$(ECO1_BUILD)/start.def: $(BUILD)/spc_chain/final/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_BUILD)/frozen_except.toml: $(ECO1_BUILD)/spc_chain/final/final.def
+	{ echo '[frozen]'; printf 'except = ['; sed 's/.*/"&"/' $(ECO1_BUILD)/spc_chain/reports/eco1_removed.txt | paste -sd, - | sed 's/,/, /g'; echo ']'; } > $@
+
+$(ECO1_BUILD)/spc_chain/views/func.sdc: $(BUILD)/spc_chain/views/func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_BUILD)/spc_chain/views/spc_chain_%.lib: $(ECO1_BUILD)/spc_chain/final/final.odb $(ECO1_BUILD)/spc_chain/views/func.sdc flow/common/timing_model.tcl
+	LEVEL=spc_chain STAGE_BUILD=$(ECO1_BUILD)/spc_chain CORNER=$* $(PNR) -log $(ECO1_BUILD)/spc_chain/views/timing_model_$*.log flow/common/timing_model.tcl
+
+$(ECO1_BUILD)/spc_top/start.def: $(TOP)/final/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_BUILD)/spc_top/final.gds: $(TOP)/final/final.def $(ECO1_BUILD)/spc_chain/final/final.gds $(BUILD)/spc_basis/final/final.gds flow/common/gds.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/common/gds.py -rd def_file=$< -rd top=spc_top -rd out=$@ -rd platform=$(PLATFORM) \
+	  -rd "lefs=$(GDS_LEFS) $(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef" -rd "cells=$(GDS_CELLS)" \
+	  -rd "blocks=spc_chain=$(ECO1_BUILD)/spc_chain/final/final.gds spc_basis=$(BUILD)/spc_basis/final/final.gds" \
+	  -rd "allow_empty=$(GDS_ALLOW_EMPTY)" > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
