@@ -215,3 +215,14 @@ $(CHECKS)/bad_reach/%.log: FORCE
 	grep -m 1 -E '$(REACH_ERROR).*: $*: ' $(CHECKS)/bad_reach/$*/run/run.log >> $@.tmp \
 	  || { echo "the run with tests/cases/reach/$*.patch failed, but not on $*"; cat $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# setup slack of the chain's P bank paths at global route, the judgement of
+# a chain change before detailed routing
+.PHONY: bank-paths
+bank-paths: $(CHECKS)/bank_paths.txt
+
+$(CHECKS)/bank_paths.txt: $(BUILD)/spc_chain/global_route.odb scripts/bank_paths.tcl
+	@mkdir -p $(@D)
+	DB=$< LEVEL=spc_chain $(PNR) -log $(@D)/bank_paths.log scripts/bank_paths.tcl > /dev/null
+	grep -E "^paths|MET|VIOLATED" $(@D)/bank_paths.log > $@
+	cat $@
