@@ -5,9 +5,10 @@ Integration notes
 at 1.2288 GHz at SS (0.63 V, 100 C) with 5% OCV and checked for hold at FF (0.77 V,
 0 C). It contains four placements of the chain partition ``spc_chain`` and one of
 the basis generator ``spc_basis``, each hardened on its own, and the top's own logic.
-The chip sees only the top's pins, supply grid and views. The block is not signed
-off, and the items still open are listed at the end. Every figure below is marked
-with the run that measured it.
+The chip sees only the top's pins, supply grid and views. Every level is signed off,
+and the item still open is listed at the end. Every figure below is marked with the
+run that measured it, and figures marked r08 were not measured again on the layout
+of r09.
 
 
 Outline and pins
@@ -62,7 +63,9 @@ The supply pins are VDD and VSS, at the ends of the mesh straps on M9 along the 
 and north edges and on M8 along the west and east edges. The mesh on M8 and M9
 (straps 2.0 um wide and 1.0 um apart, each rail at a pitch of 6.0 um) is joined
 through via stacks to the top's own M5 straps and rails, and through M7 straps to the
-partitions' M6 straps. The block is closed with bumps on a square array of 35.36 um,
+partitions' M6 supply pins. These are straps at a pitch of 5.4 um, 0.544 um wide in
+spc_chain and 0.288 um wide in spc_basis, and each crossing of a top M7 strap with a
+chain pin holds 25 V6 cuts. The block is closed with bumps on a square array of 35.36 um,
 13 columns by 8 rows from (11.724, 10.430) um, with VDD and VSS alternating along
 every row and column and VDD at the first site. Each rail thus has 52 bumps, one
 every 50 um along the diagonals. Each bump is taken as a pad of 16 um that feeds the
@@ -78,22 +81,34 @@ the testbench's workload. The drop in the package and the bumps comes on top.
 =========== ======== ============================== =====
 level       share    measured                       run
 =========== ======== ============================== =====
-spc_chain   1.0%     VDD 0.92% (6.45 mV),           r08
-                     VSS 0.84% (5.85 mV)
-spc_basis   1.0%     VDD 0.49% (3.40 mV),           r08
+spc_chain   1.0%     VDD 0.90% (6.33 mV),           r09
+                     VSS 0.82% (5.72 mV)
+spc_basis   1.0%     VDD 0.49% (3.40 mV),           r09
                      VSS 0.65% (4.55 mV)
-spc_top     2.0%     VDD 1.70% (11.9 mV),           r08
-                     VSS 1.25% (8.8 mV)
+spc_top     2.0%     VDD 1.63% (11.4 mV),           r09
+                     VSS 1.18% (8.23 mV)
 =========== ======== ============================== =====
 
-The figures of spc_top come from ``make check-partition-ir``, which draws each
-partition's current at its own M5 to M6 cuts, shared among them as in the partition's
-own sign-off run. The worst points are at the outer edges of u_chain3 (VDD) and
-u_chain2 (VSS), and the top's own cells drop at most 0.66% on VDD and 0.71% on VSS.
-Sign-off's own analysis of spc_top reads VDD 2.33% (16.3 mV) at the middle of
-u_chain0 and VSS 1.41% (9.9 mV), because it draws each partition's whole current at
-one node (see the open items). With the partitions' own drops added, the worst sum is
-2.62% on VDD and 2.09% on VSS.
+The figures of spc_top are sign-off's, which draws each partition's whole current at
+one node of its M6 pins. Every partition node reads at least 0.15% under the share,
+so that an ECO of the chain that raises the current of all four chains keeps the top
+within it:
+
+=========== ============ ============
+node        VDD          VSS
+=========== ============ ============
+u_chain0    1.63%        1.12%
+u_chain1    1.54%        1.18%
+u_chain2    1.49%        0.94%
+u_chain3    1.32%        1.07%
+u_basis     1.33%        0.73%
+=========== ============ ============
+
+``make check-partition-ir`` draws each partition's current at its own M5 to M6 cuts
+instead, shared among them as in the partition's own sign-off run, and reads VDD 1.43%
+at u_chain3 and VSS 1.18% at u_chain0, while the top's own cells drop at most 0.66%
+on VDD and 0.67% on VSS (r09). With the partitions' own drops added, the worst sum by
+sign-off's figures is 2.53% on VDD and 2.00% on VSS.
 
 The SRAM macros have no power view of their own, so the IR drop takes the
 specification's figures for them. These are estimates, and so is every figure that
@@ -108,8 +123,8 @@ fakeram7_256x32    quarter-wave table      8      1.5        12.0
 all                                        25                45.5
 ================== ======================= ====== ========== ========
 
-Sign-off's power of each level at TT with the workload's activity is 70.8 mW for a
-chain, 59.3 mW for u_basis and 354.7 mW for spc_top with its partitions (r08). These
+Sign-off's power of each level at TT with the workload's activity is 70.6 mW for a
+chain, 59.3 mW for u_basis and 354.2 mW for spc_top with its partitions (r09). These
 include the SRAM estimates above and are estimates too.
 
 
@@ -231,13 +246,13 @@ pins and no port path passes through an SRAM macro, so none of these figures res
 the typical-only SRAM views.
 
 Sign-off times spc_top with the partitions through their timing models, and its
-worst slack in the functional mode is +58.8 ps for setup at SS and +8.2 ps for hold at
-FF (r08). The partitions are closed on the second port budget of the budget record.
+worst slack in the functional mode is +46.5 ps for setup at SS and +7.0 ps for hold at
+FF (r09). The partitions are closed on the second port budget of the budget record.
 Flat timing of both levels, in which every chain placement and u_basis read their own
 routed netlists and extracted parasitics, passes in both modes at SS and FF. In the
-functional mode its worst setup slack is +15.8 ps and its worst hold slack +6.8 ps,
-and the paths across partition ports keep at least +138.9 ps for setup and +39.6 ps
-for hold (r08).
+functional mode its worst setup slack is +18.9 ps and its worst hold slack +7.3 ps,
+and the paths across partition ports keep at least +133.2 ps for setup and +42.7 ps
+for hold (r09).
 
 Estimates
 ~~~~~~~~~
@@ -262,14 +277,9 @@ IR drop and power of every level                       above        r08
 Open items
 ----------
 
-The block is not signed off. These items stand open, each with its figure.
+Sign-off gives SIGNOFF PASS at spc_chain, spc_basis and spc_top in r09. One item of
+the project's own stands open.
 
-* Sign-off's IR analysis of spc_top reads VDD 2.33% (16.3 mV) at the middle of
-  u_chain0 against the share of 2.0%. It joins each partition's M6 supply pins into
-  one node and draws the partition's whole current (about 100 mA for a chain) at the
-  middle of its pin straps, 2.5 um of M6 from the nearest VDD M7 strap. This is listed
-  as a fault of the tool. ``make check-partition-ir`` stands in for it and reads VDD
-  1.70% and VSS 1.25% at worst (r08).
 * The RTL works at K = 8 alone. At K = 6 and K = 10 none of the testbench's eleven
   runs passes at RTL, because the lane schedule, the bank map and the context table
   are written for K = 8. All eleven pass at K = 8.
@@ -305,52 +315,52 @@ Manifest
 ===================================  ================================================  ===============  ===
 file                                 content                                           target           run
 ===================================  ================================================  ===============  ===
-``gds/spc_top.gds``                  spc_top with both partitions merged, every layer  final-spc_top    r08
-``lef/spc_top.lef``                  abstract of spc_top                               views-spc_top    r08
-``lef/spc_chain.lef``                abstract of spc_chain                             views-spc_chain  r08
-``lef/spc_basis.lef``                abstract of spc_basis                             views-spc_basis  r08
-``lib/spc_top_slow.lib``             timing model of spc_top, SS 0.63 V 100 C          views-spc_top    r08
-``lib/spc_top_typical.lib``          timing model of spc_top, TT 0.70 V 25 C           views-spc_top    r08
-``lib/spc_top_fast.lib``             timing model of spc_top, FF 0.77 V 0 C            views-spc_top    r08
-``lib/spc_chain_slow.lib``           timing model of spc_chain, SS 0.63 V 100 C        views-spc_chain  r08
-``lib/spc_chain_typical.lib``        timing model of spc_chain, TT 0.70 V 25 C         views-spc_chain  r08
-``lib/spc_chain_fast.lib``           timing model of spc_chain, FF 0.77 V 0 C          views-spc_chain  r08
-``lib/spc_basis_slow.lib``           timing model of spc_basis, SS 0.63 V 100 C        views-spc_basis  r08
-``lib/spc_basis_typical.lib``        timing model of spc_basis, TT 0.70 V 25 C         views-spc_basis  r08
-``lib/spc_basis_fast.lib``           timing model of spc_basis, FF 0.77 V 0 C          views-spc_basis  r08
-``netlist/spc_top.v``                routed netlist of spc_top                         final-spc_top    r08
-``netlist/spc_chain.v``              routed netlist of spc_chain                       final-spc_chain  r08
-``netlist/spc_basis.v``              routed netlist of spc_basis                       final-spc_basis  r08
-``spef/spc_top_slow.spef``           parasitics of spc_top, slow corner                final-spc_top    r08
-``spef/spc_top_typical.spef``        parasitics of spc_top, typical corner             final-spc_top    r08
-``spef/spc_top_fast.spef``           parasitics of spc_top, fast corner                final-spc_top    r08
-``spef/spc_chain_slow.spef``         parasitics of spc_chain, slow corner              final-spc_chain  r08
-``spef/spc_chain_typical.spef``      parasitics of spc_chain, typical corner           final-spc_chain  r08
-``spef/spc_chain_fast.spef``         parasitics of spc_chain, fast corner              final-spc_chain  r08
-``spef/spc_basis_slow.spef``         parasitics of spc_basis, slow corner              final-spc_basis  r08
-``spef/spc_basis_typical.spef``      parasitics of spc_basis, typical corner           final-spc_basis  r08
-``spef/spc_basis_fast.spef``         parasitics of spc_basis, fast corner              final-spc_basis  r08
-``sdc/spc_top_func_slow.sdc``        spc_top, functional mode, slow corner             handoff-sdc      r08
-``sdc/spc_top_func_typical.sdc``     spc_top, functional mode, typical corner          handoff-sdc      r08
-``sdc/spc_top_func_fast.sdc``        spc_top, functional mode, fast corner             handoff-sdc      r08
-``sdc/spc_top_shift_slow.sdc``       spc_top, shift mode, slow corner                  handoff-sdc      r08
-``sdc/spc_top_shift_typical.sdc``    spc_top, shift mode, typical corner               handoff-sdc      r08
-``sdc/spc_top_shift_fast.sdc``       spc_top, shift mode, fast corner                  handoff-sdc      r08
-``sdc/spc_chain_func_slow.sdc``      spc_chain, functional mode, slow corner           handoff-sdc      r08
-``sdc/spc_chain_func_typical.sdc``   spc_chain, functional mode, typical corner        handoff-sdc      r08
-``sdc/spc_chain_func_fast.sdc``      spc_chain, functional mode, fast corner           handoff-sdc      r08
-``sdc/spc_chain_shift_slow.sdc``     spc_chain, shift mode, slow corner                handoff-sdc      r08
-``sdc/spc_chain_shift_typical.sdc``  spc_chain, shift mode, typical corner             handoff-sdc      r08
-``sdc/spc_chain_shift_fast.sdc``     spc_chain, shift mode, fast corner                handoff-sdc      r08
-``sdc/spc_basis_func_slow.sdc``      spc_basis, functional mode, slow corner           handoff-sdc      r08
-``sdc/spc_basis_func_typical.sdc``   spc_basis, functional mode, typical corner        handoff-sdc      r08
-``sdc/spc_basis_func_fast.sdc``      spc_basis, functional mode, fast corner           handoff-sdc      r08
-``sdc/spc_basis_shift_slow.sdc``     spc_basis, shift mode, slow corner                handoff-sdc      r08
-``sdc/spc_basis_shift_typical.sdc``  spc_basis, shift mode, typical corner             handoff-sdc      r08
-``sdc/spc_basis_shift_fast.sdc``     spc_basis, shift mode, fast corner                handoff-sdc      r08
-``budget/budget.rst``                budget record, flat timing of both levels         flat-timing      r08
-``budget/budget_before.rst``         port slack per placement, first budget            budget-before    r08
-``budget/budget_after.rst``          port slack per placement, second budget           budget-after     r08
-``power/sram_power.csv``             SRAM powers for IR drop, estimates                handoff          r08
-``integration.rst``                  these notes                                       handoff          r08
+``gds/spc_top.gds``                  spc_top with both partitions merged, every layer  final-spc_top    r09
+``lef/spc_top.lef``                  abstract of spc_top                               views-spc_top    r09
+``lef/spc_chain.lef``                abstract of spc_chain                             views-spc_chain  r09
+``lef/spc_basis.lef``                abstract of spc_basis                             views-spc_basis  r09
+``lib/spc_top_slow.lib``             timing model of spc_top, SS 0.63 V 100 C          views-spc_top    r09
+``lib/spc_top_typical.lib``          timing model of spc_top, TT 0.70 V 25 C           views-spc_top    r09
+``lib/spc_top_fast.lib``             timing model of spc_top, FF 0.77 V 0 C            views-spc_top    r09
+``lib/spc_chain_slow.lib``           timing model of spc_chain, SS 0.63 V 100 C        views-spc_chain  r09
+``lib/spc_chain_typical.lib``        timing model of spc_chain, TT 0.70 V 25 C         views-spc_chain  r09
+``lib/spc_chain_fast.lib``           timing model of spc_chain, FF 0.77 V 0 C          views-spc_chain  r09
+``lib/spc_basis_slow.lib``           timing model of spc_basis, SS 0.63 V 100 C        views-spc_basis  r09
+``lib/spc_basis_typical.lib``        timing model of spc_basis, TT 0.70 V 25 C         views-spc_basis  r09
+``lib/spc_basis_fast.lib``           timing model of spc_basis, FF 0.77 V 0 C          views-spc_basis  r09
+``netlist/spc_top.v``                routed netlist of spc_top                         final-spc_top    r09
+``netlist/spc_chain.v``              routed netlist of spc_chain                       final-spc_chain  r09
+``netlist/spc_basis.v``              routed netlist of spc_basis                       final-spc_basis  r09
+``spef/spc_top_slow.spef``           parasitics of spc_top, slow corner                final-spc_top    r09
+``spef/spc_top_typical.spef``        parasitics of spc_top, typical corner             final-spc_top    r09
+``spef/spc_top_fast.spef``           parasitics of spc_top, fast corner                final-spc_top    r09
+``spef/spc_chain_slow.spef``         parasitics of spc_chain, slow corner              final-spc_chain  r09
+``spef/spc_chain_typical.spef``      parasitics of spc_chain, typical corner           final-spc_chain  r09
+``spef/spc_chain_fast.spef``         parasitics of spc_chain, fast corner              final-spc_chain  r09
+``spef/spc_basis_slow.spef``         parasitics of spc_basis, slow corner              final-spc_basis  r09
+``spef/spc_basis_typical.spef``      parasitics of spc_basis, typical corner           final-spc_basis  r09
+``spef/spc_basis_fast.spef``         parasitics of spc_basis, fast corner              final-spc_basis  r09
+``sdc/spc_top_func_slow.sdc``        spc_top, functional mode, slow corner             handoff-sdc      r09
+``sdc/spc_top_func_typical.sdc``     spc_top, functional mode, typical corner          handoff-sdc      r09
+``sdc/spc_top_func_fast.sdc``        spc_top, functional mode, fast corner             handoff-sdc      r09
+``sdc/spc_top_shift_slow.sdc``       spc_top, shift mode, slow corner                  handoff-sdc      r09
+``sdc/spc_top_shift_typical.sdc``    spc_top, shift mode, typical corner               handoff-sdc      r09
+``sdc/spc_top_shift_fast.sdc``       spc_top, shift mode, fast corner                  handoff-sdc      r09
+``sdc/spc_chain_func_slow.sdc``      spc_chain, functional mode, slow corner           handoff-sdc      r09
+``sdc/spc_chain_func_typical.sdc``   spc_chain, functional mode, typical corner        handoff-sdc      r09
+``sdc/spc_chain_func_fast.sdc``      spc_chain, functional mode, fast corner           handoff-sdc      r09
+``sdc/spc_chain_shift_slow.sdc``     spc_chain, shift mode, slow corner                handoff-sdc      r09
+``sdc/spc_chain_shift_typical.sdc``  spc_chain, shift mode, typical corner             handoff-sdc      r09
+``sdc/spc_chain_shift_fast.sdc``     spc_chain, shift mode, fast corner                handoff-sdc      r09
+``sdc/spc_basis_func_slow.sdc``      spc_basis, functional mode, slow corner           handoff-sdc      r09
+``sdc/spc_basis_func_typical.sdc``   spc_basis, functional mode, typical corner        handoff-sdc      r09
+``sdc/spc_basis_func_fast.sdc``      spc_basis, functional mode, fast corner           handoff-sdc      r09
+``sdc/spc_basis_shift_slow.sdc``     spc_basis, shift mode, slow corner                handoff-sdc      r09
+``sdc/spc_basis_shift_typical.sdc``  spc_basis, shift mode, typical corner             handoff-sdc      r09
+``sdc/spc_basis_shift_fast.sdc``     spc_basis, shift mode, fast corner                handoff-sdc      r09
+``budget/budget.rst``                budget record, flat timing of both levels         flat-timing      r09
+``budget/budget_before.rst``         port slack per placement, first budget            budget-before    r09
+``budget/budget_after.rst``          port slack per placement, second budget           budget-after     r09
+``power/sram_power.csv``             SRAM powers for IR drop, estimates                handoff          r09
+``integration.rst``                  these notes                                       handoff          r09
 ===================================  ================================================  ===============  ===

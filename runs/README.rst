@@ -27,6 +27,11 @@ r07    spc_top     sign-off        +43.8     0          +6.3      0         469 
 r08    spc_chain   sign-off        +21.4     0          +6.9      0         0       13,462
 r08    spc_basis   sign-off        +22.7     0          +7.7      0         0       3,816
 r08    spc_top     sign-off        +58.8     0          +8.2      0         0       2,001
+r09    spc_chain   global route    +16.1     0          +7.7      0         n/a     n/a
+r09    spc_chain   sign-off        +22.4     0          +7.5      0         0       13,408
+r09    spc_basis   sign-off        +22.7     0          +7.7      0         0       3,816
+r09    spc_top     sign-off        +46.5     0          +7.0      0         0       1,987
+e01    spc_chain   ECO stage       +18.5     n/a        +7.8      n/a       0       n/a
 =====  ==========  ==============  ========  =========  ========  ========  ======  ==========
 
 ``n/a`` marks a figure that the stage does not give. The top's figures up
@@ -38,4 +43,8 @@ the kit deck's errors in the merged GDS, and its area is the cell area that
 sign-off reports. r08 is the closing run,
 ``make signoff`` from a clean clone at commit 3cf066a, in
 ``r08-closure.rst``. Its DRC column counts the deck's errors under every
-seed that was run.
+seed that was run. r09 is the closing run of release 1.1, in ``r09-release-1.1.rst``,
+with the chain's global route that judged the wider M6 pins; its DRC column
+counts the deck's errors under the default draw and the seeds run. e01 is a
+trial of the eco1 stage on the release 1.1 chain, in ``e01-eco1-trial.rst``,
+with the stage's own timing and router figures.

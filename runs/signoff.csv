@@ -19,32 +19,32 @@ spc_chain,bench_cycles_per_sample,5
 spc_chain,bench_cycles_per_update,80
 spc_chain,bench_sample_latency_cycles,10
 spc_chain,bench_update_latency_cycles,55
-spc_chain,cell_area_um2,13461.9
+spc_chain,cell_area_um2,13408.2
 spc_chain,core_area_um2,19800.9
 spc_chain,die_area_um2,20425.9
 spc_chain,excepted_endpoints,0
 spc_chain,exceptions,2
-spc_chain,hold_slack_ns,0.006941
+spc_chain,hold_slack_ns,0.007495
 spc_chain,period_ns,0.8138
-spc_chain,power_mw,70.7643
-spc_chain,setup_slack_ns,0.021419
+spc_chain,power_mw,70.5689
+spc_chain,setup_slack_ns,0.022366
 spc_chain,synth_cells,84338
 spc_chain,timed_endpoints,49878
-spc_chain,wire_length_um,549796
+spc_chain,wire_length_um,539186
 spc_top,bench_cycles_per_sample,5
 spc_top,bench_cycles_per_update,80
 spc_top,bench_sample_latency_cycles,10
 spc_top,bench_update_latency_cycles,55
-spc_top,cell_area_um2,2001.06
+spc_top,cell_area_um2,1987.4
 spc_top,core_area_um2,118630
 spc_top,die_area_um2,120172
 spc_top,excepted_endpoints,96
 spc_top,exceptions,6
-spc_top,hold_slack_ns,0.008243
+spc_top,hold_slack_ns,0.007044
 spc_top,max_delays_ns,0.8138
 spc_top,period_ns,0.8138
-spc_top,power_mw,354.66
-spc_top,setup_slack_ns,0.058833
+spc_top,power_mw,354.168
+spc_top,setup_slack_ns,0.046456
 spc_top,synth_cells,8994
 spc_top,timed_endpoints,12104
-spc_top,wire_length_um,271125
+spc_top,wire_length_um,276203
