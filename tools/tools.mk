@@ -19,6 +19,9 @@ PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 # four-state simulation of the reset, from a file list
 XCHECK_SIMULATOR = $(POPPY) sim --top xcheck_tb --timescale 1ns/1ps --threads 4 --seed 1 -f
 
+# the same with a netlist among the files, with the kit's cell models
+XCHECK_NETLIST_SIMULATOR = $(POPPY) sim --top xcheck_tb --timescale 1ns/1ps --threads 4 --seed 1 -nospecify -f
+
 # scan shift simulation of a netlist with the kit's cell models, from a
 # file list
 SCAN_SIMULATOR = $(POPPY) sim --top scan_shift_tb --timescale 1ns/1ps --threads 4 --seed 1 -nospecify -f
