@@ -1,12 +1,17 @@
 # Budget table from flat timing: each partition port's worst slack per
 # placement, functional mode, setup at SS and hold at FF, a bus as one row.
-#   tclsh scripts/budget_table.tcl SETUP_DIR HOLD_DIR OUT.rst [SET]
+#   tclsh scripts/budget_table.tcl SETUP_DIR HOLD_DIR OUT.rst [SET [TARGET [LAYOUT]]]
 # SETUP_DIR and HOLD_DIR are flat timing report folders (build/flat/func_slow
 # and build/flat/func_fast); their ports.tsv and summary.txt are read. SET
 # (first or second) names the port budgets that the partitions were closed
-# on, for the record's tables before and after the rebudget.
-lassign $argv setup_dir hold_dir out_file budget_set
+# on, for the record's tables before and after the rebudget. TARGET names
+# the make target in the table's header, and LAYOUT, in words, a layout
+# other than the release's (an ECO's) for its title.
+lassign $argv setup_dir hold_dir out_file budget_set target_name layout
 set target [dict get {"" budget-table first budget-before second budget-after} $budget_set]
+if {$target_name ne ""} {
+  set target $target_name
+}
 
 proc read_ports {file column} {
   set slacks [dict create]
@@ -90,6 +95,9 @@ puts $output ""
 set subject "Port slack per placement (ps)"
 if {$budget_set ne ""} {
   set subject "Port slack per placement on the $budget_set budget (ps)"
+}
+if {$layout ne ""} {
+  set subject "$subject, $layout"
 }
 if {$kind eq "estimate"} {
   set title "$subject, estimate from placed netlists with placement wire estimates and ideal clocks"

@@ -6,7 +6,8 @@
 # with propagated clocks. FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
 # FLAT_CHAIN_NETLIST, FLAT_CHAIN_SPEF, FLAT_BASIS_NETLIST and
 # FLAT_BASIS_SPEF name others (CORNER in a path is replaced by the corner),
-# and FLAT_CLOCKS = ideal leaves the clocks ideal.
+# FLAT_CLOCKS = ideal leaves the clocks ideal, and FLAT_OUT replaces
+# build/flat.
 source flow/spc_top/corners.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -29,7 +30,11 @@ set levels [list \
   spc_chain [input FLAT_CHAIN_NETLIST build/spc_top/partitions/spc_chain.v] [input FLAT_CHAIN_SPEF build/spc_top/partitions/spc_chain.spef] \
   spc_basis [input FLAT_BASIS_NETLIST build/spc_top/partitions/spc_basis.v] [input FLAT_BASIS_SPEF build/spc_top/partitions/spc_basis.spef]]
 set clocks [input FLAT_CLOCKS propagated]
-set out build/flat/${mode}_$corner
+set out build/flat
+if {[info exists ::env(FLAT_OUT)]} {
+  set out $::env(FLAT_OUT)
+}
+set out $out/${mode}_$corner
 file mkdir $out
 
 # the kit's cells and macros at this corner; physical cells link as empty

@@ -32,10 +32,17 @@ echo "scan shift of $level: $*"
 
 # Expected lengths, chain by chain, from the stitching reports. The top's
 # scan bits are its own chains, then those of u_chain0 to u_chain3, then
-# those of u_basis.
-reports=($build/$level/reports/scan_chains.txt)
+# those of u_basis. SCAN_CHAIN_BUILD names another folder of spc_chain's
+# layout (an ECO's), whose report then counts for the level spc_chain and
+# for the top's four placements.
+chain_build=${SCAN_CHAIN_BUILD:-$build/spc_chain}
+if [ "$level" = spc_chain ]; then
+  reports=($chain_build/reports/scan_chains.txt)
+else
+  reports=($build/$level/reports/scan_chains.txt)
+fi
 if [ "$level" = spc_top ]; then
-  chain_report=$build/spc_chain/reports/scan_chains.txt
+  chain_report=$chain_build/reports/scan_chains.txt
   reports+=($chain_report $chain_report $chain_report $chain_report $build/spc_basis/reports/scan_chains.txt)
 fi
 awk '{ for (i = 1; i < NF; i++) if ($i == "flops") printf "%x\n", $(i + 1) }' "${reports[@]}" > "$out/expected.hex"

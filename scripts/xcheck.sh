@@ -2,6 +2,10 @@
 # four-state simulation of spc_top from unknown registers: no control output
 # may be unknown once both resets have acted
 # usage: make xcheck, or make xcheck XCHECK_ARGS="RTL_DIR BUILD_DIR"
+# XCHECK_CHAIN_NETLIST names a routed netlist of spc_chain (an ECO's) that
+# then stands for the chain's RTL in all four placements, with the kit's
+# cell models, each LVT and SLVT cell taken as its RVT twin. scan_out is
+# then left out of the check (see xcheck.sv).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -11,8 +15,23 @@ simulator=${XCHECK_SIMULATOR:?run it from make xcheck, which names the simulator
 mkdir -p "$build"
 
 list="$build/files.f"
+chain=("$rtl"/chain/*.sv)
+cells=(models/ICGx1_ASAP7_75t_R.sv)
+netlist=${XCHECK_CHAIN_NETLIST:-}
+if [ -n "$netlist" ]; then
+  if [ ! -s "$netlist" ]; then
+    echo "xcheck: no netlist $netlist"
+    exit 1
+  fi
+  platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$build/spc_chain.v"
+  chain=("$build/spc_chain.v")
+  echo '`define XCHECK_NETLIST' > "$build/netlist.svh"
+  chain+=("$build/netlist.svh")
+  cells=("$platform"/verilog/stdcell/empty.v "$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+fi
 ls models/fakeram7_128x64.sv models/fakeram7_256x32.sv models/fakeregfile_64x64.sv \
-   models/ICGx1_ASAP7_75t_R.sv "$rtl"/spc_pkg.sv "$rtl"/common/*.sv "$rtl"/chain/*.sv \
+   "${cells[@]}" "$rtl"/spc_pkg.sv "$rtl"/common/*.sv "${chain[@]}" \
    "$rtl"/basis/*.sv "$rtl"/top/*.sv scripts/xcheck.sv > "$list"
 
 log="$build/xcheck.log"

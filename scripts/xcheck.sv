@@ -111,9 +111,15 @@ module xcheck_tb;
     cfg_rst_n = 1;
     repeat (CHECK_CYCLES) begin
       @(negedge clk);
+      // In a netlist, scan_out is the last scan flop of each chain, which
+      // with scan_en low holds a data register that has no reset; the RTL
+      // ties it low. It is checked at RTL only.
       if ($isunknown({out0_valid, out1_valid, out2_valid, out3_valid})
           || $isunknown({awready, wready, arready, bvalid, bresp, rvalid, rresp})
-          || $isunknown(scan_out)) begin
+`ifndef XCHECK_NETLIST
+          || $isunknown(scan_out)
+`endif
+          ) begin
         errors++;
         if (errors <= 10) begin
           $error("cycle %0d: unknown control output: out valid %b%b%b%b, aw %b w %b ar %b, b %b %b, r %b %b, scan_out %b",

@@ -67,6 +67,7 @@ reason = "scan flops are swapped in and stitched in layout"
 name = "spc_chain"
 lef = "build/spc_top/partitions/spc_chain.lef"
 gds = "build/eco/eco1/spc_chain/final/final.gds"
+report = "build/signoff/spc_chain_eco1/report.json"
 lib = { slow = "build/eco/eco1/spc_chain/views/spc_chain_slow.lib", typical = "build/eco/eco1/spc_chain/views/spc_chain_typical.lib", fast = "build/eco/eco1/spc_chain/views/spc_chain_fast.lib" }
 
 [[macro]]
