@@ -83,6 +83,13 @@ source $::env(ECO_CELLS)
 set new_cells {}
 foreach cell $eco_cells {
   lassign $cell master_name name pins
+  # The database holds the release's names with their brackets escaped, as
+  # the netlist reader stores them. A new register's name is stored the
+  # same way, or the DEF would write it as a bus bit, which sign-off's
+  # extraction and power analysis can't match to the netlist.
+  if {[string first "\\\[" $name] < 0} {
+    set name [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+  }
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
   foreach {pin net_name} $pins {
     set net [$block findNet $net_name]
