@@ -146,6 +146,21 @@ test-eco1-xcheck: $(ECO1_SOURCE)/applied.txt $(ECO1_BUILD)/spc_chain/final/final
 	grep '^XCHECK FAIL' $(ECO1_CHECKS)/lost_reset/run/xcheck.log
 	grep -m 1 'out valid' $(ECO1_CHECKS)/lost_reset/run/xcheck.log
 
+# Mutant 27 of sign-off's draw on the patched chain, the capture
+# register's reset value, changes no output of spc_chain_control: proved on
+# the module from a start of zeros with every input free. The same proof
+# must find the difference of a capture that inverts a bit.
+.PHONY: eco1-mutant-proof test-eco1-mutant-proof
+eco1-mutant-proof: $(ECO1_SOURCE)/applied.txt scripts/mutant_proof.sh tests/cases/mutants/spc_chain_eco1_27.patch
+	bash scripts/mutant_proof.sh $(ECO1_SOURCE)/rtl tests/cases/mutants/spc_chain_eco1_27.patch spc_chain_control $(ECO1_BUILD)/mutants/27
+
+test-eco1-mutant-proof: $(ECO1_SOURCE)/applied.txt scripts/mutant_proof.sh tests/cases/mutants/eco1_bad_capture.patch
+	@mkdir -p $(ECO1_BUILD)/mutants
+	if bash scripts/mutant_proof.sh $(ECO1_SOURCE)/rtl tests/cases/mutants/eco1_bad_capture.patch spc_chain_control \
+	  $(ECO1_BUILD)/mutants/bad_capture > $(ECO1_BUILD)/mutants/bad_capture.log 2>&1; \
+	then cat $(ECO1_BUILD)/mutants/bad_capture.log; echo "mutant_proof passed a capture with an inverted bit"; exit 1; fi
+	grep '^MUTANT DIFFERS' $(ECO1_BUILD)/mutants/bad_capture.log
+
 ECO1_FLAT_INPUTS := $(FLAT_INPUTS) $(ECO1_BUILD)/spc_chain/final/final.v $(ECO1_BUILD)/spc_chain/final/final.spef
 
 eco1-flat: $(foreach run,$(FLAT_RUNS),$(ECO1_FLAT)/$(run)/summary.txt)
