@@ -87,9 +87,12 @@ step reach-assertions make -j 2 reach-assertions
 step reach-assertions-bad-input make -j 2 test-reach-assertions
 
 # eco1's read-back case on the patched copy, and its failure on the
-# release's RTL
+# release's RTL; the proof that mutant 27 of the patched chain changes no
+# output, and its failure on a capture that inverts a bit
 step eco1-pairs make eco1-pairs
 step eco1-pairs-bad-input make test-eco1-pairs
+step eco1-mutant-proof make eco1-mutant-proof
+step eco1-mutant-proof-bad-input make test-eco1-mutant-proof
 
 # the finished databases: router and antenna violations, legality,
 # supplies, unrouted nets, unconstrained endpoints, unlisted negative slack
@@ -113,6 +116,17 @@ step scan-shift-bad-input make test-scan-shift
 
 # the flat timing check's failure on a summary with failing ends
 step check-flat-bad-input make test-check-flat
+
+# the eco1 stage on the routed chain, and the own checks on its views:
+# the finished database, scan shift, the four-state reset check with the
+# ECO netlist (and its failure on a copy that lost a reset) and flat timing
+# of the top with the ECO chain
+step route-eco1 make THREADS="$threads" eco
+step eco1-check-final make eco1-check-final
+step eco1-scan-shift make eco1-scan-shift
+step eco1-xcheck make eco1-xcheck
+step eco1-xcheck-bad-input make test-eco1-xcheck
+step eco1-check-flat make THREADS="$threads" eco1-check-flat
 
 # constraints and taps on each placed level
 for level in spc_chain spc_basis spc_top; do

@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 # Builds every level to GDS from the checkout and signs each off, the
-# partitions before the top, then runs the project's own checks. Ends with
-# one line of counts; sign-off itself prints one verdict for each level.
+# partitions before the top, then runs the project's own checks. ECOs
+# included: eco1, whose chain and top are built from the release's routed
+# databases and signed off under their own configurations, with the own
+# checks on their views. Ends with one line of counts; sign-off itself
+# prints one verdict for each level.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,16 +33,27 @@ step() {
 
 # layout of every level, the partitions' views before the top
 step build make THREADS="$threads" final-spc_basis views-spc_basis final-spc_chain views-spc_chain final-spc_top
+echo "ECOs included: eco1"
+step build-eco1 make THREADS="$threads" eco
 
 # One whole run at a time, since a run of a partition takes most of the
 # memory. The top's check of its levels reads the partitions' runs in
-# build/signoff. Only SIGNOFF PASS counts, so an open or partial verdict
-# fails the step. Each run's figures go to runs/signoff.csv.
+# build/signoff. Every run applies the release bars (--release), so an open
+# item fails it, and only SIGNOFF PASS counts. A run compares its figures
+# with its rows in runs/signoff.csv; a configuration without rows, or any
+# with SIGNOFF_RECORD=1, writes them instead (--record). The ECO's
+# chain runs first, so that a fault in it shows early; its top reads the
+# runs of the ECO chain and of spc_basis.
 signed_off() {
-  signoff run "signoff/$1.toml" -j "$threads" --record | tee "$out/verdict-$1.log"
+  local flags=(--release)
+  if [ -n "${SIGNOFF_RECORD:-}" ] || ! grep -q "^$1," runs/signoff.csv; then
+    flags+=(--record)
+  fi
+  echo "signoff run signoff/$1.toml -j $threads ${flags[*]}"
+  signoff run "signoff/$1.toml" -j "$threads" "${flags[@]}" | tee "$out/verdict-$1.log"
   grep -q '^SIGNOFF PASS' "$out/verdict-$1.log"
 }
-for level in spc_chain spc_basis spc_top; do
+for level in spc_chain_eco1 spc_basis spc_top_eco1 spc_chain spc_top; do
   step "signoff-$level" signed_off "$level"
   grep '^SIGNOFF' "$out/signoff-$level.log"
 done
@@ -57,6 +71,20 @@ step repeat make THREADS="$threads" repeat-check
 # the views for chip integration, held to the manifest of the integration
 # notes
 step handoff make THREADS="$threads" views-spc_top handoff
+
+# the same on the ECO's views, and its read-back case, which passes on the
+# patched RTL and fails on the release's
+step eco1-check-final make eco1-check-final
+step eco1-scan-shift make eco1-scan-shift
+step eco1-xcheck make eco1-xcheck
+step eco1-xcheck-bad-input make test-eco1-xcheck
+step eco1-flat-timing make THREADS="$threads" eco1-check-flat eco1-ports
+step eco1-partition-ir make THREADS="$threads" eco1-partition-ir
+step eco1-pairs make eco1-pairs
+step eco1-pairs-release make test-eco1-pairs
+step eco1-mutant-proof make eco1-mutant-proof
+step eco1-mutant-proof-bad-input make test-eco1-mutant-proof
+step eco1-handoff make THREADS="$threads" eco1-handoff
 
 echo
 if [ "$failed" -gt 0 ]; then
