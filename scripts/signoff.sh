@@ -38,16 +38,18 @@ step build-eco1 make THREADS="$threads" eco
 
 # One whole run at a time, since a run of a partition takes most of the
 # memory. The top's check of its levels reads the partitions' runs in
-# build/signoff. Every run applies the release bars (--release), so an open
-# item fails it, and only SIGNOFF PASS counts. A run compares its figures
-# with its rows in runs/signoff.csv; a configuration without rows, or any
-# with SIGNOFF_RECORD=1, writes them instead (--record). The ECO's
+# build/signoff. Only SIGNOFF PASS counts. A run applies the release bars
+# (--release), so that an open item fails it, and compares its figures
+# with its rows in runs/signoff.csv. Sign-off writes the rows only in a run
+# without the release bars: a configuration without rows, or any with
+# SIGNOFF_RECORD=1, gets such a run (--record), and its release run waits
+# for the rows to be committed. The ECO's
 # chain runs first, so that a fault in it shows early; its top reads the
 # runs of the ECO chain and of spc_basis.
 signed_off() {
   local flags=(--release)
   if [ -n "${SIGNOFF_RECORD:-}" ] || ! grep -q "^$1," runs/signoff.csv; then
-    flags+=(--record)
+    flags=(--record)
   fi
   echo "signoff run signoff/$1.toml -j $threads ${flags[*]}"
   signoff run "signoff/$1.toml" -j "$threads" "${flags[@]}" | tee "$out/verdict-$1.log"
