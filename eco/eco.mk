@@ -161,6 +161,20 @@ test-eco1-mutant-proof: $(ECO1_SOURCE)/applied.txt scripts/mutant_proof.sh tests
 	then cat $(ECO1_BUILD)/mutants/bad_capture.log; echo "mutant_proof passed a capture with an inverted bit"; exit 1; fi
 	grep '^MUTANT DIFFERS' $(ECO1_BUILD)/mutants/bad_capture.log
 
+# The top's own layout, unchanged by the ECO: the top cell's own shapes and
+# placements in the ECO top's merged GDS against the release's. The same
+# comparison of the chain's cell must find the ECO's changes.
+.PHONY: eco1-top-frozen test-eco1-top-frozen
+eco1-top-frozen: $(TOP)/final/final.gds $(ECO1_BUILD)/spc_top/final.gds scripts/frozen_top.py
+	$(PYTHON) scripts/frozen_top.py $(TOP)/final/final.gds $(ECO1_BUILD)/spc_top/final.gds spc_top
+
+test-eco1-top-frozen: $(BUILD)/spc_chain/final/final.gds $(ECO1_BUILD)/spc_chain/final/final.gds scripts/frozen_top.py
+	@mkdir -p $(ECO1_CHECKS)
+	if $(PYTHON) scripts/frozen_top.py $(BUILD)/spc_chain/final/final.gds $(ECO1_BUILD)/spc_chain/final/final.gds spc_chain \
+	  > $(ECO1_CHECKS)/frozen_chain.log 2>&1; \
+	then echo "frozen_top passed the ECO's changed chain"; exit 1; fi
+	grep '^FROZEN FAIL spc_chain' $(ECO1_CHECKS)/frozen_chain.log
+
 ECO1_FLAT_INPUTS := $(FLAT_INPUTS) $(ECO1_BUILD)/spc_chain/final/final.v $(ECO1_BUILD)/spc_chain/final/final.spef
 
 eco1-flat: $(foreach run,$(FLAT_RUNS),$(ECO1_FLAT)/$(run)/summary.txt)

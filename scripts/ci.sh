@@ -119,14 +119,17 @@ step check-flat-bad-input make test-check-flat
 
 # the eco1 stage on the routed chain, and the own checks on its views:
 # the finished database, scan shift, the four-state reset check with the
-# ECO netlist (and its failure on a copy that lost a reset) and flat timing
-# of the top with the ECO chain
+# ECO netlist (and its failure on a copy that lost a reset), flat timing
+# of the top with the ECO chain, and the top's own layout left as it is
+# (and the same comparison failing on the changed chain)
 step route-eco1 make THREADS="$threads" eco
 step eco1-check-final make eco1-check-final
 step eco1-scan-shift make eco1-scan-shift
 step eco1-xcheck make eco1-xcheck
 step eco1-xcheck-bad-input make test-eco1-xcheck
 step eco1-check-flat make THREADS="$threads" eco1-check-flat
+step eco1-top-frozen make eco1-top-frozen
+step eco1-top-frozen-bad-input make test-eco1-top-frozen
 
 # constraints and taps on each placed level
 for level in spc_chain spc_basis spc_top; do

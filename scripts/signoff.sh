@@ -87,6 +87,8 @@ step eco1-pairs-release make test-eco1-pairs
 step eco1-mutant-proof make eco1-mutant-proof
 step eco1-mutant-proof-bad-input make test-eco1-mutant-proof
 step eco1-handoff make THREADS="$threads" eco1-handoff
+step eco1-top-frozen make eco1-top-frozen
+step eco1-top-frozen-bad-input make test-eco1-top-frozen
 
 echo
 if [ "$failed" -gt 0 ]; then
