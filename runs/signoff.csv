@@ -31,6 +31,22 @@ spc_chain,setup_slack_ns,0.022366
 spc_chain,synth_cells,84338
 spc_chain,timed_endpoints,49878
 spc_chain,wire_length_um,539186
+spc_chain_eco1,bench_cycles_per_sample,5
+spc_chain_eco1,bench_cycles_per_update,80
+spc_chain_eco1,bench_sample_latency_cycles,10
+spc_chain_eco1,bench_update_latency_cycles,55
+spc_chain_eco1,cell_area_um2,13433.6
+spc_chain_eco1,core_area_um2,19800.9
+spc_chain_eco1,die_area_um2,20425.9
+spc_chain_eco1,excepted_endpoints,0
+spc_chain_eco1,exceptions,2
+spc_chain_eco1,hold_slack_ns,0.007452
+spc_chain_eco1,period_ns,0.8138
+spc_chain_eco1,power_mw,70.6517
+spc_chain_eco1,setup_slack_ns,0.021946
+spc_chain_eco1,synth_cells,82321
+spc_chain_eco1,timed_endpoints,49990
+spc_chain_eco1,wire_length_um,551282
 spc_top,bench_cycles_per_sample,5
 spc_top,bench_cycles_per_update,80
 spc_top,bench_sample_latency_cycles,10
@@ -48,3 +64,20 @@ spc_top,setup_slack_ns,0.046456
 spc_top,synth_cells,8994
 spc_top,timed_endpoints,12104
 spc_top,wire_length_um,276203
+spc_top_eco1,bench_cycles_per_sample,5
+spc_top_eco1,bench_cycles_per_update,80
+spc_top_eco1,bench_sample_latency_cycles,10
+spc_top_eco1,bench_update_latency_cycles,55
+spc_top_eco1,cell_area_um2,1987.4
+spc_top_eco1,core_area_um2,118630
+spc_top_eco1,die_area_um2,120172
+spc_top_eco1,excepted_endpoints,96
+spc_top_eco1,exceptions,6
+spc_top_eco1,hold_slack_ns,0.007044
+spc_top_eco1,max_delays_ns,0.8138
+spc_top_eco1,period_ns,0.8138
+spc_top_eco1,power_mw,354.499
+spc_top_eco1,setup_slack_ns,0.046456
+spc_top_eco1,synth_cells,8994
+spc_top_eco1,timed_endpoints,12104
+spc_top_eco1,wire_length_um,276203
