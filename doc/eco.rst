@@ -151,13 +151,97 @@ in the release, on a multiplier register that the ECO does not touch. The 28
 new flops join chain 1, after ``u_control.cfg_rdata[2]``. Two runs of the stage
 from the same inputs wrote the same DEF.
 
-Sign-off's equivalence check against the resynthesized netlist passed, and so
-did its frozen check against the release layout (ports, pins, pin order,
-outline and placement, with the 274 removed gates listed as exceptions). It
-counts 453 cells added, 274 removed, none resized or moved, and 1,957 nets
-rerouted, since the router also moves wires of neighbouring nets. No other
-sign-off check was run on the ECO. The scan shift simulation passed on the ECO
-netlist with the stage's chain report (9 chains, 12,341 flops), and failed as
-expected on a copy with one scan input reconnected. The four-state reset check
-reads RTL only, so it was run on the patched RTL, where it passed. The
-repository's own equivalence run was not made on the ECO.
+The stage of the closing run r10 (``make signoff`` from a clean clone, which builds
+the ECO with ``make eco``) wrote the same figures.
+
+
+Sign-off of eco1
+----------------
+
+The ECO has two configurations of its own, ``signoff/spc_chain_eco1.toml`` and
+``signoff/spc_top_eco1.toml``. Both include the release's locked limits, read the
+patched RTL of ``build/eco/eco1/src`` (``designs/spc_chain_eco1.json`` and
+``designs/spc_top_eco1.json``, whose bench adds the ``weight_pairs`` run), and hold
+a ``[frozen]`` table.
+
+``spc_chain_eco1`` takes the release's ``final.def`` as its start and keeps ports,
+pins, pin order, outline and placement. Its ``except`` list names the 274 release
+gates that the stage removed, since their names come from the release's synthesis
+and repairs (``build/eco/eco1/frozen_except.toml``, written from the stage's
+report). Its goals are the ECO's own: at most 600 cells added, none moved, and at
+most 2,500 nets rerouted. Its equivalence check reads the synthesis of the whole
+patched chain, and its rtl, bench and mutant checks the patched RTL.
+
+``spc_top_eco1`` reuses the top's own layout as it stands, since the chain's LEF
+does not change. It reads the GDS of the top with the ECO chain merged in, the ECO
+chain's timing views (each corner written in a session of its own) and the patched
+RTL. Its ``[frozen]`` table keeps the top's whole database: ports, netlist, clock
+tree, placement, every routing layer, pins, pin order and outline. The check of its
+levels reads the ECO chain's run (``report`` of its ``spc_chain`` macro).
+
+A first whole run of ``spc_chain_eco1`` in a working build failed on parasitics,
+power and ir: the stage had created the new flops under their netlist names with
+bare brackets, which the DEF then wrote as bus bits, so sign-off's extraction left
+67 nets around them with partial parasitics. The stage now stores a new register's
+name with its brackets escaped, as the netlist reader stores the release's names,
+and those three checks pass.
+
+In r10, ``spc_chain_eco1`` gave SIGNOFF OPEN with 28 checks passed and mutants open
+on the tool row of ``signoff/pending``. Its frozen check and goals read::
+
+    PASS  frozen       6 of 6 items passed
+            ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes,
+            placement 0 changes, listed: 0 frozen.except names that match no change
+            note: placement: frozen.except allows 274 changes
+            cells_added 453, cells_removed 274, cells_resized 0, cells_moved 0,
+            nets_rerouted 1957
+    PASS  goals        cells_added 453 (at most 600), cells_moved 0 (at most 0),
+                       nets_rerouted 1957 (at most 2500), die_area_um2 20426
+
+Sign-off counts 1,957 nets rerouted against the stage's 933 nets whose wires were
+destroyed, because the router also moves wires of neighbouring nets. Setup at SS is
++21.9 ps and hold at FF +7.5 ps (release 1.1: +22.4 and +7.5 ps), the chain's drop
+VDD 0.90% and VSS 0.82%, and its power 70.65 mW (70.57 mW).
+
+The mutant check catches 25 of its 30 drawn mutants, against 85%, and 19 of 20 in
+control logic. Four survivors are those of the release's draw (spc_chain 0, 4, 26
+and 28 in the specification's verification section, here numbered 0, 4, 26 and
+29). The fifth, mutant 27, sets bit 0 of ``u_control.captured_imaginary`` at reset.
+No output can show that bit, because the same reset clears ``last_read_real``, and
+the capture is selected only after a WEIGHT_k.re read, which writes it again.
+Sign-off's prover gives each mutant proof 20 CPU seconds, also with
+``patience = 5`` (tried in a working run), and left it undecided, so it counts as a
+survivor. ``make eco1-mutant-proof`` builds a miter of ``spc_chain_control`` and a
+copy with the mutant's patch (``tests/cases/mutants/spc_chain_eco1_27.patch``) from
+a start of zeros with every input free, and proves it by property directed
+reachability in 7 s; ``make test-eco1-mutant-proof`` shows the same proof finding a
+capture that inverts a bit. The row ``spc_chain_eco1:mutants:all`` of
+``signoff/pending`` starts with 'tool:', and ``spc_top_eco1:levels`` follows from
+it, since the top's level check needs the chain's run to say PASS. The ECO is
+therefore not signed off.
+
+``spc_top_eco1`` gave SIGNOFF FAIL in r10, with 28 checks passed. Its frozen check
+stopped with ``frozen.start is the final layout itself``: the ECO leaves the top's
+layout as it is, so the start DEF and the layout are equal, and sign-off refuses to
+compare them. ``signoff/pending`` now lists it as the tool row
+``spc_top_eco1:frozen:run``, and ``make eco1-top-frozen`` stands in: it compares the
+shapes and placements that the top cell holds itself in the ECO top's merged GDS
+with the release's top GDS (15 layers and 1,031,892 placements, equal), and ``make
+test-eco1-top-frozen`` shows the same comparison failing on the ECO chain against
+the release's chain. With the row, a run of the frozen and levels checks gives both
+as OPEN. Every other check of ``spc_top_eco1`` passed: the top keeps +46.5 ps of
+setup and +7.0 ps of hold, reads 354.50 mW, its worst partition node drops VDD 1.63%
+and VSS 1.18% (the release's figures to 0.01 mV), its draws catch 27 of 30 and 17 of
+20 mutants, and DRC under the default draw found no error.
+
+The project's own checks run on the ECO's views in ``make signoff`` and in CI (``make
+eco1-checks``): check_final on the ECO database, scan shift through the ECO chain
+(9 chains, 12,341 flops) and through the top with four ECO chains (44 chains, 56,959
+flops), the four-state reset check on the patched RTL and with the ECO chain's routed
+netlist in all four placements (scan_out left out, since the last flop of each chain
+holds an unreset data register in the netlist; ``make test-eco1-xcheck`` fails on a
+copy whose ``out_valid`` register lost its D net), flat timing of the top with the
+ECO chain in both modes at SS and FF (``doc/eco1_ports.rst`` holds its port slack
+table), the partition drop check from the ECO runs, and ``make eco1-handoff``, the
+hand-off folder with the ECO's views. The repository's own equivalence run
+(``make equiv``) was not made on the ECO netlist.

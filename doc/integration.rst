@@ -274,6 +274,40 @@ IR drop and power of every level                       above        r08
 ====================================================== ============ =====
 
 
+ECO eco1: coherent weight read-back
+-----------------------------------
+
+Release 1.2 adds the functional ECO eco1 to spc_chain (the ECO document), in all
+four placements. It changes the register behaviour that software sees:
+
+* A read of WEIGHT_k.re also captures WEIGHT_k.im of the same k in the same cycle.
+  A read of WEIGHT_k.im returns the captured part when the chain's last WEIGHT read
+  was WEIGHT_k.re of the same k, and the live part otherwise.
+* To read a weight whole, read WEIGHT_k.re and then WEIGHT_k.im, with no other
+  WEIGHT read of the same chain between them. Reads of the chain's other registers,
+  accesses to other chains and to top-level registers, writes, CMD, updates and
+  context switches between the two leave the capture in place. A switch in between
+  gives the old context's imaginary part, matching the real part that was read.
+* ``rst_n`` clears the record, so the first WEIGHT_k.im read after it returns the
+  live part; ``cfg_rst_n`` alone keeps it. Read in the opposite order, the two parts
+  can still come from different updates.
+
+The interface specification with the patch of ``eco/eco1`` gives every case of its
+table of requests that meet. Addresses, access types, reset values, the chain's
+pins and the top's pins are unchanged.
+
+The chain's LEF, pins and supply pins and the top's own layout are unchanged, so the
+floorplan, the supply grid and every figure of the sections above stand for the ECO
+too. The views that change are the top's GDS, and the chain's netlist, timing
+models, parasitics and resolved constraints. ``make eco1-handoff`` builds the
+hand-off folder with them in ``build/eco/eco1/handoff`` and holds it to the manifest
+below. Flat timing of the top with the ECO chain in all four placements passes in
+both modes at SS and FF, with a worst setup slack of +18.5 ps and hold of +7.3 ps,
+and +134.4 ps and +42.8 ps across partition ports (r10); the port slack table is
+``doc/eco1_ports.rst``. The ECO is not signed off: sign-off's mutant check of the
+ECO chain stands open on a tool row (the ECO document).
+
+
 Open items
 ----------
 

@@ -1106,3 +1106,14 @@ again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
        them again before use, provided that no P times x starts while they are left,
        and a reset of at least 32 cycles shifts them out. ``calc_events`` holds in
        every run.
+
+The functional ECO eco1 (the ECO document) has draws of its own on the patched RTL.
+At ``spc_chain_eco1`` the default draws catch 25 of 30 and 19 of 20 in r10. The
+survivors over all modules are the release's spc_chain 0, 4, 26 and 28 (numbered 0,
+4, 26 and 29 in this draw) and mutant 27, which sets bit 0 of
+``u_control.captured_imaginary`` at reset. Mutant 27 is proved: the reset that sets
+the bit also clears ``last_read_real``, so the capture is selected only after a
+WEIGHT_k.re read has written it again, and ``make eco1-mutant-proof`` proves the
+outputs of ``spc_chain_control`` unchanged by it under every input from a start of
+zeros (7 s). Sign-off's own prover left it undecided within its 20 CPU seconds, so
+the draw stays under its 85% and the item stands as a tool row of the pending list.

@@ -32,6 +32,11 @@ r09    spc_chain   sign-off        +22.4     0          +7.5      0         0   
 r09    spc_basis   sign-off        +22.7     0          +7.7      0         0       3,816
 r09    spc_top     sign-off        +46.5     0          +7.0      0         0       1,987
 e01    spc_chain   ECO stage       +18.5     n/a        +7.8      n/a       0       n/a
+r10    spc_chain   sign-off        +22.4     0          +7.5      0         0       13,408
+r10    spc_basis   sign-off        +22.7     0          +7.7      0         0       3,816
+r10    spc_top     sign-off        +46.5     0          +7.0      0         0       1,987
+r10    eco1 chain  sign-off        +21.9     0          +7.5      0         0       13,434
+r10    eco1 top    sign-off        +46.5     0          +7.0      0         0       1,987
 =====  ==========  ==============  ========  =========  ========  ========  ======  ==========
 
 ``n/a`` marks a figure that the stage does not give. The top's figures up
@@ -47,4 +52,8 @@ seed that was run. r09 is the closing run of release 1.1, in ``r09-release-1.1.r
 with the chain's global route that judged the wider M6 pins; its DRC column
 counts the deck's errors under the default draw and the seeds run. e01 is a
 trial of the eco1 stage on the release 1.1 chain, in ``e01-eco1-trial.rst``,
-with the stage's own timing and router figures.
+with the stage's own timing and router figures. r10 is the closing
+run of release 1.2, ``make signoff`` from a clean clone at b23da1f, in
+``r10-release-1.2.rst``: the release's levels on the layout of release 1.1 and the
+ECO eco1 (``eco1 chain`` is spc_chain_eco1, ``eco1 top`` spc_top_eco1), with the
+DRC of sign-off's default draw.

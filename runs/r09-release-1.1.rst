@@ -168,7 +168,7 @@ level       draws                            result
 ==========  ===============================  ==========================================
 spc_chain   default, 2, 3, 4, 5              no error under any draw
 spc_basis   default, 2, 3, 4, 5              no error under any draw
-spc_top     default, 3, 4, 5                 no error under any draw; seed 2 unfinished
+spc_top     default, 2, 3, 4, 5              no error under any draw (seed 2 later)
 ==========  ===============================  ==========================================
 
 Seed 2 of the top was started on the trial's GDS with the others, and the kernel's
@@ -238,3 +238,20 @@ was written (see above). The top's GDS was compared with the trial's with KLayou
 layout comparison, and the DEFs of every level byte by byte. The integration notes'
 port budget table, insertion delays and SRAM path figures keep their r08 values and
 were not measured again on this layout.
+
+Completed later
+---------------
+
+Two runs of this record were finished in a later session, on a new machine, on the
+same layout. A working build from commit 5231877 wrote the same DEF at every level as
+the clean clone of r10 did, and KLayout's stream comparison (``strmcmp``) found the
+two top GDS files equal. r10's layout is that of this run, since no layout input
+changed between ab2d56b and r10's commit.
+
+- The top's seed 2 DRC draw (``signoff run signoff/spc_top.toml --only drc --seed 2
+  -j 6``) on the working build's GDS: ``PASS drc 3 of 3 items passed`` (1,757 s),
+  on 243 of the die's 1,215 windows. ``scripts/drc_windows.py`` counts 156 of
+  u_basis's 276 basis pins inside its windows. The top has now been drawn under the
+  default and seeds 2 to 5, with no error.
+- The top's release run: r10 ran ``signoff run signoff/spc_top.toml --release`` in
+  its ``make signoff`` and gave ``SIGNOFF PASS spc_top: 30 passed``.

@@ -13,7 +13,7 @@ TDD context sequencer, retiming stations and residual power meters.
 
 ![spc_top after routing: u_basis between the four chains, the right-hand pair mirrored](doc/figures/spc_top.png)
 
-The picture is the routed top of run r09 (`make picture`). The partitions
+The picture is the routed top of run r09 (`make picture`), whose layout r10 built again unchanged. The partitions
 are drawn in one tone with their SRAM macros, the P banks at each chain's
 outer edge and the tables of u_basis, and the top's own cells in the strips
 and channels are coloured by unit. The supply grid is left out. A routed
@@ -21,46 +21,62 @@ chain by unit is in `doc/figures/spc_chain.png`.
 
 ## Status
 
-**Signed off.** The project's sign-off is the installed command `signoff`,
-configured in `signoff/` for each level, and only its verdict SIGNOFF PASS
-counts as signed off. In the closing run r09 (`make signoff` from a clean
-clone at commit ab2d56b) `spc_chain`, `spc_basis` and `spc_top` gave
-SIGNOFF PASS, and the project's own checks passed. Release 1.0's open IR row
-at the top is closed by the wider M6 supply pins of the chain (below). One
-item of the project's own stays open:
+**Release levels signed off; the ECO eco1 is not.** The project's sign-off is the
+installed command `signoff`, configured in `signoff/` for each level, and only its
+verdict SIGNOFF PASS counts as signed off. In the closing run r10 (`make signoff`
+from a clean clone at commit b23da1f) `spc_chain`, `spc_basis` and `spc_top` gave
+SIGNOFF PASS under the release bars (`--release`), and the project's own checks
+passed on the release's views and on the ECO's. The layout of these levels is that
+of release 1.1.
 
-- `bench-tones`: the RTL works at K = 8 only. At K = 6 and K = 10 none of
-  the testbench's eleven runs passes at RTL (`make bench-tones`), because the
+The first functional ECO, eco1 (coherent weight read-back, release 1.2), is built by
+`make eco` on the release's routed chain and signed off under its own
+configurations, `spc_chain_eco1` and `spc_top_eco1`. Neither gives SIGNOFF PASS.
+Two items are open on rows of `signoff/pending` whose reason starts with 'tool:',
+each with the project's own check that stands in:
+
+- `spc_chain_eco1:mutants:all`: the draw on the patched chain catches 25 of 30
+  against 85%. Its new survivor changes no output, but sign-off's prover, limited
+  to 20 CPU seconds a proof, leaves it undecided. `make eco1-mutant-proof` proves
+  it equal.
+- `spc_top_eco1:frozen:run`: the frozen check refuses a start that equals the
+  layout, which is the case when the ECO leaves the top's layout as it is.
+  `make eco1-top-frozen` compares the top cell's own shapes and placements.
+- `spc_top_eco1:levels` follows from the first row: the top's level check needs
+  the ECO chain's run to say PASS.
+
+One item of the project's own stays open:
+
+- `bench-tones`: the RTL works at K = 8 only. At K = 6 and K = 10 none of the
+  testbench's eleven runs passes at RTL (`make bench-tones`), because the
   lane schedule, the bank map and the context table are written for K = 8.
-
-The first ECO of the release, eco1 (coherent weight read-back), stands as
-patches in `eco/eco1`, a testbench case, and a stage script on the routed
-chain (`make eco`, method in `doc/eco.rst`). It has not been signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 813.8 ps (1.2288 GHz) | setup slack at sign-off: spc_chain +22.4 ps, spc_basis +22.7 ps, spc_top +46.5 ps | r09, ab2d56b |
-| hold at FF | no negative slack | spc_chain +7.5 ps, spc_basis +7.7 ps, spc_top +7.0 ps | r09, ab2d56b |
-| flat timing, both levels, both modes, SS and FF | no negative slack | worst +18.9 ps setup and +7.3 ps hold, across partition ports +133.2 ps and +42.7 ps | r09, ab2d56b |
-| cycles per sample | at most 5 | 5 | r09, ab2d56b (bench workload) |
-| longest update interval | at most 80 cycles | 80 | r09, ab2d56b (bench workload) |
-| pin-to-pin sample latency | at most 16 cycles | 10 | r09, ab2d56b (bench workload) |
-| update sample to new weights in use | at most 60 cycles | 55 | r09, ab2d56b (bench workload) |
-| chain partition size | 60,000 cells estimated | 84,338 synthesized, 92,827 placed | r09, ab2d56b |
-| basis generator size | 35,000 cells estimated | 21,582 synthesized, 23,664 placed | r09, ab2d56b |
-| top's own logic | 20,000 cells estimated | 8,994 synthesized, 13,521 placed | r09, ab2d56b |
-| whole design | about 300,000 placed cells, 25 SRAM macros | 408,493 placed cells, 25 SRAM macros | r09, ab2d56b |
-| die area (frozen outlines) | chain 20,430, basis 10,720, top 125,010 um2 at most | 20,426, 10,716 and 120,172 um2 | r09, ab2d56b |
-| utilization | 66% | chain 73% and basis 69% after routing | r09, ab2d56b |
-| aspect ratio | chain 1.5:1, basis 1:2.5 | 1.50:1 and 1:2.50 (cores) | r09, ab2d56b |
+| core clock at SS, 5% OCV | 813.8 ps (1.2288 GHz) | setup slack at sign-off: spc_chain +22.4 ps, spc_basis +22.7 ps, spc_top +46.5 ps | r10, b23da1f |
+| hold at FF | no negative slack | spc_chain +7.5 ps, spc_basis +7.7 ps, spc_top +7.0 ps | r10, b23da1f |
+| flat timing, both levels, both modes, SS and FF | no negative slack | worst +18.9 ps setup and +7.3 ps hold, across partition ports +133.2 ps and +42.7 ps | r10, b23da1f |
+| cycles per sample | at most 5 | 5 | r10, b23da1f (bench workload) |
+| longest update interval | at most 80 cycles | 80 | r10, b23da1f (bench workload) |
+| pin-to-pin sample latency | at most 16 cycles | 10 | r10, b23da1f (bench workload) |
+| update sample to new weights in use | at most 60 cycles | 55 | r10, b23da1f (bench workload) |
+| chain partition size | 60,000 cells estimated | 84,338 synthesized, 92,827 placed | r10, b23da1f |
+| basis generator size | 35,000 cells estimated | 21,582 synthesized, 23,664 placed | r10, b23da1f |
+| top's own logic | 20,000 cells estimated | 8,994 synthesized, 13,521 placed | r10, b23da1f |
+| whole design | about 300,000 placed cells, 25 SRAM macros | 408,493 placed cells, 25 SRAM macros | r10, b23da1f |
+| die area (frozen outlines) | chain 20,430, basis 10,720, top 125,010 um2 at most | 20,426, 10,716 and 120,172 um2 | r10, b23da1f |
+| utilization | 66% | chain 73% and basis 69% after routing | r10, b23da1f |
+| aspect ratio | chain 1.5:1, basis 1:2.5 | 1.50:1 and 1:2.50 (cores) | r10, b23da1f |
 | channels between partitions | at most 10 um | 8.1 to 9.9 um | r08, 3cf066a |
-| SLVT share | at most 32% | chain 16.4%, basis 6.6%, top 6.0% of placed cells after routing | r09, ab2d56b |
-| scan chain length | at most 1,500 flops | chain 1,369 (9 chains), basis 1,245, top 780 | r09, ab2d56b |
-| static IR drop | 1.0% per partition, 2.0% at the top, 3% per rail | spc_chain VDD 0.90% and VSS 0.82%, spc_basis 0.49% and 0.65%; spc_top by sign-off VDD 1.63% and VSS 1.18% (worst partition node), by the own check 1.43% and 1.18% | r09, ab2d56b |
-| DRC and LVS | no error beyond a stock block's | no error at any level under the default draw; seeds 2 to 5 clean at spc_chain and spc_basis, seeds 3 to 5 clean at spc_top (seed 2 unfinished); LVS clean | r09, ab2d56b |
-| gate-level runs | pass from random starts | pass at every level | r09, ab2d56b |
-| equivalence | last netlist equal to RTL | sign-off's check passes at every level (r09), and the equivalence checker proves every level (spc_chain in 63 s at 8 threads in CI at f96c19e) | r09, ab2d56b |
-| mutants | 26 of 30 and 14 of 20 caught | spc_chain 26 and 19, spc_basis 28 and 14, spc_top 27 and 17 | r09, ab2d56b |
+| SLVT share | at most 32% | chain 16.4%, basis 6.6%, top 6.0% of placed cells after routing | r10, b23da1f |
+| scan chain length | at most 1,500 flops | chain 1,369 (9 chains), basis 1,245, top 780 | r10, b23da1f |
+| static IR drop | 1.0% per partition, 2.0% at the top, 3% per rail | spc_chain VDD 0.90% and VSS 0.82%, spc_basis 0.49% and 0.65%; spc_top by sign-off VDD 1.63% and VSS 1.18% (worst partition node), by the own check 1.43% and 1.18% | r10, b23da1f |
+| DRC and LVS | no error beyond a stock block's | no error at any level under the default draw (r10); seeds 2 to 5 clean at every level (r09, seed 2 of spc_top on a build of the same layout); LVS clean | r10, b23da1f |
+| gate-level runs | pass from random starts | pass at every level | r10, b23da1f |
+| equivalence | last netlist equal to RTL | sign-off's check passes at every level (r09), and the equivalence checker proves every level (spc_chain in 63 s at 8 threads in CI at f96c19e) | r10, b23da1f |
+| mutants | 26 of 30 and 14 of 20 caught | spc_chain 26 and 19, spc_basis 28 and 14, spc_top 27 and 17 | r10, b23da1f |
+| ECO eco1 at the chain | cells moved 0, at most 600 added and 2,500 nets rerouted (the ECO's goals) | 0 moved, 453 added, 1,957 rerouted; setup +21.9 ps, hold +7.5 ps; SIGNOFF OPEN on a tool row (mutants) | r10, b23da1f |
+| ECO eco1 at the top | the top's layout unchanged, flat timing met | top cell equal to the release's (`make eco1-top-frozen`); flat +18.5 ps setup and +7.3 ps hold; SIGNOFF FAIL on frozen, now a tool row | r10, b23da1f |
 
 Run numbers refer to `runs/README.rst`, where each run has its record. The
 size estimates of the requirements were exceeded: a chain synthesizes to
@@ -73,6 +89,47 @@ The RTL is built and simulated at K = 8 only (specification, Function). The
 SRAM views are typical only, so every figure on a path through an SRAM is an
 estimate, and so are the SRAM powers (2.0 mW for each 64x64 bank, 1.5 mW
 for each 128x64 and 256x32 macro) that the IR drop rests on.
+
+## Release 1.2
+
+Release 1.2 is the design at commit b23da1f, whose figures come from the closing
+run r10 (`make signoff` from a clean clone; its record is
+`runs/r10-release-1.2.rst`). It adds the first functional ECO of the chain, eco1:
+a read of WEIGHT_k.re also captures WEIGHT_k.im of the same k, so that a pair read
+across an update comes from one update (interface specification with the patch
+of `eco/eco1`; integration notes, ECO eco1). The release's RTL and
+layout are those of release 1.1, whose DEFs r10 wrote again byte for byte. The
+ECO is a stage script on the release's routed chain database (`make eco`, method
+and results in `doc/eco.rst`): 453 cells added, 274 release gates removed, no
+release cell moved or resized, 1,957 nets rerouted as sign-off counts them, and
+the chain's LEF and the top's layout unchanged.
+
+| configuration | verdict in r10 |
+|---|---|
+| spc_chain | SIGNOFF PASS, 29 passed, release bars |
+| spc_basis | SIGNOFF PASS, 29 passed, release bars |
+| spc_top | SIGNOFF PASS, 30 passed, release bars |
+| spc_chain_eco1 | SIGNOFF OPEN, 28 passed, open: mutants (tool row); recorded, so run without the release bars |
+| spc_top_eco1 | SIGNOFF FAIL, 28 passed, failed: frozen, open: levels; recorded, so run without the release bars |
+
+`signoff run --release` on the ECO's configurations, once their rows were
+committed, gave `SIGNOFF FAIL spc_chain_eco1: 29 passed; failed: mutants` and
+`SIGNOFF FAIL spc_top_eco1: 29 passed; failed: frozen, levels`, since the release
+bars fail an open item. Every other check of both passed, among them the chain's
+frozen check (0 ports, pins, pin order, outline or placement changes) and goals.
+
+Closed in this release: the ECO's specification (interface, reference model and
+the `weight_pairs` case, which fails on the release's RTL with a torn pair and
+passes on the patched copy), the ECO stage with its method, its frozen check and
+goals at the chain (0 cells moved), scan shift and both four-state checks on the
+ECO netlists, flat timing of the top with the ECO chain in both modes at SS and FF
+with its port slack table (`doc/eco1_ports.rst`), the ECO's hand-off folder
+(`make eco1-handoff`), and, for release 1.1, the top's DRC under seed 2 and its
+release run. Open: the three ECO rows of `signoff/pending` named under Status, so
+the ECO is not signed off, and K other than 8 (`bench-tones`). Release 1.1 and
+1.0 stay buildable from their commits. Commit beb8182 and later add the top's
+own-layout comparison, the tool row of its frozen check and the documents, and
+change no layout.
 
 ## Release 1.1
 
@@ -91,11 +148,18 @@ closing run's build:
 |---|---|
 | spc_chain | SIGNOFF PASS, 29 passed |
 | spc_basis | SIGNOFF PASS, 29 passed |
-| spc_top | not finished when this release was written |
+| spc_top | SIGNOFF PASS, 30 passed (in r10) |
+
+The top's release run did not finish in r09's session. Its verdict above is that of
+r10, which built the same layout (every DEF equal byte for byte, the top's GDS equal
+by KLayout's comparison) and ran `spc_top` with the release bars. The top's seed 2
+DRC draw, which did not finish either, ran on a working build of the same layout
+(`signoff run signoff/spc_top.toml --only drc --seed 2`) and found no error; its
+243 windows cover 156 of u_basis's 276 basis pins.
 
 Closed in this release: sign-off of every level, the top's IR drop with every
 partition node at least 0.15% under its share, DRC of every level under the
-default draw and seeds 2 to 5 (seeds 3 to 5 at spc_top, whose seed 2 did not finish), and the specification's verification record of
+default draw and seeds 2 to 5, and the specification's verification record of
 spc_top mutant 27, now ruled out by a bound assertion. Open: K other than 8
 (`bench-tones`). Release 1.0 stays buildable from its commit.
 
@@ -155,11 +219,18 @@ simulation (each also on a damaged input, which it must reject), and the early s
 with a line of counts. A step whose miss `signoff/pending` lists under its
 own key is reported as that miss. From a clean clone at commit f96c19e,
 through `.ci/run` with an empty HOME, it passed all 33 steps in 48 minutes
-at 8 threads, while other runs took 7 of the machine's 15 cores. The two steps of eco1's read-back case
-(`make eco1-pairs` and `make test-eco1-pairs`) were added after that run.
+at 8 threads, while other runs took 7 of the machine's 15 cores. The steps of
+eco1 were added after that run: its read-back case on both RTLs, the proof of
+its mutant 27 with its bad input, the ECO stage (`make eco`), and check_final,
+scan shift, both four-state checks, flat timing and the top's own layout on the
+ECO's views, each check with its bad input where it has one.
 
-`make signoff` builds every level to GDS, runs the whole sign-off of
-`spc_chain`, `spc_basis` and then `spc_top`, and the project's own checks.
+`make signoff` builds every level to GDS and then the ECO eco1 (ECOs
+included), runs the whole sign-off of `spc_chain_eco1`, `spc_basis`,
+`spc_top_eco1`, `spc_chain` and `spc_top`, each under the release bars once
+its figures are in `runs/signoff.csv` (a configuration without rows gets a
+`--record` run), and the project's own checks on the release's views and on
+the ECO's (`make eco1-checks`, `make eco1-handoff`, `make eco1-top-frozen`).
 `make handoff` gathers the views for chip integration in `build/handoff`
 and checks them against the manifest in the integration notes
 (`make check-handoff`). Other targets: `make synth`, `make final-spc_chain`,
@@ -187,8 +258,9 @@ changes, not their dates, because it depends on a content stamp of them in
 reused as it stands.
 
 Tools needed: the sign-off command `signoff`, KLayout with its Python
-module for the GDS merge and the pictures, Verilator, GNU make, Tcl and
-Python 3. The
+module for the GDS merge, the pictures and the ECO top's layout comparison,
+Yosys with read_slang and its ABC for the mutant proof, Verilator, GNU make,
+Tcl and Python 3. The
 synthesis, layout, simulation and equivalence tools and their versions are
 listed in `tools/README.rst`. The ASAP7 kit is read where it is installed
 (`$FLOW_HOME/platforms/asap7`), and no kit file is copied into the
