@@ -311,8 +311,11 @@ ECO chain stands open on a tool row (the ECO document).
 Open items
 ----------
 
-Sign-off gives SIGNOFF PASS at spc_chain, spc_basis and spc_top in r09. One item of
-the project's own stands open.
+Sign-off gives SIGNOFF PASS at spc_chain, spc_basis and spc_top in r09, and again
+under the release bars in r10. The ECO eco1 is not signed off: its chain's mutant
+check and its top's frozen check stand open on rows of the pending list whose reason
+starts with 'tool:', and the top's level check with them (ECO eco1 above). One item
+of the project's own stands open.
 
 * The RTL works at K = 8 alone. At K = 6 and K = 10 none of the testbench's eleven
   runs passes at RTL, because the lane schedule, the bank map and the context table
