@@ -217,13 +217,13 @@ checks of the finished databases, of the hand-off views against their
 manifest, of the floorplan, threshold and scan targets and the scan shift
 simulation (each also on a damaged input, which it must reject), and the early sign-off of every placed level, and ends
 with a line of counts. A step whose miss `signoff/pending` lists under its
-own key is reported as that miss. From a clean clone at commit f96c19e,
-through `.ci/run` with an empty HOME, it passed all 33 steps in 48 minutes
-at 8 threads, while other runs took 7 of the machine's 15 cores. The steps of
-eco1 were added after that run: its read-back case on both RTLs, the proof of
-its mutant 27 with its bad input, the ECO stage (`make eco`), and check_final,
-scan shift, both four-state checks, flat timing and the top's own layout on the
-ECO's views, each check with its bad input where it has one.
+own key is reported as that miss. It also builds the ECO eco1 and runs its
+read-back case on both RTLs, the proof of its mutant 27, and check_final, scan
+shift, both four-state checks, flat timing and the top's own-layout comparison on
+the ECO's views, each check with its bad input where it has one. From a clean clone
+at commit b548f67, through `.ci/run` with an empty HOME, it passed all 45 steps in
+about 37 minutes at 6 threads, while for its first 20 minutes a release run of sign-off took 4 of the
+machine's 15 cores.
 
 `make signoff` builds every level to GDS and then the ECO eco1 (ECOs
 included), runs the whole sign-off of `spc_chain_eco1`, `spc_basis`,
