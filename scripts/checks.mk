@@ -226,3 +226,31 @@ $(CHECKS)/bank_paths.txt: $(BUILD)/spc_chain/global_route.odb scripts/bank_paths
 	DB=$< LEVEL=spc_chain $(PNR) -log $(@D)/bank_paths.log scripts/bank_paths.tcl > /dev/null
 	grep -E "^paths|MET|VIOLATED" $(@D)/bank_paths.log > $@
 	cat $@
+
+# The synthesized netlists at K = 8 against the content hashes recorded
+# from release 1.1's synthesis, so that a change of the RTL for other
+# values of K leaves the laid-out part as it is. make netlist-stamps
+# records the hashes of the netlists that the build holds, with
+# NETLIST_NOTE as a comment.
+NETLIST_STAMPS := tests/cases/netlists_k8.sha256
+
+.PHONY: netlist-stamps check-netlists test-check-netlists
+
+netlist-stamps: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/synth/synth.v)
+	bash scripts/netlist_stamps.sh write $(NETLIST_STAMPS) $(BUILD) "$(NETLIST_NOTE)"
+
+check-netlists: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/synth/synth.v)
+	bash scripts/netlist_stamps.sh check $(NETLIST_STAMPS) $(BUILD)
+
+# the same on a copy of the chain's netlist with one cell renamed, which
+# must fail
+test-check-netlists: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/synth/synth.v)
+	rm -rf $(CHECKS)/bad_netlist
+	mkdir -p $(CHECKS)/bad_netlist/spc_chain/synth
+	for level in spc_basis spc_top; do mkdir -p $(CHECKS)/bad_netlist/$$level/synth; \
+	  cp $(BUILD)/$$level/synth/synth.v $(CHECKS)/bad_netlist/$$level/synth/; done
+	sed '0,/^  wire _00001_;/s//  wire _00001x_;/' $(BUILD)/spc_chain/synth/synth.v > $(CHECKS)/bad_netlist/spc_chain/synth/synth.v
+	! cmp -s $(BUILD)/spc_chain/synth/synth.v $(CHECKS)/bad_netlist/spc_chain/synth/synth.v
+	if bash scripts/netlist_stamps.sh check $(NETLIST_STAMPS) $(CHECKS)/bad_netlist > $(CHECKS)/bad_netlist/verdict.log 2>&1; \
+	then echo "the netlist check passed a changed chain netlist"; exit 1; fi
+	grep '^NETLIST FAIL spc_chain' $(CHECKS)/bad_netlist/verdict.log

@@ -57,6 +57,11 @@ done
 step xcheck make xcheck
 step xcheck-bad-input make test-xcheck
 
+# the synthesized netlists at K = 8 against release 1.1's, and the
+# check's failure on a changed netlist
+step check-netlists make THREADS="$threads" check-netlists
+step check-netlists-bad-input make test-check-netlists
+
 # layout at full size through detailed routing, fill and GDS: the
 # partitions first, then their views, then the top on them
 step route-spc_basis make THREADS="$threads" final-spc_basis views-spc_basis
