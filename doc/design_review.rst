@@ -5,7 +5,8 @@ The architecture was checked against concrete cases before design work. R1 to R9
 are the findings of the first round of the design review and S1 to S6 those of a
 second round on the revised architecture. T1 to T4 are the findings of the review of
 the IR plan of release 1.1, whose first draft re-split the 3% of drop as 0.55% in each
-partition and 2.45% at spc_top. Every fix is part of the specification and
+partition and 2.45% at spc_top. D1 to D4 and the minor items M1 to M7 are the findings
+of the review of the tone count across its range and of the six-tone derivative. Every fix is part of the specification and
 the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
 
 .. list-table::
@@ -167,3 +168,79 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
        route for overflow on M6 and every other layer and for the slack of the P bank
        read paths, before detailed routing.
      - the chain's global route and sign-off timing in r09
+   * - D1
+     - At K = 10 two units per chain give 10 lookups in a 5-cycle sample period and the
+       bus carries 5 beats in 5 cycles, so both are full. One cycle lost in mid-burst
+       makes every later set one cycle late, and about 15 such cycles empty the
+       three-set buffer, after which no sample of the burst is cancelled.
+     - serious
+     - The specification (Tone count, Basis stream) lists the spare beats of every K and
+       every source of a lost cycle. At K = 10 a quarter-wave read while ``run`` is 1 is
+       answered with SLVERR, as every write already is.
+     - a testbench case at K = 10 with table and register accesses in mid-burst, not yet
+       written, since the RTL does not yet run at K = 10
+   * - D2
+     - At K = 10 P times x takes 20 lane steps, 4 more than at K = 8, and the new weights
+       are ready 35 to 37 cycles after the update sample, when the replica of u + 9
+       starts at 35. Every run with updates then mismatches.
+     - serious
+     - The apply point is derived for each K (Tone count, Apply point of new weights): u
+       + 9 up to K = 8 and u + 10 at K = 10, with an update latency of 60 cycles there.
+     - the testbench's runs at K = 10 on the RTL and the latency table by K, once the RTL
+       runs at K = 10
+   * - D3
+     - Sign-off draws its mutants from the RTL text, so an edit for other values of K
+       redraws the mutants of the signed-off chain, which is at 26 of 30 with none to
+       spare, and the assertion modules of ``tb/reach`` bind to RTL names that the edit
+       may change.
+     - serious
+     - The generalization is a new release. The netlists at K = 8 must stay byte for byte
+       those of release 1.1, the three levels are signed off again on the new RTL with
+       the same layouts, and eco1 is rebased and built again.
+     - ``make check-netlists`` in CI against the content hashes of release 1.1's
+       netlists (passes on the current RTL); the release run is still to come
+   * - D4
+     - A build at K = 6 with 21 macros, presented as the design, misses the requirements'
+       8 tones and 25 SRAM macros.
+     - serious
+     - The main part and its targets stay at K = 8. A derivative at another K gets its own
+       configurations and its own table of targets and results.
+     - the README's targets table of the main part, unchanged
+   * - M1
+     - The plan counted 31 macros at K = 10.
+     - minor
+     - 30: 20 P banks, 8 quarter-wave tables and 2 context tables (Tone count).
+     - the specification's table
+   * - M2
+     - The plan gave a fixed update interval of 16 samples.
+     - minor
+     - 15 or 16 samples, at most 80 cycles, at every K.
+     - ``+test=workload``'s update interval figure
+   * - M3
+     - M6 supply pins of 0.576 um break the deck's width rule.
+     - minor
+     - 0.544 um, as release 1.1 built them.
+     - sign-off's drc of spc_chain in r09 and r10
+   * - M4
+     - At K = 4 one unit serves a chain, so the two beats of set 0 take four cycles.
+     - minor
+     - The lead table counts K + 8 cycles for set 0 with one unit, and LEAD is 110 at
+       K = 4.
+     - the lead table; ``+test=lead`` at K = 4 once the RTL runs there
+   * - M5
+     - The derivative needs one rebudget and both budget tables, whether or not a port
+       misses.
+     - minor
+     - Planned for the derivative.
+     - not yet covered; the derivative is not built
+   * - M6
+     - The derivative's basis generator elaborates 4K = 24 accumulators, not 32.
+     - minor
+     - 4K accumulators at every K (Tone count).
+     - the specification's table
+   * - M7
+     - The plan's P bank read budget used a derate of 1.45 where the constraints use
+       1.50.
+     - minor
+     - The constraints' 1.50 holds for every part.
+     - sign-off timing with the constraints' derates

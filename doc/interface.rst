@@ -98,7 +98,7 @@ on, because by then the switch has finished and three sets wait in the chain.
 ===== ====== ====== ====== ======
 K     4      6      8      10
 ===== ====== ====== ====== ======
-LEAD  108    118    128    138
+LEAD  110    118    128    138
 ===== ====== ====== ====== ======
 
 A switch takes between 4K + 9 and 4K + 55 cycles from the strobe to its completion,
@@ -110,7 +110,7 @@ the cycle in which it is issued, which is 3 cycles later at the chain than at th
 pins. ``CONTEXT`` shows a switch in progress and a pending strobe.
 
 The new context's update samples are burst samples 15, 30, 46, 61, 77 and so on, and
-new weights apply from update sample u + 9.
+new weights apply from update sample u + 9, and from u + 10 at K = 10.
 
 
 Register map
@@ -139,7 +139,7 @@ address  name            access   domain  reset        content
 0x1400   chain 1         window   core
 0x1800   chain 2         window   core
 0x1C00   chain 3         window   core
-0x2000   context table   window   core    SRAM         0x2000 to 0x23FF, below
+0x2000   context table   window   core    SRAM         0x2000 to 0x23FF (0x24FF at K = 10), below
 0x2800   quarter-wave    window   core    SRAM         0x2800 to 0x2BFF, below
 ======== =============== ======== ======= ============ =========================================
 
@@ -170,8 +170,10 @@ every update of that context is then refused by the denominator guard, which
 re-initializes P with the delta in force at that time. Unused bits read as 0 and are
 ignored on writes.
 
-The context table word of context c, chain H and tone k (k < 8) lies at
-``0x2000 + 8*(c*32 + H*8 + k)``. Offset +0 is F and +4 is S. A write to +0 only
+The context table word of context c, chain H and tone k (k < K) lies at
+``0x2000 + 8*(c*4K + H*K + k)``, which is ``0x2000 + 8*(c*32 + H*8 + k)`` at K = 8.
+The window ends at 0x23FF up to K = 8 and at 0x24FF at K = 10, and an access above
+it is answered with SLVERR. Offset +0 is F and +4 is S. A write to +0 only
 stages F in one register that all words share, and a write to +4 writes ``{S, staged
 F}`` to the SRAM, so the two halves of a word are written in that order with no other
 +0 write between them. Reads of +0 and +4 return the SRAM's F and S. While ``run`` is
@@ -180,8 +182,10 @@ switch in progress, is answered with SLVERR and not written. The table keeps its
 contents through both resets.
 
 Quarter-wave entry idx (0 to 255) lies at ``0x2800 + 4*idx`` and holds ``{sin_a, cos_a}``
-in bits 31 to 16 and 15 to 0. A write goes to all eight tables, and a read returns
-table 0. While ``run`` is 1, every write is answered with SLVERR and not written.
+in bits 31 to 16 and 15 to 0. A write goes to every table (eight, and four at K = 4),
+and a read returns table 0. While ``run`` is 1, every write is answered with SLVERR
+and not written. At K = 10, where the tables have no free cycle in a burst, a read
+while ``run`` is 1 is also answered with SLVERR and returns 0.
 
 
 AXI4-Lite
@@ -494,7 +498,9 @@ Requests that meet
    * - Configuration write and ``ctx_switch`` at u_basis in the same cycle
      - The switch is taken first, and the write is checked against the new context.
    * - Table read while u_basis uses the table
-     - Served with OKAY. The generator waits one cycle, which no output shows.
+     - Served with OKAY. The generator waits one cycle, which no output shows, since
+       a sample period has a spare beat up to K = 8. At K = 10 a quarter-wave read
+       while ``run`` is 1 is answered with SLVERR instead.
    * - POWER read in the cycle in which a sample's power is added
      - The read returns the sum without that sample, and the new sum starts with it.
        No sample is lost or counted twice.

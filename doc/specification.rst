@@ -33,13 +33,16 @@ mean update interval       15.5 samples, 77.5 cycles
 
 The RTL is built and simulated at K = 8. It has been synthesized, laid out and run
 through sign-off at that value alone. The lane schedule and the bank map below are
-written for K = 8, and the context table holds one macro, so the RTL does not work at
-other values. The testbench's eleven runs were run on the RTL at K = 6, 8 and 10 in the
-simulator (``make bench-tones``), with these results.
+written for K = 8, and the context table holds one macro, so the RTL does not yet
+follow the rules of Tone count at other values. The testbench's eleven runs were run
+on the RTL at K = 4, 6, 8 and 10 in the simulator (``make bench-tones``), with these
+results.
 
 ===== ========== =================================================================
 K     runs pass  failure
 ===== ========== =================================================================
+4     0 of 11    as at K = 6, with the first mismatch in chain 1, whose basis
+                 values come from the second unit that K = 4 does not have
 6     0 of 11    every sample leaves the chains as 0, so each run reports
                  mismatches from sample 0 on and a cancellation depth of 0 dB
 8     11 of 11   none. The ``spaced`` run had failed at the simulator's seed 1 on a
@@ -68,8 +71,8 @@ chain has done that, it says so on ``basis_restart``, and ``u_basis`` starts sen
 that chain the sets of the new burst.
 
 ``u_basis`` runs up to three sample sets ahead of each chain. Two phase-to-amplitude
-units per chain turn the accumulator phases into complex basis values, and the basis
-bus carries two tones per cycle, so a set takes K/2 cycles. The chain returns a credit
+units per chain (one at K = 4) turn the accumulator phases into complex basis values,
+and the basis bus carries two tones a beat, so a set takes K/2 beats. The chain returns a credit
 on ``basis_advance`` for every set that it retires.
 
 The chain computes the replica of each sample from its buffered set and the current
@@ -123,8 +126,8 @@ Units
      - 4K accumulators of 32 bits, loaded at each switch
    * - spc_basis
      - phase-to-amplitude units
-     - 8 units, 2 for each chain, quarter-wave lookup with quadrant folding and a
-       first-order correction
+     - ceil(K/5) units for each chain (8 units at K = 8), quarter-wave lookup with
+       quadrant folding and a first-order correction
    * - spc_basis
      - basis transmitters
      - one per chain, with its credit counter and restart handshake
@@ -176,7 +179,9 @@ Basis generation
 ----------------
 
 For each context c, chain h and tone k the context table holds a frequency word F and
-a start phase S in the 64-bit word ``{S, F}`` at word address ``c*32 + h*8 + k``. At
+a start phase S in the 64-bit word ``{S, F}`` at word address ``c*4K + h*K + k``
+(``c*32 + h*8 + k`` at K = 8), in the first macro for words 0 to 127 and in the
+second for words 128 to 159. At
 a switch to context c the accumulator of (h, k) is loaded with S. Set n of chain h
 (n = 0, 1, 2 and so on since the switch) uses the phase ``A = S + n*F`` modulo 2^32.
 
@@ -272,8 +277,9 @@ in use for sample u and ``m = forget_m``. P is stored as its upper triangle, and
 An update that completes step 7 increments ``UPDATES``. One ended by the guard does
 not.
 
-New weights apply from sample u + 9 of the same context. Samples u + 1 to u + 8 are
-cancelled with the weights that sample u used.
+New weights apply from sample u + A of the same context, where A is 9 up to K = 8 and
+10 at K = 10 (Tone count). Samples u + 1 to u + A - 1 are cancelled with the weights
+that sample u used.
 
 P initialization
 ~~~~~~~~~~~~~~~~
@@ -379,7 +385,8 @@ chain's restart has come, it sets that chain's credits to 3 and sends set 0.
 
 The chains count cycles from ``ctx_switch`` and decide early samples by that count
 alone, so the outcome does not depend on how long the switch took. A burst's first
-sample must reach the top pins at least LEAD = 88 + 5K cycles after the strobe. The
+sample must reach the top pins at least LEAD = 88 + 5K cycles after the strobe, and
+110 at K = 4, where one unit serves a chain. The
 allotments that add up to LEAD follow, in cycles from the edge on which the strobe is
 taken at the pins. The worst case is a switch that meets an update whose sample
 arrived in the same cycle, with a CMD initialization queued behind it.
@@ -425,9 +432,10 @@ arrived in the same cycle, with a CMD initialization queued behind it.
      - 2
      - 2
      - 2
-   * - set 0 through the phase-to-amplitude pipeline and K/2 beats
-     - K/2 + 8
-     - 10
+   * - set 0 through the phase-to-amplitude pipeline and K/2 beats, a beat every
+       other cycle with one unit
+     - K/2 + 8, K + 8 with one unit
+     - 12
      - 11
      - 12
      - 13
@@ -456,8 +464,8 @@ arrived in the same cycle, with a CMD initialization queued behind it.
      - -4
      - -4
    * - LEAD
-     - 88 + 5K
-     - 108
+     - 88 + 5K, 110 at K = 4
+     - 110
      - 118
      - 128
      - 138
@@ -490,9 +498,10 @@ pin to pin                                                                      
 ======================================= ========================================= ======
 
 The update latency is the time from an update sample at the input pins to the first
-sample cancelled with the new weights at the output pins. New weights apply from
-sample u + 9, which reaches the chain 9 * 5 = 45 cycles after sample u at full rate,
-so the latency is 3 + 45 + 4 + 3 = 55 cycles against a limit of 60. P of an update
+sample cancelled with the new weights at the output pins. At K = 8 new weights apply
+from sample u + 9, which reaches the chain 9 * 5 = 45 cycles after sample u at full
+rate, so the latency is 3 + 45 + 4 + 3 = 55 cycles against a limit of 60. It is 55
+cycles from K = 4 to 8 and 60 at K = 10 (Tone count). P of an update
 must be written before the next update's P times x reads it. At full rate the next
 update sample comes 15 or 16 samples later (75 or 80 cycles), and P times x starts as
 soon as that sample's set is buffered.
@@ -505,6 +514,121 @@ figure                          value        limit
 ``sample_latency_cycles``       10           16
 ``update_latency_cycles``       55           60
 =============================== ============ =========
+
+
+Tone count
+----------
+
+K is even and between 4 and 10. The part that is laid out and signed off has K = 8.
+The units that scale with K follow these rules, and every other rule of this
+specification is written for any K in that range.
+
+=========================================== =================== ====== ====== ====== ======
+item                                        rule                K = 4  K = 6  K = 8  K = 10
+=========================================== =================== ====== ====== ====== ======
+complex MAC lanes per chain                 K/2                 2      3      4      5
+P banks per chain (fakeregfile_64x64)       K/2                 2      3      4      5
+P bank words used of 64                     4(K + 1) + 8        28     36     44     52
+context table words                         16K                 64     96     128    160
+context table macros (fakeram7_128x64)      ceil(16K/128)       1      1      1      2
+phase accumulators                          4K                  16     24     32     40
+phase-to-amplitude units per chain          ceil(K/5)           1      2      2      2
+quarter-wave tables (fakeram7_256x32)       4 ceil(K/5)         4      8      8      8
+SRAM macros in all                                              13     21     25     30
+basis beats per set                         K/2                 2      3      4      5
+spare basis beats per sample period         5 - K/2             3      2      1      0
+P times x steps                             2K                  8      12     16     20
+lane cycles of one update                   3K + 5              17     23     29     35
+=========================================== =================== ====== ====== ====== ======
+
+One phase-to-amplitude unit gives one value a cycle, so a chain needs ceil(K/5) units
+for its K values in every five-cycle sample period. With one unit (K = 4) a pair takes
+two cycles, the beats of a set come every other cycle, and set 0 reaches the chain two
+cycles later than with two units. The update schedule (15 or 16 samples, at most 80
+cycles) does not depend on K.
+
+Bank map and lane schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank rule of MAC lanes and P banks holds at every K with K/2 in place of 4: entry
+(i, i) is in bank i mod K/2, and entry (i, j) with i < j in bank
+(i + j + floor(j/(K/2))) mod K/2. Every bank then holds K + 1 entries of each
+context, two of them on the diagonal. Slot s of context c is word (K + 1)c + s, and
+the saved weights of context c are words 4(K + 1) + 2c and 4(K + 1) + 2c + 1, bank b
+holding tones b and b + K/2.
+
+P times x takes 2K steps. In every step lane b reads one slot of bank b, the K/2 rows
+of a step differ, and step s < K/2 uses only the tones of beats 0 to s, so the reads
+start with the set's first beat. Every off-diagonal entry is read twice, once for its
+row and once, conjugated, for its column's row. The tables at K = 8 are those given
+under MAC lanes and P banks. The bank maps and schedules of every K, with the checks
+of these rules, are in *polybasite-spc lane schedules by tone count*.
+
+The other operations of an update keep their form: the denominator and the gain take
+one lane operation each (lane b for rows b and b + K/2), the weights two (tone b, then
+tone b + K/2) and the P update K + 1, in which lane b reads and writes its own bank.
+Counted from the set's first beat, the last P times x read comes at 2K - 1, the
+denominator at 2K + 12, the reciprocal at 2K + 23, the gain at 2K + 27, the next
+weights at 2K + 31 and 2K + 32, and the last P write at 3K + 35 (15, 28, 39, 43, 47 and
+48, and 59 at K = 8).
+
+Apply point of new weights
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+New weights of the update at sample u apply from sample u + A. The replica of sample
+n is formed once sample n - 2 has reached the chain, which at full rate is 5(n - 2 - u)
+cycles after sample u. The update needs the replica of sample u, so its set has been
+buffered before sample u - 2 arrived, and its first beat came at least K/2 cycles
+before that. The new weights are therefore ready at most 22 + 3K/2 cycles after sample
+u reaches the chain, and A is the smallest value from 9 on for which
+5(A - 2) > 22 + 3K/2.
+
+===== ========================== ============================= == =====================
+K     weights ready after u (at  replica of u + 9 starts after  A  update latency
+      most, cycles)              u (cycles)                        (cycles, limit 60)
+===== ========================== ============================= == =====================
+4     28                         35                            9  55
+6     31                         35                            9  55
+8     34                         35                            9  55
+10    37                         35                            10 60
+===== ========================== ============================= == =====================
+
+The update latency is 3 + 5A + 4 + 3 cycles, from the update sample at the input pins
+to the first sample cancelled with the new weights at the output pins. At K = 10 a
+sample u + 9 still uses the weights that sample u used.
+
+Basis stream
+~~~~~~~~~~~~
+
+A cycle that the basis path loses in mid-burst delays every later set of the burst
+unless a sample period has a beat to spare. From K = 4 to 8 each sample period has at
+least one spare beat, so the generator regains a lost cycle within the next sample
+period and the three-set buffer never runs dry. At K = 10 the bus and the units are
+busy in every cycle, so nothing may take a cycle of the basis path during a burst.
+The sources of such a cycle and how each is kept out of a burst follow.
+
+=============================================== =====================================================
+source                                          during a burst (``run`` at 1 since the strobe)
+=============================================== =====================================================
+quarter-wave table write                        answered with SLVERR at every K, no cycle taken
+quarter-wave table read                         at K = 4 to 8 served in a spare cycle; at K = 10
+                                                answered with SLVERR and not read, no cycle taken
+context table access                            uses the context table's own port, which the burst
+                                                does not read
+chain register access                           handled by the chain's controller, apart from the
+                                                basis buffer and the replica engine
+credit return                                   one ``basis_advance`` a set, as many as are sent
+=============================================== =====================================================
+
+While ``run`` is 0 samples pass unchanged, and the next burst starts from a strobe
+that restarts the generator, so a cycle lost then delays no cancelled sample.
+
+Status at K other than 8
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL implements these rules at K = 8. Its lane schedule, bank map and WEIGHT_k
+decode are written for four lanes, its context table has one macro and its generator
+two units per chain, so at K = 4, 6 and 10 no testbench run passes (Function).
 
 
 Memories
