@@ -57,6 +57,10 @@ done
 step xcheck make xcheck
 step xcheck-bad-input make test-xcheck
 
+# the testbench's runs at RTL at every K from 4 to 10; the RTL follows
+# the tone count's rules at K = 8 only, which signoff/pending lists
+listed_step bench-tones bench-tones make -j 4 bench-tones
+
 # the synthesized netlists at K = 8 against release 1.1's, and the
 # check's failure on a changed netlist
 step check-netlists make THREADS="$threads" check-netlists
