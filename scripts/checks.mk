@@ -102,6 +102,25 @@ $(CHECKS)/tones/%.log: FORCE
 	  || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# The P bank map and the P times x lane schedule at every K, that of K = 8
+# as the specification and the RTL give it, and doc/lane_schedule.rst
+# against the script's output
+.PHONY: lane-schedule test-lane-schedule
+lane-schedule:
+	@mkdir -p $(CHECKS)/lane_schedule
+	python3 scripts/lane_schedule.py --check
+	python3 scripts/lane_schedule.py --write $(CHECKS)/lane_schedule/lane_schedule.rst
+	cmp doc/lane_schedule.rst $(CHECKS)/lane_schedule/lane_schedule.rst \
+	  || { echo "doc/lane_schedule.rst is out of date: scripts/lane_schedule.py --write doc/lane_schedule.rst"; exit 1; }
+
+# a K = 6 schedule with two lanes on row 5 in step 9, which must fail
+test-lane-schedule:
+	@mkdir -p $(CHECKS)/lane_schedule
+	if python3 scripts/lane_schedule.py --check --tones 6 --schedule tests/cases/lane_schedule/bad_k6.txt \
+	  > $(CHECKS)/lane_schedule/bad_k6.log 2>&1; \
+	then echo "the lane schedule check passed two lanes on one row"; exit 1; fi
+	grep -x 'LANES FAIL K=6: step 9: lanes 1 and 2 on row 5' $(CHECKS)/lane_schedule/bad_k6.log
+
 .PHONY: FORCE
 FORCE:
 
