@@ -331,8 +331,8 @@ written at the initialization after reset.
 P times x takes 16 steps. In each step lane b reads one slot of bank b and adds one
 complex product to the accumulator of one row, and the four rows of a step always
 differ. (r, c) is P[r][c] as stored, and (r, c)* means conj(P[c][r]) from the
-stored entry (c, r), used for row r. Steps 0 to 2 use only the tones of the first
-two beats of the set, so the reads start with the set's first beat.
+stored entry (c, r), used for row r. Step s of steps 0 to 2 uses only the tones of
+beats 0 to s of the set, so the reads start with the set's first beat.
 
 ::
 

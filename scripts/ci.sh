@@ -57,6 +57,11 @@ done
 step xcheck make xcheck
 step xcheck-bad-input make test-xcheck
 
+# the lane schedules and bank maps of every K, and the check's failure
+# on a schedule with two lanes on one row
+step lane-schedule make lane-schedule
+step lane-schedule-bad-input make test-lane-schedule
+
 # the testbench's runs at RTL at every K from 4 to 10; the RTL follows
 # the tone count's rules at K = 8 only, which signoff/pending lists
 listed_step bench-tones bench-tones make -j 4 bench-tones
