@@ -161,8 +161,9 @@ Sign-off of eco1
 The ECO has two configurations of its own, ``signoff/spc_chain_eco1.toml`` and
 ``signoff/spc_top_eco1.toml``. Both include the release's locked limits, read the
 patched RTL of ``build/eco/eco1/src`` (``designs/spc_chain_eco1.json`` and
-``designs/spc_top_eco1.json``, whose bench adds the ``weight_pairs`` run), and hold
-a ``[frozen]`` table.
+``designs/spc_top_eco1.json``, whose bench adds the ``weight_pairs`` run). The
+ECO's ``[frozen]`` table is that of ``spc_chain_eco1``, whose layout the stage
+changes.
 
 ``spc_chain_eco1`` takes the release's ``final.def`` as its start and keeps ports,
 pins, pin order, outline and placement. Its ``except`` list names the 274 release
@@ -175,9 +176,11 @@ patched chain, and its rtl, bench and mutant checks the patched RTL.
 ``spc_top_eco1`` reuses the top's own layout as it stands, since the chain's LEF
 does not change. It reads the GDS of the top with the ECO chain merged in, the ECO
 chain's timing views (each corner written in a session of its own) and the patched
-RTL. Its ``[frozen]`` table keeps the top's whole database: ports, netlist, clock
-tree, placement, every routing layer, pins, pin order and outline. The check of its
-levels reads the ECO chain's run (``report`` of its ``spc_chain`` macro).
+RTL. It has no ``[frozen]`` table, because its layout is the release's top
+``final.def`` itself, and a start copied from that file leaves the check nothing to
+compare. ``make eco1-top-frozen`` checks instead that the top cell's own shapes and
+placements in the merged GDS are the release's. The check of its levels reads the
+ECO chain's run (``report`` of its ``spc_chain`` macro).
 
 A first whole run of ``spc_chain_eco1`` in a working build failed on parasitics,
 power and ir: the stage had created the new flops under their netlist names with
@@ -221,15 +224,14 @@ it, since the top's level check needs the chain's run to say PASS. The ECO is
 therefore not signed off.
 
 ``spc_top_eco1`` gave SIGNOFF FAIL in r10, with 28 checks passed. Its frozen check
-stopped with ``frozen.start is the final layout itself``: the ECO leaves the top's
-layout as it is, so the start DEF and the layout are equal, and sign-off refuses to
-compare them. ``signoff/pending`` now lists it as the tool row
-``spc_top_eco1:frozen:run``, and ``make eco1-top-frozen`` stands in: it compares the
-shapes and placements that the top cell holds itself in the ECO top's merged GDS
-with the release's top GDS (15 layers and 1,031,892 placements, equal), and ``make
-test-eco1-top-frozen`` shows the same comparison failing on the ECO chain against
-the release's chain. With the row, a run of the frozen and levels checks gives both
-as OPEN. Every other check of ``spc_top_eco1`` passed: the top keeps +46.5 ps of
+stopped with ``frozen.start is the final layout itself``. That configuration held a
+``[frozen]`` table whose start was a copy of the release's top DEF, which is also
+its ``files.def``, so the table asked for a comparison of a file with itself. The
+table has since been removed, with the pending row that listed it. ``make
+eco1-top-frozen`` compares the shapes and placements that the top cell holds itself
+in the ECO top's merged GDS with the release's top GDS (15 layers and 1,031,892
+placements, equal in r10), and ``make test-eco1-top-frozen`` shows the same
+comparison failing on the ECO chain against the release's chain. Every other check of ``spc_top_eco1`` passed: the top keeps +46.5 ps of
 setup and +7.0 ps of hold, reads 354.50 mW, its worst partition node drops VDD 1.63%
 and VSS 1.18% (the release's figures to 0.01 mV), its draws catch 27 of 30 and 17 of
 20 mutants, and DRC under the default draw found no error.

@@ -313,8 +313,8 @@ Open items
 
 Sign-off gives SIGNOFF PASS at spc_chain, spc_basis and spc_top in r09, and again
 under the release bars in r10. The ECO eco1 is not signed off: its chain's mutant
-check and its top's frozen check stand open on rows of the pending list whose reason
-starts with 'tool:', and the top's level check with them (ECO eco1 above). One item
+check stands open on a row of the pending list whose reason starts with 'tool:', and
+the top's level check with it (ECO eco1 above). One item
 of the project's own stands open.
 
 * The RTL works at K = 8 alone. At K = 6 and K = 10 none of the testbench's eleven

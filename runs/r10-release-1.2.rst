@@ -215,3 +215,13 @@ Not run
 The repository's own equivalence run (``make equiv``) was not made on the ECO
 netlist; sign-off's equivalence check against the patched synthesis passed. The
 ECO's DRC was judged only under sign-off's default draw at each ECO level.
+
+Later change
+------------
+
+After this run the ``[frozen]`` table of ``signoff/spc_top_eco1.toml`` was removed,
+with the row ``spc_top_eco1:frozen:run`` of the pending list. Its start was a copy
+of the release's top DEF, which is also the configuration's ``files.def``, so the
+table asked sign-off to compare a layout with itself. The ECO's frozen table is that
+of ``spc_chain_eco1``, and ``make eco1-top-frozen`` remains the check of the top's
+own layout. The record above stays as the run gave it.

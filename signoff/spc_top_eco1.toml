@@ -11,13 +11,10 @@ synth = "build/spc_top/synth/synth.v"
 def = "build/spc_top/final/final.def"
 gds = "build/eco/eco1/spc_top/final.gds"
 
-# The chain's LEF does not change, so the top's own layout is the release's
-# as it stands.
-[frozen]
-start = "build/eco/eco1/spc_top/start.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
-reason = "the ECO changes only the inside of spc_chain"
+# No [frozen] table here. The chain's LEF does not change, so the top's
+# own layout is the release's final.def itself, and a start copied from it
+# leaves nothing to compare. The ECO's frozen table is spc_chain_eco1's, and
+# make eco1-top-frozen checks the top cell of the merged GDS.
 
 [[macro]]
 name = "fakeregfile_64x64"
