@@ -213,6 +213,9 @@ include scripts/handoff.mk
 # functional ECOs on the release
 include eco/eco.mk
 
+# equivalence of the ECO chain's last netlist with the patched RTL
+include tools/equiv_eco1.mk
+
 # Layout pictures for the documents, from the finished DEFs: the top with
 # its partitions and macros, and a routed chain. Both are committed.
 PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -136,6 +136,12 @@ step eco1-check-flat make THREADS="$threads" eco1-check-flat
 step eco1-top-frozen make eco1-top-frozen
 step eco1-top-frozen-bad-input make test-eco1-top-frozen
 
+# the ECO chain's last netlist against the patched RTL, in the chain's
+# three jobs of ten minutes at most, and the layout job's failure on a
+# changed gate
+step eco1-equiv make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 eco1-equiv
+step eco1-equiv-bad-input make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 test-eco1-equiv
+
 # constraints and taps on each placed level
 for level in spc_chain spc_basis spc_top; do
   step "early-$level" signoff run "signoff/$level.toml" --early "build/$level/placed.def" -j "$threads" --out "$out/early-$level"
