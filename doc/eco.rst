@@ -245,5 +245,17 @@ holds an unreset data register in the netlist; ``make test-eco1-xcheck`` fails o
 copy whose ``out_valid`` register lost its D net), flat timing of the top with the
 ECO chain in both modes at SS and FF (``doc/eco1_ports.rst`` holds its port slack
 table), the partition drop check from the ECO runs, and ``make eco1-handoff``, the
-hand-off folder with the ECO's views. The repository's own equivalence run
-(``make equiv``) was not made on the ECO netlist.
+hand-off folder with the ECO's views.
+
+``make eco1-equiv`` proves the ECO chain's routed netlist equal to the patched RTL
+in the three jobs that ``make equiv-spc_chain`` runs for the release: the chain with
+its multipliers as boxes against the reference written from ``build/eco/eco1/src``,
+each of the ten multiplier modules of the patched synthesis alone, and the ECO
+stage's ``final.v`` against that synthesis. CI runs it after the ECO's other steps,
+with ``make test-eco1-equiv``, which changes the first XOR2 cell of ``final.v`` into
+an XNOR2 and passes only if the layout's job rejects it. At commit b78a1d8, ``make
+EQUIV_THREADS=4 eco1-equiv test-eco1-equiv`` on the build of r10 (its ECO files
+passed to make with ``-o`` so that they were read as built, and ``ECO1_EQUIV`` set
+to a folder outside that build) gave EQUIVALENT (exit 0) in every job, in 45 s
+(11 s for the chain's job, 13 s for the module jobs and 19 s for the layout's), and
+NOT-EQUIVALENT (exit 1) on the changed gate in 11 s.
