@@ -7,8 +7,12 @@ at 1.2288 GHz at SS (0.63 V, 100 C) with 5% OCV and checked for hold at FF (0.77
 the basis generator ``spc_basis``, each hardened on its own, and the top's own logic.
 The chip sees only the top's pins, supply grid and views. Every level is signed off,
 and the item still open is listed at the end. Every figure below is marked with the
-run that measured it, and figures marked r08 were not measured again on the layout
-of r09.
+run that measured it. Figures marked r10 were read from the build of commit
+50d4d2b, whose layouts are those of release 1.1 as rebuilt in r10. The clock,
+port and SRAM path figures among them come from ``scripts/clock_figures.tcl``, run
+in the layout tool on each level's routed ``final.odb`` with its extracted
+parasitics and functional constraints, once for each corner (``LEVEL`` and
+``CORNER`` set in the environment).
 
 
 Outline and pins
@@ -51,9 +55,9 @@ u_chain3     MY           (272.160, 138.240) 174.312 x 117.180
 All four chain placements use the same chain GDS, abstract, timing model and
 constraints. The channels are 9.72 um between the west chains and u_basis, 9.88 um
 between u_basis and the east chains and 8.10 um between the lower and upper chains
-(r08). u_basis has its basis pins on M4 in two bands of each side edge, at 0.08 to
-0.26 and 0.80 to 0.98 of its height, which face the basis pins of the lower and upper
-chains.
+(r10, from the placements in the top's ``final.def``). u_basis has its basis pins on
+M4 in two bands of each side edge, at 0.08 to 0.26 and 0.80 to 0.98 of its height,
+which face the basis pins of the lower and upper chains.
 
 
 Power
@@ -145,21 +149,26 @@ so a larger skew at the pins is not covered. The two clocks are one family and t
 block has no asynchronous crossing. The AXI4-Lite master must run on the same
 cfg_clk. In scan shift both pins carry the 100 MHz test clock.
 
-The insertion delays below are the mean clock arrival at the registers, measured
-from each clock pin (r08). The partitions' figures run from their own clock pins,
-and their timing models carry them as clock tree paths.
+The insertion delays below are the mean clock arrival at the flops, measured from
+each clock pin at nominal delay, without the 5% variation derates (r10). The SRAM
+macros are not counted. The partitions' figures run from their own clock pins, and
+their timing models carry them as clock tree paths.
 
 =================================== ======= ======= =======
 clock at                            SS (ps) TT (ps) FF (ps)
 =================================== ======= ======= =======
-spc_top, core_clk (own registers)   449     335     269
-spc_top, cfg_clk                    148     113     93
-spc_chain, from its ``clk`` pin     217     162     132
-spc_basis, from its ``clk`` pin     178     131     105
+spc_top, core_clk (own registers)   450     333     266
+spc_top, cfg_clk                    149     112     92
+spc_chain, from its ``clk`` pin     213     158     127
+spc_basis, from its ``clk`` pin     184     135     107
 =================================== ======= ======= =======
 
-The skew among the port registers of each level is 18.9 ps on core_clk and 27.0 ps
-on cfg_clk in spc_top, 5.7 ps in a chain and 3.9 ps in u_basis (r08).
+The port registers of a level are the flops that take a functional input or drive
+a functional output (clocks, resets and scan pins left out). At SS the clock
+arrival among them spans 44.1 ps on core_clk (267 flops) and 36.9 ps on cfg_clk
+(112 flops) in spc_top, 10.5 ps in a chain (213 flops) and 7.7 ps in u_basis (359
+flops) (r10). In r08 the same figures were 18.9, 27.0, 5.7 and 3.9 ps. The run
+records do not say which registers r08 counted, so the two sets may differ.
 
 
 Resets
@@ -205,18 +214,21 @@ The block has 44 scan chains on ``scan_in[43:0]`` and ``scan_out[43:0]``, shifte
 100 MHz with ``scan_en`` at 1. ``scan_en`` must be held at 0 in functional mode, and
 the functional constraints set it so. Each scan flop inverts, because the kit's scan
 flops have only an inverted output, so a chain of an odd number of flops returns its
-pattern inverted. The chains of the two clock domains are kept apart.
+pattern inverted. The chains of the two clock domains are kept apart. The lengths
+below were read from the scan stage of each level (``reports/scan_chains.txt`` of
+the partitions, and the top's ``scan.log``, which gives 2,339 clk flops in three
+chains of at most 780).
 
 =========== ============= ======= ========================== =====
 scan bits   level         clock   flops in each chain        run
 =========== ============= ======= ========================== =====
-2 to 0      spc_top       clk     780, 780, 779              r08
-3           spc_top       cfg_clk 278                        r08
-12 to 4     u_chain0      clk     1,369 (eight), 1,361 (one) r08
-21 to 13    u_chain1      clk     as u_chain0                r08
-30 to 22    u_chain2      clk     as u_chain0                r08
-39 to 31    u_chain3      clk     as u_chain0                r08
-43 to 40    u_basis       clk     1,245 (three), 1,243 (one) r08
+2 to 0      spc_top       clk     780, 780, 779              r10
+3           spc_top       cfg_clk 278                        r10
+12 to 4     u_chain0      clk     1,369 (eight), 1,361 (one) r10
+21 to 13    u_chain1      clk     as u_chain0                r10
+30 to 22    u_chain2      clk     as u_chain0                r10
+39 to 31    u_chain3      clk     as u_chain0                r10
+43 to 40    u_basis       clk     1,245 (three), 1,243 (one) r10
 =========== ============= ======= ========================== =====
 
 
@@ -226,18 +238,19 @@ Port budgets
 The block is closed with the external delays below, counted from the mean clock
 arrival at its port registers. The chip's clock tree must therefore balance the
 block's clock pins with the launching and capturing registers outside. The path left
-inside is given at nominal delay, and the slack is the worst of each group in the
-functional mode (r08).
+inside is given at nominal delay (r08, not measured again). The slack is the worst
+of each group in the functional mode, at SS for setup and FF for hold, from the
+top's own constraints with the partitions' timing models (r10).
 
 ================== ============= ========== ============= =========== ==========
 pins               external      clock      inside        setup at SS hold at FF
                    delay (ps)               (ps)          (ps)        (ps)
 ================== ============= ========== ============= =========== ==========
-``dfe*`` in        366           core_clk   369           +96.9       +29.2
-``tdd_*`` in       448           core_clk   291           +64.4       +36.6
-``s_axi_*`` in     814           cfg_clk    718           +493.9      +8.2
-``out*`` out       326           core_clk   336           +215.0      +51.1
-``s_axi_*`` out    814           cfg_clk    646           +442.6      +37.0
+``dfe*`` in        366           core_clk   369           +112.5      +20.9
+``tdd_*`` in       448           core_clk   291           +142.2      +15.2
+``s_axi_*`` in     814           cfg_clk    718           +505.2      +11.5
+``out*`` out       326           core_clk   336           +173.4      +28.2
+``s_axi_*`` out    814           cfg_clk    646           +442.5      +28.3
 ================== ============= ========== ============= =========== ==========
 
 The scan pins have 406.9 ps either way, half a core period, and the resets' wires to
@@ -259,18 +272,19 @@ Estimates
 
 The 25 SRAM macros have typical views only. Their timing arcs are scaled by the kit's
 own flop ratios, 1.50 from TT to SS and 0.70 from TT to FF, on top of the 5% OCV.
-The figures that rest on these views are estimates.
+The figures that rest on these views are estimates. Setup slack is taken at SS and
+hold slack at FF.
 
 ====================================================== ============ =====
 figure                                                 value        run
 ====================================================== ============ =====
-spc_chain, worst setup into a P bank (read address)    +77.1 ps     r08
-spc_chain, worst setup from a P bank read              +368.3 ps    r08
-spc_chain, worst hold into a P bank (write address)    +23.2 ps     r08
-spc_basis, worst setup into a table (write data)       +226.0 ps    r08
-spc_basis, worst setup from a table read               +380.3 ps    r08
-spc_basis, worst hold into a table (address)           +16.0 ps     r08
-IR drop and power of every level                       above        r08
+spc_chain, worst setup into a P bank (write address)   +54.9 ps     r10
+spc_chain, worst setup from a P bank read              +359.9 ps    r10
+spc_chain, worst hold into a P bank (write enable)     +18.5 ps     r10
+spc_basis, worst setup into a table (write data)       +221.9 ps    r10
+spc_basis, worst setup from a table read               +380.8 ps    r10
+spc_basis, worst hold into a table (address)           +16.9 ps     r10
+IR drop and power of every level                       above        r09
 ====================================================== ============ =====
 
 
