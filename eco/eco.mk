@@ -69,13 +69,13 @@ $(ECO1_BUILD)/spc_chain/final/final.gds: $(ECO1_BUILD)/spc_chain/final/final.def
 	  -rd "lefs=$(GDS_LEFS)" -rd "cells=$(GDS_CELLS)" -rd "blocks=" -rd "allow_empty=$(GDS_ALLOW_EMPTY)" > $(ECO1_BUILD)/spc_chain/gds.log 2>&1 \
 	  || { tail $(ECO1_BUILD)/spc_chain/gds.log; exit 1; }
 
-# Sign-off's inputs for the ECO: the start layouts for the frozen checks,
-# the gates that the stage removed, the ECO chain's timing views (one
+# Sign-off's inputs for the ECO: the chain's start layout for its frozen
+# check, the gates that the stage removed, the ECO chain's timing views (one
 # corner a session, from the release's view constraints) and the top's GDS
 # with the ECO chain merged in.
 eco1-signoff-inputs: $(ECO1_BUILD)/start.def $(ECO1_BUILD)/frozen_except.toml \
   $(foreach corner,slow typical fast,$(ECO1_BUILD)/spc_chain/views/spc_chain_$(corner).lib) \
-  $(ECO1_BUILD)/spc_top/start.def $(ECO1_BUILD)/spc_top/final.gds
+  $(ECO1_BUILD)/spc_top/final.gds
 
 $(ECO1_BUILD)/start.def: $(BUILD)/spc_chain/final/final.def
 	@mkdir -p $(@D)
@@ -90,10 +90,6 @@ $(ECO1_BUILD)/spc_chain/views/func.sdc: $(BUILD)/spc_chain/views/func.sdc
 
 $(ECO1_BUILD)/spc_chain/views/spc_chain_%.lib: $(ECO1_BUILD)/spc_chain/final/final.odb $(ECO1_BUILD)/spc_chain/views/func.sdc flow/common/timing_model.tcl
 	LEVEL=spc_chain STAGE_BUILD=$(ECO1_BUILD)/spc_chain CORNER=$* $(PNR) -log $(ECO1_BUILD)/spc_chain/views/timing_model_$*.log flow/common/timing_model.tcl
-
-$(ECO1_BUILD)/spc_top/start.def: $(TOP)/final/final.def
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(ECO1_BUILD)/spc_top/final.gds: $(TOP)/final/final.def $(ECO1_BUILD)/spc_chain/final/final.gds $(BUILD)/spc_basis/final/final.gds flow/common/gds.py
 	@mkdir -p $(@D)
