@@ -32,24 +32,39 @@ of release 1.1.
 The first functional ECO, eco1 (coherent weight read-back, release 1.2), is built by
 `make eco` on the release's routed chain and signed off under its own
 configurations, `spc_chain_eco1` and `spc_top_eco1`. Neither gives SIGNOFF PASS.
-Two items are open on rows of `signoff/pending` whose reason starts with 'tool:',
-each with the project's own check that stands in:
+One item is open on a row of `signoff/pending` whose reason starts with 'tool:',
+with the project's own check that stands in, and a second follows from it:
 
 - `spc_chain_eco1:mutants:all`: the draw on the patched chain catches 25 of 30
   against 85%. Its new survivor changes no output, but sign-off's prover, limited
   to 20 CPU seconds a proof, leaves it undecided. `make eco1-mutant-proof` proves
   it equal.
-- `spc_top_eco1:frozen:run`: the frozen check refuses a start that equals the
-  layout, which is the case when the ECO leaves the top's layout as it is.
-  `make eco1-top-frozen` compares the top cell's own shapes and placements.
 - `spc_top_eco1:levels` follows from the first row: the top's level check needs
   the ECO chain's run to say PASS.
 
+The ECO's [frozen] table belongs to its own configuration, `spc_chain_eco1`,
+whose frozen check passes. `spc_top_eco1` had one too, but its start was the
+release's top DEF, which is also the ECO top's layout, so that table compared a
+layout with itself and the check refused it. This was a fault of the configuration,
+not of the sign-off command, and the table and its row are removed. `make
+eco1-top-frozen` still shows that the top cell of the ECO top's merged GDS is the
+release's. Since r10 the equivalence checker has also proved the ECO chain's last
+netlist equal to the patched RTL (`make eco1-equiv`, a CI step).
+
 One item of the project's own stays open:
 
-- `bench-tones`: the RTL works at K = 8 only. At K = 6 and K = 10 none of the
-  testbench's eleven runs passes at RTL (`make bench-tones`), because the
-  lane schedule, the bank map and the context table are written for K = 8.
+- `bench-tones`: the RTL works at K = 8 only. At K = 4, 6 and 10 none of the
+  testbench's eleven runs passes at RTL (`make bench-tones`, a CI step that
+  reports this listed miss), because the lane schedule, the bank map, the
+  context table and the units per chain are written for K = 8.
+
+Work on release 1.3, which makes the tone count work at every even K from 4 to 10,
+has begun with its specification (Tone count: units, memories, bank map, apply
+point of new weights and basis stream for each K) and with `make check-netlists`,
+which CI runs and which holds the synthesized netlists at K = 8 to the content
+hashes of release 1.1's (`tests/cases/netlists_k8.sha256`, written by `make
+netlist-stamps`). The RTL has not yet been changed, so the release's layouts and
+verdicts stand.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -76,7 +91,7 @@ One item of the project's own stays open:
 | equivalence | last netlist equal to RTL | sign-off's check passes at every level (r09), and the equivalence checker proves every level (spc_chain in 63 s at 8 threads in CI at f96c19e) | r10, b23da1f |
 | mutants | 26 of 30 and 14 of 20 caught | spc_chain 26 and 19, spc_basis 28 and 14, spc_top 27 and 17 | r10, b23da1f |
 | ECO eco1 at the chain | cells moved 0, at most 600 added and 2,500 nets rerouted (the ECO's goals) | 0 moved, 453 added, 1,957 rerouted; setup +21.9 ps, hold +7.5 ps; SIGNOFF OPEN on a tool row (mutants) | r10, b23da1f |
-| ECO eco1 at the top | the top's layout unchanged, flat timing met | top cell equal to the release's (`make eco1-top-frozen`); flat +18.5 ps setup and +7.3 ps hold; SIGNOFF FAIL on frozen, now a tool row | r10, b23da1f |
+| ECO eco1 at the top | the top's layout unchanged, flat timing met | top cell equal to the release's (`make eco1-top-frozen`); flat +18.5 ps setup and +7.3 ps hold; SIGNOFF FAIL on a frozen table that compared the release's top with itself, since removed | r10, b23da1f |
 
 Run numbers refer to `runs/README.rst`, where each run has its record. The
 size estimates of the requirements were exceeded: a chain synthesizes to
@@ -125,8 +140,9 @@ goals at the chain (0 cells moved), scan shift and both four-state checks on the
 ECO netlists, flat timing of the top with the ECO chain in both modes at SS and FF
 with its port slack table (`doc/eco1_ports.rst`), the ECO's hand-off folder
 (`make eco1-handoff`), and, for release 1.1, the top's DRC under seed 2 and its
-release run. Open: the three ECO rows of `signoff/pending` named under Status, so
-the ECO is not signed off, and K other than 8 (`bench-tones`). Release 1.1 and
+release run. Open: the three ECO rows of `signoff/pending` of that time, so
+the ECO is not signed off (one of them, the top's frozen row, was later found to be a
+fault of the configuration and removed with its table), and K other than 8 (`bench-tones`). Release 1.1 and
 1.0 stay buildable from their commits. Commit beb8182 and later add the top's
 own-layout comparison, the tool row of its frozen check and the documents, and
 change no layout.
