@@ -14,6 +14,25 @@ package spc_model_pkg;
   localparam int STATUS_GUARD = 2;
   localparam int STATUS_ABANDONED = 3;
 
+  // rules that follow the tone count
+  localparam int BURST_LEAD = (TONES == 4) ? 110 : 88 + 5 * TONES;
+  localparam int TABLE_WINDOW_WORDS = (TONES == 10) ? 160 : 128;
+  localparam int TABLE_END = 'h2000 + 8 * TABLE_WINDOW_WORDS;
+  localparam bit WAVE_READ_IN_BURST = (TONES < 10);
+
+  // first sample after an update sample u that uses its weights: the
+  // smallest a from 9 on whose replica starts after the weights are ready
+  function automatic int apply_point(int tones);
+    int point;
+    point = 9;
+    while (5 * (point - 2) <= 22 + 3 * tones / 2) begin
+      point++;
+    end
+    return point;
+  endfunction
+
+  localparam int APPLY_POINT = apply_point(TONES);
+
   localparam longint P_ONE = longint'(1) <<< 22;
   localparam longint P_INIT_RESET = longint'(1) <<< 20;
   localparam int FORGET_RESET = 6;
@@ -84,15 +103,15 @@ package spc_model_pkg;
     return sum;
   endfunction
 
-  function automatic bit [6:0] table_word(int context_id, int chain, int tone);
-    return 7'(context_id * 32 + chain * 8 + tone);
+  function automatic int table_word(int context_id, int chain, int tone);
+    return context_id * 4 * TONES + chain * TONES + tone;
   endfunction
 
   // basis generator: context table, accumulators, phase to amplitude
   class spc_basis_model;
 
     bit [31:0] quarter_wave[256];
-    bit [63:0] context_table[128];
+    bit [63:0] context_table[TABLE_WINDOW_WORDS];
 
     function new();
       foreach (quarter_wave[index]) begin
@@ -448,7 +467,7 @@ package spc_model_pkg;
       end
       pending = w;
       pending_valid = 1;
-      pending_from = index + WEIGHT_DELAY;
+      pending_from = index + APPLY_POINT;
       update_tag++;
 
       // step 7: p
@@ -645,7 +664,7 @@ package spc_model_pkg;
         pending_context = context_id;
         return 1;
       end
-      if (switched && since < LEAD) begin
+      if (switched && since < BURST_LEAD) begin
         return 0;
       end
       apply_switch(context_id, cycle);
@@ -657,11 +676,11 @@ package spc_model_pkg;
       if (!pending_valid) begin
         return 1;
       end
-      if (cycle - switch_cycle < 2 * LEAD) begin
+      if (cycle - switch_cycle < 2 * BURST_LEAD) begin
         return 0;
       end
-      apply_switch(pending_context, switch_cycle + LEAD);
-      switch_cycle = cycle - LEAD;
+      apply_switch(pending_context, switch_cycle + BURST_LEAD);
+      switch_cycle = cycle - BURST_LEAD;
       pending_valid = 0;
       return 1;
     endfunction
@@ -671,7 +690,7 @@ package spc_model_pkg;
                            output cplx_t out_old, output cplx_t out_new, output int tag);
       bit ready;
       cplx_t result;
-      ready = switched && (cycle - burst_cycle >= LEAD);
+      ready = switched && (cycle - burst_cycle >= BURST_LEAD);
       result = chains[chain].sample(d, ready, run, run_known, out_old, out_new, tag);
       return result;
     endfunction
@@ -702,7 +721,7 @@ package spc_model_pkg;
       end else if (address >= 'h1000 && address < 'h1000 + 'h400 * CHAINS) begin
         chain = (address - 'h1000) / 'h400;
         chains[chain].read((address - 'h1000) % 'h400, data, response);
-      end else if (address >= 'h2000 && address < 'h2400) begin
+      end else if (address >= 'h2000 && address < TABLE_END) begin
         word = (address - 'h2000) / 8;
         if (address[2]) begin
           data = basis.context_table[word][63:32];
@@ -710,7 +729,11 @@ package spc_model_pkg;
           data = basis.context_table[word][31:0];
         end
       end else if (address >= 'h2800 && address < 'h2C00) begin
-        data = basis.quarter_wave[(address - 'h2800) / 4];
+        if (run_register && !WAVE_READ_IN_BURST) begin
+          response = RESP_SLVERR;
+        end else begin
+          data = basis.quarter_wave[(address - 'h2800) / 4];
+        end
       end else begin
         response = RESP_DECERR;
       end
@@ -724,7 +747,7 @@ package spc_model_pkg;
             || address == 'h0010 || address == 'h0014
             || (address >= 'h0020 && address < 'h0020 + 4 * CHAINS)
             || (address >= 'h1000 && address < 'h1000 + 'h400 * CHAINS)
-            || (address >= 'h2000 && address < 'h2400)
+            || (address >= 'h2000 && address < TABLE_END)
             || (address >= 'h2800 && address < 'h2C00))) begin
         response = RESP_DECERR;
         return;
@@ -755,9 +778,9 @@ package spc_model_pkg;
       end else if (address >= 'h1000 && address < 'h1000 + 'h400 * CHAINS) begin
         chain = (address - 'h1000) / 'h400;
         chains[chain].write((address - 'h1000) % 'h400, data, response);
-      end else if (address >= 'h2000 && address < 'h2400) begin
+      end else if (address >= 'h2000 && address < TABLE_END) begin
         word = (address - 'h2000) / 8;
-        if (run_register && word / 32 == current_context) begin
+        if (run_register && word / (4 * TONES) == current_context) begin
           response = RESP_SLVERR;
         end else if (address[2]) begin
           basis.context_table[word] = {data, staged_frequency};

@@ -400,8 +400,8 @@ module spc_tb;
       // the lead, because a burst that begins early is cancelled again only
       // once the basis generator catches up, which is not fixed at the pins
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (stream_on[chain] && stream_next[chain] < pin_cycle + LEAD + chain) begin
-          stream_next[chain] = pin_cycle + LEAD + chain;
+        if (stream_on[chain] && stream_next[chain] < pin_cycle + BURST_LEAD + chain) begin
+          stream_next[chain] = pin_cycle + BURST_LEAD + chain;
         end
       end
     end else begin
@@ -786,7 +786,7 @@ module spc_tb;
     reg_write(CHAIN_BASE + 'h400 * 3 + CHAIN_CTRL, 32'h0000_0503);
     set_run(1);
     strobe(1);
-    first_pin = last_strobe_cycle + LEAD;
+    first_pin = last_strobe_cycle + BURST_LEAD;
     resume_streams(first_pin);
     u_out0.rate_on = 1;
     u_out1.rate_on = 1;
@@ -826,11 +826,11 @@ module spc_tb;
 
     // second burst on the other context, from warm weights of the first
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(3, 300);
     pause_quiet();
     strobe(1);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(3, 200);
     pause_quiet();
     drain();
@@ -902,7 +902,7 @@ module spc_tb;
 
     // unmapped addresses
     unmapped = '{'h0018, 'h001C, 'h0030, 'h0100, 'h0FFC, 'h1014, 'h10FC, 'h1100 + 8 * TONES, 'h13FC,
-                 'h1814, 'h1FFC, 'h2400, 'h27FC, 'h2C00, 'h3000, 'h8000, 'hFFFC};
+                 'h1814, 'h1FFC, TABLE_END, 'h27FC, 'h2C00, 'h3000, 'h8000, 'hFFFC};
     foreach (unmapped[position]) begin
       expect_response(0, unmapped[position], RESP_DECERR);
       expect_response(1, unmapped[position], RESP_DECERR, 32'hFFFF_FFFF);
@@ -961,7 +961,7 @@ module spc_tb;
     strobe(0);
     resume_streams(last_strobe_cycle + 20);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      stream_stop_index[chain] = (LEAD - 20 - CHAINS) / 5;
+      stream_stop_index[chain] = (BURST_LEAD - 20 - CHAINS) / 5;
     end
     while (!streams_idle()) begin
       step();
@@ -974,9 +974,9 @@ module spc_tb;
     reg_read(CHAIN_BASE + CHAIN_STATUS, data);
     reg_write(CHAIN_BASE + CHAIN_STATUS, 32'hF);
     reg_read(CHAIN_BASE + CHAIN_STATUS, data);
-    wait_cycle(last_strobe_cycle + LEAD);
+    wait_cycle(last_strobe_cycle + BURST_LEAD);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(3, 60);
 
     // a table write during a burst
@@ -1061,7 +1061,7 @@ module spc_tb;
     strobe(1);
     strobe(0);
     strobe(1);
-    step(2 * LEAD);
+    step(2 * BURST_LEAD);
     check_read(CONTEXT, 1, 32'h33);
     reg_read(STATUS, data);
     if (data[0] !== 1'b1) begin
@@ -1148,7 +1148,7 @@ module spc_tb;
     boot(4'b0111);
     set_run(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 70);
 
     // chain h sees the strobe h cycles earlier relative to its own samples
@@ -1184,7 +1184,7 @@ module spc_tb;
         fail($sformatf("chain %0d: update_abandoned set by a burst ending 7 samples before its update sample", chain));
       end
     end
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
 
     // a burst that ends just before an update sample abandons the update
     wait_index(0, 50);
@@ -1199,14 +1199,14 @@ module spc_tb;
       end
       reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'hF);
     end
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 61);
 
     // a burst that ends on its update sample finishes the update
     stop_at(0);
     step(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 50);
     pause_quiet();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -1217,7 +1217,7 @@ module spc_tb;
     strobe(2);
     strobe(1);
     strobe(0);
-    step(2 * LEAD);
+    step(2 * BURST_LEAD);
     check_read(CONTEXT, 0, 32'h33);
     reg_read(STATUS, data);
     resume_streams(cycle + 3);
@@ -1226,7 +1226,7 @@ module spc_tb;
     strobe(1);
     step(4);
     strobe(2);
-    step(2 * LEAD);
+    step(2 * BURST_LEAD);
     check_read(CONTEXT, 2, 32'h33);
     reg_read(STATUS, data);
     resume_streams(cycle + 3);
@@ -1251,7 +1251,7 @@ module spc_tb;
     for (int trial = 0; trial < 4; trial++) begin
       strobe(trial % 2);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        start_stream(chain, last_strobe_cycle + LEAD - ((chain + trial) % 2));
+        start_stream(chain, last_strobe_cycle + BURST_LEAD - ((chain + trial) % 2));
       end
       wait_index(0, 62);
       pause_quiet();
@@ -1259,7 +1259,7 @@ module spc_tb;
         reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
         if (data[STATUS_EARLY] !== 1'((chain + trial) % 2)) begin
           fail($sformatf("chain %0d: early_sample %0b with first sample %0d cycles after the strobe",
-                         chain, data[STATUS_EARLY], LEAD - ((chain + trial) % 2)));
+                         chain, data[STATUS_EARLY], BURST_LEAD - ((chain + trial) % 2)));
         end
         reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'hF);
       end
@@ -1272,7 +1272,7 @@ module spc_tb;
     end
     strobe(0);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      start_stream(chain, last_strobe_cycle + 2 * LEAD + chain);
+      start_stream(chain, last_strobe_cycle + 2 * BURST_LEAD + chain);
     end
     wait_index(0, 40);
     pause_quiet();
@@ -1338,7 +1338,7 @@ module spc_tb;
     reg_write(CHAIN_BASE + 'hC00 + CHAIN_CTRL, 32'h0000_0603);
     set_run(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(3, 2700);
     measure_depth(300);
     pause_quiet();
@@ -1368,7 +1368,7 @@ module spc_tb;
     reg_write(CHAIN_BASE + 'h400 + CHAIN_CTRL, 32'h0000_0403);
     set_run(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 400);
     pause_quiet();
     drain();
@@ -1424,7 +1424,7 @@ module spc_tb;
     end
     set_run(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 1500);
     pause_quiet();
     drain();
@@ -1501,7 +1501,7 @@ module spc_tb;
     set_run(1);
     stop_streams();
     strobe($urandom % 2);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
   endtask
 
   task automatic test_resets();
@@ -1518,7 +1518,7 @@ module spc_tb;
     boot(4'b0011);
     set_run(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 40 + $urandom % 60);
 
     // length of one core-target access
