@@ -34,6 +34,12 @@ module spc_out_monitor #(
   bit update_seen[int];
   int old_index[int];
   int pinned_updates = 0;
+
+  // apply point of new weights, as samples after the update sample
+  int old_offset[int];
+  int apply_offset[int];
+  int apply_exact = 0;
+  int apply_other = 0;
   int mismatches = 0;
 
   // residual power of what left the pins, as the meter must see it
@@ -87,6 +93,40 @@ module spc_out_monitor #(
     end
   endfunction
 
+  // Only samples whose old and new outputs differ show which weights were
+  // used, so an update is counted as exact only where both u + A - 1 and
+  // u + A show it.
+  function automatic void check_apply(expected_t item, longint got_re, longint got_im);
+    int offset;
+    bit old_seen;
+    bit new_seen;
+    if (item.new_re == item.old_re && item.new_im == item.old_im) begin
+      return;
+    end
+    offset = item.index - update_index[item.tag];
+    old_seen = got_re == item.old_re && got_im == item.old_im;
+    new_seen = got_re == item.new_re && got_im == item.new_im;
+    if (new_seen && offset < APPLY_POINT) begin
+      fail($sformatf("apply point run %s chain %0d: update at sample %0d used at sample u + %0d, before u + %0d",
+                     run_name, CHAIN, update_index[item.tag], offset, APPLY_POINT));
+    end
+    if (old_seen && offset >= APPLY_POINT) begin
+      fail($sformatf("apply point run %s chain %0d: update at sample %0d not yet used at sample u + %0d",
+                     run_name, CHAIN, update_index[item.tag], offset));
+    end
+    if (old_seen) begin
+      old_offset[item.tag] = offset;
+    end
+    if (new_seen && !apply_offset.exists(item.tag)) begin
+      apply_offset[item.tag] = offset;
+      if (offset == APPLY_POINT && old_offset.exists(item.tag) && old_offset[item.tag] == APPLY_POINT - 1) begin
+        apply_exact++;
+      end else begin
+        apply_other++;
+      end
+    end
+  endfunction
+
   always @(negedge clk) begin
     longint got_re;
     longint got_im;
@@ -131,6 +171,10 @@ module spc_out_monitor #(
           end
           last_output = cycle;
           outputs++;
+        end
+
+        if (item.tag >= 0 && update_index.exists(item.tag) && !item.optional) begin
+          check_apply(item, got_re, got_im);
         end
 
         // first sample cancelled with new weights, seen at the pins: counted

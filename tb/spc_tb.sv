@@ -1649,6 +1649,9 @@ module spc_tb;
   end
 
   function automatic void finish_run();
+    $display("apply point u + %0d: %0d updates seen changing exactly there, %0d where u + A - 1 or u + A gives the same output with either weights",
+             APPLY_POINT, u_out0.apply_exact + u_out1.apply_exact + u_out2.apply_exact + u_out3.apply_exact,
+             u_out0.apply_other + u_out1.apply_other + u_out2.apply_other + u_out3.apply_other);
     $display("run %s: %0d cycles, %0d errors", test, cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
