@@ -18,8 +18,11 @@ ls models/fakeram7_128x64.sv models/fakeram7_256x32.sv models/fakeregfile_64x64.
    tb/spc_model_pkg.sv tb/spc_bench_pkg.sv tb/spc_axi_master.sv tb/spc_dfe_driver.sv tb/spc_out_monitor.sv \
    tb/spc_tb.sv > "$out/files.f"
 
-# the runs that sign-off lists for spc_top, each a line of plusargs
+# the runs that sign-off lists for spc_top, each a line of plusargs, and
+# the runs kept for the tone count alone
+extra_runs=("+test=midburst")
 python3 -c 'import json; [print(run) for run in json.load(open("designs/spc_top.json"))["bench"]["plusargs"]]' > "$out/runs.txt"
+printf '%s\n' "${extra_runs[@]}" >> "$out/runs.txt"
 
 number=0
 while read -r plusargs; do

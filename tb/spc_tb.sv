@@ -93,6 +93,7 @@ module spc_tb;
   int last_update_cycle[CHAINS];
   int last_update_switch[CHAINS];
   int update_interval_max = 0;
+  int midburst_count = 0;
 
   // core reset windows at the pins
   int core_reset_start = -1000000;
@@ -1438,6 +1439,86 @@ module spc_tb;
   endtask
 
   // resets in mid-traffic, at their minimum length, in every cycle of an access
+  // Register, table and context accesses at random phases of the sample
+  // period while every chain streams at full rate. A lost basis cycle shows
+  // as a sample that leaves uncancelled, which the model's comparison
+  // catches, and every response is held to the model's rule for the tone count.
+  task automatic midburst_accesses(int rounds);
+    bit [31:0] data;
+    int chain;
+    int tone;
+    int index;
+    for (int round = 0; round < rounds; round++) begin
+      chain = round % CHAINS;
+      tone = (round / CHAINS) % TONES;
+      index = $urandom_range(0, 255);
+
+      // top and chain registers
+      step($urandom_range(0, 9));
+      reg_write(SCRATCH, $urandom);
+      reg_read(SCRATCH, data);
+      reg_read(CONTEXT, data);
+      reg_write(CTRL, 32'h1);
+      step($urandom_range(0, 9));
+      reg_write(CHAIN_BASE + 'h400 * chain + P_INIT, 32'(model.chains[chain].p_init));
+      reg_read(CHAIN_BASE + 'h400 * chain + P_INIT, data);
+      reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_CTRL, {20'h0, 4'(model.chains[chain].forget_m), 6'h0,
+                                                          model.chains[chain].adapt_en,
+                                                          model.chains[chain].cancel_en});
+      reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_CTRL, data);
+
+      // quarter-wave table: writes refused, reads by the tone count's rule
+      step($urandom_range(0, 9));
+      reg_read(WAVE_BASE + 4 * index, data);
+      reg_write(WAVE_BASE + 4 * index, quarter_wave_entry(index));
+      reg_read(WAVE_BASE + 4 * ((index + 128) % 256), data);
+
+      // context table: another context written and read back, the current one refused
+      step($urandom_range(0, 9));
+      write_tone(2, chain, tone, $urandom, $urandom);
+      reg_read(TABLE_BASE + 8 * table_word(2, chain, tone), data);
+      reg_read(TABLE_BASE + 8 * table_word(2, chain, tone) + 4, data);
+      reg_read(TABLE_BASE + 8 * table_word(model.current_context, chain, tone) + 4, data);
+      write_tone(model.current_context, chain, tone, $urandom, $urandom);
+      reg_read(TABLE_BASE + 8 * (TABLE_WINDOW_WORDS - 1), data);
+      midburst_count++;
+    end
+  endtask
+
+  // accesses in mid-burst on context 0, a plan for context 3 written during
+  // that burst, and a burst on context 3
+  task automatic test_midburst();
+    boot(4'b0001);
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 40);
+    midburst_accesses(3 * CHAINS * 2);
+    write_context(3);
+    midburst_accesses(CHAINS * 2);
+    if (!stream_on[0] || !stream_on[3]) begin
+      fail("midburst: a stream stopped during the accesses");
+    end
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+
+    strobe(3);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 40);
+    midburst_accesses(CHAINS * 2);
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+      check_power(chain);
+    end
+    set_run(0);
+    $display("midburst: %0d rounds of accesses during bursts at K = %0d", midburst_count, TONES);
+  endtask
+
   task automatic reset_pulse(bit core, bit configuration);
     int length;
     length = CORE_RESET_CYCLES;
@@ -1635,6 +1716,7 @@ module spc_tb;
       "guards": test_guards();
       "ceiling": test_ceiling();
       "resets": test_resets();
+      "midburst": test_midburst();
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain();
