@@ -29,15 +29,17 @@ while read -r plusargs; do
   number=$((number + 1))
   log="$out/run$number.log"
   status=0
+  start=$(date +%s.%N)
   # shellcheck disable=SC2086
   $simulator "$out/files.f" $plusargs > "$log" 2>&1 || status=$?
+  seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
   errors=$(grep -E '^run .*errors' "$log" | tail -n 1)
   if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
     first=$(grep -m 1 '^ERROR' "$log" | sed 's/^ERROR: [^ ]* //')
-    echo "K=$tones FAIL $plusargs: ${errors:-no verdict}; first: ${first:-none}"
+    echo "K=$tones FAIL $plusargs (${seconds} s): ${errors:-no verdict}; first: ${first:-none}"
   else
-    echo "K=$tones pass $plusargs: $errors"
+    echo "K=$tones pass $plusargs (${seconds} s): $errors"
   fi
 done < "$out/runs.txt" | tee "$out/results.txt"
 failed=$(grep -c ' FAIL ' "$out/results.txt" || true)

@@ -88,10 +88,11 @@ $(CHECKS)/lost_reset/verdict.log: FORCE
 	grep '^XCHECK FAIL' $(@D)/run/xcheck.log
 	mv $@.tmp $@
 
-# The testbench's runs at RTL at other values of the sizing parameter, on a
-# copy of the RTL with TONES changed. Outside CI: the RTL is written for
-# K = 8, where the lane schedule and bank map hold.
-TONES_VALUES ?= 6 8 10
+# The testbench's runs at RTL at every value of the sizing parameter, on a
+# copy of the RTL with TONES changed: sign-off's runs and midburst, each
+# with its time. Outside CI: the RTL is written for K = 8, where the lane
+# schedule and bank map hold.
+TONES_VALUES ?= 4 6 8 10
 
 .PHONY: bench-tones
 bench-tones: $(foreach tones,$(TONES_VALUES),$(CHECKS)/tones/$(tones).log)
