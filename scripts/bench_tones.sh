@@ -18,23 +18,28 @@ ls models/fakeram7_128x64.sv models/fakeram7_256x32.sv models/fakeregfile_64x64.
    tb/spc_model_pkg.sv tb/spc_bench_pkg.sv tb/spc_axi_master.sv tb/spc_dfe_driver.sv tb/spc_out_monitor.sv \
    tb/spc_tb.sv > "$out/files.f"
 
-# the runs that sign-off lists for spc_top, each a line of plusargs
+# the runs that sign-off lists for spc_top, each a line of plusargs, and
+# the runs kept for the tone count alone
+extra_runs=("+test=midburst")
 python3 -c 'import json; [print(run) for run in json.load(open("designs/spc_top.json"))["bench"]["plusargs"]]' > "$out/runs.txt"
+printf '%s\n' "${extra_runs[@]}" >> "$out/runs.txt"
 
 number=0
 while read -r plusargs; do
   number=$((number + 1))
   log="$out/run$number.log"
   status=0
+  start=$(date +%s.%N)
   # shellcheck disable=SC2086
   $simulator "$out/files.f" $plusargs > "$log" 2>&1 || status=$?
+  seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
   errors=$(grep -E '^run .*errors' "$log" | tail -n 1)
   if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
     first=$(grep -m 1 '^ERROR' "$log" | sed 's/^ERROR: [^ ]* //')
-    echo "K=$tones FAIL $plusargs: ${errors:-no verdict}; first: ${first:-none}"
+    echo "K=$tones FAIL $plusargs (${seconds} s): ${errors:-no verdict}; first: ${first:-none}"
   else
-    echo "K=$tones pass $plusargs: $errors"
+    echo "K=$tones pass $plusargs (${seconds} s): $errors"
   fi
 done < "$out/runs.txt" | tee "$out/results.txt"
 failed=$(grep -c ' FAIL ' "$out/results.txt" || true)

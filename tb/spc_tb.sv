@@ -93,6 +93,7 @@ module spc_tb;
   int last_update_cycle[CHAINS];
   int last_update_switch[CHAINS];
   int update_interval_max = 0;
+  int midburst_count = 0;
 
   // core reset windows at the pins
   int core_reset_start = -1000000;
@@ -400,8 +401,8 @@ module spc_tb;
       // the lead, because a burst that begins early is cancelled again only
       // once the basis generator catches up, which is not fixed at the pins
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (stream_on[chain] && stream_next[chain] < pin_cycle + LEAD + chain) begin
-          stream_next[chain] = pin_cycle + LEAD + chain;
+        if (stream_on[chain] && stream_next[chain] < pin_cycle + BURST_LEAD + chain) begin
+          stream_next[chain] = pin_cycle + BURST_LEAD + chain;
         end
       end
     end else begin
@@ -786,7 +787,7 @@ module spc_tb;
     reg_write(CHAIN_BASE + 'h400 * 3 + CHAIN_CTRL, 32'h0000_0503);
     set_run(1);
     strobe(1);
-    first_pin = last_strobe_cycle + LEAD;
+    first_pin = last_strobe_cycle + BURST_LEAD;
     resume_streams(first_pin);
     u_out0.rate_on = 1;
     u_out1.rate_on = 1;
@@ -826,11 +827,11 @@ module spc_tb;
 
     // second burst on the other context, from warm weights of the first
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(3, 300);
     pause_quiet();
     strobe(1);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(3, 200);
     pause_quiet();
     drain();
@@ -902,7 +903,7 @@ module spc_tb;
 
     // unmapped addresses
     unmapped = '{'h0018, 'h001C, 'h0030, 'h0100, 'h0FFC, 'h1014, 'h10FC, 'h1100 + 8 * TONES, 'h13FC,
-                 'h1814, 'h1FFC, 'h2400, 'h27FC, 'h2C00, 'h3000, 'h8000, 'hFFFC};
+                 'h1814, 'h1FFC, TABLE_END, 'h27FC, 'h2C00, 'h3000, 'h8000, 'hFFFC};
     foreach (unmapped[position]) begin
       expect_response(0, unmapped[position], RESP_DECERR);
       expect_response(1, unmapped[position], RESP_DECERR, 32'hFFFF_FFFF);
@@ -961,7 +962,7 @@ module spc_tb;
     strobe(0);
     resume_streams(last_strobe_cycle + 20);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      stream_stop_index[chain] = (LEAD - 20 - CHAINS) / 5;
+      stream_stop_index[chain] = (BURST_LEAD - 20 - CHAINS) / 5;
     end
     while (!streams_idle()) begin
       step();
@@ -974,9 +975,9 @@ module spc_tb;
     reg_read(CHAIN_BASE + CHAIN_STATUS, data);
     reg_write(CHAIN_BASE + CHAIN_STATUS, 32'hF);
     reg_read(CHAIN_BASE + CHAIN_STATUS, data);
-    wait_cycle(last_strobe_cycle + LEAD);
+    wait_cycle(last_strobe_cycle + BURST_LEAD);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(3, 60);
 
     // a table write during a burst
@@ -1061,7 +1062,7 @@ module spc_tb;
     strobe(1);
     strobe(0);
     strobe(1);
-    step(2 * LEAD);
+    step(2 * BURST_LEAD);
     check_read(CONTEXT, 1, 32'h33);
     reg_read(STATUS, data);
     if (data[0] !== 1'b1) begin
@@ -1148,7 +1149,7 @@ module spc_tb;
     boot(4'b0111);
     set_run(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 70);
 
     // chain h sees the strobe h cycles earlier relative to its own samples
@@ -1184,7 +1185,7 @@ module spc_tb;
         fail($sformatf("chain %0d: update_abandoned set by a burst ending 7 samples before its update sample", chain));
       end
     end
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
 
     // a burst that ends just before an update sample abandons the update
     wait_index(0, 50);
@@ -1199,14 +1200,14 @@ module spc_tb;
       end
       reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'hF);
     end
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 61);
 
     // a burst that ends on its update sample finishes the update
     stop_at(0);
     step(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 50);
     pause_quiet();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -1217,7 +1218,7 @@ module spc_tb;
     strobe(2);
     strobe(1);
     strobe(0);
-    step(2 * LEAD);
+    step(2 * BURST_LEAD);
     check_read(CONTEXT, 0, 32'h33);
     reg_read(STATUS, data);
     resume_streams(cycle + 3);
@@ -1226,7 +1227,7 @@ module spc_tb;
     strobe(1);
     step(4);
     strobe(2);
-    step(2 * LEAD);
+    step(2 * BURST_LEAD);
     check_read(CONTEXT, 2, 32'h33);
     reg_read(STATUS, data);
     resume_streams(cycle + 3);
@@ -1251,7 +1252,7 @@ module spc_tb;
     for (int trial = 0; trial < 4; trial++) begin
       strobe(trial % 2);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        start_stream(chain, last_strobe_cycle + LEAD - ((chain + trial) % 2));
+        start_stream(chain, last_strobe_cycle + BURST_LEAD - ((chain + trial) % 2));
       end
       wait_index(0, 62);
       pause_quiet();
@@ -1259,7 +1260,7 @@ module spc_tb;
         reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
         if (data[STATUS_EARLY] !== 1'((chain + trial) % 2)) begin
           fail($sformatf("chain %0d: early_sample %0b with first sample %0d cycles after the strobe",
-                         chain, data[STATUS_EARLY], LEAD - ((chain + trial) % 2)));
+                         chain, data[STATUS_EARLY], BURST_LEAD - ((chain + trial) % 2)));
         end
         reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'hF);
       end
@@ -1272,7 +1273,7 @@ module spc_tb;
     end
     strobe(0);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      start_stream(chain, last_strobe_cycle + 2 * LEAD + chain);
+      start_stream(chain, last_strobe_cycle + 2 * BURST_LEAD + chain);
     end
     wait_index(0, 40);
     pause_quiet();
@@ -1338,7 +1339,7 @@ module spc_tb;
     reg_write(CHAIN_BASE + 'hC00 + CHAIN_CTRL, 32'h0000_0603);
     set_run(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(3, 2700);
     measure_depth(300);
     pause_quiet();
@@ -1368,7 +1369,7 @@ module spc_tb;
     reg_write(CHAIN_BASE + 'h400 + CHAIN_CTRL, 32'h0000_0403);
     set_run(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 400);
     pause_quiet();
     drain();
@@ -1424,7 +1425,7 @@ module spc_tb;
     end
     set_run(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 1500);
     pause_quiet();
     drain();
@@ -1438,6 +1439,86 @@ module spc_tb;
   endtask
 
   // resets in mid-traffic, at their minimum length, in every cycle of an access
+  // Register, table and context accesses at random phases of the sample
+  // period while every chain streams at full rate. A lost basis cycle shows
+  // as a sample that leaves uncancelled, which the model's comparison
+  // catches, and every response is held to the model's rule for the tone count.
+  task automatic midburst_accesses(int rounds);
+    bit [31:0] data;
+    int chain;
+    int tone;
+    int index;
+    for (int round = 0; round < rounds; round++) begin
+      chain = round % CHAINS;
+      tone = (round / CHAINS) % TONES;
+      index = $urandom_range(0, 255);
+
+      // top and chain registers
+      step($urandom_range(0, 9));
+      reg_write(SCRATCH, $urandom);
+      reg_read(SCRATCH, data);
+      reg_read(CONTEXT, data);
+      reg_write(CTRL, 32'h1);
+      step($urandom_range(0, 9));
+      reg_write(CHAIN_BASE + 'h400 * chain + P_INIT, 32'(model.chains[chain].p_init));
+      reg_read(CHAIN_BASE + 'h400 * chain + P_INIT, data);
+      reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_CTRL, {20'h0, 4'(model.chains[chain].forget_m), 6'h0,
+                                                          model.chains[chain].adapt_en,
+                                                          model.chains[chain].cancel_en});
+      reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_CTRL, data);
+
+      // quarter-wave table: writes refused, reads by the tone count's rule
+      step($urandom_range(0, 9));
+      reg_read(WAVE_BASE + 4 * index, data);
+      reg_write(WAVE_BASE + 4 * index, quarter_wave_entry(index));
+      reg_read(WAVE_BASE + 4 * ((index + 128) % 256), data);
+
+      // context table: another context written and read back, the current one refused
+      step($urandom_range(0, 9));
+      write_tone(2, chain, tone, $urandom, $urandom);
+      reg_read(TABLE_BASE + 8 * table_word(2, chain, tone), data);
+      reg_read(TABLE_BASE + 8 * table_word(2, chain, tone) + 4, data);
+      reg_read(TABLE_BASE + 8 * table_word(model.current_context, chain, tone) + 4, data);
+      write_tone(model.current_context, chain, tone, $urandom, $urandom);
+      reg_read(TABLE_BASE + 8 * (TABLE_WINDOW_WORDS - 1), data);
+      midburst_count++;
+    end
+  endtask
+
+  // accesses in mid-burst on context 0, a plan for context 3 written during
+  // that burst, and a burst on context 3
+  task automatic test_midburst();
+    boot(4'b0001);
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 40);
+    midburst_accesses(3 * CHAINS * 2);
+    write_context(3);
+    midburst_accesses(CHAINS * 2);
+    if (!stream_on[0] || !stream_on[3]) begin
+      fail("midburst: a stream stopped during the accesses");
+    end
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+
+    strobe(3);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 40);
+    midburst_accesses(CHAINS * 2);
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+      check_power(chain);
+    end
+    set_run(0);
+    $display("midburst: %0d rounds of accesses during bursts at K = %0d", midburst_count, TONES);
+  endtask
+
   task automatic reset_pulse(bit core, bit configuration);
     int length;
     length = CORE_RESET_CYCLES;
@@ -1501,7 +1582,7 @@ module spc_tb;
     set_run(1);
     stop_streams();
     strobe($urandom % 2);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
   endtask
 
   task automatic test_resets();
@@ -1518,7 +1599,7 @@ module spc_tb;
     boot(4'b0011);
     set_run(1);
     strobe(0);
-    resume_streams(last_strobe_cycle + LEAD);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
     wait_index(0, 40 + $urandom % 60);
 
     // length of one core-target access
@@ -1635,6 +1716,7 @@ module spc_tb;
       "guards": test_guards();
       "ceiling": test_ceiling();
       "resets": test_resets();
+      "midburst": test_midburst();
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain();
@@ -1649,6 +1731,9 @@ module spc_tb;
   end
 
   function automatic void finish_run();
+    $display("apply point u + %0d: %0d updates seen changing exactly there, %0d where u + A - 1 or u + A gives the same output with either weights",
+             APPLY_POINT, u_out0.apply_exact + u_out1.apply_exact + u_out2.apply_exact + u_out3.apply_exact,
+             u_out0.apply_other + u_out1.apply_other + u_out2.apply_other + u_out3.apply_other);
     $display("run %s: %0d cycles, %0d errors", test, cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
