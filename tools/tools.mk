@@ -27,7 +27,7 @@ XCHECK_NETLIST_SIMULATOR = $(POPPY) sim --top xcheck_tb --timescale 1ns/1ps --th
 SCAN_SIMULATOR = $(POPPY) sim --top scan_shift_tb --timescale 1ns/1ps --threads 4 --seed 1 -nospecify -f
 
 # the testbench at RTL, from a file list and the plusargs of one run
-BENCH_SIMULATOR = $(POPPY) sim --top spc_tb --timescale 1ns/1ps --threads 1 --seed 1 -f
+BENCH_SIMULATOR = $(POPPY) sim --top spc_tb --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1 -f
 
 # the same with the assertion modules of tb/reach bound in; a run takes
 # about two threads whatever these options say
