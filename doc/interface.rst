@@ -173,7 +173,8 @@ ignored on writes.
 The context table word of context c, chain H and tone k (k < K) lies at
 ``0x2000 + 8*(c*4K + H*K + k)``, which is ``0x2000 + 8*(c*32 + H*8 + k)`` at K = 8.
 The window ends at 0x23FF up to K = 8 and at 0x24FF at K = 10, and an access above
-it is answered with SLVERR. Offset +0 is F and +4 is S. A write to +0 only
+it is answered with SLVERR. Below K = 8 the words from 16K on are plain storage, which
+the generator never reads and whose writes are always accepted. Offset +0 is F and +4 is S. A write to +0 only
 stages F in one register that all words share, and a write to +4 writes ``{S, staged
 F}`` to the SRAM, so the two halves of a word are written in that order with no other
 +0 write between them. Reads of +0 and +4 return the SRAM's F and S. While ``run`` is
@@ -185,7 +186,7 @@ Quarter-wave entry idx (0 to 255) lies at ``0x2800 + 4*idx`` and holds ``{sin_a,
 in bits 31 to 16 and 15 to 0. A write goes to every table (eight, and four at K = 4),
 and a read returns table 0. While ``run`` is 1, every write is answered with SLVERR
 and not written. At K = 10, where the tables have no free cycle in a burst, a read
-while ``run`` is 1 is also answered with SLVERR and returns 0.
+while ``run`` is 1 at u_basis is also answered with SLVERR and returns 0.
 
 
 AXI4-Lite

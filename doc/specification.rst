@@ -1071,7 +1071,15 @@ run                                 checks
 ``guards``                          negative delta, equal tones, P at its ceiling
 ``ceiling``                         equal tones half a turn apart, off-diagonal P above ceiling
 ``resets``                          each reset alone and both, in mid-traffic and in transfers
+``midburst``                        register, quarter-wave and context table accesses while
+                                    every chain streams at full rate, and every sample still
+                                    cancelled
 =================================== ==========================================================
+
+Every run also checks that each update's new weights are first used at sample u + A and
+prints the number of updates seen changing exactly there. ``make bench-tones`` runs the
+eleven runs above and ``midburst`` at K = 4, 6, 8 and 10. Sign-off runs the eleven at
+K = 8.
 
 Tone plans
 ~~~~~~~~~~
