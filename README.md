@@ -54,7 +54,7 @@ netlist equal to the patched RTL (`make eco1-equiv`, a CI step).
 One item of the project's own stays open:
 
 - `bench-tones`: the RTL works at K = 8 only. At K = 4, 6 and 10 none of the
-  testbench's eleven runs passes at RTL (`make bench-tones`, a CI step that
+  testbench's eleven runs and its `midburst` run passes at RTL (`make bench-tones`, a CI step that
   reports this listed miss), because the lane schedule, the bank map, the
   context table and the units per chain are written for K = 8.
 
@@ -253,8 +253,11 @@ and checks them against the manifest in the integration notes
 `make final-spc_basis`, `make final-spc_top`, `make views`,
 `make flat-timing`, `make budget-table`, `make port-timing`,
 `make budget-after`, `make equiv`, `make scan-shift`, `make check-final`,
-`make picture`, and `make bench-tones`, which runs the testbench at RTL at
-other values of K. `make reach-assertions` runs every run of the testbench
+`make picture`, and `make bench-tones`, which runs the testbench's runs and
+`midburst` at RTL at K = 4, 6, 8 and 10. `make lane-schedule` checks the P bank
+maps and lane schedules of every K in `doc/lane_schedule.rst`, which
+`scripts/lane_schedule.py` generates, and `make check-netlists` compares the
+synthesized netlists at K = 8 with release 1.1's content hashes. `make reach-assertions` runs every run of the testbench
 at RTL with the assertion modules of `tb/reach` bound in, which rule out the
 states in which argued mutant survivors would differ, and
 `make test-reach-assertions` shows each of them failing on a patched copy
