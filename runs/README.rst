@@ -37,6 +37,7 @@ r10    spc_basis   sign-off        +22.7     0          +7.7      0         0   
 r10    spc_top     sign-off        +46.5     0          +7.0      0         0       1,987
 r10    eco1 chain  sign-off        +21.9     0          +7.5      0         0       13,434
 r10    eco1 top    sign-off        +46.5     0          +7.0      0         0       1,987
+r11    eco1 chain  DRC draws       n/a       n/a        n/a       n/a       0       n/a
 =====  ==========  ==============  ========  =========  ========  ========  ======  ==========
 
 ``n/a`` marks a figure that the stage does not give. The top's figures up
@@ -56,4 +57,5 @@ with the stage's own timing and router figures. r10 is the closing
 run of release 1.2, ``make signoff`` from a clean clone at b23da1f, in
 ``r10-release-1.2.rst``: the release's levels on the layout of release 1.1 and the
 ECO eco1 (``eco1 chain`` is spc_chain_eco1, ``eco1 top`` spc_top_eco1), with the
-DRC of sign-off's default draw.
+DRC of sign-off's default draw. r11 ran the ECO chain's DRC under seeds 2 to 4
+and its mutant check with ``patience = 5``, in ``r11-eco1-drc-mutants.rst``.
