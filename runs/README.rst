@@ -57,5 +57,5 @@ with the stage's own timing and router figures. r10 is the closing
 run of release 1.2, ``make signoff`` from a clean clone at b23da1f, in
 ``r10-release-1.2.rst``: the release's levels on the layout of release 1.1 and the
 ECO eco1 (``eco1 chain`` is spc_chain_eco1, ``eco1 top`` spc_top_eco1), with the
-DRC of sign-off's default draw. r11 ran the ECO chain's DRC under seeds 2 to 4
+DRC of sign-off's default draw. r11 ran the ECO chain's DRC under seeds 2 to 5
 and its mutant check with ``patience = 5``, in ``r11-eco1-drc-mutants.rst``.

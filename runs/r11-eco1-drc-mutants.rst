@@ -97,7 +97,10 @@ mutant 27 proof limit   20 CPU s          20 CPU s
 Not run
 -------
 
-Seed 5 of the DRC was not run, since it could not finish within the time given to
-this run. Thirteen of the 38 windows that hold added cells, with 120 of the added
-cells, were in no draw, and no run of the deck over the whole die was made. The other checks of the ECO chain were
+Seed 5 of the DRC ran after the others, with the same command and ``--seed 5``. It
+gave ``PASS drc 3 of 3 items passed, 559 s``, no error and 27,583 stock markers in 11
+rules. Its windows were not counted against the added cells, so the coverage figures
+above are those of the default draw and seeds 2 to 4, in which 13 of the 38 windows
+that hold added cells, with 120 of the added cells, were in no draw. No run of the
+deck over the whole die was made. The other checks of the ECO chain were
 not repeated.
