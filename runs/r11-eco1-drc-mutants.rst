@@ -10,7 +10,7 @@ read. Each sign-off run used 4 threads and a folder of its own, one run at a tim
 On ASAP7 sign-off runs the deck on 44 of the chain's 216 windows of 10 um, and r10
 judged the ECO chain's DRC under the default draw only. The ECO adds 453 cells (387
 copied from the patched synthesis and 66 repair buffers) between the release's
-cells, so draws 2, 3 and 4 were run to cover more of them. The other run repeats the
+cells, so draws 2 to 5 were run to cover more of them. The other run repeats the
 mutant check with ``patience = 5``, on which the pending row
 ``spc_chain_eco1:mutants:all`` rests.
 
