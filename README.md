@@ -49,7 +49,10 @@ layout with itself and the check refused it. This was a fault of the configurati
 not of the sign-off command, and the table and its row are removed. `make
 eco1-top-frozen` still shows that the top cell of the ECO top's merged GDS is the
 release's. Since r10 the equivalence checker has also proved the ECO chain's last
-netlist equal to the patched RTL (`make eco1-equiv`, a CI step).
+netlist equal to the patched RTL (`make eco1-equiv`, a CI step), and run r11 drew
+the ECO chain for DRC under seeds 2 to 5 with no error and repeated its mutant check
+with `patience = 5`, which left mutant 27 undecided as before
+(`runs/r11-eco1-drc-mutants.rst`).
 
 One item of the project's own stays open:
 
