@@ -1438,7 +1438,6 @@ module spc_tb;
     end
   endtask
 
-  // resets in mid-traffic, at their minimum length, in every cycle of an access
   // Register, table and context accesses at random phases of the sample
   // period while every chain streams at full rate. A lost basis cycle shows
   // as a sample that leaves uncancelled, which the model's comparison
@@ -1585,6 +1584,7 @@ module spc_tb;
     resume_streams(last_strobe_cycle + BURST_LEAD);
   endtask
 
+  // resets in mid-traffic, at their minimum length, in every cycle of an access
   task automatic test_resets();
     bit core;
     bit configuration;

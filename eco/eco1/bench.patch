@@ -10,7 +10,7 @@
  
    real period_ns = 0.8138;
    string test = "workload";
-@@ -100,6 +103,19 @@
+@@ -101,6 +104,19 @@
    bit core_in_reset = 0;
    bit core_unsure = 0;
  
@@ -30,7 +30,7 @@
    // clocks: cfg_clk rises with every second clk rising edge
    initial begin
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -423,8 +439,27 @@
+@@ -424,8 +440,27 @@
          driver_idle(chain);
        end
      end
@@ -58,8 +58,8 @@
    // test steps act at a rising edge, so the pin process sees them next
    task automatic step(int count = 1);
      repeat (count) @(posedge clk);
-@@ -1437,6 +1472,306 @@
-     end
+@@ -1584,6 +1619,306 @@
+     resume_streams(last_strobe_cycle + BURST_LEAD);
    endtask
  
 +  // the weight value in use at the model on a pin cycle
@@ -363,12 +363,12 @@
 +  endtask
 +
    // resets in mid-traffic, at their minimum length, in every cycle of an access
-   task automatic reset_pulse(bit core, bit configuration);
-     int length;
-@@ -1635,6 +1970,7 @@
-       "guards": test_guards();
+   task automatic test_resets();
+     bit core;
+@@ -1717,6 +2052,7 @@
        "ceiling": test_ceiling();
        "resets": test_resets();
+       "midburst": test_midburst();
 +      "weight_pairs": test_weight_pairs();
        default: fail($sformatf("unknown test %s", test));
      endcase
