@@ -239,10 +239,15 @@ with a line of counts. A step whose miss `signoff/pending` lists under its
 own key is reported as that miss. It also builds the ECO eco1 and runs its
 read-back case on both RTLs, the proof of its mutant 27, and check_final, scan
 shift, both four-state checks, flat timing and the top's own-layout comparison on
-the ECO's views, each check with its bad input where it has one. From a clean clone
-at commit b548f67, through `.ci/run` with an empty HOME, it passed all 45 steps in
-about 37 minutes at 6 threads, while for its first 20 minutes a release run of sign-off took 4 of the
-machine's 15 cores.
+the ECO's views, each check with its bad input where it has one. It also checks the
+lane schedules of every K, the synthesized netlists at K = 8 against release 1.1's,
+`make bench-tones` (reported as the listed miss `bench-tones`) and the equivalence
+of the ECO chain's last netlist. From a clean clone at commit 1986a41, through
+`.ci/run` with an empty HOME at 6 threads, 38 of its 52 steps passed in about 34
+minutes, with `bench-tones` as its listed miss. The 14 ECO steps failed there,
+because eco1's bench patch no longer applied to the testbench with the midburst run.
+Commit a8e4227 rebased the patch, and those 14 steps then passed when run one after
+another in the same clone at a8e4227.
 
 `make signoff` builds every level to GDS and then the ECO eco1 (ECOs
 included), runs the whole sign-off of `spc_chain_eco1`, `spc_basis`,
