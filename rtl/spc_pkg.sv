@@ -3,6 +3,8 @@ package spc_pkg;
   // sizing
   localparam int TONES = 8;
   localparam int PAIRS = TONES / 2;
+  localparam int PAIR_BITS = PAIRS > 4 ? 3 : (PAIRS > 2 ? 2 : 1);
+  localparam int UNITS = (TONES + 4) / 5;
   localparam int CONTEXTS = 4;
   localparam int CHAINS = 4;
 
@@ -17,8 +19,8 @@ package spc_pkg;
   localparam int CHAIN_LATENCY = 4;
   localparam int CHAIN_TO_PIN = 3;
   localparam int STROBE_TO_SWITCH = 3;
-  localparam int LEAD = 88 + 5 * TONES;
-  localparam int WEIGHT_DELAY = 9;
+  localparam int LEAD = 88 + 5 * TONES + (UNITS == 1 ? 2 : 0);
+  localparam int WEIGHT_DELAY = TONES > 8 ? 10 : 9;
 
   // formats
   localparam int SAMPLE_BITS = 16;

@@ -272,7 +272,7 @@ module spc_top
 
   // basis buses between the chains and the basis generator
   logic [CHAINS-1:0]       basis_valid;
-  logic [CHAINS-1:0][1:0]  basis_pair;
+  logic [CHAINS-1:0][PAIR_BITS-1:0] basis_pair;
   logic [CHAINS-1:0][63:0] basis_data;
   logic [CHAINS-1:0]       basis_advance;
   logic [CHAINS-1:0]       basis_restart;
