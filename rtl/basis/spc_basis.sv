@@ -21,25 +21,25 @@ module spc_basis
   output logic                  ctx_done,
 
   output logic                  basis0_valid,
-  output logic [1:0]            basis0_pair,
+  output logic [PAIR_BITS-1:0]  basis0_pair,
   output logic [63:0]           basis0_data,
   input  logic                  basis0_advance,
   input  logic                  basis0_restart,
 
   output logic                  basis1_valid,
-  output logic [1:0]            basis1_pair,
+  output logic [PAIR_BITS-1:0]  basis1_pair,
   output logic [63:0]           basis1_data,
   input  logic                  basis1_advance,
   input  logic                  basis1_restart,
 
   output logic                  basis2_valid,
-  output logic [1:0]            basis2_pair,
+  output logic [PAIR_BITS-1:0]  basis2_pair,
   output logic [63:0]           basis2_data,
   input  logic                  basis2_advance,
   input  logic                  basis2_restart,
 
   output logic                  basis3_valid,
-  output logic [1:0]            basis3_pair,
+  output logic [PAIR_BITS-1:0]  basis3_pair,
   output logic [63:0]           basis3_data,
   input  logic                  basis3_advance,
   input  logic                  basis3_restart
@@ -63,10 +63,10 @@ module spc_basis
   logic [31:0]               west_wave_rdata;
   logic [31:0]               east_wave_rdata;
   logic [1:0]                west_valid;
-  logic [1:0][1:0]           west_pair;
+  logic [1:0][PAIR_BITS-1:0] west_pair;
   logic [1:0][63:0]          west_data;
   logic [1:0]                east_valid;
-  logic [1:0][1:0]           east_pair;
+  logic [1:0][PAIR_BITS-1:0] east_pair;
   logic [1:0][63:0]          east_data;
 
   // reset port register, fanned out from here

@@ -1,47 +1,49 @@
-module spc_basis_chain #(
+module spc_basis_chain
+  import spc_pkg::*;
+#(
   parameter bit READ_BACK = 1'b0
 ) (
-  input  logic        clk,
-  input  logic        reset_n,
-  input  logic        scan_en,
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 scan_en,
 
-  input  logic        switch_now,
-  input  logic        table_loaded,
-  input  logic [63:0] table_data,
-  input  logic [1:0]  ring_load,
+  input  logic                 switch_now,
+  input  logic                 table_loaded,
+  input  logic [63:0]          table_data,
+  input  logic [1:0]           ring_load,
 
-  input  logic        wave_write,
-  input  logic        wave_read,
-  input  logic [7:0]  wave_index,
-  input  logic [31:0] wave_wdata,
-  output logic [31:0] wave_rdata,
+  input  logic                 wave_write,
+  input  logic                 wave_read,
+  input  logic [7:0]           wave_index,
+  input  logic [31:0]          wave_wdata,
+  output logic [31:0]          wave_rdata,
 
-  output logic        basis_valid,
-  output logic [1:0]  basis_pair,
-  output logic [63:0] basis_data,
-  input  logic        basis_advance,
-  input  logic        basis_restart
+  output logic                 basis_valid,
+  output logic [PAIR_BITS-1:0] basis_pair,
+  output logic [63:0]          basis_data,
+  input  logic                 basis_advance,
+  input  logic                 basis_restart
 );
 
   // stages from issue to the port register
   localparam int DEPTH = 5;
 
-  logic                  stall;
-  logic                  issue;
-  logic [1:0]            pair;
-  logic [19:0]           even_phase;
-  logic [19:0]           odd_phase;
-  logic [31:0]           even_word;
-  logic [31:0]           odd_word;
-  logic [15:0]           even_real;
-  logic [15:0]           even_imag;
-  logic [15:0]           odd_real;
-  logic [15:0]           odd_imag;
-  logic [DEPTH-1:0]      beat_valid;
-  logic [DEPTH-1:0][1:0] beat_pair;
-  logic                  valid_q;
-  logic [1:0]            pair_q;
-  logic [63:0]           data_q;
+  logic                            stall;
+  logic                            issue;
+  logic [PAIR_BITS-1:0]            pair;
+  logic [19:0]                     even_phase;
+  logic [19:0]                     odd_phase;
+  logic [31:0]                     even_word;
+  logic [31:0]                     odd_word;
+  logic [15:0]                     even_real;
+  logic [15:0]                     even_imag;
+  logic [15:0]                     odd_real;
+  logic [15:0]                     odd_imag;
+  logic [DEPTH-1:0]                beat_valid;
+  logic [DEPTH-1:0][PAIR_BITS-1:0] beat_pair;
+  logic                            valid_q;
+  logic [PAIR_BITS-1:0]            pair_q;
+  logic [63:0]                     data_q;
 
   // a table write takes one cycle from every chain, a read only from chain 0
   assign stall = wave_write | (READ_BACK & wave_read);

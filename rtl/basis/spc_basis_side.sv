@@ -1,26 +1,28 @@
-module spc_basis_side #(
+module spc_basis_side
+  import spc_pkg::*;
+#(
   parameter bit READ_BACK = 1'b0
 ) (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             scan_en,
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
 
-  input  logic             switch_now,
-  input  logic             table_loaded,
-  input  logic [63:0]      table_data,
-  input  logic [3:0]       ring_load,
+  input  logic                      switch_now,
+  input  logic                      table_loaded,
+  input  logic [63:0]               table_data,
+  input  logic [3:0]                ring_load,
 
-  input  logic             wave_write,
-  input  logic             wave_read,
-  input  logic [7:0]       wave_index,
-  input  logic [31:0]      wave_wdata,
-  output logic [31:0]      wave_rdata,
+  input  logic                      wave_write,
+  input  logic                      wave_read,
+  input  logic [7:0]                wave_index,
+  input  logic [31:0]               wave_wdata,
+  output logic [31:0]               wave_rdata,
 
-  output logic [1:0]       basis_valid,
-  output logic [1:0][1:0]  basis_pair,
-  output logic [1:0][63:0] basis_data,
-  input  logic [1:0]       basis_advance,
-  input  logic [1:0]       basis_restart
+  output logic [1:0]                basis_valid,
+  output logic [1:0][PAIR_BITS-1:0] basis_pair,
+  output logic [1:0][63:0]          basis_data,
+  input  logic [1:0]                basis_advance,
+  input  logic [1:0]                basis_restart
 );
 
   logic [31:0] lower_wave_rdata;

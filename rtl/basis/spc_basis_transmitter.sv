@@ -1,30 +1,30 @@
 module spc_basis_transmitter
   import spc_pkg::*;
 (
-  input  logic       clk,
-  input  logic       reset_n,
+  input  logic                 clk,
+  input  logic                 reset_n,
 
-  input  logic       switch_now,
-  input  logic       table_loaded,
-  input  logic       stall,
+  input  logic                 switch_now,
+  input  logic                 table_loaded,
+  input  logic                 stall,
 
-  input  logic       basis_advance,
-  input  logic       basis_restart,
+  input  logic                 basis_advance,
+  input  logic                 basis_restart,
 
-  output logic       issue,
-  output logic [1:0] pair
+  output logic                 issue,
+  output logic [PAIR_BITS-1:0] pair
 );
 
   // sets that may be sent ahead after a restart
   localparam logic [1:0] CREDITS = 2'd3;
 
-  logic       advance_q;
-  logic       restart_q;
-  logic       sending;
-  logic       restart_seen;
-  logic [1:0] credits;
-  logic [1:0] pair_q;
-  logic       set_start;
+  logic                 advance_q;
+  logic                 restart_q;
+  logic                 sending;
+  logic                 restart_seen;
+  logic [1:0]           credits;
+  logic [PAIR_BITS-1:0] pair_q;
+  logic                 set_start;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -34,8 +34,8 @@ module spc_basis_transmitter
 
   // a set, once started, goes out beat after beat unless a table access
   // or a switch takes the cycle
-  assign issue = sending & !stall & !switch_now & ((pair_q != 2'd0) | (credits != 2'd0));
-  assign set_start = issue & (pair_q == 2'd0);
+  assign issue = sending & !stall & !switch_now & ((pair_q != '0) | (credits != 2'd0));
+  assign set_start = issue & (pair_q == '0);
 
   // stop at the switch; restart when the table is loaded and the chain has
   // flushed, with advances ignored until then
@@ -61,7 +61,7 @@ module spc_basis_transmitter
         credits <= credits - 1'b1;
       end
       if (issue) begin
-        pair_q <= (pair_q == 2'(PAIRS - 1)) ? '0 : pair_q + 1'b1;
+        pair_q <= (pair_q == PAIR_BITS'(PAIRS - 1)) ? '0 : pair_q + 1'b1;
       end
     end
   end
