@@ -45,11 +45,14 @@ module spc_basis
   input  logic                  basis3_restart
 );
 
+  // one macro of 128 words, two at K = 10
+  localparam int INDEX_BITS = CONTEXTS * CHAINS * TONES > 128 ? 8 : 7;
+
   logic                      reset_n;
   logic [1:0]                current_context;
   logic                      context_access;
   logic                      context_write;
-  logic [6:0]                context_index;
+  logic [INDEX_BITS-1:0]     context_index;
   logic [63:0]               context_wdata;
   logic [63:0]               table_data;
   logic                      switch_now;

@@ -1,29 +1,41 @@
-module spc_basis_config (
-  input  logic        clk,
-  input  logic        reset_n,
+module spc_basis_config
+  import spc_pkg::*;
+#(
+  // one macro of 128 words, two at K = 10
+  localparam int INDEX_BITS = CONTEXTS * CHAINS * TONES > 128 ? 8 : 7
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
 
-  input  logic        cfg_req,
-  input  logic        cfg_we,
-  input  logic [11:0] cfg_addr,
-  input  logic [31:0] cfg_wdata,
-  output logic        cfg_ack,
-  output logic        cfg_err,
-  output logic [31:0] cfg_rdata,
-  input  logic        run,
+  input  logic                  cfg_req,
+  input  logic                  cfg_we,
+  input  logic [11:0]           cfg_addr,
+  input  logic [31:0]           cfg_wdata,
+  output logic                  cfg_ack,
+  output logic                  cfg_err,
+  output logic [31:0]           cfg_rdata,
+  input  logic                  run,
 
-  input  logic [1:0]  current_context,
-  output logic        context_access,
-  output logic        context_write,
-  output logic [6:0]  context_index,
-  output logic [63:0] context_wdata,
-  input  logic [63:0] context_rdata,
+  input  logic [1:0]            current_context,
+  output logic                  context_access,
+  output logic                  context_write,
+  output logic [INDEX_BITS-1:0] context_index,
+  output logic [63:0]           context_wdata,
+  input  logic [63:0]           context_rdata,
 
-  output logic        wave_write,
-  output logic        wave_read,
-  output logic [7:0]  wave_index,
-  output logic [31:0] wave_wdata,
-  input  logic [31:0] wave_rdata
+  output logic                  wave_write,
+  output logic                  wave_read,
+  output logic [7:0]            wave_index,
+  output logic [31:0]           wave_wdata,
+  input  logic [31:0]           wave_rdata
 );
+
+  // the window holds 128 words, and 160 at K = 10
+  localparam int WINDOW_WORDS = CONTEXTS * CHAINS * TONES > 128 ? CONTEXTS * CHAINS * TONES : 128;
+
+  // At K = 10 the units are busy in every cycle of a burst, so a table read
+  // is refused while run is 1 instead of taking a cycle from them.
+  localparam bit SPARE_BEAT = PAIRS < 5;
 
   logic        request_q;
   logic        write_q;
@@ -64,18 +76,18 @@ module spc_basis_config (
 
   // decode
   assign request = request_q & reset_n;
-  assign context_hit = address_q[11:10] == 2'b00;
+  assign context_hit = address_q[11:3] < 9'(WINDOW_WORDS);
   assign wave_hit = address_q[11:10] == 2'b10;
   assign upper_half = address_q[2];
-  assign context_locked = run_q & (address_q[9:8] == current_context);
+  assign context_locked = run_q & (context_index / (CHAINS * TONES) == current_context);
 
   assign refused = request & ((context_hit & write_q & context_locked)
-                              | (wave_hit & write_q & run_q)
+                              | (wave_hit & (write_q | !SPARE_BEAT) & run_q)
                               | !(context_hit | wave_hit));
   assign stage = request & context_hit & write_q & !upper_half & !context_locked;
   assign context_read = request & context_hit & !write_q;
   assign wave_write_start = request & wave_hit & write_q & !run_q;
-  assign wave_read_start = request & wave_hit & !write_q;
+  assign wave_read_start = request & wave_hit & !write_q & (SPARE_BEAT | !run_q);
 
   // writes and refusals are answered at once, reads when the data is back
   assign answer_now = request & write_q | refused;
@@ -84,7 +96,7 @@ module spc_basis_config (
   assign context_access = context_read
                           | (request & context_hit & write_q & upper_half & !context_locked);
   assign context_write = write_q;
-  assign context_index = address_q[9:3];
+  assign context_index = address_q[INDEX_BITS+2:3];
   assign context_wdata = {wdata_q, staged_frequency};
 
   // frequency half of the next start phase write

@@ -1,52 +1,59 @@
 module spc_basis_context
   import spc_pkg::*;
-(
-  input  logic                clk,
-  input  logic                reset_n,
+#(
+  // one macro of 128 words, two at K = 10
+  localparam int INDEX_BITS = CONTEXTS * CHAINS * TONES > 128 ? 8 : 7
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
 
-  input  logic                ctx_switch,
-  input  logic [1:0]          ctx_id,
-  output logic                ctx_done,
-  output logic [1:0]          current_context,
+  input  logic                  ctx_switch,
+  input  logic [1:0]            ctx_id,
+  output logic                  ctx_done,
+  output logic [1:0]            current_context,
 
-  input  logic                context_access,
-  input  logic                context_write,
-  input  logic [6:0]          context_index,
-  input  logic [63:0]         context_wdata,
-  output logic [63:0]         table_data,
+  input  logic                  context_access,
+  input  logic                  context_write,
+  input  logic [INDEX_BITS-1:0] context_index,
+  input  logic [63:0]           context_wdata,
+  output logic [63:0]           table_data,
 
-  output logic                switch_now,
-  output logic                table_loaded,
-  output logic [2*CHAINS-1:0] ring_load
+  output logic                  switch_now,
+  output logic                  table_loaded,
+  output logic [2*CHAINS-1:0]   ring_load
 );
 
-  // one word per chain and tone, address {context, chain, tone}
+  // one word per chain and tone, address c*4K + h*K + k
   localparam int WORDS = CHAINS * TONES;
   localparam int WORD_BITS = $clog2(WORDS);
-  localparam int TONE_BITS = $clog2(TONES);
 
-  logic                 switch_q;
-  logic [1:0]           switch_context_q;
-  logic [1:0]           context_q;
-  logic                 reload_active;
-  logic [WORD_BITS-1:0] reload_word;
-  logic                 reload_read;
-  logic                 ram_enable_q;
-  logic                 ram_write_q;
-  logic [6:0]           ram_index_q;
-  logic [63:0]          ram_wdata_q;
-  logic [63:0]          ram_rdata;
-  logic [63:0]          table_data_q;
-  logic                 read_valid_q;
-  logic                 read_last_q;
-  logic [2:0]           read_ring_q;
-  logic                 data_valid_q;
-  logic                 data_last_q;
-  logic [2:0]           data_ring_q;
-  logic [2*CHAINS-1:0]  ring_load_q;
-  logic                 load_last_q;
-  logic                 loaded_q;
-  logic                 done_q;
+  // words 128 to 159 of K = 10 sit in a second macro
+  localparam bit UPPER_MACRO = INDEX_BITS > 7;
+
+  logic                  switch_q;
+  logic [1:0]            switch_context_q;
+  logic [1:0]            context_q;
+  logic                  reload_active;
+  logic [WORD_BITS-1:0]  reload_word;
+  logic                  reload_read;
+  logic                  ram_enable_q;
+  logic                  ram_write_q;
+  logic [INDEX_BITS-1:0] ram_index_q;
+  logic [63:0]           ram_wdata_q;
+  logic [63:0]           ram_rdata;
+  logic [63:0]           upper_rdata;
+  logic                  read_upper_q;
+  logic [63:0]           table_data_q;
+  logic                  read_valid_q;
+  logic                  read_last_q;
+  logic [2:0]            read_ring_q;
+  logic                  data_valid_q;
+  logic                  data_last_q;
+  logic [2:0]            data_ring_q;
+  logic [2*CHAINS-1:0]   ring_load_q;
+  logic                  load_last_q;
+  logic                  loaded_q;
+  logic                  done_q;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -88,21 +95,39 @@ module spc_basis_context
   end
 
   always_ff @(posedge clk) begin
-    ram_index_q <= context_access ? context_index : {context_q, reload_word};
+    ram_index_q <= context_access ? context_index
+                                  : INDEX_BITS'(context_q * WORDS) + INDEX_BITS'(reload_word);
     ram_wdata_q <= context_wdata;
   end
 
   spc_ctx_ram u_table (
     .clk    (clk),
-    .enable (ram_enable_q),
+    .enable (UPPER_MACRO ? ram_enable_q & !ram_index_q[INDEX_BITS-1] : ram_enable_q),
     .write  (ram_write_q),
-    .addr   (ram_index_q),
+    .addr   (ram_index_q[6:0]),
     .wdata  (ram_wdata_q),
     .rdata  (ram_rdata)
   );
 
+  // Below K = 10 this macro is never enabled and nothing reads it, so
+  // synthesis removes it.
+  spc_ctx_ram u_upper_table (
+    .clk    (clk),
+    .enable (UPPER_MACRO & ram_enable_q & ram_index_q[INDEX_BITS-1]),
+    .write  (ram_write_q),
+    .addr   (ram_index_q[6:0]),
+    .wdata  (ram_wdata_q),
+    .rdata  (upper_rdata)
+  );
+
   always_ff @(posedge clk) begin
-    table_data_q <= ram_rdata;
+    if (ram_enable_q) begin
+      read_upper_q <= ram_index_q[INDEX_BITS-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_data_q <= (UPPER_MACRO & read_upper_q) ? upper_rdata : ram_rdata;
   end
 
   assign table_data = table_data_q;
@@ -122,9 +147,9 @@ module spc_basis_context
     end
   end
 
-  // ring of chain h, tone k: 2h + k[0]
+  // ring of chain h, tone k: 2h + k[0], or 2h where one unit makes every tone
   always_ff @(posedge clk) begin
-    read_ring_q <= {reload_word[WORD_BITS-1:TONE_BITS], reload_word[0]};
+    read_ring_q <= {2'(reload_word / TONES), UNITS == 1 ? 1'b0 : reload_word[0]};
     read_last_q <= reload_word == WORD_BITS'(WORDS - 1);
     data_ring_q <= read_ring_q;
     data_last_q <= read_last_q;
