@@ -28,8 +28,15 @@ module spc_basis_chain
   // stages from issue to the port register
   localparam int DEPTH = 5;
 
+  // At K = 4 the even unit takes the odd ring's tones in every second lookup.
+  // The odd unit's table and amplitude stages get no lookup, access or reader,
+  // so synthesis removes them, and keeping them in the text keeps the instance
+  // names of K = 8.
+  localparam bit ONE_UNIT = UNITS == 1;
+
   logic                            stall;
   logic                            issue;
+  logic                            beat;
   logic [PAIR_BITS-1:0]            pair;
   logic [19:0]                     even_phase;
   logic [19:0]                     odd_phase;
@@ -40,6 +47,9 @@ module spc_basis_chain
   logic [15:0]                     odd_real;
   logic [15:0]                     odd_imag;
   logic [DEPTH-1:0]                beat_valid;
+  logic [DEPTH-1:0]                first_valid;
+  logic [15:0]                     first_real;
+  logic [15:0]                     first_imag;
   logic [DEPTH-1:0][PAIR_BITS-1:0] beat_pair;
   logic                            valid_q;
   logic [PAIR_BITS-1:0]            pair_q;
@@ -57,6 +67,7 @@ module spc_basis_chain
     .basis_advance (basis_advance),
     .basis_restart (basis_restart),
     .issue         (issue),
+    .beat          (beat),
     .pair          (pair)
   );
 
@@ -64,7 +75,7 @@ module spc_basis_chain
   spc_basis_phase_ring u_even_ring (
     .clk       (clk),
     .scan_en   (scan_en),
-    .advance   (issue),
+    .advance   (ONE_UNIT ? issue & !beat : issue),
     .load      (ring_load[0]),
     .load_data (table_data),
     .phase     (even_phase)
@@ -74,7 +85,7 @@ module spc_basis_chain
     .clk         (clk),
     .reset_n     (reset_n),
     .issue       (issue),
-    .phase_index (even_phase[17:10]),
+    .phase_index (ONE_UNIT & beat ? odd_phase[17:10] : even_phase[17:10]),
     .access      (stall),
     .write       (wave_write),
     .index       (wave_index),
@@ -84,8 +95,8 @@ module spc_basis_chain
 
   spc_basis_amplitude u_even_amplitude (
     .clk       (clk),
-    .quadrant  (even_phase[19:18]),
-    .fraction  (even_phase[9:0]),
+    .quadrant  (ONE_UNIT & beat ? odd_phase[19:18] : even_phase[19:18]),
+    .fraction  (ONE_UNIT & beat ? odd_phase[9:0] : even_phase[9:0]),
     .word      (even_word),
     .real_part (even_real),
     .imag_part (even_imag)
@@ -95,7 +106,7 @@ module spc_basis_chain
   spc_basis_phase_ring u_odd_ring (
     .clk       (clk),
     .scan_en   (scan_en),
-    .advance   (issue),
+    .advance   (ONE_UNIT ? beat : issue),
     .load      (ring_load[1]),
     .load_data (table_data),
     .phase     (odd_phase)
@@ -104,10 +115,10 @@ module spc_basis_chain
   spc_basis_wave_table u_odd_table (
     .clk         (clk),
     .reset_n     (reset_n),
-    .issue       (issue),
+    .issue       (ONE_UNIT ? 1'b0 : issue),
     .phase_index (odd_phase[17:10]),
-    .access      (wave_write),
-    .write       (wave_write),
+    .access      (ONE_UNIT ? 1'b0 : wave_write),
+    .write       (ONE_UNIT ? 1'b0 : wave_write),
     .index       (wave_index),
     .wdata       (wave_wdata),
     .word        (odd_word)
@@ -124,12 +135,14 @@ module spc_basis_chain
 
   assign wave_rdata = READ_BACK ? even_word : '0;
 
-  // beat tags beside the data
+  // beat tags beside the data, and with one unit the tags of first tones
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat_valid <= '0;
+      first_valid <= '0;
     end else begin
-      beat_valid <= {beat_valid[DEPTH-2:0], issue};
+      beat_valid <= {beat_valid[DEPTH-2:0], beat};
+      first_valid <= {first_valid[DEPTH-2:0], issue & !beat};
     end
   end
 
@@ -146,10 +159,22 @@ module spc_basis_chain
     end
   end
 
+  // first tone of the beat, held until its second
+  always_ff @(posedge clk) begin
+    if (first_valid[DEPTH-1]) begin
+      first_real <= even_real;
+      first_imag <= even_imag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (beat_valid[DEPTH-1]) begin
       pair_q <= beat_pair[DEPTH-1];
-      data_q <= {odd_imag, odd_real, even_imag, even_real};
+      if (ONE_UNIT) begin
+        data_q <= {even_imag, even_real, first_imag, first_real};
+      end else begin
+        data_q <= {odd_imag, odd_real, even_imag, even_real};
+      end
     end
   end
 

@@ -147,9 +147,9 @@ module spc_basis_context
     end
   end
 
-  // ring of chain h, tone k: 2h + k[0], or 2h where one unit makes every tone
+  // ring of chain h, tone k: 2h + k[0]
   always_ff @(posedge clk) begin
-    read_ring_q <= {2'(reload_word / TONES), UNITS == 1 ? 1'b0 : reload_word[0]};
+    read_ring_q <= {2'(reload_word / TONES), reload_word[0]};
     read_last_q <= reload_word == WORD_BITS'(WORDS - 1);
     data_ring_q <= read_ring_q;
     data_last_q <= read_last_q;

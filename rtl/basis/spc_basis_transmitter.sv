@@ -12,11 +12,15 @@ module spc_basis_transmitter
   input  logic                 basis_restart,
 
   output logic                 issue,
+  output logic                 beat,
   output logic [PAIR_BITS-1:0] pair
 );
 
   // sets that may be sent ahead after a restart
   localparam logic [1:0] CREDITS = 2'd3;
+
+  // one unit makes both tones of a pair, one a cycle
+  localparam bit ONE_UNIT = UNITS == 1;
 
   logic                 advance_q;
   logic                 restart_q;
@@ -24,6 +28,7 @@ module spc_basis_transmitter
   logic                 restart_seen;
   logic [1:0]           credits;
   logic [PAIR_BITS-1:0] pair_q;
+  logic                 half_q;
   logic                 set_start;
 
   // port registers
@@ -33,9 +38,11 @@ module spc_basis_transmitter
   end
 
   // a set, once started, goes out beat after beat unless a table access
-  // or a switch takes the cycle
-  assign issue = sending & !stall & !switch_now & ((pair_q != '0) | (credits != 2'd0));
-  assign set_start = issue & (pair_q == '0);
+  // or a switch takes the cycle; one unit looks up a beat's tones in turn
+  assign issue = sending & !stall & !switch_now
+                 & ((pair_q != '0) | (ONE_UNIT & half_q) | (credits != 2'd0));
+  assign beat = issue & (!ONE_UNIT | half_q);
+  assign set_start = issue & (pair_q == '0) & !(ONE_UNIT & half_q);
 
   // stop at the switch; restart when the table is loaded and the chain has
   // flushed, with advances ignored until then
@@ -45,6 +52,7 @@ module spc_basis_transmitter
       restart_seen <= 1'b0;
       credits <= '0;
       pair_q <= '0;
+      half_q <= 1'b0;
     end else if (!sending) begin
       if (restart_q) begin
         restart_seen <= 1'b1;
@@ -60,8 +68,11 @@ module spc_basis_transmitter
       if (set_start & !advance_q) begin
         credits <= credits - 1'b1;
       end
-      if (issue) begin
+      if (beat) begin
         pair_q <= (pair_q == PAIR_BITS'(PAIRS - 1)) ? '0 : pair_q + 1'b1;
+      end
+      if (ONE_UNIT & issue) begin
+        half_q <= !half_q;
       end
     end
   end
