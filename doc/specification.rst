@@ -547,6 +547,11 @@ two cycles, the beats of a set come every other cycle, and set 0 reaches the cha
 cycles later than with two units. The update schedule (15 or 16 samples, at most 80
 cycles) does not depend on K.
 
+At K = 4 the first unit of a chain takes the even and the odd tones' accumulators in
+turn. The second unit's table and amplitude stages stay in the RTL without inputs or
+readers, and synthesis removes them with their table, which keeps the instance names
+of K = 8. Below K = 10 the second context table macro is removed in the same way.
+
 Bank map and lane schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -626,9 +631,15 @@ that restarts the generator, so a cycle lost then delays no cancelled sample.
 Status at K other than 8
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL implements these rules at K = 8. Its lane schedule, bank map and WEIGHT_k
-decode are written for four lanes, its context table has one macro and its generator
-two units per chain, so at K = 4, 6 and 10 no testbench run passes (Function).
+The chain partition implements these rules at K = 8. Its lane schedule, bank map and
+WEIGHT_k decode are written for four lanes, so at K = 4, 6 and 10 no testbench run
+passes (Function).
+
+The basis generator follows them at every K: the pair field of PAIR_BITS, the context
+table map with its second macro at K = 10, one unit per chain at K = 4 and the refused
+quarter-wave read at K = 10. The address decode of ``spc_top`` still ends the context
+table window at 0x23FF, so at K = 10 an access to words 128 to 159 (0x2400 to 0x24FF)
+is answered with DECERR before it reaches ``u_basis``.
 
 
 Memories
