@@ -34,6 +34,9 @@ package spc_pkg;
   localparam int WEIGHT_WORDS = CONTEXTS * BANK_SLOTS;
   localparam int BANK_WORDS = WEIGHT_WORDS + 2 * CONTEXTS;
   localparam int PX_STEPS = TONES * TONES / PAIRS;
+  localparam int ROW_BITS = $clog2(TONES);
+  localparam int SLOT_BITS = $clog2(BANK_SLOTS);
+  localparam int STEP_BITS = $clog2(PX_STEPS);
 
   // operations on the mac lanes
   localparam logic [2:0] OP_PX = 3'd0;

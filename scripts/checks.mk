@@ -114,13 +114,20 @@ lane-schedule:
 	cmp doc/lane_schedule.rst $(CHECKS)/lane_schedule/lane_schedule.rst \
 	  || { echo "doc/lane_schedule.rst is out of date: scripts/lane_schedule.py --write doc/lane_schedule.rst"; exit 1; }
 
-# a K = 6 schedule with two lanes on row 5 in step 9, which must fail
+# a K = 6 schedule with two lanes on row 5 in step 9, and an RTL table at
+# K = 6 with a step read twice, which must fail
 test-lane-schedule:
 	@mkdir -p $(CHECKS)/lane_schedule
 	if python3 scripts/lane_schedule.py --check --tones 6 --schedule tests/cases/lane_schedule/bad_k6.txt \
 	  > $(CHECKS)/lane_schedule/bad_k6.log 2>&1; \
 	then echo "the lane schedule check passed two lanes on one row"; exit 1; fi
 	grep -x 'LANES FAIL K=6: step 9: lanes 1 and 2 on row 5' $(CHECKS)/lane_schedule/bad_k6.log
+	sed '/begin : g_six/,/begin : g_ten/s/4.d4: begin/4'"'"'d4: begin\n          step_slot = '"'"'{3'"'"'d0, 3'"'"'d0, 3'"'"'d0};/' \
+	  rtl/chain/spc_chain_schedule.sv > $(CHECKS)/lane_schedule/bad_rtl.sv
+	if python3 scripts/lane_schedule.py --check --tones 6 --rtl $(CHECKS)/lane_schedule/bad_rtl.sv \
+	  > $(CHECKS)/lane_schedule/bad_rtl.log 2>&1; \
+	then echo "the lane schedule check passed a wrong RTL table"; exit 1; fi
+	grep -x "LANES FAIL K=6: the RTL's P times x table differs from the schedule" $(CHECKS)/lane_schedule/bad_rtl.log
 
 .PHONY: FORCE
 FORCE:

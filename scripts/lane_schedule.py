@@ -157,6 +157,36 @@ def specification_section():
     return text[start:end]
 
 
+# the RTL's tables for one K, in its block of the schedule module
+def rtl_tables(tones, banks, schedule):
+    failures = []
+    names = {4: "four", 6: "six", 8: "eight", 10: "ten"}
+    rtl = open(SCHEDULE_RTL).read()
+    block = re.search(r"if \(TONES == %d\) begin : g_%s\n(.*?)\n  end\n" % (tones, names[tones]), rtl, re.S)
+    if not block:
+        return [f"the RTL has no table block for K = {tones}"]
+    rtl = block.group(1)
+    steps = re.findall(r"\d+'d(\d+): begin\s+step_slot = '\{(.*?)\};\s+step_row = '\{(.*?)\};"
+                       r"\s+step_column = '\{(.*?)\};", rtl)
+    rtl_schedule = [list(zip(numbers(row), numbers(column), numbers(slot))) for _, slot, row, column in steps]
+    if [int(step) for step, *_ in steps] != list(range(len(steps))) or rtl_schedule != schedule:
+        failures.append("the RTL's P times x table differs from the schedule")
+    pairs = re.findall(r"\d+'d(\d+): step_pair = \d+'d(\d+);", rtl)
+    last = re.findall(r"default: step_pair = \d+'d(\d+);", rtl)
+    wanted = [(step, step) for step in range(tones // 2 - 1)]
+    if [(int(step), int(pair)) for step, pair in pairs] != wanted or last != [str(tones // 2 - 1)]:
+        failures.append("the RTL's pair table does not follow step s < K/2 to pair s")
+    slots = re.findall(r"\d+'d(\d+): begin\s+entry_row = '\{(.*?)\};\s+entry_column = '\{(.*?)\};", rtl)
+    rtl_banks = [[] for _ in banks]
+    for _, rows, columns in slots:
+        for bank, entry in enumerate(zip(numbers(rows), numbers(columns))):
+            if bank < len(banks):
+                rtl_banks[bank].append(entry)
+    if rtl_banks != banks:
+        failures.append("the RTL's bank slot table differs from the bank rule")
+    return failures
+
+
 # the K = 8 tables of the specification and the RTL, against the bank rule
 # and each other
 def laid_out(banks):
@@ -169,19 +199,7 @@ def laid_out(banks):
     if table != banks:
         failures.append("the specification's bank table differs from the bank rule")
 
-    rtl = open(SCHEDULE_RTL).read()
-    steps = re.findall(r"4'd(\d+): begin\s+step_slot = '\{(.*?)\};\s+step_row = '\{(.*?)\};"
-                       r"\s+step_column = '\{(.*?)\};", rtl)
-    rtl_schedule = [list(zip(numbers(row), numbers(column), numbers(slot))) for _, slot, row, column in steps]
-    if rtl_schedule != schedule:
-        failures.append("the RTL's P times x table differs from the specification's")
-    slots = re.findall(r"4'd(\d+): begin\s+entry_row = '\{(.*?)\};\s+entry_column = '\{(.*?)\};", rtl)
-    rtl_banks = [[] for _ in banks]
-    for _, rows, columns in slots:
-        for bank, entry in enumerate(zip(numbers(rows), numbers(columns))):
-            rtl_banks[bank].append(entry)
-    if rtl_banks != banks:
-        failures.append("the RTL's bank slot table differs from the bank rule")
+    failures += rtl_tables(8, banks, schedule)
     return schedule, failures
 
 
@@ -219,9 +237,9 @@ def document(parts):
         "and is not edited by hand. It gives the P bank map and the P times x lane schedule of a chain "
         "at every even K from 4 to 10, built by the bank rule and the schedule conditions of "
         "*polybasite-spc specification*, section \"MAC lanes and P banks\". The schedule at K = 8 is "
-        "the one laid out, read from that section and checked against the RTL. The others were found "
-        "by a search in a fixed order, so they repeat exactly. ``make lane-schedule`` checks every "
-        "table below against those conditions.")
+        "the one laid out, read from that section. The others were found by a search in a fixed order, "
+        "so they repeat exactly. ``make lane-schedule`` checks every table below against those "
+        "conditions and against the tables of the RTL's schedule module.")
     notation = ("Slot s of context c is bank word (K + 1)c + s, and the schedules use the notation "
                 "of the specification.")
     head = [title, "=" * len(title), "", textwrap.fill(introduction, 88), "", textwrap.fill(notation, 88), "", ""]
@@ -229,12 +247,15 @@ def document(parts):
 
 
 def main():
+    global SCHEDULE_RTL
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--write")
     parser.add_argument("--tones", type=int, action="append")
     parser.add_argument("--schedule")
+    parser.add_argument("--rtl", default=SCHEDULE_RTL)
     args = parser.parse_args()
+    SCHEDULE_RTL = args.rtl
     if args.schedule and (not args.tones or len(args.tones) != 1):
         parser.error("--schedule needs exactly one --tones")
 
@@ -263,6 +284,8 @@ def main():
             schedule = search(tones, banks)
             source = "The schedule was found by the search."
             origin = "search"
+            if schedule is not None:
+                failures += rtl_tables(tones, banks, schedule)
         seconds = time.perf_counter() - start
         if schedule is None:
             failures.append("no schedule found")

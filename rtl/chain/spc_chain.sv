@@ -15,7 +15,7 @@ module spc_chain
   output logic [15:0]           out_q,
 
   input  logic                  basis_valid,
-  input  logic [1:0]            basis_pair,
+  input  logic [PAIR_BITS-1:0]  basis_pair,
   input  logic [63:0]           basis_data,
   output logic                  basis_advance,
   output logic                  basis_restart,
@@ -44,7 +44,7 @@ module spc_chain
   logic [15:0] sample_i;
   logic [15:0] sample_q;
   logic        beat_valid;
-  logic [1:0]  beat_pair;
+  logic [PAIR_BITS-1:0] beat_pair;
   logic [63:0] beat_data;
   logic        request;
   logic        request_write;
@@ -144,8 +144,8 @@ module spc_chain
   logic [5:0]  control_read_address;
   logic        control_write;
   logic [5:0]  control_write_address;
-  logic [47:0] control_write_data [4];
-  logic [47:0] bank_read_data [4];
+  logic [47:0] control_write_data [PAIRS];
+  logic [47:0] bank_read_data [PAIRS];
   logic [47:0] weight_in_use [TONES];
   logic [47:0] weight_next [TONES];
   logic        next_pending;
@@ -213,7 +213,7 @@ module spc_chain
   logic        set_ready;
   logic [1:0]  set_slot;
   logic [1:0]  read_slot;
-  logic [1:0]  read_pair;
+  logic [PAIR_BITS-1:0] read_pair;
   logic [63:0] read_data;
   logic [15:0] samples_arrived;
   logic [15:0] samples_passed;
@@ -318,11 +318,11 @@ module spc_chain
   );
 
   // rls engine and its p banks
-  logic [3:0]  engine_read;
-  logic [5:0]  engine_read_address [4];
-  logic [3:0]  engine_write;
-  logic [5:0]  engine_write_address [4];
-  logic [47:0] engine_write_data [4];
+  logic [PAIRS-1:0] engine_read;
+  logic [5:0]  engine_read_address [PAIRS];
+  logic [PAIRS-1:0] engine_write;
+  logic [5:0]  engine_write_address [PAIRS];
+  logic [47:0] engine_write_data [PAIRS];
 
   spc_chain_rls u_rls (
     .clk                 (clk),

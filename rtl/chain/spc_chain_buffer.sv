@@ -9,7 +9,7 @@ module spc_chain_buffer
   input  logic        flush,
 
   input  logic        beat_valid,
-  input  logic [1:0]  beat_pair,
+  input  logic [PAIR_BITS-1:0] beat_pair,
   input  logic [63:0] beat_data,
 
   // update schedule of the sets, from the controller
@@ -27,7 +27,7 @@ module spc_chain_buffer
   output logic [1:0]  set_slot,
   input  logic        set_retire,
   input  logic [1:0]  read_slot,
-  input  logic [1:0]  read_pair,
+  input  logic [PAIR_BITS-1:0] read_pair,
   output logic [63:0] read_data
 );
 
@@ -41,7 +41,7 @@ module spc_chain_buffer
   logic        last_beat;
 
   assign accept_valid = beat_valid && !drop;
-  assign last_beat = accept_valid && beat_pair == 2'(PAIRS - 1);
+  assign last_beat = accept_valid && beat_pair == PAIR_BITS'(PAIRS - 1);
   assign set_done = last_beat;
   assign accept_index = received;
   // an update set is armed only while its sample has not arrived; the test is
@@ -88,7 +88,7 @@ module spc_chain_buffer
       logic        gated_clock;
       logic [63:0] word;
 
-      assign write_enable = accept_valid && write_slot == 2'(slot) && beat_pair == 2'(pair);
+      assign write_enable = accept_valid && write_slot == 2'(slot) && beat_pair == PAIR_BITS'(pair);
 
       spc_clock_gate u_gate (
         .clk         (clk),

@@ -56,8 +56,8 @@ module spc_chain_control
   output logic [5:0]  bank_read_address,
   output logic        bank_write,
   output logic [5:0]  bank_write_address,
-  output logic [47:0] bank_write_data [4],
-  input  logic [47:0] bank_read_data [4],
+  output logic [47:0] bank_write_data [PAIRS],
+  input  logic [47:0] bank_read_data [PAIRS],
 
   // weights
   input  logic [47:0] weight_in_use [TONES],
@@ -79,7 +79,7 @@ module spc_chain_control
 
   state_t      state;
   logic [5:0]  address;
-  logic [3:0]  slot;
+  logic [SLOT_BITS-1:0] slot;
   logic [23:0] p_init;
   logic        init_pending;
   logic        switching;
@@ -233,16 +233,17 @@ module spc_chain_control
   // answer in the cycle after the request
   logic [31:0] read_value;
   logic        read_error;
-  logic [2:0]  weight_tone;
+  logic [ROW_BITS-1:0] weight_tone;
   logic [47:0] weight_word;
 
-  assign weight_tone = cfg_addr[5:3];
+  assign weight_tone = cfg_addr[ROW_BITS+2:3];
   assign weight_word = weight_in_use[weight_tone];
 
   always_comb begin
     read_value = '0;
     read_error = 1'b0;
-    if (cfg_addr[11:8] == 4'h1 && cfg_addr[7:6] == 2'b00 && cfg_addr[1:0] == 2'b00) begin
+    if (cfg_addr[11:8] == 4'h1 && (TONES == 8 ? cfg_addr[7:6] == 2'b00 : cfg_addr[7:3] < 5'(TONES))
+        && cfg_addr[1:0] == 2'b00) begin
       read_value = cfg_addr[2] ? 32'($signed(weight_word[47:24])) : 32'($signed(weight_word[23:0]));
       read_error = cfg_we;
     end else begin
@@ -277,15 +278,15 @@ module spc_chain_control
   end
 
   // initialization values: delta on the diagonal slots of each bank
-  logic [3:0] unused_step_slot [4];
-  logic [2:0] unused_step_row [4];
-  logic [2:0] unused_step_column [4];
-  logic [1:0] unused_step_pair;
-  logic [2:0] entry_row [4];
-  logic [2:0] entry_column [4];
+  logic [SLOT_BITS-1:0] unused_step_slot [PAIRS];
+  logic [ROW_BITS-1:0]  unused_step_row [PAIRS];
+  logic [ROW_BITS-1:0]  unused_step_column [PAIRS];
+  logic [PAIR_BITS-1:0] unused_step_pair;
+  logic [ROW_BITS-1:0]  entry_row [PAIRS];
+  logic [ROW_BITS-1:0]  entry_column [PAIRS];
 
   spc_chain_schedule u_schedule (
-    .step         (4'd0),
+    .step         (STEP_BITS'(0)),
     .slot         (slot),
     .step_slot    (unused_step_slot),
     .step_row     (unused_step_row),
@@ -323,7 +324,7 @@ module spc_chain_control
 
       case (state)
         INIT_ALL: begin
-          slot <= (slot == 4'(BANK_SLOTS - 1)) ? 4'd0 : slot + 4'd1;
+          slot <= (slot == SLOT_BITS'(BANK_SLOTS - 1)) ? SLOT_BITS'(0) : slot + SLOT_BITS'(1);
           address <= address + 6'd1;
           if (address == 6'(BANK_WORDS - 1)) begin
             state <= IDLE;
@@ -341,9 +342,9 @@ module spc_chain_control
           end
         end
         INIT_CONTEXT: begin
-          slot <= slot + 4'd1;
+          slot <= slot + SLOT_BITS'(1);
           address <= address + 6'd1;
-          if (slot == 4'(BANK_SLOTS - 1)) begin
+          if (slot == SLOT_BITS'(BANK_SLOTS - 1)) begin
             state <= IDLE;
           end
         end
@@ -380,7 +381,7 @@ module spc_chain_control
 
   // bank port: init writes, weight save and restore
   logic [47:0] saved [TONES];
-  logic        diagonal [4];
+  logic        diagonal [PAIRS];
 
   always_comb begin
     for (int tone = 0; tone < TONES; tone++) begin
@@ -394,10 +395,10 @@ module spc_chain_control
     bank_read_address = 6'(WEIGHT_WORDS) + {3'd0, new_context, address[0]};
     bank_write = state == INIT_ALL || state == INIT_CONTEXT || state == SAVE;
     bank_write_address = state == SAVE ? 6'(WEIGHT_WORDS) + {3'd0, context_id, address[0]} : address;
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int bank = 0; bank < PAIRS; bank++) begin
       diagonal[bank] = entry_row[bank] == entry_column[bank] && address < 6'(WEIGHT_WORDS);
       if (state == SAVE) begin
-        bank_write_data[bank] = address[0] ? saved[bank + 4] : saved[bank];
+        bank_write_data[bank] = address[0] ? saved[bank + PAIRS] : saved[bank];
       end else begin
         bank_write_data[bank] = diagonal[bank] ? {24'd0, p_init} : 48'd0;
       end
@@ -408,16 +409,16 @@ module spc_chain_control
   always_comb begin
     for (int tone = 0; tone < TONES; tone++) begin
       restore_write[tone] = 1'b0;
-      restore_data[tone] = bank_read_data[tone % 4];
+      restore_data[tone] = bank_read_data[tone % PAIRS];
     end
     if (state == RESTORE && address == 6'd2) begin
-      for (int bank = 0; bank < 4; bank++) begin
+      for (int bank = 0; bank < PAIRS; bank++) begin
         restore_write[bank] = 1'b1;
       end
     end
     if (state == RESTORE && address == 6'd3) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        restore_write[bank + 4] = 1'b1;
+      for (int bank = 0; bank < PAIRS; bank++) begin
+        restore_write[bank + PAIRS] = 1'b1;
       end
     end
   end

@@ -1,12 +1,14 @@
-module spc_chain_pbanks (
+module spc_chain_pbanks
+  import spc_pkg::*;
+(
   input  logic        clk,
 
   // the rls engine, one port per bank
-  input  logic [3:0]  engine_read,
-  input  logic [5:0]  engine_read_address [4],
-  input  logic [3:0]  engine_write,
-  input  logic [5:0]  engine_write_address [4],
-  input  logic [47:0] engine_write_data [4],
+  input  logic [PAIRS-1:0] engine_read,
+  input  logic [5:0]  engine_read_address [PAIRS],
+  input  logic [PAIRS-1:0] engine_write,
+  input  logic [5:0]  engine_write_address [PAIRS],
+  input  logic [47:0] engine_write_data [PAIRS],
 
   // the controller, one address for all banks
   input  logic        control_owns,
@@ -14,12 +16,12 @@ module spc_chain_pbanks (
   input  logic [5:0]  control_read_address,
   input  logic        control_write,
   input  logic [5:0]  control_write_address,
-  input  logic [47:0] control_write_data [4],
+  input  logic [47:0] control_write_data [PAIRS],
 
-  output logic [47:0] read_data [4]
+  output logic [47:0] read_data [PAIRS]
 );
 
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+  for (genvar bank = 0; bank < PAIRS; bank++) begin : g_bank
     logic        read_enable;
     logic [5:0]  read_address;
     logic        write_enable;

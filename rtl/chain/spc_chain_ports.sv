@@ -1,4 +1,6 @@
-module spc_chain_ports (
+module spc_chain_ports
+  import spc_pkg::*;
+(
   input  logic        clk,
 
   // pins
@@ -7,7 +9,7 @@ module spc_chain_ports (
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
   input  logic        basis_valid,
-  input  logic [1:0]  basis_pair,
+  input  logic [PAIR_BITS-1:0] basis_pair,
   input  logic [63:0] basis_data,
   input  logic        cfg_req,
   input  logic        cfg_we,
@@ -33,7 +35,7 @@ module spc_chain_ports (
   output logic [15:0] core_in_i,
   output logic [15:0] core_in_q,
   output logic        core_basis_valid,
-  output logic [1:0]  core_basis_pair,
+  output logic [PAIR_BITS-1:0] core_basis_pair,
   output logic [63:0] core_basis_data,
   output logic        core_cfg_req,
   output logic        core_cfg_we,

@@ -14,7 +14,7 @@ module spc_chain_replica
   input  logic [1:0]  set_slot,
   output logic        set_retire,
   output logic [1:0]  read_slot,
-  output logic [1:0]  read_pair,
+  output logic [PAIR_BITS-1:0] read_pair,
   input  logic [63:0] read_data,
 
   // new weights from the rls engine
@@ -44,7 +44,7 @@ module spc_chain_replica
   // issue: one set in four cycles, a pair a cycle, never more than two
   // samples ahead of the last arrival
   logic        active;
-  logic [1:0]  pair;
+  logic [PAIR_BITS-1:0] pair;
   logic [1:0]  slot;
   logic [15:0] set_index;
   logic [15:0] issue_index;
@@ -64,7 +64,7 @@ module spc_chain_replica
   assign set_retire = discard || start;
 
   assign read_slot = active ? slot : set_slot;
-  assign read_pair = active ? pair : 2'd0;
+  assign read_pair = active ? pair : PAIR_BITS'(0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -77,12 +77,12 @@ module spc_chain_replica
       end
       if (start) begin
         active <= 1'b1;
-        pair <= 2'd1;
+        pair <= PAIR_BITS'(1);
         slot <= set_slot;
         issue_index <= set_index;
       end else if (active) begin
-        pair <= pair + 2'd1;
-        if (pair == 2'(PAIRS - 1)) begin
+        pair <= pair + PAIR_BITS'(1);
+        if (pair == PAIR_BITS'(PAIRS - 1)) begin
           active <= 1'b0;
         end
       end
@@ -160,7 +160,7 @@ module spc_chain_replica
 
   always_ff @(posedge clk) begin
     operand_first <= start;
-    operand_last <= active && pair == 2'(PAIRS - 1);
+    operand_last <= active && pair == PAIR_BITS'(PAIRS - 1);
     operand_index <= start ? set_index : issue_index;
     for (int half = 0; half < 2; half++) begin
       logic [47:0] weight;

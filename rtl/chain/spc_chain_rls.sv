@@ -9,7 +9,7 @@ module spc_chain_rls
 
   // beats of the update set, from the basis buffer
   input  logic        beat_valid,
-  input  logic [1:0]  beat_pair,
+  input  logic [PAIR_BITS-1:0] beat_pair,
   input  logic [63:0] beat_data,
   input  logic        beat_arm,
   input  logic [15:0] beat_index,
@@ -26,12 +26,12 @@ module spc_chain_rls
   input  logic        control_hold,
 
   // p banks
-  output logic [3:0]  bank_read,
-  output logic [5:0]  bank_read_address [4],
-  output logic [3:0]  bank_write,
-  output logic [5:0]  bank_write_address [4],
-  output logic [47:0] bank_write_data [4],
-  input  logic [47:0] bank_read_data [4],
+  output logic [PAIRS-1:0] bank_read,
+  output logic [5:0]  bank_read_address [PAIRS],
+  output logic [PAIRS-1:0] bank_write,
+  output logic [5:0]  bank_write_address [PAIRS],
+  output logic [47:0] bank_write_data [PAIRS],
+  input  logic [47:0] bank_read_data [PAIRS],
 
   // weights
   input  logic [47:0] weight_in_use [TONES],
@@ -80,7 +80,7 @@ module spc_chain_rls
   logic        fail_now;
   logic        cut_now;
 
-  assign arm_now = beat_valid && beat_arm && beat_pair == 2'd0 && !armed;
+  assign arm_now = beat_valid && beat_arm && beat_pair == PAIR_BITS'(0) && !armed;
   assign commit_match = commit_valid && armed && commit_index == armed_index;
   assign ok_known = seen && seen_ok;
   assign fail_now = commit_match && !commit_ok;
@@ -116,25 +116,25 @@ module spc_chain_rls
       capturing <= 1'b0;
     end else if (arm_now) begin
       capturing <= 1'b1;
-    end else if (beat_valid && beat_pair == 2'(PAIRS - 1)) begin
+    end else if (beat_valid && beat_pair == PAIR_BITS'(PAIRS - 1)) begin
       capturing <= 1'b0;
     end
   end
 
   // schedule tables
-  logic [3:0]  px_step;
-  logic [3:0]  step_slot [4];
-  logic [2:0]  step_row [4];
-  logic [2:0]  step_column [4];
-  logic [1:0]  step_pair;
-  logic [3:0]  update_slot;
-  logic [3:0]  next_slot;
-  logic [2:0]  next_row [4];
-  logic [2:0]  next_column [4];
-  logic [2:0]  entry_row [4];
-  logic [2:0]  entry_column [4];
+  logic [STEP_BITS-1:0] px_step;
+  logic [SLOT_BITS-1:0] step_slot [PAIRS];
+  logic [ROW_BITS-1:0]  step_row [PAIRS];
+  logic [ROW_BITS-1:0]  step_column [PAIRS];
+  logic [PAIR_BITS-1:0] step_pair;
+  logic [SLOT_BITS-1:0] update_slot;
+  logic [SLOT_BITS-1:0] next_slot;
+  logic [ROW_BITS-1:0]  next_row [PAIRS];
+  logic [ROW_BITS-1:0]  next_column [PAIRS];
+  logic [ROW_BITS-1:0]  entry_row [PAIRS];
+  logic [ROW_BITS-1:0]  entry_column [PAIRS];
 
-  assign px_step = step[3:0];
+  assign px_step = step[STEP_BITS-1:0];
 
   spc_chain_schedule u_schedule (
     .step         (px_step),
@@ -163,7 +163,7 @@ module spc_chain_rls
   // events after the last read of p times x, and after the update starts;
   // each is a register, since each steers wide operand multiplexers
   localparam int CALC_LENGTH = 27;
-  localparam int UPDATE_LENGTH = 18;
+  localparam int UPDATE_LENGTH = TONES + 10;
 
   logic [CALC_LENGTH-1:0]   calc;
   logic [UPDATE_LENGTH-1:0] update;
@@ -186,12 +186,12 @@ module spc_chain_rls
     end else begin
       calc <= {calc[CALC_LENGTH-2:0], px_last};
       update <= {update[UPDATE_LENGTH-2:0], update_go};
-      update_load <= (update[0] || update_load) && !update[9];
+      update_load <= (update[0] || update_load) && !update[TONES+1];
     end
   end
 
   // the entry of the next slot is looked up a cycle ahead
-  assign next_slot = update[0] ? 4'd0 : (update_load ? update_slot + 4'd1 : update_slot);
+  assign next_slot = update[0] ? SLOT_BITS'(0) : (update_load ? update_slot + SLOT_BITS'(1) : update_slot);
 
   always_ff @(posedge clk) begin
     update_slot <= next_slot;
@@ -281,10 +281,10 @@ module spc_chain_rls
 
   // p times x: read at issue, x picked at issue + 1, operands at issue + 2
   logic       px_valid [2];
-  logic [2:0] px_row [2][4];
-  logic [2:0] px_column [2][4];
-  logic signed [15:0] x_pick_re [4];
-  logic signed [15:0] x_pick_im [4];
+  logic [ROW_BITS-1:0] px_row [2][PAIRS];
+  logic [ROW_BITS-1:0] px_column [2][PAIRS];
+  logic signed [15:0] x_pick_re [PAIRS];
+  logic signed [15:0] x_pick_im [PAIRS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -301,7 +301,7 @@ module spc_chain_rls
     px_column[0] <= step_column;
     px_row[1] <= px_row[0];
     px_column[1] <= px_column[0];
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < PAIRS; lane++) begin
       x_pick_re[lane] <= x_re[px_column[0][lane]];
       x_pick_im[lane] <= x_im[px_column[0][lane]];
     end
@@ -316,7 +316,7 @@ module spc_chain_rls
   end
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < PAIRS; lane++) begin
       bank_read[lane] = px_issue || update_load;
       bank_read_address[lane] = context_base + 6'(update_load ? update_slot : step_slot[lane]);
     end
@@ -349,11 +349,11 @@ module spc_chain_rls
   endfunction
 
   // tag: kind, row, conjugate, diagonal, slot, high tone
-  localparam int TAG_BITS = 13;
+  localparam int TAG_BITS = 6 + ROW_BITS + SLOT_BITS;
 
-  function automatic logic [TAG_BITS-1:0] make_tag(logic [2:0] kind, logic [2:0] row,
+  function automatic logic [TAG_BITS-1:0] make_tag(logic [2:0] kind, logic [ROW_BITS-1:0] row,
                                                   logic conjugate, logic diagonal,
-                                                  logic [3:0] slot, logic high);
+                                                  logic [SLOT_BITS-1:0] slot, logic high);
     return {kind, row, conjugate, diagonal, slot, high};
   endfunction
 
@@ -370,17 +370,17 @@ module spc_chain_rls
 
   // lane operands: every operation goes through one register per lane
   logic                 lane_valid;
-  logic [TAG_BITS-1:0]  lane_tag [4];
-  logic [3:0]           lane_negate [4];
-  logic signed [23:0]   lane_a [4][4];
-  logic signed [24:0]   lane_b [4][4];
-  logic signed [50:0]   addend_re [4];
-  logic signed [50:0]   addend_im [4];
-  logic                 sum_valid [4];
-  logic [TAG_BITS-1:0]  sum_tag [4];
-  logic signed [48:0]   product [4][4];
-  logic signed [50:0]   sum_re [4];
-  logic signed [50:0]   sum_im [4];
+  logic [TAG_BITS-1:0]  lane_tag [PAIRS];
+  logic [3:0]           lane_negate [PAIRS];
+  logic signed [23:0]   lane_a [PAIRS][4];
+  logic signed [24:0]   lane_b [PAIRS][4];
+  logic signed [50:0]   addend_re [PAIRS];
+  logic signed [50:0]   addend_im [PAIRS];
+  logic                 sum_valid [PAIRS];
+  logic [TAG_BITS-1:0]  sum_tag [PAIRS];
+  logic signed [48:0]   product [PAIRS][4];
+  logic signed [50:0]   sum_re [PAIRS];
+  logic signed [50:0]   sum_im [PAIRS];
 
   // g = sat24(rnd(G, 17)), read off the accumulators
   logic signed [23:0]   g_now_re [TONES];
@@ -402,7 +402,7 @@ module spc_chain_rls
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < PAIRS; lane++) begin
       logic signed [23:0] a_re;
       logic signed [23:0] a_im;
       logic signed [23:0] b_re;
@@ -418,8 +418,8 @@ module spc_chain_rls
         a_im = gain_value(product[lane][1], recip_shift);
       end
       if (update[0]) begin
-        a_re = k_re[lane+4];
-        a_im = k_im[lane+4];
+        a_re = k_re[lane+PAIRS];
+        a_im = k_im[lane+PAIRS];
       end
       if (update_load) begin
         a_re = k_re[entry_row[lane]];
@@ -429,7 +429,7 @@ module spc_chain_rls
       end
       lane_a[lane] <= '{a_re, a_im, a_im, a_re};
       lane_b[lane] <= '{25'(b_re), 25'(b_im), 25'(b_re), 25'(b_im)};
-      lane_tag[lane] <= make_tag(update_load ? OP_PUPDATE : OP_WEIGHT, 3'd0, 1'b0,
+      lane_tag[lane] <= make_tag(update_load ? OP_PUPDATE : OP_WEIGHT, ROW_BITS'(0), 1'b0,
                                  entry_row[lane] == entry_column[lane], update_slot, update[0]);
       lane_negate[lane] <= update_load ? 4'b0111 : 4'b1000;
 
@@ -439,22 +439,22 @@ module spc_chain_rls
         lane_b[lane] <= '{25'(x_pick_re[lane]), 25'(x_pick_im[lane]),
                           25'(x_pick_re[lane]), 25'(x_pick_im[lane])};
         lane_tag[lane] <= make_tag(OP_PX, px_row[1][lane], px_row[1][lane] > px_column[1][lane],
-                                   px_row[1][lane] == px_column[1][lane], 4'd0, 1'b0);
+                                   px_row[1][lane] == px_column[1][lane], SLOT_BITS'(0), 1'b0);
         lane_negate[lane] <= (px_row[1][lane] > px_column[1][lane]) ? 4'b0100 : 4'b0010;
       end
 
-      // den: x^H g of rows lane and lane + 4; gain: the same g by y
+      // den: x^H g of rows lane and lane + K/2; gain: the same g by y
       if (calc[6]) begin
-        lane_a[lane] <= '{g_now_re[lane], g_now_im[lane], g_now_re[lane+4], g_now_im[lane+4]};
-        lane_b[lane] <= '{25'(x_re[lane]), 25'(x_im[lane]), 25'(x_re[lane+4]), 25'(x_im[lane+4])};
-        lane_tag[lane] <= make_tag(OP_DEN, 3'd0, 1'b0, 1'b0, 4'd0, 1'b0);
+        lane_a[lane] <= '{g_now_re[lane], g_now_im[lane], g_now_re[lane+PAIRS], g_now_im[lane+PAIRS]};
+        lane_b[lane] <= '{25'(x_re[lane]), 25'(x_im[lane]), 25'(x_re[lane+PAIRS]), 25'(x_im[lane+PAIRS])};
+        lane_tag[lane] <= make_tag(OP_DEN, ROW_BITS'(0), 1'b0, 1'b0, SLOT_BITS'(0), 1'b0);
         lane_negate[lane] <= 4'b0000;
       end
       if (calc[23]) begin
-        lane_a[lane] <= '{g_re[lane], g_im[lane], g_re[lane+4], g_im[lane+4]};
+        lane_a[lane] <= '{g_re[lane], g_im[lane], g_re[lane+PAIRS], g_im[lane+PAIRS]};
         lane_b[lane] <= '{$signed({1'b0, reciprocal}), $signed({1'b0, reciprocal}),
                           $signed({1'b0, reciprocal}), $signed({1'b0, reciprocal})};
-        lane_tag[lane] <= make_tag(OP_GAIN, 3'd0, 1'b0, 1'b0, 4'd0, 1'b0);
+        lane_tag[lane] <= make_tag(OP_GAIN, ROW_BITS'(0), 1'b0, 1'b0, SLOT_BITS'(0), 1'b0);
         lane_negate[lane] <= 4'b0000;
       end
     end
@@ -473,14 +473,14 @@ module spc_chain_rls
     end else begin
       weight_partial <= update[0] || update[1];
       weight_partial_high <= update[1];
-      update_partial <= update[2] || (update_partial && !update[11]);
+      update_partial <= update[2] || (update_partial && !update[TONES+3]);
     end
   end
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < PAIRS; lane++) begin
       logic [47:0] weight;
-      weight = weight_partial_high ? weight_in_use[lane + 4] : weight_in_use[lane];
+      weight = weight_partial_high ? weight_in_use[lane + PAIRS] : weight_in_use[lane];
       addend_re[lane] = '0;
       addend_im[lane] = '0;
       if (weight_partial) begin
@@ -494,7 +494,7 @@ module spc_chain_rls
     end
   end
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  for (genvar lane = 0; lane < PAIRS; lane++) begin : g_lane
     spc_chain_lane #(
       .TAG_BITS (TAG_BITS)
     ) u_lane (
@@ -526,8 +526,9 @@ module spc_chain_rls
       end
     end else begin
       for (int row = 0; row < TONES; row++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          if (sum_valid[lane] && sum_tag[lane][12:10] == OP_PX && sum_tag[lane][9:7] == 3'(row)) begin
+        for (int lane = 0; lane < PAIRS; lane++) begin
+          if (sum_valid[lane] && sum_tag[lane][TAG_BITS-1 -: 3] == OP_PX
+              && sum_tag[lane][TAG_BITS-4 -: ROW_BITS] == ROW_BITS'(row)) begin
             acc_re[row] <= acc_re[row] + ACC_BITS'(sum_re[lane]);
             acc_im[row] <= acc_im[row] + ACC_BITS'(sum_im[lane]);
           end
@@ -540,7 +541,7 @@ module spc_chain_rls
     if (px_issue && step == 5'd0) begin
       ceiling <= 1'b0;
     end else begin
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < PAIRS; lane++) begin
         if (px_valid[1] && px_row[1][lane] == px_column[1][lane]
             && bank_read_data[lane][23:22] == 2'b01) begin
           ceiling <= 1'b1;
@@ -556,11 +557,11 @@ module spc_chain_rls
       g_im <= g_now_im;
     end
     if (gain_done) begin
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < PAIRS; lane++) begin
         k_re[lane] <= gain_value(product[lane][0], recip_shift);
         k_im[lane] <= gain_value(product[lane][1], recip_shift);
-        k_re[lane+4] <= gain_value(product[lane][2], recip_shift);
-        k_im[lane+4] <= gain_value(product[lane][3], recip_shift);
+        k_re[lane+PAIRS] <= gain_value(product[lane][2], recip_shift);
+        k_im[lane+PAIRS] <= gain_value(product[lane][3], recip_shift);
       end
     end
   end
@@ -574,10 +575,29 @@ module spc_chain_rls
   assign forget_floor = 24'sd524288 - (24'sd1 <<< (5'd19 - 5'(m_update)));
   assign den_constant = 47'sd8192 + (47'(forget_floor) <<< 14);
 
+  // the lanes' terms in two halves; at K = 8 written out
+  logic signed [46:0] den_half [2];
+
+  always_comb begin
+    den_half[0] = '0;
+    den_half[1] = '0;
+    for (int lane = 0; lane < PAIRS; lane++) begin
+      if (lane < PAIRS / 2) begin
+        den_half[0] = den_half[0] + 47'(sum_re[lane]) + 47'(sum_im[lane]);
+      end else begin
+        den_half[1] = den_half[1] + 47'(sum_re[lane]) + 47'(sum_im[lane]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (calc[10]) begin
-      den_part[0] <= 47'(sum_re[0]) + 47'(sum_im[0]) + 47'(sum_re[1]) + 47'(sum_im[1]);
-      den_part[1] <= 47'(sum_re[2]) + 47'(sum_im[2]) + 47'(sum_re[3]) + 47'(sum_im[3]);
+      if (PAIRS == 4) begin
+        den_part[0] <= 47'(sum_re[0]) + 47'(sum_im[0]) + 47'(sum_re[PAIRS/2-1]) + 47'(sum_im[PAIRS/2-1]);
+        den_part[1] <= 47'(sum_re[PAIRS/2]) + 47'(sum_im[PAIRS/2]) + 47'(sum_re[PAIRS-1]) + 47'(sum_im[PAIRS-1]);
+      end else begin
+        den_part <= den_half;
+      end
     end
     if (calc[11]) begin
       den <= sat24(51'(den_part[0]) + 51'(den_part[1]) + 51'(den_constant) >>> 14);
@@ -602,10 +622,10 @@ module spc_chain_rls
       weight_write[tone] = 1'b0;
       weight_data[tone] = '0;
     end
-    for (int lane = 0; lane < 4; lane++) begin
-      if (sum_valid[lane] && sum_tag[lane][12:10] == OP_WEIGHT) begin
-        weight_write[sum_tag[lane][0] ? lane + 4 : lane] = 1'b1;
-        weight_data[sum_tag[lane][0] ? lane + 4 : lane] = {sat24(sum_im[lane] >>> 11),
+    for (int lane = 0; lane < PAIRS; lane++) begin
+      if (sum_valid[lane] && sum_tag[lane][TAG_BITS-1 -: 3] == OP_WEIGHT) begin
+        weight_write[sum_tag[lane][0] ? lane + PAIRS : lane] = 1'b1;
+        weight_data[sum_tag[lane][0] ? lane + PAIRS : lane] = {sat24(sum_im[lane] >>> 11),
                                                            sat24(sum_re[lane] >>> 11)};
       end
     end
@@ -614,19 +634,19 @@ module spc_chain_rls
   // p update: t = sum >>> 16, scaled by 1 + 2^-m + 2^-2m unless at the ceiling
   localparam int T_BITS = 37;
 
-  logic                     shift_valid [4];
-  logic [3:0]               shift_slot [4];
-  logic                     shift_diagonal [4];
-  logic signed [T_BITS-1:0] shift_re [3][4];
-  logic signed [T_BITS-1:0] shift_im [3][4];
-  logic                     scale_valid [4];
-  logic [3:0]               scale_slot [4];
-  logic                     scale_diagonal [4];
-  logic signed [T_BITS-1:0] scale_re [4];
-  logic signed [T_BITS-1:0] scale_im [4];
-  logic                     write_valid [4];
-  logic [5:0]               write_address [4];
-  logic [47:0]              write_word [4];
+  logic                     shift_valid [PAIRS];
+  logic [SLOT_BITS-1:0]     shift_slot [PAIRS];
+  logic                     shift_diagonal [PAIRS];
+  logic signed [T_BITS-1:0] shift_re [3][PAIRS];
+  logic signed [T_BITS-1:0] shift_im [3][PAIRS];
+  logic                     scale_valid [PAIRS];
+  logic [SLOT_BITS-1:0]     scale_slot [PAIRS];
+  logic                     scale_diagonal [PAIRS];
+  logic signed [T_BITS-1:0] scale_re [PAIRS];
+  logic signed [T_BITS-1:0] scale_im [PAIRS];
+  logic                     write_valid [PAIRS];
+  logic [5:0]               write_address [PAIRS];
+  logic [47:0]              write_word [PAIRS];
 
   // the shifts and the sum take a stage each
   logic [3:0] shift_once;
@@ -638,16 +658,16 @@ module spc_chain_rls
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < PAIRS; lane++) begin
       logic signed [T_BITS-1:0] t_re;
       logic signed [T_BITS-1:0] t_im;
       logic signed [23:0] p_re;
       logic signed [23:0] p_im;
       t_re = T_BITS'(sum_re[lane] >>> 16);
       t_im = T_BITS'(sum_im[lane] >>> 16);
-      shift_valid[lane] <= rst_n && sum_valid[lane] && sum_tag[lane][12:10] == OP_PUPDATE;
-      shift_slot[lane] <= sum_tag[lane][4:1];
-      shift_diagonal[lane] <= sum_tag[lane][5];
+      shift_valid[lane] <= rst_n && sum_valid[lane] && sum_tag[lane][TAG_BITS-1 -: 3] == OP_PUPDATE;
+      shift_slot[lane] <= sum_tag[lane][SLOT_BITS:1];
+      shift_diagonal[lane] <= sum_tag[lane][SLOT_BITS+1];
       shift_re[0][lane] <= t_re;
       shift_im[0][lane] <= t_im;
       shift_re[1][lane] <= t_re >>> shift_once;
@@ -682,7 +702,7 @@ module spc_chain_rls
   end
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < PAIRS; lane++) begin
       bank_write[lane] = write_valid[lane];
       bank_write_address[lane] = write_address[lane];
       bank_write_data[lane] = write_word[lane];
@@ -725,8 +745,9 @@ module spc_chain_rls
       for (int row = 0; row < TONES; row++) begin
         int hits;
         hits = 0;
-        for (int lane = 0; lane < 4; lane++) begin
-          if (sum_valid[lane] && sum_tag[lane][12:10] == OP_PX && sum_tag[lane][9:7] == 3'(row)) begin
+        for (int lane = 0; lane < PAIRS; lane++) begin
+          if (sum_valid[lane] && sum_tag[lane][TAG_BITS-1 -: 3] == OP_PX
+              && sum_tag[lane][TAG_BITS-4 -: ROW_BITS] == ROW_BITS'(row)) begin
             hits++;
           end
         end
