@@ -44,4 +44,9 @@ while read -r plusargs; do
 done < "$out/runs.txt" | tee "$out/results.txt"
 failed=$(grep -c ' FAIL ' "$out/results.txt" || true)
 echo "K=$tones: $(wc -l < "$out/runs.txt") runs, $failed failed"
-[ "$failed" -eq 0 ]
+
+# the workload run's figures
+workload=$(grep -n -x -m 1 -- '+test=workload' "$out/runs.txt" | cut -d : -f 1)
+figures=0
+bash scripts/bench_figures.sh "$out/run${workload:-0}.log" "K=$tones" || figures=1
+[ "$failed" -eq 0 ] && [ "$figures" -eq 0 ]

@@ -90,8 +90,7 @@ $(CHECKS)/lost_reset/verdict.log: FORCE
 
 # The testbench's runs at RTL at every value of the sizing parameter, on a
 # copy of the RTL with TONES changed: sign-off's runs and midburst, each
-# with its time. Outside CI: the RTL is written for K = 8, where the lane
-# schedule and bank map hold.
+# with its time, and the workload run's four figures against their goals
 TONES_VALUES ?= 4 6 8 10
 
 .PHONY: bench-tones
@@ -102,6 +101,15 @@ $(CHECKS)/tones/%.log: FORCE
 	BENCH_SIMULATOR="$(BENCH_SIMULATOR)" bash scripts/bench_tones.sh $* $(CHECKS)/tones/$* > $@.tmp 2>&1 \
 	  || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# a workload log whose update latency is one cycle over its goal, which the
+# figure check must fail
+.PHONY: test-bench-figures
+test-bench-figures:
+	@mkdir -p $(CHECKS)/tones
+	if bash scripts/bench_figures.sh tests/cases/bench_figures/late_update.log K=10 > $(CHECKS)/tones/late_update.log 2>&1; \
+	then echo "the figure check passed an update latency of 61 cycles"; exit 1; fi
+	grep -x 'K=10 FIGURE FAIL update_latency_cycles 61 (more than 60, or none)' $(CHECKS)/tones/late_update.log
 
 # The P bank map and the P times x lane schedule at every K, that of K = 8
 # as the specification and the RTL give it, and doc/lane_schedule.rst

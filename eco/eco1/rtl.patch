@@ -1,23 +1,24 @@
 --- a/rtl/chain/spc_chain_control.sv
 +++ b/rtl/chain/spc_chain_control.sv
-@@ -233,17 +233,44 @@
+@@ -233,18 +233,45 @@
    // answer in the cycle after the request
    logic [31:0] read_value;
    logic        read_error;
 +  logic        weight_address;
-   logic [2:0]  weight_tone;
+   logic [ROW_BITS-1:0] weight_tone;
    logic [47:0] weight_word;
 +  logic [23:0] imaginary_word;
  
-+  assign weight_address = cfg_addr[11:8] == 4'h1 && cfg_addr[7:6] == 2'b00 && cfg_addr[1:0] == 2'b00;
-   assign weight_tone = cfg_addr[5:3];
++  assign weight_address = cfg_addr[11:8] == 4'h1 && (TONES == 8 ? cfg_addr[7:6] == 2'b00 : cfg_addr[7:3] < 5'(TONES))
++                          && cfg_addr[1:0] == 2'b00;
+   assign weight_tone = cfg_addr[ROW_BITS+2:3];
    assign weight_word = weight_in_use[weight_tone];
  
 +  // capture the imaginary part along with the real part, so that the two
 +  // reads of one weight come from the same update
 +  logic        weight_read;
 +  logic        last_read_real;
-+  logic [2:0]  last_read_tone;
++  logic [ROW_BITS-1:0] last_read_tone;
 +  logic [23:0] captured_imaginary;
 +
 +  assign weight_read = cfg_req && !cfg_we && weight_address;
@@ -40,7 +41,8 @@
    always_comb begin
      read_value = '0;
      read_error = 1'b0;
--    if (cfg_addr[11:8] == 4'h1 && cfg_addr[7:6] == 2'b00 && cfg_addr[1:0] == 2'b00) begin
+-    if (cfg_addr[11:8] == 4'h1 && (TONES == 8 ? cfg_addr[7:6] == 2'b00 : cfg_addr[7:3] < 5'(TONES))
+-        && cfg_addr[1:0] == 2'b00) begin
 -      read_value = cfg_addr[2] ? 32'($signed(weight_word[47:24])) : 32'($signed(weight_word[23:0]));
 +    if (weight_address) begin
 +      read_value = cfg_addr[2] ? 32'($signed(imaginary_word)) : 32'($signed(weight_word[23:0]));
