@@ -173,8 +173,8 @@ $(EQUIV_BAD_APART)/rejected.log: $(BUILD)/spc_chain/equiv/apart/apart.log tests/
 # RTL against a synthesis of the same RTL with the mutant's patch from
 # tests/cases/mutants applied, from a reset. The multipliers are boxes
 # compared at their pins, so a mutant may only change logic around them.
-MUTANT_PROOFS := spc_chain_26
-MUTANT_TOP_spc_chain_26 := spc_chain_rls
+MUTANT_PROOFS := spc_chain_27
+MUTANT_TOP_spc_chain_27 := spc_chain_rls
 MUTANT_TOP_bad_saturation := spc_chain_rls
 MUTANT_BOXES := spc_chain_multiplier
 MUTANT_OPTIONS = $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MUTANT_BOXES)) --boxes-by-parameters
