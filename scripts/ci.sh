@@ -62,9 +62,10 @@ step xcheck-bad-input make test-xcheck
 step lane-schedule make lane-schedule
 step lane-schedule-bad-input make test-lane-schedule
 
-# the testbench's runs at RTL at every K from 4 to 10; the RTL follows
-# the tone count's rules at K = 8 only, which signoff/pending lists
-listed_step bench-tones bench-tones make -j 4 bench-tones
+# the testbench's runs at RTL at every K from 4 to 10 with the workload's
+# figures against their goals, and the figure check's failure on a late update
+step bench-tones make -j 4 bench-tones
+step bench-figures-bad-input make test-bench-figures
 
 # the synthesized netlists at K = 8 against release 1.1's, and the
 # check's failure on a changed netlist
