@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Builds every level to GDS from the checkout and signs each off, the
-# partitions before the top, then runs the project's own checks. ECOs
+# partitions before the top, then runs the project's own checks, the
+# netlist stamps of K = 8 and the testbench at every tone count among them. ECOs
 # included: eco1, whose chain and top are built from the release's routed
 # databases and signed off under their own configurations, with the own
 # checks on their views. Ends with one line of counts; sign-off itself
@@ -30,6 +31,11 @@ step() {
     tail -n 15 "$log" | sed 's/^/      /'
   fi
 }
+
+# the synthesized netlists at K = 8 against release 1.1's, and the
+# testbench's runs at RTL at every K from 4 to 10
+step check-netlists make THREADS="$threads" check-netlists
+step bench-tones make -j 4 bench-tones
 
 # layout of every level, the partitions' views before the top
 step build make THREADS="$threads" final-spc_basis views-spc_basis final-spc_chain views-spc_chain final-spc_top
