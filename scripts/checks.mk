@@ -90,8 +90,7 @@ $(CHECKS)/lost_reset/verdict.log: FORCE
 
 # The testbench's runs at RTL at every value of the sizing parameter, on a
 # copy of the RTL with TONES changed: sign-off's runs and midburst, each
-# with its time. Outside CI: the RTL is written for K = 8, where the lane
-# schedule and bank map hold.
+# with its time, and the workload run's four figures against their goals
 TONES_VALUES ?= 4 6 8 10
 
 .PHONY: bench-tones
@@ -102,6 +101,15 @@ $(CHECKS)/tones/%.log: FORCE
 	BENCH_SIMULATOR="$(BENCH_SIMULATOR)" bash scripts/bench_tones.sh $* $(CHECKS)/tones/$* > $@.tmp 2>&1 \
 	  || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# a workload log whose update latency is one cycle over its goal, which the
+# figure check must fail
+.PHONY: test-bench-figures
+test-bench-figures:
+	@mkdir -p $(CHECKS)/tones
+	if bash scripts/bench_figures.sh tests/cases/bench_figures/late_update.log K=10 > $(CHECKS)/tones/late_update.log 2>&1; \
+	then echo "the figure check passed an update latency of 61 cycles"; exit 1; fi
+	grep -x 'K=10 FIGURE FAIL update_latency_cycles 61 (more than 60, or none)' $(CHECKS)/tones/late_update.log
 
 # The P bank map and the P times x lane schedule at every K, that of K = 8
 # as the specification and the RTL give it, and doc/lane_schedule.rst
@@ -114,13 +122,20 @@ lane-schedule:
 	cmp doc/lane_schedule.rst $(CHECKS)/lane_schedule/lane_schedule.rst \
 	  || { echo "doc/lane_schedule.rst is out of date: scripts/lane_schedule.py --write doc/lane_schedule.rst"; exit 1; }
 
-# a K = 6 schedule with two lanes on row 5 in step 9, which must fail
+# a K = 6 schedule with two lanes on row 5 in step 9, and an RTL table at
+# K = 6 with a step read twice, which must fail
 test-lane-schedule:
 	@mkdir -p $(CHECKS)/lane_schedule
 	if python3 scripts/lane_schedule.py --check --tones 6 --schedule tests/cases/lane_schedule/bad_k6.txt \
 	  > $(CHECKS)/lane_schedule/bad_k6.log 2>&1; \
 	then echo "the lane schedule check passed two lanes on one row"; exit 1; fi
 	grep -x 'LANES FAIL K=6: step 9: lanes 1 and 2 on row 5' $(CHECKS)/lane_schedule/bad_k6.log
+	sed '/begin : g_six/,/begin : g_ten/s/4.d4: begin/4'"'"'d4: begin\n          step_slot = '"'"'{3'"'"'d0, 3'"'"'d0, 3'"'"'d0};/' \
+	  rtl/chain/spc_chain_schedule.sv > $(CHECKS)/lane_schedule/bad_rtl.sv
+	if python3 scripts/lane_schedule.py --check --tones 6 --rtl $(CHECKS)/lane_schedule/bad_rtl.sv \
+	  > $(CHECKS)/lane_schedule/bad_rtl.log 2>&1; \
+	then echo "the lane schedule check passed a wrong RTL table"; exit 1; fi
+	grep -x "LANES FAIL K=6: the RTL's P times x table differs from the schedule" $(CHECKS)/lane_schedule/bad_rtl.log
 
 .PHONY: FORCE
 FORCE:
