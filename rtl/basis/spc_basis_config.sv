@@ -79,7 +79,7 @@ module spc_basis_config
   assign context_hit = address_q[11:3] < 9'(WINDOW_WORDS);
   assign wave_hit = address_q[11:10] == 2'b10;
   assign upper_half = address_q[2];
-  assign context_locked = run_q & (context_index / (CHAINS * TONES) == current_context);
+  assign context_locked = run_q & (3'(context_index / (CHAINS * TONES)) == {1'b0, current_context});
 
   assign refused = request & ((context_hit & write_q & context_locked)
                               | (wave_hit & (write_q | !SPARE_BEAT) & run_q)
