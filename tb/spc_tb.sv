@@ -1405,14 +1405,46 @@ module spc_tb;
     end
   endtask
 
+  // bank of the upper-triangle entry (first, second), first < second
+  function automatic int entry_bank(int first, int second);
+    return (first + second + second / PAIRS) % PAIRS;
+  endfunction
+
   // Two equal tones half a turn apart leave one direction unexcited, so P
   // grows along it until a diagonal reaches the ceiling. The clamp then leaves
   // the pair's off-diagonal entry above the ceiling while every diagonal is
-  // below it, which ceiling_hit must not count. The pairs lie in the four
-  // banks in turn.
+  // below it, which ceiling_hit must not count. Chain h's pair lies in bank
+  // K/2 - 1 - (h mod K/2), so the chains cover the banks in turn, all of them
+  // up to K = 8. The pairs at K = 8 are those that sign-off runs. At other K each
+  // chain takes the first pair in row order that lies in its bank and that
+  // no earlier chain took.
   task automatic test_ceiling();
     int first[CHAINS] = '{1, 4, 0, 0};
     int second[CHAINS] = '{2, 5, 1, 7};
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int bank;
+      bit found;
+      bank = PAIRS - 1 - chain % PAIRS;
+      found = TONES == 8;
+      for (int row = 0; row < TONES && !found; row++) begin
+        for (int column = row + 1; column < TONES && !found; column++) begin
+          bit taken;
+          taken = 0;
+          for (int earlier = 0; earlier < chain; earlier++) begin
+            taken |= first[earlier] == row && second[earlier] == column;
+          end
+          if (entry_bank(row, column) == bank && !taken) begin
+            first[chain] = row;
+            second[chain] = column;
+            found = 1;
+          end
+        end
+      end
+      if (!found || second[chain] >= TONES || entry_bank(first[chain], second[chain]) != bank) begin
+        fail($sformatf("bench: chain %0d has no tone pair in bank %0d", chain, bank));
+      end
+      $display("ceiling: chain %0d takes tones %0d and %0d, entry in bank %0d", chain, first[chain], second[chain], bank);
+    end
     boot(4'b0001);
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit [31:0] frequency;
