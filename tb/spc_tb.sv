@@ -462,15 +462,27 @@ module spc_tb;
     return 1;
   endfunction
 
-  // stop each stream 9 samples after its next update sample, so that the
+  // stop each stream at sample u + A after an update sample u, so that the
   // new weights are in use, and 6 or more samples before the following
-  // update sample, whose set the chain may take up to 5 samples ahead
+  // update sample, whose set the chain may take up to 5 samples ahead. At
+  // K = 10 (A = 10) that leaves the update before a gap of 16 samples.
   task automatic pause_quiet();
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (stream_on[chain]) begin
-        stream_stop_index[chain] = model.chains[chain].next_update + 9;
+        int following;
+        int gap;
+        stream_stop_index[chain] = model.chains[chain].next_update + APPLY_POINT;
         if (model.chains[chain].next_update - model.chains[chain].index < 2) begin
           stream_stop_index[chain] += 16;
+        end
+        following = model.chains[chain].next_update;
+        gap = model.chains[chain].next_gap;
+        while (following <= stream_stop_index[chain]) begin
+          following += gap;
+          gap = 31 - gap;
+        end
+        if (following - stream_stop_index[chain] < 6) begin
+          stream_stop_index[chain] = following + APPLY_POINT;
         end
       end
     end
@@ -638,7 +650,7 @@ module spc_tb;
     model.run_known = 1;
   endtask
 
-  // software's quarter-wave table, written to all eight tables at once
+  // software's quarter-wave table, written to every table at once
   task automatic write_quarter_wave();
     for (int index = 0; index < 256; index++) begin
       reg_write(WAVE_BASE + 4 * index, quarter_wave_entry(index));
@@ -1041,8 +1053,8 @@ module spc_tb;
       end
       resume_streams(cycle + 3);
 
-      // new weights that are ready before the replica of update sample + 8
-      // starts still wait for sample + 9
+      // new weights that are ready before the replica of update sample
+      // u + A - 1 starts still wait for sample u + A
       if (trial == 7) begin
         stop_at(5);
         step(100);
