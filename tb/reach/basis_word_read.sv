@@ -1,14 +1,16 @@
-module basis_word_read_check (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       scan_en,
-  input logic       flush,
-  input logic       accept_valid,
-  input logic [1:0] write_slot,
-  input logic [1:0] beat_pair,
-  input logic       issue,
-  input logic [1:0] read_slot,
-  input logic [1:0] read_pair
+module basis_word_read_check
+  import spc_pkg::*;
+(
+  input logic                 clk,
+  input logic                 rst_n,
+  input logic                 scan_en,
+  input logic                 flush,
+  input logic                 accept_valid,
+  input logic [1:0]           write_slot,
+  input logic [PAIR_BITS-1:0] beat_pair,
+  input logic                 issue,
+  input logic [1:0]           read_slot,
+  input logic [PAIR_BITS-1:0] read_pair
 );
 
   // checks wait for a first reset, before which the registers hold their

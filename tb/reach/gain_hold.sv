@@ -1,14 +1,14 @@
 module gain_hold_check
   import spc_pkg::*;
 (
-  input logic               clk,
-  input logic               rst_n,
-  input logic               calc_start,
-  input logic               gain_read,
-  input logic               update_load,
-  input logic [2:0]         entry_column [4],
-  input logic signed [23:0] g_now_im [TONES],
-  input logic signed [23:0] g_im [TONES]
+  input logic                clk,
+  input logic                rst_n,
+  input logic                calc_start,
+  input logic                gain_read,
+  input logic                update_load,
+  input logic [ROW_BITS-1:0] entry_column [PAIRS],
+  input logic signed [23:0]  g_now_im [TONES],
+  input logic signed [23:0]  g_im [TONES]
 );
 
   // checks wait for a first reset, before which the registers hold their
@@ -39,8 +39,8 @@ module gain_hold_check
       for (int tone = 0; tone < TONES; tone++) begin
         logic read;
         read = gain_read;
-        for (int lane = 0; lane < 4; lane++) begin
-          if (update_load && entry_column[lane] == 3'(tone)) begin
+        for (int lane = 0; lane < PAIRS; lane++) begin
+          if (update_load && entry_column[lane] == ROW_BITS'(tone)) begin
             read = 1'b1;
           end
         end

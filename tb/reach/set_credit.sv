@@ -1,13 +1,15 @@
-module set_credit_check (
-  input logic       clk,
-  input logic       reset_n,
-  input logic       switch_now,
-  input logic       sending,
-  input logic       issue,
-  input logic       set_start,
-  input logic       advance_q,
-  input logic [1:0] pair_q,
-  input logic [1:0] credits
+module set_credit_check #(
+  parameter int PAIR_WIDTH = 2
+) (
+  input logic                  clk,
+  input logic                  reset_n,
+  input logic                  switch_now,
+  input logic                  sending,
+  input logic                  issue,
+  input logic                  set_start,
+  input logic                  advance_q,
+  input logic [PAIR_WIDTH-1:0] pair_q,
+  input logic [1:0]            credits
 );
 
   // checks wait for a first reset, before which the registers hold their
@@ -27,7 +29,7 @@ module set_credit_check (
 
   assign counting = reset_n && !switch_now && sending;
   assign full = (set_start && credits == 2'd3)
-             || (pair_q inside {2'd1, 2'd2} && !(issue && pair_q == 2'd2) && credits == 2'd2);
+             || (pair_q inside {1, 2} && !(issue && pair_q == 2) && credits == 2'd2);
 
   always @(posedge clk) begin
     if (reset_seen && counting === 1'b1 && advance_q === 1'b1 && full === 1'b1) begin
@@ -37,7 +39,7 @@ module set_credit_check (
 
 endmodule
 
-bind spc_basis_transmitter set_credit_check u_set_credit (
+bind spc_basis_transmitter set_credit_check #(.PAIR_WIDTH($bits(pair_q))) u_set_credit (
   .clk        (clk),
   .reset_n    (reset_n),
   .switch_now (switch_now),

@@ -1,15 +1,18 @@
 module stale_issue_check
   import spc_pkg::*;
-(
-  input logic        clk,
-  input logic        rst_n,
-  input logic        px_issue,
-  input logic [4:0]  step,
-  input logic        px_valid [2],
-  input logic [26:0] calc,
-  input logic [17:0] update,
-  input logic        sum_valid [4],
-  input logic [12:0] sum_tag [4]
+#(
+  parameter int TAG_BITS = 13,
+  parameter int UPDATE_LENGTH = 18
+) (
+  input logic                     clk,
+  input logic                     rst_n,
+  input logic                     px_issue,
+  input logic [4:0]               step,
+  input logic                     px_valid [2],
+  input logic [26:0]              calc,
+  input logic [UPDATE_LENGTH-1:0] update,
+  input logic                     sum_valid [PAIRS],
+  input logic [TAG_BITS-1:0]      sum_tag [PAIRS]
 );
 
   // checks wait for a first reset, before which the registers hold their
@@ -50,8 +53,8 @@ module stale_issue_check
 
   always_comb begin
     ceiling_read = update[0];
-    for (int lane = 0; lane < 4; lane++) begin
-      if (sum_valid[lane] && sum_tag[lane][12:10] == OP_PUPDATE) begin
+    for (int lane = 0; lane < PAIRS; lane++) begin
+      if (sum_valid[lane] && sum_tag[lane][TAG_BITS-1 -: 3] == OP_PUPDATE) begin
         ceiling_read = 1'b1;
       end
     end
@@ -74,7 +77,7 @@ module stale_issue_check
 
 endmodule
 
-bind spc_chain_rls stale_issue_check u_stale_issue (
+bind spc_chain_rls stale_issue_check #(.TAG_BITS(TAG_BITS), .UPDATE_LENGTH(UPDATE_LENGTH)) u_stale_issue (
   .clk       (clk),
   .rst_n     (rst_n),
   .px_issue  (px_issue),
