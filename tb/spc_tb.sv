@@ -462,15 +462,27 @@ module spc_tb;
     return 1;
   endfunction
 
-  // stop each stream 9 samples after its next update sample, so that the
+  // stop each stream at sample u + A after an update sample u, so that the
   // new weights are in use, and 6 or more samples before the following
-  // update sample, whose set the chain may take up to 5 samples ahead
+  // update sample, whose set the chain may take up to 5 samples ahead. At
+  // K = 10 (A = 10) that leaves the update before a gap of 16 samples.
   task automatic pause_quiet();
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (stream_on[chain]) begin
-        stream_stop_index[chain] = model.chains[chain].next_update + 9;
+        int following;
+        int gap;
+        stream_stop_index[chain] = model.chains[chain].next_update + APPLY_POINT;
         if (model.chains[chain].next_update - model.chains[chain].index < 2) begin
           stream_stop_index[chain] += 16;
+        end
+        following = model.chains[chain].next_update;
+        gap = model.chains[chain].next_gap;
+        while (following <= stream_stop_index[chain]) begin
+          following += gap;
+          gap = 31 - gap;
+        end
+        if (following - stream_stop_index[chain] < 6) begin
+          stream_stop_index[chain] = following + APPLY_POINT;
         end
       end
     end
@@ -638,7 +650,7 @@ module spc_tb;
     model.run_known = 1;
   endtask
 
-  // software's quarter-wave table, written to all eight tables at once
+  // software's quarter-wave table, written to every table at once
   task automatic write_quarter_wave();
     for (int index = 0; index < 256; index++) begin
       reg_write(WAVE_BASE + 4 * index, quarter_wave_entry(index));
@@ -1041,8 +1053,8 @@ module spc_tb;
       end
       resume_streams(cycle + 3);
 
-      // new weights that are ready before the replica of update sample + 8
-      // starts still wait for sample + 9
+      // new weights that are ready before the replica of update sample
+      // u + A - 1 starts still wait for sample u + A
       if (trial == 7) begin
         stop_at(5);
         step(100);
@@ -1405,14 +1417,46 @@ module spc_tb;
     end
   endtask
 
+  // bank of the upper-triangle entry (first, second), first < second
+  function automatic int entry_bank(int first, int second);
+    return (first + second + second / PAIRS) % PAIRS;
+  endfunction
+
   // Two equal tones half a turn apart leave one direction unexcited, so P
   // grows along it until a diagonal reaches the ceiling. The clamp then leaves
   // the pair's off-diagonal entry above the ceiling while every diagonal is
-  // below it, which ceiling_hit must not count. The pairs lie in the four
-  // banks in turn.
+  // below it, which ceiling_hit must not count. Chain h's pair lies in bank
+  // K/2 - 1 - (h mod K/2), so the chains cover the banks in turn, all of them
+  // up to K = 8. The pairs at K = 8 are those that sign-off runs. At other K each
+  // chain takes the first pair in row order that lies in its bank and that
+  // no earlier chain took.
   task automatic test_ceiling();
     int first[CHAINS] = '{1, 4, 0, 0};
     int second[CHAINS] = '{2, 5, 1, 7};
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int bank;
+      bit found;
+      bank = PAIRS - 1 - chain % PAIRS;
+      found = TONES == 8;
+      for (int row = 0; row < TONES && !found; row++) begin
+        for (int column = row + 1; column < TONES && !found; column++) begin
+          bit taken;
+          taken = 0;
+          for (int earlier = 0; earlier < chain; earlier++) begin
+            taken |= first[earlier] == row && second[earlier] == column;
+          end
+          if (entry_bank(row, column) == bank && !taken) begin
+            first[chain] = row;
+            second[chain] = column;
+            found = 1;
+          end
+        end
+      end
+      if (!found || second[chain] >= TONES || entry_bank(first[chain], second[chain]) != bank) begin
+        fail($sformatf("bench: chain %0d has no tone pair in bank %0d", chain, bank));
+      end
+      $display("ceiling: chain %0d takes tones %0d and %0d, entry in bank %0d", chain, first[chain], second[chain], bank);
+    end
     boot(4'b0001);
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit [31:0] frequency;
