@@ -465,7 +465,7 @@ module spc_tb;
   // stop each stream at sample u + A after an update sample u, so that the
   // new weights are in use, and 6 or more samples before the following
   // update sample, whose set the chain may take up to 5 samples ahead. At
-  // K = 10 (A = 10) that leaves the update before a gap of 16 samples.
+  // K = 10 (A = 10) the stop may have to move past more than one update.
   task automatic pause_quiet();
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (stream_on[chain]) begin
@@ -477,11 +477,14 @@ module spc_tb;
         end
         following = model.chains[chain].next_update;
         gap = model.chains[chain].next_gap;
-        while (following <= stream_stop_index[chain]) begin
-          following += gap;
-          gap = 31 - gap;
-        end
-        if (following - stream_stop_index[chain] < 6) begin
+        forever begin
+          while (following <= stream_stop_index[chain]) begin
+            following += gap;
+            gap = 31 - gap;
+          end
+          if (following - stream_stop_index[chain] >= 6) begin
+            break;
+          end
           stream_stop_index[chain] = following + APPLY_POINT;
         end
       end

@@ -74,7 +74,9 @@ module spc_register_file
   // address decode
   assign top_window = request_addr[15:12] == 4'h0;
   assign chain_window = request_addr[15:12] == 4'h1;
-  assign basis_window = (request_addr[15:12] == 4'h2) & ~request_addr[10];
+  // the context table reaches into 0x2400 at K = 10
+  assign basis_window = (request_addr[15:12] == 4'h2)
+                      & (~request_addr[10] | (TONES > 8 && request_addr[11:8] == 4'h4));
   assign chain_offset = request_addr[9:0];
 
   assign is_id = top_window & (request_addr[11:2] == 10'h000);
