@@ -58,7 +58,7 @@
    // test steps act at a rising edge, so the pin process sees them next
    task automatic step(int count = 1);
      repeat (count) @(posedge clk);
-@@ -1584,6 +1619,306 @@
+@@ -1631,6 +1666,306 @@
      resume_streams(last_strobe_cycle + BURST_LEAD);
    endtask
  
@@ -365,7 +365,7 @@
    // resets in mid-traffic, at their minimum length, in every cycle of an access
    task automatic test_resets();
      bit core;
-@@ -1717,6 +2052,7 @@
+@@ -1764,6 +2099,7 @@
        "ceiling": test_ceiling();
        "resets": test_resets();
        "midburst": test_midburst();

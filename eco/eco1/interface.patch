@@ -27,7 +27,7 @@
  ``forget_m`` takes the values 2 to 12, and a write that puts it outside that range is
  answered with SLVERR and not written. ``delta`` is a signed 24-bit value and every
  value is accepted. A delta of 0 or below gives a P that is not positive definite, so
-@@ -511,9 +525,41 @@
+@@ -518,9 +532,41 @@
       - The update keeps the values with which its P times x started. New values
         apply from the next sample for ``cancel_en`` and otherwise from the first
         update whose P times x starts after the write.

@@ -1,6 +1,6 @@
 --- a/tb/spc_model_pkg.sv
 +++ b/tb/spc_model_pkg.sv
-@@ -205,6 +205,11 @@
+@@ -224,6 +224,11 @@
      bit [3:0] status_known;
      int updates;
  
@@ -12,7 +12,7 @@
      function new(int chain_number, spc_basis_model basis_model);
        chain = chain_number;
        basis = basis_model;
-@@ -234,6 +239,8 @@
+@@ -253,6 +258,8 @@
        status = 0;
        status_known = 4'hF;
        updates = 0;
@@ -21,7 +21,7 @@
      endfunction
  
      function void init_p(int context_index);
-@@ -508,11 +515,15 @@
+@@ -527,11 +534,15 @@
          data = 0;
        end else if (offset >= 'h100 && offset < 'h100 + 8 * TONES) begin
          tone = (offset - 'h100) / 8;
