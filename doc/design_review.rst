@@ -177,8 +177,9 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - The specification (Tone count, Basis stream) lists the spare beats of every K and
        every source of a lost cycle. At K = 10 a quarter-wave read while ``run`` is 1 is
        answered with SLVERR, as every write already is.
-     - a testbench case at K = 10 with table and register accesses in mid-burst, not yet
-       written, since the RTL does not yet run at K = 10
+     - ``+test=midburst`` at K = 10 in ``make bench-tones``: register, context table and
+       quarter-wave accesses at random phases while every chain streams, with every
+       sample checked and every response held to the rule for K
    * - D2
      - At K = 10 P times x takes 20 lane steps, 4 more than at K = 8, and the new weights
        are ready 35 to 37 cycles after the update sample, when the replica of u + 9
@@ -186,8 +187,8 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - serious
      - The apply point is derived for each K (Tone count, Apply point of new weights): u
        + 9 up to K = 8 and u + 10 at K = 10, with an update latency of 60 cycles there.
-     - the testbench's runs at K = 10 on the RTL and the latency table by K, once the RTL
-       runs at K = 10
+     - every run checks the apply point of each update at every K; at K = 10 all twelve
+       runs pass and the update latency figure is 60 cycles (``make bench-tones``)
    * - D3
      - Sign-off draws its mutants from the RTL text, so an edit for other values of K
        redraws the mutants of the signed-off chain, which is at 26 of 30 with none to
@@ -197,8 +198,10 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - The generalization is a new release. The netlists at K = 8 must stay byte for byte
        those of release 1.1, the three levels are signed off again on the new RTL with
        the same layouts, and eco1 is rebased and built again.
-     - ``make check-netlists`` in CI against the content hashes of release 1.1's
-       netlists (passes on the current RTL); the release run is still to come
+     - ``make check-netlists`` in CI and in ``make signoff`` against the content hashes
+       of release 1.1's netlists, on the RTL of every K; sign-off's function checks on
+       the new RTL, the assertion modules bound and failing on their patches, and eco1
+       rebased and built again in the release run
    * - D4
      - A build at K = 6 with 21 macros, presented as the design, misses the requirements'
        8 tones and 25 SRAM macros.
@@ -226,7 +229,7 @@ the interface. Runs named ``+test=NAME`` are runs of the top-level testbench.
      - minor
      - The lead table counts K + 8 cycles for set 0 with one unit, and LEAD is 110 at
        K = 4.
-     - the lead table; ``+test=lead`` at K = 4 once the RTL runs there
+     - the lead table; ``+test=lead`` at K = 4 in ``make bench-tones``
    * - M5
      - The derivative needs one rebudget and both budget tables, whether or not a port
        misses.

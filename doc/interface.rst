@@ -173,7 +173,7 @@ ignored on writes.
 The context table word of context c, chain H and tone k (k < K) lies at
 ``0x2000 + 8*(c*4K + H*K + k)``, which is ``0x2000 + 8*(c*32 + H*8 + k)`` at K = 8.
 The window ends at 0x23FF up to K = 8 and at 0x24FF at K = 10, and an access above
-it is answered with SLVERR. Below K = 8 the words from 16K on are plain storage, which
+it is answered with DECERR. Below K = 8 the words from 16K on are plain storage, which
 the generator never reads and whose writes are always accepted. Offset +0 is F and +4 is S. A write to +0 only
 stages F in one register that all words share, and a write to +4 writes ``{S, staged
 F}`` to the SRAM, so the two halves of a word are written in that order with no other
@@ -266,7 +266,7 @@ spc_chain
      - cancelled samples, 4 cycles later
    * - ``basis_valid``, ``basis_pair``, ``basis_data``
      - in
-     - 1, 2, 64
+     - 1, PAIR_BITS, 64
      - east
      - basis bus
    * - ``basis_advance``
@@ -367,7 +367,7 @@ spc_basis
      - reload complete
    * - ``basisH_valid``, ``basisH_pair``, ``basisH_data``
      - out
-     - 1, 2, 64
+     - 1, PAIR_BITS, 64
      - west for H = 0, 1, east for H = 2, 3
      - basis bus to chain H
    * - ``basisH_advance``, ``basisH_restart``
@@ -396,7 +396,8 @@ Basis bus and credits
 ---------------------
 
 A beat is a cycle with ``basis_valid`` at 1. It carries tones a = 2p and b = 2p + 1 of
-one set, where p is ``basis_pair``, as ``basis_data = {b_im, b_re, a_im, a_re}`` with
+one set, where p is ``basis_pair`` (PAIR_BITS wide: 1 bit at K = 4, 2 at K = 6 and
+8, 3 at K = 10), as ``basis_data = {b_im, b_re, a_im, a_re}`` with
 16 bits each. The K/2 beats of a set come in pair order 0 to K/2 - 1, and sets come
 in sample order with no beat of another set between.
 

@@ -31,28 +31,24 @@ longest update interval    16 samples, 80 cycles
 mean update interval       15.5 samples, 77.5 cycles
 ========================== ===================================
 
-The RTL is built and simulated at K = 8. It has been synthesized, laid out and run
-through sign-off at that value alone. The lane schedule and the bank map below are
-written for K = 8, and the context table holds one macro, so the RTL does not yet
-follow the rules of Tone count at other values. The testbench's eleven runs were run
-on the RTL at K = 4, 6, 8 and 10 in the simulator (``make bench-tones``), with these
-results.
+The RTL follows the rules of Tone count at every even K from 4 to 10, and the part
+that is synthesized, laid out and signed off has K = 8. The testbench's eleven runs
+and ``midburst`` were run on the RTL at each K in the simulator (``make
+bench-tones``), with these results and the workload run's figures.
 
-===== ========== =================================================================
-K     runs pass  failure
-===== ========== =================================================================
-4     0 of 11    as at K = 6, with the first mismatch in chain 1, whose basis
-                 values come from the second unit that K = 4 does not have
-6     0 of 11    every sample leaves the chains as 0, so each run reports
-                 mismatches from sample 0 on and a cancellation depth of 0 dB
-8     11 of 11   none. The ``spaced`` run had failed at the simulator's seed 1 on a
-                 random tone plan whose steady-state P lay above the P ceiling, so
-                 the reference model and the RTL alike set a guard status. The
-                 bench now draws only plans whose P stays below the ceiling.
-10    0 of 11    as at K = 6, and reads of the weights of tones 8 and 9 (from
-                 0x1140 in chain 0's window) answer SLVERR
-===== ========== =================================================================
+===== ========== ========== ========== ============ ============== ============
+K     runs pass  cycles a   cycles an  sample       update latency time of the
+                 sample     update     latency                     twelve runs
+===== ========== ========== ========== ============ ============== ============
+4     12 of 12   5.00       80         10           55             9.2 s
+6     12 of 12   5.00       80         10           55             12.3 s
+8     12 of 12   5.00       80         10           55             12.2 s
+10    12 of 12   5.00       80         10           60             15.1 s
+===== ========== ========== ========== ============ ============== ============
 
+At K = 8 the ``spaced`` run had failed at the simulator's seed 1 on a random tone
+plan whose steady-state P lay above the P ceiling, so the reference model and the RTL
+alike set a guard status. The bench draws only plans whose P stays below the ceiling.
 
 Data flow
 ---------
@@ -628,18 +624,26 @@ credit return                                   one ``basis_advance`` a set, as 
 While ``run`` is 0 samples pass unchanged, and the next burst starts from a strobe
 that restarts the generator, so a cycle lost then delays no cancelled sample.
 
-Status at K other than 8
-~~~~~~~~~~~~~~~~~~~~~~~~
+Sizing in the RTL
+~~~~~~~~~~~~~~~~~
 
-The chain partition implements these rules at K = 8. Its lane schedule, bank map and
-WEIGHT_k decode are written for four lanes, so at K = 4, 6 and 10 no testbench run
-passes (Function).
+The RTL takes every rule of this section from ``TONES`` in ``spc_pkg``, which
+derives PAIRS, PAIR_BITS, UNITS, LEAD, WEIGHT_DELAY (A) and the widths of rows, bank
+slots and P times x steps. The chain's lanes, P banks, row accumulators, update
+length (K + 10 cycles from the first weight operation) and WEIGHT_k decode follow
+K/2 and K. The schedule module holds one block of tables for each K, that of K = 8
+as laid out and the others as *polybasite-spc lane schedules by tone count* gives
+them, and ``make lane-schedule`` compares every block with that document. The basis
+generator sizes its pair field by PAIR_BITS and maps the context table as above, with
+the second macro at K = 10, one unit per chain at K = 4 and the quarter-wave read
+refused while ``run`` is 1 at K = 10. The register file passes 0x2400 to 0x24FF to
+``u_basis`` at K = 10 only.
 
-The basis generator follows them at every K: the pair field of PAIR_BITS, the context
-table map with its second macro at K = 10, one unit per chain at K = 4 and the refused
-quarter-wave read at K = 10. The address decode of ``spc_top`` still ends the context
-table window at 0x23FF, so at K = 10 an access to words 128 to 159 (0x2400 to 0x24FF)
-is answered with DECERR before it reaches ``u_basis``.
+At K = 8 every level synthesizes to exactly the netlist of release 1.1 (``make
+check-netlists``), so the layouts of that release stand. The testbench's eleven runs
+and ``midburst`` pass at K = 4, 6, 8 and 10, and the workload run's four figures meet
+their goals at each K (``make bench-tones``, Verification). Only the part at K = 8
+is synthesized, laid out and signed off. Timing at other K is not checked.
 
 
 Memories
