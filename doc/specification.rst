@@ -1254,6 +1254,41 @@ again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
        and a reset of at least 32 cycles shifts them out. ``calc_events`` holds in
        every run.
 
+Release 1.3 wrote the RTL for every K, which changed the text of many expressions and
+so moved the default draws, while the netlists at K = 8 stayed those of release 1.1.
+Sign-off's function checks on that RTL (``--only lock,design,bench,coverage,mutants``,
+before the release run) gave these draws.
+
+========== ============= ============ ================================================
+level      over all      control      survivors
+           (of 30)       (of 20)
+========== ============= ============ ================================================
+spc_chain  26            19           0, 4, 27, 29 and 90: the table's spc_chain 0, 4,
+                                      26, 28 and 90 as numbered above
+spc_top    28            17           1, 27, 93, 96 and 106: the table's spc_top 1, 27,
+                                      92, 95 and 104. spc_top 24 is no longer drawn
+spc_basis  26            14           22, 25, 29, 30; control 93, 95, 100, 102, 103
+                                      and 106
+========== ============= ============ ================================================
+
+The argued and proved outcomes above carry over to the new numbers, and ``make
+equiv-mutants`` proves spc_chain 27 with its patch rebased. Of spc_basis's survivors,
+the amplitude sum's bit 10 (22), the restart flag of the transmitter (25, 100 and 106),
+the context table's done flag (93), the port register's pair tag (95) and a reload
+read flag (103) are the survivors of release 1.1's basis draw under new numbers, which
+that draw also let stand at 28 of 30 and 14 of 20 and this record did not list. Mutant
+29, the transmitter's restart port register stuck at 1, was drawn in release 1.1 among
+the control mutants only (its 103). Mutants 30 and 102 are new: the gating by
+``sending``, ``stall`` and ``switch_now`` is stuck at 1 in the copy of ``issue`` that
+enables the quarter-wave table of one unit, so that unit's table also reads while the
+generator is stopped or switching. During a table access the access still selects the
+enable and the address, so only reads that no beat uses are added. A word read in
+the cycle after a read access reaches ``word_q`` one cycle after the access's word,
+which the configuration interface has taken by then, and ``basis_data`` loads only
+with a beat. No output can differ. This is an argument only: no assertion module
+states it and no proof was run, because the proof would have to model the table's
+memory.
+
 The functional ECO eco1 (the ECO document) has draws of its own on the patched RTL.
 At ``spc_chain_eco1`` the default draws catch 25 of 30 and 19 of 20 in r10. The
 survivors over all modules are the release's spc_chain 0, 4, 26 and 28 (numbered 0,
