@@ -207,7 +207,9 @@ destroyed, because the router also moves wires of neighbouring nets. Setup at SS
 VDD 0.90% and VSS 0.82%, and its power 70.65 mW (70.57 mW).
 
 The mutant check catches 25 of its 30 drawn mutants, against 85%, and 19 of 20 in
-control logic. Four survivors are those of the release's draw (spc_chain 0, 4, 26
+control logic. The numbers below are those of r10. On the RTL of release 1.3, which
+is written for every tone count, the draw has the same survivors under other
+numbers: 0, 4, 27 and 30 for the release's, and 28 for the capture bit below. Four survivors are those of the release's draw (spc_chain 0, 4, 26
 and 28 in the specification's verification section, here numbered 0, 4, 26 and
 29). The fifth, mutant 27, sets bit 0 of ``u_control.captured_imaginary`` at reset.
 No output can show that bit, because the same reset clears ``last_read_real``, and
@@ -215,7 +217,7 @@ the capture is selected only after a WEIGHT_k.re read, which writes it again.
 Sign-off's prover gives each mutant proof 20 CPU seconds, also with
 ``patience = 5`` (tried in a working run), and left it undecided, so it counts as a
 survivor. ``make eco1-mutant-proof`` builds a miter of ``spc_chain_control`` and a
-copy with the mutant's patch (``tests/cases/mutants/spc_chain_eco1_27.patch``) from
+copy with the mutant's patch (``tests/cases/mutants/spc_chain_eco1_28.patch``) from
 a start of zeros with every input free, and proves it by property directed
 reachability in 7 s; ``make test-eco1-mutant-proof`` shows the same proof finding a
 capture that inverts a bit. The row ``spc_chain_eco1:mutants:all`` of

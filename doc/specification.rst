@@ -1299,3 +1299,6 @@ WEIGHT_k.re read has written it again, and ``make eco1-mutant-proof`` proves the
 outputs of ``spc_chain_control`` unchanged by it under every input from a start of
 zeros (7 s). Sign-off's own prover left it undecided within its 20 CPU seconds, so
 the draw stays under its 85% and the item stands as a tool row of the pending list.
+On the RTL of release 1.3 the same draw catches 25 of 30 and 19 of 20 with the same
+survivors, numbered 0, 4, 27, 30 and 28 (the capture bit), and the proof's patch is
+``tests/cases/mutants/spc_chain_eco1_28.patch``.

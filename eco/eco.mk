@@ -147,8 +147,8 @@ test-eco1-xcheck: $(ECO1_SOURCE)/applied.txt $(ECO1_BUILD)/spc_chain/final/final
 # the module from a start of zeros with every input free. The same proof
 # must find the difference of a capture that inverts a bit.
 .PHONY: eco1-mutant-proof test-eco1-mutant-proof
-eco1-mutant-proof: $(ECO1_SOURCE)/applied.txt scripts/mutant_proof.sh tests/cases/mutants/spc_chain_eco1_27.patch
-	bash scripts/mutant_proof.sh $(ECO1_SOURCE)/rtl tests/cases/mutants/spc_chain_eco1_27.patch spc_chain_control $(ECO1_BUILD)/mutants/27
+eco1-mutant-proof: $(ECO1_SOURCE)/applied.txt scripts/mutant_proof.sh tests/cases/mutants/spc_chain_eco1_28.patch
+	bash scripts/mutant_proof.sh $(ECO1_SOURCE)/rtl tests/cases/mutants/spc_chain_eco1_28.patch spc_chain_control $(ECO1_BUILD)/mutants/28
 
 test-eco1-mutant-proof: $(ECO1_SOURCE)/applied.txt scripts/mutant_proof.sh tests/cases/mutants/eco1_bad_capture.patch
 	@mkdir -p $(ECO1_BUILD)/mutants

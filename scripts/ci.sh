@@ -102,7 +102,7 @@ step reach-assertions make -j 2 reach-assertions
 step reach-assertions-bad-input make -j 2 test-reach-assertions
 
 # eco1's read-back case on the patched copy, and its failure on the
-# release's RTL; the proof that mutant 27 of the patched chain changes no
+# release's RTL; the proof that mutant 28 of the patched chain changes no
 # output, and its failure on a capture that inverts a bit
 step eco1-pairs make eco1-pairs
 step eco1-pairs-bad-input make test-eco1-pairs
