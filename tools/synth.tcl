@@ -48,7 +48,15 @@ set_design_rules -same_polarity
 foreach box $blackboxes {
   read_rtl -blackbox $box
 }
-read_rtl -top $top -include rtl $rtl_files
+# defines of a part built from the same sources at another size, such as
+# SPC_TONES=6; none for the main part
+set define_args {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend define_args -define $define
+  }
+}
+read_rtl -top $top -include rtl {*}$define_args $rtl_files
 
 # units that the layout places by region keep their instance path on every
 # cell, in a netlist that is still written flat
