@@ -1,7 +1,12 @@
 package spc_pkg;
 
-  // sizing
+  // sizing: the tone count K, 8 unless the build defines SPC_TONES (the
+  // derivative's design files set 6)
+`ifdef SPC_TONES
+  localparam int TONES = `SPC_TONES;
+`else
   localparam int TONES = 8;
+`endif
   localparam int PAIRS = TONES / 2;
   localparam int PAIR_BITS = PAIRS > 4 ? 3 : (PAIRS > 2 ? 2 : 1);
   localparam int UNITS = (TONES + 4) / 5;
