@@ -3,10 +3,22 @@ include tools/tools.mk
 BUILD := build
 LEVELS := spc_chain spc_basis
 
-RTL_COMMON := rtl/spc_pkg.sv $(wildcard rtl/common/*.sv)
-RTL_spc_chain ?= $(RTL_COMMON) $(wildcard rtl/chain/*.sv)
-RTL_spc_basis ?= $(RTL_COMMON) $(wildcard rtl/basis/*.sv)
-RTL_spc_top ?= $(RTL_COMMON) $(wildcard rtl/chain/*.sv) $(wildcard rtl/basis/*.sv) $(wildcard rtl/top/*.sv)
+# The part. Empty for the main part (K = 8). make k6 builds the six-tone
+# derivative with PART = k6, under build/k6, from a copy of the sources
+# with eco1's patches (RTL_ROOT) and SPC_TONES set to 6. The stage scripts
+# read PART for the part's settings file (flow/LEVEL/PART.tcl) and folder.
+PART ?=
+export PART
+RTL_ROOT ?=
+SYNTH_DEFINES_k6 := SPC_TONES=6
+part_settings = $(if $(PART),flow/$(1)/$(PART).tcl)
+part_constraints = $(if $(PART),$(wildcard constraints/$(1)/*_$(PART).sdc))
+mode_sdc = $(or $(and $(PART),$(wildcard constraints/$(1)/$(2)_$(PART).sdc)),constraints/$(1)/$(2).sdc)
+
+RTL_COMMON := $(RTL_ROOT)rtl/spc_pkg.sv $(wildcard $(RTL_ROOT)rtl/common/*.sv)
+RTL_spc_chain ?= $(RTL_COMMON) $(wildcard $(RTL_ROOT)rtl/chain/*.sv)
+RTL_spc_basis ?= $(RTL_COMMON) $(wildcard $(RTL_ROOT)rtl/basis/*.sv)
+RTL_spc_top ?= $(RTL_COMMON) $(wildcard $(RTL_ROOT)rtl/chain/*.sv) $(wildcard $(RTL_ROOT)rtl/basis/*.sv) $(wildcard $(RTL_ROOT)rtl/top/*.sv)
 
 BLACKBOXES_spc_chain :=
 BLACKBOXES_spc_basis :=
@@ -48,24 +60,24 @@ stamp = $(shell sh scripts/stamp.sh $(STAMPS)/$(1).sum $(stamp_inputs_$(1)))$(ST
 $(STAMPS)/%.sum: ;
 
 define level_stamps
-stamp_inputs_$(1)/synth = $$(RTL_$(1)) constraints/$(1)/func.sdc constraints/$(1)/ports.sdc constraints/common/derates.sdc tools/synth.tcl
-stamp_inputs_$(1)/floorplan = flow/$(1)/floorplan.tcl flow/common/floorplan_procs.tcl flow/common/timing.tcl flow/$(1)/settings.tcl \
-  $$(FLOW_COMMON) constraints/$(1)/func.sdc
-stamp_inputs_$(1)/grid = flow/common/grid.tcl flow/common/via_procs.tcl flow/$(1)/settings.tcl $$(FLOW_COMMON)
+stamp_inputs_$(1)/synth = $$(RTL_$(1)) constraints/$(1)/func.sdc $$(call part_constraints,$(1)) constraints/$(1)/ports.sdc constraints/common/derates.sdc tools/synth.tcl
+stamp_inputs_$(1)/floorplan = flow/$(1)/floorplan.tcl flow/common/floorplan_procs.tcl flow/common/timing.tcl flow/$(1)/settings.tcl $$(call part_settings,$(1)) \
+  $$(FLOW_COMMON) constraints/$(1)/func.sdc $$(call part_constraints,$(1))
+stamp_inputs_$(1)/grid = flow/common/grid.tcl flow/common/via_procs.tcl flow/$(1)/settings.tcl $$(call part_settings,$(1)) $$(FLOW_COMMON)
 stamp_inputs_$(1)/scan = flow/common/scan.tcl flow/common/scan_procs.tcl flow/common/density.tcl flow/common/timing.tcl \
-  flow/$(1)/settings.tcl $$(FLOW_COMMON)
+  flow/$(1)/settings.tcl $$(call part_settings,$(1)) $$(FLOW_COMMON)
 stamp_inputs_$(1)/place = flow/common/place.tcl flow/common/threshold.tcl flow/common/density.tcl flow/common/timing.tcl \
-  flow/$(1)/settings.tcl $$(FLOW_COMMON)
-stamp_inputs_$(1)/cts = flow/common/cts.tcl flow/common/clock_procs.tcl flow/$(1)/settings.tcl $$(ROUTE_COMMON) constraints/$(1)/func.sdc
-stamp_inputs_$(1)/global_route = flow/common/global_route.tcl flow/common/route_procs.tcl flow/$(1)/settings.tcl $$(ROUTE_COMMON)
-stamp_inputs_$(1)/detail_route = flow/common/detail_route.tcl flow/$(1)/settings.tcl $$(ROUTE_COMMON)
-stamp_inputs_$(1)/eco = flow/common/eco.tcl flow/common/threshold.tcl flow/$(1)/settings.tcl $$(ROUTE_COMMON)
-stamp_inputs_$(1)/finish = flow/common/finish.tcl flow/$(1)/settings.tcl $$(ROUTE_COMMON)
+  flow/$(1)/settings.tcl $$(call part_settings,$(1)) $$(FLOW_COMMON)
+stamp_inputs_$(1)/cts = flow/common/cts.tcl flow/common/clock_procs.tcl flow/$(1)/settings.tcl $$(call part_settings,$(1)) $$(ROUTE_COMMON) constraints/$(1)/func.sdc $$(call part_constraints,$(1))
+stamp_inputs_$(1)/global_route = flow/common/global_route.tcl flow/common/route_procs.tcl flow/$(1)/settings.tcl $$(call part_settings,$(1)) $$(ROUTE_COMMON)
+stamp_inputs_$(1)/detail_route = flow/common/detail_route.tcl flow/$(1)/settings.tcl $$(call part_settings,$(1)) $$(ROUTE_COMMON)
+stamp_inputs_$(1)/eco = flow/common/eco.tcl flow/common/threshold.tcl flow/$(1)/settings.tcl $$(call part_settings,$(1)) $$(ROUTE_COMMON)
+stamp_inputs_$(1)/finish = flow/common/finish.tcl flow/$(1)/settings.tcl $$(call part_settings,$(1)) $$(ROUTE_COMMON)
 stamp_inputs_$(1)/gds = flow/common/gds.py
-stamp_inputs_$(1)/view_sdc = constraints/$(1)/func.sdc constraints/$(1)/ports.sdc
+stamp_inputs_$(1)/view_sdc = constraints/$(1)/func.sdc $$(call part_constraints,$(1)) constraints/$(1)/ports.sdc
 stamp_inputs_$(1)/abstract = flow/common/abstract.tcl $$(FLOW_COMMON)
 stamp_inputs_$(1)/timing_model = flow/common/timing_model.tcl constraints/common/derates.sdc $$(FLOW_COMMON)
-stamp_inputs_$(1)/check_floorplan = scripts/check_floorplan.tcl flow/$(1)/settings.tcl
+stamp_inputs_$(1)/check_floorplan = scripts/check_floorplan.tcl flow/$(1)/settings.tcl $$(call part_settings,$(1))
 stamp_inputs_$(1)/moved_pin = scripts/check_floorplan.tcl tests/cases/check_floorplan/moved_pin.tcl
 endef
 $(foreach level,$(LEVELS) spc_top,$(eval $(call level_stamps,$(level))))
@@ -96,7 +108,7 @@ $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final/final.def $(BUILD)/%/fi
 $(addprefix views-,$(LEVELS)): views-%: $$(addprefix $(BUILD)/$$*/views/$$*,.lef _slow.lib _typical.lib _fast.lib)
 $(BUILD)/%/synth/synth.v: $$(call stamp,$$*/synth)
 	@mkdir -p $(@D)
-	SYNTH_KEEP_MODULES="$(KEEP_MODULES_$*)" SYNTH_APART_MODULES="$(APART_MODULES_$*)" $(SYNTH) $* $(@D) constraints/$*/func.sdc $(THREADS) "$(BLACKBOXES_$*)" $(RTL_$*) > $(@D)/synth.log 2>&1
+	SYNTH_DEFINES="$(SYNTH_DEFINES_$(PART))" SYNTH_KEEP_MODULES="$(KEEP_MODULES_$*)" SYNTH_APART_MODULES="$(APART_MODULES_$*)" $(SYNTH) $* $(@D) $(call mode_sdc,$*,func) $(THREADS) "$(BLACKBOXES_$*)" $(RTL_$*) > $(@D)/synth.log 2>&1
 
 # layout stages, each from the database of the one before
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/synth.v $$(call stamp,$$*/floorplan)
@@ -141,7 +153,8 @@ $(BUILD)/%/final/final.gds: $(BUILD)/%/final/final.def $$(call stamp,$$*/gds)
 $(BUILD)/%/views/func.sdc: $$(call stamp,$$*/view_sdc)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' constraints/$*/ports.sdc > $(@D)/ports.sdc
-	sed 's|constraints/$*/ports.sdc|$(@D)/ports.sdc|' constraints/$*/func.sdc > $@
+	{ $(if $(call part_constraints,$*),echo "set part_budget constraints/$*/budget_$(PART).sdc";) \
+	  sed 's|constraints/$*/ports.sdc|$(@D)/ports.sdc|' constraints/$*/func.sdc; } > $@
 	grep -q '^source $(@D)/ports.sdc' $@
 	! grep -q set_driving_cell $@ $(@D)/ports.sdc
 
@@ -161,7 +174,8 @@ PORT_RUNS := func_slow func_fast shift_fast
 port-timing: $(foreach level,$(LEVELS),$(foreach run,$(PORT_RUNS),$(BUILD)/ports/$(level)/$(run)/ports.tsv))
 
 $(BUILD)/ports/%/ports.tsv: $(BUILD)/$$(*D)/final/final.odb $(BUILD)/$$(*D)/final/final.spef scripts/port_timing.tcl \
-  constraints/$$(*D)/$$(firstword $$(subst _, ,$$(*F))).sdc constraints/$$(*D)/ports.sdc constraints/common/derates.sdc $(FLOW_COMMON)
+  constraints/$$(*D)/$$(firstword $$(subst _, ,$$(*F))).sdc constraints/$$(*D)/ports.sdc $$(call part_constraints,$$(*D)) \
+  constraints/common/derates.sdc $(FLOW_COMMON)
 	@mkdir -p $(@D)
 	LEVEL=$(*D) MODE=$(firstword $(subst _, ,$(*F))) CORNER=$(lastword $(subst _, ,$(*F))) \
 	  $(PNR) -log $(@D)/port_timing.log scripts/port_timing.tcl
@@ -243,3 +257,44 @@ ci:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# The six-tone derivative: the sources with every patch of eco1, set to
+# K = 6, built under build/k6 by the rules above with PART = k6. Its
+# sign-off configurations are signoff/*_k6.toml.
+ifeq ($(PART),)
+K6_BUILD := $(BUILD)/k6
+K6_SOURCE := $(K6_BUILD)/src
+K6_MAKE = $(MAKE) --no-print-directory PART=k6 BUILD=$(K6_BUILD) RTL_ROOT=$(K6_SOURCE)/ THREADS=$(THREADS)
+
+.PHONY: k6 k6-source k6-synth k6-place
+k6-source: $(K6_SOURCE)/applied.txt
+
+$(K6_SOURCE)/applied.txt: $(wildcard eco/eco1/*.patch) $(ECO_SOURCES)
+	@mkdir -p $(K6_BUILD)
+	bash scripts/eco_source.sh eco1 $(@D) > $(K6_BUILD)/source.log
+	mv $(K6_BUILD)/source.log $@
+
+k6-synth: k6-source
+	$(K6_MAKE) synth
+
+k6-place: k6-source
+	$(K6_MAKE) place check-floorplan
+
+k6: k6-source
+	$(K6_MAKE) final-spc_basis views-spc_basis final-spc_chain views-spc_chain final-spc_top
+
+# flat timing over the four placements, both modes, SS and FF, and the
+# derivative's budget tables
+.PHONY: k6-check-flat k6-budget-before k6-budget-after k6-port-timing k6-rebudget k6-check-levels
+# the second budget from the flat timing and port timing of a build on the
+# first (run r13)
+k6-rebudget: k6-source
+	$(K6_MAKE) flat-timing port-timing
+	python3 scripts/rebudget.py $(K6_BUILD)/flat $(K6_BUILD)/ports doc/budget_k6_second.rst "Second port budget of the six-tone derivative"
+
+k6-check-flat: k6-source
+	$(K6_MAKE) check-flat
+
+k6-budget-before k6-budget-after k6-port-timing k6-check-levels: k6-%: k6-source
+	$(K6_MAKE) $*
+endif

@@ -2,8 +2,16 @@
 # another database than its placement, such as its final one. Exits 1 on
 # any miss.
 set level $::env(LEVEL)
+set part ""
+if {[info exists ::env(PART)]} {
+  set part $::env(PART)
+}
+set build_root [expr {$part eq "" ? "build" : "build/$part"}]
 source flow/$level/settings.tcl
-set database build/$level/placed.odb
+if {$part ne ""} {
+  source flow/$level/$part.tcl
+}
+set database $build_root/$level/placed.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
@@ -367,6 +375,8 @@ verdict "scan flops" [expr {$unscanned == 0}] "[dict size $scan_flops] scan flop
 
 # Loads reached from a net through repeaters (buffers and inverters, which
 # repair puts in), as {instance pin levels}; the last net of each path too.
+# The walk stops at 64 levels, past the deepest tree built (34, scan_en of
+# the six-tone derivative's top), so that a loop of repeaters ends it.
 proc repeater {inst} {
   return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
 }
@@ -374,7 +384,7 @@ proc loads_through_repeaters {net} {
   set found {}
   set front [list $net]
   set levels 0
-  while {[llength $front] && $levels < 32} {
+  while {[llength $front] && $levels < 64} {
     set next {}
     foreach one $front {
       foreach iterm [$one getITerms] {

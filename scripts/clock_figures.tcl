@@ -7,7 +7,7 @@ read_spef $build/final/final.spef
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
+read_sdc [mode_sdc $level func]
 set_propagated_clock [all_clocks]
 
 # flops only: macros and partitions left out

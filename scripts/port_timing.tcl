@@ -11,10 +11,10 @@ read_spef $build/final/final.spef
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_ROLE) $::env(CORNER)
 set ::clock_tree_built 1
-read_sdc constraints/$level/$mode.sdc
+read_sdc [mode_sdc $level $mode]
 set_propagated_clock [all_clocks]
 
-set out build/ports/$level/${mode}_$::env(CORNER)
+set out $build_root/ports/$level/${mode}_$::env(CORNER)
 file mkdir $out
 set ports [open $out/ports.tsv w]
 puts $ports "instance\tport\tdirection\tsetup_ps\thold_ps"

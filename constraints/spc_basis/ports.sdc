@@ -13,6 +13,14 @@ set output_outside 538.8
 # timing the data could change 1.7 ps before the mean clock arrival. Hold is
 # kept 10 ps beyond that.
 set control_output_early -12
+set control_output_outside $output_outside
+set control_input_early 0
+
+# a part that is closed on a budget of its own names its file in
+# part_budget, which sets these values again
+if {[info exists part_budget]} {
+  source $part_budget
+}
 
 # drivers, clock too, and loads: a neighbour's port buffer across a
 # short channel
@@ -33,9 +41,9 @@ set_input_delay -min 0 {*}$core_outside $basis_inputs
 # configuration, context and reset, south edge
 set control_inputs [get_ports {rst_n run ctx_switch ctx_id[*] cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay -max $input_outside {*}$core_outside $control_inputs
-set_input_delay -min 0 {*}$core_outside $control_inputs
+set_input_delay -min $control_input_early {*}$core_outside $control_inputs
 set control_outputs [get_ports {ctx_done cfg_ack cfg_err cfg_rdata[*]}]
-set_output_delay -max $output_outside {*}$core_outside $control_outputs
+set_output_delay -max $control_output_outside {*}$core_outside $control_outputs
 set_output_delay -min $control_output_early {*}$core_outside $control_outputs
 
 # scan, south edge

@@ -18,6 +18,13 @@ set sample_input_outside 510
 # the partition's registers. Hold is kept 10 ps beyond that.
 set sample_output_early -12
 set control_output_early -11
+set control_input_outside $input_outside
+
+# a part that is closed on a budget of its own names its file in
+# part_budget, which sets these values again
+if {[info exists part_budget]} {
+  source $part_budget
+}
 
 # drivers, clock too, and loads: a neighbour's port buffer across a
 # short channel
@@ -47,7 +54,7 @@ set_output_delay -min 0 {*}$core_outside $basis_outputs
 
 # configuration, context and reset, east edge
 set control_inputs [get_ports {rst_n run ctx_switch ctx_id[*] cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_input_delay -max $input_outside {*}$core_outside $control_inputs
+set_input_delay -max $control_input_outside {*}$core_outside $control_inputs
 set_input_delay -min 0 {*}$core_outside $control_inputs
 set control_outputs [get_ports {ctx_done p_ready cfg_ack cfg_err cfg_rdata[*]}]
 set_output_delay -max $output_outside {*}$core_outside $control_outputs

@@ -1,7 +1,30 @@
-# level, its settings and its build folder
+# Level, its settings and its build folder. A part other than the main one
+# (PART, such as k6 for the six-tone derivative) takes the level's settings
+# with its own file of those that its outline and macros change, and builds
+# under build/PART.
 set level $::env(LEVEL)
+set part ""
+if {[info exists ::env(PART)]} {
+  set part $::env(PART)
+}
+set build_root build
+if {$part ne ""} {
+  set build_root build/$part
+}
 source flow/$level/settings.tcl
-set build build/$level
+if {$part ne ""} {
+  source flow/$level/$part.tcl
+}
+set build $build_root/$level
+
+# a mode's constraints, the part's own where it has them (its port budget)
+proc mode_sdc {level mode} {
+  set own constraints/$level/${mode}_$::part.sdc
+  if {$::part ne "" && [file exists $own]} {
+    return $own
+  }
+  return constraints/$level/$mode.sdc
+}
 if {[info exists ::env(STAGE_BUILD)]} {
   set build $::env(STAGE_BUILD)
 }

@@ -8,7 +8,7 @@ read_spef $build/final/final.spef
 set ::env(SIGNOFF_ROLE) $::env(CORNER)
 set ::env(SIGNOFF_MODE) $::env(MODE)
 set ::clock_tree_built 1
-read_sdc constraints/$level/$::env(MODE).sdc
+read_sdc [mode_sdc $level $::env(MODE)]
 set_propagated_clock [all_clocks]
 
 # write_sdc gives no set_units line, so one is put first: the values are

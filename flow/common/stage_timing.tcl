@@ -5,7 +5,7 @@
 # under the specification's 32% (the threshold swap stage counts the room
 # left, and the floorplan check fails above it).
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
+read_sdc [mode_sdc $level func]
 set_propagated_clock [all_clocks]
 set_extraction_rules_file $platform/rcx_patterns.rules
 

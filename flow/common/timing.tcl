@@ -1,5 +1,5 @@
 # constraints and wire values of a stage that reads a database
-read_sdc constraints/$level/func.sdc
+read_sdc [mode_sdc $level func]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

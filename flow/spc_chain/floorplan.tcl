@@ -8,20 +8,24 @@ link_design $level
 lassign [make_outline $core_utilization $core_aspect $core_margin] core_x0 core_y0 core_x1 core_y1
 source flow/common/timing.tcl
 
-# P banks: 2 x 2 at the west edge, centred on it, both columns mirrored
-# (MY) so that the pins face the MAC lanes
+# P banks at the west edge in bank_columns columns, row by row from the
+# south, centred on the edge, every column mirrored (MY) so that the pins
+# face the MAC lanes: 2 x 2 in the main part, one column of three in the
+# six-tone derivative
 set banks [macros_of fakeregfile_64x64]
 set bank_master [[ord::get_db] findMaster fakeregfile_64x64]
 set bank_width [expr {[$bank_master getWidth] / 1000.0}]
 set bank_height [expr {[$bank_master getHeight] / 1000.0}]
-set block_height [expr {2 * $bank_height + 2 * $macro_halo_y}]
+set bank_rows [expr {int(ceil(double([llength $banks]) / $bank_columns))}]
+set block_height [expr {$bank_rows * $bank_height + ($bank_rows - 1) * 2 * $macro_halo_y}]
 set row_low [expr {$core_y0 + 0.27 * round(($core_y1 - $core_y0 - $block_height) / 2 / 0.27)}]
-set row_high [expr {$row_low + $bank_height + 2 * $macro_halo_y}]
-set column_outer $core_x0
-set column_inner [expr {$core_x0 + $bank_width + $bank_channel}]
-set places [list \
-  [list $column_outer $row_low] [list $column_inner $row_low] \
-  [list $column_outer $row_high] [list $column_inner $row_high]]
+set places {}
+for {set row 0} {$row < $bank_rows} {incr row} {
+  for {set column 0} {$column < $bank_columns} {incr column} {
+    lappend places [list [expr {$core_x0 + $column * ($bank_width + $bank_channel)}] \
+      [expr {$row_low + $row * ($bank_height + 2 * $macro_halo_y)}]]
+  }
+}
 foreach bank $banks place $places {
   place_macro -macro_name $bank -location $place -orientation MY
   [[ord::get_db_block] findInst $bank] setPlacementStatus FIRM

@@ -13,12 +13,13 @@ set clock_layers M5-M6
 set pin_layer_sides M4
 set pin_layer_ends M5
 
-# P banks: a 2 x 2 block at the west edge. The halo keeps rows away, and
+# P banks: a 2 x 2 block at the west edge (two columns). The halo keeps rows away, and
 # across it covers the channel between the columns, through which the outer
 # column's 208 pins escape.
 set macro_halo_x 3.0
 set macro_halo_y 2.0
 set bank_channel 6.0
+set bank_columns 2
 
 # Taps and grid. Each P bank draws 2.0 mW, about 8.5 W/mm2, through the
 # cuts where M5 straps cross its M4 rails and the M6 straps. Over the banks

@@ -2,7 +2,7 @@
 # finished partitions, copied into one folder so that every stage of the
 # top sees the same views
 set partitions {spc_chain spc_basis}
-set partition_dir build/spc_top/partitions
+set partition_dir $build_root/spc_top/partitions
 
 # Outline. The partition sizes are read from their abstracts; with the
 # current ones (chain 174.312 x 117.18, basis 66.15 x 162):

@@ -5,7 +5,7 @@ TOP := $(BUILD)/spc_top
 TOP_PARTITIONS := spc_chain spc_basis
 TOP_PARTITION_DIR := $(TOP)/partitions
 TOP_VIEWS := $(foreach partition,$(TOP_PARTITIONS),$(addprefix $(TOP_PARTITION_DIR)/$(partition),.lef .v .spef _slow.lib _typical.lib _fast.lib))
-TOP_FLOW := flow/spc_top/settings.tcl flow/spc_top/corners.tcl flow/common/load.tcl
+TOP_FLOW := flow/spc_top/settings.tcl $(call part_settings,spc_top) flow/spc_top/corners.tcl flow/common/load.tcl
 
 .PHONY: spc_top final-spc_top top-views top-place flat-timing budget-table signoff-early-spc_top
 
@@ -89,7 +89,10 @@ stamp_inputs_flat/budget_table = scripts/budget_table.tcl
 
 $(FLAT)/%/summary.txt: $(FLAT_INPUTS) $$(call stamp,flat/timing)
 	@mkdir -p $(@D)
-	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) FLAT_OUT=$(FLAT) \
+	  FLAT_TOP_NETLIST=$(TOP)/final/final.v FLAT_TOP_SPEF=$(TOP)/final/final.spef \
+	  FLAT_CHAIN_NETLIST=$(TOP_PARTITION_DIR)/spc_chain.v FLAT_CHAIN_SPEF=$(TOP_PARTITION_DIR)/spc_chain.spef \
+	  FLAT_BASIS_NETLIST=$(TOP_PARTITION_DIR)/spc_basis.v FLAT_BASIS_SPEF=$(TOP_PARTITION_DIR)/spc_basis.spef \
 	  $(PNR) -log $(FLAT)/$*.log scripts/flat_timing.tcl
 
 $(FLAT)/budget_table.rst: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt $$(call stamp,flat/budget_table)
@@ -100,23 +103,30 @@ $(FLAT)/budget_table.rst: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summar
 # closed on the first budget, and budget-after is taken from the run that
 # closes them on the second.
 .PHONY: budget-before budget-after
+# The derivative (PART = k6) keeps its own pair, doc/budget_k6_before.rst
+# and doc/budget_k6_after.rst.
+BUDGET_DOC := doc/budget$(if $(PART),_$(PART))
+BUDGET_NAMES_before := $(if $(PART),"$(PART)-budget-before" "the six-tone derivative's")
+BUDGET_NAMES_after := $(if $(PART),"$(PART)-budget-after" "the six-tone derivative's")
 budget-before: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt scripts/budget_table.tcl
-	tclsh scripts/budget_table.tcl $(FLAT)/func_slow $(FLAT)/func_fast doc/budget_before.rst first
+	tclsh scripts/budget_table.tcl $(FLAT)/func_slow $(FLAT)/func_fast $(BUDGET_DOC)_before.rst first $(BUDGET_NAMES_before)
 
 budget-after: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt scripts/budget_table.tcl
-	tclsh scripts/budget_table.tcl $(FLAT)/func_slow $(FLAT)/func_fast doc/budget_after.rst second
+	tclsh scripts/budget_table.tcl $(FLAT)/func_slow $(FLAT)/func_fast $(BUDGET_DOC)_after.rst second $(BUDGET_NAMES_after)
 
 # constraints and taps of the placed top, against the partitions' views
 signoff-early-spc_top: $(TOP)/placed.def $(TOP_VIEWS)
 	signoff run signoff/spc_top.toml --early $(TOP)/placed.def --out $(BUILD)/signoff_early/spc_top
 
 # the bump feed points that sign-off reads, kept in the repository so that
-# a configuration can be read before the layout exists
+# a configuration can be read before the layout exists; the derivative's
+# (PART = k6) in a file of its own
+TOP_SOURCES := signoff/spc_top$(if $(PART),_$(PART)).sources.toml
 .PHONY: top-sources check-top-sources
 top-sources: $(TOP)/grid.odb
 	{ echo "# bump feed points of spc_top on M9, written by flow/spc_top/grid.tcl"; \
-	  echo "# (build/spc_top/power_sources.toml) and copied here by make top-sources"; \
-	  cat $(TOP)/power_sources.toml; } > signoff/spc_top.sources.toml
+	  echo "# ($(TOP)/power_sources.toml) and copied here by make top-sources"; \
+	  cat $(TOP)/power_sources.toml; } > $(TOP_SOURCES)
 
 check-top-sources: $(TOP)/grid.odb
-	tail -n +3 signoff/spc_top.sources.toml | cmp - $(TOP)/power_sources.toml
+	tail -n +3 $(TOP_SOURCES) | cmp - $(TOP)/power_sources.toml

@@ -1,7 +1,15 @@
 # A bad input for the floorplan check: the placed partition with the first
 # port of its pin plan moved to the opposite edge, written beside the build.
 set level $::env(LEVEL)
+set part ""
+if {[info exists ::env(PART)]} {
+  set part $::env(PART)
+}
+set build_root [expr {$part eq "" ? "build" : "build/$part"}]
 source flow/$level/settings.tcl
+if {$part ne ""} {
+  source flow/$level/$part.tcl
+}
 set platform /opt/orfs/flow/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -10,7 +18,7 @@ foreach vt {R L SL} {
 foreach macro {fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32} {
   read_lef $platform/lef/$macro.lef
 }
-read_db build/$level/placed.odb
+read_db $build_root/$level/placed.odb
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -34,5 +42,5 @@ switch $edge {
 place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
 puts "moved $port from the $edge edge to $location"
 
-file mkdir build/tests/$level
-write_db build/tests/$level/moved_pin.odb
+file mkdir $build_root/tests/$level
+write_db $build_root/tests/$level/moved_pin.odb
