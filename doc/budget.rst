@@ -174,3 +174,45 @@ at setup (SS) and +39.6 ps at hold (FF) in functional mode, against +174.9 ps
 and +34.1 ps in r07, and no path of either mode fails at SS or FF.
 
 .. include:: budget_after.rst
+
+Six-tone derivative
+-------------------
+
+The six-tone derivative starts from the main part's second budget, which is
+its first. Run r13 built it on that budget (``make k6``) and timed all four
+chain placements and u_basis flat in both modes at SS and FF
+(``make k6-check-flat``). Every group met. The second budget follows by the
+rule above, with the same margins, from that flat timing and from the
+partitions' own port timing (``make k6-rebudget``, scripts/rebudget.py). The
+reset shares the configuration inputs' constraint, so it counts with them.
+Seven budgets change, the chain's samples in and configuration in at the
+maximum and its samples out and configuration out at the minimum, and
+u_basis's configuration out at the maximum and both configuration directions
+at the minimum. The derivative's own files hold them
+(constraints/spc_chain/budget_k6.sdc and constraints/spc_basis/budget_k6.sdc),
+and its mode constraints (func_k6.sdc, shift_k6.sdc) name them.
+
+.. include:: budget_k6_second.rst
+
+The partitions and the top were then built again on the second budget and
+timed flat in the same way. Slack in ps, worst over all placements:
+
+====================== ============ ============ ============ ============
+paths                  first, SS    first, FF    second, SS   second, FF
+====================== ============ ============ ============ ============
+core_clk setup         +14.8        +187.1       +20.6        +204.7
+core_clk hold          +22.1        +7.4         +21.3        +7.4
+cfg_clk setup          +92.3        +373.2       +83.0        +391.3
+cfg_clk hold           +34.0        +11.6        +33.1        +7.3
+partition ports setup  +126.0       +449.4       +152.5       +444.5
+partition ports hold   +77.6        +25.2        +59.7        +36.2
+====================== ============ ============ ============ ============
+
+Shift mode met at both corners on both budgets. The tables below give each
+port's slack per placement on the first budget (``make k6-budget-before``,
+run r13) and on the second (``make k6-budget-after``, run r13's second
+build).
+
+.. include:: budget_k6_before.rst
+
+.. include:: budget_k6_after.rst

@@ -896,6 +896,42 @@ two quarter-wave tables sit side by side at the edge that faces the chain, level
 with its pins, and are oriented so that their pins face the phase-to-amplitude units
 in the middle. The context table sits at the south edge.
 
+Six-tone derivative
+~~~~~~~~~~~~~~~~~~~
+
+The six-tone derivative is the same design at K = 6, built from the sources with
+eco1's patches and with 21 SRAM macros: three P banks in each chain, the eight
+quarter-wave tables and one context table, of which 96 of 128 words are used. Its
+outlines follow from its own trial synthesis by the main part's rules: 66% of the
+core at the synthesized area with the macros counted in, the chain 1.5 : 1 wide and
+u_basis 1 : 2.5 tall, on whole sites and row pairs, with a margin of 1.08 um. The
+main part's locked outlines stay as ceilings.
+
+=========== ============== =============== ================== =================== ==========
+level       synthesized    cells and       core (um)          die (um)            die area
+            cells (K = 6)  macros (um2)                                           (um2)
+=========== ============== =============== ================== =================== ==========
+spc_chain   65,210         10,614.5        155.142 x 103.680  157.302 x 105.840   16,649
+spc_basis   20,650         6,547.2         62.964 x 157.680   65.124 x 159.840    10,409
+spc_top     8,977          (partitions)    410.562 x 243.540  412.722 x 245.700   101,406
+=========== ============== =============== ================== =================== ==========
+
+The chain's core is 384 rows of 2873 sites and u_basis's 584 rows of 1166 sites,
+frozen at the derivative's trial synthesis. The three P banks stand in one column at
+the west edge, 92 um tall with 4 um between them, centred on the edge and mirrored
+so that their pins face the MAC lanes. u_basis keeps the main part's arrangement of
+its tables and 24 phase accumulators.
+
+The top places the partitions by the main part's rules. The chain rows lie at 12.96
+and 127.44 um, u_basis at (179.28, 43.20) and the east pair, mirrored, at x = 254.18
+um. The derivative's chain is 105.84 um high and its basis pins span 38.1 to 74.1
+um above its south edge, so the lower chains' buses face 0.05 to 0.27 of u_basis's
+height and the upper chains' 0.77 to 0.99. u_basis's pin bands lie at 0.07 to 0.25
+and 0.785 to 0.965 of its height, each chain's tables level with its band, and
+every bus crosses its channel straight. Pin sides, the scan limit of 1,500 flops a
+chain and the SLVT limit of 32% are the main part's, and ``make k6-place`` holds
+the placed partitions to them with the project's floorplan check.
+
 
 Power grid and layers
 ---------------------
