@@ -30,7 +30,7 @@
    // clocks: cfg_clk rises with every second clk rising edge
    initial begin
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -424,8 +440,27 @@
+@@ -424,8 +440,33 @@
          driver_idle(chain);
        end
      end
@@ -49,7 +49,13 @@
 +        last = weight_history[chain][tone].size() - 1;
 +        if (last < 0 || weight_history[chain][tone][last].re != value.re
 +            || weight_history[chain][tone][last].im != value.im) begin
-+          weight_history[chain][tone].push_back('{pin_cycle, value.re, value.im});
++          // Push through a copy. Sign-off's simulator loses the earlier
++          // entries on a push in place into a queue of an array whose size is
++          // not a power of two.
++          held_weight_t history[$];
++          history = weight_history[chain][tone];
++          history.push_back('{pin_cycle, value.re, value.im});
++          weight_history[chain][tone] = history;
 +        end
 +      end
 +    end
@@ -58,7 +64,7 @@
    // test steps act at a rising edge, so the pin process sees them next
    task automatic step(int count = 1);
      repeat (count) @(posedge clk);
-@@ -1631,6 +1666,306 @@
+@@ -1631,6 +1671,308 @@
      resume_streams(last_strobe_cycle + BURST_LEAD);
    endtask
  
@@ -208,6 +214,7 @@
 +  task automatic test_weight_pairs();
 +    int tone;
 +    int other;
++    int half;
 +    bit [31:0] data;
 +    longint before_reset[CHAINS];
 +
@@ -270,39 +277,40 @@
 +    end
 +
 +    // another k between the halves
++    half = TONES / 2;
 +    for (int chain = 0; chain < CHAINS; chain++) begin
 +      expect_weight("re of another k between", chain, WEIGHT + 8 * chain);
 +    end
 +    adapt();
 +    for (int chain = 0; chain < CHAINS; chain++) begin
 +      expect_moved("re of another k between", chain, chain);
-+      expect_weight("re of another k between", chain, WEIGHT + 8 * (chain + 4));
++      expect_weight("re of another k between", chain, WEIGHT + 8 * ((chain + half) % TONES));
 +      expect_weight("re of another k between", chain, WEIGHT + 8 * chain + 4);
 +    end
 +    for (int chain = 0; chain < CHAINS; chain++) begin
-+      expect_weight("im of another k between", chain, WEIGHT + 8 * (chain + 4));
++      expect_weight("im of another k between", chain, WEIGHT + 8 * ((chain + half) % TONES));
 +    end
 +    adapt();
 +    for (int chain = 0; chain < CHAINS; chain++) begin
-+      expect_moved("im of another k between", chain, chain + 4);
++      expect_moved("im of another k between", chain, (chain + half) % TONES);
 +      expect_weight("im of another k between", chain, WEIGHT + 8 * chain + 4);
-+      expect_weight("im of another k between", chain, WEIGHT + 8 * (chain + 4) + 4);
++      expect_weight("im of another k between", chain, WEIGHT + 8 * ((chain + half) % TONES) + 4);
 +    end
 +
 +    // a second im read
 +    for (int chain = 0; chain < CHAINS; chain++) begin
-+      expect_weight("second im read", chain, WEIGHT + 8 * (7 - chain));
++      expect_weight("second im read", chain, WEIGHT + 8 * (TONES - 1 - chain));
 +    end
 +    adapt();
 +    for (int chain = 0; chain < CHAINS; chain++) begin
-+      expect_moved("second im read", chain, 7 - chain);
-+      expect_weight("second im read", chain, WEIGHT + 8 * (7 - chain) + 4);
-+      expect_weight("second im read", chain, WEIGHT + 8 * (7 - chain) + 4);
++      expect_moved("second im read", chain, TONES - 1 - chain);
++      expect_weight("second im read", chain, WEIGHT + 8 * (TONES - 1 - chain) + 4);
++      expect_weight("second im read", chain, WEIGHT + 8 * (TONES - 1 - chain) + 4);
 +    end
 +
 +    // other registers, other chains and writes keep the capture
 +    for (int chain = 0; chain < CHAINS; chain++) begin
-+      expect_weight("other register between", chain, WEIGHT + 8 * (chain + 1));
++      expect_weight("other register between", chain, WEIGHT + 8 * ((chain + 1) % TONES));
 +    end
 +    adapt();
 +    for (int chain = 0; chain < CHAINS; chain++) begin
@@ -314,21 +322,21 @@
 +      reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_CMD, data);
 +      reg_write(CHAIN_BASE + 'h400 * chain + P_INIT, 32'h0010_0000);
 +      reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'h0);
-+      reg_write(CHAIN_BASE + 'h400 * chain + WEIGHT + 8 * (chain + 1), 32'h1);
-+      reg_write(CHAIN_BASE + 'h400 * chain + WEIGHT + 8 * (chain + 1) + 4, 32'h1);
++      reg_write(CHAIN_BASE + 'h400 * chain + WEIGHT + 8 * ((chain + 1) % TONES), 32'h1);
++      reg_write(CHAIN_BASE + 'h400 * chain + WEIGHT + 8 * ((chain + 1) % TONES) + 4, 32'h1);
 +      reg_read(other + CHAIN_CTRL, data);
 +      reg_write(other + P_INIT, 32'h0010_0000);
 +      reg_read(CONTEXT, data);
 +      reg_write(SCRATCH, 32'h5A5A_0000 + chain);
 +      reg_read(SCRATCH, data);
 +      check_power(chain);
-+      expect_moved("other register between", chain, chain + 1);
-+      expect_weight("other register between", chain, WEIGHT + 8 * (chain + 1) + 4);
++      expect_moved("other register between", chain, (chain + 1) % TONES);
++      expect_weight("other register between", chain, WEIGHT + 8 * ((chain + 1) % TONES) + 4);
 +    end
 +
 +    // rst_n clears the record
 +    for (int chain = 0; chain < CHAINS; chain++) begin
-+      expect_weight("first im read after rst_n", chain, WEIGHT + 8 * (chain + 2));
++      expect_weight("first im read after rst_n", chain, WEIGHT + 8 * ((chain + 2) % TONES));
 +      before_reset[chain] = model.chains[chain].captured_im;
 +    end
 +    reset_pulse(1, 0);
@@ -340,7 +348,7 @@
 +    wait_index(0, 40);
 +    pause_quiet();
 +    for (int chain = 0; chain < CHAINS; chain++) begin
-+      tone = chain + 2;
++      tone = (chain + 2) % TONES;
 +      if (model.chains[chain].weights[0][tone].im == before_reset[chain] || model.chains[chain].weights[0][tone].im == 0) begin
 +        fail($sformatf("weight_pairs row 'first im read after rst_n': chain %0d WEIGHT_%0d.im is %0d, which shows nothing",
 +                       chain, tone, model.chains[chain].weights[0][tone].im));
@@ -350,14 +358,14 @@
 +
 +    // cfg_rst_n alone keeps it
 +    for (int chain = 0; chain < CHAINS; chain++) begin
-+      expect_weight("im read after cfg_rst_n alone", chain, WEIGHT + 8 * (chain + 3));
++      expect_weight("im read after cfg_rst_n alone", chain, WEIGHT + 8 * ((chain + 3) % TONES));
 +    end
 +    reset_pulse(0, 1);
 +    u_axi.wait_reset_free();
 +    adapt();
 +    for (int chain = 0; chain < CHAINS; chain++) begin
-+      expect_moved("im read after cfg_rst_n alone", chain, chain + 3);
-+      expect_weight("im read after cfg_rst_n alone", chain, WEIGHT + 8 * (chain + 3) + 4);
++      expect_moved("im read after cfg_rst_n alone", chain, (chain + 3) % TONES);
++      expect_weight("im read after cfg_rst_n alone", chain, WEIGHT + 8 * ((chain + 3) % TONES) + 4);
 +    end
 +    drain();
 +  endtask
@@ -365,7 +373,7 @@
    // resets in mid-traffic, at their minimum length, in every cycle of an access
    task automatic test_resets();
      bit core;
-@@ -1764,6 +2099,7 @@
+@@ -1764,6 +2106,7 @@
        "ceiling": test_ceiling();
        "resets": test_resets();
        "midburst": test_midburst();
