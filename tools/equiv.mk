@@ -17,6 +17,10 @@ EQUIV_NETLIST_spc_top ?= $(BUILD)/spc_top/final/final.v
 # netlist, in which only the SRAM macros are boxes.
 EQUIV_NETLIST_spc_chain ?= $(if $(APART_MODULES_spc_chain),$(BUILD)/spc_chain/equiv/boxed/net.v,$(EQUIV_LAST_spc_chain))
 
+# defines of a part built at another size (SPC_TONES=6 for k6), in every
+# reference of its RTL
+EQUIV_DEFINES ?= $(SYNTH_DEFINES_$(PART))
+
 EQUIV_BUDGET_S ?= 1800
 EQUIV_THREADS ?= 4
 
@@ -45,7 +49,7 @@ EQUIV_READ_CHECK = if grep -H '^x Index' $(1); then echo "a read can pass the en
 $(BUILD)/%/equiv/in/ref.v: $$(call stamp,$$*/equiv_ref)
 	@mkdir -p $(@D)
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES_$*) $(APART_MODULES_$*)) \
-	  $(if $(APART_MODULES_$*),--boxes-by-parameters) \
+	  $(if $(APART_MODULES_$*),--boxes-by-parameters) $(addprefix -D ,$(EQUIV_DEFINES)) \
 	  --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_$*) > $(@D)/ref.log 2>&1 \
 	  || { tail $(@D)/ref.log; exit 1; }
 	$(call EQUIV_READ_CHECK,$(@D)/findings.txt)
@@ -83,7 +87,7 @@ $(BUILD)/%/equiv/equiv.log: $(BUILD)/%/equiv/job.yaml $(BUILD)/%/equiv/in/ref.v 
 
 # every module proved apart, alone against its RTL
 EQUIV_APART_ENV = GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_LIBERTY="$(EQUIV_LIBERTY)" \
-  EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) RTL="$(RTL_$(1))"
+  EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(EQUIV_THREADS) RTL="$(strip $(addprefix -D ,$(EQUIV_DEFINES)) $(RTL_$(1)))"
 
 $(BUILD)/%/equiv/apart/apart.log: $(BUILD)/%/equiv/boxed/modules.txt tools/equiv_apart.sh tools/equiv_apart.yaml
 	rm -rf $(@D)
@@ -117,6 +121,14 @@ $(BUILD)/%/equiv/layout/equiv.log: $(BUILD)/%/equiv/layout/job.yaml $(BUILD)/%/e
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: $(BUILD)/%/equiv/equiv.log \
   $$(if $$(APART_MODULES_$$*),$(BUILD)/$$*/equiv/apart/apart.log $(BUILD)/$$*/equiv/layout/equiv.log)
+
+# the same proofs on the six-tone derivative under build/k6, against its
+# RTL at K = 6
+ifeq ($(PART),)
+.PHONY: k6-equiv $(addprefix k6-equiv-,$(EQUIV_LEVELS))
+k6-equiv $(addprefix k6-equiv-,$(EQUIV_LEVELS)): k6-%: k6-source
+	$(K6_MAKE) $*
+endif
 
 # The check must reject a copy of a netlist with one gate changed. It
 # reuses the level's reference and job, and must end in exit 1 (not
