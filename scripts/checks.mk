@@ -185,14 +185,23 @@ test-repeat-check:
 # partition's whole current at the middle of its pin straps (see
 # signoff/pending). It reads the last whole sign-off runs of the top (power)
 # and of the partitions (power and currents), so it runs after them.
+# A part's sign-off runs lie under the main build folder, so its caller
+# names them (k6-check-partition-ir). PARTITION_IR_MARGIN asks every
+# partition node to read that many percent under the top's limit.
 PARTITION_IR_SIGNOFF ?= $(BUILD)/signoff/spc_top
+PARTITION_IR_PARTITIONS ?= spc_chain $(BUILD)/signoff/spc_chain spc_basis $(BUILD)/signoff/spc_basis
+PARTITION_IR_SOURCES ?= signoff/spc_top.sources.toml
+PARTITION_IR_MARGIN ?= 0.15
+PARTITION_IR_INPUTS = IR_PARTITIONS="$(PARTITION_IR_PARTITIONS)" IR_SOURCES=$(PARTITION_IR_SOURCES) IR_VIEWS=$(TOP_PARTITION_DIR) \
+  IR_MARGIN=$(PARTITION_IR_MARGIN)
 PARTITION_IR = openroad -no_splash -no_init -threads $(THREADS) -exit scripts/partition_ir.tcl
 
 check-partition-ir: $(CHECKS)/partition_ir/VDD.log $(CHECKS)/partition_ir/VSS.log
 
 $(CHECKS)/partition_ir/%.log: FORCE
 	@mkdir -p $(@D)
-	NET=$* IR_SIGNOFF=$(PARTITION_IR_SIGNOFF) IR_OUT=$(@D) $(PARTITION_IR) > $@.tmp 2>&1 \
+	NET=$* IR_SIGNOFF=$(PARTITION_IR_SIGNOFF) IR_OUT=$(@D) IR_DEF=$(TOP)/final/final.def $(PARTITION_IR_INPUTS) \
+	  $(PARTITION_IR) > $@.tmp 2>&1 \
 	  || { grep '^FAIL' $@.tmp; exit 1; }
 	grep '^PASS' $@.tmp
 	mv $@.tmp $@
@@ -207,10 +216,19 @@ $(CHECKS)/bad_partition_ir/thin_straps.def: $(BUILD)/spc_top/final/final.odb tes
 	  || { tail -n 5 $(@D)/generator.log; exit 1; }
 
 $(CHECKS)/bad_partition_ir/%.log: $(CHECKS)/bad_partition_ir/thin_straps.def FORCE
-	if NET=$* IR_DEF=$< IR_SIGNOFF=$(PARTITION_IR_SIGNOFF) IR_OUT=$(@D)/$* $(PARTITION_IR) > $@.tmp 2>&1; \
+	if NET=$* IR_DEF=$< IR_SIGNOFF=$(PARTITION_IR_SIGNOFF) IR_OUT=$(@D)/$* $(PARTITION_IR_INPUTS) $(PARTITION_IR) > $@.tmp 2>&1; \
 	then echo "partition_ir passed thin partition straps on $*"; exit 1; fi
 	grep -E '^FAIL ir $* u_chain[0-3]: [0-9.]+ mV' $@.tmp
 	mv $@.tmp $@
+
+# The four-state reset check on the part's own sources with its defines,
+# then with its chain's finished netlist in the four placements
+.PHONY: part-xcheck
+part-xcheck:
+	XCHECK_SIMULATOR="$(XCHECK_SIMULATOR)" XCHECK_DEFINES="$(SYNTH_DEFINES_$(PART))" \
+	  bash scripts/xcheck.sh $(RTL_ROOT)rtl $(CHECKS)/xcheck
+	XCHECK_SIMULATOR="$(XCHECK_NETLIST_SIMULATOR)" XCHECK_DEFINES="$(SYNTH_DEFINES_$(PART))" \
+	  XCHECK_CHAIN_NETLIST=$(BUILD)/spc_chain/final/final.v bash scripts/xcheck.sh $(RTL_ROOT)rtl $(CHECKS)/xcheck_netlist
 
 # Every run of spc_top's bench at RTL with the assertion modules of tb/reach
 # bound into the design. Each module rules out the state in which a mutant
@@ -289,3 +307,21 @@ test-check-netlists: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/synth/syn
 	if bash scripts/netlist_stamps.sh check $(NETLIST_STAMPS) $(CHECKS)/bad_netlist > $(CHECKS)/bad_netlist/verdict.log 2>&1; \
 	then echo "the netlist check passed a changed chain netlist"; exit 1; fi
 	grep '^NETLIST FAIL spc_chain' $(CHECKS)/bad_netlist/verdict.log
+
+# The same checks on the six-tone derivative's views under build/k6. Its
+# partition drop check reads the derivative's sign-off runs, so it runs
+# after them.
+ifeq ($(PART),)
+.PHONY: k6-scan-shift k6-xcheck k6-check-partition-ir
+
+k6-scan-shift: k6-source
+	$(K6_MAKE) scan-shift
+
+k6-xcheck: k6-source
+	$(K6_MAKE) part-xcheck
+
+k6-check-partition-ir: k6-source
+	$(K6_MAKE) check-partition-ir PARTITION_IR_SIGNOFF=$(BUILD)/signoff/spc_top_k6 \
+	  PARTITION_IR_PARTITIONS="spc_chain $(BUILD)/signoff/spc_chain_k6 spc_basis $(BUILD)/signoff/spc_basis_k6" \
+	  PARTITION_IR_SOURCES=signoff/spc_top_k6.sources.toml PARTITION_IR_MARGIN=0.15
+endif

@@ -1,16 +1,20 @@
 # Static drop of one supply net of spc_top, with each partition's current
 # drawn where its own grid draws it from its M6 supply pins. NET names the
 # net; IR_DEF, IR_SOURCES, IR_SIGNOFF (the top's sign-off folder),
-# IR_PARTITIONS (the partitions' sign-off folders) and IR_OUT may replace
-# the defaults. Exits 1 when the drop exceeds the limit or an input is
-# missing.
+# IR_PARTITIONS (the partitions' sign-off folders), IR_VIEWS (the folder of
+# the partitions' abstracts), IR_MARGIN (percent that every partition node
+# must read under the limit) and IR_OUT may replace the defaults. Exits 1
+# when the drop exceeds the limit or an input is missing.
 set net_name $::env(NET)
 set top_def build/spc_top/final/final.def
 set signoff_dir build/signoff/spc_top
 set partition_runs {spc_chain build/signoff/spc_chain spc_basis build/signoff/spc_basis}
+set views_dir build/spc_top/partitions
+set margin_pct 0
 set out_dir build/checks/partition_ir
 set sources_file signoff/spc_top.sources.toml
-foreach {variable name} {sources_file IR_SOURCES top_def IR_DEF signoff_dir IR_SIGNOFF partition_runs IR_PARTITIONS out_dir IR_OUT} {
+foreach {variable name} {sources_file IR_SOURCES top_def IR_DEF signoff_dir IR_SIGNOFF partition_runs IR_PARTITIONS
+  views_dir IR_VIEWS margin_pct IR_MARGIN out_dir IR_OUT} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
@@ -63,7 +67,7 @@ foreach macro {fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32} {
   read_lef $platform/lef/$macro.lef
 }
 foreach {partition run} $partition_runs {
-  read_lef build/spc_top/partitions/$partition.lef
+  read_lef $views_dir/$partition.lef
 }
 
 # A cell that draws at one point of M6. It is read as a LEF, since the
@@ -292,8 +296,15 @@ foreach line [lrange [read_lines $voltage_file] 1 end] {
 set limit_volts [expr {$supply_volts * $limit_pct / 100.0}]
 foreach group [lsort [dict keys $worst]] {
   lassign [dict get $worst $group] drop name x y
-  verdict "ir $net_name $group" [expr {$drop <= $limit_volts}] \
-    [format "%.2f mV (%.2f%%) at %s (%s, %s), limit %.2f%%" [expr {$drop * 1000}] [expr {$drop / $supply_volts * 100}] $name $x $y $limit_pct]
+  set allowed $limit_volts
+  set margin_note ""
+  if {$group ne "top" && $margin_pct > 0} {
+    set allowed [expr {$supply_volts * ($limit_pct - $margin_pct) / 100.0}]
+    set margin_note [format ", at least %.2f%% under it" $margin_pct]
+  }
+  verdict "ir $net_name $group" [expr {$drop <= $allowed}] \
+    [format "%.2f mV (%.2f%%) at %s (%s, %s), limit %.2f%%%s" [expr {$drop * 1000}] [expr {$drop / $supply_volts * 100}] $name $x $y \
+      $limit_pct $margin_note]
 }
 foreach group [concat top [dict keys $partition_insts]] {
   if {![dict exists $worst $group]} {

@@ -5,7 +5,8 @@
 # XCHECK_CHAIN_NETLIST names a routed netlist of spc_chain (an ECO's) that
 # then stands for the chain's RTL in all four placements, with the kit's
 # cell models, each LVT and SLVT cell taken as its RVT twin. scan_out is
-# then left out of the check (see xcheck.sv).
+# then left out of the check (see xcheck.sv). XCHECK_DEFINES lists the
+# defines of a part built at another size (SPC_TONES=6).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -30,9 +31,20 @@ if [ -n "$netlist" ]; then
   chain+=("$build/netlist.svh")
   cells=("$platform"/verilog/stdcell/empty.v "$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 fi
+
+# the defines go first in the list, ahead of the package that reads them
+: > "$list"
+if [ -n "${XCHECK_DEFINES:-}" ]; then
+  for define in $XCHECK_DEFINES; do
+    name=${define%%=*}
+    value=${define#"$name"}
+    echo "\`define $name ${value#=}"
+  done > "$build/defines.svh"
+  echo "$build/defines.svh" > "$list"
+fi
 ls models/fakeram7_128x64.sv models/fakeram7_256x32.sv models/fakeregfile_64x64.sv \
    "${cells[@]}" "$rtl"/spc_pkg.sv "$rtl"/common/*.sv "${chain[@]}" \
-   "$rtl"/basis/*.sv "$rtl"/top/*.sv scripts/xcheck.sv > "$list"
+   "$rtl"/basis/*.sv "$rtl"/top/*.sv scripts/xcheck.sv >> "$list"
 
 log="$build/xcheck.log"
 status=0
