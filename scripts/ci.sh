@@ -157,6 +157,21 @@ for level in spc_chain spc_basis spc_top; do
   step "early-$level" signoff run "signoff/$level.toml" --early "build/$level/placed.def" -j "$threads" --out "$out/early-$level"
 done
 
+# The six-tone derivative: its bench at K = 6 with eco1's patches, its
+# flow to GDS at every level, the floorplan and scan targets of every
+# level, placed and final, and constraints and taps on each placed level
+step k6-function signoff run signoff/spc_top_k6.toml --only lock,design,bench -j "$threads" --out "$out/signoff-spc_top_k6"
+step k6-route make THREADS="$threads" k6
+step k6-check-levels make k6-check-levels
+step k6-scan-shift make k6-scan-shift
+step k6-xcheck make k6-xcheck
+step k6-equiv-spc_basis make EQUIV_THREADS="$threads" k6-equiv-spc_basis
+step k6-equiv-spc_top make EQUIV_THREADS="$threads" k6-equiv-spc_top
+listed_step k6-equiv-spc_chain k6-equiv-spc_chain make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 k6-equiv-spc_chain
+for level in spc_chain spc_basis spc_top; do
+  step "k6-early-$level" signoff run "signoff/${level}_k6.toml" --early "build/k6/$level/placed.def" -j "$threads" --out "$out/k6-early-$level"
+done
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -4,7 +4,9 @@
 # netlist stamps of K = 8 and the testbench at every tone count among them. ECOs
 # included: eco1, whose chain and top are built from the release's routed
 # databases and signed off under their own configurations, with the own
-# checks on their views. Ends with one line of counts; sign-off itself
+# checks on their views, and the six-tone derivative, built under build/k6
+# and signed off under its own configurations. Ends with one line of
+# counts; sign-off itself
 # prints one verdict for each level.
 set -u
 cd "$(dirname "$0")/.."
@@ -41,6 +43,8 @@ step bench-tones make -j 4 bench-tones
 step build make THREADS="$threads" final-spc_basis views-spc_basis final-spc_chain views-spc_chain final-spc_top
 echo "ECOs included: eco1"
 step build-eco1 make THREADS="$threads" eco
+echo "Derivatives included: k6"
+step build-k6 make THREADS="$threads" k6
 
 # One whole run at a time, since a run of a partition takes most of the
 # memory. The top's check of its levels reads the partitions' runs in
@@ -61,7 +65,7 @@ signed_off() {
   signoff run "signoff/$1.toml" -j "$threads" "${flags[@]}" | tee "$out/verdict-$1.log"
   grep -q '^SIGNOFF PASS' "$out/verdict-$1.log"
 }
-for level in spc_chain_eco1 spc_basis spc_top_eco1 spc_chain spc_top; do
+for level in spc_chain_eco1 spc_basis spc_top_eco1 spc_chain spc_top spc_chain_k6 spc_basis_k6 spc_top_k6; do
   step "signoff-$level" signed_off "$level"
   grep '^SIGNOFF' "$out/signoff-$level.log"
 done
@@ -95,6 +99,15 @@ step eco1-mutant-proof-bad-input make test-eco1-mutant-proof
 step eco1-handoff make THREADS="$threads" eco1-handoff
 step eco1-top-frozen make eco1-top-frozen
 step eco1-top-frozen-bad-input make test-eco1-top-frozen
+
+# the same on the six-tone derivative's views
+step k6-check-levels make k6-check-levels
+step k6-scan-shift make k6-scan-shift
+step k6-xcheck make k6-xcheck
+step k6-flat-timing make THREADS="$threads" k6-check-flat k6-budget-after
+step k6-partition-ir make THREADS="$threads" k6-check-partition-ir
+step k6-equiv make EQUIV_THREADS="$threads" k6-equiv-spc_basis k6-equiv-spc_top
+step k6-equiv-spc_chain make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 k6-equiv-spc_chain
 
 echo
 if [ "$failed" -gt 0 ]; then
