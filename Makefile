@@ -253,6 +253,14 @@ doc/figures/spc_chain.png: $(BUILD)/spc_chain/final/final.def scripts/picture.py
 ci:
 	bash scripts/ci.sh
 
+# the routed top of a part other than the main one, from its build
+.PHONY: part-picture
+part-picture: $(BUILD)/spc_top/final/final.def $(BUILD)/spc_chain/final/final.def $(BUILD)/spc_basis/final/final.def \
+  $(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef scripts/picture.py
+	$(PYTHON) scripts/picture.py --level spc_top --def $< --out doc/figures/spc_top_$(PART).png \
+	  --lef $(PICTURE_LEFS) $(TOP_PARTITION_DIR)/spc_chain.lef $(TOP_PARTITION_DIR)/spc_basis.lef \
+	  --partition spc_chain=$(BUILD)/spc_chain/final/final.def spc_basis=$(BUILD)/spc_basis/final/final.def
+
 # every level from the checkout to GDS, its sign-off and the own checks
 .PHONY: signoff
 signoff:
@@ -279,6 +287,11 @@ k6-synth: k6-source
 
 k6-place: k6-source
 	$(K6_MAKE) place check-floorplan
+
+# the derivative's routed top, committed
+.PHONY: k6-picture
+k6-picture: k6-source
+	$(K6_MAKE) part-picture
 
 k6: k6-source
 	$(K6_MAKE) final-spc_basis views-spc_basis final-spc_chain views-spc_chain final-spc_top

@@ -38,6 +38,12 @@ r10    spc_top     sign-off        +46.5     0          +7.0      0         0   
 r10    eco1 chain  sign-off        +21.9     0          +7.5      0         0       13,434
 r10    eco1 top    sign-off        +46.5     0          +7.0      0         0       1,987
 r11    eco1 chain  DRC draws       n/a       n/a        n/a       n/a       0       n/a
+r13    k6 chain    detailed route  +18.8     0          +7.4      0         0       11,183
+r13    k6 basis    detailed route  +14.8     0          +8.6      0         0       6,834
+r13    k6 top      detailed route  +30.0     0          +8.5      0         0       n/a
+r13    k6 chain    second budget   +13.8     0          +6.4      0         0       11,406
+r13    k6 basis    second budget   +23.6     0          +7.8      0         0       6,850
+r13    k6 top      second budget   +45.1     0          +8.5      0         0       n/a
 =====  ==========  ==============  ========  =========  ========  ========  ======  ==========
 
 ``n/a`` marks a figure that the stage does not give. The top's figures up
@@ -58,4 +64,7 @@ run of release 1.2, ``make signoff`` from a clean clone at b23da1f, in
 ``r10-release-1.2.rst``: the release's levels on the layout of release 1.1 and the
 ECO eco1 (``eco1 chain`` is spc_chain_eco1, ``eco1 top`` spc_top_eco1), with the
 DRC of sign-off's default draw. r11 ran the ECO chain's DRC under seeds 2 to 5
-and its mutant check with ``patience = 5``, in ``r11-eco1-drc-mutants.rst``.
+and its mutant check with ``patience = 5``, in ``r11-eco1-drc-mutants.rst``. r13 built the six-tone derivative (``k6``) twice,
+on its first port budget and on its second, in ``r13-k6-derivative.rst``; its
+figures are the flow's own at the end of the flow, and its DRC column counts the
+router's violations.
