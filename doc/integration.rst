@@ -322,18 +322,48 @@ and +134.4 ps and +42.8 ps across partition ports (r10); the port slack table is
 ECO chain stands open on a tool row (the ECO document).
 
 
+Six-tone derivative
+-------------------
+
+The six-tone derivative is the same block at K = 6 for handsets whose converters
+leave fewer spurs in each chain, with eco1 in its RTL. Its ports, pin sides, clocks,
+modes, layers, supply pins (M6, 0.544 um) and the IR split are the main part's. It
+differs in these points (run r13):
+
+=============================  ==============================  ==============================
+item                           main part                       derivative
+=============================  ==============================  ==============================
+tones per chain                8                               6
+SRAM macros                    25 (16 P banks)                 21 (12 P banks)
+spc_chain die                  174.312 x 117.180 um            157.302 x 105.840 um
+spc_basis die                  66.150 x 162.000 um             65.124 x 159.840 um
+spc_top die                    447.768 x 279.180 um            412.722 x 245.700 um
+chain rows in spc_top          y = 12.96 and 138.24 um         y = 12.96 and 127.44 um
+u_basis origin                 (196.1, 51.8)                   (179.28, 43.20)
+P banks in a chain             2 x 2 at the west edge          one column of 3 at the west edge
+u_basis pin bands (height)     0.08 to 0.26, 0.80 to 0.98      0.07 to 0.25, 0.785 to 0.965
+WEIGHT_k registers             k = 0 to 7                      k = 0 to 5 (DECERR above)
+port budgets                   second set                      its own second set
+=============================  ==============================  ==============================
+
+The derivative's port budgets are its own: the main part's second set was its
+first, and its second set raises the chain's sample and configuration inputs to 535
+and 589 ps outside and lowers three minimum output delays (budget record,
+Six-tone derivative). Its views come from ``make k6`` under ``build/k6``, and its
+sign-off configurations are ``spc_chain_k6``, ``spc_basis_k6`` and ``spc_top_k6``.
+Its hand-off folder is not yet built, so no view of the derivative is in the
+manifest below.
+
 Open items
 ----------
 
 Sign-off gives SIGNOFF PASS at spc_chain, spc_basis and spc_top in r09, and again
-under the release bars in r10. The ECO eco1 is not signed off: its chain's mutant
-check stands open on a row of the pending list whose reason starts with 'tool:', and
-the top's level check with it (ECO eco1 above). One item
-of the project's own stands open.
-
-* The RTL works at K = 8 alone. At K = 6 and K = 10 none of the testbench's eleven
-  runs passes at RTL, because the lane schedule, the bank map and the context table
-  are written for K = 8. All eleven pass at K = 8.
+under the release bars in r10 and r12. The ECO eco1 is not signed off: its chain's
+mutant check stands open on a row of the pending list whose reason starts with
+'tool:', and the top's level check with it (ECO eco1 above). The RTL works at every
+even K from 4 to 10 at RTL; only K = 8 and the derivative at K = 6 are laid out. The
+derivative's chain is not yet proved equal to its RTL by the equivalence checker
+(``k6-equiv-spc_chain`` in the pending list).
 
 
 Hand-off views
