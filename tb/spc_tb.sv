@@ -951,12 +951,12 @@ module spc_tb;
       reg_write(CHAIN_BASE + 'h400 * chain + P_INIT, 32'h0010_0000);
     end
 
-    // tables read back
+    // tables read back, the context words of the two contexts that boot wrote
     for (int index = 0; index < 256; index += 51) begin
       reg_read(WAVE_BASE + 4 * index, data);
     end
     reg_read(WAVE_BASE + 4 * 255, data);
-    for (int word = 0; word < 64; word += 7) begin
+    for (int word = 0; word < 8 * TONES; word += 7) begin
       reg_read(TABLE_BASE + 8 * word, data);
       reg_read(TABLE_BASE + 8 * word + 4, data);
     end
