@@ -97,5 +97,51 @@ It refused the chain's reference, because eleven reads at K = 6 index arrays of 
 or three entries with indexes wide enough for eight or four; that item is open
 as ``k6-equiv-spc_chain`` in ``signoff/pending``.
 
-Not run in r13: DRC under seeds 2 to 5 at any level of the derivative, and the
-hand-off views of the derivative.
+Sign-off of the chain
+---------------------
+
+``signoff run signoff/spc_chain_k6.toml -j 4 --record`` on the second build, with
+the bench patch of commit 5b775c9, gave::
+
+    FAIL  ir           1 of 2 items passed, 2952 s
+            fail drop/VDD: 1.004 % (at most 1), 7.03 mV at clock_macro_buffer_1 (12.906, 65.07)
+    FAIL  gatesim      22 of 24 items passed, 3727 s
+            fail synth/test=registers: fails from seed1, seed2, seed3, ones: ... read 00002188:
+            data 9ad7e78b, expected 00000000
+    FAIL  mutants      1 of 2 items passed, 4052 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+    SIGNOFF FAIL spc_chain_k6 (not signed off): 25 passed; failed: mutants, gatesim, ir
+
+Every other check passed, among them slack (+28.4 ps setup, +4.0 ps hold), DRC
+under the default draw, LVS, equivalence and the rtl check, and the bench with its
+four figures at K = 6 (5, 80, 10 and 55 cycles). The VSS drop read 0.95%. The run's
+figures were not committed to ``runs/signoff.csv``, so the next run of the
+configuration records again.
+
+A first start of this run was stopped after 33 minutes, once the bench's
+``weight_pairs`` run had failed under sign-off's simulator at K = 6. The case
+chose tones for K = 8 and lost its weight history in an array of six queues. The
+bench patch was mended (5b775c9), and the run was started again.
+
+The three failures:
+
+- The VDD drop peaks in the rows just east of the P bank column's halo, at the
+  middle of each bank. The core's M5 straps run at 0.3 um plus multiples of 5.4
+  um, so the first strap beyond the halo's edge (12.44 um) is at 16.5 um, and the
+  cells between are fed through M2 rails alone. In the main part the inner
+  column's halo ends 0.5 um before a strap, and its worst drop (0.90%) lies at the
+  banks' own pins. The strap offset or the halo has to be set for the derivative's
+  column, which means a new grid and a new layout of the chain.
+- The ``registers`` run read context-table words 0 to 63 and expected 0 for those
+  that no run had written. At K = 8 those are the two contexts that boot writes; at
+  K = 6 words 48 to 63 belong to context 2, which gate-level runs fill with random
+  values. The run now reads the 8K words of the two contexts (e166eb5), which
+  passes at RTL at K = 4, 6, 8 and 10 (``make bench-tones``); gate-level runs have
+  not judged it yet.
+- The mutant draw at K = 6 has six survivors over all modules: the main part's
+  four, eco1's capture bit and an arm of the K = 6 lane schedule's step_pair case
+  that is never taken. No test or proof is written for them yet.
+
+Not run in r13: the sign-off runs of u_basis and of the top to their end, the
+partition IR check (it reads those runs), DRC under seeds 2 to 5 at any level of
+the derivative, and the hand-off views of the derivative.
