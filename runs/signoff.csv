@@ -15,6 +15,22 @@ spc_basis,setup_slack_ns,0.022683
 spc_basis,synth_cells,21582
 spc_basis,timed_endpoints,21360
 spc_basis,wire_length_um,115918
+spc_basis_k6,bench_cycles_per_sample,5
+spc_basis_k6,bench_cycles_per_update,80
+spc_basis_k6,bench_sample_latency_cycles,10
+spc_basis_k6,bench_update_latency_cycles,55
+spc_basis_k6,cell_area_um2,3635.65
+spc_basis_k6,core_area_um2,9928.16
+spc_basis_k6,die_area_um2,10409.4
+spc_basis_k6,excepted_endpoints,0
+spc_basis_k6,exceptions,2
+spc_basis_k6,hold_slack_ns,0.007948
+spc_basis_k6,period_ns,0.8138
+spc_basis_k6,power_mw,56.7988
+spc_basis_k6,setup_slack_ns,0.027446
+spc_basis_k6,synth_cells,20319
+spc_basis_k6,timed_endpoints,19312
+spc_basis_k6,wire_length_um,113965
 spc_chain,bench_cycles_per_sample,5
 spc_chain,bench_cycles_per_update,80
 spc_chain,bench_sample_latency_cycles,10
