@@ -38,6 +38,11 @@ r10    spc_top     sign-off        +46.5     0          +7.0      0         0   
 r10    eco1 chain  sign-off        +21.9     0          +7.5      0         0       13,434
 r10    eco1 top    sign-off        +46.5     0          +7.0      0         0       1,987
 r11    eco1 chain  DRC draws       n/a       n/a        n/a       n/a       0       n/a
+r12    spc_chain   sign-off        +22.4     0          +7.5      0         0       13,408
+r12    spc_basis   sign-off        +22.7     0          +7.7      0         0       3,816
+r12    spc_top     sign-off        +46.5     0          +7.0      0         0       1,987
+r12    eco1 chain  sign-off        +21.9     0          +7.5      0         0       13,434
+r12    eco1 top    sign-off        +46.5     0          +7.0      0         0       1,987
 r13    k6 chain    detailed route  +18.8     0          +7.4      0         0       11,183
 r13    k6 basis    detailed route  +14.8     0          +8.6      0         0       6,834
 r13    k6 top      detailed route  +30.0     0          +8.5      0         0       n/a
@@ -64,7 +69,8 @@ run of release 1.2, ``make signoff`` from a clean clone at b23da1f, in
 ``r10-release-1.2.rst``: the release's levels on the layout of release 1.1 and the
 ECO eco1 (``eco1 chain`` is spc_chain_eco1, ``eco1 top`` spc_top_eco1), with the
 DRC of sign-off's default draw. r11 ran the ECO chain's DRC under seeds 2 to 5
-and its mutant check with ``patience = 5``, in ``r11-eco1-drc-mutants.rst``. r13 built the six-tone derivative (``k6``) twice,
+and its mutant check with ``patience = 5``, in ``r11-eco1-drc-mutants.rst``. r12 is the closing run of release 1.3, ``make signoff``
+from a clean clone at 5f5deec, in ``r12-release-1.3.rst``. r13 built the six-tone derivative (``k6``) twice,
 on its first port budget and on its second, in ``r13-k6-derivative.rst``; its
 figures are the flow's own at the end of the flow, and its DRC column counts the
 router's violations.
