@@ -142,6 +142,20 @@ The three failures:
   four, eco1's capture bit and an arm of the K = 6 lane schedule's step_pair case
   that is never taken. No test or proof is written for them yet.
 
-Not run in r13: the sign-off runs of u_basis and of the top to their end, the
-partition IR check (it reads those runs), DRC under seeds 2 to 5 at any level of
+Sign-off of u_basis and the top
+-------------------------------
+
+``signoff run signoff/spc_basis_k6.toml -j 3 --record``, with the bench of
+e166eb5, gave ``SIGNOFF PASS spc_basis_k6: 28 passed``: setup +27.4 ps, hold +7.9
+ps, 56.8 mW, drop VDD 0.60% and VSS 0.58%, mutants 26 of 30 and 14 of 20, and the
+gate-level runs passed. Its rows are committed in ``runs/signoff.csv``.
+
+``signoff run signoff/spc_top_k6.toml -j 4 --record`` passed its first 25 checks
+(among them slack, corners, IR drop, LVS, routing, macros, the bench and the
+gate-level runs) and was stopped after 31 minutes, before its mutant, DRC, level
+and goal checks, to leave the machine to a CI run. Its level check would have
+failed, since the chain's run says FAIL. No figure of it was written.
+
+Not run in r13: the top's sign-off run to its end, the partition IR check (it reads
+that run), DRC under seeds 2 to 5 at any level of
 the derivative, and the hand-off views of the derivative.
