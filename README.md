@@ -13,7 +13,7 @@ TDD context sequencer, retiming stations and residual power meters.
 
 ![spc_top after routing: u_basis between the four chains, the right-hand pair mirrored](doc/figures/spc_top.png)
 
-The picture is the routed top of run r09 (`make picture`), whose layout r10 built again unchanged. The partitions
+The picture is the routed top of run r09 (`make picture`), whose layout r10 and r12 built again unchanged. The partitions
 are drawn in one tone with their SRAM macros, the P banks at each chain's
 outer edge and the tables of u_basis, and the top's own cells in the strips
 and channels are coloured by unit. The supply grid is left out. A routed
@@ -21,24 +21,29 @@ chain by unit is in `doc/figures/spc_chain.png`.
 
 ## Status
 
-**Release levels signed off; the ECO eco1 is not.** The project's sign-off is the
+**Release 1.3: the main part's levels signed off; the ECO eco1 and the six-tone derivative are not.** The project's sign-off is the
 installed command `signoff`, configured in `signoff/` for each level, and only its
-verdict SIGNOFF PASS counts as signed off. In the closing run r10 (`make signoff`
-from a clean clone at commit b23da1f) `spc_chain`, `spc_basis` and `spc_top` gave
+verdict SIGNOFF PASS counts as signed off. In the closing run r12 (`make signoff`
+from a clean clone at commit 5f5deec) `spc_chain`, `spc_basis` and `spc_top` gave
 SIGNOFF PASS under the release bars (`--release`), and the project's own checks
-passed on the release's views and on the ECO's. The layout of these levels is that
-of release 1.1.
+passed on the release's views and on the ECO's. Release 1.3 writes the RTL for
+every even tone count K from 4 to 10, and the testbench's runs pass at each K at RTL
+(`make bench-tones`). At K = 8 every level synthesizes to release 1.1's netlist byte
+for byte (`make check-netlists`), so the layout of these levels is still that of
+release 1.1, and r12 wrote every DEF again unchanged.
 
 The first functional ECO, eco1 (coherent weight read-back, release 1.2), is built by
-`make eco` on the release's routed chain and signed off under its own
-configurations, `spc_chain_eco1` and `spc_top_eco1`. Neither gives SIGNOFF PASS.
-One item is open on a row of `signoff/pending` whose reason starts with 'tool:',
-with the project's own check that stands in, and a second follows from it:
+`make eco` on the release's routed chain, with its patches rebased onto the RTL of
+release 1.3, and signed off under its own configurations, `spc_chain_eco1` and
+`spc_top_eco1`. Neither gives SIGNOFF PASS. One item is open on a row of
+`signoff/pending` whose reason starts with 'tool:', with the project's own check
+that stands in, and a second follows from it:
 
 - `spc_chain_eco1:mutants:all`: the draw on the patched chain catches 25 of 30
-  against 85%. Its new survivor changes no output, but sign-off's prover, limited
-  to 20 CPU seconds a proof, leaves it undecided. `make eco1-mutant-proof` proves
-  it equal.
+  against 85%. Its new survivor (mutant 28 in the draw on the RTL of release 1.3,
+  27 before) changes no output, but sign-off's prover, limited to 20 CPU seconds a
+  proof, leaves it undecided, again under signoff 1.6d in r12. `make
+  eco1-mutant-proof` proves it equal.
 - `spc_top_eco1:levels` follows from the first row: the top's level check needs
   the ECO chain's run to say PASS.
 
@@ -48,53 +53,44 @@ release's top DEF, which is also the ECO top's layout, so that table compared a
 layout with itself and the check refused it. This was a fault of the configuration,
 not of the sign-off command, and the table and its row are removed. `make
 eco1-top-frozen` still shows that the top cell of the ECO top's merged GDS is the
-release's. Since r10 the equivalence checker has also proved the ECO chain's last
-netlist equal to the patched RTL (`make eco1-equiv`, a CI step), and run r11 drew
-the ECO chain for DRC under seeds 2 to 5 with no error and repeated its mutant check
-with `patience = 5`, which left mutant 27 undecided as before
+release's. The equivalence checker proves the ECO chain's last netlist equal to the
+patched RTL (`make eco1-equiv`, a CI step), and run r11 drew the ECO chain for DRC
+under seeds 2 to 5 with no error and repeated its mutant check with `patience = 5`,
+which left the capture-bit mutant undecided as before
 (`runs/r11-eco1-drc-mutants.rst`).
 
-One item of the project's own stays open:
-
-- `bench-tones`: the RTL works at K = 8 only. At K = 4, 6 and 10 none of the
-  testbench's eleven runs and its `midburst` run passes at RTL (`make bench-tones`, a CI step that
-  reports this listed miss), because the lane schedule, the bank map, the
-  context table and the units per chain are written for K = 8.
-
-Work on release 1.3, which makes the tone count work at every even K from 4 to 10,
-has begun with its specification (Tone count: units, memories, bank map, apply
-point of new weights and basis stream for each K) and with `make check-netlists`,
-which CI runs and which holds the synthesized netlists at K = 8 to the content
-hashes of release 1.1's (`tests/cases/netlists_k8.sha256`, written by `make
-netlist-stamps`). The RTL has not yet been changed, so the release's layouts and
-verdicts stand.
+The six-tone derivative (K = 6, 21 SRAM macros) is built with its own outlines,
+budgets and configurations, but not signed off (Six-tone derivative, below). The main
+part at K = 8, its targets and its layouts are unchanged by it: every final DEF of
+the main part was built again after the flow took the derivative and stayed equal
+to r12's byte for byte.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 813.8 ps (1.2288 GHz) | setup slack at sign-off: spc_chain +22.4 ps, spc_basis +22.7 ps, spc_top +46.5 ps | r10, b23da1f |
-| hold at FF | no negative slack | spc_chain +7.5 ps, spc_basis +7.7 ps, spc_top +7.0 ps | r10, b23da1f |
-| flat timing, both levels, both modes, SS and FF | no negative slack | worst +18.9 ps setup and +7.3 ps hold, across partition ports +133.2 ps and +42.7 ps | r10, b23da1f |
-| cycles per sample | at most 5 | 5 | r10, b23da1f (bench workload) |
-| longest update interval | at most 80 cycles | 80 | r10, b23da1f (bench workload) |
-| pin-to-pin sample latency | at most 16 cycles | 10 | r10, b23da1f (bench workload) |
-| update sample to new weights in use | at most 60 cycles | 55 | r10, b23da1f (bench workload) |
-| chain partition size | 60,000 cells estimated | 84,338 synthesized, 92,827 placed | r10, b23da1f |
-| basis generator size | 35,000 cells estimated | 21,582 synthesized, 23,664 placed | r10, b23da1f |
-| top's own logic | 20,000 cells estimated | 8,994 synthesized, 13,521 placed | r10, b23da1f |
-| whole design | about 300,000 placed cells, 25 SRAM macros | 408,493 placed cells, 25 SRAM macros | r10, b23da1f |
-| die area (frozen outlines) | chain 20,430, basis 10,720, top 125,010 um2 at most | 20,426, 10,716 and 120,172 um2 | r10, b23da1f |
-| utilization | 66% | chain 73% and basis 69% after routing | r10, b23da1f |
-| aspect ratio | chain 1.5:1, basis 1:2.5 | 1.50:1 and 1:2.50 (cores) | r10, b23da1f |
+| core clock at SS, 5% OCV | 813.8 ps (1.2288 GHz) | setup slack at sign-off: spc_chain +22.4 ps, spc_basis +22.7 ps, spc_top +46.5 ps | r12, 5f5deec |
+| hold at FF | no negative slack | spc_chain +7.5 ps, spc_basis +7.7 ps, spc_top +7.0 ps | r12, 5f5deec |
+| flat timing, both levels, both modes, SS and FF | no negative slack | worst +18.9 ps setup and +7.3 ps hold, across partition ports +133.2 ps and +42.7 ps | r12, 5f5deec |
+| cycles per sample | at most 5 | 5 | r12, 5f5deec (bench workload) |
+| longest update interval | at most 80 cycles | 80 | r12, 5f5deec (bench workload) |
+| pin-to-pin sample latency | at most 16 cycles | 10 | r12, 5f5deec (bench workload) |
+| update sample to new weights in use | at most 60 cycles | 55 | r12, 5f5deec (bench workload) |
+| chain partition size | 60,000 cells estimated | 84,338 synthesized, 92,827 placed | r12, 5f5deec |
+| basis generator size | 35,000 cells estimated | 21,582 synthesized, 23,664 placed | r12, 5f5deec |
+| top's own logic | 20,000 cells estimated | 8,994 synthesized, 13,521 placed | r12, 5f5deec |
+| whole design | about 300,000 placed cells, 25 SRAM macros | 408,493 placed cells, 25 SRAM macros | r12, 5f5deec |
+| die area (frozen outlines) | chain 20,430, basis 10,720, top 125,010 um2 at most | 20,426, 10,716 and 120,172 um2 | r12, 5f5deec |
+| utilization | 66% | chain 73% and basis 69% after routing | r12, 5f5deec |
+| aspect ratio | chain 1.5:1, basis 1:2.5 | 1.50:1 and 1:2.50 (cores) | r12, 5f5deec |
 | channels between partitions | at most 10 um | 8.1 to 9.9 um | r08, 3cf066a |
-| SLVT share | at most 32% | chain 16.4%, basis 6.6%, top 6.0% of placed cells after routing | r10, b23da1f |
-| scan chain length | at most 1,500 flops | chain 1,369 (9 chains), basis 1,245, top 780 | r10, b23da1f |
-| static IR drop | 1.0% per partition, 2.0% at the top, 3% per rail | spc_chain VDD 0.90% and VSS 0.82%, spc_basis 0.49% and 0.65%; spc_top by sign-off VDD 1.63% and VSS 1.18% (worst partition node), by the own check 1.43% and 1.18% | r10, b23da1f |
-| DRC and LVS | no error beyond a stock block's | no error at any level under the default draw (r10); seeds 2 to 5 clean at every level (r09, seed 2 of spc_top on a build of the same layout); LVS clean | r10, b23da1f |
-| gate-level runs | pass from random starts | pass at every level | r10, b23da1f |
-| equivalence | last netlist equal to RTL | sign-off's check passes at every level (r09), and the equivalence checker proves every level (spc_chain in 63 s at 8 threads in CI at f96c19e) | r10, b23da1f |
-| mutants | 26 of 30 and 14 of 20 caught | spc_chain 26 and 19, spc_basis 28 and 14, spc_top 27 and 17 | r10, b23da1f |
-| ECO eco1 at the chain | cells moved 0, at most 600 added and 2,500 nets rerouted (the ECO's goals) | 0 moved, 453 added, 1,957 rerouted; setup +21.9 ps, hold +7.5 ps; SIGNOFF OPEN on a tool row (mutants) | r10, b23da1f |
-| ECO eco1 at the top | the top's layout unchanged, flat timing met | top cell equal to the release's (`make eco1-top-frozen`); flat +18.5 ps setup and +7.3 ps hold; SIGNOFF FAIL on a frozen table that compared the release's top with itself, since removed | r10, b23da1f |
+| SLVT share | at most 32% | chain 16.4%, basis 6.6%, top 6.0% of placed cells after routing | r12, 5f5deec |
+| scan chain length | at most 1,500 flops | chain 1,369 (9 chains), basis 1,245, top 780 | r12, 5f5deec |
+| static IR drop | 1.0% per partition, 2.0% at the top, 3% per rail | spc_chain VDD 0.90% and VSS 0.82%, spc_basis 0.49% and 0.65%; spc_top by sign-off VDD 1.63% and VSS 1.18% (worst partition node), by the own check 1.43% and 1.18% | r12, 5f5deec |
+| DRC and LVS | no error beyond a stock block's | no error at any level under the default draw (r12); seeds 2 to 5 clean at every level (r09, seed 2 of spc_top on a build of the same layout); LVS clean | r12, 5f5deec |
+| gate-level runs | pass from random starts | pass at every level | r12, 5f5deec |
+| equivalence | last netlist equal to RTL | sign-off's check passes at every level (r09), and the equivalence checker proves every level (spc_chain in 63 s at 8 threads in CI at f96c19e) | r12, 5f5deec |
+| mutants | 26 of 30 and 14 of 20 caught | spc_chain 26 and 19, spc_basis 26 and 14, spc_top 28 and 17 (draws on the RTL of release 1.3) | r12, 5f5deec |
+| ECO eco1 at the chain | cells moved 0, at most 600 added and 2,500 nets rerouted (the ECO's goals) | 0 moved, 453 added, 1,957 rerouted; setup +21.9 ps, hold +7.5 ps; SIGNOFF FAIL under the release bars on a tool row (mutants) | r12, 5f5deec |
+| ECO eco1 at the top | the top's layout unchanged, flat timing met | top cell equal to the release's (`make eco1-top-frozen`); flat +18.5 ps setup and +7.3 ps hold (r10); SIGNOFF FAIL under the release bars on levels, which follows from the chain's tool row | r12, 5f5deec |
 
 Run numbers refer to `runs/README.rst`, where each run has its record. The
 size estimates of the requirements were exceeded: a chain synthesizes to
@@ -103,10 +99,109 @@ before the lane multipliers were kept apart for the equivalence proof). The
 specification corrects the planned size at K = 8 (Floorplan), which the
 requirement of 25 SRAM macros fixes, since 4 x K/2 P banks, eight
 quarter-wave tables and the context table give 25 macros at K = 8 alone.
-The RTL is built and simulated at K = 8 only (specification, Function). The
-SRAM views are typical only, so every figure on a path through an SRAM is an
+The RTL is simulated at K = 4, 6, 8 and 10 and built at K = 8 only
+(specification, Function and Tone count). The SRAM views are typical only, so every figure on a path through an SRAM is an
 estimate, and so are the SRAM powers (2.0 mW for each 64x64 bank, 1.5 mW
 for each 128x64 and 256x32 macro) that the IR drop rests on.
+
+## Six-tone derivative
+
+The six-tone derivative (K = 6) is the same design for handsets whose converters
+leave fewer spurs in each chain. It carries eco1 in its RTL, so its sources are the
+main part's with eco1's patches, set to K = 6 by the define SPC_TONES in its design
+files (`designs/*_k6.json`), and it has 21 SRAM macros: three P banks in each chain,
+the eight quarter-wave tables and one context table. `make k6` builds it under
+`build/k6` with the main part's stage scripts, with the settings that its outlines
+and macros change in `flow/LEVEL/k6.tcl` and its own port budget in
+`constraints/*/budget_k6.sdc`. Its sign-off configurations are
+`signoff/spc_chain_k6.toml`, `signoff/spc_basis_k6.toml` and
+`signoff/spc_top_k6.toml`, each with the locked limits of its level unchanged and
+the derivative's own outline as a goal.
+
+![spc_top_k6 after routing: three P banks in one column at each chain's outer edge](doc/figures/spc_top_k6.png)
+
+The picture is the derivative's routed top of run r13 (`make k6-picture`).
+
+**The derivative is not signed off.** Run r13 built it twice, on the main part's
+second port budget, which is its first, and on its own second budget, derived from
+flat timing over the four placements (budget record, Six-tone derivative). Every
+level routed with no router violation and met timing in the flow and flat. The
+chain's sign-off run (`--record`, without the release bars) gave `SIGNOFF FAIL
+spc_chain_k6: 25 passed; failed: mutants, gatesim, ir`. u_basis's run gave `SIGNOFF
+PASS spc_basis_k6: 28 passed`, with the bench's corrected read (below), and its rows
+are recorded. The top's run passed its first 25 checks, among them slack, IR drop, LVS, routing and the gate-level runs, and was stopped before its mutant, DRC and level checks, to leave the machine to CI, so it wrote no figures. The open items, each a row of
+`signoff/pending`:
+
+- `spc_chain_k6:ir:drop/VDD`: 1.004% against 1.0%, at a clock buffer beside the
+  column of P banks. The first core strap on M5 beyond the banks' halo lies 4 um
+  from its edge, where the main part's lies 0.5 um from it, so the rows beside the
+  column are fed through long M2 rails.
+- `spc_chain_k6:mutants:all`: 24 of 30 caught. Besides the main part's four
+  survivors and eco1's capture bit, an arm of the K = 6 lane schedule that is never
+  taken survives.
+- `k6-equiv-spc_chain`: the equivalence checker refuses the chain's reference at
+  K = 6, because eleven reads index arrays of six or three entries with wider
+  indexes.
+
+The gate-level `registers` runs also failed, because the bench read context-table
+words that no run had written at K = 6. The bench now reads only the words that boot
+writes. That passes at RTL at every K, but no gate-level run has judged it yet. The
+derivative's hand-off views and its DRC under seeds 2 to 5 are not built.
+
+| target | derivative's target | measured | run |
+|---|---|---|---|
+| cells per level | chain, basis and top's own logic from trial synthesis | synthesized 65,210, 20,328 and 8,977; placed 74,994, 24,995 and 19,427 | r13 |
+| whole design | 21 SRAM macros | 344,398 placed cells, 21 SRAM macros | r13 |
+| outlines (frozen die) | chain 16,650, basis 10,410, top 101,410 um2 at most | 157.302 x 105.840, 65.124 x 159.840 and 412.722 x 245.700 um | r13 |
+| utilization | 66% at trial synthesis | chain 71% and basis 69% after routing | r13 |
+| aspect ratio | chain 1.5:1, basis 1:2.5 | 1.50:1 and 1:2.50 (cores) | r13 |
+| channels | at most 10 um | 8.6 to 9.9 um | r13 |
+| core clock at SS | 813.8 ps | sign-off: chain +28.4 ps, basis +27.4 ps; flow's timer: top +45.1 ps | r13 |
+| hold at FF | no negative slack | sign-off: chain +4.0 ps, basis +7.9 ps; flow's timer: top +8.5 ps | r13 |
+| flat timing, both modes, SS and FF | no negative slack | worst +20.6 ps setup and +7.3 ps hold, across partition ports +152.5 ps and +36.2 ps | r13 |
+| static IR drop | 1.0% per partition, 2.0% at the top | chain VDD 1.004% (fails) and VSS 0.95%, basis 0.60% and 0.58%; top passed, figure not written (run stopped) | r13 |
+| bench figures | 5, 80, 16 and 60 cycles at most | 5, 80, 10 and 55 | r13 (sign-off bench at K = 6) |
+| mutants | 26 of 30 and 14 of 20 caught | chain 24 (fails) and 18, basis 26 and 14 | r13 |
+| scan chain length | at most 1,500 flops | chain 1,098 (9 chains), basis 1,117, top 780 | r13 |
+| SLVT share | at most 32% | chain 15.8%, basis 5.6%, top 7.0% | r13 |
+
+## Release 1.3
+
+Release 1.3 is the design at commit 5f5deec, whose figures come from the closing
+run r12 (`make signoff` from a clean clone; its record is
+`runs/r12-release-1.3.rst`). It makes the tone count K work at every even value from
+4 to 10: the lane schedule, the bank map, the WEIGHT_k decode, the context table (a
+second macro at K = 10) and the phase-to-amplitude units per chain follow from K, as
+the specification's Tone count section derives them, with the basis stream and the
+apply point of new weights for each K. The testbench's runs and the mid-burst run
+pass at K = 4, 6, 8 and 10 (`make bench-tones`, a CI step), with the workload's four
+figures within their goals at each K. At K = 8 every level synthesizes to release
+1.1's netlist byte for byte (`make check-netlists`, a CI step against committed
+content hashes), so no layout was redone, and r12 wrote every final DEF again
+unchanged. eco1's patches were rebased onto the new RTL and the ECO built again.
+
+| configuration | verdict in r12 |
+|---|---|
+| spc_chain | SIGNOFF PASS, 29 passed, release bars |
+| spc_basis | SIGNOFF PASS, 29 passed, release bars |
+| spc_top | SIGNOFF PASS, 30 passed, release bars |
+| spc_chain_eco1 | SIGNOFF FAIL, 29 passed, failed: mutants (the tool row), release bars |
+| spc_top_eco1 | SIGNOFF FAIL, 29 passed, failed: levels (follows from the tool row), release bars |
+
+A first start of r12 on an earlier machine ended when that machine was shut down,
+after the ECO chain's and u_basis's runs. r12 was started again from a new clone at
+the same commit on a new machine, and its figures are those of that second start.
+
+Closed in this release: the tone count across its range (specification, RTL, bench
+and CI), the K = 8 netlist check, sign-off of the three K = 8 levels on the new RTL
+with their new mutant draws (the survivors are argued or proved in the
+specification's verification record), the rebased eco1 with its frozen check and
+goals, the removal of the top ECO configuration's self-comparing [frozen] table, the
+ECO chain's DRC under seeds 2 to 5 and its equivalence proof, the record of the
+ECO chain's mutant run with `patience = 5` (r11), the integration notes' clock
+skew, insertion delay and scan chain figures measured again (r10; the delay left
+inside the ports still rests on r08), and the design review's D1 to D4. Open: the ECO's tool row and the
+row that follows from it, so eco1 is not signed off.
 
 ## Release 1.2
 
@@ -237,19 +332,24 @@ manifest, of the floorplan, threshold and scan targets and the scan shift
 simulation (each also on a damaged input, which it must reject), and the early sign-off of every placed level, and ends
 with a line of counts. A step whose miss `signoff/pending` lists under its
 own key is reported as that miss. It also builds the ECO eco1 and runs its
-read-back case on both RTLs, the proof of its mutant 27, and check_final, scan
+read-back case on both RTLs, the proof of its capture-bit mutant, and check_final, scan
 shift, both four-state checks, flat timing and the top's own-layout comparison on
 the ECO's views, each check with its bad input where it has one. It also checks the
-lane schedules of every K, the synthesized netlists at K = 8 against release 1.1's,
-`make bench-tones` (reported as the listed miss `bench-tones`) and the equivalence
-of the ECO chain's last netlist. From a clean clone at commit 1986a41, through
-`.ci/run` with an empty HOME at 6 threads, 38 of its 52 steps passed in about 34
-minutes, with `bench-tones` as its listed miss. The 14 ECO steps failed there,
-because eco1's bench patch no longer applied to the testbench with the midburst run.
-Commit a8e4227 rebased the patch, and those 14 steps then passed when run one after
-another in the same clone at a8e4227.
+lane schedules of every K against the RTL's tables, the synthesized netlists at K = 8
+against release 1.1's, `make bench-tones` with the workload figures at every K and
+the equivalence of the ECO chain's last netlist, and the six-tone derivative's steps
+listed below. From a clean clone at commit 5f5deec, through `.ci/run` with an empty
+HOME at 4 threads, all 53 steps of that time passed in 48.5 minutes on an earlier
+machine. From a clean clone at e166eb5, which adds the derivative, the same way on
+the present machine, the first 53 steps passed and the derivative's bench step
+failed, because it ran before the derivative's sources were made. That run was
+stopped, the step was moved after the derivative's build (868dd89), and a clean
+clone at 868dd89, through `.ci/run` with an empty HOME at 8 threads, then passed all
+64 steps in 80.5 minutes, with `k6-equiv-spc_chain` as its listed miss. Later
+commits change only documents and run records.
 
-`make signoff` builds every level to GDS and then the ECO eco1 (ECOs
+`make signoff` compares the synthesized netlists at K = 8 with release 1.1's, runs
+`make bench-tones`, builds every level to GDS and then the ECO eco1 (ECOs
 included), runs the whole sign-off of `spc_chain_eco1`, `spc_basis`,
 `spc_top_eco1`, `spc_chain` and `spc_top`, each under the release bars once
 its figures are in `runs/signoff.csv` (a configuration without rows gets a
@@ -262,7 +362,8 @@ and checks them against the manifest in the integration notes
 `make flat-timing`, `make budget-table`, `make port-timing`,
 `make budget-after`, `make equiv`, `make scan-shift`, `make check-final`,
 `make picture`, and `make bench-tones`, which runs the testbench's runs and
-`midburst` at RTL at K = 4, 6, 8 and 10. `make lane-schedule` checks the P bank
+`midburst` at RTL at K = 4, 6, 8 and 10 and holds the workload run's four figures
+to their goals at each K. `make lane-schedule` checks the P bank
 maps and lane schedules of every K in `doc/lane_schedule.rst`, which
 `scripts/lane_schedule.py` generates, and `make check-netlists` compares the
 synthesized netlists at K = 8 with release 1.1's content hashes. `make reach-assertions` runs every run of the testbench
@@ -278,6 +379,16 @@ global route. `make eco` applies the patches of `eco/eco1` to a copy of the
 sources and runs the ECO stage on the routed chain, as `doc/eco.rst`
 describes, and `make eco1-pairs` runs eco1's testbench case on the patched
 copy (`make test-eco1-pairs` shows it failing on the release's RTL).
+
+`make k6` builds the six-tone derivative under `build/k6` (`PART=k6`, with the
+sources of eco1 set to K = 6 in `build/k6/src`), and the checks of the main part
+run on it as `make k6-check-levels`, `make k6-check-flat`, `make k6-scan-shift`,
+`make k6-xcheck`, `make k6-equiv`, `make k6-check-partition-ir` (after its sign-off
+runs) and `make k6-picture`. `make k6-budget-before`, `make k6-rebudget` and `make
+k6-budget-after` write its budget record. CI builds the derivative to GDS and runs
+its bench, floorplan and scan targets, scan shift, four-state check, equivalence and
+early sign-off. `make signoff` adds its three sign-off runs, flat timing and
+partition IR to the main part's and eco1's.
 
 A stage is rebuilt when the content of the repository files that it reads
 changes, not their dates, because it depends on a content stamp of them in
