@@ -43,6 +43,14 @@ package spc_pkg;
   localparam int SLOT_BITS = $clog2(BANK_SLOTS);
   localparam int STEP_BITS = $clog2(PX_STEPS);
 
+  // Entries of the arrays that a tone index (ROW_BITS wide) or a pair index
+  // (PAIR_BITS wide) selects: one for every value of the index, so that no
+  // read passes an array's end. They equal TONES and PAIRS where K is a power
+  // of two; at K = 6 or 10 the entries past K hold 0 or are never written,
+  // and no index names them in operation.
+  localparam int TONE_SLOTS = 1 << ROW_BITS;
+  localparam int PAIR_SLOTS = 1 << PAIR_BITS;
+
   // operations on the mac lanes
   localparam logic [2:0] OP_PX = 3'd0;
   localparam logic [2:0] OP_DEN = 3'd1;

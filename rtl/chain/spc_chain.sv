@@ -146,8 +146,8 @@ module spc_chain
   logic [5:0]  control_write_address;
   logic [47:0] control_write_data [PAIRS];
   logic [47:0] bank_read_data [PAIRS];
-  logic [47:0] weight_in_use [TONES];
-  logic [47:0] weight_next [TONES];
+  logic [47:0] weight_in_use [TONE_SLOTS];
+  logic [47:0] weight_next [TONE_SLOTS];
   logic        next_pending;
   logic [TONES-1:0] restore_write;
   logic [47:0] restore_data [TONES];

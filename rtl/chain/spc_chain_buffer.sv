@@ -80,7 +80,7 @@ module spc_chain_buffer
   assign set_slot = head_slot;
 
   // storage, one clock gate per slot and pair
-  logic [63:0] storage [SLOTS][PAIRS];
+  logic [63:0] storage [SLOTS][PAIR_SLOTS];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
@@ -102,6 +102,9 @@ module spc_chain_buffer
       end
 
       assign storage[slot][pair] = word;
+    end
+    for (genvar pair = PAIRS; pair < PAIR_SLOTS; pair++) begin : g_no_pair
+      assign storage[slot][pair] = '0;
     end
   end
 

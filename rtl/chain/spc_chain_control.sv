@@ -60,8 +60,8 @@ module spc_chain_control
   input  logic [47:0] bank_read_data [PAIRS],
 
   // weights
-  input  logic [47:0] weight_in_use [TONES],
-  input  logic [47:0] weight_next [TONES],
+  input  logic [47:0] weight_in_use [TONE_SLOTS],
+  input  logic [47:0] weight_next [TONE_SLOTS],
   input  logic        next_pending,
   output logic [TONES-1:0] restore_write,
   output logic [47:0] restore_data [TONES],

@@ -28,8 +28,8 @@ module spc_chain_replica
   input  logic [47:0] restore_data [TONES],
   input  logic        restore_clear,
 
-  output logic [47:0] weight_in_use [TONES],
-  output logic [47:0] weight_next [TONES],
+  output logic [47:0] weight_in_use [TONE_SLOTS],
+  output logic [47:0] weight_next [TONE_SLOTS],
   output logic        next_pending,
 
   // replicas for the canceller
@@ -120,6 +120,9 @@ module spc_chain_replica
         weight_in_use[tone] <= weight_next[tone];
       end
     end
+    for (int tone = TONES; tone < TONE_SLOTS; tone++) begin
+      weight_in_use[tone] <= '0;
+    end
   end
 
   always_ff @(posedge next_clock) begin
@@ -127,6 +130,9 @@ module spc_chain_replica
       if (next_write[tone]) begin
         weight_next[tone] <= next_data[tone];
       end
+    end
+    for (int tone = TONES; tone < TONE_SLOTS; tone++) begin
+      weight_next[tone] <= '0;
     end
   end
 

@@ -34,7 +34,7 @@ module spc_chain_rls
   input  logic [47:0] bank_read_data [PAIRS],
 
   // weights
-  input  logic [47:0] weight_in_use [TONES],
+  input  logic [47:0] weight_in_use [TONE_SLOTS],
   output logic [TONES-1:0] weight_write,
   output logic [47:0] weight_data [TONES],
   output logic        weight_expected,
@@ -69,9 +69,9 @@ module spc_chain_rls
   logic        seen_ok;
   logic signed [15:0] error_re;
   logic signed [15:0] error_im;
-  logic signed [15:0] x_re [TONES];
-  logic signed [15:0] x_im [TONES];
-  logic [PAIRS-1:0]   x_have;
+  logic signed [15:0] x_re [TONE_SLOTS];
+  logic signed [15:0] x_im [TONE_SLOTS];
+  logic [PAIR_SLOTS-1:0] x_have;
 
   logic        arm_now;
   logic        capturing;
@@ -362,10 +362,10 @@ module spc_chain_rls
 
   logic signed [ACC_BITS-1:0] acc_re [TONES];
   logic signed [ACC_BITS-1:0] acc_im [TONES];
-  logic signed [23:0]   g_re [TONES];
-  logic signed [23:0]   g_im [TONES];
-  logic signed [23:0]   k_re [TONES];
-  logic signed [23:0]   k_im [TONES];
+  logic signed [23:0]   g_re [TONE_SLOTS];
+  logic signed [23:0]   g_im [TONE_SLOTS];
+  logic signed [23:0]   k_re [TONE_SLOTS];
+  logic signed [23:0]   k_im [TONE_SLOTS];
   logic [23:0]          reciprocal;
 
   // lane operands: every operation goes through one register per lane
@@ -383,13 +383,17 @@ module spc_chain_rls
   logic signed [50:0]   sum_im [PAIRS];
 
   // g = sat24(rnd(G, 17)), read off the accumulators
-  logic signed [23:0]   g_now_re [TONES];
-  logic signed [23:0]   g_now_im [TONES];
+  logic signed [23:0]   g_now_re [TONE_SLOTS];
+  logic signed [23:0]   g_now_im [TONE_SLOTS];
 
   always_comb begin
     for (int row = 0; row < TONES; row++) begin
       g_now_re[row] = sat24(51'(acc_re[row] >>> 17));
       g_now_im[row] = sat24(51'(acc_im[row] >>> 17));
+    end
+    for (int row = TONES; row < TONE_SLOTS; row++) begin
+      g_now_re[row] = '0;
+      g_now_im[row] = '0;
     end
   end
 
@@ -562,6 +566,10 @@ module spc_chain_rls
         k_im[lane] <= gain_value(product[lane][1], recip_shift);
         k_re[lane+PAIRS] <= gain_value(product[lane][2], recip_shift);
         k_im[lane+PAIRS] <= gain_value(product[lane][3], recip_shift);
+      end
+      for (int row = TONES; row < TONE_SLOTS; row++) begin
+        k_re[row] <= '0;
+        k_im[row] <= '0;
       end
     end
   end
