@@ -12,3 +12,10 @@ set core_sites 2873
 # P banks: one column of three at the west edge, 92 um tall with the
 # halos between them, mirrored so that the pins face the MAC lanes
 set bank_columns 1
+
+# Halo beside the column. At the main part's 3.0 um the rows east of the
+# column begin at 12.44 um, just past the core M5 strap pair at 12.18 and
+# 12.37 um, which then meets no M2 rail beside the banks: run r13 read
+# 1.004% of VDD drop at 12.9 um, fed from the pair at 17.58 um. At 2.5 um
+# the rows begin at 11.94 um, under that pair.
+set macro_halo_x 2.5
