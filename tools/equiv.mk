@@ -183,7 +183,8 @@ $(EQUIV_BAD_APART)/rejected.log: $(BUILD)/spc_chain/equiv/apart/apart.log tests/
 
 # Mutants of sign-off's mutant check that change no output: the module's
 # RTL against a synthesis of the same RTL with the mutant's patch from
-# tests/cases/mutants applied, from a reset. The multipliers are boxes
+# tests/cases/mutants applied, from a reset. Under the six-tone
+# derivative's make (k6-equiv-mutants) the RTL is the derivative's, at K = 6. The multipliers are boxes
 # compared at their pins, so a mutant may only change logic around them.
 MUTANT_PROOFS := spc_chain_27
 MUTANT_TOP_spc_chain_27 := spc_chain_rls
@@ -194,12 +195,12 @@ MUTANT_OPTIONS = $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MUT
 $(BUILD)/mutants/%/job.yaml: tools/equiv_mutant.yaml tests/cases/mutants/%.patch $(RTL_spc_chain) tools/equiv.mk
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
-	cp -r rtl $(@D)/rtl
+	cp -r $(RTL_ROOT)rtl $(@D)/rtl
 	patch -s -p1 -d $(@D) < tests/cases/mutants/$*.patch
-	$(GATESYN) ref --top $(MUTANT_TOP_$*) $(MUTANT_OPTIONS) -o $(@D)/in/ref.v $(RTL_spc_chain) > $(@D)/ref.log 2>&1 \
+	$(GATESYN) ref --top $(MUTANT_TOP_$*) $(MUTANT_OPTIONS) $(addprefix -D ,$(EQUIV_DEFINES)) -o $(@D)/in/ref.v $(RTL_spc_chain) > $(@D)/ref.log 2>&1 \
 	  || { tail $(@D)/ref.log; exit 1; }
-	$(GATESYN) --top $(MUTANT_TOP_$*) $(MUTANT_OPTIONS) --registers keep --same-polarity --threads $(EQUIV_THREADS) \
-	  --stages $(@D)/stages -o $(@D)/in/net.v $(addprefix $(@D)/,$(RTL_spc_chain)) > $(@D)/synth.log 2>&1 \
+	$(GATESYN) --top $(MUTANT_TOP_$*) $(MUTANT_OPTIONS) $(addprefix -D ,$(EQUIV_DEFINES)) --registers keep --same-polarity --threads $(EQUIV_THREADS) \
+	  --stages $(@D)/stages -o $(@D)/in/net.v $(patsubst $(RTL_ROOT)%,$(@D)/%,$(RTL_spc_chain)) > $(@D)/synth.log 2>&1 \
 	  || { tail $(@D)/synth.log; exit 1; }
 	sed -e "s|@TOP@|$(MUTANT_TOP_$*)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv_mutant.yaml > $@
@@ -210,8 +211,14 @@ $(BUILD)/mutants/%/equiv.log: $(BUILD)/mutants/%/job.yaml
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status, see $(@D)/run.log"; exit 1; fi
 	cp $(@D)/run.log $@
 
-.PHONY: equiv-mutants test-equiv-mutant-bad-input
+# the proofs of the survivors on the derivative's chain that the prover of
+# sign-off's mutant check leaves undecided
+.PHONY: equiv-mutants test-equiv-mutant-bad-input k6-equiv-mutants k6-test-equiv-mutant-bad-input
 equiv-mutants: $(foreach mutant,$(MUTANT_PROOFS),$(BUILD)/mutants/$(mutant)/equiv.log)
+ifeq ($(PART),)
+k6-equiv-mutants k6-test-equiv-mutant-bad-input: k6-%: k6-source
+	$(K6_MAKE) $*
+endif
 
 # The same proof must reject a mutant that changes the saturation, and end
 # in exit 1 (not equivalent), not in 2.
