@@ -157,6 +157,22 @@ test-eco1-mutant-proof: $(ECO1_SOURCE)/applied.txt scripts/mutant_proof.sh tests
 	then cat $(ECO1_BUILD)/mutants/bad_capture.log; echo "mutant_proof passed a capture with an inverted bit"; exit 1; fi
 	grep '^MUTANT DIFFERS' $(ECO1_BUILD)/mutants/bad_capture.log
 
+# the same proof and its failing case on the six-tone derivative's sources,
+# which carry eco1's patches, at K = 6
+K6_MUTANT_BUILD := $(BUILD)/k6/mutants
+
+.PHONY: k6-mutant-proof test-k6-mutant-proof
+k6-mutant-proof: k6-source scripts/mutant_proof.sh tests/cases/mutants/spc_chain_eco1_28.patch
+	MUTANT_DEFINES="$(SYNTH_DEFINES_k6)" bash scripts/mutant_proof.sh $(K6_SOURCE)/rtl tests/cases/mutants/spc_chain_eco1_28.patch \
+	  spc_chain_control $(K6_MUTANT_BUILD)/capture
+
+test-k6-mutant-proof: k6-source scripts/mutant_proof.sh tests/cases/mutants/eco1_bad_capture.patch
+	@mkdir -p $(K6_MUTANT_BUILD)
+	if MUTANT_DEFINES="$(SYNTH_DEFINES_k6)" bash scripts/mutant_proof.sh $(K6_SOURCE)/rtl tests/cases/mutants/eco1_bad_capture.patch \
+	  spc_chain_control $(K6_MUTANT_BUILD)/bad_capture > $(K6_MUTANT_BUILD)/bad_capture.log 2>&1; \
+	then cat $(K6_MUTANT_BUILD)/bad_capture.log; echo "mutant_proof passed a capture with an inverted bit at K = 6"; exit 1; fi
+	grep '^MUTANT DIFFERS' $(K6_MUTANT_BUILD)/bad_capture.log
+
 # The top's own layout, unchanged by the ECO: the top cell's own shapes and
 # placements in the ECO top's merged GDS against the release's. The same
 # comparison of the chain's cell must find the ECO's changes.

@@ -6,6 +6,8 @@
 # the outputs are proved equal, and 1 on a difference or when the proof
 # does not finish.
 # usage: mutant_proof.sh RTL_DIR PATCH MODULE OUT_DIR
+# MUTANT_DEFINES (NAME=VALUE ...) sets macros for both copies, such as
+# SPC_TONES=6 for the six-tone derivative.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 if [ $# -ne 4 ]; then
@@ -26,11 +28,16 @@ patch -s -p1 -d "$out/mutant" < "$patch_file"
 file=$(grep -l "^module $module\b" "$out"/mutant/rtl/*/*.sv)
 sed -i "s/^module $module\b/module ${module}_mutant/" "$file"
 
+defines=""
+for define in ${MUTANT_DEFINES:-}; do
+  defines="$defines -D $define"
+done
+
 sources() {
   echo "$1/spc_pkg.sv $(ls "$1"/common/*.sv "$1"/chain/*.sv | tr '\n' ' ')"
 }
 cat > "$out/miter.ys" <<YOSYS
-read_slang $(sources "$rtl") --top $module
+read_slang$defines $(sources "$rtl") --top $module
 hierarchy -top $module
 proc
 flatten
@@ -39,7 +46,7 @@ memory_map
 opt_clean
 rename $module gold
 design -stash gold
-read_slang $(sources "$out/mutant/rtl") --top ${module}_mutant
+read_slang$defines $(sources "$out/mutant/rtl") --top ${module}_mutant
 hierarchy -top ${module}_mutant
 proc
 flatten
