@@ -351,8 +351,8 @@ first, and its second set raises the chain's sample and configuration inputs to 
 and 589 ps outside and lowers three minimum output delays (budget record,
 Six-tone derivative). Its views come from ``make k6`` under ``build/k6``, and its
 sign-off configurations are ``spc_chain_k6``, ``spc_basis_k6`` and ``spc_top_k6``.
-Its hand-off folder is not yet built, so no view of the derivative is in the
-manifest below.
+Its hand-off folder is ``build/k6/handoff``, held to the derivative's manifest
+below.
 
 Open items
 ----------
@@ -445,3 +445,69 @@ file                                 content                                    
 ``power/sram_power.csv``             SRAM powers for IR drop, estimates                handoff          r09
 ``integration.rst``                  these notes                                       handoff          r09
 ===================================  ================================================  ===============  ===
+
+Derivative manifest
+~~~~~~~~~~~~~~~~~~~
+
+The target handoff also gathers the six-tone derivative's views, in the
+folder ``build/k6/handoff`` (``make k6-handoff`` alone), by the same rules from
+the levels that ``make k6`` builds, and holds that folder to this list. The
+file names are the main part's; the budget tables are the derivative's own, and
+the SRAM powers count its 21 macros. The views of u_basis are those of the
+derivative's u_basis, which differs from the main part's in its outline and its
+tone count.
+
+===================================  ================================================  ================  ===
+file                                 content                                           target            run
+===================================  ================================================  ================  ===
+``gds/spc_top.gds``                  spc_top with both partitions merged, every layer  final-spc_top     r14
+``lef/spc_top.lef``                  abstract of spc_top                               views-spc_top     r14
+``lef/spc_chain.lef``                abstract of spc_chain                             views-spc_chain   r14
+``lef/spc_basis.lef``                abstract of spc_basis                             views-spc_basis   r14
+``lib/spc_top_slow.lib``             timing model of spc_top, SS 0.63 V 100 C          views-spc_top     r14
+``lib/spc_top_typical.lib``          timing model of spc_top, TT 0.70 V 25 C           views-spc_top     r14
+``lib/spc_top_fast.lib``             timing model of spc_top, FF 0.77 V 0 C            views-spc_top     r14
+``lib/spc_chain_slow.lib``           timing model of spc_chain, SS 0.63 V 100 C        views-spc_chain   r14
+``lib/spc_chain_typical.lib``        timing model of spc_chain, TT 0.70 V 25 C         views-spc_chain   r14
+``lib/spc_chain_fast.lib``           timing model of spc_chain, FF 0.77 V 0 C          views-spc_chain   r14
+``lib/spc_basis_slow.lib``           timing model of spc_basis, SS 0.63 V 100 C        views-spc_basis   r14
+``lib/spc_basis_typical.lib``        timing model of spc_basis, TT 0.70 V 25 C         views-spc_basis   r14
+``lib/spc_basis_fast.lib``           timing model of spc_basis, FF 0.77 V 0 C          views-spc_basis   r14
+``netlist/spc_top.v``                routed netlist of spc_top                         final-spc_top     r14
+``netlist/spc_chain.v``              routed netlist of spc_chain                       final-spc_chain   r14
+``netlist/spc_basis.v``              routed netlist of spc_basis                       final-spc_basis   r14
+``spef/spc_top_slow.spef``           parasitics of spc_top, slow corner                final-spc_top     r14
+``spef/spc_top_typical.spef``        parasitics of spc_top, typical corner             final-spc_top     r14
+``spef/spc_top_fast.spef``           parasitics of spc_top, fast corner                final-spc_top     r14
+``spef/spc_chain_slow.spef``         parasitics of spc_chain, slow corner              final-spc_chain   r14
+``spef/spc_chain_typical.spef``      parasitics of spc_chain, typical corner           final-spc_chain   r14
+``spef/spc_chain_fast.spef``         parasitics of spc_chain, fast corner              final-spc_chain   r14
+``spef/spc_basis_slow.spef``         parasitics of spc_basis, slow corner              final-spc_basis   r14
+``spef/spc_basis_typical.spef``      parasitics of spc_basis, typical corner           final-spc_basis   r14
+``spef/spc_basis_fast.spef``         parasitics of spc_basis, fast corner              final-spc_basis   r14
+``sdc/spc_top_func_slow.sdc``        spc_top, functional mode, slow corner             handoff-sdc       r14
+``sdc/spc_top_func_typical.sdc``     spc_top, functional mode, typical corner          handoff-sdc       r14
+``sdc/spc_top_func_fast.sdc``        spc_top, functional mode, fast corner             handoff-sdc       r14
+``sdc/spc_top_shift_slow.sdc``       spc_top, shift mode, slow corner                  handoff-sdc       r14
+``sdc/spc_top_shift_typical.sdc``    spc_top, shift mode, typical corner               handoff-sdc       r14
+``sdc/spc_top_shift_fast.sdc``       spc_top, shift mode, fast corner                  handoff-sdc       r14
+``sdc/spc_chain_func_slow.sdc``      spc_chain, functional mode, slow corner           handoff-sdc       r14
+``sdc/spc_chain_func_typical.sdc``   spc_chain, functional mode, typical corner        handoff-sdc       r14
+``sdc/spc_chain_func_fast.sdc``      spc_chain, functional mode, fast corner           handoff-sdc       r14
+``sdc/spc_chain_shift_slow.sdc``     spc_chain, shift mode, slow corner                handoff-sdc       r14
+``sdc/spc_chain_shift_typical.sdc``  spc_chain, shift mode, typical corner             handoff-sdc       r14
+``sdc/spc_chain_shift_fast.sdc``     spc_chain, shift mode, fast corner                handoff-sdc       r14
+``sdc/spc_basis_func_slow.sdc``      spc_basis, functional mode, slow corner           handoff-sdc       r14
+``sdc/spc_basis_func_typical.sdc``   spc_basis, functional mode, typical corner        handoff-sdc       r14
+``sdc/spc_basis_func_fast.sdc``      spc_basis, functional mode, fast corner           handoff-sdc       r14
+``sdc/spc_basis_shift_slow.sdc``     spc_basis, shift mode, slow corner                handoff-sdc       r14
+``sdc/spc_basis_shift_typical.sdc``  spc_basis, shift mode, typical corner             handoff-sdc       r14
+``sdc/spc_basis_shift_fast.sdc``     spc_basis, shift mode, fast corner                handoff-sdc       r14
+``budget/budget.rst``                budget record, the derivative's section included  k6-handoff        r14
+``budget/budget_k6_before.rst``      port slack per placement, first budget            k6-budget-before  r13
+``budget/budget_k6_second.rst``      the derivative's second budget                    k6-rebudget       r13
+``budget/budget_k6_after.rst``       port slack per placement, second budget           k6-budget-after   r14
+``power/sram_power.csv``             SRAM powers for IR drop, estimates                handoff           r14
+``integration.rst``                  these notes                                       handoff           r14
+===================================  ================================================  ================  ===
+

@@ -1,15 +1,18 @@
-# usage: tclsh scripts/check_handoff.tcl HANDOFF_DIR MANIFEST
-lassign $argv folder manifest
+# usage: tclsh scripts/check_handoff.tcl HANDOFF_DIR MANIFEST [HEADING]
+lassign $argv folder manifest heading
+if {$heading eq ""} {
+  set heading Manifest
+}
 
 # manifest rows: a file name in literal quotes, first in its table row,
-# between the lines "Manifest" and the next heading
+# between the heading's line ("Manifest" unless named) and the next heading
 set file [open $manifest]
 set lines [split [read $file] \n]
 close $file
 set listed {}
 set inside 0
 foreach line $lines {
-  if {$line eq "Manifest"} {
+  if {$line eq $heading} {
     set inside 1
     continue
   }

@@ -114,11 +114,6 @@ step eco1-mutant-proof-bad-input make test-eco1-mutant-proof
 step check-final make check-final
 step check-final-bad-input make test-check-final
 
-# the hand-off views against the manifest of the integration notes, and
-# the check's failure on a folder with a file missing and one empty
-step handoff make THREADS="$threads" views-spc_top handoff
-step handoff-bad-input make test-check-handoff
-
 # floorplan, threshold and scan targets of every level
 step check-floorplan make check-floorplan
 step check-floorplan-bad-input make test-check-floorplan
@@ -168,10 +163,22 @@ step k6-scan-shift make k6-scan-shift
 step k6-xcheck make k6-xcheck
 step k6-equiv-spc_basis make EQUIV_THREADS="$threads" k6-equiv-spc_basis
 step k6-equiv-spc_top make EQUIV_THREADS="$threads" k6-equiv-spc_top
-listed_step k6-equiv-spc_chain k6-equiv-spc_chain make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 k6-equiv-spc_chain
+step k6-equiv-spc_chain make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 k6-equiv-spc_chain
+# the derivative's chain survivors that sign-off's prover leaves undecided,
+# proved equal at K = 6, and each proof's failure on a changed design
+step k6-equiv-mutants make EQUIV_THREADS="$threads" k6-equiv-mutants
+step k6-equiv-mutant-bad-input make EQUIV_THREADS="$threads" k6-test-equiv-mutant-bad-input
+step k6-mutant-proof make k6-mutant-proof
+step k6-mutant-proof-bad-input make test-k6-mutant-proof
 for level in spc_chain spc_basis spc_top; do
   step "k6-early-$level" signoff run "signoff/${level}_k6.toml" --early "build/k6/$level/placed.def" -j "$threads" --out "$out/k6-early-$level"
 done
+
+# the hand-off views of the main part and of the derivative against the
+# manifests of the integration notes, and the check's failure on a folder
+# with a file missing and one empty
+step handoff make THREADS="$threads" views-spc_top handoff
+step handoff-bad-input make test-check-handoff
 
 echo
 if [ "$failed" -gt 0 ]; then

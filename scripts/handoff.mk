@@ -1,13 +1,18 @@
 # The views that chip integration takes, gathered in build/handoff from the
 # finished levels. The manifest in doc/integration.rst lists every file,
 # and make check-handoff holds the folder to it. Included by the Makefile
-# after flow/spc_top/top.mk.
+# after flow/spc_top/top.mk. The six-tone derivative's views go to
+# build/k6/handoff by the same rules under its own make (k6-handoff, which
+# make handoff runs too), held to the derivative's manifest, with its own
+# budget tables.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := spc_top spc_chain spc_basis
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-HANDOFF_BUDGET := budget.rst budget_before.rst budget_after.rst
+HANDOFF_BUDGET := $(if $(PART),budget.rst budget_$(PART)_before.rst budget_$(PART)_second.rst budget_$(PART)_after.rst,budget.rst budget_before.rst budget_after.rst)
+HANDOFF_MANIFEST := $(if $(PART),Derivative manifest,Manifest)
+HANDOFF_CHECK = tclsh scripts/check_handoff.tcl $(1) doc/integration.rst "$(HANDOFF_MANIFEST)"
 
 HANDOFF_FILES := $(HANDOFF)/gds/spc_top.gds \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/lef/$(level).lef $(HANDOFF)/netlist/$(level).v \
@@ -16,9 +21,15 @@ HANDOFF_FILES := $(HANDOFF)/gds/spc_top.gds \
   $(addprefix $(HANDOFF)/budget/,$(HANDOFF_BUDGET)) $(HANDOFF)/power/sram_power.csv $(HANDOFF)/integration.rst
 
 .PHONY: handoff handoff-sdc check-handoff test-check-handoff
-handoff: $(HANDOFF_FILES)
-	tclsh scripts/check_handoff.tcl $(HANDOFF) doc/integration.rst > $(HANDOFF).log || { grep -v '^PASS' $(HANDOFF).log; exit 1; }
+handoff: $(HANDOFF_FILES) $(if $(PART),,k6-handoff)
+	$(call HANDOFF_CHECK,$(HANDOFF)) > $(HANDOFF).log || { grep -v '^PASS' $(HANDOFF).log; exit 1; }
 	tail -n 1 $(HANDOFF).log
+
+ifeq ($(PART),)
+.PHONY: k6-handoff
+k6-handoff: k6-source
+	$(K6_MAKE) views-spc_top handoff
+endif
 
 handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/views/$(level)_$(mode)_$(corner).sdc)))
@@ -79,14 +90,14 @@ stamp_inputs_handoff/power = scripts/sram_power.tcl signoff/spc_chain.limits.tom
 $(HANDOFF)/power/sram_power.csv: $(BUILD)/spc_chain/final/final.def $(BUILD)/spc_basis/final/final.def $(TOP)/final/final.def \
   $$(call stamp,handoff/power)
 	@mkdir -p $(@D)
-	tclsh scripts/sram_power.tcl $@
+	tclsh scripts/sram_power.tcl $@ $(BUILD)
 
 $(HANDOFF)/integration.rst: FORCE
 	@mkdir -p $(@D)
 	cp doc/integration.rst $@
 
 check-handoff:
-	tclsh scripts/check_handoff.tcl $(HANDOFF) doc/integration.rst > $(HANDOFF).log || { grep -v '^PASS' $(HANDOFF).log; exit 1; }
+	$(call HANDOFF_CHECK,$(HANDOFF)) > $(HANDOFF).log || { grep -v '^PASS' $(HANDOFF).log; exit 1; }
 	tail -n 1 $(HANDOFF).log
 
 # The check must fail on a copy of the folder with one listed file taken

@@ -80,8 +80,8 @@ step partition-ir make THREADS="$threads" check-partition-ir
 step partition-ir-bad-input make THREADS="$threads" test-check-partition-ir
 step repeat make THREADS="$threads" repeat-check
 
-# the views for chip integration, held to the manifest of the integration
-# notes
+# the views for chip integration, the main part's and the derivative's,
+# each held to its manifest in the integration notes
 step handoff make THREADS="$threads" views-spc_top handoff
 
 # the same on the ECO's views, and its read-back case, which passes on the
@@ -108,6 +108,8 @@ step k6-flat-timing make THREADS="$threads" k6-check-flat k6-budget-after
 step k6-partition-ir make THREADS="$threads" k6-check-partition-ir
 step k6-equiv make EQUIV_THREADS="$threads" k6-equiv-spc_basis k6-equiv-spc_top
 step k6-equiv-spc_chain make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 k6-equiv-spc_chain
+step k6-equiv-mutants make EQUIV_THREADS="$threads" k6-equiv-mutants k6-test-equiv-mutant-bad-input
+step k6-mutant-proof make k6-mutant-proof test-k6-mutant-proof
 
 echo
 if [ "$failed" -gt 0 ]; then

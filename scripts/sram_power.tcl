@@ -1,6 +1,12 @@
-# usage: tclsh scripts/sram_power.tcl OUT
-# The macros have typical views only, so every figure is an estimate.
+# usage: tclsh scripts/sram_power.tcl OUT [BUILD]
+# The macros have typical views only, so every figure is an estimate. BUILD
+# (build by default) holds the finished levels: build/k6 for the six-tone
+# derivative.
 set out [lindex $argv 0]
+set build [lindex $argv 1]
+if {$build eq ""} {
+  set build build
+}
 
 # specification's power of each macro
 set power {}
@@ -39,9 +45,9 @@ proc def_masters {def masters} {
 }
 
 set macros [dict keys $power]
-set chain [def_masters build/spc_chain/final/final.def $macros]
-set basis [def_masters build/spc_basis/final/final.def $macros]
-set top [def_masters build/spc_top/final/final.def {spc_chain spc_basis}]
+set chain [def_masters $build/spc_chain/final/final.def $macros]
+set basis [def_masters $build/spc_basis/final/final.def $macros]
+set top [def_masters $build/spc_top/final/final.def {spc_chain spc_basis}]
 
 set file [open $out w]
 puts $file "level,placements,macro,macros,mw_each,mw_total,kind"
