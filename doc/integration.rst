@@ -361,9 +361,10 @@ Sign-off gives SIGNOFF PASS at spc_chain, spc_basis and spc_top in r09, and agai
 under the release bars in r10 and r12. The ECO eco1 is not signed off: its chain's
 mutant check stands open on a row of the pending list whose reason starts with
 'tool:', and the top's level check with it (ECO eco1 above). The RTL works at every
-even K from 4 to 10 at RTL; only K = 8 and the derivative at K = 6 are laid out. The
-derivative's chain is not yet proved equal to its RTL by the equivalence checker
-(``k6-equiv-spc_chain`` in the pending list).
+even K from 4 to 10 at RTL; only K = 8 and the derivative at K = 6 are laid out.
+The equivalence checker proves every level of the derivative equal to its RTL at
+K = 6 (``make k6-equiv``), since the RTL's arrays give an entry to every value of
+their indexes (run r14).
 
 
 Hand-off views
