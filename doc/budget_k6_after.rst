@@ -12,34 +12,34 @@ spc_chain
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
 port           direction  setup u_chain0  setup u_chain1  setup u_chain2  setup u_chain3  hold u_chain0  hold u_chain1  hold u_chain2  hold u_chain3
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
-basis_advance  output     467.1           462.8           495.2           466.7           78.9           73.0           68.8           71.3
-basis_data     input      434.9           424.6           450.7           423.3           60.5           62.1           61.7           56.4
-basis_pair     input      469.5           446.8           461.0           440.0           62.4           63.6           65.2           65.8
-basis_restart  output     443.5           426.1           464.5           433.7           87.4           84.5           80.7           84.4
-basis_valid    input      489.5           434.1           484.8           465.9           63.6           77.2           67.0           61.0
-cfg_ack        output     524.7           497.3           533.7           435.9           60.4           60.4           64.8           91.0
-cfg_addr       input      469.3           323.9           491.5           249.0           48.4           55.7           36.2           44.8
-cfg_err        output     538.2           502.8           492.9           488.6           51.2           58.1           70.0           63.7
-cfg_rdata      output     497.5           432.2           521.0           424.5           42.9           41.8           40.1           42.2
-cfg_req        input      489.2           402.3           442.6           402.1           65.7           92.5           88.3           88.1
-cfg_wdata      input      420.4           255.2           484.1           407.6           48.1           52.8           36.4           40.7
-cfg_we         input      497.8           452.2           511.3           324.6           56.2           72.0           45.9           125.8
+basis_advance  output     424.9           449.7           449.7           455.9           87.4           58.3           79.2           51.6
+basis_data     input      432.1           382.3           429.5           370.8           59.9           86.8           62.3           88.6
+basis_pair     input      462.6           408.5           455.2           395.1           77.4           101.1          77.5           105.9
+basis_restart  output     453.6           465.2           469.5           475.1           80.3           54.4           76.4           49.3
+basis_valid    input      462.4           378.0           460.9           409.6           68.6           104.4          69.2           93.2
+cfg_ack        output     528.1           503.7           537.3           455.3           59.9           75.8           62.3           75.1
+cfg_addr       input      433.6           265.5           464.8           157.7           56.2           56.0           34.5           70.4
+cfg_err        output     536.2           546.9           500.0           475.6           57.1           54.2           72.7           62.8
+cfg_rdata      output     498.2           469.9           497.4           438.7           44.9           45.5           44.5           59.7
+cfg_req        input      461.6           344.7           391.7           329.7           70.1           117.4          97.1           125.3
+cfg_wdata      input      406.6           224.3           446.5           364.7           55.0           62.0           40.8           66.3
+cfg_we         input      418.3           418.5           481.6           154.8           85.3           82.8           56.2           199.2
 clk            input      -               -               -               -               -              -              -              -
-ctx_done       output     311.5           337.7           186.8           187.9           168.8          149.3          243.8          213.3
-ctx_id         input      249.1           235.7           152.5           199.6           144.8          151.0          208.4          176.9
-ctx_switch     input      259.2           254.2           231.3           262.7           170.6          139.0          188.7          173.9
-in_i           input      457.1           201.5           458.5           242.0           53.8           77.7           49.6           80.4
-in_q           input      459.2           261.7           421.0           322.3           61.3           61.0           49.5           76.7
-in_valid       input      488.6           291.1           489.4           389.6           58.1           142.5          52.9           82.9
-out_i          output     294.2           498.0           280.0           460.1           48.6           38.6           52.1           41.5
-out_q          output     322.6           499.1           179.9           445.1           50.1           41.6           58.6           52.1
-out_valid      output     377.7           483.0           277.9           466.6           104.3          71.1           158.3          72.2
-p_ready        output     489.1           496.1           461.0           463.1           83.3           80.4           97.4           97.1
-rst_n          input      409.7           423.3           429.2           392.4           89.1           89.2           88.0           100.0
-run            input      305.1           480.6           215.1           263.0           131.8          60.4           173.3          150.1
+ctx_done       output     343.3           389.2           227.0           157.6           155.3          107.3          222.2          199.3
+ctx_id         input      263.5           195.0           178.7           56.4            171.5          185.3          186.3          210.9
+ctx_switch     input      257.9           194.2           214.7           217.9           172.0          183.0          203.2          214.8
+in_i           input      415.9           180.8           450.7           153.8           68.0           91.5           52.4           64.9
+in_q           input      463.3           246.9           402.6           281.5           63.6           76.8           49.2           61.0
+in_valid       input      440.9           257.8           469.0           343.5           79.1           165.6          60.2           117.3
+out_i          output     259.3           513.2           240.1           512.0           44.9           44.7           67.5           46.8
+out_q          output     367.9           511.0           192.8           415.1           49.2           45.0           65.0           45.4
+out_valid      output     349.9           498.4           305.3           503.6           131.5          72.5           156.1          70.0
+p_ready        output     521.9           529.4           489.7           473.4           65.5           65.0           82.7           66.7
+rst_n          input      407.0           399.6           412.3           395.3           65.5           93.8           90.4           100.5
+run            input      299.7           461.7           200.8           246.4           114.6          64.0           155.1          161.6
 scan_en        input      -               -               -               -               -              -              -              -
-scan_in        input      -               -               -               -               99.3           112.5          198.9          140.7
-scan_out       output     -               -               -               -               164.9          162.0          212.7          179.2
+scan_in        input      -               -               -               -               75.1           124.5          172.6          150.5
+scan_out       output     -               -               -               -               180.0          115.9          239.0          139.3
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
 
 spc_basis
@@ -48,40 +48,40 @@ spc_basis
 ==============  =========  =============  ============
 port            direction  setup u_basis  hold u_basis
 ==============  =========  =============  ============
-basis0_advance  input      467.1          78.9
-basis0_data     output     434.9          60.5
-basis0_pair     output     469.5          62.4
-basis0_restart  input      443.5          87.4
-basis0_valid    output     489.5          63.6
-basis1_advance  input      462.8          73.0
-basis1_data     output     424.6          62.1
-basis1_pair     output     446.8          63.6
-basis1_restart  input      426.1          84.5
-basis1_valid    output     434.1          77.2
-basis2_advance  input      495.2          68.8
-basis2_data     output     450.7          61.7
-basis2_pair     output     461.0          65.2
-basis2_restart  input      464.5          80.7
-basis2_valid    output     484.8          67.0
-basis3_advance  input      466.7          71.3
-basis3_data     output     423.3          56.4
-basis3_pair     output     440.0          65.8
-basis3_restart  input      433.7          84.4
-basis3_valid    output     465.9          61.0
-cfg_ack         output     548.9          46.0
-cfg_addr        input      223.6          67.2
-cfg_err         output     561.8          42.3
-cfg_rdata       output     551.3          36.6
-cfg_req         input      419.7          93.1
-cfg_wdata       input      470.2          63.4
-cfg_we          input      469.1          74.5
+basis0_advance  input      424.9          87.4
+basis0_data     output     432.1          59.9
+basis0_pair     output     462.6          77.4
+basis0_restart  input      453.6          80.3
+basis0_valid    output     462.4          68.6
+basis1_advance  input      449.7          58.3
+basis1_data     output     382.3          86.8
+basis1_pair     output     408.5          101.1
+basis1_restart  input      465.2          54.4
+basis1_valid    output     378.0          104.4
+basis2_advance  input      449.7          79.2
+basis2_data     output     429.5          62.3
+basis2_pair     output     455.2          77.5
+basis2_restart  input      469.5          76.4
+basis2_valid    output     460.9          69.2
+basis3_advance  input      455.9          51.6
+basis3_data     output     370.8          88.6
+basis3_pair     output     395.1          105.9
+basis3_restart  input      475.1          49.3
+basis3_valid    output     409.6          93.2
+cfg_ack         output     591.2          39.5
+cfg_addr        input      236.2          72.1
+cfg_err         output     571.1          47.0
+cfg_rdata       output     561.4          33.4
+cfg_req         input      406.6          99.8
+cfg_wdata       input      463.1          65.4
+cfg_we          input      452.9          81.7
 clk             input      -              -
-ctx_done        output     275.1          186.1
-ctx_id          input      160.6          198.3
-ctx_switch      input      171.8          215.7
-rst_n           input      430.2          82.5
-run             input      316.3          129.5
+ctx_done        output     212.7          191.0
+ctx_id          input      176.3          210.0
+ctx_switch      input      152.4          218.7
+rst_n           input      442.7          85.3
+run             input      339.2          99.4
 scan_en         input      -              -
-scan_in         input      -              138.6
-scan_out        output     -              209.2
+scan_in         input      -              138.4
+scan_out        output     -              236.7
 ==============  =========  =============  ============

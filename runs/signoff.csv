@@ -63,6 +63,22 @@ spc_chain_eco1,setup_slack_ns,0.021946
 spc_chain_eco1,synth_cells,82321
 spc_chain_eco1,timed_endpoints,49990
 spc_chain_eco1,wire_length_um,551282
+spc_chain_k6,bench_cycles_per_sample,5
+spc_chain_k6,bench_cycles_per_update,80
+spc_chain_k6,bench_sample_latency_cycles,10
+spc_chain_k6,bench_update_latency_cycles,55
+spc_chain_k6,cell_area_um2,10861.1
+spc_chain_k6,core_area_um2,16085.1
+spc_chain_k6,die_area_um2,16648.8
+spc_chain_k6,excepted_endpoints,0
+spc_chain_k6,exceptions,2
+spc_chain_k6,hold_slack_ns,0.006531
+spc_chain_k6,period_ns,0.8138
+spc_chain_k6,power_mw,53.8261
+spc_chain_k6,setup_slack_ns,0.019944
+spc_chain_k6,synth_cells,68102
+spc_chain_k6,timed_endpoints,41232
+spc_chain_k6,wire_length_um,415094
 spc_top,bench_cycles_per_sample,5
 spc_top,bench_cycles_per_update,80
 spc_top,bench_sample_latency_cycles,10
