@@ -114,11 +114,24 @@ foreach chain {0 1 2 3} {
   place_in_region output_station$chain [list $output $meter] [expr {$upper ? {} : [list ${output}port_]}] \
     $x_min $north_bottom $x_max [$core yMax]
 }
-lassign [pin_box s_axi_*] - y_min - y_max
-place_in_region register_file {u_axi. u_register_file.} {} [$core xMin] $y_min $west_right $y_max
+lassign [pin_box s_axi_*] - register_low - register_high
+place_in_region register_file {u_axi. u_register_file.} {} [$core xMin] $register_low $west_right $register_high
+
+# The sequencer's region reaches past its pins, but not into the register
+# file's: where two regions overlap, the detailed placer gives the overlap
+# to one of them, and a cell of the other placed there is illegal (the
+# derivative's pins, closer together, made them overlap by 0.63 um).
 lassign [pin_box {tdd_strobe tdd_context*}] - y_min - y_max
 set reach [expr {round($sequencer_reach * $dbu)}]
-place_in_region sequencer {u_sequencer.} {} [$core xMin] [expr {$y_min - $reach}] $west_right [expr {$y_max + $reach}]
+set sequencer_low [expr {$y_min - $reach}]
+set sequencer_high [expr {$y_max + $reach}]
+if {$sequencer_low < $register_high && $sequencer_high > $register_high} {
+  set sequencer_low $register_high
+}
+if {$sequencer_high > $register_low && $sequencer_low < $register_low} {
+  set sequencer_high $register_low
+}
+place_in_region sequencer {u_sequencer.} {} [$core xMin] $sequencer_low $west_right $sequencer_high
 
 # timing-driven global placement of the stitched netlist; the partitions
 # are timed through their slow views
