@@ -312,7 +312,10 @@ test-check-netlists: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/synth/syn
 # partition drop check reads the derivative's sign-off runs, so it runs
 # after them.
 ifeq ($(PART),)
-.PHONY: k6-scan-shift k6-xcheck k6-check-partition-ir
+.PHONY: k6-check-final k6-scan-shift k6-xcheck k6-check-partition-ir
+
+k6-check-final: k6-source
+	$(K6_MAKE) check-final
 
 k6-scan-shift: k6-source
 	$(K6_MAKE) scan-shift

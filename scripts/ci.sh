@@ -158,6 +158,7 @@ done
 step k6-route make THREADS="$threads" k6
 # the bench reads the derivative's sources, which the build makes
 step k6-function signoff run signoff/spc_top_k6.toml --only lock,design,bench -j "$threads" --out "$out/signoff-spc_top_k6"
+step k6-check-final make k6-check-final
 step k6-check-levels make k6-check-levels
 step k6-scan-shift make k6-scan-shift
 step k6-xcheck make k6-xcheck

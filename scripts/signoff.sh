@@ -101,6 +101,7 @@ step eco1-top-frozen make eco1-top-frozen
 step eco1-top-frozen-bad-input make test-eco1-top-frozen
 
 # the same on the six-tone derivative's views
+step k6-check-final make k6-check-final
 step k6-check-levels make k6-check-levels
 step k6-scan-shift make k6-scan-shift
 step k6-xcheck make k6-xcheck
