@@ -12,34 +12,34 @@ spc_chain
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
 port           direction  setup u_chain0  setup u_chain1  setup u_chain2  setup u_chain3  hold u_chain0  hold u_chain1  hold u_chain2  hold u_chain3
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
-basis_advance  output     424.9           449.7           449.7           455.9           87.4           58.3           79.2           51.6
-basis_data     input      432.1           382.3           429.5           370.8           59.9           86.8           62.3           88.6
-basis_pair     input      462.6           408.5           455.2           395.1           77.4           101.1          77.5           105.9
-basis_restart  output     453.6           465.2           469.5           475.1           80.3           54.4           76.4           49.3
-basis_valid    input      462.4           378.0           460.9           409.6           68.6           104.4          69.2           93.2
-cfg_ack        output     528.1           503.7           537.3           455.3           59.9           75.8           62.3           75.1
-cfg_addr       input      433.6           265.5           464.8           157.7           56.2           56.0           34.5           70.4
-cfg_err        output     536.2           546.9           500.0           475.6           57.1           54.2           72.7           62.8
-cfg_rdata      output     498.2           469.9           497.4           438.7           44.9           45.5           44.5           59.7
-cfg_req        input      461.6           344.7           391.7           329.7           70.1           117.4          97.1           125.3
-cfg_wdata      input      406.6           224.3           446.5           364.7           55.0           62.0           40.8           66.3
-cfg_we         input      418.3           418.5           481.6           154.8           85.3           82.8           56.2           199.2
+basis_advance  output     420.6           412.9           441.3           415.6           92.4           93.8           83.6           84.7
+basis_data     input      441.9           432.7           433.0           409.6           58.9           62.7           55.0           57.9
+basis_pair     input      471.3           458.5           459.6           434.6           76.5           77.0           70.2           75.2
+basis_restart  output     449.2           428.6           461.9           435.4           85.2           89.8           80.4           82.1
+basis_valid    input      471.7           425.4           461.7           448.2           67.3           81.4           62.8           62.5
+cfg_ack        output     503.8           476.7           507.4           412.5           72.4           80.5           74.0           111.3
+cfg_addr       input      469.1           326.7           468.2           189.2           43.3           50.0           31.2           45.7
+cfg_err        output     558.5           511.4           475.1           459.9           47.1           65.6           85.5           84.4
+cfg_rdata      output     502.8           430.4           502.0           405.0           38.0           41.4           40.6           44.7
+cfg_req        input      488.6           366.6           450.4           418.7           59.4           108.7          69.5           76.6
+cfg_wdata      input      443.0           233.1           448.6           432.4           43.5           50.7           36.3           49.4
+cfg_we         input      486.6           451.8           483.0           201.4           60.9           75.0           53.4           170.8
 clk            input      -               -               -               -               -              -              -              -
-ctx_done       output     343.3           389.2           227.0           157.6           155.3          107.3          222.2          199.3
-ctx_id         input      263.5           195.0           178.7           56.4            171.5          185.3          186.3          210.9
-ctx_switch     input      257.9           194.2           214.7           217.9           172.0          183.0          203.2          214.8
-in_i           input      415.9           180.8           450.7           153.8           68.0           91.5           52.4           64.9
-in_q           input      463.3           246.9           402.6           281.5           63.6           76.8           49.2           61.0
-in_valid       input      440.9           257.8           469.0           343.5           79.1           165.6          60.2           117.3
-out_i          output     259.3           513.2           240.1           512.0           44.9           44.7           67.5           46.8
-out_q          output     367.9           511.0           192.8           415.1           49.2           45.0           65.0           45.4
-out_valid      output     349.9           498.4           305.3           503.6           131.5          72.5           156.1          70.0
-p_ready        output     521.9           529.4           489.7           473.4           65.5           65.0           82.7           66.7
-rst_n          input      407.0           399.6           412.3           395.3           65.5           93.8           90.4           100.5
-run            input      299.7           461.7           200.8           246.4           114.6          64.0           155.1          161.6
+ctx_done       output     273.2           367.6           246.9           149.9           192.0          144.9          222.3          226.7
+ctx_id         input      217.7           299.1           191.9           174.6           174.0          135.3          176.5          192.3
+ctx_switch     input      218.6           317.3           246.3           242.3           183.8          135.8          190.8          190.7
+in_i           input      463.0           271.9           459.9           338.0           46.2           64.5           46.2           56.9
+in_q           input      493.3           299.4           437.5           280.6           54.3           69.7           47.8           56.7
+in_valid       input      487.1           284.6           489.3           287.5           54.8           144.2          49.8           130.5
+out_i          output     322.7           485.6           239.8           487.7           43.8           45.1           57.6           45.6
+out_q          output     293.3           498.0           147.2           418.8           36.9           39.0           58.3           40.3
+out_valid      output     427.9           469.1           294.2           476.0           100.8          82.2           175.1          83.7
+p_ready        output     497.8           502.1           428.9           419.7           77.9           77.6           106.9          102.5
+rst_n          input      400.3           458.7           456.0           467.5           98.0           75.6           68.6           73.2
+run            input      310.4           489.1           247.5           168.4           134.2          59.2           151.5          176.4
 scan_en        input      -               -               -               -               -              -              -              -
-scan_in        input      -               -               -               -               75.1           124.5          172.6          150.5
-scan_out       output     -               -               -               -               180.0          115.9          239.0          139.3
+scan_in        input      -               -               -               -               97.0           154.1          201.2          160.5
+scan_out       output     -               -               -               -               168.1          176.2          240.4          168.2
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
 
 spc_basis
@@ -48,40 +48,40 @@ spc_basis
 ==============  =========  =============  ============
 port            direction  setup u_basis  hold u_basis
 ==============  =========  =============  ============
-basis0_advance  input      424.9          87.4
-basis0_data     output     432.1          59.9
-basis0_pair     output     462.6          77.4
-basis0_restart  input      453.6          80.3
-basis0_valid    output     462.4          68.6
-basis1_advance  input      449.7          58.3
-basis1_data     output     382.3          86.8
-basis1_pair     output     408.5          101.1
-basis1_restart  input      465.2          54.4
-basis1_valid    output     378.0          104.4
-basis2_advance  input      449.7          79.2
-basis2_data     output     429.5          62.3
-basis2_pair     output     455.2          77.5
-basis2_restart  input      469.5          76.4
-basis2_valid    output     460.9          69.2
-basis3_advance  input      455.9          51.6
-basis3_data     output     370.8          88.6
-basis3_pair     output     395.1          105.9
-basis3_restart  input      475.1          49.3
-basis3_valid    output     409.6          93.2
-cfg_ack         output     591.2          39.5
-cfg_addr        input      236.2          72.1
-cfg_err         output     571.1          47.0
-cfg_rdata       output     561.4          33.4
-cfg_req         input      406.6          99.8
-cfg_wdata       input      463.1          65.4
-cfg_we          input      452.9          81.7
+basis0_advance  input      420.6          92.4
+basis0_data     output     441.9          58.9
+basis0_pair     output     471.3          76.5
+basis0_restart  input      449.2          85.2
+basis0_valid    output     471.7          67.3
+basis1_advance  input      412.9          93.8
+basis1_data     output     432.7          62.7
+basis1_pair     output     458.5          77.0
+basis1_restart  input      428.6          89.8
+basis1_valid    output     425.4          81.4
+basis2_advance  input      441.3          83.6
+basis2_data     output     433.0          55.0
+basis2_pair     output     459.6          70.2
+basis2_restart  input      461.9          80.4
+basis2_valid    output     461.7          62.8
+basis3_advance  input      415.6          84.7
+basis3_data     output     409.6          57.9
+basis3_pair     output     434.6          75.2
+basis3_restart  input      435.4          82.1
+basis3_valid    output     448.2          62.5
+cfg_ack         output     573.3          45.3
+cfg_addr        input      342.0          65.5
+cfg_err         output     567.6          44.0
+cfg_rdata       output     558.0          36.2
+cfg_req         input      458.1          83.2
+cfg_wdata       input      488.5          59.3
+cfg_we          input      476.1          75.8
 clk             input      -              -
-ctx_done        output     212.7          191.0
-ctx_id          input      176.3          210.0
-ctx_switch      input      152.4          218.7
-rst_n           input      442.7          85.3
-run             input      339.2          99.4
+ctx_done        output     262.5          177.8
+ctx_id          input      173.4          206.7
+ctx_switch      input      143.1          224.8
+rst_n           input      508.4          64.0
+run             input      347.9          127.9
 scan_en         input      -              -
-scan_in         input      -              138.4
-scan_out        output     -              236.7
+scan_in         input      -              168.1
+scan_out        output     -              224.6
 ==============  =========  =============  ============

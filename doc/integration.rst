@@ -328,7 +328,7 @@ Six-tone derivative
 The six-tone derivative is the same block at K = 6 for handsets whose converters
 leave fewer spurs in each chain, with eco1 in its RTL. Its ports, pin sides, clocks,
 modes, layers, supply pins (M6, 0.544 um) and the IR split are the main part's. It
-differs in these points (run r13):
+differs in these points (runs r13 and r14):
 
 =============================  ==============================  ==============================
 item                           main part                       derivative
@@ -364,7 +364,10 @@ mutant check stands open on a row of the pending list whose reason starts with
 even K from 4 to 10 at RTL; only K = 8 and the derivative at K = 6 are laid out.
 The equivalence checker proves every level of the derivative equal to its RTL at
 K = 6 (``make k6-equiv``), since the RTL's arrays give an entry to every value of
-their indexes (run r14).
+their indexes (run r14). The derivative is not signed off: its u_basis gives SIGNOFF
+PASS, and its chain's mutant check stands open on a tool row like eco1's, since
+sign-off's prover leaves two survivors undecided that the project's own proofs show
+to change no output; the derivative top's level check follows it.
 
 
 Hand-off views

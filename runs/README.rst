@@ -49,6 +49,9 @@ r13    k6 top      detailed route  +30.0     0          +8.5      0         0   
 r13    k6 chain    second budget   +13.8     0          +6.4      0         0       11,406
 r13    k6 basis    second budget   +23.6     0          +7.8      0         0       6,850
 r13    k6 top      second budget   +45.1     0          +8.5      0         0       n/a
+r14    k6 chain    sign-off        +19.9     0          +6.5      0         0       11,614
+r14    k6 basis    sign-off        +27.4     0          +7.9      0         0       6,850
+r14    k6 top      sign-off        +72.0     0          +4.3      0         0       n/a
 =====  ==========  ==============  ========  =========  ========  ========  ======  ==========
 
 ``n/a`` marks a figure that the stage does not give. The top's figures up
@@ -73,4 +76,8 @@ and its mutant check with ``patience = 5``, in ``r11-eco1-drc-mutants.rst``. r12
 from a clean clone at 5f5deec, in ``r12-release-1.3.rst``. r13 built the six-tone derivative (``k6``) twice,
 on its first port budget and on its second, in ``r13-k6-derivative.rst``; its
 figures are the flow's own at the end of the flow, and its DRC column counts the
-router's violations.
+router's violations. r14 bounded the RTL's reads, mended the derivative chain's supply
+and the top's placement regions and ran sign-off on every level of the derivative, in
+``r14-k6-closure.rst``; its figures are sign-off's, its DRC column counts the deck's
+errors under the default draw and seeds 2 to 5, and its area is the design area of
+cells and macros, as in r13.

@@ -113,3 +113,20 @@ spc_top_eco1,setup_slack_ns,0.046456
 spc_top_eco1,synth_cells,8994
 spc_top_eco1,timed_endpoints,12104
 spc_top_eco1,wire_length_um,276203
+spc_top_k6,bench_cycles_per_sample,5
+spc_top_k6,bench_cycles_per_update,80
+spc_top_k6,bench_sample_latency_cycles,10
+spc_top_k6,bench_update_latency_cycles,55
+spc_top_k6,cell_area_um2,2114.3
+spc_top_k6,core_area_um2,99988.3
+spc_top_k6,die_area_um2,101406
+spc_top_k6,excepted_endpoints,96
+spc_top_k6,exceptions,6
+spc_top_k6,hold_slack_ns,0.004308
+spc_top_k6,max_delays_ns,0.8138
+spc_top_k6,period_ns,0.8138
+spc_top_k6,power_mw,284.363
+spc_top_k6,setup_slack_ns,0.07195
+spc_top_k6,synth_cells,8972
+spc_top_k6,timed_endpoints,12104
+spc_top_k6,wire_length_um,255683
