@@ -189,6 +189,5 @@ and 0.86%, u_chain1 1.00% and 0.98%, u_chain2 1.17% and 0.94%, u_chain3 1.13% an
 
 DRC draws: ``signoff run CONFIG --only drc --seed N`` for N = 2 to 5 at every level,
 each into a folder of its own. The chain (36 of 176 windows a draw) and u_basis (36 of
-112) passed under every seed. The top's draws (210 of its 1,050 windows each) had not finished when this was
-written.
+112) passed under every seed. The top's draws (210 of its 1,050 windows each) passed under every seed.
 

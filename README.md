@@ -153,8 +153,7 @@ overlapped (mended in the placement script, the top built again). The open items
 - `spc_top_k6:levels` follows from the first row: the top's level check needs the
   chain's run to say PASS.
 
-Seeds 2 to 5 of the DRC draw found no error at the chain and u_basis; at the top, whose draws take longer, seeds 2 to 5 had not finished when this was
-written. The
+Seeds 2 to 5 of the DRC draw found no error at any level. The
 project's partition drop check (`make k6-check-partition-ir`) passes at every
 partition node with at least 0.15% of margin (the top's drop at its nodes, worst
 1.17% at u_chain2's VDD node against 2.0%). The derivative's hand-off views are built by
@@ -175,7 +174,7 @@ it at the derivative's chain and top.
 | hold at FF | no negative slack | sign-off: chain +6.5 ps, basis +7.9 ps, top +4.3 ps | r14 |
 | flat timing, both modes, SS and FF | no negative slack | worst +16.0 ps setup and +5.1 ps hold, across partition ports +56.4 ps and +33.4 ps | r14 |
 | static IR drop | 1.0% per partition, 2.0% at the top | chain VDD 0.94% and VSS 0.82%, basis 0.60% and 0.58%, top VDD 1.39% and VSS 1.20% (worst partition node) | r14 |
-| DRC and LVS | no error beyond a stock block's | no error under the default draw at any level; seeds 2 to 5 clean at the chain and u_basis, not finished at the top; LVS clean | r14 |
+| DRC and LVS | no error beyond a stock block's | no error under the default draw at any level; seeds 2 to 5 clean at every level; LVS clean | r14 |
 | bench figures | 5, 80, 16 and 60 cycles at most | 5, 80, 10 and 55 | r14 (sign-off bench at K = 6) |
 | mutants | 26 of 30 and 14 of 20 caught | chain 24 (open, tool row) and 18, basis 26 and 14, top 28 and 17 | r14 |
 | scan chain length | at most 1,500 flops | chain 1,137 (9 chains), basis 1,117, top 780 | r14 |
