@@ -66,7 +66,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/spc_basis/func.sdc"
+      "constraints/spc_basis/func_k6.sdc"
     ]
   },
   "goal": null,

@@ -65,7 +65,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/spc_chain/func.sdc"
+      "constraints/spc_chain/func_k6.sdc"
     ]
   },
   "goal": null,

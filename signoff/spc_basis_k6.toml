@@ -26,11 +26,11 @@ max = 10410
 
 [[mode]]
 name = "func"
-sdc = ["constraints/spc_basis/func.sdc"]
+sdc = ["constraints/spc_basis/func_k6.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/spc_basis/shift.sdc"]
+sdc = ["constraints/spc_basis/shift_k6.sdc"]
 
 # the partition's own port budgets, derived in the specification
 [[timing.port]]
@@ -39,6 +39,55 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5388]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# the derivative's second budget, tighter than the entry above
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.003, 0.5]
+
+[[timing.port]]
+name = "run"
+input_ns = [-0.003, 0.5]
+
+[[timing.port]]
+name = "ctx_switch"
+input_ns = [-0.003, 0.5]
+
+[[timing.port]]
+name = "ctx_id*"
+input_ns = [-0.003, 0.5]
+
+[[timing.port]]
+name = "cfg_req"
+input_ns = [-0.003, 0.5]
+
+[[timing.port]]
+name = "cfg_we"
+input_ns = [-0.003, 0.5]
+
+[[timing.port]]
+name = "cfg_addr*"
+input_ns = [-0.003, 0.5]
+
+[[timing.port]]
+name = "cfg_wdata*"
+input_ns = [-0.003, 0.5]
+
+[[timing.port]]
+name = "ctx_done"
+output_ns = [-0.015, 0.557]
+
+[[timing.port]]
+name = "cfg_ack"
+output_ns = [-0.015, 0.557]
+
+[[timing.port]]
+name = "cfg_err"
+output_ns = [-0.015, 0.557]
+
+[[timing.port]]
+name = "cfg_rdata*"
+output_ns = [-0.015, 0.557]
 
 [[inserted]]
 hold = { scan_en = 0 }

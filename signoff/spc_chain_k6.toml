@@ -22,11 +22,11 @@ max = 16650
 
 [[mode]]
 name = "func"
-sdc = ["constraints/spc_chain/func.sdc"]
+sdc = ["constraints/spc_chain/func_k6.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/spc_chain/shift.sdc"]
+sdc = ["constraints/spc_chain/shift_k6.sdc"]
 
 # the partition's own port budgets, derived in the specification
 [[timing.port]]
@@ -35,6 +35,67 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5388]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# the derivative's second budget, tighter than the entry above
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.589]
+
+[[timing.port]]
+name = "run"
+input_ns = [0.0, 0.589]
+
+[[timing.port]]
+name = "ctx_switch"
+input_ns = [0.0, 0.589]
+
+[[timing.port]]
+name = "ctx_id*"
+input_ns = [0.0, 0.589]
+
+[[timing.port]]
+name = "cfg_req"
+input_ns = [0.0, 0.589]
+
+[[timing.port]]
+name = "cfg_we"
+input_ns = [0.0, 0.589]
+
+[[timing.port]]
+name = "cfg_addr*"
+input_ns = [0.0, 0.589]
+
+[[timing.port]]
+name = "cfg_wdata*"
+input_ns = [0.0, 0.589]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [-0.023, 0.5388]
+
+[[timing.port]]
+name = "ctx_done"
+output_ns = [-0.02, 0.5388]
+
+[[timing.port]]
+name = "p_ready"
+output_ns = [-0.02, 0.5388]
+
+[[timing.port]]
+name = "cfg_ack"
+output_ns = [-0.02, 0.5388]
+
+[[timing.port]]
+name = "cfg_err"
+output_ns = [-0.02, 0.5388]
+
+[[timing.port]]
+name = "cfg_rdata*"
+output_ns = [-0.02, 0.5388]
 
 [[inserted]]
 hold = { scan_en = 0 }
