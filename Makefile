@@ -5,7 +5,7 @@ LEVELS := spc_chain spc_basis
 
 # The part. Empty for the main part (K = 8). make k6 builds the six-tone
 # derivative with PART = k6, under build/k6, from a copy of the sources
-# with eco1's patches (RTL_ROOT) and SPC_TONES set to 6. The stage scripts
+# (RTL_ROOT) and SPC_TONES set to 6. The stage scripts
 # read PART for the part's settings file (flow/LEVEL/PART.tcl) and folder.
 PART ?=
 export PART
@@ -224,12 +224,6 @@ include tools/equiv.mk
 # the hand-off views for chip integration, and their check
 include scripts/handoff.mk
 
-# functional ECOs on the release
-include eco/eco.mk
-
-# equivalence of the ECO chain's last netlist with the patched RTL
-include tools/equiv_eco1.mk
-
 # Layout pictures for the documents, from the finished DEFs: the top with
 # its partitions and macros, and a routed chain. Both are committed.
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -266,21 +260,25 @@ part-picture: $(BUILD)/spc_top/final/final.def $(BUILD)/spc_chain/final/final.de
 signoff:
 	bash scripts/signoff.sh
 
-# The six-tone derivative: the sources with every patch of eco1, set to
-# K = 6, built under build/k6 by the rules above with PART = k6. Its
-# sign-off configurations are signoff/*_k6.toml.
+# The six-tone derivative: a copy of the sources, set to K = 6 by
+# SPC_TONES, built under build/k6 by the rules above with PART = k6. Its
+# sign-off configurations are signoff/*_k6.toml, whose design files name
+# the copy.
 ifeq ($(PART),)
 K6_BUILD := $(BUILD)/k6
 K6_SOURCE := $(K6_BUILD)/src
 K6_MAKE = $(MAKE) --no-print-directory PART=k6 BUILD=$(K6_BUILD) RTL_ROOT=$(K6_SOURCE)/ THREADS=$(THREADS)
+K6_COPIED := rtl tb doc models designs constraints
+K6_INPUTS := $(shell find $(K6_COPIED) -type f)
 
 .PHONY: k6 k6-source k6-synth k6-place
-k6-source: $(K6_SOURCE)/applied.txt
+k6-source: $(K6_SOURCE)/copied.txt
 
-$(K6_SOURCE)/applied.txt: $(wildcard eco/eco1/*.patch) $(ECO_SOURCES)
-	@mkdir -p $(K6_BUILD)
-	bash scripts/eco_source.sh eco1 $(@D) > $(K6_BUILD)/source.log
-	mv $(K6_BUILD)/source.log $@
+$(K6_SOURCE)/copied.txt: $(K6_INPUTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(K6_COPIED) $(@D)/
+	echo "$(K6_COPIED)" > $@
 
 k6-synth: k6-source
 	$(K6_MAKE) synth
@@ -310,4 +308,32 @@ k6-check-flat: k6-source
 
 k6-budget-before k6-budget-after k6-port-timing k6-check-levels: k6-%: k6-source
 	$(K6_MAKE) $*
+
+# The capture register's reset value changes no output of
+# spc_chain_control: proved on the module from a start of zeros with every
+# input free, at K = 8 and at the derivative's K = 6. The same proof must
+# find the difference of a capture that inverts a bit.
+K6_MUTANT_BUILD := $(K6_BUILD)/mutants
+
+.PHONY: mutant-proof test-mutant-proof k6-mutant-proof test-k6-mutant-proof
+mutant-proof: scripts/mutant_proof.sh tests/cases/mutants/spc_chain_eco1_28.patch
+	bash scripts/mutant_proof.sh rtl tests/cases/mutants/spc_chain_eco1_28.patch spc_chain_control $(BUILD)/mutants/capture
+
+test-mutant-proof: scripts/mutant_proof.sh tests/cases/mutants/eco1_bad_capture.patch
+	@mkdir -p $(BUILD)/mutants
+	if bash scripts/mutant_proof.sh rtl tests/cases/mutants/eco1_bad_capture.patch spc_chain_control \
+	  $(BUILD)/mutants/bad_capture > $(BUILD)/mutants/bad_capture.log 2>&1; \
+	then cat $(BUILD)/mutants/bad_capture.log; echo "mutant_proof passed a capture with an inverted bit"; exit 1; fi
+	grep '^MUTANT DIFFERS' $(BUILD)/mutants/bad_capture.log
+
+k6-mutant-proof: k6-source scripts/mutant_proof.sh tests/cases/mutants/spc_chain_eco1_28.patch
+	MUTANT_DEFINES="$(SYNTH_DEFINES_k6)" bash scripts/mutant_proof.sh $(K6_SOURCE)/rtl tests/cases/mutants/spc_chain_eco1_28.patch \
+	  spc_chain_control $(K6_MUTANT_BUILD)/capture
+
+test-k6-mutant-proof: k6-source scripts/mutant_proof.sh tests/cases/mutants/eco1_bad_capture.patch
+	@mkdir -p $(K6_MUTANT_BUILD)
+	if MUTANT_DEFINES="$(SYNTH_DEFINES_k6)" bash scripts/mutant_proof.sh $(K6_SOURCE)/rtl tests/cases/mutants/eco1_bad_capture.patch \
+	  spc_chain_control $(K6_MUTANT_BUILD)/bad_capture > $(K6_MUTANT_BUILD)/bad_capture.log 2>&1; \
+	then cat $(K6_MUTANT_BUILD)/bad_capture.log; echo "mutant_proof passed a capture with an inverted bit at K = 6"; exit 1; fi
+	grep '^MUTANT DIFFERS' $(K6_MUTANT_BUILD)/bad_capture.log
 endif

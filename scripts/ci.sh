@@ -101,13 +101,10 @@ step equiv-mutant-bad-input make EQUIV_THREADS="$threads" test-equiv-mutant-bad-
 step reach-assertions make -j 2 reach-assertions
 step reach-assertions-bad-input make -j 2 test-reach-assertions
 
-# eco1's read-back case on the patched copy, and its failure on the
-# release's RTL; the proof that mutant 28 of the patched chain changes no
-# output, and its failure on a capture that inverts a bit
-step eco1-pairs make eco1-pairs
-step eco1-pairs-bad-input make test-eco1-pairs
-step eco1-mutant-proof make eco1-mutant-proof
-step eco1-mutant-proof-bad-input make test-eco1-mutant-proof
+# the proof that the capture register's reset value changes no output,
+# and its failure on a capture that inverts a bit
+step mutant-proof make mutant-proof
+step mutant-proof-bad-input make test-mutant-proof
 
 # the finished databases: router and antenna violations, legality,
 # supplies, unrouted nets, unconstrained endpoints, unlisted negative slack
@@ -127,32 +124,12 @@ step scan-shift-bad-input make test-scan-shift
 # the flat timing check's failure on a summary with failing ends
 step check-flat-bad-input make test-check-flat
 
-# the eco1 stage on the routed chain, and the own checks on its views:
-# the finished database, scan shift, the four-state reset check with the
-# ECO netlist (and its failure on a copy that lost a reset), flat timing
-# of the top with the ECO chain, and the top's own layout left as it is
-# (and the same comparison failing on the changed chain)
-step route-eco1 make THREADS="$threads" eco
-step eco1-check-final make eco1-check-final
-step eco1-scan-shift make eco1-scan-shift
-step eco1-xcheck make eco1-xcheck
-step eco1-xcheck-bad-input make test-eco1-xcheck
-step eco1-check-flat make THREADS="$threads" eco1-check-flat
-step eco1-top-frozen make eco1-top-frozen
-step eco1-top-frozen-bad-input make test-eco1-top-frozen
-
-# the ECO chain's last netlist against the patched RTL, in the chain's
-# three jobs of ten minutes at most, and the layout job's failure on a
-# changed gate
-step eco1-equiv make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 eco1-equiv
-step eco1-equiv-bad-input make EQUIV_THREADS="$threads" EQUIV_BUDGET_S=600 test-eco1-equiv
-
 # constraints and taps on each placed level
 for level in spc_chain spc_basis spc_top; do
   step "early-$level" signoff run "signoff/$level.toml" --early "build/$level/placed.def" -j "$threads" --out "$out/early-$level"
 done
 
-# The six-tone derivative: its bench at K = 6 with eco1's patches, its
+# The six-tone derivative: its bench at K = 6, its
 # flow to GDS at every level, the floorplan and scan targets of every
 # level, placed and final, and constraints and taps on each placed level
 step k6-route make THREADS="$threads" k6

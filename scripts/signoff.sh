@@ -1,13 +1,10 @@
 #!/usr/bin/env bash
 # Builds every level to GDS from the checkout and signs each off, the
 # partitions before the top, then runs the project's own checks, the
-# netlist stamps of K = 8 and the testbench at every tone count among them. ECOs
-# included: eco1, whose chain and top are built from the release's routed
-# databases and signed off under their own configurations, with the own
-# checks on their views, and the six-tone derivative, built under build/k6
-# and signed off under its own configurations. Ends with one line of
-# counts; sign-off itself
-# prints one verdict for each level.
+# netlist stamps of K = 8 and the testbench at every tone count among them,
+# and the same for the six-tone derivative, built under build/k6 and signed
+# off under its own configurations. Ends with one line of counts; sign-off
+# itself prints one verdict for each level.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -41,8 +38,6 @@ step bench-tones make -j 4 bench-tones
 
 # layout of every level, the partitions' views before the top
 step build make THREADS="$threads" final-spc_basis views-spc_basis final-spc_chain views-spc_chain final-spc_top
-echo "ECOs included: eco1"
-step build-eco1 make THREADS="$threads" eco
 echo "Derivatives included: k6"
 step build-k6 make THREADS="$threads" k6
 
@@ -53,9 +48,7 @@ step build-k6 make THREADS="$threads" k6
 # with its rows in runs/signoff.csv. Sign-off writes the rows only in a run
 # without the release bars: a configuration without rows, or any with
 # SIGNOFF_RECORD=1, gets such a run (--record), and its release run waits
-# for the rows to be committed. The ECO's
-# chain runs first, so that a fault in it shows early; its top reads the
-# runs of the ECO chain and of spc_basis.
+# for the rows to be committed.
 signed_off() {
   local flags=(--release)
   if [ -n "${SIGNOFF_RECORD:-}" ] || ! grep -q "^$1," runs/signoff.csv; then
@@ -65,7 +58,7 @@ signed_off() {
   signoff run "signoff/$1.toml" -j "$threads" "${flags[@]}" | tee "$out/verdict-$1.log"
   grep -q '^SIGNOFF PASS' "$out/verdict-$1.log"
 }
-for level in spc_chain_eco1 spc_basis spc_top_eco1 spc_chain spc_top spc_chain_k6 spc_basis_k6 spc_top_k6; do
+for level in spc_basis spc_chain spc_top spc_chain_k6 spc_basis_k6 spc_top_k6; do
   step "signoff-$level" signed_off "$level"
   grep '^SIGNOFF' "$out/signoff-$level.log"
 done
@@ -75,6 +68,7 @@ step check-final make check-final
 step check-levels make check-levels
 step scan-shift make scan-shift
 step xcheck make xcheck
+step mutant-proof make mutant-proof test-mutant-proof
 step flat-timing make THREADS="$threads" check-flat budget-after
 step partition-ir make THREADS="$threads" check-partition-ir
 step partition-ir-bad-input make THREADS="$threads" test-check-partition-ir
@@ -83,22 +77,6 @@ step repeat make THREADS="$threads" repeat-check
 # the views for chip integration, the main part's and the derivative's,
 # each held to its manifest in the integration notes
 step handoff make THREADS="$threads" views-spc_top handoff
-
-# the same on the ECO's views, and its read-back case, which passes on the
-# patched RTL and fails on the release's
-step eco1-check-final make eco1-check-final
-step eco1-scan-shift make eco1-scan-shift
-step eco1-xcheck make eco1-xcheck
-step eco1-xcheck-bad-input make test-eco1-xcheck
-step eco1-flat-timing make THREADS="$threads" eco1-check-flat eco1-ports
-step eco1-partition-ir make THREADS="$threads" eco1-partition-ir
-step eco1-pairs make eco1-pairs
-step eco1-pairs-release make test-eco1-pairs
-step eco1-mutant-proof make eco1-mutant-proof
-step eco1-mutant-proof-bad-input make test-eco1-mutant-proof
-step eco1-handoff make THREADS="$threads" eco1-handoff
-step eco1-top-frozen make eco1-top-frozen
-step eco1-top-frozen-bad-input make test-eco1-top-frozen
 
 # the same on the six-tone derivative's views
 step k6-check-final make k6-check-final
