@@ -203,7 +203,7 @@ sample of a burst that is to be cancelled must reach the DFE pins at least
 LEAD = 88 + 5K clk cycles after the edge that takes the strobe, which is 128 cycles at
 K = 8. A sample that comes earlier leaves uncancelled and sets ``early_sample``. A
 strobe that comes while a switch is in progress is held and issued when the switch
-completes, and its LEAD counts from that issue. A switch takes between 41 and 87
+completes, and its LEAD counts from that issue. A switch takes between 39 and 87
 cycles at K = 8.
 
 

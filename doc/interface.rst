@@ -70,7 +70,8 @@ A sample is cancelled when ``run``, ``cancel_en`` and the chain's context are al
 place and its replica exists. Otherwise it leaves unchanged, bit for bit. In
 particular, samples pass unchanged while ``run`` is 0, before the first strobe after
 ``run`` is set and while ``cancel_en`` is 0. A sample that reaches the pins fewer than
-LEAD cycles after its chain's switch also leaves unchanged and sets ``early_sample``.
+LEAD cycles after its chain's switch also leaves unchanged, and it sets
+``early_sample`` while ``run`` is 1, whatever ``cancel_en``.
 
 
 TDD strobe
@@ -91,6 +92,7 @@ Early samples still take their numbers and their sets, so a burst that starts ea
 uses up sets that the basis generator has not yet sent. Its later samples then leave
 unchanged until the sets catch up with the samples, which depends on the generator's
 timing and is not fixed at the pins, and an update sample among them is not used.
+Around the catch-up, single samples can still leave unchanged between cancelled ones.
 A burst whose early samples all come on or after the strobe's edge and whose next
 sample comes at least 2 x LEAD cycles after the strobe is cancelled from that sample
 on, because by then the switch has finished and three sets wait in the chain.
@@ -101,13 +103,13 @@ K     4      6      8      10
 LEAD  110    118    128    138
 ===== ====== ====== ====== ======
 
-A switch takes between 4K + 9 and 4K + 55 cycles from the strobe to its completion,
+A switch takes between 4K + 7 and 4K + 55 cycles from the strobe to its completion,
 depending on whether an update and a P initialization were in flight. A strobe that
 comes during a switch is held pending and is issued in the cycle after the switch
 completes. A further strobe during the same switch replaces the pending one and sets
-``strobe_replaced``. The pending strobe's LEAD and its burst numbering count from
-the cycle in which it is issued, which is 3 cycles later at the chain than at the
-pins. ``CONTEXT`` shows a switch in progress and a pending strobe.
+``strobe_replaced``. A pending strobe acts as a strobe taken at the pins in the cycle
+in which it is issued, and its LEAD and its burst numbering count from that cycle.
+``CONTEXT`` shows a switch in progress and a pending strobe.
 
 The new context's update samples are burst samples 15, 30, 46, 61, 77 and so on, and
 new weights apply from update sample u + 9, and from u + 10 at K = 10.
@@ -142,6 +144,10 @@ address  name            access   domain  reset        content
 0x2000   context table   window   core    SRAM         0x2000 to 0x23FF (0x24FF at K = 10), below
 0x2800   quarter-wave    window   core    SRAM         0x2800 to 0x2BFF, below
 ======== =============== ======== ======= ============ =========================================
+
+From the strobe of a switch on, ``CONTEXT[1:0]`` shows the context of that switch,
+which is then the current context of the context table's rule below. The old
+context's words can be written during the switch.
 
 RC is read to clear. ``POWER_H`` is the sum over every sample that leaves chain H,
 cancelled or not, of ``(out_i^2 + out_q^2) >> 8``, saturating at 0xFFFFFFFF. A read
@@ -179,10 +185,16 @@ from different updates.
 
 ``forget_m`` takes the values 2 to 12, and a write that puts it outside that range is
 answered with SLVERR and not written. ``delta`` is a signed 24-bit value and every
-value is accepted. A delta of 0 or below gives a P that is not positive definite, so
-every update of that context is then refused by the denominator guard, which
-re-initializes P with the delta in force at that time. Unused bits read as 0 and are
-ignored on writes.
+value is accepted. A delta of 0 or below gives a P that is not positive definite, and
+the weights of that context stop adapting. Each update then has a gain of 0 or is
+refused by the denominator guard, which re-initializes P with the delta in force at
+that time. Unused bits read as 0 and are ignored on writes.
+
+A tone plan is held when the largest diagonal of the inverse of
+``sum_j lambda^(N-j) x_j x_j^H`` over the sets x_j of the update samples stays below
+1.0, the P ceiling, at the chosen ``forget_m``. Otherwise P reaches the ceiling, the
+denominator guard re-initializes it periodically and the depth falls. Close tones and
+a small ``forget_m`` make this worse.
 
 The context table word of context c, chain H and tone k (k < K) lies at
 ``0x2000 + 8*(c*4K + H*K + k)``, which is ``0x2000 + 8*(c*32 + H*8 + k)`` at K = 8.
@@ -193,8 +205,9 @@ stages F in one register that all words share, and a write to +4 writes ``{S, st
 F}`` to the SRAM, so the two halves of a word are written in that order with no other
 +0 write between them. Reads of +0 and +4 return the SRAM's F and S. While ``run`` is
 1, a write to either half of a word of the current context, or of the context of a
-switch in progress, is answered with SLVERR and not written. The table keeps its
-contents through both resets.
+switch in progress, is answered with SLVERR and not written. A refused write stages
+nothing. The table keeps its contents through both resets. ``rst_n`` clears the
+staged F to 0, and ``cfg_rst_n`` keeps it.
 
 Quarter-wave entry idx (0 to 255) lies at ``0x2800 + 4*idx`` and holds ``{sin_a, cos_a}``
 in bits 31 to 16 and 15 to 0. A write goes to every table (eight, and four at K = 4),
@@ -214,13 +227,16 @@ write starts once both its address and its data are held. When a write and a rea
 are both ready to start in the same cycle, the write goes first. A read never waits
 for a write whose data has not come.
 
+Bits 1 and 0 of an address are ignored, except in a chain window, where the address
+of a register with either bit set is answered with SLVERR and nothing is written.
+
 Responses are OKAY (0), SLVERR (2) and DECERR (3), decided in this order of
 precedence.
 
 1. DECERR for an address outside the map, including a chain weight k >= K and the
    gaps between windows. Nothing is written and read data is 0.
 2. SLVERR for a write whose ``wstrb`` is not 4'hF, and for a write to a read-only
-   register. Nothing is written.
+   or RC register. Nothing is written.
 3. SLVERR for a core-domain target while the core is in reset, while any chain has not
    raised ``p_ready`` after ``rst_n``, or when ``rst_n`` comes while the access is
    outstanding.
@@ -530,9 +546,10 @@ Requests that meet
    * - CMD while an initialization of the same context runs
      - Both act, with the same result as one.
    * - CHAIN_CTRL or P_INIT written during an update
-     - The update keeps the values with which its P times x started. New values
-       apply from the next sample for ``cancel_en`` and otherwise from the first
-       update whose P times x starts after the write.
+     - ``forget_m`` is taken when P times x starts. ``adapt_en``, ``cancel_en`` and
+       ``run`` count at the update sample. An initialization, by CMD or by the
+       guard, takes P_INIT when it starts. A new ``cancel_en`` applies to
+       cancellation from the next sample.
    * - WEIGHT_k.re read in the cycle in which an update or a switch writes weight k
      - Both parts are taken in one cycle, so the real part and the captured
        imaginary part are those of the old weight, or both those of the new one.
@@ -578,11 +595,14 @@ Requests that meet
    * - Strobe and sample on the same edge
      - The sample is sample 0 of the new burst, and early.
    * - Switch while an update's sample has not come
-     - The update is abandoned, P and weights untouched, ``update_abandoned`` set.
+     - An update counts from the taking of its set, when P times x starts, to its
+       sample. A switch in that time abandons it and sets ``update_abandoned``,
+       whatever ``adapt_en``. P and the weights are untouched.
    * - Switch while an update that has its sample runs
      - The update finishes and writes to the old context before the weights are saved.
    * - CTRL write that clears ``run`` during a switch
-     - The switch completes, and the chains then pass samples unchanged.
+     - The switch completes, and the chains then pass samples unchanged. A strobe
+       pending then is still issued.
    * - Strobe near a CTRL write that sets ``run``
      - A strobe before the write starts is ignored, one after its response is acted
        on, and one between may be either.

@@ -233,8 +233,8 @@ starting with 15, so the longest is 16 samples (80 cycles at full rate) and the 
 15.5. Because the intervals differ by one sample, two tones whose frequencies differ
 by a multiple of 245.76/16 = 15.36 MHz (harmonics 1 and 5 of a 3.84 MHz converter)
 show different phase steps between successive updates. The update can then tell
-apart any two tones whose frequencies are not equal modulo the sample rate, and no
-frequency plan is excluded.
+apart any two tones whose frequencies are not equal modulo the sample rate, but it
+holds a plan only while the steady-state P stays below the P ceiling (Tone plans).
 
 An update takes place at update sample u only while ``adapt_en``, ``cancel_en`` and
 ``run`` are 1 and sample u was cancelled with a replica. An update sample that left
@@ -363,9 +363,10 @@ Context switch
 
 At ``ctx_switch`` each chain does the following, in order.
 
-1. An update whose sample has not yet arrived is abandoned, its P and weights are
-   untouched and ``update_abandoned`` is set. An update whose sample has arrived
-   finishes and writes its weights and P to the old context.
+1. An update counts from the taking of its set, when P times x starts, to its
+   sample. A switch before the sample abandons the update, whatever ``adapt_en``.
+   Its P and weights are untouched and ``update_abandoned`` is set. An update whose
+   sample has arrived finishes and writes its weights and P to the old context.
 2. A P initialization queued by CMD completes.
 3. The old context's weights are saved into its bank words and the new context's
    weights restored.
@@ -467,10 +468,12 @@ arrived in the same cycle, with a CMD initialization queued behind it.
      - 138
 
 The reload in ``u_basis`` runs beside the chain's parts and takes 4K reads and 4
-cycles, which is always shorter than the chain's 4K + 52 cycles up to its restart. A
-configuration access to the context table takes precedence over the reload and delays
-it by one cycle. A switch is complete, with all five ``ctx_done`` at the sequencer,
-between 4K + 9 and 4K + 55 cycles after the strobe, depending on the work in flight.
+cycles, which is shorter than the chain's worst case of 4K + 52 cycles up to its
+restart. A configuration access to the context table takes precedence over the reload
+and delays it by one cycle. A switch is complete, with all five ``ctx_done`` at the
+sequencer, between 4K + 7 and 4K + 55 cycles after the strobe, depending on the work
+in flight. With no update or initialization in flight the reload sets the length,
+3 + 4K + 4 cycles.
 
 A strobe that comes while a switch is in progress is held pending. A later one
 replaces it and sets ``strobe_replaced``. The pending strobe is issued in the cycle
