@@ -160,6 +160,7 @@ $(BUILD)/%/views/func.sdc: $$(call stamp,$$*/view_sdc)
 
 define view_rules
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final/final.odb $$$$(call stamp,$(1)/abstract)
+	@mkdir -p $$(@D)
 	LEVEL=$(1) $$(PNR) -log $(BUILD)/$(1)/views/abstract.log flow/common/abstract.tcl
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.spef $(BUILD)/$(1)/views/func.sdc $$$$(call stamp,$(1)/timing_model)
