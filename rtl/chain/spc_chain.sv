@@ -121,6 +121,8 @@ module spc_chain
   logic        drop;
   logic        block;
   logic        switch_cut;
+  logic        sample_loaded;
+  logic        loaded;
   logic        sample_early;
   logic        sample_update;
   logic        set_done;
@@ -137,8 +139,13 @@ module spc_chain
   logic        init_request;
   logic        rls_busy;
   logic        rls_committed;
+  logic        identity_taken;
+  logic        identity_lost;
   logic        control_busy;
   logic        control_hold;
+  logic        init_pending;
+  logic        init_due;
+  logic [23:0] init_delta;
   logic        control_owns;
   logic        control_read;
   logic [5:0]  control_read_address;
@@ -172,7 +179,10 @@ module spc_chain
     .drop               (drop),
     .block              (block),
     .switch_cut         (switch_cut),
+    .run                (run_enable),
     .sample_valid       (sample_valid),
+    .sample_loaded      (sample_loaded),
+    .loaded             (loaded),
     .sample_early       (sample_early),
     .sample_update      (sample_update),
     .set_done           (set_done),
@@ -189,8 +199,13 @@ module spc_chain
     .init_request       (init_request),
     .rls_busy           (rls_busy),
     .rls_committed      (rls_committed),
+    .identity_taken     (identity_taken),
+    .identity_lost      (identity_lost),
     .control_busy       (control_busy),
     .control_hold       (control_hold),
+    .init_pending       (init_pending),
+    .init_due           (init_due),
+    .init_delta         (init_delta),
     .bank_owned         (control_owns),
     .bank_read          (control_read),
     .bank_read_address  (control_read_address),
@@ -295,10 +310,10 @@ module spc_chain
     .flush           (flush),
     .cancel_en       (cancel_en),
     .adapt_en        (adapt_en),
-    .run             (run_enable),
     .in_valid        (sample_valid),
     .in_i            (sample_i),
     .in_q            (sample_q),
+    .sample_loaded   (sample_loaded),
     .sample_early    (sample_early),
     .sample_update   (sample_update),
     .replica_valid   (replica_valid),
@@ -340,8 +355,12 @@ module spc_chain
     .commit_error_re     (cancelled_i),
     .commit_error_im     (cancelled_q),
     .switch_cut          (switch_cut),
+    .loaded              (loaded),
     .control_busy        (control_busy),
     .control_hold        (control_hold),
+    .init_pending        (init_pending),
+    .init_due            (init_due),
+    .init_delta          (init_delta),
     .bank_read           (engine_read),
     .bank_read_address   (engine_read_address),
     .bank_write          (engine_write),
@@ -355,6 +374,8 @@ module spc_chain
     .weight_switch_index (next_index),
     .busy                (rls_busy),
     .committed           (rls_committed),
+    .identity_taken      (identity_taken),
+    .identity_lost       (identity_lost),
     .ceiling_hit         (ceiling_hit),
     .den_guard           (den_guard),
     .abandoned           (update_abandoned),

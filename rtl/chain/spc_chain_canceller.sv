@@ -6,7 +6,6 @@ module spc_chain_canceller (
   input  logic        flush,
   input  logic        cancel_en,
   input  logic        adapt_en,
-  input  logic        run,
 
   // sample from the input port register
   input  logic        in_valid,
@@ -14,6 +13,7 @@ module spc_chain_canceller (
   input  logic signed [15:0] in_q,
 
   // from the controller, for the sample in the port register
+  input  logic        sample_loaded,
   input  logic        sample_early,
   input  logic        sample_update,
 
@@ -56,6 +56,7 @@ module spc_chain_canceller (
   logic signed [15:0] held_i;
   logic signed [15:0] held_q;
   logic [15:0] held_index;
+  logic        held_loaded;
   logic        held_early;
   logic        held_update;
 
@@ -71,11 +72,12 @@ module spc_chain_canceller (
     held_i <= in_i;
     held_q <= in_q;
     held_index <= index_now;
+    held_loaded <= sample_loaded;
     held_early <= sample_early;
     held_update <= sample_update;
   end
 
-  // cancel: the replica must be the one of this sample
+  // cancel: run and a loaded context, and the replica must be the one of this sample
   logic match;
   logic cancel;
   logic signed [22:0] difference_i;
@@ -92,11 +94,11 @@ module spc_chain_canceller (
   endfunction
 
   assign match = replica_valid && replica_index == held_index;
-  assign cancel = held_valid && match && cancel_en && !held_early;
+  assign cancel = held_valid && match && cancel_en && held_loaded && !held_early;
   assign difference_i = 23'(held_i) - 23'(replica_re);
   assign difference_q = 23'(held_q) - 23'(replica_im);
   assign replica_pop = held_valid && replica_valid && $signed(replica_index - held_index) <= 0;
-  assign early_sample = held_valid && held_early && run;
+  assign early_sample = held_valid && held_early && held_loaded;
 
   // a result landing now must be for a later sample than the one held
   logic [15:0] passed_before;
@@ -124,7 +126,7 @@ module spc_chain_canceller (
   always_ff @(posedge clk) begin
     out_i <= cancel ? sat16(difference_i) : held_i;
     out_q <= cancel ? sat16(difference_q) : held_q;
-    commit_ok <= cancel && adapt_en && run;
+    commit_ok <= cancel && adapt_en;
     commit_index <= held_index;
   end
 

@@ -26,7 +26,10 @@ module spc_chain_control
   output logic        switch_cut,
 
   // schedules of samples and sets
+  input  logic        run,
   input  logic        sample_valid,
+  output logic        sample_loaded,
+  output logic        loaded,
   output logic        sample_early,
   output logic        sample_update,
   input  logic        set_done,
@@ -47,8 +50,13 @@ module spc_chain_control
 
   input  logic        rls_busy,
   input  logic        rls_committed,
+  input  logic        identity_taken,
+  input  logic        identity_lost,
   output logic        control_busy,
   output logic        control_hold,
+  output logic        init_pending,
+  output logic        init_due,
+  output logic [23:0] init_delta,
 
   // p banks
   output logic        bank_owned,
@@ -81,7 +89,7 @@ module spc_chain_control
   logic [5:0]  address;
   logic [SLOT_BITS-1:0] slot;
   logic [23:0] p_init;
-  logic        init_pending;
+  logic        init_next;
   logic        switching;
   logic        cut_seen;
   logic [1:0]  new_context;
@@ -131,21 +139,30 @@ module spc_chain_control
 
   // lead rule: a sample fewer than LEAD cycles after the switch is not cancelled
   logic [7:0] lead_count;
-  logic       ever_switched;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lead_count <= '0;
-      ever_switched <= 1'b0;
+      lead_count <= 8'(LEAD);
     end else if (switch_now) begin
       lead_count <= 8'd1;
-      ever_switched <= 1'b1;
     end else if (lead_count < 8'(LEAD)) begin
       lead_count <= lead_count + 8'd1;
     end
   end
 
-  assign sample_early = switch_now || !ever_switched || lead_count < 8'(LEAD);
+  assign sample_early = switch_now || lead_count < 8'(LEAD);
+
+  // a switch taken while run is 1 loads its context, and the context is
+  // dropped when run falls, so that only the next switch loads one again
+  assign sample_loaded = run && (switch_now || loaded);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else begin
+      loaded <= sample_loaded;
+    end
+  end
 
   // update schedule: samples 15, 30, 46, 61, 77 and so on after a switch
   logic [3:0] sample_count;
@@ -192,9 +209,15 @@ module spc_chain_control
   logic [15:0] updates;
   logic        request_write;
   logic        m_legal;
+  logic        command;
+  logic        switch_end;
+  logic        rls_free;
 
   assign request_write = cfg_req && cfg_we;
   assign m_legal = cfg_wdata[11:8] >= 4'd2 && cfg_wdata[11:8] <= 4'd12;
+  assign command = request_write && cfg_addr == 12'h010 && cfg_wdata[0];
+  assign switch_end = state == DONE && !drop;
+  assign rls_free = !rls_busy && !rls_committed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -222,11 +245,23 @@ module spc_chain_control
         updates <= updates + 16'd1;
       end
 
-      if ((request_write && cfg_addr == 12'h010 && cfg_wdata[0]) || init_request) begin
+      // A command during a switch waits for the new context. An update that
+      // starts while an initialization is due does it, unless abandoned.
+      if (init_request || identity_lost || (command && (!block || switch_end)) || (switch_end && init_next)) begin
         init_pending <= 1'b1;
-      end else if (state == IDLE && init_pending && !rls_busy && !rls_committed) begin
+      end else if ((state == IDLE && rls_free) || identity_taken) begin
         init_pending <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_next <= 1'b0;
+    end else if (switch_end) begin
+      init_next <= 1'b0;
+    end else if (command && block) begin
+      init_next <= 1'b1;
     end
   end
 
@@ -324,10 +359,6 @@ module spc_chain_control
   );
 
   // sequences on the p banks
-  logic rls_free;
-
-  assign rls_free = !rls_busy && !rls_committed;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= INIT_ALL;
@@ -403,8 +434,20 @@ module spc_chain_control
     end
   end
 
-  assign control_busy = bank_owned;
-  assign control_hold = state != IDLE || init_pending || block;
+  // The delta follows P_INIT but holds while an initialization runs. An
+  // update that starts meanwhile takes the same delta and reads no P, so it
+  // need not wait for the initialization.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_delta <= 24'h100000;
+    end else if (state != INIT_CONTEXT) begin
+      init_delta <= p_init;
+    end
+  end
+
+  assign control_busy = state == INIT_ALL || state == SAVE || state == RESTORE;
+  assign control_hold = block;
+  assign init_due = init_pending || state == INIT_CONTEXT;
 
   // bank port: init writes, weight save and restore
   logic [47:0] saved [TONES];
@@ -427,7 +470,7 @@ module spc_chain_control
       if (state == SAVE) begin
         bank_write_data[bank] = address[0] ? saved[bank + PAIRS] : saved[bank];
       end else begin
-        bank_write_data[bank] = diagonal[bank] ? {24'd0, p_init} : 48'd0;
+        bank_write_data[bank] = diagonal[bank] ? {24'd0, init_delta} : 48'd0;
       end
     end
   end

@@ -22,8 +22,12 @@ module spc_chain_rls
   input  logic [15:0] commit_error_im,
 
   input  logic        switch_cut,
+  input  logic        loaded,
   input  logic        control_busy,
   input  logic        control_hold,
+  input  logic        init_pending,
+  input  logic        init_due,
+  input  logic [23:0] init_delta,
 
   // p banks
   output logic [PAIRS-1:0] bank_read,
@@ -42,6 +46,8 @@ module spc_chain_rls
 
   output logic        busy,
   output logic        committed,
+  output logic        identity_taken,
+  output logic        identity_lost,
   output logic        ceiling_hit,
   output logic        den_guard,
   output logic        abandoned,
@@ -62,7 +68,10 @@ module spc_chain_rls
   logic [4:0]  step;
   logic [5:0]  timer;
 
-  // update set
+  // update set, and whether it takes P = delta I and does a waiting initialization
+  logic        identity;
+  logic        carried;
+  logic [23:0] delta;
   logic        armed;
   logic [15:0] armed_index;
   logic        seen;
@@ -79,12 +88,22 @@ module spc_chain_rls
   logic        ok_known;
   logic        fail_now;
   logic        cut_now;
+  logic        stop_now;
+  logic        was_loaded;
+
+  // An update whose sample has not come is dropped while no context is
+  // loaded. The drop waits a cycle more, so that an update sample that
+  // arrived while run was 1 is seen first.
+  always_ff @(posedge clk) begin
+    was_loaded <= loaded;
+  end
 
   assign arm_now = beat_valid && beat_arm && beat_pair == PAIR_BITS'(0) && !armed;
   assign commit_match = commit_valid && armed && commit_index == armed_index;
   assign ok_known = seen && seen_ok;
-  assign fail_now = commit_match && !commit_ok;
+  assign fail_now = (commit_match && !commit_ok) || stop_now;
   assign cut_now = switch_cut && armed && !seen;
+  assign stop_now = !loaded && !was_loaded && armed && !seen;
 
   always_ff @(posedge clk) begin
     if (beat_valid && (arm_now || capturing)) begin
@@ -155,7 +174,7 @@ module spc_chain_rls
 
   // the controller may hold back a new update, but not one whose sample was cancelled
   assign start_now = state == IDLE && (armed || arm_now) && !control_busy
-                     && (!control_hold || ok_known);
+                     && (!control_hold || committed);
   assign px_ready = x_have[step_pair] || (beat_valid && beat_pair == step_pair && (arm_now || capturing));
   assign px_issue = (start_now || state == PRODUCT) && px_ready;
   assign px_last = px_issue && step == 5'(PX_STEPS - 1);
@@ -208,6 +227,8 @@ module spc_chain_rls
       armed <= 1'b0;
       seen <= 1'b0;
       seen_ok <= 1'b0;
+      identity <= 1'b0;
+      carried <= 1'b0;
     end else begin
       if (arm_now) begin
         armed <= 1'b1;
@@ -222,6 +243,9 @@ module spc_chain_rls
       case (state)
         IDLE: begin
           step <= '0;
+          identity <= init_due;
+          carried <= init_pending;
+          delta <= init_delta;
           if (start_now) begin
             state <= PRODUCT;
             m_update <= forget_m;
@@ -279,6 +303,18 @@ module spc_chain_rls
   assign busy = state != IDLE;
   assign committed = armed && ok_known;
 
+  // an update that takes P = delta I does the initialization that waited,
+  // unless it is abandoned
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      identity_taken <= 1'b0;
+      identity_lost <= 1'b0;
+    end else begin
+      identity_taken <= start_now && !abandon && init_pending;
+      identity_lost <= abandon && carried && state != IDLE;
+    end
+  end
+
   // p times x: read at issue, x picked at issue + 1, operands at issue + 2
   logic       px_valid [2];
   logic [ROW_BITS-1:0] px_row [2][PAIRS];
@@ -319,6 +355,29 @@ module spc_chain_rls
     for (int lane = 0; lane < PAIRS; lane++) begin
       bank_read[lane] = px_issue || update_load;
       bank_read_address[lane] = context_base + 6'(update_load ? update_slot : step_slot[lane]);
+    end
+  end
+
+  // An update that starts while P is to be initialized takes delta I in
+  // place of every word that it reads, and writes the whole of P at its end.
+  // The diagonal flag of each read follows its data.
+  logic [PAIRS-1:0] read_diagonal;
+  logic [PAIRS-1:0] word_diagonal;
+  logic [47:0]      p_word [PAIRS];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < PAIRS; lane++) begin
+      read_diagonal[lane] <= update_load ? entry_row[lane] == entry_column[lane] : step_row[lane] == step_column[lane];
+    end
+    word_diagonal <= read_diagonal;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < PAIRS; lane++) begin
+      p_word[lane] = bank_read_data[lane];
+      if (identity) begin
+        p_word[lane] = {24'd0, word_diagonal[lane] ? delta : 24'd0};
+      end
     end
   end
 
@@ -438,8 +497,8 @@ module spc_chain_rls
       lane_negate[lane] <= update_load ? 4'b0111 : 4'b1000;
 
       if (px_valid[1]) begin
-        lane_a[lane] <= '{$signed(bank_read_data[lane][23:0]), $signed(bank_read_data[lane][47:24]),
-                          $signed(bank_read_data[lane][47:24]), $signed(bank_read_data[lane][23:0])};
+        lane_a[lane] <= '{$signed(p_word[lane][23:0]), $signed(p_word[lane][47:24]),
+                          $signed(p_word[lane][47:24]), $signed(p_word[lane][23:0])};
         lane_b[lane] <= '{25'(x_pick_re[lane]), 25'(x_pick_im[lane]),
                           25'(x_pick_re[lane]), 25'(x_pick_im[lane])};
         lane_tag[lane] <= make_tag(OP_PX, px_row[1][lane], px_row[1][lane] > px_column[1][lane],
@@ -492,8 +551,8 @@ module spc_chain_rls
         addend_im[lane] = 51'($signed({weight[47:24], 11'h400}));
       end
       if (update_partial) begin
-        addend_re[lane] = 51'($signed({bank_read_data[lane][23:0], 16'h7fff}));
-        addend_im[lane] = 51'($signed({bank_read_data[lane][47:24], 16'h7fff}));
+        addend_re[lane] = 51'($signed({p_word[lane][23:0], 16'h7fff}));
+        addend_im[lane] = 51'($signed({p_word[lane][47:24], 16'h7fff}));
       end
     end
   end
@@ -547,7 +606,7 @@ module spc_chain_rls
     end else begin
       for (int lane = 0; lane < PAIRS; lane++) begin
         if (px_valid[1] && px_row[1][lane] == px_column[1][lane]
-            && bank_read_data[lane][23:22] == 2'b01) begin
+            && p_word[lane][23:22] == 2'b01) begin
           ceiling <= 1'b1;
         end
       end
