@@ -37,6 +37,8 @@ module spc_basis_chain
   logic                            stall;
   logic                            issue;
   logic                            beat;
+  logic                            skip;
+  logic                            marker;
   logic [PAIR_BITS-1:0]            pair;
   logic [19:0]                     even_phase;
   logic [19:0]                     odd_phase;
@@ -47,6 +49,7 @@ module spc_basis_chain
   logic [15:0]                     odd_real;
   logic [15:0]                     odd_imag;
   logic [DEPTH-1:0]                beat_valid;
+  logic [DEPTH-1:0]                marker_valid;
   logic [DEPTH-1:0]                first_valid;
   logic [15:0]                     first_real;
   logic [15:0]                     first_imag;
@@ -68,7 +71,9 @@ module spc_basis_chain
     .basis_restart (basis_restart),
     .issue         (issue),
     .beat          (beat),
-    .pair          (pair)
+    .pair          (pair),
+    .skip          (skip),
+    .marker        (marker)
   );
 
   // even tones
@@ -76,6 +81,7 @@ module spc_basis_chain
     .clk       (clk),
     .scan_en   (scan_en),
     .advance   (ONE_UNIT ? issue & !beat : issue),
+    .skip      (skip),
     .load      (ring_load[0]),
     .load_data (table_data),
     .phase     (even_phase)
@@ -107,6 +113,7 @@ module spc_basis_chain
     .clk       (clk),
     .scan_en   (scan_en),
     .advance   (ONE_UNIT ? beat : issue),
+    .skip      (skip),
     .load      (ring_load[1]),
     .load_data (table_data),
     .phase     (odd_phase)
@@ -135,13 +142,16 @@ module spc_basis_chain
 
   assign wave_rdata = READ_BACK ? even_word : '0;
 
-  // beat tags beside the data, and with one unit the tags of first tones
+  // beat tags beside the data, and with one unit the tags of first tones;
+  // a marker repeats the last beat at the port
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat_valid <= '0;
+      marker_valid <= '0;
       first_valid <= '0;
     end else begin
       beat_valid <= {beat_valid[DEPTH-2:0], beat};
+      marker_valid <= {marker_valid[DEPTH-2:0], marker};
       first_valid <= {first_valid[DEPTH-2:0], issue & !beat};
     end
   end
@@ -155,7 +165,7 @@ module spc_basis_chain
     if (!reset_n) begin
       valid_q <= 1'b0;
     end else begin
-      valid_q <= beat_valid[DEPTH-1];
+      valid_q <= beat_valid[DEPTH-1] | marker_valid[DEPTH-1];
     end
   end
 

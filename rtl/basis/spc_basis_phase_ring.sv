@@ -5,6 +5,7 @@ module spc_basis_phase_ring
   input  logic        scan_en,
 
   input  logic        advance,
+  input  logic        skip,
   input  logic        load,
   input  logic [63:0] load_data,
 
@@ -17,6 +18,7 @@ module spc_basis_phase_ring
   logic        ring_clk;
   logic [31:0] accumulator [DEPTH];
   logic [31:0] step [DEPTH];
+  logic [31:0] stride;
 
   spc_clock_gate u_gate (
     .clk         (clk),
@@ -25,8 +27,10 @@ module spc_basis_phase_ring
     .gated_clk   (ring_clk)
   );
 
+  assign stride = skip ? {step[0][30:0], 1'b0} : step[0];
+
   // a load enters {start phase, frequency} at the tail, an advance moves the
-  // head to the tail one frequency step on
+  // head to the tail one frequency step on, or two when a set is skipped
   always_ff @(posedge ring_clk) begin
     for (int i = 0; i < DEPTH - 1; i++) begin
       accumulator[i] <= accumulator[i + 1];
@@ -37,7 +41,7 @@ module spc_basis_phase_ring
       accumulator[DEPTH - 1] <= load_data[63:32];
       step[DEPTH - 1] <= load_data[31:0];
     end else begin
-      accumulator[DEPTH - 1] <= accumulator[0] + step[0];
+      accumulator[DEPTH - 1] <= accumulator[0] + stride;
       step[DEPTH - 1] <= step[0];
     end
   end

@@ -37,22 +37,60 @@ module spc_chain_buffer
   logic [1:0]  write_slot;
   logic [1:0]  head_slot;
   logic [1:0]  count;
-  logic [15:0] received;
+  logic [15:0] arrival;
+  logic [15:0] retired;
+  logic        pair_last;
+  logic        after_last;
+  logic        marker;
+  logic        taken;
   logic        last_beat;
+  logic        keep;
+  logic        pop;
+  logic        passed;
 
+  // A beat of the last pair that follows another one is a marker: the
+  // generator left out a set whose sample has passed. A marker and the end
+  // of a set each take one set number. The rls engine gets markers too, and
+  // ignores them, since it takes beats only from pair 0 of an armed set to
+  // that set's last pair.
+  assign pair_last = beat_pair == PAIR_BITS'(PAIRS - 1);
   assign accept_valid = beat_valid && !drop;
-  assign last_beat = accept_valid && beat_pair == PAIR_BITS'(PAIRS - 1);
-  assign set_done = last_beat;
-  assign accept_index = received;
+  assign marker = accept_valid && pair_last && after_last;
+  assign taken = accept_valid && !marker;
+  assign last_beat = taken && pair_last;
+  assign set_done = last_beat || marker;
+  assign accept_index = arrival;
+
   // an update set is armed only while its sample has not arrived; the test is
   // a cycle old, which at worst arms a set whose update is then abandoned
   logic        arm_ok;
 
   always_ff @(posedge clk) begin
-    arm_ok <= $signed(received + 16'(last_beat) - samples_arrived) >= 0;
+    arm_ok <= $signed(arrival + 16'(set_done) - samples_arrived) >= 0;
   end
 
   assign accept_arm = set_update && arm_ok;
+
+  // The replica engine retires the numbers in order: the set at the head or,
+  // with none held, a number whose sample has passed, which it discards. The
+  // test is a cycle old and allows for a retirement in that cycle, so the
+  // engine never starts a number without its set. With none held a set
+  // arrives with a number no later than the next to retire, and it is kept
+  // only if it is that number.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      passed <= 1'b0;
+    end else if (set_retire) begin
+      passed <= $signed(samples_arrived - retired) > 16'sd1;
+    end else begin
+      passed <= $signed(samples_arrived - retired) > 16'sd0;
+    end
+  end
+
+  assign set_ready = count != 2'd0 || passed;
+  assign set_slot = head_slot;
+  assign pop = set_retire && count != 2'd0;
+  assign keep = last_beat && (count != 2'd0 || (arrival == retired && !set_retire));
 
   function automatic logic [1:0] next_slot(logic [1:0] value);
     return value == 2'(SLOTS - 1) ? 2'd0 : value + 2'd1;
@@ -63,21 +101,28 @@ module spc_chain_buffer
       write_slot <= '0;
       head_slot <= '0;
       count <= '0;
-      received <= '0;
+      arrival <= '0;
+      retired <= '0;
+      after_last <= 1'b0;
     end else begin
-      if (last_beat) begin
+      if (keep) begin
         write_slot <= next_slot(write_slot);
-        received <= received + 16'd1;
       end
-      if (set_retire) begin
+      if (pop) begin
         head_slot <= next_slot(head_slot);
       end
-      count <= count + 2'(last_beat) - 2'(set_retire);
+      count <= count + 2'(keep) - 2'(pop);
+      if (set_done) begin
+        arrival <= arrival + 16'd1;
+      end
+      if (set_retire) begin
+        retired <= retired + 16'd1;
+      end
+      if (accept_valid) begin
+        after_last <= pair_last;
+      end
     end
   end
-
-  assign set_ready = count != 2'd0;
-  assign set_slot = head_slot;
 
   // storage, one clock gate per slot and pair
   logic [63:0] storage [SLOTS][PAIR_SLOTS];
@@ -88,7 +133,7 @@ module spc_chain_buffer
       logic        gated_clock;
       logic [63:0] word;
 
-      assign write_enable = accept_valid && write_slot == 2'(slot) && beat_pair == PAIR_BITS'(pair);
+      assign write_enable = taken && write_slot == 2'(slot) && beat_pair == PAIR_BITS'(pair);
 
       spc_clock_gate u_gate (
         .clk         (clk),
@@ -128,8 +173,10 @@ module spc_chain_buffer
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(last_beat && count == 2'(SLOTS) && !set_retire))
+      assert (!(keep && count == 2'(SLOTS) && !pop))
         else $error("basis set beyond the three credits");
+      assert (!(last_beat && count == 2'd0 && $signed(arrival - retired) > 0))
+        else $error("basis set numbered past the next to retire");
     end
   end
 
