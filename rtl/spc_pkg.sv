@@ -27,6 +27,12 @@ package spc_pkg;
   localparam int LEAD = 88 + 5 * TONES + (UNITS == 1 ? 2 : 0);
   localparam int WEIGHT_DELAY = TONES > 8 ? 10 : 9;
 
+  // Set numbers that a chain retires ahead of its samples once a sample has
+  // passed without its replica. Where the replica engine and the basis bus
+  // need a whole sample period a set, no set is gained on the samples, so
+  // the generator must skip ahead past its latency to the chain.
+  localparam int CATCH_UP = PAIRS >= 5 ? 6 : 0;
+
   // formats
   localparam int SAMPLE_BITS = 16;
   localparam int BASIS_BITS = 16;

@@ -87,8 +87,10 @@ module spc_chain_buffer
     end
   end
 
-  assign set_ready = count != 2'd0 || passed;
-  assign set_slot = head_slot;
+  // with catch-up the engine is always offered a number, and slot 3 marks
+  // one without its set
+  assign set_ready = count != 2'd0 || passed || CATCH_UP > 0;
+  assign set_slot = (CATCH_UP > 0 && count == 2'd0) ? 2'd3 : head_slot;
   assign pop = set_retire && count != 2'd0;
   assign keep = last_beat && (count != 2'd0 || (arrival == retired && !set_retire));
 

@@ -55,11 +55,15 @@ module spc_chain_replica
   logic        start;
   logic        swap;
 
+  logic        held;
+  logic        catching;
+
   assign lag = $signed(samples_arrived - set_index);
   assign due = $signed(set_index - next_index);
   assign stall = due >= 0 && next_expected && !next_pending;
-  assign discard = !active && !block && set_ready && lag > 0;
-  assign start = !active && !block && set_ready && lag >= -1 && lag <= 0 && !stall;
+  assign held = CATCH_UP == 0 || set_slot != 2'd3;
+  assign discard = !active && !block && set_ready && (lag > 0 || catching);
+  assign start = !active && !block && set_ready && held && !catching && lag >= -1 && lag <= 0 && !stall;
   assign swap = start && due >= 0 && next_pending;
   assign set_retire = discard || start;
 
@@ -267,6 +271,41 @@ module spc_chain_replica
   assign land = stage_valid[2] && stage_last[2];
   assign late = $signed(stage_index[2] - samples_passed);
   assign push = land && late >= 0;
+
+  // Catch-up: once a sample after the lead window has passed without its
+  // replica, the next CATCH_UP numbers are retired without their sets, so
+  // that the generator skips far enough ahead to send sets that arrive in
+  // time. The window ends when the replica of the last early sample would
+  // have landed, so early samples never start it, and a burst that pauses
+  // after them keeps the sets that wait for its next samples.
+  localparam int WINDOW = LEAD + PAIRS + 4;
+
+  if (CATCH_UP > 0) begin : g_catch_up
+    logic [7:0] window;
+    logic [3:0] remaining;
+    logic       missed;
+
+    assign missed = window == 8'(WINDOW) && ((discard && lag > 0) || (land && !push));
+    assign catching = remaining != 4'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        window <= '0;
+        remaining <= '0;
+      end else begin
+        if (window != 8'(WINDOW)) begin
+          window <= window + 8'd1;
+        end
+        if (missed) begin
+          remaining <= 4'(CATCH_UP);
+        end else if (discard && catching && lag <= 0) begin
+          remaining <= remaining - 4'd1;
+        end
+      end
+    end
+  end else begin : g_no_catch_up
+    assign catching = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
