@@ -270,7 +270,7 @@ K6_BUILD := $(BUILD)/k6
 K6_SOURCE := $(K6_BUILD)/src
 K6_MAKE = $(MAKE) --no-print-directory PART=k6 BUILD=$(K6_BUILD) RTL_ROOT=$(K6_SOURCE)/ THREADS=$(THREADS)
 K6_COPIED := rtl tb doc models designs constraints
-K6_INPUTS := $(shell find $(K6_COPIED) -type f)
+K6_INPUTS := $(shell find rtl tb models designs constraints -type f) $(wildcard doc/*.rst)
 
 .PHONY: k6 k6-source k6-synth k6-place
 k6-source: $(K6_SOURCE)/copied.txt
