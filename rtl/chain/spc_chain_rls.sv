@@ -98,7 +98,8 @@ module spc_chain_rls
     was_loaded <= loaded;
   end
 
-  assign arm_now = beat_valid && beat_arm && beat_pair == PAIR_BITS'(0) && !armed;
+  // no update set is taken while the chain holds no context
+  assign arm_now = beat_valid && beat_arm && beat_pair == PAIR_BITS'(0) && !armed && loaded;
   assign commit_match = commit_valid && armed && commit_index == armed_index;
   assign ok_known = seen && seen_ok;
   assign fail_now = (commit_match && !commit_ok) || stop_now;
