@@ -45,7 +45,8 @@
       "+test=ceiling",
       "+test=resets +kind=core +seed=3",
       "+test=resets +kind=cfg +seed=5",
-      "+test=resets +kind=both +seed=7"
+      "+test=resets +kind=both +seed=7",
+      "+test=weight_pairs"
     ],
     "instance": "dut.u_chain0"
   },

@@ -5,10 +5,23 @@ package spc_bench_pkg;
 
   localparam real TWO_PI = 6.28318530717958647692;
 
-  // one expected cancelled sample at a top output pin
+  // outputs that one sample may show where the model follows several
+  // candidates of its chain
+  localparam int MAX_CHOICES = 8;
+
+  // the latest ancestors of a choice's candidate that the output monitor
+  // checks, which covers every ancestor that parted while the output was
+  // on its way
+  localparam int LINEAGE = 4;
+
+  // One expected cancelled sample at a top output pin. Where choices is
+  // above 0 the output must be one of the choices, and each choice names
+  // the candidate that allows it.
   typedef struct {
     int index;
     int in_cycle;
+    longint in_re;
+    longint in_im;
     longint re;
     longint im;
     bit optional;
@@ -19,6 +32,13 @@ package spc_bench_pkg;
     longint new_im;
     bit measure;
     real spur_power;
+    int number;
+    int choices;
+    longint choice_re[MAX_CHOICES];
+    longint choice_im[MAX_CHOICES];
+    int choice_serial[MAX_CHOICES];
+    int choice_ancestor[MAX_CHOICES * LINEAGE];
+    int choice_parting[MAX_CHOICES * LINEAGE];
   } expected_t;
 
   int errors = 0;

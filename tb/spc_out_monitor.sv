@@ -54,6 +54,43 @@ module spc_out_monitor #(
     queue.push_back(item);
   endfunction
 
+  // a choice whose candidate an earlier output ruled out, itself or
+  // through an ancestor before the candidate parted from it
+  function automatic bit choice_ruled_out(expected_t item, int choice);
+    bit out;
+    out = ruled_out[CHAIN].exists(item.choice_serial[choice]);
+    for (int position = choice * LINEAGE; position < (choice + 1) * LINEAGE; position++) begin
+      out |= item.choice_ancestor[position] >= 0
+             && ruled_out_before(CHAIN, item.choice_ancestor[position], item.choice_parting[position]);
+    end
+    return out;
+  endfunction
+
+  // an output against the choices of its sample: the choices that it rules
+  // out are noted, and if it fits none still open, every one is
+  function automatic bit choose(expected_t item, longint got_re, longint got_im);
+    bit open_choice[MAX_CHOICES];
+    bit allowed[MAX_CHOICES];
+    bit any;
+    any = 0;
+    for (int choice = 0; choice < item.choices; choice++) begin
+      open_choice[choice] = !choice_ruled_out(item, choice);
+      allowed[choice] = open_choice[choice] && item.choice_re[choice] == got_re && item.choice_im[choice] == got_im;
+      any |= allowed[choice];
+    end
+    for (int choice = 0; choice < item.choices; choice++) begin
+      bit kept;
+      kept = 0;
+      for (int other = 0; other < item.choices; other++) begin
+        kept |= allowed[other] && item.choice_serial[other] == item.choice_serial[choice];
+      end
+      if (!kept && !ruled_out[CHAIN].exists(item.choice_serial[choice])) begin
+        ruled_out[CHAIN][item.choice_serial[choice]] = item.number;
+      end
+    end
+    return any;
+  endfunction
+
   function automatic void note_update(int tag, int in_cycle, int index);
     update_in_cycle[tag] = in_cycle;
     update_index[tag] = index;
@@ -86,8 +123,11 @@ module spc_out_monitor #(
   function automatic void report(string what, expected_t item, longint got_re, longint got_im);
     mismatches++;
     if (mismatches <= 20) begin
-      fail($sformatf("%s run %s chain %0d sample %0d (in at cycle %0d, out at %0d): expected %0d %0d got %0d %0d",
-                     what, run_name, CHAIN, item.index, item.in_cycle, cycle, item.re, item.im, got_re, got_im));
+      fail($sformatf("%s run %s chain %0d %s (in at cycle %0d, out at %0d): expected %0d %0d got %0d %0d%s",
+                     what, run_name, CHAIN,
+                     item.index >= 0 ? $sformatf("sample %0d", item.index) : "sample with no context loaded",
+                     item.in_cycle, cycle, item.re, item.im, got_re, got_im,
+                     (got_re == item.in_re && got_im == item.in_im) ? ", the input unchanged" : ""));
     end else begin
       errors++;
     end
@@ -153,7 +193,11 @@ module spc_out_monitor #(
       end else begin
         power = power_add(power, got_re, got_im);
         item = queue.pop_front();
-        if (item.re != got_re || item.im != got_im) begin
+        if (item.choices > 0) begin
+          if (!choose(item, got_re, got_im)) begin
+            report($sformatf("mismatch with all %0d choices, first", item.choices), item, got_re, got_im);
+          end
+        end else if (item.re != got_re || item.im != got_im) begin
           report("mismatch", item, got_re, got_im);
         end
 

@@ -24,15 +24,30 @@ module spc_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int CFG_RESET_CYCLES = 16;
   localparam int READY_LIMIT = 600;
-  localparam int STALL_AHEAD = 5;
-  localparam int STALL_DELAYS = 6;
-  localparam int STALL_TRIALS = 2 * STALL_DELAYS;
+  localparam int STALL_NEAREST = 8;
+  localparam int STALL_TRIALS = 40;
   localparam int UPDATE_POLL_LIMIT = 400;
   localparam int WEIGHT_SETTLE = 64;
   localparam int HELD_MARGIN = 2 * LEAD;
+  localparam int RUN_TRIALS = 4;
+  localparam int RUN_IDLE_CYCLES = 400;
+  localparam int UPDATE_SETTLE = 100;
+  localparam int CATCH_UP_LIMIT = 1000;
+  localparam int RACE_BEFORE = 40;
+  localparam int RACE_AFTER = 45;
+  localparam int SWITCH_CMD_TRIALS = 12;
+  localparam int QUEUED_FIRST = 2;
+  localparam int QUEUED_TRIALS = 24;
+  localparam int GUARD_FIRST = 8;
+  localparam int GUARD_TRIALS = 32;
+  localparam bit [31:0] DELTA_LARGE = 32'h0010_0000;
+  localparam bit [31:0] DELTA_SMALL = 32'h0004_0000;
+  localparam bit [31:0] DELTA_NEGATIVE = 32'h00F0_0000;
 
   real period_ns = 0.8138;
   string test = "workload";
+  string only = "";
+  bit case_ran = 0;
   string kind = "core";
   int seed = 1;
   int watchdog_cycles = 400000;
@@ -92,7 +107,16 @@ module spc_tb;
   int stream_period[CHAINS];
   int stream_stop_index[CHAINS];
   bit stream_uneven = 0;
+  int stream_spread = 8;
   bit measure[CHAINS];
+
+  // spurs also while a chain holds no context, counted on from the last burst
+  bit spur_when_idle = 0;
+  int idle_index[CHAINS];
+
+  // outputs expected so far on each chain, which number the outputs
+  int pushed[CHAINS];
+
   int last_update_cycle[CHAINS];
   int last_update_switch[CHAINS];
   int update_interval_max = 0;
@@ -116,6 +140,9 @@ module spc_tb;
   bit [31:0] pair_re[CHAINS];
   int pair_first[CHAINS];
   int moved_pairs = 0;
+
+  // orders taken where the specification leaves two free, once decided
+  int order_counts[ORDER_LATER_DELTA + 1];
 
   // clocks: cfg_clk rises with every second clk rising edge
   initial begin
@@ -313,23 +340,58 @@ module spc_tb;
     endcase
   endfunction
 
+  function automatic void prune(int chain);
+    model.prune(chain, pushed[chain]);
+  endfunction
+
+  // the latest ancestors of a candidate, for the output monitor
+  function automatic void lineage(int chain, int serial, int choice, inout expected_t item);
+    spc_chain_model list[$];
+    model.candidates(chain, list);
+    for (int position = 0; position < LINEAGE; position++) begin
+      item.choice_ancestor[choice * LINEAGE + position] = -1;
+      item.choice_parting[choice * LINEAGE + position] = 0;
+    end
+    foreach (list[candidate]) begin
+      if (list[candidate].serial == serial) begin
+        int count;
+        count = list[candidate].ancestor_serial.size();
+        for (int position = 0; position < LINEAGE && position < count; position++) begin
+          item.choice_ancestor[choice * LINEAGE + position] = list[candidate].ancestor_serial[count - 1 - position];
+          item.choice_parting[choice * LINEAGE + position] = list[candidate].ancestor_parting[count - 1 - position];
+        end
+      end
+    end
+  endfunction
+
   // one sample at the pins, with its expected output
   function automatic void make_sample(int chain, int pin_cycle);
     cplx_t d;
     cplx_t result;
     cplx_t out_old;
     cplx_t out_new;
+    cplx_t values[$];
+    int serials[$];
     int tag;
     int tag_before;
     int switches_before;
+    bit forked;
+    bit differ;
     expected_t item;
     spc_chain_model chain_model;
 
+    prune(chain);
     chain_model = model.chains[chain];
     if (!model.settle(pin_cycle)) begin
       fail($sformatf("bench: chain %0d sample at cycle %0d comes while a pending switch is open", chain, pin_cycle));
     end
-    d = source.next(model.basis, chain, chain_model.active, chain_model.context_id, chain_model.index);
+    if (chain_model.active) begin
+      d = source.next(model.basis, chain, 1, chain_model.context_id, chain_model.index);
+      idle_index[chain] = chain_model.index + 1;
+    end else begin
+      d = source.next(model.basis, chain, spur_when_idle, chain_model.context_id, idle_index[chain]);
+      idle_index[chain]++;
+    end
     driver_send(chain, d.re, d.im);
 
     // refused while the core is in reset
@@ -339,22 +401,46 @@ module spc_tb;
 
     item.index = chain_model.active ? chain_model.index : -1;
     tag_before = chain_model.update_tag;
-    switches_before = model.switches;
-    result = model.sample(chain, pin_cycle, d, out_old, out_new, tag);
+    switches_before = model.bursts;
+    result = model.sample(chain, pin_cycle, d, pushed[chain], values, serials, out_old, out_new, tag);
+    forked = values.size() > 1;
+    differ = 0;
+    foreach (values[position]) begin
+      differ |= values[position].re != result.re || values[position].im != result.im;
+    end
+    if (values.size() > MAX_CHOICES) begin
+      spc_chain_model alone[$];
+      fail($sformatf("bench: chain %0d sample at cycle %0d has %0d choices, more than %0d", chain, pin_cycle,
+                     values.size(), MAX_CHOICES));
+      differ = 0;
+      alone.push_back(model.chains[chain]);
+      model.keep(chain, alone);
+    end
     item.in_cycle = pin_cycle;
+    item.in_re = d.re;
+    item.in_im = d.im;
     item.re = result.re;
     item.im = result.im;
     item.optional = pin_cycle < core_reset_end + 16 || core_in_reset;
-    item.tag = tag >= 0 ? switches_before * 100000 + tag : -1;
+    item.tag = (tag >= 0 && !forked) ? switches_before * 100000 + tag : -1;
     item.old_re = out_old.re;
     item.old_im = out_old.im;
     item.new_re = out_new.re;
     item.new_im = out_new.im;
     item.measure = measure[chain];
     item.spur_power = source.last_power;
+    item.number = pushed[chain];
+    item.choices = differ ? values.size() : 0;
+    for (int choice = 0; choice < item.choices; choice++) begin
+      item.choice_re[choice] = values[choice].re;
+      item.choice_im[choice] = values[choice].im;
+      item.choice_serial[choice] = serials[choice];
+      lineage(chain, serials[choice], choice, item);
+    end
     monitor_push(chain, item);
+    pushed[chain]++;
 
-    if (chain_model.update_tag != tag_before && chain_model.update_tag >= 0) begin
+    if (!forked && chain_model.update_tag != tag_before && chain_model.update_tag >= 0) begin
       monitor_note_update(chain, switches_before * 100000 + chain_model.update_tag, pin_cycle, item.index);
       if (last_update_switch[chain] == switches_before) begin
         if (pin_cycle - last_update_cycle[chain] > update_interval_max) begin
@@ -434,7 +520,7 @@ module spc_tb;
         make_sample(chain, pin_cycle);
         stream_next[chain] = pin_cycle + stream_period[chain];
         if (stream_uneven) begin
-          stream_next[chain] += $urandom % 8;
+          stream_next[chain] += $urandom % stream_spread;
         end
       end else begin
         driver_idle(chain);
@@ -580,13 +666,6 @@ module spc_tb;
     return address >= CHAIN_BASE && address < WAVE_BASE + 'h400;
   endfunction
 
-  function automatic bit response_ok(int got, int expected);
-    if (expected == RESP_EITHER) begin
-      return got == RESP_OKAY || got == RESP_SLVERR;
-    end
-    return got == expected;
-  endfunction
-
   task automatic reg_write(int address, bit [31:0] data, bit [3:0] strobes = 4'hF);
     int response;
     int expected;
@@ -606,10 +685,8 @@ module spc_tb;
 
   task automatic reg_read(int address, output bit [31:0] data);
     int response;
-    int expected;
-    bit [31:0] expected_data;
-    bit [31:0] mask;
     bit ok;
+    string message;
     u_axi.read(address, data, response, ok);
     if (!ok) begin
       return;
@@ -620,22 +697,12 @@ module spc_tb;
     if (address >= POWER && address < POWER + 4 * CHAINS) begin
       take_power((address - POWER) / 4);
     end
-    model.read(address, expected_data, expected);
-    mask = 32'hFFFF_FFFF;
-    if (address >= CHAIN_BASE && address < TABLE_BASE && (address & 'h3FF) == CHAIN_STATUS) begin
-      mask = {28'h0, model.chains[(address - CHAIN_BASE) / 'h400].status_known};
+    if (address >= CHAIN_BASE && address < TABLE_BASE) begin
+      prune((address - CHAIN_BASE) / 'h400);
     end
-    if (address >= POWER && address < POWER + 4 * CHAINS && !model.power_known[(address - POWER) / 4]) begin
-      mask = 0;
-      model.power_known[(address - POWER) / 4] = 1;
-    end
-    if (address == STATUS && !model.strobe_replaced_known) begin
-      mask = 0;
-    end
-    if (!response_ok(response, expected)) begin
-      fail($sformatf("read %h: response %0d, expected %0d", address, response, expected));
-    end else if (expected == RESP_OKAY && ((data ^ expected_data) & mask) != 0) begin
-      fail($sformatf("read %h: data %h, expected %h (mask %h)", address, data, expected_data, mask));
+    message = model.read_check(address, data, response);
+    if (message != "") begin
+      fail(message);
     end
   endtask
 
@@ -686,12 +753,13 @@ module spc_tb;
     core_unsure = 0;
   endtask
 
+  // run at the chains is either value from the start of the write to its
+  // response, which comes once the new value has reached every partition
   task automatic set_run(bit value);
-    model.run_known = 0;
+    model.run_opening(value);
     reg_write(CTRL, value);
+    model.run_settled(model.run_register);
     step(24);
-    model.run = value;
-    model.run_known = 1;
   endtask
 
   // software's quarter-wave table, written to every table at once
@@ -906,7 +974,7 @@ module spc_tb;
   endfunction
 
   // register map and axi4-lite responses
-  task automatic test_registers();
+  task automatic register_map();
     bit [31:0] data;
     int write_response;
     int read_response;
@@ -1142,61 +1210,33 @@ module spc_tb;
     reg_read(TABLE_BASE + 8 * 5 + 4, data);
 
     table_stalls();
+
   endtask
 
-  // A table write takes one cycle from every basis transmitter, which can
-  // fall between two beats of a set. Chain 1 is stopped short of an update
-  // sample, the sample that releases the update set is sent with run low
-  // while the write goes in at a swept delay, and the update then completes
-  // with run high, so one of the trials splits the set before its last beat.
+  // A quarter-wave read during a burst takes a cycle of the basis generator
+  // below K = 10, which can fall between two beats of a set, and at K = 10 it
+  // is refused. The reads start at swept times before an update sample of
+  // chain 0, so that one of them splits that chain's update set before its
+  // last beat.
   task automatic table_stalls();
+    bit [31:0] data;
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(0, 40);
     for (int trial = 0; trial < STALL_TRIALS; trial++) begin
       int update;
-      int release_index;
-      update = model.chains[1].next_update;
-      if (update - model.chains[1].index < STALL_AHEAD + 3) begin
-        update = update + ((model.chains[1].next_gap == 15) ? 15 : 16);
-      end
-      release_index = update - STALL_AHEAD - trial / STALL_DELAYS;
-
-      // chain 1 up to the sample before the release, with run high
-      set_run(1);
-      start_stream(1, cycle + 3);
-      stream_stop_index[1] = release_index - 1;
-      while (!streams_idle()) begin
-        step();
-      end
-      step(60);
-      set_run(0);
-
-      // the releasing sample and a table write, at the trial's delay
-      fork
-        reg_write(WAVE_BASE + 4 * 7, quarter_wave_entry(7));
-        begin
-          step(trial % STALL_DELAYS);
-          start_stream(1, cycle + 1);
-          stream_stop_index[1] = release_index;
-        end
-      join
-      while (!streams_idle()) begin
-        step();
-      end
-      step(40);
-
-      // the update sample and the samples that show its weights
-      set_run(1);
-      start_stream(1, cycle + 3);
-      stream_stop_index[1] = update + 10;
-      while (!streams_idle()) begin
-        step();
-      end
-      step(60);
+      update = update_ahead(0, STALL_NEAREST + trial + 10, 0);
+      wait_cycle(index_cycle(0, update) - STALL_NEAREST - trial - 2);
+      reg_read(WAVE_BASE + 4 * trial, data);
     end
+    pause_quiet();
+    drain();
     set_run(0);
   endtask
 
   // strobes at every cycle offset of an update, burst ends, back-to-back strobes
-  task automatic test_switch();
+  task automatic switch_offsets();
     int context_id;
     int target;
     int target_cycle;
@@ -1294,10 +1334,11 @@ module spc_tb;
       check_chain_state(chain);
       check_power(chain);
     end
+
   endtask
 
   // bursts at the minimum lead and one cycle under it
-  task automatic test_lead();
+  task automatic lead_bursts();
     bit [31:0] data;
     boot(4'b0011);
 
@@ -1362,6 +1403,7 @@ module spc_tb;
         fail($sformatf("chain %0d: power meter %h after full-scale samples, expected saturated", chain, data));
       end
     end
+
   endtask
 
   // tones 15.36 MHz apart, which the 15/16 update schedule tells apart
@@ -1410,7 +1452,7 @@ module spc_tb;
   endtask
 
   // numerical guards: negative p_init, identical tones, p at its ceiling
-  task automatic test_guards();
+  task automatic guard_plans();
     bit [31:0] data;
     bit [31:0] frequency;
     boot(4'b0001);
@@ -1459,6 +1501,7 @@ module spc_tb;
     if (data[STATUS_GUARD] !== 1'b0) begin
       fail("den_guard set again after p was made positive");
     end
+
   endtask
 
   // bank of the upper-triangle entry (first, second), first < second
@@ -1974,6 +2017,475 @@ module spc_tb;
     drain();
   endtask
 
+  // the next update sample of a chain from which a burst runs on for at
+  // least room cycles, with the interval after it of the given length
+  // (0 for either)
+  function automatic int update_ahead(int chain, int room, int interval);
+    int update;
+    int gap;
+    update = model.chains[chain].next_update;
+    gap = model.chains[chain].next_gap;
+    while (5 * (update - model.chains[chain].index) < room || (interval != 0 && gap != interval)) begin
+      update += gap;
+      gap = 31 - gap;
+    end
+    return update;
+  endfunction
+
+  // pin cycle of a sample index of a running stream
+  function automatic int index_cycle(int chain, int index);
+    return stream_next[chain] + 5 * (index - model.chains[chain].index);
+  endfunction
+
+  function automatic bit lagging(int chain);
+    spc_chain_model list[$];
+    prune(chain);
+    model.candidates(chain, list);
+    foreach (list[position]) begin
+      if (list[position].active && list[position].lagging) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // count the order that each chain took once its outputs have decided it
+  function automatic void tally_orders();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      prune(chain);
+      if (model.others[chain].size() == 0 && model.chains[chain].raced) begin
+        order_counts[model.chains[chain].order]++;
+        model.chains[chain].raced = 0;
+      end
+    end
+  endfunction
+
+  function automatic void expect_decided(string name);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      prune(chain);
+      if (model.others[chain].size() > 0) begin
+        fail($sformatf("bench: %s chain %0d ends with %0d outcomes that its outputs do not tell apart",
+                       name, chain, model.others[chain].size() + 1));
+      end
+    end
+  endfunction
+
+  // a CMD whose order with an update the model leaves open, as the
+  // specification does
+  task automatic cmd_free(int address, bit [31:0] data);
+    bit [CHAINS-1:0] named;
+    bit [CHAINS-1:0] one;
+    int response;
+    bit ok;
+    one = 1;
+    named = address == CMD ? data[CHAINS-1:0] : one << ((address - CHAIN_BASE) / 'h400);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (named[chain]) begin
+        prune(chain);
+        model.cmd_start(chain, pushed[chain]);
+      end
+    end
+    u_axi.write(address, data, 4'hF, response, ok);
+    if (!ok || response != RESP_OKAY) begin
+      fail($sformatf("write %h data %h: response %0d, expected %0d", address, data, response, RESP_OKAY));
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (named[chain]) begin
+        model.cmd_end(chain, pushed[chain]);
+      end
+    end
+  endtask
+
+  // a P_INIT write that may meet the last initialization of its chain
+  task automatic p_init_free(int chain, bit [31:0] delta);
+    reg_write(CHAIN_BASE + 'h400 * chain + P_INIT, delta);
+    prune(chain);
+    if (!model.delta_free(chain, pushed[chain])) begin
+      fail($sformatf("bench: chain %0d P_INIT write comes after an update read the initialized P", chain));
+    end
+  endtask
+
+  // Run cleared in mid-burst at several phases of an update. From the
+  // response on, every sample passes unchanged and UPDATES stands still, also
+  // once run is set again, until a strobe loads a context.
+  task automatic test_run_clear();
+    int offsets[RUN_TRIALS] = '{-20, 0, 25, 50};
+    bit [31:0] data;
+    bit [31:0] stopped[CHAINS];
+
+    boot(4'b0011);
+    spur_when_idle = 1;
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 300);
+    for (int trial = 0; trial < RUN_TRIALS; trial++) begin
+      int update;
+      update = update_ahead(0, 60, 0);
+      wait_cycle(index_cycle(0, update) + offsets[trial] - 2);
+      set_run(0);
+
+      // UPDATES counts an update once it completes
+      step(UPDATE_SETTLE);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        reg_read(CHAIN_BASE + 'h400 * chain + UPDATES, stopped[chain]);
+      end
+      step(RUN_IDLE_CYCLES);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        reg_read(CHAIN_BASE + 'h400 * chain + UPDATES, data);
+        if (data != stopped[chain]) begin
+          fail($sformatf("run_clear: chain %0d UPDATES went from %0d to %0d while run was 0", chain, stopped[chain], data));
+        end
+      end
+
+      // run set again, but no strobe yet
+      set_run(1);
+      step(RUN_IDLE_CYCLES);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        reg_read(CHAIN_BASE + 'h400 * chain + UPDATES, data);
+        if (data != stopped[chain]) begin
+          fail($sformatf("run_clear: chain %0d UPDATES went from %0d to %0d with run set again and no strobe",
+                         chain, stopped[chain], data));
+        end
+        reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
+      end
+
+      strobe(trial % 2);
+      wait_index(3, 60);
+      pause_quiet();
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        reg_read(CHAIN_BASE + 'h400 * chain + UPDATES, data);
+        if (data == stopped[chain]) begin
+          fail($sformatf("run_clear: chain %0d UPDATES stayed at %0d after the strobe", chain, data));
+        end
+      end
+      resume_streams(cycle + 3);
+      wait_index(3, model.chains[3].index + 200);
+    end
+    pause_quiet();
+    drain();
+    spur_when_idle = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+  endtask
+
+  // After both resets, samples every 5 to 9 cycles and run set with no
+  // strobe: no switch has happened, so no sample is early, and every sample
+  // passes unchanged.
+  task automatic test_no_switch();
+    bit [31:0] data;
+    int response;
+    bit ok;
+
+    boot(4'b0001);
+    stream_uneven = 1;
+    stream_spread = 5;
+    resume_streams(cycle + 3);
+    step(200);
+    set_run(1);
+    for (int round = 0; round < 2; round++) begin
+      step(400);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        u_axi.read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data, response, ok);
+        if (!ok || response != RESP_OKAY || data != 0) begin
+          fail($sformatf("no_switch: chain %0d CHAIN_STATUS read %0d %h with run set and no switch since reset, expected 0",
+                         chain, response, data));
+        end
+        reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'h1);
+      end
+    end
+    stop_streams();
+    step(40);
+    stream_uneven = 0;
+    stream_spread = 8;
+
+    // the first strobe loads a context, cancelled from the lead on
+    strobe(0);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 60);
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+  endtask
+
+  // A burst at full rate from the strobe's own edge, or a few cycles after
+  // it, on a context with adapted weights. Its early samples use up sets that
+  // the generator has not yet sent, and its later samples must be cancelled
+  // again once the sets catch up, apart from single samples just after that.
+  task automatic test_early_burst();
+    bit [31:0] data;
+    boot(4'b0010);
+    set_run(1);
+    strobe(1);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 200);
+    pause_quiet();
+    drain();
+
+    model.catch_up_free = 1;
+    edge_sample[0] = 1;
+    strobe(1);
+    start_stream(0, last_strobe_cycle + 5);
+    for (int chain = 1; chain < CHAINS; chain++) begin
+      start_stream(chain, last_strobe_cycle + chain);
+    end
+    while (model.chains[3].index < CATCH_UP_LIMIT
+           && (lagging(0) || lagging(1) || lagging(2) || lagging(3) || model.chains[3].index < LEAD / 5)) begin
+      step(5);
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (lagging(chain)) begin
+        fail($sformatf("early_burst: chain %0d cancels no sample within %0d samples of a burst that began %0d cycles after the strobe",
+                       chain, CATCH_UP_LIMIT, chain == 0 ? 0 : chain));
+      end else begin
+        $display("early_burst: chain %0d cancels again from sample %0d", chain, model.chains[chain].caught_index);
+      end
+    end
+    wait_index(3, model.chains[3].index + 100);
+    pause_quiet();
+    drain();
+    model.catch_up_free = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+      reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
+      if (data[STATUS_EARLY] !== 1'b1) begin
+        fail($sformatf("early_burst: chain %0d early_sample not set", chain));
+      end
+    end
+  endtask
+
+  // A CMD that starts at every cycle from RACE_BEFORE cycles before an
+  // update sample u of chain 0 to RACE_AFTER cycles after it, in turn a top
+  // CMD to every chain, which the other chains see 1 to 3 cycles nearer
+  // their own sample u, and one chain's own CMD. The interval after u is 15
+  // samples, so the initialization after u also meets the next update. Every
+  // outcome must be one that the specification allows, with new weights
+  // from u + A and every sample cancelled, and the sweep must see both
+  // orders of the initialization and the update.
+  task automatic test_cmd_race();
+    boot(4'b0001);
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 60);
+    order_counts[ORDER_INIT_FIRST] = 0;
+    order_counts[ORDER_UPDATE_FIRST] = 0;
+    for (int trial = 0; trial < RACE_BEFORE + RACE_AFTER + 1; trial++) begin
+      int ahead;
+      int target;
+      int update;
+      ahead = RACE_BEFORE - trial;
+      target = (trial / 2) % CHAINS;
+      update = update_ahead(0, ahead + 30, 15);
+
+      // spurs drawn again, so that the update's error is large
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        source.randomize_amplitudes(chain, 0, 900.0);
+      end
+      wait_cycle(index_cycle(0, update) - ahead - 2);
+      if (trial % 2 == 0) begin
+        cmd_free(CMD, 32'hF);
+      end else begin
+        cmd_free(CHAIN_BASE + 'h400 * target + CHAIN_CMD, 32'h1);
+      end
+      wait_index(0, update + 15 + APPLY_POINT + 2);
+      tally_orders();
+    end
+    pause_quiet();
+    drain();
+    expect_decided("cmd_race");
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+    $display("cmd_race: initialization first %0d, update first %0d, where both could be",
+             order_counts[ORDER_INIT_FIRST], order_counts[ORDER_UPDATE_FIRST]);
+    if (order_counts[ORDER_INIT_FIRST] == 0 || order_counts[ORDER_UPDATE_FIRST] == 0) begin
+      fail("cmd_race: the sweep did not see both orders of a CMD and an update");
+    end
+  endtask
+
+  // A context 2 burst ends on an update sample 1 to 6 cycles before a strobe
+  // to context 1 reaches chain 3, and a CMD starts 4 to 37 cycles after the
+  // strobe. It initializes context 1 of its chain after the switch, and
+  // context 2 keeps the P that its last update left. The bursts after it
+  // show both in their first updates.
+  task automatic test_cmd_switch();
+    boot(4'b0110);
+    set_run(1);
+    strobe(1);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 100);
+    pause_quiet();
+    strobe(2);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 50);
+    for (int trial = 0; trial < SWITCH_CMD_TRIALS; trial++) begin
+      int target;
+      int update;
+      target = trial % CHAINS;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        source.randomize_amplitudes(chain, 1, 900.0);
+        source.randomize_amplitudes(chain, 2, 900.0);
+      end
+      update = update_ahead(3, 15, 0);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        stream_stop_index[chain] = update;
+      end
+      wait_cycle(index_cycle(3, update) + 1 + trial % 6 - 2);
+      strobe(1);
+      wait_cycle(last_strobe_cycle + 4 + 3 * trial - 2);
+      if (trial % 2 == 0) begin
+        reg_write(CMD, 32'h1 << target);
+      end else begin
+        reg_write(CHAIN_BASE + 'h400 * target + CHAIN_CMD, 32'h1);
+      end
+      resume_streams(last_strobe_cycle + BURST_LEAD);
+      wait_index(3, 45);
+      pause_quiet();
+      strobe(2);
+      resume_streams(last_strobe_cycle + BURST_LEAD);
+      wait_index(3, 45);
+    end
+    pause_quiet();
+    drain();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+  endtask
+
+  // P_INIT written while an initialization may run, in two ways. P then
+  // holds delta I for one delta, the old or the new, which the next update
+  // of that context shows.
+  task automatic test_delta_change();
+    bit [31:0] data;
+    boot(4'b0011);
+    set_run(1);
+    strobe(0);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 60);
+    pause_quiet();
+    strobe(1);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 40);
+    order_counts[ORDER_EARLIER_DELTA] = 0;
+    order_counts[ORDER_LATER_DELTA] = 0;
+
+    // A burst ends one sample before an update sample, and a CMD queues
+    // behind that update. A strobe abandons the update and completes the
+    // initialization on the old context, while P_INIT is written at a swept
+    // time after the strobe. The following burst of the old context shows P.
+    for (int trial = 0; trial < QUEUED_TRIALS; trial++) begin
+      int target;
+      int old_context;
+      target = trial % CHAINS;
+      old_context = model.current_context;
+      stop_at(-1);
+      step(10);
+      reg_write(CHAIN_BASE + 'h400 * target + CHAIN_CMD, 32'h1);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        source.randomize_amplitudes(chain, old_context, 900.0);
+      end
+      strobe(1 - old_context);
+      wait_cycle(last_strobe_cycle + QUEUED_FIRST + trial - 2);
+      p_init_free(target, model.chains[target].p_init == DELTA_LARGE ? DELTA_SMALL : DELTA_LARGE);
+      resume_streams(last_strobe_cycle + BURST_LEAD);
+      wait_index(3, 40);
+      tally_orders();
+    end
+    stop_at(-7);
+    strobe(1 - model.current_context);
+    resume_streams(last_strobe_cycle + BURST_LEAD);
+    wait_index(3, 40);
+    tally_orders();
+    expect_decided("delta_change");
+
+    // A negative P_INIT makes the next update's guard initialize P, and a
+    // positive P_INIT is written at a swept time after that update sample.
+    // The following update is refused by the guard again or runs from the
+    // positive delta.
+    for (int trial = 0; trial < GUARD_TRIALS; trial++) begin
+      int target;
+      int update;
+      target = trial % CHAINS;
+      pause_quiet();
+      reg_write(CHAIN_BASE + 'h400 * target + P_INIT, DELTA_NEGATIVE);
+      reg_write(CHAIN_BASE + 'h400 * target + CHAIN_CMD, 32'h1);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        source.randomize_amplitudes(chain, model.current_context, 900.0);
+      end
+      resume_streams(cycle + 3);
+      update = model.chains[target].next_update;
+      wait_cycle(index_cycle(target, update) + GUARD_FIRST + trial - 2);
+      p_init_free(target, DELTA_LARGE);
+      wait_index(target, update + 16 + APPLY_POINT + 2);
+      tally_orders();
+    end
+    pause_quiet();
+    drain();
+    expect_decided("delta_change");
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+      reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
+      if (data[STATUS_GUARD] !== 1'b1) begin
+        fail($sformatf("delta_change: chain %0d den_guard not set by a negative delta", chain));
+      end
+    end
+    $display("delta_change: earlier delta %0d, later delta %0d, where both could be",
+             order_counts[ORDER_EARLIER_DELTA], order_counts[ORDER_LATER_DELTA]);
+  endtask
+
+  // +case=NAME runs one case of a run alone, where the run's first part is
+  // the case of the run's own name
+  function automatic bit run_case(string name);
+    case_ran |= only == name;
+    return only == "" || only == name;
+  endfunction
+
+  task automatic test_registers();
+    if (run_case("registers")) begin
+      register_map();
+    end
+    if (run_case("cmd_race")) begin
+      test_cmd_race();
+    end
+  endtask
+
+  task automatic test_switch();
+    if (run_case("switch")) begin
+      switch_offsets();
+    end
+    if (run_case("run_clear")) begin
+      test_run_clear();
+    end
+    if (run_case("cmd_switch")) begin
+      test_cmd_switch();
+    end
+  endtask
+
+  task automatic test_lead();
+    if (run_case("lead")) begin
+      lead_bursts();
+    end
+    if (run_case("no_switch")) begin
+      test_no_switch();
+    end
+    if (run_case("early_burst")) begin
+      test_early_burst();
+    end
+  endtask
+
+  task automatic test_guards();
+    if (run_case("guards")) begin
+      guard_plans();
+    end
+    if (run_case("delta_change")) begin
+      test_delta_change();
+    end
+  endtask
+
   // resets in mid-traffic, at their minimum length, in every cycle of an access
   task automatic test_resets();
     bit core;
@@ -2077,6 +2589,7 @@ module spc_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("case=%s", only));
     void'($value$plusargs("kind=%s", kind));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2110,6 +2623,9 @@ module spc_tb;
       "weight_pairs": test_weight_pairs();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    if (only != "" && !case_ran) begin
+      fail($sformatf("run %s has no case %s", test, only));
+    end
     drain();
     finish_run();
   end
