@@ -281,8 +281,8 @@ $(CHECKS)/bank_paths.txt: $(BUILD)/spc_chain/global_route.odb scripts/bank_paths
 	cat $@
 
 # The synthesized netlists at K = 8 against the content hashes recorded
-# from release 1.1's synthesis, so that a change of the RTL for other
-# values of K leaves the laid-out part as it is. make netlist-stamps
+# from the synthesis that the layouts were built from, so that a change of
+# the RTL for other values of K leaves the laid-out part as it is. make netlist-stamps
 # records the hashes of the netlists that the build holds, with
 # NETLIST_NOTE as a comment.
 NETLIST_STAMPS := tests/cases/netlists_k8.sha256
