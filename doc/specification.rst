@@ -32,18 +32,18 @@ mean update interval       15.5 samples, 77.5 cycles
 ========================== ===================================
 
 The RTL follows the rules of Tone count at every even K from 4 to 10, and the part
-that is synthesized, laid out and signed off has K = 8. The testbench's eleven runs
+that is synthesized, laid out and signed off has K = 8. The testbench's twelve runs
 and ``midburst`` were run on the RTL at each K in the simulator (``make
-bench-tones``), with these results and the workload run's figures.
+bench-tones``, run r15), with these results and the workload run's figures.
 
 ===== ========== ========== ========== ============ ============== ============
 K     runs pass  cycles a   cycles an  sample       update latency time of the
-                 sample     update     latency                     twelve runs
+                 sample     update     latency                     13 runs
 ===== ========== ========== ========== ============ ============== ============
-4     12 of 12   5.00       80         10           55             9.2 s
-6     12 of 12   5.00       80         10           55             12.3 s
-8     12 of 12   5.00       80         10           55             12.2 s
-10    12 of 12   5.00       80         10           60             15.1 s
+4     13 of 13   5.00       80         10           55             17.9 s
+6     13 of 13   5.00       80         10           55             19.4 s
+8     13 of 13   5.00       80         10           55             20.3 s
+10    13 of 13   5.00       80         10           60             22.5 s
 ===== ========== ========== ========== ============ ============== ============
 
 At K = 8 the ``spaced`` run had failed at the simulator's seed 1 on a random tone
@@ -69,7 +69,11 @@ that chain the sets of the new burst.
 ``u_basis`` runs up to three sample sets ahead of each chain. Two phase-to-amplitude
 units per chain (one at K = 4) turn the accumulator phases into complex basis values,
 and the basis bus carries two tones a beat, so a set takes K/2 beats. The chain returns a credit
-on ``basis_advance`` for every set that it retires.
+on ``basis_advance`` for every set number that it retires. A number whose sample has
+passed before its set came is retired without the set, and the generator then skips
+that number's set, stepping its phases twice, and sends one marker beat after the
+set before it, so that the chain keeps its count of numbers. A set of a retired
+number is dropped.
 
 The chain computes the replica of each sample from its buffered set and the current
 weights in the cycles just before the sample arrives, and holds one replica ahead.
@@ -240,6 +244,12 @@ An update takes place at update sample u only while ``adapt_en``, ``cancel_en`` 
 ``run`` are 1 and sample u was cancelled with a replica. An update sample that left
 unchanged is skipped, and the schedule goes on by sample index.
 
+A chain holds a context only from a switch taken while ``run`` is 1. When ``run``
+falls it drops the context, so it cancels no sample and starts no update until the
+next switch, and an update whose sample has not come is dropped without
+``update_abandoned``. ``early_sample`` is set only by a sample within LEAD of such a
+switch.
+
 Arithmetic
 ~~~~~~~~~~
 
@@ -283,7 +293,15 @@ P initialization
 After ``rst_n`` each chain sets P of all four contexts to delta times I and every
 weight to 0, which takes fewer than 200 cycles, and then raises ``p_ready``. A CMD
 write or the denominator guard sets P of one context to delta times I and keeps its
-weights. delta is the value of ``P_INIT`` when the initialization starts.
+weights. delta is the value of ``P_INIT`` when the initialization starts, and the
+chain holds that value until the initialization ends.
+
+An initialization never runs beside an update that reads P. An update whose P times x
+starts while an initialization of its context is queued or running reads delta times
+I in place of every P word, and so does that initialization: its P update writes the
+whole of P. A CMD that comes after an update's P times x has started waits for that
+update, which completes with the old P. An update therefore never waits for an
+initialization, and its new weights apply from u + A in every case.
 
 MAC lanes and P banks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -367,7 +385,8 @@ At ``ctx_switch`` each chain does the following, in order.
    sample. A switch before the sample abandons the update, whatever ``adapt_en``.
    Its P and weights are untouched and ``update_abandoned`` is set. An update whose
    sample has arrived finishes and writes its weights and P to the old context.
-2. A P initialization queued by CMD completes.
+2. A P initialization queued by CMD before ``ctx_switch`` completes. A CMD that comes
+   from ``ctx_switch`` on is held and initializes the new context after step 3.
 3. The old context's weights are saved into its bank words and the new context's
    weights restored.
 4. Every set, the held replica and every basis beat is dropped until the chain pulses
@@ -621,11 +640,21 @@ context table access                            uses the context table's own por
                                                 does not read
 chain register access                           handled by the chain's controller, apart from the
                                                 basis buffer and the replica engine
-credit return                                   one ``basis_advance`` a set, as many as are sent
+credit return                                   one ``basis_advance`` a set number, as many as are
+                                                sent or retired
 =============================================== =====================================================
 
 While ``run`` is 0 samples pass unchanged, and the next burst starts from a strobe
 that restarts the generator, so a cycle lost then delays no cancelled sample.
+
+For the same reason the sets of an early burst at K = 10 gain nothing on its
+samples, and retiring only the numbers already passed leaves the sets about four
+numbers behind. There (``CATCH_UP`` in ``spc_pkg``, 6 at K = 10 and 0 below) the
+replica engine, once a sample has passed without its replica after the LEAD window of
+the switch, retires the next six numbers ahead of the samples, so that the generator
+skips past its own latency, and it starts a set only when one is held. A full-rate
+burst from the strobe's edge is then cancelled from about sample 55, against 40, 25
+and 53 at K = 4, 6 and 8, where spare beats let the sets catch up without it.
 
 Sizing in the RTL
 ~~~~~~~~~~~~~~~~~
@@ -642,9 +671,9 @@ the second macro at K = 10, one unit per chain at K = 4 and the quarter-wave rea
 refused while ``run`` is 1 at K = 10. The register file passes 0x2400 to 0x24FF to
 ``u_basis`` at K = 10 only.
 
-At K = 8 every level synthesizes to exactly the netlist of release 1.1 (``make
-check-netlists``), so the layouts of that release stand. The testbench's eleven runs
-and ``midburst`` pass at K = 4, 6, 8 and 10, and the workload run's four figures meet
+At K = 8 every level synthesizes to exactly the netlist that the layouts were built
+from (``make check-netlists``). The testbench's runs and ``midburst`` pass at K = 4,
+6, 8 and 10, and the workload run's four figures meet
 their goals at each K (``make bench-tones``, Verification). Only the part at K = 8
 is synthesized, laid out and signed off. Timing at other K is not checked.
 
@@ -1118,22 +1147,30 @@ run                                 checks
 =================================== ==========================================================
 ``workload``                        all chains at full rate with updates, the four figures
 ``workload`` at ``+seed=3``         the same with other tone plans
-``registers``                       register map, responses, table rules, table-write stalls
-``switch``                          strobes at every cycle offset of an update, burst ends
-``lead``                            bursts at the minimum lead and one cycle under it
+``registers``                       register map, responses, table rules, table-write stalls,
+                                    CMD writes swept across the start of an update
+``switch``                          strobes at every cycle offset of an update, burst ends,
+                                    ``run`` cleared and set again during a burst, a CMD
+                                    during a switch
+``lead``                            bursts at the minimum lead and one cycle under it,
+                                    samples after ``run`` is set with no switch, a
+                                    full-rate burst from the strobe's edge
 ``spaced``                          tone pairs 15.36 MHz apart
-``guards``                          negative delta, equal tones, P at its ceiling
+``guards``                          negative delta, equal tones, P at its ceiling,
+                                    ``P_INIT`` written during an initialization
 ``ceiling``                         equal tones half a turn apart, off-diagonal P above ceiling
 ``resets``                          each reset alone and both, in mid-traffic and in transfers
 ``midburst``                        register, quarter-wave and context table accesses while
                                     every chain streams at full rate, and every sample still
                                     cancelled
+``weight_pairs``                    WEIGHT_k.re and .im read across updates, one update's
+                                    halves in each pair
 =================================== ==========================================================
 
 Every run also checks that each update's new weights are first used at sample u + A and
 prints the number of updates seen changing exactly there. ``make bench-tones`` runs the
-eleven runs above and ``midburst`` at K = 4, 6, 8 and 10. Sign-off runs the eleven at
-K = 8.
+twelve runs above and ``midburst`` at K = 4, 6, 8 and 10. Sign-off runs the twelve at
+K = 8, and at K = 6 for the derivative.
 
 Tone plans
 ~~~~~~~~~~
