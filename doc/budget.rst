@@ -167,11 +167,11 @@ After the rebudget
 ------------------
 
 The table below is written by ``make budget-after`` (scripts/budget_table.tcl)
-from the flat timing of run r08, the closing run, whose partitions were closed
-on the second budget. It has the same form as the one before and is not edited
-by hand. In that run the worst slack across the partition ports is +138.9 ps
-at setup (SS) and +39.6 ps at hold (FF) in functional mode, against +174.9 ps
-and +34.1 ps in r07, and no path of either mode fails at SS or FF.
+from the flat timing of run r15, whose partitions were closed on the second
+budget. It has the same form as the one before and is not edited by hand. In
+that run the worst slack across the partition ports is +145.8 ps at setup (SS)
+and +41.1 ps at hold (FF) in functional mode, and no path of either mode fails
+at SS or FF.
 
 .. include:: budget_after.rst
 
@@ -210,8 +210,8 @@ partition ports hold   +77.6        +25.2        +59.7        +36.2
 
 Shift mode met at both corners on both budgets. The tables below give each
 port's slack per placement on the first budget (``make k6-budget-before``,
-run r13) and on the second (``make k6-budget-after``, run r13's second
-build).
+run r13) and on the second (``make k6-budget-after``, run r15's build, where
+the worst port slack is +145.0 ps at setup and +35.6 ps at hold).
 
 .. include:: budget_k6_before.rst
 

@@ -12,34 +12,34 @@ spc_chain
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
 port           direction  setup u_chain0  setup u_chain1  setup u_chain2  setup u_chain3  hold u_chain0  hold u_chain1  hold u_chain2  hold u_chain3
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
-basis_advance  output     403.2           399.7           403.8           359.2           97.6           84.9           96.5           103.3
-basis_data     input      411.6           409.9           389.9           423.2           70.5           67.9           74.7           64.8
-basis_pair     input      422.0           430.6           439.1           434.7           84.2           84.3           87.2           79.0
-basis_restart  output     424.5           406.9           447.6           396.9           84.1           80.0           76.6           89.5
-basis_valid    input      448.2           452.1           436.2           447.2           78.3           74.6           84.8           73.8
-cfg_ack        output     537.6           480.9           539.8           529.1           44.0           58.0           44.7           50.0
-cfg_addr       input      177.3           383.8           342.8           240.6           73.9           69.9           71.3           68.6
-cfg_err        output     515.6           495.0           495.7           494.7           56.6           54.6           66.0           66.5
-cfg_rdata      output     508.6           438.6           495.4           417.1           42.7           44.3           44.9           43.9
-cfg_req        input      451.1           331.5           381.5           337.7           78.3           130.5          101.1          113.6
-cfg_wdata      input      404.8           223.6           369.5           392.4           74.5           59.9           70.2           71.2
-cfg_we         input      427.8           417.3           334.0           386.7           80.8           75.7           117.9          96.7
+basis_advance  output     441.0           431.5           450.9           425.2           86.4           97.1           86.4           87.4
+basis_data     input      446.8           425.9           417.7           409.7           48.7           49.8           63.6           49.7
+basis_pair     input      467.7           461.7           442.9           456.2           56.0           56.7           71.2           55.2
+basis_restart  output     427.4           417.6           446.3           416.2           90.4           93.5           84.6           88.0
+basis_valid    input      461.3           474.0           449.7           463.2           62.0           53.5           73.2           53.9
+cfg_ack        output     487.6           470.3           538.6           515.6           62.8           63.9           48.0           55.6
+cfg_addr       input      145.8           397.2           331.3           263.0           56.6           49.4           69.2           60.2
+cfg_err        output     540.8           530.3           524.9           539.9           53.5           53.7           71.6           61.2
+cfg_rdata      output     496.8           449.7           526.3           416.1           42.3           51.9           41.9           51.5
+cfg_req        input      472.3           346.0           394.2           355.6           53.5           111.7          96.2           107.9
+cfg_wdata      input      410.8           181.4           360.3           393.6           56.0           56.9           65.4           54.4
+cfg_we         input      421.0           409.9           300.4           364.6           72.7           69.4           114.5          92.0
 clk            input      -               -               -               -               -              -              -              -
-ctx_done       output     296.7           357.2           201.9           196.7           173.1          144.8          209.9          228.4
-ctx_id         input      176.6           191.4           166.0           133.2           172.3          189.3          183.9          188.5
-ctx_switch     input      217.1           234.9           151.4           154.1           195.6          171.4          204.2          208.9
-in_i           input      417.2           174.5           414.1           200.8           70.6           87.8           62.2           80.9
-in_q           input      426.5           205.0           402.2           269.8           69.4           67.8           76.9           93.6
-in_valid       input      445.1           238.2           431.8           436.9           77.3           169.3          83.1           76.8
-out_i          output     481.1           459.1           317.0           488.0           50.4           53.5           56.6           51.1
-out_q          output     492.0           454.0           183.0           442.4           44.0           51.5           58.7           42.8
-out_valid      output     422.0           489.7           360.7           493.0           106.6          69.4           154.4          81.0
-p_ready        output     488.3           442.7           492.2           450.5           90.8           104.3          85.8           88.4
-rst_n          input      419.8           420.1           439.8           339.1           92.5           82.5           89.0           129.9
-run            input      426.7           408.2           327.9           208.1           92.8           88.4           128.5          178.7
+ctx_done       output     230.2           313.1           200.5           164.5           188.5          157.3          202.5          209.8
+ctx_id         input      185.1           195.4           163.6           156.6           186.9          161.6          200.6          222.2
+ctx_switch     input      201.5           274.8           219.0           169.7           185.8          153.4          192.3          212.1
+in_i           input      425.9           223.7           395.4           201.2           58.5           64.3           75.1           96.9
+in_q           input      447.3           258.1           402.0           238.8           54.0           48.3           85.0           112.2
+in_valid       input      406.1           210.7           364.4           338.3           81.2           179.9          116.1          117.7
+out_i          output     475.3           454.5           369.3           497.7           52.1           50.0           58.9           43.3
+out_q          output     485.5           462.0           252.2           493.2           55.2           52.7           57.5           44.6
+out_valid      output     427.9           477.8           439.8           498.8           88.0           57.4           88.4           62.8
+p_ready        output     477.0           465.7           502.3           476.2           88.8           89.0           83.5           89.6
+rst_n          input      438.0           429.6           439.3           301.9           79.0           77.6           83.4           148.3
+run            input      427.4           413.9           308.2           223.0           73.7           72.9           132.1          165.8
 scan_en        input      -               -               -               -               -              -              -              -
-scan_in        input      -               -               -               -               103.5          158.3          229.5          148.2
-scan_out       output     -               -               -               -               158.1          131.6          213.9          148.0
+scan_in        input      -               -               -               -               119.4          113.9          210.5          141.3
+scan_out       output     -               -               -               -               162.0          140.9          185.1          174.6
 =============  =========  ==============  ==============  ==============  ==============  =============  =============  =============  =============
 
 spc_basis
@@ -48,40 +48,40 @@ spc_basis
 ==============  =========  =============  ============
 port            direction  setup u_basis  hold u_basis
 ==============  =========  =============  ============
-basis0_advance  input      403.2          97.6
-basis0_data     output     411.6          70.5
-basis0_pair     output     422.0          84.2
-basis0_restart  input      424.5          84.1
-basis0_valid    output     448.2          78.3
-basis1_advance  input      399.7          84.9
-basis1_data     output     409.9          67.9
-basis1_pair     output     430.6          84.3
-basis1_restart  input      406.9          80.0
-basis1_valid    output     452.1          74.6
-basis2_advance  input      403.8          96.5
-basis2_data     output     389.9          74.7
-basis2_pair     output     439.1          87.2
-basis2_restart  input      447.6          76.6
-basis2_valid    output     436.2          84.8
-basis3_advance  input      359.2          103.3
-basis3_data     output     423.2          64.8
-basis3_pair     output     434.7          79.0
-basis3_restart  input      396.9          89.5
-basis3_valid    output     447.2          73.8
-cfg_ack         output     553.6          45.2
-cfg_addr        input      369.1          62.5
-cfg_err         output     556.8          42.8
-cfg_rdata       output     536.8          43.1
-cfg_req         input      345.0          118.3
-cfg_wdata       input      451.3          59.0
-cfg_we          input      391.7          89.7
+basis0_advance  input      441.0          86.4
+basis0_data     output     446.8          48.7
+basis0_pair     output     467.7          56.0
+basis0_restart  input      427.4          90.4
+basis0_valid    output     461.3          62.0
+basis1_advance  input      431.5          97.1
+basis1_data     output     425.9          49.8
+basis1_pair     output     461.7          56.7
+basis1_restart  input      417.6          93.5
+basis1_valid    output     474.0          53.5
+basis2_advance  input      450.9          86.4
+basis2_data     output     417.7          63.6
+basis2_pair     output     442.9          71.2
+basis2_restart  input      446.3          84.6
+basis2_valid    output     449.7          73.2
+basis3_advance  input      425.2          87.4
+basis3_data     output     409.7          49.7
+basis3_pair     output     456.2          55.2
+basis3_restart  input      416.2          88.0
+basis3_valid    output     463.2          53.9
+cfg_ack         output     547.2          45.7
+cfg_addr        input      390.4          73.1
+cfg_err         output     549.7          45.7
+cfg_rdata       output     541.5          41.1
+cfg_req         input      349.7          125.7
+cfg_wdata       input      455.3          69.1
+cfg_we          input      416.3          94.1
 clk             input      -              -
-ctx_done        output     211.7          227.3
-ctx_id          input      147.7          191.3
-ctx_switch      input      158.6          194.3
-rst_n           input      440.0          76.7
-run             input      305.5          130.1
+ctx_done        output     227.9          197.1
+ctx_id          input      160.9          188.1
+ctx_switch      input      193.4          186.1
+rst_n           input      440.2          86.7
+run             input      359.2          123.1
 scan_en         input      -              -
-scan_in         input      -              172.6
-scan_out        output     -              250.6
+scan_in         input      -              175.5
+scan_out        output     -              217.5
 ==============  =========  =============  ============
