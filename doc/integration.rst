@@ -5,20 +5,21 @@ Integration notes
 at 1.2288 GHz at SS (0.63 V, 100 C) with 5% OCV and checked for hold at FF (0.77 V,
 0 C). It contains four placements of the chain partition ``spc_chain`` and one of
 the basis generator ``spc_basis``, each hardened on its own, and the top's own logic.
-The chip sees only the top's pins, supply grid and views. Every level is signed off,
-and the item still open is listed at the end. Every figure below is marked with the
-run that measured it. Figures marked r10 were read from the build of commit
-50d4d2b, whose layouts are those of release 1.1 as rebuilt in r10. The clock,
-port and SRAM path figures among them come from ``scripts/clock_figures.tcl``, run
-in the layout tool on each level's routed ``final.odb`` with its extracted
-parasitics and functional constraints, once for each corner (``LEVEL`` and
-``CORNER`` set in the environment).
+The chip sees only the top's pins, supply grid and views. The sign-off verdict of
+each level is given in the Status section of the README. Every figure below is
+marked with the run that measured it. Figures marked r15 were read from the layouts
+of run r15, which built every level of the main part and of the six-tone derivative
+again from the present RTL. The clock, port and SRAM path figures among them come
+from ``scripts/clock_figures.tcl``, run in the layout tool on each level's
+routed ``final.odb`` with its extracted parasitics and functional constraints, once
+for each corner (``LEVEL`` and ``CORNER`` set in the environment).
 
 
 Outline and pins
 ----------------
 
-The die is 447.768 x 268.380 um (120,172 um2), and the core lies 1.08 um inside it.
+The die is 447.768 x 268.380 um (120,172 um2), and the core lies 1.08 um inside it
+(r15, from the top's ``final.def``, as are the pins and placements below).
 The abstract blocks M1 to M9 over the whole outline, because the block routes its
 signals on M1 to M7 and its supply mesh on M8 and M9, so no chip wire can cross it.
 
@@ -55,7 +56,7 @@ u_chain3     MY           (272.160, 138.240) 174.312 x 117.180
 All four chain placements use the same chain GDS, abstract, timing model and
 constraints. The channels are 9.72 um between the west chains and u_basis, 9.88 um
 between u_basis and the east chains and 8.10 um between the lower and upper chains
-(r10, from the placements in the top's ``final.def``). u_basis has its basis pins on
+(r15, from the placements in the top's ``final.def``). u_basis has its basis pins on
 M4 in two bands of each side edge, at 0.08 to 0.26 and 0.80 to 0.98 of its height,
 which face the basis pins of the lower and upper chains.
 
@@ -85,10 +86,10 @@ the testbench's workload. The drop in the package and the bumps comes on top.
 =========== ======== ============================== =====
 level       share    measured                       run
 =========== ======== ============================== =====
-spc_chain   1.0%     VDD 0.90% (6.33 mV),           r09
+spc_chain   1.0%     VDD 0.90% (6.33 mV),           r15
                      VSS 0.82% (5.72 mV)
-spc_basis   1.0%     VDD 0.49% (3.40 mV),           r09
-                     VSS 0.65% (4.55 mV)
+spc_basis   1.0%     VDD 0.50% (3.47 mV),           r15
+                     VSS 0.54% (3.77 mV)
 spc_top     2.0%     VDD 1.63% (11.4 mV),           r09
                      VSS 1.18% (8.23 mV)
 =========== ======== ============================== =====
@@ -96,7 +97,7 @@ spc_top     2.0%     VDD 1.63% (11.4 mV),           r09
 The figures of spc_top are sign-off's, which draws each partition's whole current at
 one node of its M6 pins. Every partition node reads at least 0.15% under the share,
 so that an ECO of the chain that raises the current of all four chains keeps the top
-within it:
+within it (r09):
 
 =========== ============ ============
 node        VDD          VSS
@@ -112,7 +113,8 @@ u_basis     1.33%        0.73%
 instead, shared among them as in the partition's own sign-off run, and reads VDD 1.43%
 at u_chain3 and VSS 1.18% at u_chain0, while the top's own cells drop at most 0.66%
 on VDD and 0.67% on VSS (r09). With the partitions' own drops added, the worst sum by
-sign-off's figures is 2.53% on VDD and 2.00% on VSS.
+sign-off's figures is 2.53% on VDD and 2.00% on VSS (spc_top of r09 and spc_chain of
+r15).
 
 The SRAM macros have no power view of their own, so the IR drop takes the
 specification's figures for them. These are estimates, and so is every figure that
@@ -127,9 +129,9 @@ fakeram7_256x32    quarter-wave table      8      1.5        12.0
 all                                        25                45.5
 ================== ======================= ====== ========== ========
 
-Sign-off's power of each level at TT with the workload's activity is 70.6 mW for a
-chain, 59.3 mW for u_basis and 354.2 mW for spc_top with its partitions (r09). These
-include the SRAM estimates above and are estimates too.
+Sign-off's power of each level at TT with the workload's activity is 70.4 mW for a
+chain and 59.4 mW for u_basis (r15), and 354.2 mW for spc_top with its partitions
+(r09). These include the SRAM estimates above and are estimates too.
 
 
 Clocks
@@ -150,25 +152,24 @@ block has no asynchronous crossing. The AXI4-Lite master must run on the same
 cfg_clk. In scan shift both pins carry the 100 MHz test clock.
 
 The insertion delays below are the mean clock arrival at the flops, measured from
-each clock pin at nominal delay, without the 5% variation derates (r10). The SRAM
+each clock pin at nominal delay, without the 5% variation derates (r15). The SRAM
 macros are not counted. The partitions' figures run from their own clock pins, and
 their timing models carry them as clock tree paths.
 
 =================================== ======= ======= =======
 clock at                            SS (ps) TT (ps) FF (ps)
 =================================== ======= ======= =======
-spc_top, core_clk (own registers)   450     333     266
-spc_top, cfg_clk                    149     112     92
-spc_chain, from its ``clk`` pin     213     158     127
-spc_basis, from its ``clk`` pin     184     135     107
+spc_top, core_clk (own registers)   459     338     269
+spc_top, cfg_clk                    152     115     94
+spc_chain, from its ``clk`` pin     221     165     133
+spc_basis, from its ``clk`` pin     188     137     109
 =================================== ======= ======= =======
 
 The port registers of a level are the flops that take a functional input or drive
 a functional output (clocks, resets and scan pins left out). At SS the clock
-arrival among them spans 44.1 ps on core_clk (267 flops) and 36.9 ps on cfg_clk
-(112 flops) in spc_top, 10.5 ps in a chain (213 flops) and 7.7 ps in u_basis (359
-flops) (r10). In r08 the same figures were 18.9, 27.0, 5.7 and 3.9 ps. The run
-records do not say which registers r08 counted, so the two sets may differ.
+arrival among them spans 34.8 ps on core_clk (267 flops) and 39.0 ps on cfg_clk
+(112 flops) in spc_top, 9.8 ps in a chain (213 flops) and 10.0 ps in u_basis (359
+flops) (r15).
 
 
 Resets
@@ -215,20 +216,21 @@ The block has 44 scan chains on ``scan_in[43:0]`` and ``scan_out[43:0]``, shifte
 the functional constraints set it so. Each scan flop inverts, because the kit's scan
 flops have only an inverted output, so a chain of an odd number of flops returns its
 pattern inverted. The chains of the two clock domains are kept apart. The lengths
-below were read from the scan stage of each level (``reports/scan_chains.txt`` of
-the partitions, and the top's ``scan.log``, which gives 2,339 clk flops in three
-chains of at most 780).
+below were read from the floorplan and scan check of each level's finished database
+(``make check-levels``), and they agree with the scan stage's own reports
+(``reports/scan_chains.txt`` of the partitions, and the top's ``scan.log``, which
+gives 2,339 clk flops in three chains of at most 780).
 
 =========== ============= ======= ========================== =====
 scan bits   level         clock   flops in each chain        run
 =========== ============= ======= ========================== =====
-2 to 0      spc_top       clk     780, 780, 779              r10
-3           spc_top       cfg_clk 278                        r10
-12 to 4     u_chain0      clk     1,369 (eight), 1,361 (one) r10
-21 to 13    u_chain1      clk     as u_chain0                r10
-30 to 22    u_chain2      clk     as u_chain0                r10
-39 to 31    u_chain3      clk     as u_chain0                r10
-43 to 40    u_basis       clk     1,245 (three), 1,243 (one) r10
+2 to 0      spc_top       clk     780, 780, 779              r15
+3           spc_top       cfg_clk 278                        r15
+12 to 4     u_chain0      clk     1,381 (eight), 1,374 (one) r15
+21 to 13    u_chain1      clk     as u_chain0                r15
+30 to 22    u_chain2      clk     as u_chain0                r15
+39 to 31    u_chain3      clk     as u_chain0                r15
+43 to 40    u_basis       clk     1,268 (three), 1,266 (one) r15
 =========== ============= ======= ========================== =====
 
 
@@ -240,17 +242,17 @@ arrival at its port registers. The chip's clock tree must therefore balance the
 block's clock pins with the launching and capturing registers outside. The path left
 inside is given at nominal delay (r08, not measured again). The slack is the worst
 of each group in the functional mode, at SS for setup and FF for hold, from the
-top's own constraints with the partitions' timing models (r10).
+top's own constraints with the partitions' timing models (r15).
 
 ================== ============= ========== ============= =========== ==========
 pins               external      clock      inside        setup at SS hold at FF
                    delay (ps)               (ps)          (ps)        (ps)
 ================== ============= ========== ============= =========== ==========
-``dfe*`` in        366           core_clk   369           +112.5      +20.9
-``tdd_*`` in       448           core_clk   291           +142.2      +15.2
-``s_axi_*`` in     814           cfg_clk    718           +505.2      +11.5
-``out*`` out       326           core_clk   336           +173.4      +28.2
-``s_axi_*`` out    814           cfg_clk    646           +442.5      +28.3
+``dfe*`` in        366           core_clk   369           +64.2       +27.1
+``tdd_*`` in       448           core_clk   291           +78.3       +30.2
+``s_axi_*`` in     814           cfg_clk    718           +511.8      +7.8
+``out*`` out       326           core_clk   336           +164.3      +16.8
+``s_axi_*`` out    814           cfg_clk    646           +443.0      +54.4
 ================== ============= ========== ============= =========== ==========
 
 The scan pins have 406.9 ps either way, half a core period, and the resets' wires to
@@ -263,9 +265,9 @@ worst slack in the functional mode is +46.5 ps for setup at SS and +7.0 ps for h
 FF (r09). The partitions are closed on the second port budget of the budget record.
 Flat timing of both levels, in which every chain placement and u_basis read their own
 routed netlists and extracted parasitics, passes in both modes at SS and FF. In the
-functional mode its worst setup slack is +18.9 ps and its worst hold slack +7.3 ps,
-and the paths across partition ports keep at least +133.2 ps for setup and +42.7 ps
-for hold (r09).
+functional mode its worst setup slack is +12.7 ps and its worst hold slack +7.3 ps,
+and the paths across partition ports keep at least +145.8 ps for setup and +41.1 ps
+for hold (r15, ``make flat-timing``).
 
 Estimates
 ~~~~~~~~~
@@ -278,21 +280,22 @@ hold slack at FF.
 ====================================================== ============ =====
 figure                                                 value        run
 ====================================================== ============ =====
-spc_chain, worst setup into a P bank (write address)   +54.9 ps     r10
-spc_chain, worst setup from a P bank read              +359.9 ps    r10
-spc_chain, worst hold into a P bank (write enable)     +18.5 ps     r10
-spc_basis, worst setup into a table (write data)       +221.9 ps    r10
-spc_basis, worst setup from a table read               +380.8 ps    r10
-spc_basis, worst hold into a table (address)           +16.9 ps     r10
-IR drop and power of every level                       above        r09
+spc_chain, worst setup into a P bank (read address)    +59.2 ps     r15
+spc_chain, worst setup from a P bank read              +359.0 ps    r15
+spc_chain, worst hold into a P bank (write address)    +23.4 ps     r15
+spc_basis, worst setup into a table (write data)       +253.1 ps    r15
+spc_basis, worst setup from a table read               +379.6 ps    r15
+spc_basis, worst hold into a table (write data)        +16.7 ps     r15
+IR drop and power of spc_chain and spc_basis           above        r15
+IR drop and power of spc_top                           above        r09
 ====================================================== ============ =====
 
 
-ECO eco1: coherent weight read-back
------------------------------------
+Coherent weight read-back
+-------------------------
 
-Release 1.2 adds the functional ECO eco1 to spc_chain (the ECO document), in all
-four placements. It changes the register behaviour that software sees:
+The chain gives software a coherent read of each complex weight, in all four
+placements and in the six-tone derivative:
 
 * A read of WEIGHT_k.re also captures WEIGHT_k.im of the same k in the same cycle.
   A read of WEIGHT_k.im returns the captured part when the chain's last WEIGHT read
@@ -306,29 +309,21 @@ four placements. It changes the register behaviour that software sees:
   live part; ``cfg_rst_n`` alone keeps it. Read in the opposite order, the two parts
   can still come from different updates.
 
-The interface specification with the patch of ``eco/eco1`` gives every case of its
-table of requests that meet. Addresses, access types, reset values, the chain's
-pins and the top's pins are unchanged.
-
-The chain's LEF, pins and supply pins and the top's own layout are unchanged, so the
-floorplan, the supply grid and every figure of the sections above stand for the ECO
-too. The views that change are the top's GDS, and the chain's netlist, timing
-models, parasitics and resolved constraints. ``make eco1-handoff`` builds the
-hand-off folder with them in ``build/eco/eco1/handoff`` and holds it to the manifest
-below. Flat timing of the top with the ECO chain in all four placements passes in
-both modes at SS and FF, with a worst setup slack of +18.5 ps and hold of +7.3 ps,
-and +134.4 ps and +42.8 ps across partition ports (r10); the port slack table is
-``doc/eco1_ports.rst``. The ECO is not signed off: sign-off's mutant check of the
-ECO chain stands open on a tool row (the ECO document).
+The interface specification gives every case in the table of its section Requests
+that meet. The read-back was first the functional ECO eco1 of release 1.2 (the ECO
+document). It is now part of the chain's RTL, so it is synthesized, laid out and
+timed with the chain, and every figure and view in these notes includes it. No
+functional ECO runs on the routed chain, and the ECO's own views are no longer built.
 
 
 Six-tone derivative
 -------------------
 
 The six-tone derivative is the same block at K = 6 for handsets whose converters
-leave fewer spurs in each chain, with eco1 in its RTL. Its ports, pin sides, clocks,
-modes, layers, supply pins (M6, 0.544 um) and the IR split are the main part's. It
-differs in these points (runs r13 and r14):
+leave fewer spurs in each chain. Its ports, pin sides, clocks, modes, layers, supply
+pins (M6, 0.544 um) and the IR split are the main part's. It differs in these points,
+whose outlines, placements and pin bands were read from the ``final.def`` of each
+level of both parts (r15):
 
 =============================  ==============================  ==============================
 item                           main part                       derivative
@@ -337,7 +332,7 @@ tones per chain                8                               6
 SRAM macros                    25 (16 P banks)                 21 (12 P banks)
 spc_chain die                  174.312 x 117.180 um            157.302 x 105.840 um
 spc_basis die                  66.150 x 162.000 um             65.124 x 159.840 um
-spc_top die                    447.768 x 279.180 um            412.722 x 245.700 um
+spc_top die                    447.768 x 268.380 um            412.722 x 245.700 um
 chain rows in spc_top          y = 12.96 and 138.24 um         y = 12.96 and 127.44 um
 u_basis origin                 (196.1, 51.8)                   (179.28, 43.20)
 P banks in a chain             2 x 2 at the west edge          one column of 3 at the west edge
@@ -357,17 +352,11 @@ below.
 Open items
 ----------
 
-Sign-off gives SIGNOFF PASS at spc_chain, spc_basis and spc_top in r09, and again
-under the release bars in r10 and r12. The ECO eco1 is not signed off: its chain's
-mutant check stands open on a row of the pending list whose reason starts with
-'tool:', and the top's level check with it (ECO eco1 above). The RTL works at every
-even K from 4 to 10 at RTL; only K = 8 and the derivative at K = 6 are laid out.
-The equivalence checker proves every level of the derivative equal to its RTL at
-K = 6 (``make k6-equiv``), since the RTL's arrays give an entry to every value of
-their indexes (run r14). The derivative is not signed off: its u_basis gives SIGNOFF
-PASS, and its chain's mutant check stands open on a tool row like eco1's, since
-sign-off's prover leaves two survivors undecided that the project's own proofs show
-to change no output; the derivative top's level check follows it.
+The items of sign-off that stand open are listed in ``signoff/pending``, each with
+its figure and reason. The RTL works at every even K from 4 to 10 at RTL, and only
+K = 8 and the derivative at K = 6 are laid out. The equivalence checker proves the
+routed netlist of every level of both parts equal to its RTL (``make equiv`` and
+``make k6-equiv``, r15).
 
 
 Hand-off views
@@ -400,54 +389,54 @@ Manifest
 ===================================  ================================================  ===============  ===
 file                                 content                                           target           run
 ===================================  ================================================  ===============  ===
-``gds/spc_top.gds``                  spc_top with both partitions merged, every layer  final-spc_top    r09
-``lef/spc_top.lef``                  abstract of spc_top                               views-spc_top    r09
-``lef/spc_chain.lef``                abstract of spc_chain                             views-spc_chain  r09
-``lef/spc_basis.lef``                abstract of spc_basis                             views-spc_basis  r09
-``lib/spc_top_slow.lib``             timing model of spc_top, SS 0.63 V 100 C          views-spc_top    r09
-``lib/spc_top_typical.lib``          timing model of spc_top, TT 0.70 V 25 C           views-spc_top    r09
-``lib/spc_top_fast.lib``             timing model of spc_top, FF 0.77 V 0 C            views-spc_top    r09
-``lib/spc_chain_slow.lib``           timing model of spc_chain, SS 0.63 V 100 C        views-spc_chain  r09
-``lib/spc_chain_typical.lib``        timing model of spc_chain, TT 0.70 V 25 C         views-spc_chain  r09
-``lib/spc_chain_fast.lib``           timing model of spc_chain, FF 0.77 V 0 C          views-spc_chain  r09
-``lib/spc_basis_slow.lib``           timing model of spc_basis, SS 0.63 V 100 C        views-spc_basis  r09
-``lib/spc_basis_typical.lib``        timing model of spc_basis, TT 0.70 V 25 C         views-spc_basis  r09
-``lib/spc_basis_fast.lib``           timing model of spc_basis, FF 0.77 V 0 C          views-spc_basis  r09
-``netlist/spc_top.v``                routed netlist of spc_top                         final-spc_top    r09
-``netlist/spc_chain.v``              routed netlist of spc_chain                       final-spc_chain  r09
-``netlist/spc_basis.v``              routed netlist of spc_basis                       final-spc_basis  r09
-``spef/spc_top_slow.spef``           parasitics of spc_top, slow corner                final-spc_top    r09
-``spef/spc_top_typical.spef``        parasitics of spc_top, typical corner             final-spc_top    r09
-``spef/spc_top_fast.spef``           parasitics of spc_top, fast corner                final-spc_top    r09
-``spef/spc_chain_slow.spef``         parasitics of spc_chain, slow corner              final-spc_chain  r09
-``spef/spc_chain_typical.spef``      parasitics of spc_chain, typical corner           final-spc_chain  r09
-``spef/spc_chain_fast.spef``         parasitics of spc_chain, fast corner              final-spc_chain  r09
-``spef/spc_basis_slow.spef``         parasitics of spc_basis, slow corner              final-spc_basis  r09
-``spef/spc_basis_typical.spef``      parasitics of spc_basis, typical corner           final-spc_basis  r09
-``spef/spc_basis_fast.spef``         parasitics of spc_basis, fast corner              final-spc_basis  r09
-``sdc/spc_top_func_slow.sdc``        spc_top, functional mode, slow corner             handoff-sdc      r09
-``sdc/spc_top_func_typical.sdc``     spc_top, functional mode, typical corner          handoff-sdc      r09
-``sdc/spc_top_func_fast.sdc``        spc_top, functional mode, fast corner             handoff-sdc      r09
-``sdc/spc_top_shift_slow.sdc``       spc_top, shift mode, slow corner                  handoff-sdc      r09
-``sdc/spc_top_shift_typical.sdc``    spc_top, shift mode, typical corner               handoff-sdc      r09
-``sdc/spc_top_shift_fast.sdc``       spc_top, shift mode, fast corner                  handoff-sdc      r09
-``sdc/spc_chain_func_slow.sdc``      spc_chain, functional mode, slow corner           handoff-sdc      r09
-``sdc/spc_chain_func_typical.sdc``   spc_chain, functional mode, typical corner        handoff-sdc      r09
-``sdc/spc_chain_func_fast.sdc``      spc_chain, functional mode, fast corner           handoff-sdc      r09
-``sdc/spc_chain_shift_slow.sdc``     spc_chain, shift mode, slow corner                handoff-sdc      r09
-``sdc/spc_chain_shift_typical.sdc``  spc_chain, shift mode, typical corner             handoff-sdc      r09
-``sdc/spc_chain_shift_fast.sdc``     spc_chain, shift mode, fast corner                handoff-sdc      r09
-``sdc/spc_basis_func_slow.sdc``      spc_basis, functional mode, slow corner           handoff-sdc      r09
-``sdc/spc_basis_func_typical.sdc``   spc_basis, functional mode, typical corner        handoff-sdc      r09
-``sdc/spc_basis_func_fast.sdc``      spc_basis, functional mode, fast corner           handoff-sdc      r09
-``sdc/spc_basis_shift_slow.sdc``     spc_basis, shift mode, slow corner                handoff-sdc      r09
-``sdc/spc_basis_shift_typical.sdc``  spc_basis, shift mode, typical corner             handoff-sdc      r09
-``sdc/spc_basis_shift_fast.sdc``     spc_basis, shift mode, fast corner                handoff-sdc      r09
-``budget/budget.rst``                budget record, flat timing of both levels         flat-timing      r09
+``gds/spc_top.gds``                  spc_top with both partitions merged, every layer  final-spc_top    r15
+``lef/spc_top.lef``                  abstract of spc_top                               views-spc_top    r15
+``lef/spc_chain.lef``                abstract of spc_chain                             views-spc_chain  r15
+``lef/spc_basis.lef``                abstract of spc_basis                             views-spc_basis  r15
+``lib/spc_top_slow.lib``             timing model of spc_top, SS 0.63 V 100 C          views-spc_top    r15
+``lib/spc_top_typical.lib``          timing model of spc_top, TT 0.70 V 25 C           views-spc_top    r15
+``lib/spc_top_fast.lib``             timing model of spc_top, FF 0.77 V 0 C            views-spc_top    r15
+``lib/spc_chain_slow.lib``           timing model of spc_chain, SS 0.63 V 100 C        views-spc_chain  r15
+``lib/spc_chain_typical.lib``        timing model of spc_chain, TT 0.70 V 25 C         views-spc_chain  r15
+``lib/spc_chain_fast.lib``           timing model of spc_chain, FF 0.77 V 0 C          views-spc_chain  r15
+``lib/spc_basis_slow.lib``           timing model of spc_basis, SS 0.63 V 100 C        views-spc_basis  r15
+``lib/spc_basis_typical.lib``        timing model of spc_basis, TT 0.70 V 25 C         views-spc_basis  r15
+``lib/spc_basis_fast.lib``           timing model of spc_basis, FF 0.77 V 0 C          views-spc_basis  r15
+``netlist/spc_top.v``                routed netlist of spc_top                         final-spc_top    r15
+``netlist/spc_chain.v``              routed netlist of spc_chain                       final-spc_chain  r15
+``netlist/spc_basis.v``              routed netlist of spc_basis                       final-spc_basis  r15
+``spef/spc_top_slow.spef``           parasitics of spc_top, slow corner                final-spc_top    r15
+``spef/spc_top_typical.spef``        parasitics of spc_top, typical corner             final-spc_top    r15
+``spef/spc_top_fast.spef``           parasitics of spc_top, fast corner                final-spc_top    r15
+``spef/spc_chain_slow.spef``         parasitics of spc_chain, slow corner              final-spc_chain  r15
+``spef/spc_chain_typical.spef``      parasitics of spc_chain, typical corner           final-spc_chain  r15
+``spef/spc_chain_fast.spef``         parasitics of spc_chain, fast corner              final-spc_chain  r15
+``spef/spc_basis_slow.spef``         parasitics of spc_basis, slow corner              final-spc_basis  r15
+``spef/spc_basis_typical.spef``      parasitics of spc_basis, typical corner           final-spc_basis  r15
+``spef/spc_basis_fast.spef``         parasitics of spc_basis, fast corner              final-spc_basis  r15
+``sdc/spc_top_func_slow.sdc``        spc_top, functional mode, slow corner             handoff-sdc      r15
+``sdc/spc_top_func_typical.sdc``     spc_top, functional mode, typical corner          handoff-sdc      r15
+``sdc/spc_top_func_fast.sdc``        spc_top, functional mode, fast corner             handoff-sdc      r15
+``sdc/spc_top_shift_slow.sdc``       spc_top, shift mode, slow corner                  handoff-sdc      r15
+``sdc/spc_top_shift_typical.sdc``    spc_top, shift mode, typical corner               handoff-sdc      r15
+``sdc/spc_top_shift_fast.sdc``       spc_top, shift mode, fast corner                  handoff-sdc      r15
+``sdc/spc_chain_func_slow.sdc``      spc_chain, functional mode, slow corner           handoff-sdc      r15
+``sdc/spc_chain_func_typical.sdc``   spc_chain, functional mode, typical corner        handoff-sdc      r15
+``sdc/spc_chain_func_fast.sdc``      spc_chain, functional mode, fast corner           handoff-sdc      r15
+``sdc/spc_chain_shift_slow.sdc``     spc_chain, shift mode, slow corner                handoff-sdc      r15
+``sdc/spc_chain_shift_typical.sdc``  spc_chain, shift mode, typical corner             handoff-sdc      r15
+``sdc/spc_chain_shift_fast.sdc``     spc_chain, shift mode, fast corner                handoff-sdc      r15
+``sdc/spc_basis_func_slow.sdc``      spc_basis, functional mode, slow corner           handoff-sdc      r15
+``sdc/spc_basis_func_typical.sdc``   spc_basis, functional mode, typical corner        handoff-sdc      r15
+``sdc/spc_basis_func_fast.sdc``      spc_basis, functional mode, fast corner           handoff-sdc      r15
+``sdc/spc_basis_shift_slow.sdc``     spc_basis, shift mode, slow corner                handoff-sdc      r15
+``sdc/spc_basis_shift_typical.sdc``  spc_basis, shift mode, typical corner             handoff-sdc      r15
+``sdc/spc_basis_shift_fast.sdc``     spc_basis, shift mode, fast corner                handoff-sdc      r15
+``budget/budget.rst``                budget record, flat timing of both levels         flat-timing      r15
 ``budget/budget_before.rst``         port slack per placement, first budget            budget-before    r09
-``budget/budget_after.rst``          port slack per placement, second budget           budget-after     r09
-``power/sram_power.csv``             SRAM powers for IR drop, estimates                handoff          r09
-``integration.rst``                  these notes                                       handoff          r09
+``budget/budget_after.rst``          port slack per placement, second budget           budget-after     r15
+``power/sram_power.csv``             SRAM powers for IR drop, estimates                handoff          r15
+``integration.rst``                  these notes                                       handoff          r15
 ===================================  ================================================  ===============  ===
 
 Derivative manifest
@@ -464,54 +453,54 @@ tone count.
 ===================================  ================================================  ================  ===
 file                                 content                                           target            run
 ===================================  ================================================  ================  ===
-``gds/spc_top.gds``                  spc_top with both partitions merged, every layer  final-spc_top     r14
-``lef/spc_top.lef``                  abstract of spc_top                               views-spc_top     r14
-``lef/spc_chain.lef``                abstract of spc_chain                             views-spc_chain   r14
-``lef/spc_basis.lef``                abstract of spc_basis                             views-spc_basis   r14
-``lib/spc_top_slow.lib``             timing model of spc_top, SS 0.63 V 100 C          views-spc_top     r14
-``lib/spc_top_typical.lib``          timing model of spc_top, TT 0.70 V 25 C           views-spc_top     r14
-``lib/spc_top_fast.lib``             timing model of spc_top, FF 0.77 V 0 C            views-spc_top     r14
-``lib/spc_chain_slow.lib``           timing model of spc_chain, SS 0.63 V 100 C        views-spc_chain   r14
-``lib/spc_chain_typical.lib``        timing model of spc_chain, TT 0.70 V 25 C         views-spc_chain   r14
-``lib/spc_chain_fast.lib``           timing model of spc_chain, FF 0.77 V 0 C          views-spc_chain   r14
-``lib/spc_basis_slow.lib``           timing model of spc_basis, SS 0.63 V 100 C        views-spc_basis   r14
-``lib/spc_basis_typical.lib``        timing model of spc_basis, TT 0.70 V 25 C         views-spc_basis   r14
-``lib/spc_basis_fast.lib``           timing model of spc_basis, FF 0.77 V 0 C          views-spc_basis   r14
-``netlist/spc_top.v``                routed netlist of spc_top                         final-spc_top     r14
-``netlist/spc_chain.v``              routed netlist of spc_chain                       final-spc_chain   r14
-``netlist/spc_basis.v``              routed netlist of spc_basis                       final-spc_basis   r14
-``spef/spc_top_slow.spef``           parasitics of spc_top, slow corner                final-spc_top     r14
-``spef/spc_top_typical.spef``        parasitics of spc_top, typical corner             final-spc_top     r14
-``spef/spc_top_fast.spef``           parasitics of spc_top, fast corner                final-spc_top     r14
-``spef/spc_chain_slow.spef``         parasitics of spc_chain, slow corner              final-spc_chain   r14
-``spef/spc_chain_typical.spef``      parasitics of spc_chain, typical corner           final-spc_chain   r14
-``spef/spc_chain_fast.spef``         parasitics of spc_chain, fast corner              final-spc_chain   r14
-``spef/spc_basis_slow.spef``         parasitics of spc_basis, slow corner              final-spc_basis   r14
-``spef/spc_basis_typical.spef``      parasitics of spc_basis, typical corner           final-spc_basis   r14
-``spef/spc_basis_fast.spef``         parasitics of spc_basis, fast corner              final-spc_basis   r14
-``sdc/spc_top_func_slow.sdc``        spc_top, functional mode, slow corner             handoff-sdc       r14
-``sdc/spc_top_func_typical.sdc``     spc_top, functional mode, typical corner          handoff-sdc       r14
-``sdc/spc_top_func_fast.sdc``        spc_top, functional mode, fast corner             handoff-sdc       r14
-``sdc/spc_top_shift_slow.sdc``       spc_top, shift mode, slow corner                  handoff-sdc       r14
-``sdc/spc_top_shift_typical.sdc``    spc_top, shift mode, typical corner               handoff-sdc       r14
-``sdc/spc_top_shift_fast.sdc``       spc_top, shift mode, fast corner                  handoff-sdc       r14
-``sdc/spc_chain_func_slow.sdc``      spc_chain, functional mode, slow corner           handoff-sdc       r14
-``sdc/spc_chain_func_typical.sdc``   spc_chain, functional mode, typical corner        handoff-sdc       r14
-``sdc/spc_chain_func_fast.sdc``      spc_chain, functional mode, fast corner           handoff-sdc       r14
-``sdc/spc_chain_shift_slow.sdc``     spc_chain, shift mode, slow corner                handoff-sdc       r14
-``sdc/spc_chain_shift_typical.sdc``  spc_chain, shift mode, typical corner             handoff-sdc       r14
-``sdc/spc_chain_shift_fast.sdc``     spc_chain, shift mode, fast corner                handoff-sdc       r14
-``sdc/spc_basis_func_slow.sdc``      spc_basis, functional mode, slow corner           handoff-sdc       r14
-``sdc/spc_basis_func_typical.sdc``   spc_basis, functional mode, typical corner        handoff-sdc       r14
-``sdc/spc_basis_func_fast.sdc``      spc_basis, functional mode, fast corner           handoff-sdc       r14
-``sdc/spc_basis_shift_slow.sdc``     spc_basis, shift mode, slow corner                handoff-sdc       r14
-``sdc/spc_basis_shift_typical.sdc``  spc_basis, shift mode, typical corner             handoff-sdc       r14
-``sdc/spc_basis_shift_fast.sdc``     spc_basis, shift mode, fast corner                handoff-sdc       r14
-``budget/budget.rst``                budget record, the derivative's section included  k6-handoff        r14
+``gds/spc_top.gds``                  spc_top with both partitions merged, every layer  final-spc_top     r15
+``lef/spc_top.lef``                  abstract of spc_top                               views-spc_top     r15
+``lef/spc_chain.lef``                abstract of spc_chain                             views-spc_chain   r15
+``lef/spc_basis.lef``                abstract of spc_basis                             views-spc_basis   r15
+``lib/spc_top_slow.lib``             timing model of spc_top, SS 0.63 V 100 C          views-spc_top     r15
+``lib/spc_top_typical.lib``          timing model of spc_top, TT 0.70 V 25 C           views-spc_top     r15
+``lib/spc_top_fast.lib``             timing model of spc_top, FF 0.77 V 0 C            views-spc_top     r15
+``lib/spc_chain_slow.lib``           timing model of spc_chain, SS 0.63 V 100 C        views-spc_chain   r15
+``lib/spc_chain_typical.lib``        timing model of spc_chain, TT 0.70 V 25 C         views-spc_chain   r15
+``lib/spc_chain_fast.lib``           timing model of spc_chain, FF 0.77 V 0 C          views-spc_chain   r15
+``lib/spc_basis_slow.lib``           timing model of spc_basis, SS 0.63 V 100 C        views-spc_basis   r15
+``lib/spc_basis_typical.lib``        timing model of spc_basis, TT 0.70 V 25 C         views-spc_basis   r15
+``lib/spc_basis_fast.lib``           timing model of spc_basis, FF 0.77 V 0 C          views-spc_basis   r15
+``netlist/spc_top.v``                routed netlist of spc_top                         final-spc_top     r15
+``netlist/spc_chain.v``              routed netlist of spc_chain                       final-spc_chain   r15
+``netlist/spc_basis.v``              routed netlist of spc_basis                       final-spc_basis   r15
+``spef/spc_top_slow.spef``           parasitics of spc_top, slow corner                final-spc_top     r15
+``spef/spc_top_typical.spef``        parasitics of spc_top, typical corner             final-spc_top     r15
+``spef/spc_top_fast.spef``           parasitics of spc_top, fast corner                final-spc_top     r15
+``spef/spc_chain_slow.spef``         parasitics of spc_chain, slow corner              final-spc_chain   r15
+``spef/spc_chain_typical.spef``      parasitics of spc_chain, typical corner           final-spc_chain   r15
+``spef/spc_chain_fast.spef``         parasitics of spc_chain, fast corner              final-spc_chain   r15
+``spef/spc_basis_slow.spef``         parasitics of spc_basis, slow corner              final-spc_basis   r15
+``spef/spc_basis_typical.spef``      parasitics of spc_basis, typical corner           final-spc_basis   r15
+``spef/spc_basis_fast.spef``         parasitics of spc_basis, fast corner              final-spc_basis   r15
+``sdc/spc_top_func_slow.sdc``        spc_top, functional mode, slow corner             handoff-sdc       r15
+``sdc/spc_top_func_typical.sdc``     spc_top, functional mode, typical corner          handoff-sdc       r15
+``sdc/spc_top_func_fast.sdc``        spc_top, functional mode, fast corner             handoff-sdc       r15
+``sdc/spc_top_shift_slow.sdc``       spc_top, shift mode, slow corner                  handoff-sdc       r15
+``sdc/spc_top_shift_typical.sdc``    spc_top, shift mode, typical corner               handoff-sdc       r15
+``sdc/spc_top_shift_fast.sdc``       spc_top, shift mode, fast corner                  handoff-sdc       r15
+``sdc/spc_chain_func_slow.sdc``      spc_chain, functional mode, slow corner           handoff-sdc       r15
+``sdc/spc_chain_func_typical.sdc``   spc_chain, functional mode, typical corner        handoff-sdc       r15
+``sdc/spc_chain_func_fast.sdc``      spc_chain, functional mode, fast corner           handoff-sdc       r15
+``sdc/spc_chain_shift_slow.sdc``     spc_chain, shift mode, slow corner                handoff-sdc       r15
+``sdc/spc_chain_shift_typical.sdc``  spc_chain, shift mode, typical corner             handoff-sdc       r15
+``sdc/spc_chain_shift_fast.sdc``     spc_chain, shift mode, fast corner                handoff-sdc       r15
+``sdc/spc_basis_func_slow.sdc``      spc_basis, functional mode, slow corner           handoff-sdc       r15
+``sdc/spc_basis_func_typical.sdc``   spc_basis, functional mode, typical corner        handoff-sdc       r15
+``sdc/spc_basis_func_fast.sdc``      spc_basis, functional mode, fast corner           handoff-sdc       r15
+``sdc/spc_basis_shift_slow.sdc``     spc_basis, shift mode, slow corner                handoff-sdc       r15
+``sdc/spc_basis_shift_typical.sdc``  spc_basis, shift mode, typical corner             handoff-sdc       r15
+``sdc/spc_basis_shift_fast.sdc``     spc_basis, shift mode, fast corner                handoff-sdc       r15
+``budget/budget.rst``                budget record, the derivative's section included  k6-handoff        r15
 ``budget/budget_k6_before.rst``      port slack per placement, first budget            k6-budget-before  r13
 ``budget/budget_k6_second.rst``      the derivative's second budget                    k6-rebudget       r13
-``budget/budget_k6_after.rst``       port slack per placement, second budget           k6-budget-after   r14
-``power/sram_power.csv``             SRAM powers for IR drop, estimates                handoff           r14
-``integration.rst``                  these notes                                       handoff           r14
+``budget/budget_k6_after.rst``       port slack per placement, second budget           k6-budget-after   r15
+``power/sram_power.csv``             SRAM powers for IR drop, estimates                handoff           r15
+``integration.rst``                  these notes                                       handoff           r15
 ===================================  ================================================  ================  ===
 
