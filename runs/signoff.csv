@@ -3,50 +3,50 @@ spc_basis,bench_cycles_per_sample,5
 spc_basis,bench_cycles_per_update,80
 spc_basis,bench_sample_latency_cycles,10
 spc_basis,bench_update_latency_cycles,55
-spc_basis,cell_area_um2,3815.72
+spc_basis,cell_area_um2,4011.54
 spc_basis,core_area_um2,10228.2
 spc_basis,die_area_um2,10716.3
 spc_basis,excepted_endpoints,0
 spc_basis,exceptions,2
-spc_basis,hold_slack_ns,0.007738
+spc_basis,hold_slack_ns,0.008471
 spc_basis,period_ns,0.8138
-spc_basis,power_mw,59.2923
-spc_basis,setup_slack_ns,0.022683
-spc_basis,synth_cells,21582
-spc_basis,timed_endpoints,21360
-spc_basis,wire_length_um,115918
+spc_basis,power_mw,59.434
+spc_basis,setup_slack_ns,0.025211
+spc_basis,synth_cells,22733
+spc_basis,timed_endpoints,21728
+spc_basis,wire_length_um,117525
 spc_basis_k6,bench_cycles_per_sample,5
 spc_basis_k6,bench_cycles_per_update,80
 spc_basis_k6,bench_sample_latency_cycles,10
 spc_basis_k6,bench_update_latency_cycles,55
-spc_basis_k6,cell_area_um2,3635.65
+spc_basis_k6,cell_area_um2,3758.46
 spc_basis_k6,core_area_um2,9928.16
 spc_basis_k6,die_area_um2,10409.4
 spc_basis_k6,excepted_endpoints,0
 spc_basis_k6,exceptions,2
-spc_basis_k6,hold_slack_ns,0.007948
+spc_basis_k6,hold_slack_ns,0.008339
 spc_basis_k6,period_ns,0.8138
-spc_basis_k6,power_mw,56.7988
-spc_basis_k6,setup_slack_ns,0.027446
-spc_basis_k6,synth_cells,20319
-spc_basis_k6,timed_endpoints,19312
-spc_basis_k6,wire_length_um,113965
+spc_basis_k6,power_mw,57.1063
+spc_basis_k6,setup_slack_ns,0.029035
+spc_basis_k6,synth_cells,21371
+spc_basis_k6,timed_endpoints,19680
+spc_basis_k6,wire_length_um,119648
 spc_chain,bench_cycles_per_sample,5
 spc_chain,bench_cycles_per_update,80
 spc_chain,bench_sample_latency_cycles,10
 spc_chain,bench_update_latency_cycles,55
-spc_chain,cell_area_um2,13408.2
+spc_chain,cell_area_um2,13376.9
 spc_chain,core_area_um2,19800.9
 spc_chain,die_area_um2,20425.9
 spc_chain,excepted_endpoints,0
 spc_chain,exceptions,2
-spc_chain,hold_slack_ns,0.007495
+spc_chain,hold_slack_ns,0.007308
 spc_chain,period_ns,0.8138
-spc_chain,power_mw,70.5689
-spc_chain,setup_slack_ns,0.022366
-spc_chain,synth_cells,84338
-spc_chain,timed_endpoints,49878
-spc_chain,wire_length_um,539186
+spc_chain,power_mw,70.365
+spc_chain,setup_slack_ns,0.019954
+spc_chain,synth_cells,83198
+spc_chain,timed_endpoints,50314
+spc_chain,wire_length_um,535498
 spc_chain_eco1,bench_cycles_per_sample,5
 spc_chain_eco1,bench_cycles_per_update,80
 spc_chain_eco1,bench_sample_latency_cycles,10
@@ -67,18 +67,18 @@ spc_chain_k6,bench_cycles_per_sample,5
 spc_chain_k6,bench_cycles_per_update,80
 spc_chain_k6,bench_sample_latency_cycles,10
 spc_chain_k6,bench_update_latency_cycles,55
-spc_chain_k6,cell_area_um2,10861.1
+spc_chain_k6,cell_area_um2,10780.1
 spc_chain_k6,core_area_um2,16085.1
 spc_chain_k6,die_area_um2,16648.8
 spc_chain_k6,excepted_endpoints,0
 spc_chain_k6,exceptions,2
-spc_chain_k6,hold_slack_ns,0.006531
+spc_chain_k6,hold_slack_ns,0.003233
 spc_chain_k6,period_ns,0.8138
-spc_chain_k6,power_mw,53.8261
-spc_chain_k6,setup_slack_ns,0.019944
-spc_chain_k6,synth_cells,68102
-spc_chain_k6,timed_endpoints,41232
-spc_chain_k6,wire_length_um,415094
+spc_chain_k6,power_mw,53.7417
+spc_chain_k6,setup_slack_ns,0.01092
+spc_chain_k6,synth_cells,67009
+spc_chain_k6,timed_endpoints,41548
+spc_chain_k6,wire_length_um,409759
 spc_top,bench_cycles_per_sample,5
 spc_top,bench_cycles_per_update,80
 spc_top,bench_sample_latency_cycles,10
