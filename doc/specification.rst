@@ -1191,47 +1191,79 @@ Mutants
 ~~~~~~~
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each level. The
-draws below are those of the default seed (no ``--seed``) on the frozen RTL. Each
-survivor of the run before these tests is listed with its outcome. A killed mutant
-was run once on the mutated RTL with the test that now catches it. A proved mutant is
-shown equal to the RTL by the equivalence checker (``make equiv-mutants``).
+draws below are those of run r15 with the default seed (no ``--seed``), and every
+survivor is listed with its outcome. A proved mutant is shown equal to the RTL by an
+equivalence proof of its module with the mutant's patch from ``tests/cases/mutants``.
+An argued mutant rests on the argument given, which no assertion module states and no
+proof checks. A weakness is a mutant that could change what the bench observes but
+that no run shows, and it waits for a better test. Sign-off counts every one of them
+as a survivor. Its own prover, which gives each mutant 20 CPU seconds, leaves the
+proved ones below undecided.
 
 An unreachable mutant can change an output only from a state that an assertion
 module of ``tb/reach``, bound into the RTL, rules out. Each module states the premise
 of its mutant's argument, no wider than that mutant needs. Where the mutant keeps a
 register's start value through a reset, the module takes that value as 1, because
-sign-off's mutant runs start from ones. The extra work of spc_chain 28 and spc_top 104
-does occur in the runs, as a P times x operation kept through a reset that falls
-inside P times x (``resets``) and as events left by an abandon (``registers``,
-``switch`` and ``lead``). Their modules check that nothing reads what that work
-writes before the next update writes it again.
-``make reach-assertions`` runs the eleven runs of the bench with every module bound,
-and no assertion fails (12 s at ``make -j 2``). ``make test-reach-assertions`` runs
-the ``lead`` run on copies of the RTL with the patches of ``tests/cases/reach``, one
-small change for each module that reaches the state it rules out, and each run fails
-on its own module's assertion (10 s). The simulator of these runs draws other random
-values than sign-off's runs in Verilator. The same modules, compiled with the bench in
-Verilator and run with sign-off's seed and start of ones (``+verilator+seed+1
-+verilator+rand+reset+1``), failed in none of the eleven runs either. That run is not
-a target of its own. An unreachable mutant is shown only for these runs, and it is not
-proved.
+sign-off's mutant runs start from ones. The extra work of ``spc_chain_k6`` 30 and
+``spc_top`` 107 does occur in the runs, as a P times x operation kept through a reset
+that falls inside P times x (``resets``) and as events left by an abandon
+(``registers``, ``switch`` and ``lead``). Their modules check that nothing reads what
+that work writes before the next update writes it again.
 
-A run of sign-off's bench and mutant checks on this RTL gave the survivors below
-again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
-``spc_chain`` (before, 26 and 18), and 27 of 30 and 17 of 20 at ``spc_top`` (before,
-26 and 17). Sign-off still counts the proved and the unreachable mutants as survivors.
+``tb/reach`` holds nine modules. ``make reach-assertions`` runs the twelve runs of the
+bench at K = 8 with every module bound, and no assertion fails. ``make
+test-reach-assertions`` runs the ``lead`` run on copies of the RTL with the patches of
+``tests/cases/reach``, one small change for each module that reaches the state it
+rules out, and each run fails on its own module's assertion. The simulator of these
+runs draws other random values than sign-off's runs in Verilator. The same modules,
+compiled with the bench in Verilator and run with sign-off's seed and start of ones
+(``+verilator+seed+1 +verilator+rand+reset+1``), failed in none of the twelve runs
+either. At K = 6 ``gain_hold`` does not elaborate, because the RLS engine keeps g in
+eight slots for six tones. The other eight modules, bound into the RTL at K = 6,
+failed in none of the twelve runs in the simulator. Neither the run in Verilator nor
+the run at K = 6 is a target of its own. An unreachable mutant is shown only for these
+runs, and it is not proved.
+
+============== ========== ========== ==========================================
+level          over all   control    survivors
+               (of 30)    (of 20)
+============== ========== ========== ==========================================
+spc_chain      26         19         0, 4, 28 and 29, control 90
+spc_chain_k6   24         18         0, 4, 9, 21, 28 and 30, control 90 and 101
+spc_basis      28         17         21 and 29, control 94, 101 and 108
+spc_basis_k6   28         17         the five of ``spc_basis``, with the same
+                                     changes and numbers
+spc_top        26         15         1, 16, 22 and 27, control 92, 95, 96, 101
+                                     and 107
+spc_top_k6     27         15         2, 15 and 26, control 93, 96, 97, 104 and
+                                     108
+============== ========== ========== ==========================================
+
+Sign-off's own prover showed ``spc_chain`` 15, 104 and 110, ``spc_chain_k6`` 12, 24,
+105 and 109, and ``spc_basis`` and ``spc_basis_k6`` 102 equal to the RTL, and these
+are not counted. At ``spc_top`` and ``spc_top_k6`` it set mutant 5, which changes only
+a RAM's idle pins, aside by its rule and drew another. The draw over all modules of
+``spc_chain_k6`` stays under the 85% that sign-off asks, and it stands as a tool row
+of the pending list.
+
+Most survivors of the derivative repeat changes of the main part, with the same
+outcomes at K = 6. At ``spc_chain_k6``, 0, 4, 21, 28 and 90 are ``spc_chain`` 0, 4,
+28, 29 and 90. ``make k6-equiv-mutants`` proves 21 and ``make k6-mutant-proof``
+proves 28, and 90 rests on its argument and on ``gain_hold`` in the runs at K = 8
+alone. At ``spc_top_k6``, 2, 15, 26, 93, 96, 97, 104 and 108 are ``spc_top`` 1, 16,
+27, 92, 95, 96, 101 and 107. In its ``lead`` run, 97 delays the catch-up of chain 3
+from sample 24 to 27, and 104 that of chain 2 from sample 25 to 62. The table lists
+the derivative's other survivors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 7 28 9 47
+   :widths: 11 28 10 51
 
    * - mutant
-     - seed
      - change
      - outcome
      - how
    * - spc_chain 0
-     - default
      - replica buffer: at a pop, entry 1 takes the index of entry 0 instead of entry 2
      - unreachable
      - Differs only when three replicas are held at a pop. The replica of sample n
@@ -1239,7 +1271,6 @@ again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
        sample n - 2 has left, so only the replicas of samples n - 1 and n can be held
        with it. ``replica_pop_depth`` holds in every run.
    * - spc_chain 4
-     - default
      - canceller: bit 2 of the held index stuck at 1 in the pop test
      - unreachable
      - Differs only when a sample is held with bit 2 of its index at 0 and the replica
@@ -1247,14 +1278,36 @@ again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
        behind it). Replicas are made, landed and dropped in sample order, and the one
        for sample n + 1 starts after sample n - 1 arrives, so it never lands before
        sample n is held without its own replica. ``pop_distance`` holds in every run.
-   * - spc_chain 26
-     - default
+   * - spc_chain 28
      - RLS gain: bit 2 inverted in the lower saturation test of k
      - proved
      - The bound -2^23 is a multiple of 8, so inverting bit 2 never moves a value
-       across it. ``spc_chain_rls`` with the patch is equivalent to its RTL (18 s).
-   * - spc_chain 28
-     - default
+       across it. ``make equiv-mutants`` proves ``spc_chain_rls`` equal to its RTL
+       with ``tests/cases/mutants/spc_chain_27.patch``, which inverts that bit in the
+       test of every lane.
+   * - spc_chain 29
+     - controller: bit 0 of ``captured_imaginary`` set at reset
+     - proved
+     - The reset that sets the bit also clears ``last_read_real``, so the capture is
+       selected only after a WEIGHT_k.re read has written it again. ``make
+       mutant-proof`` proves the outputs of ``spc_chain_control`` with
+       ``tests/cases/mutants/spc_chain_eco1_28.patch`` unchanged under every input
+       from a start of zeros.
+   * - spc_chain 90
+     - RLS: ``g_im`` loads in every cycle but ``calc[6]``
+     - unreachable
+     - Differs only if the accumulators move between the cycle before ``calc[6]`` and
+       a read of ``g_im``, at ``calc[23]`` and in the P update. ``gain_hold`` holds in
+       every run.
+   * - spc_chain_k6 9
+     - schedule at K = 6: step 1 of P times x waits for pair 2 instead of pair 1
+     - weakness
+     - Where the beats of the update set come one a cycle, P times x ends a cycle
+       later. The update still ends before its weights are needed at u + A, so no
+       sample changes, but an update that a switch waits for ends a cycle later, and
+       so does that chain's ``ctx_done``. No test judges when a switch completes.
+       Listed as a weakness.
+   * - spc_chain_k6 30
      - RLS: ``px_valid[0]`` loses its reset
      - unreachable
      - ``px_valid[0]`` then keeps through a reset the issue of the cycle before it, or
@@ -1262,42 +1315,95 @@ again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
        goes only to the row accumulators and the ceiling flag. ``stale_issue`` holds
        in every run. It requires both to be preset by the next P times x, no earlier
        than the sum lands, and read by nothing before.
-   * - spc_chain 90
-     - default
-     - RLS: ``g_im`` loads in every cycle but ``calc[6]``
-     - unreachable
-     - Differs only if the accumulators move between the cycle before ``calc[6]`` and
-       a read of ``g_im``, at ``calc[23]`` and in the P update. ``gain_hold`` holds in
-       every run.
-   * - spc_chain 102
-     - default
+   * - spc_chain_k6 101
      - RLS: the ceiling test counts off-diagonal entries
-     - killed
-     - ``+test=ceiling`` (mismatch on chain 2 at sample 194).
+     - weakness
+     - Differs only when P times x reads an off-diagonal entry whose real part lies
+       in the ceiling's range (1.0 to 2.0) while no diagonal entry does. The
+       ``ceiling`` run draws its plans at random. It meets that case and fails at
+       K = 8, and at K = 6 in the simulator's draw, but not in sign-off's draw at
+       K = 6. No test makes sure of it. Listed as a weakness.
+   * - spc_basis 21
+     - transmitter of chain 1: the copy of ``issue`` that enables the even unit's
+       quarter-wave table ignores ``stall``
+     - argued
+     - That copy only enables the table, as ``issue | access``, and the table's
+       access is the same ``stall``, a quarter-wave write at chain 1. Where the change
+       sets the copy, the access already enables the table, so the table sees the
+       same enable, address and write in every cycle.
+   * - spc_basis 29
+     - amplitude of chain 0's odd unit: bit 10 of the sine's first partial sum stuck
+       at 0
+     - weakness
+     - That bit is bit 0 of ``cos_a`` times bit 10 of d, and the change lowers the sum
+       by 2^10 where it is 1. s1 then falls by one only where bits 10 to 21 of
+       ``cos_a * d`` are all 0, which the bench's quarter-wave table gives at 10 of
+       its 262,144 pairs of idx and f. Sign-off's runs meet such a phase in a beat
+       that is used in four of the twelve runs, but a basis value one lower changes no
+       cancelled sample, register or status there. No test sees it. Listed as a
+       weakness.
+   * - spc_basis 94
+     - context table: ``done_q`` inverted, so ``ctx_done`` of ``u_basis`` is 1 in
+       every cycle but the one after its reload ends
+     - weakness
+     - The sequencer then completes a switch at the chains' last ``ctx_done``, before
+       the reload ends where no update or initialization was in flight. That moves
+       only CONTEXT bit 4 and the issue of a pending strobe, and a pending switch
+       issued during the reload restarts it for the new context. The bench
+       reads CONTEXT only between switches and sends no sample within 2 LEAD of a
+       pending strobe, so no test judges when a switch completes. Listed as a
+       weakness.
+   * - spc_basis 101
+     - transmitter of chain 1: the port register of ``basis_restart`` stuck at 1
+     - argued
+     - ``restart_seen`` then rises two cycles after ``switch_now`` instead of two
+       cycles after the chain's ``basis_restart``, which comes 10 cycles after the
+       switch. It gates the count of advances and the start of sending. From its own
+       ``ctx_switch``, in the same cycle, the chain retires no set number until its
+       switch ends, at least 11 cycles later, so its first advance arrives after
+       ``restart_seen`` has risen in either case, and the last one before the switch
+       arrives in the cycle after ``switch_now``. Sending waits for
+       ``table_loaded``, 4K + 4 cycles after ``switch_now``.
+   * - spc_basis 108
+     - context table: ``read_valid_q`` set instead of cleared at a reset and a switch
+     - argued
+     - That loads one more word, the table's output register, into ring 0 (chain 0's
+       even tones) ahead of the reload's own words. A switch reaches ``u_basis`` only
+       after its last reload has ended, since the sequencer waits for its
+       ``ctx_done``, so the reload counter then stands past the last word, which
+       names ring 0 and is not taken as the last. After a reset it stands at 0, which
+       names ring 0 too. The reload then enters K/2 words into ring 0 behind the extra
+       one, which shift it out, and no ring moves before ``table_loaded``.
    * - spc_top 1
-     - default
-     - ``u_chain2`` decode: address bit 6 stuck at 0 in the test for offset 0x000
+     - ``u_chain2`` controller: address bit 6 stuck at 0 in the decode of offset 0x000
+       for ``cfg_err``
      - unreachable
      - Changes ``cfg_err`` of chain 2 only for a request at offset 0x040. The register
        file answers that offset with DECERR and does not forward it, and the fabric
        reads a chain's ``cfg_err`` only with that chain's acknowledge.
        ``chain_offset`` sees no request at that offset in any run.
-   * - spc_top 21
-     - default
-     - ``u_chain1`` schedule: step 3 waits for pair 2 instead of pair 3
-     - killed
-     - ``+test=registers``, by a table-write stall before the last beat of an update
-       set (mismatch on chain 1 at sample 194).
-   * - spc_top 24
-     - default
-     - ``u_basis`` transmitter of chain 1: a set's credit is taken at beat 2, not 0
-     - unreachable
-     - Differs only when an advance comes between the first beat of a set and the
-       issue of its third while the credits, with that set's own still counted, are
-       full. That is the first set after a restart only, before which the chain holds
-       no set to retire. ``set_credit`` holds in every run.
+   * - spc_top 16
+     - ``u_basis`` transmitter of chain 0: a marker no longer waits for ``sending``
+       and the absence of a switch
+     - argued
+     - ``marker_due`` is cleared with ``sending`` at a reset and a switch and set only
+       at the end of a set, so the change sends one more marker only in the cycle of
+       ``switch_now`` with a marker due. That beat reaches the chain's core 7 cycles
+       after the chain's own ``ctx_switch``, which comes in the same cycle, and the
+       chain drops every beat for the 8 cycles after it.
+   * - spc_top 22
+     - ``u_chain1`` schedule: step 3 of P times x waits for pair 2 instead of pair 3
+     - argued
+     - Step 3 reads x of pairs 2 and 3. A step issues at least a cycle after the one
+       before it, and x of a pair is written with its beat and read a cycle after the
+       issue, so the change differs only where beat 3 of an armed update set comes
+       two or more cycles after beat 2. The generator pauses inside chain 1's set only
+       for a switch or a quarter-wave write (a read pauses chain 0 only). A switch
+       abandons an update whose sample has not come, and that sample comes after the
+       whole set. Quarter-wave writes are refused while ``run`` is 1, which reaches
+       the chains and ``u_basis`` in the same cycle, and an update set is taken only
+       while the chain holds a context, which it drops with ``run``.
    * - spc_top 27
-     - default
      - ``u_chain2`` basis buffer: the clock of the gate of slot 1, pair 1 inverted
      - unreachable
      - The word then takes its data at the falling edge of the cycle in which it is
@@ -1307,7 +1413,6 @@ again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
        ``basis_word_read`` sees no word taken as an operand in a cycle in which it is
        written, for any slot and pair, in every run.
    * - spc_top 92
-     - default
      - ``u_chain0`` controller: ``switch_delay`` loses its reset
      - unreachable
      - ``switch_delay`` then takes a switch during a reset, which becomes a
@@ -1315,13 +1420,28 @@ again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
        clears ``ctx_switch`` in every cycle of a reset after its first, and a reset
        lasts at least 32 cycles. ``switch_reset`` holds in every run.
    * - spc_top 95
-     - default
      - ``u_chain1`` replica buffer: entry 2 never becomes valid
      - unreachable
      - Differs only when three replicas are held, which the argument of spc_chain 0
        rules out. ``replica_depth`` holds in every run.
-   * - spc_top 104
-     - default
+   * - spc_top 96
+     - ``u_basis`` transmitter of chain 3: ``behind`` cleared in every cycle without a
+       set start
+     - weakness
+     - ``behind`` is then 0 at every set start, so the generator never skips a
+       retired number and sends its set, which the chain drops. An early burst is
+       cancelled again later, from sample 68 against 53 on chain 3 in the ``lead``
+       run, and the bench accepts any sample within 1,000. No test sees it. Listed as
+       a weakness.
+   * - spc_top 101
+     - ``u_chain2`` basis buffer: ``passed`` held at 0
+     - weakness
+     - The replica engine is then offered a number only while a set is held, so a
+       number whose sample has passed is retired only when its set comes, and the
+       generator sends every such set. An early burst on chain 2 is cancelled again
+       from sample 155 against 51 in the ``lead`` run, and the bench accepts any
+       sample within 1,000. No test sees it. Listed as a weakness.
+   * - spc_top 107
      - ``u_chain3`` RLS: reset and abandon no longer clear ``calc``
      - unreachable
      - Events left in ``calc`` after an abandon or a reset reload g, the denominator,
@@ -1329,52 +1449,3 @@ again. With the runs above, the default draws catch 26 of 30 and 19 of 20 at
        them again before use, provided that no P times x starts while they are left,
        and a reset of at least 32 cycles shifts them out. ``calc_events`` holds in
        every run.
-
-Release 1.3 wrote the RTL for every K, which changed the text of many expressions and
-so moved the default draws, while the netlists at K = 8 stayed those of release 1.1.
-Sign-off's function checks on that RTL (``--only lock,design,bench,coverage,mutants``,
-before the release run) gave these draws.
-
-========== ============= ============ ================================================
-level      over all      control      survivors
-           (of 30)       (of 20)
-========== ============= ============ ================================================
-spc_chain  26            19           0, 4, 27, 29 and 90: the table's spc_chain 0, 4,
-                                      26, 28 and 90 as numbered above
-spc_top    28            17           1, 27, 93, 96 and 106: the table's spc_top 1, 27,
-                                      92, 95 and 104. spc_top 24 is no longer drawn
-spc_basis  26            14           22, 25, 29, 30; control 93, 95, 100, 102, 103
-                                      and 106
-========== ============= ============ ================================================
-
-The argued and proved outcomes above carry over to the new numbers, and ``make
-equiv-mutants`` proves spc_chain 27 with its patch rebased. Of spc_basis's survivors,
-the amplitude sum's bit 10 (22), the restart flag of the transmitter (25, 100 and 106),
-the context table's done flag (93), the port register's pair tag (95) and a reload
-read flag (103) are the survivors of release 1.1's basis draw under new numbers, which
-that draw also let stand at 28 of 30 and 14 of 20 and this record did not list. Mutant
-29, the transmitter's restart port register stuck at 1, was drawn in release 1.1 among
-the control mutants only (its 103). Mutants 30 and 102 are new: the gating by
-``sending``, ``stall`` and ``switch_now`` is stuck at 1 in the copy of ``issue`` that
-enables the quarter-wave table of one unit, so that unit's table also reads while the
-generator is stopped or switching. During a table access the access still selects the
-enable and the address, so only reads that no beat uses are added. A word read in
-the cycle after a read access reaches ``word_q`` one cycle after the access's word,
-which the configuration interface has taken by then, and ``basis_data`` loads only
-with a beat. No output can differ. This is an argument only: no assertion module
-states it and no proof was run, because the proof would have to model the table's
-memory.
-
-The functional ECO eco1 (the ECO document) has draws of its own on the patched RTL.
-At ``spc_chain_eco1`` the default draws catch 25 of 30 and 19 of 20 in r10. The
-survivors over all modules are the release's spc_chain 0, 4, 26 and 28 (numbered 0,
-4, 26 and 29 in this draw) and mutant 27, which sets bit 0 of
-``u_control.captured_imaginary`` at reset. Mutant 27 is proved: the reset that sets
-the bit also clears ``last_read_real``, so the capture is selected only after a
-WEIGHT_k.re read has written it again, and ``make eco1-mutant-proof`` proves the
-outputs of ``spc_chain_control`` unchanged by it under every input from a start of
-zeros (7 s). Sign-off's own prover left it undecided within its 20 CPU seconds, so
-the draw stays under its 85% and the item stands as a tool row of the pending list.
-On the RTL of release 1.3 the same draw catches 25 of 30 and 19 of 20 with the same
-survivors, numbered 0, 4, 27, 30 and 28 (the capture bit), and the proof's patch is
-``tests/cases/mutants/spc_chain_eco1_28.patch``.
