@@ -7,9 +7,9 @@ flow's own timer with 5% OCV, 25 ps setup and 8 ps hold uncertainty and the
 SRAM derates. Area is standard-cell area. A record of each run is beside
 this file.
 
-=====  ==========  ==============  ========  =========  ========  ========  ======  ==========
+=====  ==========  ==============  ========  =========  ========= ========  ======  ==========
 run    level       stage reached   WNS (ps)  TNS (ps)   hold (ps) overflow  DRC     area (um2)
-=====  ==========  ==============  ========  =========  ========  ========  ======  ==========
+=====  ==========  ==============  ========  =========  ========= ========  ======  ==========
 r01    spc_chain   placement       -134      n/a        n/a       n/a       n/a     n/a
 r02    spc_chain   placement       -45.9     -16,100    n/a       n/a       n/a     13,550
 r02    spc_basis   placement       -8.0      -8.5       n/a       n/a       n/a     n/a
@@ -52,7 +52,13 @@ r13    k6 top      second budget   +45.1     0          +8.5      0         0   
 r14    k6 chain    sign-off        +19.9     0          +6.5      0         0       11,614
 r14    k6 basis    sign-off        +27.4     0          +7.9      0         0       6,850
 r14    k6 top      sign-off        +72.0     0          +4.3      0         0       n/a
-=====  ==========  ==============  ========  =========  ========  ========  ======  ==========
+r15    spc_chain   sign-off        +20.0     0          +7.3      0         0       14,372
+r15    spc_basis   sign-off        +25.2     0          +8.5      0         0       7,226
+r15    spc_top     sign-off        +52.1     0          +5.9      0         0       n/a
+r15    k6 chain    sign-off        +10.9     0          +3.2      0         0       11,534
+r15    k6 basis    sign-off        +29.0     0          +8.3      0         0       6,973
+r15    k6 top      sign-off        +44.7     0          +0.1      0         0       n/a
+=====  ==========  ==============  ========  =========  ========= ========  ======  ==========
 
 ``n/a`` marks a figure that the stage does not give. The top's figures up
 to r03 rest on the partitions' placed views, and the hold figures of r03 on
@@ -81,3 +87,8 @@ and the top's placement regions and ran sign-off on every level of the derivativ
 ``r14-k6-closure.rst``; its figures are sign-off's, its DRC column counts the deck's
 errors under the default draw and seeds 2 to 5, and its area is the design area of
 cells and macros, as in r13.
+r15 mended six faults of the chain's RTL, took eco1's read-back into the sources
+and built and signed off every level of the main part and of the derivative again,
+in ``r15-chain-faults.rst``; its figures are sign-off's, its DRC column counts the
+deck's errors under the default draw, and its area is the design area of cells and
+macros that the flow reports.

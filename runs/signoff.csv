@@ -83,19 +83,19 @@ spc_top,bench_cycles_per_sample,5
 spc_top,bench_cycles_per_update,80
 spc_top,bench_sample_latency_cycles,10
 spc_top,bench_update_latency_cycles,55
-spc_top,cell_area_um2,1987.4
+spc_top,cell_area_um2,2003.26
 spc_top,core_area_um2,118630
 spc_top,die_area_um2,120172
 spc_top,excepted_endpoints,96
 spc_top,exceptions,6
-spc_top,hold_slack_ns,0.007044
+spc_top,hold_slack_ns,0.005909
 spc_top,max_delays_ns,0.8138
 spc_top,period_ns,0.8138
-spc_top,power_mw,354.168
-spc_top,setup_slack_ns,0.046456
+spc_top,power_mw,353.356
+spc_top,setup_slack_ns,0.052072
 spc_top,synth_cells,8994
 spc_top,timed_endpoints,12104
-spc_top,wire_length_um,276203
+spc_top,wire_length_um,275310
 spc_top_eco1,bench_cycles_per_sample,5
 spc_top_eco1,bench_cycles_per_update,80
 spc_top_eco1,bench_sample_latency_cycles,10
@@ -117,16 +117,16 @@ spc_top_k6,bench_cycles_per_sample,5
 spc_top_k6,bench_cycles_per_update,80
 spc_top_k6,bench_sample_latency_cycles,10
 spc_top_k6,bench_update_latency_cycles,55
-spc_top_k6,cell_area_um2,2114.3
+spc_top_k6,cell_area_um2,1976.33
 spc_top_k6,core_area_um2,99988.3
 spc_top_k6,die_area_um2,101406
 spc_top_k6,excepted_endpoints,96
 spc_top_k6,exceptions,6
-spc_top_k6,hold_slack_ns,0.004308
+spc_top_k6,hold_slack_ns,0.000108
 spc_top_k6,max_delays_ns,0.8138
 spc_top_k6,period_ns,0.8138
-spc_top_k6,power_mw,284.363
-spc_top_k6,setup_slack_ns,0.07195
+spc_top_k6,power_mw,284.166
+spc_top_k6,setup_slack_ns,0.044713
 spc_top_k6,synth_cells,8972
 spc_top_k6,timed_endpoints,12104
-spc_top_k6,wire_length_um,255683
+spc_top_k6,wire_length_um,251824

@@ -13,7 +13,7 @@ TDD context sequencer, retiming stations and residual power meters.
 
 ![spc_top after routing: u_basis between the four chains, the right-hand pair mirrored](doc/figures/spc_top.png)
 
-The picture is the routed top of run r09 (`make picture`), whose layout r10 and r12 built again unchanged. The partitions
+The picture is the routed top of run r15 (`make picture`). The partitions
 are drawn in one tone with their SRAM macros, the P banks at each chain's
 outer edge and the tables of u_basis, and the top's own cells in the strips
 and channels are coloured by unit. The supply grid is left out. A routed
@@ -21,313 +21,181 @@ chain by unit is in `doc/figures/spc_chain.png`.
 
 ## Status
 
-**Release 1.3: the main part's levels signed off; the ECO eco1 and the six-tone derivative are not.** The project's sign-off is the
-installed command `signoff`, configured in `signoff/` for each level, and only its
-verdict SIGNOFF PASS counts as signed off. In the closing run r12 (`make signoff`
-from a clean clone at commit 5f5deec) `spc_chain`, `spc_basis` and `spc_top` gave
-SIGNOFF PASS under the release bars (`--release`), and the project's own checks
-passed on the release's views and on the ECO's. Release 1.3 writes the RTL for
-every even tone count K from 4 to 10, and the testbench's runs pass at each K at RTL
-(`make bench-tones`). At K = 8 every level synthesizes to release 1.1's netlist byte
-for byte (`make check-netlists`), so the layout of these levels is still that of
-release 1.1, and r12 wrote every DEF again unchanged.
+**Run r15: the main part (K = 8) is signed off at every level; of the six-tone derivative only u_basis is, and its chain and top stand open on tool rows, the top also on a slew miss.**
 
-The first functional ECO, eco1 (coherent weight read-back, release 1.2), is built by
-`make eco` on the release's routed chain, with its patches rebased onto the RTL of
-release 1.3, and signed off under its own configurations, `spc_chain_eco1` and
-`spc_top_eco1`. Neither gives SIGNOFF PASS. One item is open on a row of
-`signoff/pending` whose reason starts with 'tool:', with the project's own check
-that stands in, and a second follows from it:
+The project's sign-off is the installed command `signoff`, configured in `signoff/`
+for each level, and only its verdict SIGNOFF PASS counts as signed off. Run r15
+(`runs/r15-chain-faults.rst`) mended six faults of the chain's RTL that a simulation
+of `spc_top` at its pins had found: clearing `run` did not stop cancellation or
+adaptation, `early_sample` was set with no switch, a CMD that met an update's start
+corrupted the update or delayed its new weights, a CMD during a switch initialized
+the old context, a `P_INIT` write during an initialization split P between two
+deltas, and at K = 10 an early full-rate burst was never cancelled. Each has a case
+in the testbench that failed on the RTL before its mend and passes at K = 4, 6, 8
+and 10. The mends change `spc_chain` and `u_basis` at K = 8 and K = 6, and the read-back
+of the ECO eco1 is now part of the chain's RTL, so every level of the main part and
+of the six-tone derivative was synthesized, laid out and signed off again, from a
+working checkout at commit dea74c7 at 8 threads. The derivative's partitions are
+now signed off on their own port budget, which the flow and the hand-off use.
 
-- `spc_chain_eco1:mutants:all`: the draw on the patched chain catches 25 of 30
-  against 85%. Its new survivor (mutant 28 in the draw on the RTL of release 1.3,
-  27 before) changes no output, but sign-off's prover, limited to 20 CPU seconds a
-  proof, leaves it undecided, again under signoff 1.6d in r12. `make
-  eco1-mutant-proof` proves it equal.
-- `spc_top_eco1:levels` follows from the first row: the top's level check needs
-  the ECO chain's run to say PASS.
+| configuration | verdict in r15 (`--record`) | setup at SS | hold at FF |
+|---|---|---|---|
+| spc_chain | SIGNOFF PASS, 28 passed | +20.0 ps | +7.3 ps |
+| spc_basis | SIGNOFF PASS, 28 passed | +25.2 ps | +8.5 ps |
+| spc_top | SIGNOFF PASS, 29 passed | +52.1 ps | +5.9 ps |
+| spc_chain_k6 | SIGNOFF OPEN, 27 passed, open: mutants (tool row) | +10.9 ps | +3.2 ps |
+| spc_basis_k6 | SIGNOFF PASS, 28 passed | +29.0 ps | +8.3 ps |
+| spc_top_k6 | SIGNOFF FAIL, 27 passed, failed: electrical (slew, row added after the run), open: levels (tool row) | +44.7 ps | +0.1 ps |
 
-The ECO's [frozen] table belongs to its own configuration, `spc_chain_eco1`,
-whose frozen check passes. `spc_top_eco1` had one too, but its start was the
-release's top DEF, which is also the ECO top's layout, so that table compared a
-layout with itself and the check refused it. This was a fault of the configuration,
-not of the sign-off command, and the table and its row are removed. `make
-eco1-top-frozen` still shows that the top cell of the ECO top's merged GDS is the
-release's. The equivalence checker proves the ECO chain's last netlist equal to the
-patched RTL (`make eco1-equiv`, a CI step), and run r11 drew the ECO chain for DRC
-under seeds 2 to 5 with no error and repeated its mutant check with `patience = 5`,
-which left the capture-bit mutant undecided as before
-(`runs/r11-eco1-drc-mutants.rst`).
+The open items are rows of `signoff/pending` whose reason starts with 'tool:', each
+with the project's own check that stands in:
 
-The six-tone derivative (K = 6, 21 SRAM macros) is built with its own outlines,
-budgets and configurations, but not signed off (Six-tone derivative, below). The main
-part at K = 8, its targets and its layouts are unchanged by it: every final DEF of
-the main part was built again after the flow took the derivative (r13), and again
-after the RTL's bounded reads and the top's region fix of r14, and stayed equal to
-r12's byte for byte.
+- `spc_chain_k6:mutants:all`: the draw on the derivative's chain catches 24 of 30
+  against 85%. Two of its six survivors change no output, as the project's own
+  proofs show at K = 6 (`make k6-equiv-mutants`, `make k6-mutant-proof`), but
+  sign-off's prover, which gives each proof 20 CPU seconds, leaves them undecided.
+  The main part's draw of the same RTL at K = 8 has the same two survivors and
+  still catches 26 of 30, which is its bar. Of the derivative's other four, three
+  are ruled out by the assertion modules of `tb/reach`, and one makes a step of the
+  K = 6 lane schedule wait a cycle, which only delays `ctx_done` where a switch meets
+  that update and which no test judges (specification, Mutants).
+- `spc_top_k6:levels` follows from the first row: the top's level check needs the
+  chain's run to say PASS.
+
+One miss of the derivative's own stands in `signoff/pending` without a mend:
+`spc_top_k6:electrical`, two input pins of the top's sequencer at 0.384 and 0.374 ns
+of slew against 0.32 ns, each fed over about 230 um by a buffer that the global
+route's timing repair placed, with no slew repair after that stage. The row was
+written after the run, whose verdict is therefore FAIL rather than OPEN.
+
+Not run: `make signoff`, which builds every level from a clean checkout and runs the
+six configurations one after another with the release bars. The r15 runs were made
+without the release bars (`--record`, which wrote their rows into
+`runs/signoff.csv`), two or three at a time, on the layouts of a working build. A
+clean clone through `.ci/run` built the main part's three final DEFs equal to these
+by content hash; the derivative's were not compared. No ECO was run: the
+scripts of eco1 stay in the tree outside the build (Building and testing).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 813.8 ps (1.2288 GHz) | setup slack at sign-off: spc_chain +22.4 ps, spc_basis +22.7 ps, spc_top +46.5 ps | r12, 5f5deec |
-| hold at FF | no negative slack | spc_chain +7.5 ps, spc_basis +7.7 ps, spc_top +7.0 ps | r12, 5f5deec |
-| flat timing, both levels, both modes, SS and FF | no negative slack | worst +18.9 ps setup and +7.3 ps hold, across partition ports +133.2 ps and +42.7 ps | r12, 5f5deec |
-| cycles per sample | at most 5 | 5 | r12, 5f5deec (bench workload) |
-| longest update interval | at most 80 cycles | 80 | r12, 5f5deec (bench workload) |
-| pin-to-pin sample latency | at most 16 cycles | 10 | r12, 5f5deec (bench workload) |
-| update sample to new weights in use | at most 60 cycles | 55 | r12, 5f5deec (bench workload) |
-| chain partition size | 60,000 cells estimated | 84,338 synthesized, 92,827 placed | r12, 5f5deec |
-| basis generator size | 35,000 cells estimated | 21,582 synthesized, 23,664 placed | r12, 5f5deec |
-| top's own logic | 20,000 cells estimated | 8,994 synthesized, 13,521 placed | r12, 5f5deec |
-| whole design | about 300,000 placed cells, 25 SRAM macros | 408,493 placed cells, 25 SRAM macros | r12, 5f5deec |
-| die area (frozen outlines) | chain 20,430, basis 10,720, top 125,010 um2 at most | 20,426, 10,716 and 120,172 um2 | r12, 5f5deec |
-| utilization | 66% | chain 73% and basis 69% after routing | r12, 5f5deec |
-| aspect ratio | chain 1.5:1, basis 1:2.5 | 1.50:1 and 1:2.50 (cores) | r12, 5f5deec |
-| channels between partitions | at most 10 um | 8.1 to 9.9 um | r08, 3cf066a |
-| SLVT share | at most 32% | chain 16.4%, basis 6.6%, top 6.0% of placed cells after routing | r12, 5f5deec |
-| scan chain length | at most 1,500 flops | chain 1,369 (9 chains), basis 1,245, top 780 | r12, 5f5deec |
-| static IR drop | 1.0% per partition, 2.0% at the top, 3% per rail | spc_chain VDD 0.90% and VSS 0.82%, spc_basis 0.49% and 0.65%; spc_top by sign-off VDD 1.63% and VSS 1.18% (worst partition node), by the own check 1.43% and 1.18% | r12, 5f5deec |
-| DRC and LVS | no error beyond a stock block's | no error at any level under the default draw (r12); seeds 2 to 5 clean at every level (r09, seed 2 of spc_top on a build of the same layout); LVS clean | r12, 5f5deec |
-| gate-level runs | pass from random starts | pass at every level | r12, 5f5deec |
-| equivalence | last netlist equal to RTL | sign-off's check passes at every level (r09), and the equivalence checker proves every level (spc_chain in 63 s at 8 threads in CI at f96c19e) | r12, 5f5deec |
-| mutants | 26 of 30 and 14 of 20 caught | spc_chain 26 and 19, spc_basis 26 and 14, spc_top 28 and 17 (draws on the RTL of release 1.3) | r12, 5f5deec |
-| ECO eco1 at the chain | cells moved 0, at most 600 added and 2,500 nets rerouted (the ECO's goals) | 0 moved, 453 added, 1,957 rerouted; setup +21.9 ps, hold +7.5 ps; SIGNOFF FAIL under the release bars on a tool row (mutants) | r12, 5f5deec |
-| ECO eco1 at the top | the top's layout unchanged, flat timing met | top cell equal to the release's (`make eco1-top-frozen`); flat +18.5 ps setup and +7.3 ps hold (r10); SIGNOFF FAIL under the release bars on levels, which follows from the chain's tool row | r12, 5f5deec |
+| core clock at SS, 5% OCV | 813.8 ps (1.2288 GHz) | setup slack at sign-off: spc_chain +20.0 ps, spc_basis +25.2 ps, spc_top +52.1 ps | r15 |
+| hold at FF | no negative slack | spc_chain +7.3 ps, spc_basis +8.5 ps, spc_top +5.9 ps | r15 |
+| flat timing, both levels, both modes, SS and FF | no negative slack | worst +12.7 ps setup and +7.3 ps hold, across partition ports +145.8 ps and +41.1 ps | r15 |
+| cycles per sample | at most 5 | 5 | r15 (bench workload) |
+| longest update interval | at most 80 cycles | 80 | r15 (bench workload) |
+| pin-to-pin sample latency | at most 16 cycles | 10 | r15 (bench workload) |
+| update sample to new weights in use | at most 60 cycles | 55 | r15 (bench workload) |
+| chain partition size | 60,000 cells estimated | 83,198 synthesized, 91,849 placed | r15 |
+| basis generator size | 35,000 cells estimated | 22,733 synthesized, 26,156 placed | r15 |
+| top's own logic | 20,000 cells estimated | 8,994 synthesized, 13,807 placed | r15 |
+| whole design | about 300,000 placed cells, 25 SRAM macros | 407,359 placed cells, 25 SRAM macros | r15 |
+| die area (frozen outlines) | chain 20,430, basis 10,720, top 125,010 um2 at most | 20,426, 10,716 and 120,172 um2 | r15 |
+| utilization | 66% | chain 73% and basis 71% after routing | r15 |
+| aspect ratio | chain 1.5:1, basis 1:2.5 | 1.50:1 and 1:2.50 (cores) | r15 |
+| channels between partitions | at most 10 um | 8.1 to 9.9 um | r15 |
+| SLVT share | at most 32% | chain 10.0%, basis 4.8%, top 6.7% of placed cells after routing | r15 |
+| scan chain length | at most 1,500 flops | chain 1,381 (9 chains), basis 1,268, top 780 | r15 |
+| static IR drop | 1.0% per partition, 2.0% at the top, 3% per rail | spc_chain 0.90%, spc_basis 0.54% (worst rail); spc_top by sign-off VDD 1.62% (worst partition node) | r15 |
+| DRC and LVS | no error beyond a stock block's | no error at any level under the default draw; LVS clean; seeds 2 to 5 not drawn in r15 | r15 |
+| gate-level runs | pass from random starts | pass at every level | r15 |
+| equivalence | last netlist equal to RTL | sign-off's check and the equivalence checker pass at every level | r15 |
+| mutants | 26 of 30 and 14 of 20 caught | spc_chain 26 and 19, spc_basis 28 and 17, spc_top 26 and 15 | r15 |
 
 Run numbers refer to `runs/README.rst`, where each run has its record. The
 size estimates of the requirements were exceeded: a chain synthesizes to
-84,338 cells against the 60,000 estimated (77,738 at the first full pass,
-before the lane multipliers were kept apart for the equivalence proof). The
+83,198 cells against the 60,000 estimated. The
 specification corrects the planned size at K = 8 (Floorplan), which the
 requirement of 25 SRAM macros fixes, since 4 x K/2 P banks, eight
 quarter-wave tables and the context table give 25 macros at K = 8 alone.
-The RTL is simulated at K = 4, 6, 8 and 10 and built at K = 8 only
-(specification, Function and Tone count). The SRAM views are typical only, so every figure on a path through an SRAM is an
+The RTL is simulated at K = 4, 6, 8 and 10 and built at K = 8 and, for the
+derivative, K = 6 (specification, Function and Tone count). The SRAM views are typical only, so every figure on a path through an SRAM is an
 estimate, and so are the SRAM powers (2.0 mW for each 64x64 bank, 1.5 mW
 for each 128x64 and 256x32 macro) that the IR drop rests on.
 
 ## Six-tone derivative
 
 The six-tone derivative (K = 6) is the same design for handsets whose converters
-leave fewer spurs in each chain. It carries eco1 in its RTL, so its sources are the
-main part's with eco1's patches, set to K = 6 by the define SPC_TONES in its design
-files (`designs/*_k6.json`), and it has 21 SRAM macros: three P banks in each chain,
-the eight quarter-wave tables and one context table. `make k6` builds it under
-`build/k6` with the main part's stage scripts, with the settings that its outlines
-and macros change in `flow/LEVEL/k6.tcl` and its own port budget in
-`constraints/*/budget_k6.sdc`. Its sign-off configurations are
+leave fewer spurs in each chain. Its sources are the main part's, set to K = 6 by
+the define SPC_TONES in its design files (`designs/*_k6.json`), and it has 21 SRAM
+macros: three P banks in each chain, the eight quarter-wave tables and one context
+table. `make k6` builds it under `build/k6` with the main part's stage scripts, with
+the settings that its outlines and macros change in `flow/LEVEL/k6.tcl` and its own
+port budget in `constraints/*/budget_k6.sdc`, which its sign-off configurations
 `signoff/spc_chain_k6.toml`, `signoff/spc_basis_k6.toml` and
-`signoff/spc_top_k6.toml`, each with the locked limits of its level unchanged and
-the derivative's own outline as a goal.
+`signoff/spc_top_k6.toml` read. Each holds the locked limits of its level unchanged
+and the derivative's own outline as a goal.
 
 ![spc_top_k6 after routing: three P banks in one column at each chain's outer edge](doc/figures/spc_top_k6.png)
 
-The picture is the derivative's routed top of run r13 (`make k6-picture`).
-
-**The derivative is not signed off: u_basis gives SIGNOFF PASS, the chain and the top
-stand open on tool rows.** Run r14 (`runs/r14-k6-closure.rst`) closed two of run
-r13's three open items and built every level again at 8 threads:
-
-- The chain's VDD drop of 1.004% beside its P bank column came from a halo that
-  ended just past the core's M5 strap pair, which then met no M2 rail there. With a
-  halo of 2.5 um beside the column the drop reads 0.94% (VDD) and 0.82% (VSS).
-- The RTL gives every array that a tone or pair index selects an entry for every
-  value of the index, so no read passes an array's end at K = 6 or 10. The K = 8
-  netlists keep release 1.1's hashes and the main part's DEFs are unchanged, and the
-  equivalence checker now proves all three levels of the derivative (`make k6-equiv`).
-- The chain's gate-level runs pass, 24 of 24, with the bench's corrected read.
-
-The sign-off runs of r14 (`--record`, without the release bars): `SIGNOFF PASS
-spc_basis_k6: 28 passed`; spc_chain_k6 passed 26 checks and failed only on the IR
-row that its own result made stale (taken out since), with its mutant check open;
-spc_top_k6 gave `SIGNOFF OPEN spc_top_k6: 28 passed; open: levels`, after a first run had
-failed its placement check on two cells where two of the top's placement regions
-overlapped (mended in the placement script, the top built again). The open items, each a row of `signoff/pending` whose reason starts with
-'tool:':
-
-- `spc_chain_k6:mutants:all`: the draw catches 24 of 30 against 85%. Two of its six
-  survivors change no output, as the project's own proofs show at K = 6 (`make
-  k6-equiv-mutants`, `make k6-mutant-proof`), but sign-off's prover, which gives each
-  proof 20 CPU seconds, leaves them undecided. Decided, they would be redrawn, and
-  24 of the other 28 are caught. The other four have no test: the main part's three
-  survivors and a K = 6 lane-schedule arm whose cycle the update's wait takes up.
-- `spc_top_k6:levels` follows from the first row: the top's level check needs the
-  chain's run to say PASS.
-
-Seeds 2 to 5 of the DRC draw found no error at any level. The
-project's partition drop check (`make k6-check-partition-ir`) passes at every
-partition node with at least 0.15% of margin (the top's drop at its nodes, worst
-1.17% at u_chain2's VDD node against 2.0%). The derivative's hand-off views are built by
-`make k6-handoff` (and `make handoff`) in `build/k6/handoff` and held to their own
-manifest in the integration notes. Release 2.0, `make signoff` from a clean checkout
-over the main part, eco1 and the derivative, is not run: the two tool rows would stop
-it at the derivative's chain and top.
+The picture is the derivative's routed top of run r15 (`make k6-picture`).
 
 | target | derivative's target | measured | run |
 |---|---|---|---|
-| cells per level | chain, basis and top's own logic from trial synthesis | synthesized 68,105, 20,328 and 8,977 (65,210 for the chain before its reads were bounded); placed 74,302, 23,476 and 13,928 (sign-off's counts) | r14 |
-| whole design | 21 SRAM macros | 334,612 placed cells, 21 SRAM macros | r14 |
-| outlines (frozen die) | chain 16,650, basis 10,410, top 101,410 um2 at most | 16,649 (157.302 x 105.840), 10,409 (65.124 x 159.840) and 101,406 (412.722 x 245.700) um2 | r14 |
-| utilization | 66% at trial synthesis | chain 72% and basis 69% after routing | r14 |
-| aspect ratio | chain 1.5:1, basis 1:2.5 | 1.50:1 and 1:2.50 (cores) | r13 |
-| channels | at most 10 um | 8.6 to 9.9 um | r13 |
-| core clock at SS | 813.8 ps | sign-off: chain +19.9 ps, basis +27.4 ps, top +72.0 ps | r14 |
-| hold at FF | no negative slack | sign-off: chain +6.5 ps, basis +7.9 ps, top +4.3 ps | r14 |
-| flat timing, both modes, SS and FF | no negative slack | worst +16.0 ps setup and +5.1 ps hold, across partition ports +56.4 ps and +33.4 ps | r14 |
-| static IR drop | 1.0% per partition, 2.0% at the top | chain VDD 0.94% and VSS 0.82%, basis 0.60% and 0.58%, top VDD 1.39% and VSS 1.20% (worst partition node) | r14 |
-| DRC and LVS | no error beyond a stock block's | no error under the default draw at any level; seeds 2 to 5 clean at every level; LVS clean | r14 |
-| bench figures | 5, 80, 16 and 60 cycles at most | 5, 80, 10 and 55 | r14 (sign-off bench at K = 6) |
-| mutants | 26 of 30 and 14 of 20 caught | chain 24 (open, tool row) and 18, basis 26 and 14, top 28 and 17 | r14 |
-| scan chain length | at most 1,500 flops | chain 1,137 (9 chains), basis 1,117, top 780 | r14 |
-| SLVT share | at most 32% | chain 12.2%, basis 5.6%, top 6.4% | r14 |
+| cells per level | chain, basis and top's own logic from trial synthesis | synthesized 67,009, 21,371 and 8,972; placed 72,819, 24,491 and 13,347 (sign-off's counts) | r15 |
+| whole design | 21 SRAM macros | 329,114 placed cells, 21 SRAM macros | r15 |
+| outlines (frozen die) | chain 16,650, basis 10,410, top 101,410 um2 at most | 16,649, 10,409 and 101,406 um2 | r15 |
+| utilization | 66% at trial synthesis | chain 72% and basis 70% after routing | r15 |
+| core clock at SS | 813.8 ps | sign-off: chain +10.9 ps, basis +29.0 ps, top +44.7 ps | r15 |
+| hold at FF | no negative slack | sign-off: chain +3.2 ps, basis +8.3 ps, top +0.1 ps | r15 |
+| flat timing, both modes, SS and FF | no negative slack | worst +16.4 ps setup and +8.0 ps hold, across partition ports +145.0 ps and +35.6 ps | r15 |
+| static IR drop | 1.0% per partition, 2.0% at the top | chain 0.94%, basis 0.74% (worst rail), top 1.40% (worst partition node) | r15 |
+| DRC and LVS | no error beyond a stock block's | no error under the default draw at any level; LVS clean | r15 |
+| bench figures | 5, 80, 16 and 60 cycles at most | 5, 80, 10 and 55 | r15 (sign-off bench at K = 6) |
+| mutants | 26 of 30 and 14 of 20 caught | chain 24 (open, tool row) and 18, basis 28 and 17, top 27 and 15 | r15 |
+| scan chain length | at most 1,500 flops | chain 1,146 (9 chains), basis 1,140, top 780 | r15 |
+| SLVT share | at most 32% | chain 10.6%, basis 4.3%, top 9.0% | r15 |
 
-Weaknesses found and left as they are:
+## Weaknesses
 
-- The bounded reads cost the derivative's chain 2,895 cells at synthesis (68,105
-  against 65,210), most of them entries of x that only a beat of a pair past K/2,
-  which the basis stream never sends, can write.
-- The bench's guards case fails without any mutant under some seeds (seed 7 at K = 8
-  under the project's simulator: cancellation depth 29.5 dB against its 30 dB; seeds
-  7, 14 and 21, and spaced at seed 19, at K = 6 under sign-off's bench build). The
-  sign-off and CI runs use the seeds that pass.
-- The derivative top's scan_en tree is 26 repeaters deep (the main part's 14).
-- Sign-off's hold slack at the derivative's top is +4.3 ps, where the flow's timer read
-  +8.3 ps.
-- A DRC draw covers 36 of the chain's 176 windows and 36 of u_basis's 112; the seeds
-  run cover more, not all.
+- At K = 10, with a sample every 6 cycles from the strobe's edge, two chains leave
+  six samples unchanged in a row shortly after cancelling resumes, where the catch-up
+  retires numbers ahead a second time. The interface allows single samples around
+  the catch-up, not six. At full rate no sample is left after resuming.
+- At K = 10 the loop from a retired set through the generator's credits to the next
+  set takes 15 cycles against three credits of five cycles, so a set starts in time
+  with at most one cycle to spare.
+- A strobe that is pending when `run` clears, and is issued after `run` is set again
+  within the same switch, loads its context. Neither the RTL nor the reference model
+  drops it, and no run drives it.
+- The reference model still takes `early_sample` as unknown while `cancel_en` is 0.
+- The derivative's chain meets hold at sign-off by +3.2 ps.
+- The top's port setup slack on the DFE and TDD inputs fell to +64 and +78 ps in r15,
+  while the integration notes' delay inside the ports still rests on r08.
+- Flat timing reports 972 drivers without annotated parasitics in every mode and
+  corner, which was not looked into.
+- The saturation proof's bad-input cases take 20 minutes or more each.
+- The bench's guards case has failed without any mutant under some seeds in earlier
+  runs (seed 7 at K = 8, and seeds 7, 14, 21 and spaced 19 at K = 6); the runs that
+  CI and sign-off use pass. This was not run again in r15.
+- The ceiling run at K = 10 does not exercise bank 0, the basis floorplan places only
+  the first context macro at K = 10, and timing at K = 4 and 10 is not checked.
+- Of the mutant survivors, five are argued in the specification's verification
+  record and not proved (spc_top 16 and 22, spc_basis 21, 101 and 108), and six are
+  listed there as weaknesses that no test sees: a slower catch-up after an early
+  burst (spc_top 96 and 101), a basis value one lower that changes no output
+  (spc_basis 29), a `ctx_done` a cycle later (spc_basis 94, spc_chain_k6 9), and an
+  off-diagonal ceiling test that sign-off's draw at K = 6 does not reach
+  (spc_chain_k6 101). The assertion module `gain_hold` does not elaborate at K = 6.
+- The derivative's top holds hold by +0.1 ps at sign-off, where the flow's timer
+  read +10.6 ps, and it misses the slew limit at two pins (pending row
+  `spc_top_k6:electrical`).
+- A DRC draw covers about a fifth of each die's windows, and r15 drew only the
+  default seed.
+- `scripts/bench_tones.sh` lists the bench package before the model package, an order
+  that Verilator refuses; only the simulator of `make bench-tones` reads that list.
 
-## Release 1.3
+## Earlier releases
 
-Release 1.3 is the design at commit 5f5deec, whose figures come from the closing
-run r12 (`make signoff` from a clean clone; its record is
-`runs/r12-release-1.3.rst`). It makes the tone count K work at every even value from
-4 to 10: the lane schedule, the bank map, the WEIGHT_k decode, the context table (a
-second macro at K = 10) and the phase-to-amplitude units per chain follow from K, as
-the specification's Tone count section derives them, with the basis stream and the
-apply point of new weights for each K. The testbench's runs and the mid-burst run
-pass at K = 4, 6, 8 and 10 (`make bench-tones`, a CI step), with the workload's four
-figures within their goals at each K. At K = 8 every level synthesizes to release
-1.1's netlist byte for byte (`make check-netlists`, a CI step against committed
-content hashes), so no layout was redone, and r12 wrote every final DEF again
-unchanged. eco1's patches were rebased onto the new RTL and the ECO built again.
+| release | commit | closing run | verdicts |
+|---|---|---|---|
+| 1.0 | 3cf066a | r08 | spc_chain and spc_basis SIGNOFF PASS; spc_top FAIL on its IR row (release bars) |
+| 1.1 | ab2d56b | r09, r10 | every level SIGNOFF PASS under the release bars |
+| 1.2 | b23da1f | r10 | the three levels PASS; the ECO eco1 not signed off (tool row) |
+| 1.3 | 5f5deec | r12 | the three levels PASS at every K's RTL; eco1 not signed off (tool row) |
 
-| configuration | verdict in r12 |
-|---|---|
-| spc_chain | SIGNOFF PASS, 29 passed, release bars |
-| spc_basis | SIGNOFF PASS, 29 passed, release bars |
-| spc_top | SIGNOFF PASS, 30 passed, release bars |
-| spc_chain_eco1 | SIGNOFF FAIL, 29 passed, failed: mutants (the tool row), release bars |
-| spc_top_eco1 | SIGNOFF FAIL, 29 passed, failed: levels (follows from the tool row), release bars |
-
-A first start of r12 on an earlier machine ended when that machine was shut down,
-after the ECO chain's and u_basis's runs. r12 was started again from a new clone at
-the same commit on a new machine, and its figures are those of that second start.
-
-Closed in this release: the tone count across its range (specification, RTL, bench
-and CI), the K = 8 netlist check, sign-off of the three K = 8 levels on the new RTL
-with their new mutant draws (the survivors are argued or proved in the
-specification's verification record), the rebased eco1 with its frozen check and
-goals, the removal of the top ECO configuration's self-comparing [frozen] table, the
-ECO chain's DRC under seeds 2 to 5 and its equivalence proof, the record of the
-ECO chain's mutant run with `patience = 5` (r11), the integration notes' clock
-skew, insertion delay and scan chain figures measured again (r10; the delay left
-inside the ports still rests on r08), and the design review's D1 to D4. Open: the ECO's tool row and the
-row that follows from it, so eco1 is not signed off.
-
-## Release 1.2
-
-Release 1.2 is the design at commit b23da1f, whose figures come from the closing
-run r10 (`make signoff` from a clean clone; its record is
-`runs/r10-release-1.2.rst`). It adds the first functional ECO of the chain, eco1:
-a read of WEIGHT_k.re also captures WEIGHT_k.im of the same k, so that a pair read
-across an update comes from one update (interface specification with the patch
-of `eco/eco1`; integration notes, ECO eco1). The release's RTL and
-layout are those of release 1.1, whose DEFs r10 wrote again byte for byte. The
-ECO is a stage script on the release's routed chain database (`make eco`, method
-and results in `doc/eco.rst`): 453 cells added, 274 release gates removed, no
-release cell moved or resized, 1,957 nets rerouted as sign-off counts them, and
-the chain's LEF and the top's layout unchanged.
-
-| configuration | verdict in r10 |
-|---|---|
-| spc_chain | SIGNOFF PASS, 29 passed, release bars |
-| spc_basis | SIGNOFF PASS, 29 passed, release bars |
-| spc_top | SIGNOFF PASS, 30 passed, release bars |
-| spc_chain_eco1 | SIGNOFF OPEN, 28 passed, open: mutants (tool row); recorded, so run without the release bars |
-| spc_top_eco1 | SIGNOFF FAIL, 28 passed, failed: frozen, open: levels; recorded, so run without the release bars |
-
-`signoff run --release` on the ECO's configurations, once their rows were
-committed, gave `SIGNOFF FAIL spc_chain_eco1: 29 passed; failed: mutants` and
-`SIGNOFF FAIL spc_top_eco1: 29 passed; failed: frozen, levels`, since the release
-bars fail an open item. Every other check of both passed, among them the chain's
-frozen check (0 ports, pins, pin order, outline or placement changes) and goals.
-
-Closed in this release: the ECO's specification (interface, reference model and
-the `weight_pairs` case, which fails on the release's RTL with a torn pair and
-passes on the patched copy), the ECO stage with its method, its frozen check and
-goals at the chain (0 cells moved), scan shift and both four-state checks on the
-ECO netlists, flat timing of the top with the ECO chain in both modes at SS and FF
-with its port slack table (`doc/eco1_ports.rst`), the ECO's hand-off folder
-(`make eco1-handoff`), and, for release 1.1, the top's DRC under seed 2 and its
-release run. Open: the three ECO rows of `signoff/pending` of that time, so
-the ECO is not signed off (one of them, the top's frozen row, was later found to be a
-fault of the configuration and removed with its table), and K other than 8 (`bench-tones`). Release 1.1 and
-1.0 stay buildable from their commits. Commit beb8182 and later add the top's
-own-layout comparison, the tool row of its frozen check and the documents, and
-change no layout.
-
-## Release 1.1
-
-Release 1.1 is the design at commit ab2d56b, whose figures come from the
-closing run r09 (`make signoff` and `make handoff` from a clean clone; its
-record is `runs/r09-release-1.1.rst`). The change against release 1.0 is the
-chain's M6 supply pins, 0.544 um wide instead of 0.288 um, with less of M6
-kept back in the chain's global routing. Sign-off's IR drop of `spc_top`
-then reads VDD 1.63% at its worst partition node against the top's 2.0%,
-and the row `spc_top:ir` is off the pending list. Later commits change only
-documents, records, the project's own tests and the ECO, which touch neither
-the release's layout nor sign-off's inputs. `signoff run --release` on the
-closing run's build:
-
-| level | release verdict |
-|---|---|
-| spc_chain | SIGNOFF PASS, 29 passed |
-| spc_basis | SIGNOFF PASS, 29 passed |
-| spc_top | SIGNOFF PASS, 30 passed (in r10) |
-
-The top's release run did not finish in r09's session. Its verdict above is that of
-r10, which built the same layout (every DEF equal byte for byte, the top's GDS equal
-by KLayout's comparison) and ran `spc_top` with the release bars. The top's seed 2
-DRC draw, which did not finish either, ran on a working build of the same layout
-(`signoff run signoff/spc_top.toml --only drc --seed 2`) and found no error; its
-243 windows cover 156 of u_basis's 276 basis pins.
-
-Closed in this release: sign-off of every level, the top's IR drop with every
-partition node at least 0.15% under its share, DRC of every level under the
-default draw and seeds 2 to 5, and the specification's verification record of
-spc_top mutant 27, now ruled out by a bound assertion. Open: K other than 8
-(`bench-tones`). Release 1.0 stays buildable from its commit.
-
-## Release 1.0
-
-Release 1.0 is the design at commit 3cf066a, whose figures all come from the
-closing run r08 (`make signoff` and `make handoff` from a clean clone). Later
-commits change only documents, records and the project's own tests, which
-touch neither the layout nor sign-off's inputs. `signoff run --release` was
-run on each level on the closing run's build:
-
-| level | release verdict |
-|---|---|
-| spc_chain | SIGNOFF PASS, 29 passed |
-| spc_basis | SIGNOFF PASS, 29 passed |
-| spc_top | SIGNOFF FAIL on ir: the release bars refuse the open `spc_top:ir` row |
-
-Closed in this release: timing at SS and FF in both modes at every level and
-flat, DRC under three seeds and LVS at every level, the level check, the
-chain's equivalence proof, both function questions of the first pass, the
-second budget with its table after the rebudget, the floorplan corrections,
-repeatable layout runs, and the hand-off views with their manifest. Open:
-the top's IR row (a fault of the tool's model, with the own check passing)
-and K other than 8. The block is therefore not signed off at spc_top.
+Each release stays buildable from its commit, and its record in `runs/` gives its
+figures. The six-tone derivative was first built at r13 and signed off in part at
+r14 (u_basis PASS, chain and top open on tool rows).
 
 ## Layout of the repository
 
@@ -336,13 +204,13 @@ and K other than 8. The block is therefore not signed off at spc_top.
 | `rtl/` | SystemVerilog, one module per file: `chain/`, `basis/`, `top/`, wrappers in `common/` |
 | `models/` | behavioral models of the SRAM macros and the clock-gate cell, for simulation |
 | `tb/` | the reference model and the self-checking testbench of `spc_top`, and in `tb/reach` the assertion modules for argued mutant survivors |
-| `designs/` | design descriptions of the three levels for sign-off |
+| `designs/` | design descriptions of the levels for sign-off |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts, one per stage, and each level's floorplan and settings |
 | `scripts/` | the project's own checks (floorplan and scan targets, four-state reset, scan shift, hand-off), flat timing, budget table, pictures, content stamps |
 | `signoff/` | sign-off configurations, the specification's limits and `pending` |
-| `doc/` | specification, interface, design review, integration notes, the budget record and the ECO method |
-| `eco/` | functional ECOs on the release, each as patches on a copy of the sources, with their make rules |
+| `doc/` | specification, interface, design review, integration notes, the budget record and eco1's method |
+| `eco/` | the functional ECO eco1 as patches with its make rules, outside the build (it runs at commit 31113ba) |
 | `runs/` | run table and records |
 | `tools/` | the tools of the flow, their versions and options |
 
@@ -361,34 +229,18 @@ checks of the finished databases, of the hand-off views against their
 manifest, of the floorplan, threshold and scan targets and the scan shift
 simulation (each also on a damaged input, which it must reject), and the early sign-off of every placed level, and ends
 with a line of counts. A step whose miss `signoff/pending` lists under its
-own key is reported as that miss. It also builds the ECO eco1 and runs its
-read-back case on both RTLs, the proof of its capture-bit mutant, and check_final, scan
-shift, both four-state checks, flat timing and the top's own-layout comparison on
-the ECO's views, each check with its bad input where it has one. It also checks the
-lane schedules of every K against the RTL's tables, the synthesized netlists at K = 8
-against release 1.1's, `make bench-tones` with the workload figures at every K and
-the equivalence of the ECO chain's last netlist, and the six-tone derivative's steps
-listed below. From a clean clone at commit 5f5deec, through `.ci/run` with an empty
-HOME at 4 threads, all 53 steps of that time passed in 48.5 minutes on an earlier
-machine. From a clean clone at e166eb5, which adds the derivative, the same way on
-the present machine, the first 53 steps passed and the derivative's bench step
-failed, because it ran before the derivative's sources were made. That run was
-stopped, the step was moved after the derivative's build (868dd89), and a clean
-clone at 868dd89, through `.ci/run` with an empty HOME at 8 threads, then passed all
-64 steps in 80.5 minutes, with `k6-equiv-spc_chain` as its listed miss. A clean
-clone at 64a91c2 (run r14's code: the derivative's chain equivalence as a plain step,
-its mutant proofs, the check of its finished databases and both hand-off folders)
-passed all 69 steps the same way in 101.5 minutes, on a machine that ran the
-derivative's sign-off runs beside it. Later commits change only documents, run
-records and recorded sign-off rows.
+own key is reported as that miss. It also checks the lane schedules of every K
+against the RTL's tables, the synthesized netlists at K = 8 against the hashes of
+the synthesis that the layouts were built from, `make bench-tones` with the
+workload figures at every K, the proofs of the mutants that change no output, and
+the six-tone derivative's steps listed below. From a clean clone at commit 0ea7d26 (run r15's code), through `.ci/run` with an empty HOME at 8 threads, all 57 steps passed in 87.3 minutes, on a machine that ran three sign-off runs beside it. Later commits change only documents, pictures, run records, recorded sign-off rows and `signoff/pending`.
 
-`make signoff` compares the synthesized netlists at K = 8 with release 1.1's, runs
-`make bench-tones`, builds every level to GDS and then the ECO eco1 (ECOs
-included), runs the whole sign-off of `spc_chain_eco1`, `spc_basis`,
-`spc_top_eco1`, `spc_chain` and `spc_top`, each under the release bars once
-its figures are in `runs/signoff.csv` (a configuration without rows gets a
-`--record` run), and the project's own checks on the release's views and on
-the ECO's (`make eco1-checks`, `make eco1-handoff`, `make eco1-top-frozen`).
+`make signoff` compares the synthesized netlists at K = 8 with their hashes, runs
+`make bench-tones`, builds every level of the main part and of the six-tone
+derivative to GDS, runs the whole sign-off of `spc_basis`, `spc_chain`, `spc_top`,
+`spc_chain_k6`, `spc_basis_k6` and `spc_top_k6`, one at a time, each under the
+release bars once its figures are in `runs/signoff.csv` (a configuration without
+rows gets a `--record` run), and then the project's own checks on every level.
 `make handoff` gathers the views for chip integration in `build/handoff`
 and checks them against the manifest in the integration notes
 (`make check-handoff`). Other targets: `make synth`, `make final-spc_chain`,
@@ -400,35 +252,42 @@ and checks them against the manifest in the integration notes
 to their goals at each K. `make lane-schedule` checks the P bank
 maps and lane schedules of every K in `doc/lane_schedule.rst`, which
 `scripts/lane_schedule.py` generates, and `make check-netlists` compares the
-synthesized netlists at K = 8 with release 1.1's content hashes. `make reach-assertions` runs every run of the testbench
+synthesized netlists at K = 8 with the content hashes in `tests/cases/netlists_k8.sha256`
+(`make netlist-stamps` writes them). `make reach-assertions` runs every run of the testbench
 at RTL with the assertion modules of `tb/reach` bound in, which rule out the
 states in which argued mutant survivors would differ, and
 `make test-reach-assertions` shows each of them failing on a patched copy
-of the RTL (about 11 s each at `make -j 2`). `THREADS` sets the thread
+of the RTL. `make mutant-proof` proves that the reset value of the weight
+read-back's capture register changes no output of the chain's controller, and `make
+test-mutant-proof` shows the proof failing on a capture that inverts a bit. `THREADS` sets the thread
 count of the layout tools (default 8, at which every recorded run was
 made). The chain's placement and detailed routing give the same databases
 run twice and at 4 threads (`make repeat-check`).
 `make bank-paths` reports the setup slack of the chain's P bank paths on its
-global route. `make eco` applies the patches of `eco/eco1` to a copy of the
-sources and runs the ECO stage on the routed chain, as `doc/eco.rst`
-describes, and `make eco1-pairs` runs eco1's testbench case on the patched
-copy (`make test-eco1-pairs` shows it failing on the release's RTL).
+global route.
 
-`make k6` builds the six-tone derivative under `build/k6` (`PART=k6`, with the
-sources of eco1 set to K = 6 in `build/k6/src`), and the checks of the main part
+`make k6` builds the six-tone derivative under `build/k6` (`PART=k6`, with a copy
+of the sources set to K = 6 in `build/k6/src`), and the checks of the main part
 run on it as `make k6-check-final`, `make k6-check-levels`, `make k6-check-flat`,
 `make k6-scan-shift`, `make k6-xcheck`, `make k6-equiv`, `make
 k6-check-partition-ir` (after its sign-off runs), `make k6-handoff` (which `make
 handoff` runs too) and `make k6-picture`. `make k6-equiv-mutants` and `make
-k6-mutant-proof` prove the two survivors of its chain's mutant draw that change no
+k6-mutant-proof` prove survivors of its chain's mutant draw that change no
 output, and `make k6-test-equiv-mutant-bad-input` and `make test-k6-mutant-proof`
 show each proof failing on a changed design. `make k6-budget-before`, `make
 k6-rebudget` and `make k6-budget-after` write its budget record. CI builds the
 derivative to GDS and runs its bench, the check of its finished databases, its
 floorplan and scan targets, scan shift, four-state check, equivalence at every
-level, the mutant proofs, early sign-off and its hand-off. `make signoff` adds its
-three sign-off runs, flat timing, partition IR and the same checks to the main
-part's and eco1's.
+level, the mutant proofs, early sign-off and its hand-off.
+
+The functional ECO eco1 (coherent weight read-back) was built on the routed chain
+of release 1.1 by `make eco` up to commit 31113ba. Its change is now part of the
+sources, so the layouts carry it and no ECO stage runs. Its patches (`eco/eco1`),
+make rules (`eco/eco.mk`, `tools/equiv_eco1.mk`), stage and cone scripts
+(`flow/eco/eco1.tcl`, `scripts/eco_cones.tcl`, `scripts/eco_source.sh`,
+`scripts/frozen_top.py`), configurations (`signoff/*_eco1.toml`,
+`designs/*_eco1.json`) and method (`doc/eco.rst`) stay in the tree outside the
+build and CI, and run at commit 31113ba.
 
 A stage is rebuilt when the content of the repository files that it reads
 changes, not their dates, because it depends on a content stamp of them in
@@ -436,9 +295,8 @@ changes, not their dates, because it depends on a content stamp of them in
 reused as it stands.
 
 Tools needed: the sign-off command `signoff`, KLayout with its Python
-module for the GDS merge, the pictures and the ECO top's layout comparison,
-Yosys with read_slang and its ABC for the mutant proof, Verilator, GNU make,
-Tcl and Python 3. The
+module for the GDS merge and the pictures, Yosys with read_slang and its ABC for
+the mutant proof, Verilator, GNU make, Tcl and Python 3. The
 synthesis, layout, simulation and equivalence tools and their versions are
 listed in `tools/README.rst`. The ASAP7 kit is read where it is installed
 (`$FLOW_HOME/platforms/asap7`), and no kit file is copied into the
