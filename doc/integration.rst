@@ -90,8 +90,8 @@ spc_chain   1.0%     VDD 0.90% (6.33 mV),           r15
                      VSS 0.82% (5.72 mV)
 spc_basis   1.0%     VDD 0.50% (3.47 mV),           r15
                      VSS 0.54% (3.77 mV)
-spc_top     2.0%     VDD 1.63% (11.4 mV),           r09
-                     VSS 1.18% (8.23 mV)
+spc_top     2.0%     VDD 1.62% (11.4 mV),           r15
+                     VSS 1.17% (8.2 mV)
 =========== ======== ============================== =====
 
 The figures of spc_top are sign-off's, which draws each partition's whole current at
@@ -130,8 +130,8 @@ all                                        25                45.5
 ================== ======================= ====== ========== ========
 
 Sign-off's power of each level at TT with the workload's activity is 70.4 mW for a
-chain and 59.4 mW for u_basis (r15), and 354.2 mW for spc_top with its partitions
-(r09). These include the SRAM estimates above and are estimates too.
+chain and 59.4 mW for u_basis, and 353.4 mW for spc_top with its partitions
+(r15). These include the SRAM estimates above and are estimates too.
 
 
 Clocks
@@ -261,8 +261,8 @@ pins and no port path passes through an SRAM macro, so none of these figures res
 the typical-only SRAM views.
 
 Sign-off times spc_top with the partitions through their timing models, and its
-worst slack in the functional mode is +46.5 ps for setup at SS and +7.0 ps for hold at
-FF (r09). The partitions are closed on the second port budget of the budget record.
+worst slack in the functional mode is +52.1 ps for setup at SS and +5.9 ps for hold at
+FF (r15). The partitions are closed on the second port budget of the budget record.
 Flat timing of both levels, in which every chain placement and u_basis read their own
 routed netlists and extracted parasitics, passes in both modes at SS and FF. In the
 functional mode its worst setup slack is +12.7 ps and its worst hold slack +7.3 ps,
@@ -287,7 +287,7 @@ spc_basis, worst setup into a table (write data)       +253.1 ps    r15
 spc_basis, worst setup from a table read               +379.6 ps    r15
 spc_basis, worst hold into a table (write data)        +16.7 ps     r15
 IR drop and power of spc_chain and spc_basis           above        r15
-IR drop and power of spc_top                           above        r09
+IR drop and power of spc_top                           above        r15
 ====================================================== ============ =====
 
 
