@@ -95,26 +95,24 @@ spc_top     2.0%     VDD 1.62% (11.4 mV),           r15
 =========== ======== ============================== =====
 
 The figures of spc_top are sign-off's, which draws each partition's whole current at
-one node of its M6 pins. Every partition node reads at least 0.15% under the share,
-so that an ECO of the chain that raises the current of all four chains keeps the top
-within it (r09):
+one node of its M6 pins. ``make check-partition-ir`` draws each partition's current at
+its own M5 to M6 cuts instead, shared among them as in the partition's own sign-off
+run. Every partition node reads at least 0.15% under the share, so that an ECO of the
+chain that raises the current of all four chains keeps the top within it (r15):
 
 =========== ============ ============
 node        VDD          VSS
 =========== ============ ============
-u_chain0    1.63%        1.12%
-u_chain1    1.54%        1.18%
-u_chain2    1.49%        0.94%
-u_chain3    1.32%        1.07%
-u_basis     1.33%        0.73%
+u_chain0    1.08%        1.19%
+u_chain1    1.18%        0.95%
+u_chain2    1.25%        1.17%
+u_chain3    1.43%        1.05%
+u_basis     0.70%        0.47%
+top's cells 0.62%        0.68%
 =========== ============ ============
 
-``make check-partition-ir`` draws each partition's current at its own M5 to M6 cuts
-instead, shared among them as in the partition's own sign-off run, and reads VDD 1.43%
-at u_chain3 and VSS 1.18% at u_chain0, while the top's own cells drop at most 0.66%
-on VDD and 0.67% on VSS (r09). With the partitions' own drops added, the worst sum by
-sign-off's figures is 2.53% on VDD and 2.00% on VSS (spc_top of r09 and spc_chain of
-r15).
+With the partitions' own drops added, the worst sum by sign-off's figures is 2.52% on
+VDD and 1.99% on VSS (r15).
 
 The SRAM macros have no power view of their own, so the IR drop takes the
 specification's figures for them. These are estimates, and so is every figure that

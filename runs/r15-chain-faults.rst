@@ -121,7 +121,9 @@ part: core_clk +12.7 ps setup at SS and +7.3 ps hold at FF, across partition por
 +35.6 ps. ``make budget-after`` and ``make k6-budget-after`` wrote the budget record's
 tables again. The top's scan_en tree is 17 repeaters deep, the derivative top's 28.
 After the tops' sign-off runs, ``make k6-check-partition-ir`` passed with at least
-0.15% of margin at every partition node (worst VDD 1.17% at u_chain2 against 2.0%).
+0.15% of margin at every partition node (worst VDD 1.17% at u_chain2 against 2.0%),
+and so did ``make check-partition-ir`` (worst VDD 1.43% at u_chain3 and VSS 1.19% at
+u_chain0, the top's own cells 0.62% and 0.68%).
 
 
 The two bad-input cases of the saturation proof (``make
