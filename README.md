@@ -95,7 +95,7 @@ scripts of eco1 stay in the tree outside the build (Building and testing).
 | channels between partitions | at most 10 um | 8.1 to 9.9 um | r15 |
 | SLVT share | at most 32% | chain 10.0%, basis 4.8%, top 6.7% of placed cells after routing | r15 |
 | scan chain length | at most 1,500 flops | chain 1,381 (9 chains), basis 1,268, top 780 | r15 |
-| static IR drop | 1.0% per partition, 2.0% at the top, 3% per rail | spc_chain 0.90%, spc_basis 0.54% (worst rail); spc_top by sign-off VDD 1.62% (worst partition node) | r15 |
+| static IR drop | 1.0% per partition, 2.0% at the top, 3% per rail | spc_chain 0.90%, spc_basis 0.54% (worst rail); spc_top by sign-off VDD 1.62% and VSS 1.17% (worst partition node), by the own check 1.43% and 1.19% | r15 |
 | DRC and LVS | no error beyond a stock block's | no error at any level under the default draw; LVS clean; seeds 2 to 5 not drawn in r15 | r15 |
 | gate-level runs | pass from random starts | pass at every level | r15 |
 | equivalence | last netlist equal to RTL | sign-off's check and the equivalence checker pass at every level | r15 |
@@ -138,7 +138,7 @@ The picture is the derivative's routed top of run r15 (`make k6-picture`).
 | core clock at SS | 813.8 ps | sign-off: chain +10.9 ps, basis +29.0 ps, top +44.7 ps | r15 |
 | hold at FF | no negative slack | sign-off: chain +3.2 ps, basis +8.3 ps, top +0.1 ps | r15 |
 | flat timing, both modes, SS and FF | no negative slack | worst +16.4 ps setup and +8.0 ps hold, across partition ports +145.0 ps and +35.6 ps | r15 |
-| static IR drop | 1.0% per partition, 2.0% at the top | chain 0.94%, basis 0.74% (worst rail), top 1.40% (worst partition node) | r15 |
+| static IR drop | 1.0% per partition, 2.0% at the top | chain 0.94%, basis 0.74% (worst rail), top 1.40% (worst partition node; own check 1.17%) | r15 |
 | DRC and LVS | no error beyond a stock block's | no error under the default draw at any level; LVS clean | r15 |
 | bench figures | 5, 80, 16 and 60 cycles at most | 5, 80, 10 and 55 | r15 (sign-off bench at K = 6) |
 | mutants | 26 of 30 and 14 of 20 caught | chain 24 (open, tool row) and 18, basis 28 and 17, top 27 and 15 | r15 |
