@@ -303,7 +303,7 @@ spc_chain
      - out
      - 1
      - east
-     - credit, one pulse per retired set
+     - credit, one pulse per retired set number
    * - ``basis_restart``
      - out
      - 1
@@ -412,10 +412,11 @@ Configuration bus
 
 The fabric in ``spc_top`` reaches each partition over its own configuration bus on
 core_clk. ``cfg_req`` is a one-cycle pulse with ``cfg_we``, ``cfg_addr`` (a byte
-address with bits 1 and 0 at 0) and ``cfg_wdata``. The partition answers every
-request with exactly one ``cfg_ack`` pulse within 16 cycles, with ``cfg_err`` and
-``cfg_rdata`` valid in that cycle. One request is outstanding on a bus at a time.
-``cfg_err`` becomes SLVERR at the AXI4-Lite port.
+address; a chain answers a register's address with bit 1 or 0 set with ``cfg_err``
+and writes nothing, and u_basis ignores both bits) and ``cfg_wdata``. The partition
+answers every request with exactly one ``cfg_ack`` pulse within 16 cycles, with
+``cfg_err`` and ``cfg_rdata`` valid in that cycle. One request is outstanding on a
+bus at a time. ``cfg_err`` becomes SLVERR at the AXI4-Lite port.
 
 A chain's ``cfg_addr`` is the offset within its window. The basis generator's
 ``cfg_addr`` is the AXI4-Lite address less 0x2000, so the context table lies at 0x000
@@ -431,10 +432,18 @@ one set, where p is ``basis_pair`` (PAIR_BITS wide: 1 bit at K = 4, 2 at K = 6 a
 16 bits each. The K/2 beats of a set come in pair order 0 to K/2 - 1, and sets come
 in sample order with no beat of another set between.
 
-After a restart the generator may send 3 sets ahead of the chain. The chain pulses
-``basis_advance`` for one cycle for every set that it retires, used or dropped, and
-each pulse returns one credit. The generator sends the next set only while it holds
-a credit.
+After a restart the generator may send 3 sets ahead of the chain. The chain retires
+set numbers in order, each with its set, used or dropped, or without its set once
+that number's sample has passed, and at K = 10 also ahead of its sample during a
+catch-up (*polybasite-spc specification*, Basis stream). It pulses ``basis_advance``
+for one cycle for every number that it retires. The generator counts the numbers
+that it has sent ahead of those retired, and it starts a set only while that count
+is below 3.
+
+When the number after the set being started has already been retired, the generator
+skips it and sends no set for that number. After the last beat of the set before it,
+the generator sends one marker beat, a repeat of that beat (pair K/2 - 1), and the
+chain counts the marker as the skipped number.
 
 
 Switch handshake
@@ -589,9 +598,9 @@ Requests that meet
      - The bit stays set.
    * - Strobe while a switch is in progress
      - Held pending. A further strobe replaces it and sets ``strobe_replaced``.
-   * - Strobe in the cycle in which a switch completes
-     - Issued at once. A strobe that was pending is dropped and ``strobe_replaced``
-       set.
+   * - Strobe in the cycle in which a switch completes, or in the next
+     - Issued in the next cycle, in place of a strobe that was pending, which is
+       dropped and ``strobe_replaced`` set.
    * - Strobe and sample on the same edge
      - The sample is sample 0 of the new burst, and early.
    * - Switch while an update's sample has not come
