@@ -34,5 +34,6 @@ BENCH_SIMULATOR = $(POPPY) sim --top spc_tb --timescale 1ns/1ps --threads 1 --bu
 REACH_SIMULATOR = $(POPPY) sim --top spc_tb --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1 -f
 
 # the simulator's report of an $error or a failed assertion, at the start
-# of a line
+# of a line, and the start of such a report for a made-up bad input
 REACH_ERROR = ^(ERROR|FATAL)
+BENCH_ERROR_START = ERROR: tb/spc_bench_pkg.sv:48:
