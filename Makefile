@@ -284,6 +284,10 @@ $(K6_SOURCE)/copied.txt: $(K6_INPUTS)
 k6-synth: k6-source
 	$(K6_MAKE) synth
 
+.PHONY: k6-check-netlists
+k6-check-netlists: k6-source
+	$(K6_MAKE) check-netlists NETLIST_STAMPS=tests/cases/netlists_k6.sha256
+
 k6-place: k6-source
 	$(K6_MAKE) place check-floorplan
 

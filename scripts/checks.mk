@@ -284,8 +284,9 @@ $(CHECKS)/bank_paths.txt: $(BUILD)/spc_chain/global_route.odb scripts/bank_paths
 # from the synthesis that the layouts were built from, so that a change of
 # the RTL for other values of K leaves the laid-out part as it is. make netlist-stamps
 # records the hashes of the netlists that the build holds, with
-# NETLIST_NOTE as a comment.
-NETLIST_STAMPS := tests/cases/netlists_k8.sha256
+# NETLIST_NOTE as a comment. The derivative's build (make k6-check-netlists)
+# reads tests/cases/netlists_k6.sha256.
+NETLIST_STAMPS ?= tests/cases/netlists_k8.sha256
 
 .PHONY: netlist-stamps check-netlists test-check-netlists
 

@@ -67,9 +67,11 @@ step lane-schedule-bad-input make test-lane-schedule
 step bench-tones make -j 4 bench-tones
 step bench-figures-bad-input make test-bench-figures
 
-# the synthesized netlists at K = 8 against release 1.1's, and the
-# check's failure on a changed netlist
+# the synthesized netlists at K = 8 and K = 6 against the hashes of the
+# synthesis that the layouts were built from, and the check's failure on a
+# changed netlist
 step check-netlists make THREADS="$threads" check-netlists
+step k6-check-netlists make THREADS="$threads" k6-check-netlists
 step check-netlists-bad-input make test-check-netlists
 
 # layout at full size through detailed routing, fill and GDS: the

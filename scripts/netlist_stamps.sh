@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: netlist_stamps.sh write|check STAMP_FILE BUILD_DIR [NOTE]
-# write: records the content hash of each level's synthesized netlist
+# write: records the content hash of each level's synthesized netlist, with
+# NOTE, which names the tone count and the synthesis, as a comment
 # check: compares the netlists in BUILD_DIR with the recorded hashes
 set -uo pipefail
 
@@ -12,7 +13,7 @@ levels="spc_chain spc_basis spc_top"
 case "$mode" in
   write)
     {
-      echo "# content hashes of the synthesized netlists at K = 8, written by"
+      echo "# content hashes of the synthesized netlists, written by"
       echo "# scripts/netlist_stamps.sh write${4:+; $4}"
       for level in $levels; do
         netlist="$build/$level/synth/synth.v"

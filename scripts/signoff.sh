@@ -31,9 +31,11 @@ step() {
   fi
 }
 
-# the synthesized netlists at K = 8 against release 1.1's, and the
-# testbench's runs at RTL at every K from 4 to 10
+# the synthesized netlists at K = 8 and K = 6 against the hashes of the
+# synthesis that the layouts were built from, and the testbench's runs at
+# RTL at every K from 4 to 10
 step check-netlists make THREADS="$threads" check-netlists
+step k6-check-netlists make THREADS="$threads" k6-check-netlists
 step bench-tones make -j 4 bench-tones
 
 # layout of every level, the partitions' views before the top
