@@ -652,9 +652,15 @@ samples, and retiring only the numbers already passed leaves the sets about four
 numbers behind. There (``CATCH_UP`` in ``spc_pkg``, 6 at K = 10 and 0 below) the
 replica engine, once a sample has passed without its replica after the LEAD window of
 the switch, retires the next six numbers ahead of the samples, so that the generator
-skips past its own latency, and it starts a set only when one is held. A full-rate
-burst from the strobe's edge is then cancelled from about sample 55, against 40, 25
-and 53 at K = 4, 6 and 8, where spare beats let the sets catch up without it.
+skips past its own latency, and it starts a set only when one is held. A replica that
+lands late while the set of the next number is already under way starts this only
+when the last two samples arrived K/2 cycles apart or less, since at a lower rate
+that set gains on its sample. Replicas still under way when it starts are dropped,
+even those that land in time, so that the numbers retired ahead never follow a
+cancelled sample. A full-rate burst from the strobe's edge is then cancelled from
+about sample 55, against 40, 25 and 53 at K = 4, 6 and 8, where spare beats let the
+sets catch up without it. Bursts with a sample every 6 or 7 cycles from the edge are
+cancelled from about sample 32 and 22.
 
 Sizing in the RTL
 ~~~~~~~~~~~~~~~~~
@@ -1153,8 +1159,11 @@ run                                 checks
                                     ``run`` cleared and set again during a burst, a CMD
                                     during a switch
 ``lead``                            bursts at the minimum lead and one cycle under it,
-                                    samples after ``run`` is set with no switch, a
-                                    full-rate burst from the strobe's edge
+                                    samples after ``run`` is set with no switch, bursts
+                                    from the strobe's edge at full rate, at a sample
+                                    every 6 and 7 cycles and at intervals drawn from 5
+                                    to 9 cycles, each with no two samples in a row
+                                    unchanged once one is cancelled
 ``spaced``                          tone pairs 15.36 MHz apart
 ``guards``                          negative delta, equal tones, P at its ceiling,
                                     ``P_INIT`` written during an initialization
@@ -1169,8 +1178,9 @@ run                                 checks
 
 Every run also checks that each update's new weights are first used at sample u + A and
 prints the number of updates seen changing exactly there. ``make bench-tones`` runs the
-twelve runs above and ``midburst`` at K = 4, 6, 8 and 10. Sign-off runs the twelve at
-K = 8, and at K = 6 for the derivative.
+twelve runs above and ``midburst`` at K = 4, 6, 8 and 10, and ``make early-uneven``
+the ``lead`` run's bursts at uneven intervals at K = 10 for 20 seeds. Sign-off runs the
+twelve at K = 8, and at K = 6 for the derivative.
 
 Tone plans
 ~~~~~~~~~~

@@ -102,6 +102,37 @@ $(CHECKS)/tones/%.log: FORCE
 	  || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# The early-burst rule at K = 10 with every sample interval drawn from 5 to
+# 9 cycles, at bench seeds 1 to EARLY_SEEDS
+EARLY_SEEDS ?= 20
+EARLY_ENV = BENCH_SIMULATOR="$(BENCH_SIMULATOR)" BENCH_ERROR="$(REACH_ERROR)" EARLY_SEEDS=$(EARLY_SEEDS)
+
+.PHONY: early-uneven test-early-uneven
+early-uneven: OUT_DIR ?= $(CHECKS)/early_uneven
+early-uneven:
+	$(EARLY_ENV) bash scripts/early_uneven.sh $(OUT_DIR)
+
+# a run's log without its verdict lines, one without its last burst, and one
+# with a break of the rule, which the check must each refuse
+test-early-uneven: OUT_DIR ?= $(CHECKS)/early_uneven_bad
+test-early-uneven:
+	$(EARLY_ENV) EARLY_SEEDS=1 bash scripts/early_uneven.sh $(OUT_DIR)/run > /dev/null
+	grep -v -E '^(run lead: |BENCH )' $(OUT_DIR)/run/seed1.log > $(OUT_DIR)/no_verdict.log
+	grep -v '^early_uneven burst 3: ' $(OUT_DIR)/run/seed1.log > $(OUT_DIR)/short.log
+	grep -v -E '^(run lead: |BENCH )' $(OUT_DIR)/run/seed1.log > $(OUT_DIR)/broken.log
+	printf '%s\n' '$(BENCH_ERROR_START) early_uneven burst 1: chain 2 samples 30 to 35 leave unchanged, 6 in a row, after sample 29 of the burst was cancelled past the lead' \
+	  'run lead: 1 cycles, 1 errors' 'BENCH FAIL' >> $(OUT_DIR)/broken.log
+	if $(EARLY_ENV) bash scripts/early_uneven.sh $(OUT_DIR)/read $(OUT_DIR)/no_verdict.log $(OUT_DIR)/short.log \
+	  > $(OUT_DIR)/verdict.log 2>&1; \
+	then echo "the check read a log without a verdict line and one without its last burst"; exit 1; fi
+	grep -x 'K=10 seed 1: FAIL no verdict line (exit unknown)' $(OUT_DIR)/verdict.log
+	grep -x 'K=10 seed 2: FAIL 3 of 4 bursts started, 12 of 16 chain bursts cancelled again' $(OUT_DIR)/verdict.log
+	grep -x 'EARLY_UNEVEN FAIL K=10: 2 of 2 runs not read' $(OUT_DIR)/verdict.log
+	if $(EARLY_ENV) bash scripts/early_uneven.sh $(OUT_DIR)/read_broken $(OUT_DIR)/broken.log \
+	  > $(OUT_DIR)/verdict_broken.log 2>&1; \
+	then echo "the check passed a log with a break of the rule"; exit 1; fi
+	grep -x 'EARLY_UNEVEN FAIL K=10: rule broken in 1 of 16 chain bursts (seeds 1 to 1, spacing 5 to 9 cycles)' $(OUT_DIR)/verdict_broken.log
+
 # a workload log whose update latency is one cycle over its goal, which the
 # figure check must fail
 .PHONY: test-bench-figures

@@ -67,6 +67,11 @@ step lane-schedule-bad-input make test-lane-schedule
 step bench-tones make -j 4 bench-tones
 step bench-figures-bad-input make test-bench-figures
 
+# the early-burst rule at K = 10 with uneven sample spacing, at 20 seeds,
+# and the check's failure on a break and on logs it cannot read
+step early-uneven make early-uneven
+step early-uneven-bad-input make test-early-uneven
+
 # the synthesized netlists at K = 8 and K = 6 against the hashes of the
 # synthesis that the layouts were built from, and the check's failure on a
 # changed netlist

@@ -37,6 +37,7 @@ step() {
 step check-netlists make THREADS="$threads" check-netlists
 step k6-check-netlists make THREADS="$threads" k6-check-netlists
 step bench-tones make -j 4 bench-tones
+step early-uneven make early-uneven
 
 # layout of every level, the partitions' views before the top
 step build make THREADS="$threads" final-spc_basis views-spc_basis final-spc_chain views-spc_chain final-spc_top

@@ -108,6 +108,7 @@ module spc_tb;
   int stream_stop_index[CHAINS];
   bit stream_uneven = 0;
   int stream_spread = 8;
+  bit stream_reseed = 0;
   bit measure[CHAINS];
 
   // spurs also while a chain holds no context, counted on from the last burst
@@ -116,6 +117,27 @@ module spc_tb;
 
   // outputs expected so far on each chain, which number the outputs
   int pushed[CHAINS];
+
+  // early-burst rule: samples in flight and runs of unchanged outputs
+  typedef struct {
+    int in_cycle;
+    int burst;
+    int index;
+    bit after_lead;
+    bit cancelling;
+    longint in_re;
+    longint in_im;
+  } watched_t;
+
+  bit watch_on = 0;
+  string watch_name = "";
+  watched_t watched[CHAINS][$];
+  int watch_burst[CHAINS];
+  int watch_cancelled[CHAINS];
+  int watch_run_first[CHAINS];
+  int watch_run_length[CHAINS];
+  string watch_label[CHAINS];
+  int watch_armed[CHAINS];
 
   int last_update_cycle[CHAINS];
   int last_update_switch[CHAINS];
@@ -439,6 +461,11 @@ module spc_tb;
     end
     monitor_push(chain, item);
     pushed[chain]++;
+    if (watch_on) begin
+      watch_push(chain, pin_cycle, switches_before, item.index,
+                 model.switched && pin_cycle - model.burst_cycle >= BURST_LEAD,
+                 chain_model.active && !chain_model.stopping && chain_model.cancel_en, d);
+    end
 
     if (!forked && chain_model.update_tag != tag_before && chain_model.update_tag >= 0) begin
       monitor_note_update(chain, switches_before * 100000 + chain_model.update_tag, pin_cycle, item.index);
@@ -457,11 +484,111 @@ module spc_tb;
     end
   endfunction
 
+  // once a sample past the lead is cancelled, no two samples in a row of its
+  // burst may leave unchanged. a cancelled sample whose replica rounds to zero
+  // also equals its input, so the check wants adapted weights.
+  function automatic void watch_push(int chain, int pin_cycle, int burst, int index, bit after_lead,
+                                     bit cancelling, cplx_t d);
+    watched_t entry;
+    entry.in_cycle = pin_cycle;
+    entry.burst = burst;
+    entry.index = index;
+    entry.after_lead = after_lead;
+    entry.cancelling = cancelling;
+    entry.in_re = d.re;
+    entry.in_im = d.im;
+    watched[chain].push_back(entry);
+  endfunction
+
+  function automatic void watch_close(int chain);
+    if (watch_cancelled[chain] >= 0 && watch_run_length[chain] >= 2) begin
+      fail($sformatf("%s: chain %0d samples %0d to %0d leave unchanged, %0d in a row, after sample %0d of the burst was cancelled past the lead",
+                     watch_label[chain], chain, watch_run_first[chain], watch_run_first[chain] + watch_run_length[chain] - 1,
+                     watch_run_length[chain], watch_cancelled[chain]));
+    end
+    watch_run_length[chain] = 0;
+  endfunction
+
+  function automatic void watch_output(int chain, watched_t entry, longint got_re, longint got_im);
+    bit unchanged;
+    unchanged = got_re == entry.in_re && got_im == entry.in_im;
+
+    // a new burst, or one that no longer cancels, starts over
+    if (entry.burst != watch_burst[chain] || !entry.cancelling || entry.index < 0) begin
+      watch_close(chain);
+      watch_burst[chain] = entry.burst;
+      watch_cancelled[chain] = -1;
+    end
+    if (!entry.cancelling || entry.index < 0) begin
+      return;
+    end
+
+    if (!unchanged) begin
+      watch_close(chain);
+      if (watch_cancelled[chain] < 0 && entry.after_lead) begin
+        watch_cancelled[chain] = entry.index;
+        watch_label[chain] = watch_name;
+        watch_armed[chain]++;
+      end
+    end else if (watch_cancelled[chain] >= 0) begin
+      if (watch_run_length[chain] == 0) begin
+        watch_run_first[chain] = entry.index;
+      end
+      watch_run_length[chain]++;
+    end
+  endfunction
+
+  function automatic void watch_start(string name);
+    watch_name = name;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      watched[chain].delete();
+      watch_burst[chain] = -1;
+      watch_cancelled[chain] = -1;
+      watch_run_length[chain] = 0;
+      watch_armed[chain] = 0;
+    end
+    watch_on = 1;
+  endfunction
+
+  // after drain(), so that every watched sample has left
+  function automatic void watch_finish();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      watch_close(chain);
+      if (watch_armed[chain] == 0) begin
+        fail($sformatf("%s: chain %0d cancelled no sample past the lead, so the early-burst rule was not checked",
+                       watch_name, chain));
+      end
+      watched[chain].delete();
+    end
+    watch_on = 0;
+  endfunction
+
+  always @(negedge clk) begin
+    int in_cycle;
+    in_cycle = cycle + 1 - (PIN_TO_CHAIN + CHAIN_LATENCY + CHAIN_TO_PIN);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      while (watched[chain].size() > 0 && watched[chain][0].in_cycle < in_cycle) begin
+        void'(watched[chain].pop_front());
+      end
+      if (watch_on && out_valid[chain] === 1'b1 && watched[chain].size() > 0
+          && watched[chain][0].in_cycle == in_cycle) begin
+        watch_output(chain, watched[chain].pop_front(), signed16(out_i[chain]), signed16(out_q[chain]));
+      end
+    end
+  end
+
   // pin process: resets, strobe and samples change at the falling edge
   always @(negedge clk) begin
     int pin_cycle;
     bit edge_now[CHAINS];
     pin_cycle = cycle + 1;
+
+    // +seed seeds only the test's own process, so a case that wants its
+    // spacing to follow it seeds this process's draws too
+    if (stream_reseed) begin
+      void'($urandom(seed));
+      stream_reseed = 0;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       edge_now[chain] = 0;
     end
@@ -2218,6 +2345,7 @@ module spc_tb;
   task automatic test_early_burst();
     bit [31:0] data;
     boot(4'b0010);
+    watch_start("early_burst");
     set_run(1);
     strobe(1);
     resume_streams(last_strobe_cycle + BURST_LEAD);
@@ -2255,6 +2383,149 @@ module spc_tb;
         fail($sformatf("early_burst: chain %0d early_sample not set", chain));
       end
     end
+    watch_finish();
+  endtask
+
+  // bursts at one sample every 6 and every 7 cycles, chain 0 from the
+  // strobe's own edge, each after a quiet period with every context adapted
+  task automatic test_early_rates();
+    bit [31:0] data;
+    int final_index[CHAINS];
+    boot(4'b1111);
+    watch_start("early_rates");
+    set_run(1);
+    for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+      strobe(context_id);
+      resume_streams(last_strobe_cycle + BURST_LEAD);
+      wait_index(3, 100);
+      pause_quiet();
+      drain();
+    end
+
+    model.catch_up_free = 1;
+    for (int period = 6; period <= 7; period++) begin
+      watch_name = $sformatf("early_rates at one sample every %0d cycles", period);
+      edge_sample[0] = 1;
+      strobe(period == 6 ? 2 : 1);
+      start_stream(0, last_strobe_cycle + period);
+      stream_period[0] = period;
+
+      // other chains from 1, 3, 5 or 2, 4, 6 cycles after the edge
+      for (int chain = 1; chain < CHAINS; chain++) begin
+        start_stream(chain, last_strobe_cycle + 2 * chain + period - 7);
+        stream_period[chain] = period;
+      end
+      while (model.chains[0].index < CATCH_UP_LIMIT
+             && (lagging(0) || lagging(1) || lagging(2) || lagging(3) || cycle < last_strobe_cycle + BURST_LEAD)) begin
+        step(period);
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (lagging(chain)) begin
+          fail($sformatf("early_rates: chain %0d cancels no sample within %0d samples of a burst at one sample every %0d cycles",
+                         chain, CATCH_UP_LIMIT, period));
+        end else begin
+          $display("early_rates: one sample every %0d cycles, chain %0d cancels again from sample %0d",
+                   period, chain, model.chains[chain].caught_index);
+        end
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        final_index[chain] = model.chains[chain].index + 60;
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        wait_index(chain, final_index[chain]);
+      end
+      pause_quiet();
+      drain();
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
+        if (data[STATUS_EARLY] !== 1'b1) begin
+          fail($sformatf("early_rates: chain %0d early_sample not set at one sample every %0d cycles", chain, period));
+        end
+        reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'h1);
+      end
+    end
+    model.catch_up_free = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+    watch_finish();
+  endtask
+
+  // bursts as in early_rates, with every sample interval drawn from 5 to
+  // 5 + S - 1 cycles (+spread=S)
+  task automatic test_early_uneven();
+    bit [31:0] data;
+    int bursts = 4;
+    int spread = 5;
+    int final_index[CHAINS];
+    void'($value$plusargs("bursts=%d", bursts));
+    void'($value$plusargs("spread=%d", spread));
+    if (bursts < 1 || spread < 1) begin
+      fail($sformatf("early_uneven: %0d bursts at a spread of %0d cycles", bursts, spread));
+      return;
+    end
+    boot(4'b1111);
+    watch_start("early_uneven");
+    set_run(1);
+    for (int context_id = 0; context_id < CONTEXTS; context_id++) begin
+      strobe(context_id);
+      resume_streams(last_strobe_cycle + BURST_LEAD);
+      wait_index(3, 100);
+      pause_quiet();
+      drain();
+    end
+
+    model.catch_up_free = 1;
+    stream_uneven = 1;
+    stream_spread = spread;
+    stream_reseed = 1;
+    for (int burst = 0; burst < bursts; burst++) begin
+      watch_name = $sformatf("early_uneven burst %0d", burst);
+      edge_sample[0] = 1;
+      strobe(burst % CONTEXTS);
+      $display("early_uneven burst %0d: strobe at cycle %0d", burst, last_strobe_cycle);
+      start_stream(0, last_strobe_cycle + 5 + $urandom % spread);
+
+      // other chains from 1 to 6 cycles after the edge
+      for (int chain = 1; chain < CHAINS; chain++) begin
+        start_stream(chain, last_strobe_cycle + chain + burst % 4);
+      end
+      while (model.chains[0].index < CATCH_UP_LIMIT
+             && (lagging(0) || lagging(1) || lagging(2) || lagging(3) || cycle < last_strobe_cycle + BURST_LEAD)) begin
+        step(5);
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (lagging(chain)) begin
+          fail($sformatf("early_uneven: chain %0d cancels no sample within %0d samples of burst %0d",
+                         chain, CATCH_UP_LIMIT, burst));
+        end else begin
+          $display("early_uneven burst %0d: chain %0d cancels again from sample %0d",
+                   burst, chain, model.chains[chain].caught_index);
+        end
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        final_index[chain] = model.chains[chain].index + 60;
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        wait_index(chain, final_index[chain]);
+      end
+      pause_quiet();
+      drain();
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        reg_read(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, data);
+        if (data[STATUS_EARLY] !== 1'b1) begin
+          fail($sformatf("early_uneven: chain %0d early_sample not set in burst %0d", chain, burst));
+        end
+        reg_write(CHAIN_BASE + 'h400 * chain + CHAIN_STATUS, 32'h1);
+      end
+    end
+    stream_uneven = 0;
+    stream_spread = 8;
+    model.catch_up_free = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain_state(chain);
+    end
+    watch_finish();
   endtask
 
   // A CMD that starts at every cycle from RACE_BEFORE cycles before an
@@ -2474,6 +2745,12 @@ module spc_tb;
     end
     if (run_case("early_burst")) begin
       test_early_burst();
+    end
+    if (run_case("early_rates")) begin
+      test_early_rates();
+    end
+    if (run_case("early_uneven")) begin
+      test_early_uneven();
     end
   endtask
 

@@ -57,6 +57,7 @@ module spc_chain_replica
 
   logic        held;
   logic        catching;
+  logic        dropping;
 
   assign lag = $signed(samples_arrived - set_index);
   assign due = $signed(set_index - next_index);
@@ -270,28 +271,48 @@ module spc_chain_replica
 
   assign land = stage_valid[2] && stage_last[2];
   assign late = $signed(stage_index[2] - samples_passed);
-  assign push = land && late >= 0;
+  assign push = land && late >= 0 && !dropping;
 
   // Catch-up: once a sample after the lead window has passed without its
   // replica, the next CATCH_UP numbers are retired without their sets, so
   // that the generator skips far enough ahead to send sets that arrive in
   // time. The window ends when the replica of the last early sample would
   // have landed, so early samples never start it, and a burst that pauses
-  // after them keeps the sets that wait for its next samples.
+  // after them keeps the sets that wait for its next samples. A replica that
+  // lands late while the next set is already under way starts it only at
+  // full rate, where that set gains nothing on its sample. Replicas still
+  // under way when it starts are dropped, even if in time, so that no sample
+  // is cancelled just ahead of the numbers it retires.
   localparam int WINDOW = LEAD + PAIRS + 4;
 
   if (CATCH_UP > 0) begin : g_catch_up
     logic [7:0] window;
     logic [3:0] remaining;
     logic       missed;
+    logic       late_land;
+    logic       next_started;
+    logic       arrived_parity;
+    logic [3:0] interval;
+    logic [3:0] interval_last;
+    logic       full_rate;
+    logic       sacrifice;
+    logic [15:0] first_ahead;
 
-    assign missed = window == 8'(WINDOW) && ((discard && lag > 0) || (land && !push));
+    assign late_land = land && late < 0;
+    assign next_started = set_index != stage_index[2] + 16'd1;
+    assign full_rate = interval_last <= 4'(PAIRS);
+    assign missed = window == 8'(WINDOW)
+                    && ((discard && lag > 0) || (late_land && (!next_started || full_rate)));
     assign catching = remaining != 4'd0;
+    assign dropping = sacrifice && $signed(stage_index[2] - first_ahead) < 0;
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
         window <= '0;
         remaining <= '0;
+        sacrifice <= 1'b0;
+        interval <= '0;
+        interval_last <= '1;
       end else begin
         if (window != 8'(WINDOW)) begin
           window <= window + 8'd1;
@@ -301,10 +322,28 @@ module spc_chain_replica
         end else if (discard && catching && lag <= 0) begin
           remaining <= remaining - 4'd1;
         end
+        if (missed) begin
+          sacrifice <= 1'b1;
+          first_ahead <= set_index;
+        end else if (land && !dropping) begin
+          sacrifice <= 1'b0;
+        end
+        if (samples_arrived[0] != arrived_parity) begin
+          interval <= '0;
+          interval_last <= interval + 4'd1;
+        end else if (interval != '1) begin
+          interval <= interval + 4'd1;
+        end
       end
+    end
+
+    // cycles between sample arrivals
+    always_ff @(posedge clk) begin
+      arrived_parity <= samples_arrived[0];
     end
   end else begin : g_no_catch_up
     assign catching = 1'b0;
+    assign dropping = 1'b0;
   end
 
   always_ff @(posedge clk) begin
