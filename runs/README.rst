@@ -58,6 +58,12 @@ r15    spc_top     sign-off        +52.1     0          +5.9      0         0   
 r15    k6 chain    sign-off        +10.9     0          +3.2      0         0       11,534
 r15    k6 basis    sign-off        +29.0     0          +8.3      0         0       6,973
 r15    k6 top      sign-off        +44.7     0          +0.1      0         0       n/a
+r16    spc_chain   sign-off        +20.0     0          +7.3      0         0       14,372
+r16    spc_basis   sign-off        +25.2     0          +8.5      0         0       7,226
+r16    spc_top     sign-off        +52.1     0          +5.9      0         0       n/a
+r16    k6 chain    sign-off        +10.9     0          +3.2      0         0       11,534
+r16    k6 basis    sign-off        +29.0     0          +8.3      0         0       6,973
+r16    k6 top      sign-off        +44.7     0          +0.1      0         0       n/a
 =====  ==========  ==============  ========  =========  ========= ========  ======  ==========
 
 ``n/a`` marks a figure that the stage does not give. The top's figures up
@@ -92,3 +98,6 @@ and built and signed off every level of the main part and of the derivative agai
 in ``r15-chain-faults.rst``; its figures are sign-off's, its DRC column counts the
 deck's errors under the default draw, and its area is the design area of cells and
 macros that the flow reports.
+r16 mended the chain's catch-up at K = 10, whose netlists at K = 8 and 6 stayed
+equal to r15's, and signed off every level again on r15's layouts, in
+``r16-catch-up.rst``; its columns read as r15's.

@@ -21,34 +21,35 @@ chain by unit is in `doc/figures/spc_chain.png`.
 
 ## Status
 
-**Run r15: the main part (K = 8) is signed off at every level; of the six-tone derivative only u_basis is, and its chain and top stand open on tool rows, the top also on a slew miss.**
+**Run r16: the main part (K = 8) is signed off at every level; of the six-tone derivative only u_basis is, and its chain and top stand open on tool rows, the top also on a listed slew miss.**
 
 The project's sign-off is the installed command `signoff`, configured in `signoff/`
-for each level, and only its verdict SIGNOFF PASS counts as signed off. Run r15
-(`runs/r15-chain-faults.rst`) mended six faults of the chain's RTL that a simulation
-of `spc_top` at its pins had found: clearing `run` did not stop cancellation or
-adaptation, `early_sample` was set with no switch, a CMD that met an update's start
-corrupted the update or delayed its new weights, a CMD during a switch initialized
-the old context, a `P_INIT` write during an initialization split P between two
-deltas, and at K = 10 an early full-rate burst was never cancelled. Each has a case
-in the testbench that failed on the RTL before its mend and passes at K = 4, 6, 8
-and 10. The mends change `spc_chain` and `u_basis` at K = 8 and K = 6, and the read-back
-of the ECO eco1 is now part of the chain's RTL, so every level of the main part and
-of the six-tone derivative was synthesized, laid out and signed off again, from a
-working checkout at commit dea74c7 at 8 threads. The derivative's partitions are
-now signed off on their own port budget, which the flow and the hand-off use.
+for each level, and only its verdict SIGNOFF PASS counts as signed off. Run r16
+(`runs/r16-catch-up.rst`) mended the chain's catch-up after an early burst at K = 10,
+which could leave six samples unchanged right after a cancelled one, and the bench
+now checks that rule at full rate, at a sample every 6 and 7 cycles and at uneven
+intervals. The catch-up is not elaborated below K = 10, so the synthesized netlists
+at K = 8 and K = 6 equal those of run r15 (`make check-netlists`, `make
+k6-check-netlists`), and the layouts are r15's. Sign-off ran again on them with
+r16's RTL and testbench, from a working checkout at commit d61fd08.
 
-| configuration | verdict in r15 (`--record`) | setup at SS | hold at FF |
+The layouts come from run r15 (`runs/r15-chain-faults.rst`), which mended six faults
+of the chain's RTL that a simulation of `spc_top` at its pins had found and
+synthesized, laid out and signed off every level of the main part and of the
+six-tone derivative, at 8 threads. The derivative's partitions are signed off on
+their own port budget, which the flow and the hand-off use.
+
+| configuration | verdict in r16 (`--record`) | setup at SS | hold at FF |
 |---|---|---|---|
 | spc_chain | SIGNOFF PASS, 28 passed | +20.0 ps | +7.3 ps |
 | spc_basis | SIGNOFF PASS, 28 passed | +25.2 ps | +8.5 ps |
 | spc_top | SIGNOFF PASS, 29 passed | +52.1 ps | +5.9 ps |
 | spc_chain_k6 | SIGNOFF OPEN, 27 passed, open: mutants (tool row) | +10.9 ps | +3.2 ps |
 | spc_basis_k6 | SIGNOFF PASS, 28 passed | +29.0 ps | +8.3 ps |
-| spc_top_k6 | SIGNOFF FAIL, 27 passed, failed: electrical (slew, row added after the run), open: levels (tool row) | +44.7 ps | +0.1 ps |
+| spc_top_k6 | SIGNOFF OPEN, 27 passed, open: electrical (listed miss), levels (tool row) | +44.7 ps | +0.1 ps |
 
-The open items are rows of `signoff/pending` whose reason starts with 'tool:', each
-with the project's own check that stands in:
+The open items are rows of `signoff/pending`. Two have reasons that start with
+'tool:', each with the project's own check that stands in:
 
 - `spc_chain_k6:mutants:all`: the draw on the derivative's chain catches 24 of 30
   against 85%. Two of its six survivors change no output, as the project's own
@@ -58,23 +59,24 @@ with the project's own check that stands in:
   still catches 26 of 30, which is its bar. Of the derivative's other four, three
   are ruled out by the assertion modules of `tb/reach`, and one makes a step of the
   K = 6 lane schedule wait a cycle, which only delays `ctx_done` where a switch meets
-  that update and which no test judges (specification, Mutants).
+  that update and which no test judges (specification, Mutants). Run r16 tried the
+  row again with the same version of sign-off (1.6d) and got the same draw.
 - `spc_top_k6:levels` follows from the first row: the top's level check needs the
   chain's run to say PASS.
 
-One miss of the derivative's own stands in `signoff/pending` without a mend:
-`spc_top_k6:electrical`, two input pins of the top's sequencer at 0.384 and 0.374 ns
-of slew against 0.32 ns, each fed over about 230 um by a buffer that the global
-route's timing repair placed, with no slew repair after that stage. The row was
-written after the run, whose verdict is therefore FAIL rather than OPEN.
+The third, `spc_top_k6:electrical`, is a miss of the derivative's own without a
+mend: two input pins of the top's sequencer at 0.384 and 0.374 ns of slew against
+0.32 ns, each fed over about 230 um by a buffer that the global route's timing
+repair placed, with no slew repair after that stage.
 
 Not run: `make signoff`, which builds every level from a clean checkout and runs the
-six configurations one after another with the release bars. The r15 runs were made
+six configurations one after another with the release bars. The r16 runs were made
 without the release bars (`--record`, which wrote their rows into
-`runs/signoff.csv`), two or three at a time, on the layouts of a working build. A
-clean clone through `.ci/run` built the main part's three final DEFs equal to these
-by content hash; the derivative's were not compared. No ECO was run: the
-scripts of eco1 stay in the tree outside the build (Building and testing).
+`runs/signoff.csv` with the same figures as r15's), two or three at a time, on the
+layouts of a working build. A clean clone at commit 6e1774f through `.ci/run` built
+all six final DEFs, of the main part and of the derivative, equal to these by
+content hash. No ECO was run: the scripts of eco1 stay in the tree
+outside the build (Building and testing).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -147,10 +149,10 @@ The picture is the derivative's routed top of run r15 (`make k6-picture`).
 
 ## Weaknesses
 
-- At K = 10, with a sample every 6 cycles from the strobe's edge, two chains leave
-  six samples unchanged in a row shortly after cancelling resumes, where the catch-up
-  retires numbers ahead a second time. The interface allows single samples around
-  the catch-up, not six. At full rate no sample is left after resuming.
+- The reference model accepts up to five samples unchanged in a row just after the
+  sets of an early burst catch up, where the interface allows single ones. The bench
+  checks that rule only in the `lead` run's cases `early_burst`, `early_rates` and
+  `early_uneven`, and `make early-uneven`.
 - At K = 10 the loop from a retired set through the generator's credits to the next
   set takes 15 cycles against three credits of five cycles, so a set starts in time
   with at most one cycle to spare.
@@ -230,14 +232,18 @@ manifest, of the floorplan, threshold and scan targets and the scan shift
 simulation (each also on a damaged input, which it must reject), and the early sign-off of every placed level, and ends
 with a line of counts. A step whose miss `signoff/pending` lists under its
 own key is reported as that miss. It also checks the lane schedules of every K
-against the RTL's tables, the synthesized netlists at K = 8 against the hashes of
-the synthesis that the layouts were built from, `make bench-tones` with the
-workload figures at every K, the proofs of the mutants that change no output, and
-the six-tone derivative's steps listed below. From a clean clone at commit 0ea7d26 (run r15's code), through `.ci/run` with an empty HOME at 8 threads, all 57 steps passed in 87.3 minutes, on a machine that ran three sign-off runs beside it. Later commits change only documents, pictures, run records, recorded sign-off rows and `signoff/pending`.
+against the RTL's tables, the synthesized netlists at K = 8 and K = 6 against the
+hashes of the synthesis that the layouts were built from, `make bench-tones` with the
+workload figures at every K, `make early-uneven` (the early-burst rule at K = 10 with
+uneven sample intervals, at 20 seeds), the proofs of the mutants that change no
+output, and the six-tone derivative's steps listed below. From a clean clone at
+commit 6e1774f (run r16's code), through `.ci/run` with an empty HOME at 8 threads,
+all 60 steps passed in 64.9 minutes, on a machine that ran sign-off runs beside it
+for its first half. Later commits change only documents and run records.
 
-`make signoff` compares the synthesized netlists at K = 8 with their hashes, runs
-`make bench-tones`, builds every level of the main part and of the six-tone
-derivative to GDS, runs the whole sign-off of `spc_basis`, `spc_chain`, `spc_top`,
+`make signoff` compares the synthesized netlists at K = 8 and K = 6 with their
+hashes, runs `make bench-tones` and `make early-uneven`, builds every level of the
+main part and of the six-tone derivative to GDS, runs the whole sign-off of `spc_basis`, `spc_chain`, `spc_top`,
 `spc_chain_k6`, `spc_basis_k6` and `spc_top_k6`, one at a time, each under the
 release bars once its figures are in `runs/signoff.csv` (a configuration without
 rows gets a `--record` run), and then the project's own checks on every level.
@@ -253,7 +259,8 @@ to their goals at each K. `make lane-schedule` checks the P bank
 maps and lane schedules of every K in `doc/lane_schedule.rst`, which
 `scripts/lane_schedule.py` generates, and `make check-netlists` compares the
 synthesized netlists at K = 8 with the content hashes in `tests/cases/netlists_k8.sha256`
-(`make netlist-stamps` writes them). `make reach-assertions` runs every run of the testbench
+(`make netlist-stamps` writes them), as `make k6-check-netlists` does the
+derivative's with `tests/cases/netlists_k6.sha256`. `make reach-assertions` runs every run of the testbench
 at RTL with the assertion modules of `tb/reach` bound in, which rule out the
 states in which argued mutant survivors would differ, and
 `make test-reach-assertions` shows each of them failing on a patched copy
