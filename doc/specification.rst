@@ -34,16 +34,16 @@ mean update interval       15.5 samples, 77.5 cycles
 The RTL follows the rules of Tone count at every even K from 4 to 10, and the part
 that is synthesized, laid out and signed off has K = 8. The testbench's twelve runs
 and ``midburst`` were run on the RTL at each K in the simulator (``make
-bench-tones``, run r15), with these results and the workload run's figures.
+bench-tones``, run r16), with these results and the workload run's figures.
 
 ===== ========== ========== ========== ============ ============== ============
 K     runs pass  cycles a   cycles an  sample       update latency time of the
                  sample     update     latency                     13 runs
 ===== ========== ========== ========== ============ ============== ============
-4     13 of 13   5.00       80         10           55             17.9 s
-6     13 of 13   5.00       80         10           55             19.4 s
-8     13 of 13   5.00       80         10           55             20.3 s
-10    13 of 13   5.00       80         10           60             22.5 s
+4     13 of 13   5.00       80         10           55             6.9 s
+6     13 of 13   5.00       80         10           55             8.0 s
+8     13 of 13   5.00       80         10           55             8.8 s
+10    13 of 13   5.00       80         10           60             10.4 s
 ===== ========== ========== ========== ============ ============== ============
 
 At K = 8 the ``spaced`` run had failed at the simulator's seed 1 on a random tone
